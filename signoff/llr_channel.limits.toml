@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 42000                       # twice the estimate of 21,000
+
+[limits]
+ir_drop_pct = 1.0                   # share of the 3% budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 1.2
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.914
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
