@@ -1,0 +1,88 @@
+{
+  "top": "llr_channel",
+  "files": [
+    "rtl/llr_pkg.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/descriptor_ring.sv",
+    "rtl/replay_buffer.sv",
+    "rtl/replay_ctrl.sv",
+    "rtl/tx_framer.sv",
+    "rtl/rx_checker.sv",
+    "rtl/ack_gen.sv",
+    "rtl/link_init.sv",
+    "rtl/llr_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.914,
+      "target_ns": 0.914
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "llr_tb",
+    "files": [
+      "rtl/queue_manager.sv",
+      "rtl/pfc_ctrl.sv",
+      "rtl/sp_sched.sv",
+      "rtl/rxbuf_slice.sv",
+      "rtl/llr_rxbuf.sv",
+      "rtl/clock_mux.sv",
+      "rtl/clock_divider.sv",
+      "rtl/station.sv",
+      "rtl/retry_stats.sv",
+      "rtl/axi_regs.sv",
+      "rtl/llr_top.sv",
+      "tb/llr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=nack",
+      "+test=xoff",
+      "+test=mixed",
+      "+test=hold_host_rx",
+      "+test=lost_acknack",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=pause",
+      "+test=drop_race",
+      "+test=registers",
+      "+test=init_race"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/llr_ref.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/llr_channel/setup.mk",
+    "sdc": [
+      "constraints/llr_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,627 @@
+Block specification
+===================
+
+Fuengirola-LLR is the link-level retry (LLR) and priority flow control (PFC)
+subsystem of one 4x200G breakout port. It sits between the PCS and RS-FEC of
+four 200GbE channels on its south side and the host datapath on its north
+side, and is built in ASAP7 for a core clock of 1.09375 GHz (914 ps). The
+ports, the line format, the protocol rules and the registers are given in the
+Interface specification. This document describes how the block is built and
+derives its sizes and budgets. Every figure in it is a planned estimate unless
+it names the run that measured it.
+
+Function and data flow
+----------------------
+
+The four channels are independent apart from the shared register block.
+
+On the transmit side, host frames enter at the north edge, pass a pipeline
+station in the top and reach their channel partition. The channel numbers each
+frame, writes it into its replay buffer with a descriptor in its descriptor
+ring, and sends it to the PCS at the south edge in codewords of 20 beats. A
+frame stays in the replay buffer until the far end acknowledges it. It is sent
+again when the far end returns a NACK, when the replay timer expires, or when
+the far end restarts the link with an INIT request.
+
+On the receive side, PCS beats enter the channel partition at the south edge.
+The channel follows frame boundaries, checks sequence numbers, marks frames
+that share a codeword with an uncorrectable flag and admits frames against the
+free-space credit of its buffer slice. It returns ACK and NACK ordered sets on
+its own transmit side. Admitted frames go through a station to the buffer
+partition, which stores them per priority and delivers them to the host at the
+north edge in strict priority order. Occupancy counters in the buffer request
+PFC beats, which travel back through a station to the channel and leave on
+the PCS transmit side.
+
+Levels and instances
+--------------------
+
+The block is hardened as two partitions under a top and signed off flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros per instance
+   * - ``llr_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 21,000 each
+     - 6 ``fakeram_256x128`` (replay buffer), 1 ``fakeram7_256x32``
+       (descriptor ring)
+   * - ``llr_rxbuf``
+     - ``u_rxbuf``
+     - 22,000
+     - 16 ``fakeram_256x128`` (four per channel slice)
+   * - ``llr_top``
+     - top
+     - 10,000 of its own
+     - none
+
+The block holds about 116,000 cells as placed, of which about 53,000 are
+unique, and 4 x (6 + 1) + 16 = 44 macros. The replay buffer has
+``REPLAY_DEPTH/256`` banks of two ``fakeram_256x128`` side by side (256 rows
+of 256 bits), so the default depth of 768 beats gives three banks and six
+macros per channel. A depth of 512 would give 36 macros in all.
+
+Every SRAM is reached through a wrapper (``sram_256x128``, ``sram_256x32``).
+Clock gates (``clock_gate``, an ICG with its SE pin on ``scan_en``), reset
+synchronizers (``reset_sync``), the clock divider (``clock_divider``) and the
+test clock mux (``clock_mux``) are wrappers as well.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - input port at the south-west corner
+     - 914 ps (func), 10 ns (shift)
+     - every partition, the stations, ``retry_stats``
+   * - ``axi_clk``
+     - ``core_clk`` divided by two in ``clock_divider``, declared on the
+       buffer after the divider register
+     - 1828 ps
+     - ``axi_regs``
+   * - ``axi_clk_out``
+     - generated on the output port, a forwarded copy of ``axi_clk``
+     - 1828 ps
+     - the AXI master outside the block
+
+The clock enters at the south-west corner because the PCS sits there.
+``axi_clk`` is synchronous to ``core_clk``, and its rising edges fall on
+alternate rising edges of ``core_clk``. Paths between the two domains are
+therefore timed in one core period in either direction, with no exception.
+
+There are two modes at every level. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift``, both are 1 by case analysis and
+``clock_mux`` puts ``core_clk`` on the AXI domain, so every chain shifts on
+one clock at 100 MHz. Clock uncertainty is 25 ps for setup and 8 ps for hold
+in both modes.
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asserted asynchronously.
+Each is released through a two-stage ``reset_sync`` in the top, on
+``core_clk`` and ``axi_clk`` respectively. No ASAP7 scan flop has an
+asynchronous reset, so the logic below the synchronizers resets synchronously.
+The core reset reaches each partition's ``rst_n`` through a pipelined reset
+tree on ``core_clk``.
+
+* A core reset alone clears the channels, the buffer partition, the stations
+  and ``retry_stats``. The AXI domain keeps answering, and the statistics read
+  as their reset value while the reset is asserted. No host or PCS port
+  accepts or presents a beat. After the release every channel starts link
+  initialization.
+* An AXI reset alone returns ``axi_regs`` to its defaults and holds the AXI
+  ports idle. The core domain sees the default values from the next core
+  cycle and keeps passing traffic.
+* ``clock_divider`` runs through either reset alone. It has its own
+  ``reset_sync`` on ``core_clk`` and is reset only while both resets are
+  asserted, so every phase of ``axi_clk`` lasts a whole core cycle and no
+  short pulse reaches ``axi_clk_out``. An AXI read in flight across a core
+  reset therefore completes.
+
+The port behaviour under each reset is stated in the Interface specification,
+section Clocks and resets.
+
+Channel partition
+-----------------
+
+Channel units
+~~~~~~~~~~~~~
+
+``tx_framer``
+   Takes host beats from the station. It raises ``host_tx_ready`` for a new
+   frame only when the whole frame fits in the replay buffer and the ring has
+   a free entry, counting the beats that may still arrive in the four cycles
+   after ``host_tx_ready`` falls. It fills the preamble fields, writes every
+   beat into the replay buffer and a descriptor (start address, length,
+   priority) into the ring. It also owns the transmit slot. The slot counter
+   runs phases 0 to 27 from the release of the core reset, and the output
+   multiplexer picks INIT, PFC, NACK, ACK, frame or idle beats in the order
+   of the Interface specification, section Order on the line.
+
+``replay_buffer``
+   ``REPLAY_DEPTH`` beats in ``REPLAY_DEPTH/256`` banks, with the bank
+   multiplexer and the output register. Every macro is single-ported. At line
+   rate the framer writes and the transmitter reads about 0.71 beats a cycle
+   each, 1.43 accesses a cycle in all, while one bank serves one access a
+   cycle. The writes and the reads must therefore fall in different banks in
+   most cycles, and a read on the NACK path must never wait behind a write.
+
+``descriptor_ring``
+   256 entries in one ``fakeram7_256x32``, with 9-bit head, tail and replay
+   pointers so that 256 outstanding frames are told apart from none. Because
+   a frame has at least three beats, the ring never fills before the replay
+   buffer does.
+
+``replay_ctrl``
+   Applies accepted ACKs and NACKs to the tail, starts replays from the NACK's
+   descriptor, runs the replay timer and counts ignored ACKs and NACKs. A
+   replay starts after the frame now on the line and ignores pause.
+
+``rx_checker``
+   Follows frame boundaries from preamble lengths, flags beats with
+   ``pcs_rx_uncorr``, holds the expected sequence E and the error state, and
+   admits frames against the free-space credit in blocks. It drives ``rxq``
+   with the drop flag on the last beat of a marked frame, decodes ordered sets
+   for the local transmitter, and runs the per-priority pause timers that
+   drive ``host_tx_pause``.
+
+``ack_gen``
+   Coalesces ACKs and schedules NACKs under the rules of the Interface
+   specification, sections ACK and Error state and NACK.
+
+``link_init``
+   Sends INIT requests with the partition's ``init_tag`` after a reset,
+   answers requests, applies new tags and ends link initialization on the
+   first matching answer.
+
+NACK path
+~~~~~~~~~
+
+The path is counted from the cycle in which the NACK beat is at
+``pcs_rx_data`` to the cycle in which the first replayed beat is at
+``pcs_tx_data``, with the transmitter sending idle beats. Every stage is
+registered, and no SRAM output feeds another SRAM in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - PCS receive input register
+   * - 2
+     - ordered-set decode and range check, NACK sequence register
+   * - 3
+     - ring address captured by the ``fakeram7_256x32``
+   * - 4
+     - descriptor word registered
+   * - 5
+     - bank select and row address captured by the replay bank
+   * - 6
+     - replay data through the bank multiplexer, registered
+   * - 7
+     - transmit output register, first replayed beat at ``pcs_tx_data``
+   * - 8
+     - worst case, when cycle 7 falls on an invalid phase of the slot
+
+The worst case of 8 cycles is within the specification's bound of 10, which
+leaves two cycles for timing repair. Invalid phases are never adjacent, so
+the slot adds at most one cycle. A codeword slot does not delay the replay
+because the transmitter runs codewords back to back and a replayed frame takes
+the next free beat.
+
+Buffer partition
+----------------
+
+Slice units
+~~~~~~~~~~~
+
+Each channel has its own ``rxbuf_slice``, which holds the channel's storage
+and three units.
+
+Storage
+   256 rows of 512 bits in four ``fakeram_256x128`` side by side, two beats a
+   row. A write-gather register writes one row for every two beats, and a read
+   register returns two beats from every row read. One single-ported row
+   therefore serves both directions at line rate (10 row writes and at most
+   14 row reads in 28 cycles). Writes take priority, and reads use the other
+   cycles.
+
+``queue_manager``
+   Allocates blocks, keeps the free list, the next-block table and one queue
+   per priority in flip-flops, and returns freed blocks to the channel as
+   credit.
+
+``pfc_ctrl``
+   Holds the per-priority occupancy counters and the XOFF and XON comparisons,
+   and requests PFC beats on a crossing and at every refresh interval.
+
+``sp_sched``
+   Starts the frame at the head of the highest priority with a linked frame
+   whenever the host port is free, and reads it to its end.
+
+Block accounting
+~~~~~~~~~~~~~~~~
+
+Storage is managed in 64 blocks of four rows, eight beats each. Every frame
+starts on a block boundary and takes ``ceil(beats/8)`` blocks, from 1 for a
+3-beat frame to 16 for a 128-beat frame. The channel's credit, its
+reservations at admission and the occupancy counters all count blocks, so an
+admitted frame always finds its blocks, and a partly filled block counts
+whole.
+
+A frame is linked into its priority queue only when its last beat arrives
+without the drop flag, so the scheduler never sees a frame that may still be
+dropped. A dropped frame returns its blocks to the free list at once. A block
+returns to the channel as credit when it is freed, by a drop or once its last
+beat has been read.
+
+XOFF thresholds cannot prevent overflow by themselves. A PFC beat can wait
+behind an outgoing maximum frame, and the far end reacts about one round trip
+later. Admission against the credit is what keeps every acknowledged frame
+safe, and the thresholds only decide how often frames are refused and
+replayed. The headroom rule for the thresholds is given in the Interface
+specification, section Headroom rule for the thresholds.
+
+XOFF path
+~~~~~~~~~
+
+The path is counted from the PCS receive beat that takes a priority's
+occupancy to its XOFF threshold to the first PFC beat at ``pcs_tx_data``, on
+an idle link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - channel PCS receive input register
+   * - 2
+     - channel ``rxq`` output register
+   * - 3
+     - top station
+   * - 4
+     - buffer input register
+   * - 5
+     - occupancy counter and XOFF flag, compared on the counter's next value
+   * - 6
+     - buffer ``pfc`` output register
+   * - 7
+     - top station
+   * - 8
+     - channel ``pfc`` input register
+   * - 9
+     - PFC beat selected in ``tx_framer``
+   * - 10
+     - transmit output register, first PFC beat at ``pcs_tx_data``
+   * - 11
+     - worst case, when cycle 10 falls on an invalid phase of the slot
+
+The worst case of 11 cycles is within the specification's bound of 12.
+Counting from the receive port includes the receive path, which is stricter
+than counting from the counter.
+
+Top
+---
+
+``axi_regs``
+   The AXI4-Lite slave in ``axi_clk``. It holds the configuration registers
+   and reads the statistics from ``retry_stats`` synchronously.
+
+``retry_stats``
+   Forty 32-bit counters in ``core_clk``, ten for each channel, counting the
+   partitions' ``stat_event`` pulses.
+
+``station``
+   One register stage on every signal between the partitions (``rxq``,
+   ``pfc``, ``credit``) and between the host transmit ports and the
+   channels. Stations sit in the 12 um channel between the partition
+   rows.
+
+``clock_divider`` and ``clock_mux``
+   The divide-by-two register and the buffer on which ``axi_clk`` is declared,
+   and the shift-mode clock selection for the AXI domain.
+
+Reset tree
+   The core and AXI synchronizers, the divider's own synchronizer, and the
+   register pipeline that carries the core reset to each partition. The top
+   also supplies each channel's ``init_tag``, which must differ between
+   successive core resets, so its source is not cleared by ``core_rst_n``
+   alone.
+
+The register map is given in the Interface specification, section Registers.
+
+ACK round trip and throughput
+-----------------------------
+
+The line carries 20 beats of 256 bits in every 28 cycles of 914 ps, which is
+5,120 bits in 25.592 ns, or 200.06 Gb/s. The margin over 200 Gb/s is 0.03%,
+so the sustained run can lose at most about one beat in 3,200 to idle beats.
+
+The ACK round trip is counted where the replay buffer sees it, from the write
+of a frame's first beat into the replay buffer to the release of its space by
+the ACK that covers it. This is the time that the buffer's space must cover.
+It is set to 512 beats at line rate, 655.36 ns, which is 717 cycles. The
+block's own cycles on each side are measured on the RTL, and the bench's far
+end is given the remainder so that the loop is 717 cycles. The far end's
+share includes a wait behind one maximum frame of its own (128 beats, 179
+cycles on the line). The table counts the loop for a maximum frame, which
+sets the far end's delay, and a shorter frame sees a shorter loop. A frame is
+sent only once all its beats are in the replay buffer, so the transmit side
+includes the frame's own write time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the loop
+     - Cycles
+   * - block, transmit side: first beat written into the replay buffer to
+       first beat at ``pcs_tx_data``, idle transmitter
+     - to be measured
+   * - frame on the line, first beat to last beat at ``pcs_tx_data``
+     - 179
+   * - far end, last beat of the frame at our ``pcs_tx_data`` to the ACK beat
+       at our ``pcs_rx_data``, including 179 cycles behind its own maximum
+       frame
+     - 717 less the other rows
+   * - block, receive side: ACK beat at ``pcs_rx_data`` to release of the
+       frame's space
+     - to be measured
+   * - total
+     - 717
+
+A frame is taken from the host only when all of it fits. At line rate the
+buffer holds the frames of one round trip, 512 beats. Because a frame's whole
+length is reserved when its first beat is taken, the frame whose first beat
+ends that round trip adds up to 127 beats more. The line therefore stays busy
+only when ``REPLAY_DEPTH`` is at least 639 beats, and the smallest legal depth
+above that is 768.
+
+With 512 beats, frames of 103 beats show the loss. Four of them take 412
+beats, and the fifth needs 515, so it waits until the first is released. The
+channel then sends 412 beats of 256 bits in every round trip of 655.36 ns,
+which is 161 Gb/s. With 768 beats seven such frames fit (721 beats), which
+covers a round trip and the frame after it.
+
+Clock tree
+----------
+
+The H-tree is a Tcl script that places its buffers by coordinates and routes
+on M6 and M7. The trunk runs from the south-west pin north in the west strip
+to the station channel, then east along it to the centre of the channel
+partition row. Two levels of H branches lead to the four channel taps, the
+clock pins at the middle of each channel partition's north edge. The buffer
+partition's tap, at the middle of its south edge, hangs on the centre through
+a stub built from the same wire and buffers as the branches, so that it
+tracks them across corners. The stations and the top's own ``core_clk``
+registers are fed from branches padded to the partitions' mean sink latency,
+and never straight from a tap or the trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (SS corner)
+     - Budget
+     - Limit
+   * - pin to tap (about 575 um of wire)
+     - 270 ps or less
+     -
+   * - tap arrival spread
+     - 15 ps or less
+     - 15 ps
+   * - tap to sink, mean, every partition and the top's own sinks
+     - 270 ps or less, all means within 15 ps
+     -
+   * - sink spread about the mean within a partition
+     - 60 ps or less
+     -
+   * - insertion, pin to any flop or SRAM clock pin
+     - about 570 ps (270 + 270 + 30)
+     - 595 ps
+   * - skew across the domain
+     - 90 ps (15 + 15 + 60)
+     - 100 ps
+
+Insertion through the divider is limited to 714 ps. The AXI registers
+exchange data with ``core_clk`` registers in one core period, so
+``axi_clk`` should reach them near the ``core_clk`` mean. The divider
+register is therefore clocked from a point early enough that its
+clock-to-output and the ``axi_clk`` tree bring the AXI sinks to about the
+same insertion as the core sinks. The registers on port paths must also lie
+close to their partition's mean arrival, because port budgets count from that
+mean (the clocks check allows 5% of the period or 30 ps on ASAP7).
+
+Receive data into the buffer partition and PFC requests back to each channel
+cross between subtrees that share only the trunk. The on-chip variation that
+remains on those branches, about 25 to 30 ps at the fast corner, is repaired
+on the station hop, where setup has most of a cycle.
+
+Port budgets
+------------
+
+A registered partition output must leave the partition within 35% of the
+period after the partition's mean clock arrival. A partition input must
+allow 45% of the period before the capture edge. Port delays count from the
+mean clock arrival at the registers, so the partition constraints state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Time inside the partition
+     - Delay in the partition SDC
+   * - output
+     - 0.35 x 914 = 320 ps from the mean clock arrival to the pin
+     - output delay 594 ps
+   * - input
+     - 0.45 x 914 = 411 ps from the pin to the capture edge
+     - input delay 503 ps
+
+A signal that goes from one partition straight to another has 914 - 320 - 411
+= 183 ps in the top. A station hop has 594 ps from a partition pin to the
+station register, and 503 ps from the station register to the next partition
+pin. The 25 ps of setup uncertainty comes off every path once.
+
+The top-level port budgets are the specification's (external delays, with a
+minimum of 0 ps). They divide between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Inside the block
+     - Partition share
+     - Top share
+   * - ``pcs_rx<c>_*``
+     - 410 ps
+     - 504 ps
+     - 411 ps (channel input)
+     - 93 ps
+   * - ``pcs_tx<c>_*``
+     - 365 ps
+     - 549 ps
+     - 320 ps (channel output)
+     - 229 ps
+   * - ``host_tx<c>_*`` inputs
+     - 455 ps
+     - 459 ps
+     - none (station)
+     - 459 ps
+   * - ``host_tx<c>_ready``, ``host_tx<c>_pause``
+     - 455 ps
+     - 459 ps
+     - none (station)
+     - 459 ps
+   * - ``host_rx<c>_*`` outputs
+     - 455 ps
+     - 459 ps
+     - 320 ps (buffer output)
+     - 139 ps
+   * - ``host_rx<c>_ready``
+     - 455 ps
+     - 459 ps
+     - 411 ps (buffer input)
+     - 48 ps
+   * - ``s_axi_*``, against ``axi_clk_out``
+     - 730 ps
+     - 1098 ps
+     - none
+     - 1098 ps
+
+``host_rx<c>_ready`` enables the buffer's output register directly, so its
+48 ps in the top is the shortest share. The buffer partition's north band
+sits under the host pins to keep that wire short.
+
+Power
+-----
+
+The partitions route M1 to M5 and bring their supply pins out on M5. The top
+carries its grid on M8 and M9 and joins the partition straps with via stacks.
+The grid is fed at bump sites, VDD and VSS each on a 50 um pitch, and each bump
+is given as feed points on the M9 straps under its 16 um pad.
+
+The drops of the two levels add, so the specification's static IR limit of 3%
+per rail is shared out as 2.0% for the top and 1.0% for each partition. A
+single feed point per bump gives too much drop for the top's share at this
+power density, which is why every pad is modelled by the straps under it.
+
+SRAM power for the IR analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 40 (6 per channel, 16 in the buffer)
+     - 160 mW
+   * - ``fakeram7_256x32``
+     - 1.2 mW
+     - 4
+     - 4.8 mW
+
+Each channel partition's macros draw 25.2 mW and the buffer partition's 64
+mW. The logic's power comes from the sustained workload run on the final
+netlist.
+
+Floorplan
+---------
+
+The outline is a rectangle about 3:2, wider than tall. The four channel
+partitions form the south row in channel order from west to east, under their
+PCS pins. The buffer partition forms the north row, as four slices each above
+its channel and under its host pins. A 12 um channel between the rows holds
+the stations, and a strip on the west side holds ``axi_regs``,
+``retry_stats``, the divider and the reset synchronizers beside the AXI pins.
+Sizes, macro placement and pin placement are derived in the Floorplan
+document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification's value
+     - Planned
+   * - timing corners
+     - setup and hold at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+     - both corners in both modes
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+     - as specified
+   * - H-tree
+     - scripted on M6 and M7 from the corner pin to a tap at each of the
+       five partitions
+     - as described above
+   * - tap arrival spread
+     - 15 ps or less
+     - 15 ps or less
+   * - insertion delay, pin to any flop or SRAM clock
+     - 595 ps or less (714 ps through the divider)
+     - about 570 ps
+   * - skew across the domain
+     - 100 ps or less
+     - 90 ps
+   * - hold buffers
+     - 10% of cell area or less
+     - expected to close with the padded station branches
+   * - SLVT
+     - 28% of cells or less
+     - RVT first, then LVT, SLVT for the worst paths only
+   * - starting utilization
+     - 53% channel partition, 50% buffer partition
+     - as specified
+   * - channels between partitions
+     - 12 um wide or less
+     - 12 um
+   * - static IR drop
+     - 3% per rail or less
+     - 2.0% top, 1.0% each partition
+   * - NACK at PCS receive to first replayed beat at PCS transmit, idle
+       transmitter
+     - 10 cycles or fewer
+     - 8 cycles worst case
+   * - XOFF threshold crossing to first PFC beat at PCS transmit, idle link
+     - 12 cycles or fewer
+     - 11 cycles worst case
+   * - throughput per channel in the sustained run
+     - 200 Gb/s
+     - 200.06 Gb/s line rate
+
+No figure in this table has been measured yet. How each target is checked is
+given in the Verification plan.
