@@ -68,8 +68,12 @@ fall on alternate rising edges of ``core_clk``, and ``axi_clk_out`` is the same
 clock at the port. AXI inputs are sampled, and AXI outputs change, on rising
 edges of ``axi_clk_out``.
 
-Each reset is released through a two-stage synchronizer, so logic leaves reset
-two or three clock edges after the reset pin rises.
+Each reset is released through a two-stage synchronizer. The AXI domain
+leaves reset two or three ``axi_clk`` edges after ``axi_rst_n`` rises. The core
+reset then passes one pipeline register in the top and the partitions' input
+registers, so channels and buffer leave reset four core clock edges after
+``core_rst_n`` rises. A reset takes effect one to two cycles after its pin
+falls.
 
 * A core reset alone returns the channels, the receive buffer and the
   statistics to their reset state. The AXI domain keeps answering, and
@@ -454,16 +458,17 @@ After a core reset each channel is in link initialization. It sends an INIT
 request carrying its head (0) and its tag at once and then every
 ``INIT_INTERVAL`` cycles, and holds ``host_tx<c>_ready`` at 0. While in link
 initialization the transmitter sends only INIT requests, INIT answers and
-idle beats. The tag is the count of core reset releases modulo 2^16. It is
-kept in the clock divider's reset domain, so it changes at every core reset
-and starts again from 1 only after both resets have been asserted together.
+idle beats. The tag is a count of core resets modulo 2^16. It is kept in the
+clock divider's reset domain, so it changes at every core reset and starts
+again from 0 only after both resets have been asserted together.
 
 * A received INIT request(r, t) is always answered with an INIT answer
-  carrying this side's tail and the tag t. If t differs from the tag of the
-  last request that this side applied, the request is also applied: E becomes
+  carrying this side's tail and the tag t. Unless t equals the applied tag
+  that this side remembers, the request is also applied: E becomes
   r, the error state ends, a frame in reception is dropped, and the
-  transmitter replays from its tail. The applied tag is forgotten once a
-  frame preamble, ACK, NACK or PFC beat that is not flagged arrives after it.
+  transmitter replays from its tail. The applied tag is remembered until a
+  frame preamble, ACK, NACK or PFC beat that is not flagged arrives after it,
+  and none is remembered after a core reset.
   The far end sends none of these while in link initialization, and the line
   keeps its order, so every repeated copy of the request has arrived by then
   and is answered without being applied.
