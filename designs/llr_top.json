@@ -9,7 +9,9 @@
     "rtl/descriptor_ring.sv",
     "rtl/replay_buffer.sv",
     "rtl/replay_ctrl.sv",
+    "rtl/tx_scheduler.sv",
     "rtl/tx_framer.sv",
+    "rtl/pause_timers.sv",
     "rtl/rx_checker.sv",
     "rtl/ack_gen.sv",
     "rtl/link_init.sv",
@@ -24,6 +26,7 @@
     "rtl/station.sv",
     "rtl/retry_stats.sv",
     "rtl/axi_regs.sv",
+    "rtl/init_tag_counter.sv",
     "rtl/llr_top.sv"
   ],
   "inc": [],
@@ -42,6 +45,11 @@
   "bench": {
     "top": "llr_tb",
     "files": [
+      "tb/llr_tb_pkg.sv",
+      "tb/llr_host_source.sv",
+      "tb/llr_host_sink.sv",
+      "tb/llr_far_end.sv",
+      "tb/llr_pcs_monitor.sv",
       "tb/llr_tb.sv"
     ],
     "inc": [],

@@ -191,8 +191,9 @@ Transmit slot
 Each channel transmits codewords back to back. A slot is 28 cycles, numbered
 by a phase from 0 to 27, and carries 20 valid beats. ``pcs_tx<c>_valid`` is 0
 at phases 3, 6, 10, 13, 17, 20, 24 and 27 and 1 at every other phase.
-``pcs_tx<c>_cw_start`` is 1 at phase 0 only. The first cycle after the core
-reset is released is phase 0. Every valid beat carries a frame beat, an
+``pcs_tx<c>_cw_start`` is 1 at phase 0 only. The phase counts from the
+channel's own reset release, and ``pcs_tx<c>_cw_start`` is the only mark of it
+at the port. Every valid beat carries a frame beat, an
 ordered set or an idle beat, so the line rate is 20 x 256 bits per 28 cycles,
 200.06 Gb/s at 914 ps.
 
@@ -289,7 +290,7 @@ when all its bits but the code are 0. An INIT beat is well formed only with
 its three pattern words as well.
 
 Sequence numbers count modulo 4096. ``a`` is below ``b`` when
-``(b - a) mod 4096`` is 1 to 2048.
+``(b - a) mod 4096`` is 1 to 2047.
 
 Transmitting
 ------------
@@ -308,12 +309,15 @@ statistics.
 
 Once a frame's first beat has been taken, ``host_tx<c>_valid`` must stay 1
 until its last beat has been taken. ``host_tx<c>_ready`` may fall within a
-frame. Beats taken enter a short input queue, and ``host_tx<c>_ready`` falls
-when that queue fills. A frame leaves the queue for the replay buffer only
-when all of it fits there and the descriptor ring holds a free entry, counting
-beats already admitted but not yet written. Frames are numbered with
-consecutive sequence numbers, starting at 0 after a core reset, and a frame's
-priority is ``host_tx<c>_prio`` at its first beat.
+frame. Because ``host_tx<c>_ready`` is a registered output, it cannot depend on
+the length in a first beat that has not arrived yet. The block therefore keeps
+``host_tx<c>_ready`` at 1 between frames only while the replay buffer has room
+for 133 beats (a maximum frame and the five beats that can be in flight)
+beyond every beat already taken, and the descriptor ring has a free entry.
+Within a frame it stays 1 for the frame's remaining beats, apart from short
+drops while its input queue is full. Frames are numbered with consecutive
+sequence numbers, starting at 0 after a core reset, and a frame's priority is
+``host_tx<c>_prio`` at its first beat.
 
 ``host_tx<c>_ready`` is 0 during link initialization.
 
@@ -476,7 +480,21 @@ again from 0 only after both resets have been asserted together.
   while in link initialization, ends it: E becomes a and
   ``host_tx<c>_ready`` may rise. Any other answer is ignored. An answer is
   never answered.
-* In link initialization, frames, ACKs and NACKs are ignored.
+* In link initialization, received frames, ACKs and NACKs are ignored. No
+  error event is raised and no NACK is sent. ACKs and NACKs received then are
+  counted as ignored, and frames are not counted as dropped. ACK, NACK and PFC
+  beats that fall due are held until link initialization ends.
+* A frame cut by a recognized INIT beat ends at that beat and is dropped. The
+  buffer returns the blocks that it used, and the channel takes back the
+  blocks that it had reserved for the rest of the frame.
+
+Delivery across a core reset is at least once. Frames that one side had
+delivered to its host but not yet acknowledged when its core reset came are
+replayed by the far end after link initialization and delivered again, with
+their original sequence numbers in the preamble, so the host can discard
+them. Frames held in the receive buffer at the reset, and frames that the
+host had handed to the reset side but that the far end had not accepted, are
+lost.
 
 A delayed INIT answer from before a reset of both domains together can carry
 a tag equal to the new one, because the count then starts again. The block
@@ -733,7 +751,8 @@ core reset.
    * - 5
      - ``FRAMES_DROPPED``
      - received frames not accepted: marked, refused, out of sequence,
-       duplicate, or cut by an INIT
+       duplicate, or cut by an INIT. A frame counts once its preamble is read,
+       so a frame whose preamble falls in a flagged codeword is not counted.
    * - 6
      - ``ACKNACK_IGNORED``
      - ACKs and NACKs ignored by the transmitter

@@ -1,0 +1,151 @@
+module descriptor_ring (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        write_valid,
+  input  logic [7:0]  write_index,
+  input  logic [31:0] write_word,
+
+  input  logic        nack_read,
+  input  logic [11:0] nack_seq,
+  input  logic        replay_read,
+  input  logic [11:0] replay_seq,
+  input  logic        tail_read,
+  input  logic [11:0] tail_seq,
+
+  output logic        nack_granted,
+  output logic        replay_granted,
+  output logic        tail_granted,
+
+  output logic        result_nack,
+  output logic        result_replay,
+  output logic        result_tail,
+  output logic [11:0] result_seq,
+  output logic [31:0] result_word
+);
+
+  localparam int PENDING = 4;
+
+  // pending writes
+  logic [PENDING-1:0] entry_valid;
+  logic [PENDING-1:0][7:0] entry_index;
+  logic [PENDING-1:0][31:0] entry_word;
+  logic [1:0] push_pointer;
+  logic [1:0] pop_pointer;
+  logic [2:0] pending_count;
+
+  // the queue is drained ahead of every read once it is nearly full, so a
+  // stream of reads can never make it overflow.
+  logic write_forced;
+  logic write_now;
+  logic read_now;
+  logic [11:0] read_seq;
+
+  assign write_forced = pending_count >= 3'(PENDING - 1);
+  assign nack_granted = nack_read && !write_forced;
+  assign replay_granted = replay_read && !write_forced && !nack_read;
+  assign tail_granted = tail_read && !write_forced && !nack_read && !replay_read;
+  assign read_now = nack_granted || replay_granted || tail_granted;
+  assign write_now = (pending_count != 3'd0) && !read_now;
+
+  always_comb begin
+    if (nack_read) begin
+      read_seq = nack_seq;
+    end else if (replay_read) begin
+      read_seq = replay_seq;
+    end else begin
+      read_seq = tail_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      push_pointer <= '0;
+      pop_pointer <= '0;
+      pending_count <= '0;
+    end else begin
+      if (write_valid) begin
+        entry_valid[push_pointer] <= 1'b1;
+        push_pointer <= push_pointer + 2'd1;
+      end
+      if (write_now) begin
+        entry_valid[pop_pointer] <= 1'b0;
+        pop_pointer <= pop_pointer + 2'd1;
+      end
+      pending_count <= pending_count + {2'd0, write_valid} - {2'd0, write_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      entry_index[push_pointer] <= write_index;
+      entry_word[push_pointer] <= write_word;
+    end
+  end
+
+  // single-ported ring
+  logic [31:0] ram_data;
+
+  sram_256x32 u_ring (
+    .clk   (clk),
+    .ce    (read_now || write_now),
+    .we    (write_now),
+    .addr  (write_now ? entry_index[pop_pointer] : read_seq[7:0]),
+    .wdata (entry_word[pop_pointer]),
+    .rdata (ram_data)
+  );
+
+  // a read that hits a pending write takes the pending word
+  logic [PENDING-1:0] hit;
+  logic [31:0] hit_word;
+
+  always_comb begin
+    hit_word = '0;
+    for (int i = 0; i < PENDING; i++) begin
+      hit[i] = entry_valid[i] && (entry_index[i] == read_seq[7:0]);
+      hit_word = hit_word | (hit[i] ? entry_word[i] : 32'd0);
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert ($countones(hit) <= 1);
+      assert (!(write_valid && pending_count == 3'(PENDING) && !write_now));
+    end
+  end
+
+  logic read_nack;
+  logic read_replay;
+  logic read_tail;
+  logic [11:0] read_seq_q;
+  logic bypass;
+  logic [31:0] bypass_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_nack <= 1'b0;
+      read_replay <= 1'b0;
+      read_tail <= 1'b0;
+      result_nack <= 1'b0;
+      result_replay <= 1'b0;
+      result_tail <= 1'b0;
+    end else begin
+      read_nack <= nack_granted;
+      read_replay <= replay_granted;
+      read_tail <= tail_granted;
+      result_nack <= read_nack;
+      result_replay <= read_replay;
+      result_tail <= read_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_seq_q <= read_seq;
+    bypass <= |hit;
+    bypass_word <= hit_word;
+    result_seq <= read_seq_q;
+    result_word <= bypass ? bypass_word : ram_data;
+  end
+
+endmodule

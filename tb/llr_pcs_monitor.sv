@@ -1,0 +1,173 @@
+module llr_pcs_monitor #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic [255:0] pcs_tx_data,
+  input  logic         pcs_tx_valid,
+  input  logic         pcs_tx_cw_start
+);
+  import llr_tb_pkg::*;
+
+  bit in_reset = 1;
+  longint reset_start = 0;
+  longint release_time = 0;
+  bit in_frame = 0;
+  int beat = 0;
+  int beats = 0;
+  logic [31:0] id = '0;
+  logic [11:0] seq = '0;
+  bit replay = 0;
+  bit intact = 1;
+  bit [4095:0] sent_once = '0;
+  logic [31:0] sent_id [4096];
+  int phase = 0;
+  bit counting = 0;
+
+  function automatic string who();
+    return $sformatf("pcs_tx%0d", CHANNEL);
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [255:0] data;
+    logic [3:0] kind;
+    data = pcs_tx_data;
+
+    if (!core_rst_n) begin
+      if (!in_reset) reset_start = now;
+      in_reset = 1;
+      block_phase_known[CHANNEL] = 0;
+      in_frame = 0;
+      if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_time = now;
+        sent_once = '0;
+        monitor_next_seq[CHANNEL] = '0;
+        monitor_nacks[CHANNEL] = 0;
+        monitor_acks[CHANNEL] = 0;
+        monitor_pfc[CHANNEL] = 0;
+        monitor_frames_new[CHANNEL] = 0;
+        monitor_frames_replayed[CHANNEL] = 0;
+        monitor_beats_replayed[CHANNEL] = 0;
+        monitor_answers[CHANNEL] = 0;
+        monitor_requests[CHANNEL] = 0;
+      end
+
+      // slot pattern from the first codeword start after the release
+      if (!block_phase_known[CHANNEL]) begin
+        if (pcs_tx_cw_start) begin
+          if (!pcs_tx_valid) fail({who(), ": cw_start without valid"});
+          if (now > release_time + 4) fail($sformatf("%s: first codeword %0d cycles after the reset pin rose", who(), now - release_time));
+          block_phase_known[CHANNEL] = 1;
+          block_phase_zero[CHANNEL] = now;
+        end else if (pcs_tx_valid) begin
+          fail({who(), ": valid beat before the first codeword start"});
+        end else if (now > release_time + 8) begin
+          fail({who(), ": no codeword start after the core reset"});
+          block_phase_known[CHANNEL] = 1;
+          block_phase_zero[CHANNEL] = now;
+        end
+      end
+      if (block_phase_known[CHANNEL]) begin
+        phase = int'((now - block_phase_zero[CHANNEL]) % 28);
+        if (pcs_tx_valid != SLOT_VALID[phase])
+          fail($sformatf("%s: valid %0d at slot phase %0d", who(), pcs_tx_valid, phase));
+        if (pcs_tx_cw_start != (phase == 0))
+          fail($sformatf("%s: cw_start %0d at slot phase %0d", who(), pcs_tx_cw_start, phase));
+        if (phase == 0) counting = throughput_window;
+        if (counting) begin
+          window_cycles[CHANNEL]++;
+          if (pcs_tx_valid && !(data[7:0] == CODE_IDLE && !in_frame)) busy_beats[CHANNEL]++;
+        end
+      end
+
+      if (pcs_tx_valid && block_phase_known[CHANNEL]) begin
+        if (in_frame) begin
+          if (data != payload(0, CHANNEL, id, beat)) intact = 0;
+          beat++;
+          if (beat == beats) begin
+            in_frame = 0;
+            if (!intact) fail($sformatf("%s: frame seq %0d (id %0d) sent with wrong data", who(), seq, id));
+            monitor_last_frame_time[CHANNEL] = now;
+          end
+        end else begin
+          case (classify(data))
+            KIND_FRAME: begin
+              seq = data[19:8];
+              id = data[95:64];
+              beats = beats_of(int'(data[36:24]));
+              beat = 1;
+              in_frame = 1;
+              intact = data[255:96] == payload(0, CHANNEL, id, 0) >> 96;
+              if (sent_once[seq]) begin
+                replay = 1;
+                monitor_frames_replayed[CHANNEL]++;
+                monitor_beats_replayed[CHANNEL] += beats;
+                if (sent_id[seq] != id) fail($sformatf("%s: replay of seq %0d carries frame %0d, first sent as %0d", who(), seq, id, sent_id[seq]));
+              end else begin
+                replay = 0;
+                if (seq != monitor_next_seq[CHANNEL])
+                  fail($sformatf("%s: new frame seq %0d, expected %0d", who(), seq, monitor_next_seq[CHANNEL]));
+                monitor_next_seq[CHANNEL] = seq + 1;
+                sent_once[seq] = 1;
+                sent_once[12'(seq + 2048)] = 0;
+                sent_id[seq] = id;
+                monitor_frames_new[CHANNEL]++;
+              end
+              if (nack_probe_time[CHANNEL] >= 0 && seq == nack_probe_seq[CHANNEL]) begin
+                nack_latency[int'((nack_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - nack_probe_time[CHANNEL] + 1);
+                nack_probe_time[CHANNEL] = -1;
+              end
+            end
+            KIND_SET: begin
+              kind = data[11:8];
+              case (kind)
+                SET_ACK: monitor_acks[CHANNEL]++;
+                SET_NACK: monitor_nacks[CHANNEL]++;
+                SET_INIT_REQUEST: begin
+                  monitor_requests[CHANNEL]++;
+                  if (data[23:12] != '0) fail($sformatf("%s: INIT request carries head %0d", who(), data[23:12]));
+                  if (monitor_requests[CHANNEL] == 1) begin
+                    if (monitor_tag_seen[CHANNEL] && data[39:24] == monitor_last_tag[CHANNEL])
+                      fail($sformatf("%s: INIT tag %h repeats across a core reset", who(), data[39:24]));
+                    monitor_tag_seen[CHANNEL] = 1;
+                    monitor_last_tag[CHANNEL] = data[39:24];
+                  end else if (data[39:24] != monitor_last_tag[CHANNEL]) begin
+                    fail($sformatf("%s: INIT tag changes without a reset", who()));
+                  end
+                end
+                SET_INIT_ANSWER: begin
+                  monitor_answers[CHANNEL]++;
+                  if (verbose) $display("cycle %0d: pcs_tx%0d INIT answer tag %h, %0d requests waiting", now, CHANNEL, data[39:24], request_tags[CHANNEL].size());
+                  if (request_tags[CHANNEL].size() == 0)
+                    fail($sformatf("%s: INIT answer (tag %h) to no request", who(), data[39:24]));
+                  else if (request_tags[CHANNEL].pop_front() != data[39:24])
+                    fail($sformatf("%s: INIT answer tag %h out of turn", who(), data[39:24]));
+                end
+                SET_PFC: begin
+                  monitor_pfc[CHANNEL]++;
+                  if (data[255:192] != '0) fail({who(), ": PFC beat with bits 255:192 set"});
+                  for (int p = 0; p < 8; p++)
+                    if (data[40 + p] && data[64 + 16*p +: 16] == 0 && p == xoff_probe_prio[CHANNEL]) xon_seen_time[CHANNEL] = now;
+                  if (xoff_probe_time[CHANNEL] >= 0 && data[40 + xoff_probe_prio[CHANNEL]] &&
+                      data[64 + 16*xoff_probe_prio[CHANNEL] +: 16] != 0) begin
+                    xoff_latency[int'((xoff_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - xoff_probe_time[CHANNEL] + 1);
+                    xoff_probe_time[CHANNEL] = -1;
+                  end
+                end
+                default: ;
+              endcase
+              if ((kind == SET_ACK || kind == SET_NACK) && data[255:64] != '0)
+                fail({who(), ": ACK or NACK beat with bits 255:64 set"});
+            end
+            KIND_IDLE: ;
+            default: fail($sformatf("%s: malformed control word %h between frames", who(), data[63:0]));
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1474 @@
+module llr_tb;
+  import llr_tb_pkg::*;
+
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic axi_rst_n = 0;
+  logic axi_clk_out;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  logic [255:0] pcs_rx_data [4];
+  logic pcs_rx_valid [4];
+  logic pcs_rx_cw_start [4];
+  logic pcs_rx_uncorr [4];
+  logic [255:0] pcs_tx_data [4];
+  logic pcs_tx_valid [4];
+  logic pcs_tx_cw_start [4];
+  logic [255:0] host_tx_data [4];
+  logic host_tx_valid [4];
+  logic host_tx_ready [4];
+  logic host_tx_last [4];
+  logic [2:0] host_tx_prio [4];
+  logic [7:0] host_tx_pause [4];
+  logic [255:0] host_rx_data [4];
+  logic host_rx_valid [4];
+  logic host_rx_ready [4];
+  logic host_rx_last [4];
+  logic [2:0] host_rx_prio [4];
+
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 0;
+
+  real period_ns = 0.914;
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.914;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) now <= now + 1;
+
+  llr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .axi_clk_out(axi_clk_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pcs_rx0_data(pcs_rx_data[0]),
+    .pcs_rx0_valid(pcs_rx_valid[0]),
+    .pcs_rx0_cw_start(pcs_rx_cw_start[0]),
+    .pcs_rx0_uncorr(pcs_rx_uncorr[0]),
+    .pcs_tx0_data(pcs_tx_data[0]),
+    .pcs_tx0_valid(pcs_tx_valid[0]),
+    .pcs_tx0_cw_start(pcs_tx_cw_start[0]),
+    .host_tx0_data(host_tx_data[0]),
+    .host_tx0_valid(host_tx_valid[0]),
+    .host_tx0_ready(host_tx_ready[0]),
+    .host_tx0_last(host_tx_last[0]),
+    .host_tx0_prio(host_tx_prio[0]),
+    .host_tx0_pause(host_tx_pause[0]),
+    .host_rx0_data(host_rx_data[0]),
+    .host_rx0_valid(host_rx_valid[0]),
+    .host_rx0_ready(host_rx_ready[0]),
+    .host_rx0_last(host_rx_last[0]),
+    .host_rx0_prio(host_rx_prio[0]),
+    .pcs_rx1_data(pcs_rx_data[1]),
+    .pcs_rx1_valid(pcs_rx_valid[1]),
+    .pcs_rx1_cw_start(pcs_rx_cw_start[1]),
+    .pcs_rx1_uncorr(pcs_rx_uncorr[1]),
+    .pcs_tx1_data(pcs_tx_data[1]),
+    .pcs_tx1_valid(pcs_tx_valid[1]),
+    .pcs_tx1_cw_start(pcs_tx_cw_start[1]),
+    .host_tx1_data(host_tx_data[1]),
+    .host_tx1_valid(host_tx_valid[1]),
+    .host_tx1_ready(host_tx_ready[1]),
+    .host_tx1_last(host_tx_last[1]),
+    .host_tx1_prio(host_tx_prio[1]),
+    .host_tx1_pause(host_tx_pause[1]),
+    .host_rx1_data(host_rx_data[1]),
+    .host_rx1_valid(host_rx_valid[1]),
+    .host_rx1_ready(host_rx_ready[1]),
+    .host_rx1_last(host_rx_last[1]),
+    .host_rx1_prio(host_rx_prio[1]),
+    .pcs_rx2_data(pcs_rx_data[2]),
+    .pcs_rx2_valid(pcs_rx_valid[2]),
+    .pcs_rx2_cw_start(pcs_rx_cw_start[2]),
+    .pcs_rx2_uncorr(pcs_rx_uncorr[2]),
+    .pcs_tx2_data(pcs_tx_data[2]),
+    .pcs_tx2_valid(pcs_tx_valid[2]),
+    .pcs_tx2_cw_start(pcs_tx_cw_start[2]),
+    .host_tx2_data(host_tx_data[2]),
+    .host_tx2_valid(host_tx_valid[2]),
+    .host_tx2_ready(host_tx_ready[2]),
+    .host_tx2_last(host_tx_last[2]),
+    .host_tx2_prio(host_tx_prio[2]),
+    .host_tx2_pause(host_tx_pause[2]),
+    .host_rx2_data(host_rx_data[2]),
+    .host_rx2_valid(host_rx_valid[2]),
+    .host_rx2_ready(host_rx_ready[2]),
+    .host_rx2_last(host_rx_last[2]),
+    .host_rx2_prio(host_rx_prio[2]),
+    .pcs_rx3_data(pcs_rx_data[3]),
+    .pcs_rx3_valid(pcs_rx_valid[3]),
+    .pcs_rx3_cw_start(pcs_rx_cw_start[3]),
+    .pcs_rx3_uncorr(pcs_rx_uncorr[3]),
+    .pcs_tx3_data(pcs_tx_data[3]),
+    .pcs_tx3_valid(pcs_tx_valid[3]),
+    .pcs_tx3_cw_start(pcs_tx_cw_start[3]),
+    .host_tx3_data(host_tx_data[3]),
+    .host_tx3_valid(host_tx_valid[3]),
+    .host_tx3_ready(host_tx_ready[3]),
+    .host_tx3_last(host_tx_last[3]),
+    .host_tx3_prio(host_tx_prio[3]),
+    .host_tx3_pause(host_tx_pause[3]),
+    .host_rx3_data(host_rx_data[3]),
+    .host_rx3_valid(host_rx_valid[3]),
+    .host_rx3_ready(host_rx_ready[3]),
+    .host_rx3_last(host_rx_last[3]),
+    .host_rx3_prio(host_rx_prio[3]),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : lane
+    llr_host_source #(.CHANNEL(c)) u_source (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .host_tx_data(host_tx_data[c]),
+      .host_tx_valid(host_tx_valid[c]),
+      .host_tx_last(host_tx_last[c]),
+      .host_tx_prio(host_tx_prio[c]),
+      .host_tx_ready(host_tx_ready[c]),
+      .host_tx_pause(host_tx_pause[c])
+    );
+
+    llr_host_sink #(.CHANNEL(c)) u_sink (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .host_rx_data(host_rx_data[c]),
+      .host_rx_valid(host_rx_valid[c]),
+      .host_rx_ready(host_rx_ready[c]),
+      .host_rx_last(host_rx_last[c]),
+      .host_rx_prio(host_rx_prio[c])
+    );
+
+    llr_far_end #(.CHANNEL(c)) u_far_end (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .line_in_data(pcs_tx_data[c]),
+      .line_in_valid(pcs_tx_valid[c]),
+      .line_in_cw_start(pcs_tx_cw_start[c]),
+      .line_out_data(pcs_rx_data[c]),
+      .line_out_valid(pcs_rx_valid[c]),
+      .line_out_cw_start(pcs_rx_cw_start[c]),
+      .line_out_uncorr(pcs_rx_uncorr[c])
+    );
+
+    llr_pcs_monitor #(.CHANNEL(c)) u_monitor (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .pcs_tx_data(pcs_tx_data[c]),
+      .pcs_tx_valid(pcs_tx_valid[c]),
+      .pcs_tx_cw_start(pcs_tx_cw_start[c])
+    );
+  end
+
+  // register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_REPLAY_DEPTH = 12'h004;
+  localparam logic [11:0] ADDRESS_ACK_COALESCE = 12'h010;
+  localparam logic [11:0] ADDRESS_ACK_DELAY = 12'h014;
+  localparam logic [11:0] ADDRESS_REPLAY_TIMEOUT = 12'h018;
+  localparam logic [11:0] ADDRESS_NACK_REPEAT = 12'h01C;
+  localparam logic [11:0] ADDRESS_PAUSE_QUANTA = 12'h020;
+  localparam logic [11:0] ADDRESS_PAUSE_REFRESH = 12'h024;
+  localparam logic [11:0] ADDRESS_INIT_INTERVAL = 12'h028;
+  localparam logic [11:0] ADDRESS_XOFF = 12'h040;
+  localparam logic [11:0] ADDRESS_XON = 12'h060;
+  localparam logic [31:0] ID_VALUE = 32'h4C4C5201;
+  localparam logic [31:0] REPLAY_DEPTH_VALUE = 768;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int RW_COUNT = 23;
+  logic [11:0] rw_address [RW_COUNT];
+  logic [31:0] rw_mask [RW_COUNT];
+  logic [31:0] rw_default [RW_COUNT];
+
+  initial begin
+    rw_address[0] = ADDRESS_ACK_COALESCE;
+    rw_mask[0] = 32'hFF;
+    rw_default[0] = 4;
+    rw_address[1] = ADDRESS_ACK_DELAY;
+    rw_mask[1] = 32'hFFFF;
+    rw_default[1] = 64;
+    rw_address[2] = ADDRESS_REPLAY_TIMEOUT;
+    rw_mask[2] = 32'hFFFF;
+    rw_default[2] = 896;
+    rw_address[3] = ADDRESS_NACK_REPEAT;
+    rw_mask[3] = 32'hFFFF;
+    rw_default[3] = 717;
+    rw_address[4] = ADDRESS_PAUSE_QUANTA;
+    rw_mask[4] = 32'hFFFF;
+    rw_default[4] = 4096;
+    rw_address[5] = ADDRESS_PAUSE_REFRESH;
+    rw_mask[5] = 32'hFFFF;
+    rw_default[5] = 5736;
+    rw_address[6] = ADDRESS_INIT_INTERVAL;
+    rw_mask[6] = 32'hFFFF;
+    rw_default[6] = 256;
+    for (int p = 0; p < 8; p++) begin
+      rw_address[7 + p] = ADDRESS_XOFF + 12'(4 * p);
+      rw_mask[7 + p] = 32'h7F;
+      rw_default[7 + p] = 24;
+      rw_address[15 + p] = ADDRESS_XON + 12'(4 * p);
+      rw_mask[15 + p] = 32'h7F;
+      rw_default[15 + p] = 12;
+    end
+  end
+
+  function automatic logic [11:0] stat_address(int channel, int k);
+    return 12'(12'h100 + 12'h040 * channel + 4 * k);
+  endfunction
+
+  function automatic logic [11:0] status_address(int channel);
+    return 12'(12'h13C + 12'h040 * channel);
+  endfunction
+
+  // AXI master, driven and sampled in the core cycle before each rising edge of axi_clk_out
+
+  task automatic axi_tick();
+    do @(negedge core_clk); while (axi_clk_out !== 1'b0);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input bit immediate = 0);
+    int waited;
+    waited = 0;
+    response = 2'bxx;
+    if (!immediate) axi_tick();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    #0.001;
+    while (!(s_axi_awready && s_axi_wready)) begin
+      axi_tick();
+      #0.001;
+      if (++waited > 300) begin
+        fail($sformatf("AXI write to %h is never taken", address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        return;
+      end
+    end
+    axi_tick();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    #0.001;
+    if (!s_axi_bvalid) fail($sformatf("AXI write to %h: bvalid not 1 in the cycle after it was taken", address));
+    waited = 0;
+    while (!s_axi_bvalid) begin
+      axi_tick();
+      #0.001;
+      if (++waited > 300) begin
+        fail($sformatf("AXI write to %h never answered", address));
+        return;
+      end
+    end
+    response = s_axi_bresp;
+    axi_tick();
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit immediate = 0);
+    int waited;
+    waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    if (!immediate) axi_tick();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+    #0.001;
+    while (!s_axi_arready) begin
+      axi_tick();
+      #0.001;
+      if (++waited > 300) begin
+        fail($sformatf("AXI read of %h is never taken", address));
+        s_axi_arvalid = 0;
+        return;
+      end
+    end
+    axi_tick();
+    s_axi_arvalid = 0;
+    #0.001;
+    if (!s_axi_rvalid) fail($sformatf("AXI read of %h: rvalid not 1 in the cycle after it was taken", address));
+    waited = 0;
+    while (!s_axi_rvalid) begin
+      axi_tick();
+      #0.001;
+      if (++waited > 300) begin
+        fail($sformatf("AXI read of %h never answered", address));
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    axi_tick();
+    s_axi_rready = 0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response != OKAY) fail($sformatf("write to %h answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [1:0] expected_response = OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response) fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
+    if (data !== value) fail($sformatf("read of %h returned %h, expected %h", address, data, value));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != OKAY) fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  // AXI port rules, checked where the master samples
+  int axi_reset_ticks = 0;
+  int axi_settle = 0;
+  int axi_ticks = 0;
+  always @(negedge core_clk) begin
+    if (axi_clk_out === 1'b0) begin
+      #0.002;
+      axi_ticks++;
+      if (!axi_rst_n) begin
+        axi_reset_ticks++;
+        axi_settle = 0;
+        if (axi_reset_ticks >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+          fail("AXI port not idle in AXI reset");
+      end else begin
+        axi_reset_ticks = 0;
+        axi_settle++;
+        if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+        if (axi_settle > 4) begin
+          if (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !s_axi_awready)
+            fail($sformatf("AXI write to %h not taken although no response is waiting (core reset pin %0d)", s_axi_awaddr, core_rst_n));
+          if (s_axi_arvalid && !s_axi_rvalid && !s_axi_arready)
+            fail($sformatf("AXI read of %h not taken although no response is waiting (core reset pin %0d)", s_axi_araddr, core_rst_n));
+        end
+      end
+    end
+  end
+
+  // pause bits seen by the host
+  longint pause_rise [4][8];
+  longint pause_fall [4][8];
+  logic [7:0] pause_last [4];
+  always @(negedge core_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (host_tx_pause[c][p] && !pause_last[c][p]) pause_rise[c][p] = now;
+        if (!host_tx_pause[c][p] && pause_last[c][p]) pause_fall[c][p] = now;
+      end
+      pause_last[c] = host_tx_pause[c];
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (now > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_links_up(int limit);
+    longint start;
+    bit up;
+    start = now;
+    forever begin
+      up = 1;
+      for (int c = 0; c < 4; c++)
+        if (!far_link_up[c] || far_answer_time[c] < 0) up = 0;
+      if (up) break;
+      if (now - start > limit) begin
+        for (int c = 0; c < 4; c++)
+          if (!far_link_up[c] || far_answer_time[c] < 0)
+            fail($sformatf("channel %0d: link initialization not finished (far end up %0d, block answered %0d)",
+                           c, far_link_up[c], far_answer_time[c] >= 0));
+        break;
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int c = 0; c < 4; c++) begin
+      source_enable[c] = 0;
+      far_source_enable[c] = 0;
+      far_flag_out_permille[c] = 0;
+      far_flag_in_permille[c] = 0;
+      far_drop_out_permille[c] = 0;
+      far_pfc_random_interval[c] = 0;
+      source_last_error_permille[c] = 0;
+    end
+  endtask
+
+  // every frame delivered and acknowledged both ways
+  task automatic wait_quiet(int limit);
+    longint start;
+    bit quiet;
+    start = now;
+    forever begin
+      quiet = 1;
+      for (int c = 0; c < 4; c++)
+        if (source_busy[c] || frames_expected(0, c) != 0 || frames_expected(1, c) != 0 ||
+            far_outstanding[c] != 0 || far_pending_ack[c] != 0 || !far_link_up[c] ||
+            (source_enable[c] && source_frame_limit[c] > 0) || (far_source_enable[c] && far_frame_limit[c] > 0)) quiet = 0;
+      if (quiet) break;
+      if (now - start > limit) begin
+        for (int c = 0; c < 4; c++)
+          fail($sformatf("channel %0d does not drain: %0d frames to the far end and %0d to the host missing, far end %0d outstanding, %0d acks pending",
+                         c, frames_expected(0, c), frames_expected(1, c), far_outstanding[c], far_pending_ack[c]));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  // with everything acknowledged the block must not replay
+  task automatic expect_rest(int cycles);
+    int frames [4];
+    for (int c = 0; c < 4; c++) frames[c] = monitor_frames_new[c] + monitor_frames_replayed[c];
+    wait_cycles(cycles);
+    for (int c = 0; c < 4; c++)
+      if (monitor_frames_new[c] + monitor_frames_replayed[c] != frames[c])
+        fail($sformatf("pcs_tx%0d sends %0d frames after all were acknowledged", c,
+                       monitor_frames_new[c] + monitor_frames_replayed[c] - frames[c]));
+  endtask
+
+  function automatic void clear_counts(int c);
+    far_uncorr_in[c] = 0;
+    far_nacks_in[c] = 0;
+    far_acknacks_in[c] = 0;
+    far_requests_in[c] = 0;
+    source_last_errors[c] = 0;
+  endfunction
+
+  task automatic check_statistics(bit exact_model = 0);
+    logic [31:0] value [10];
+    logic [31:0] status;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 10; k++) read_register(stat_address(c, k), value[k]);
+      read_register(status_address(c), status);
+      if (verbose)
+        $display("channel %0d statistics: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", c,
+                 value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9]);
+      if (status !== 32'h1) fail($sformatf("STATUS[%0d] reads %h with the link up", c, status));
+      if (value[0] != monitor_nacks[c])
+        fail($sformatf("NACK_SENT[%0d] reads %0d, %0d NACKs were sent", c, value[0], monitor_nacks[c]));
+      if (value[1] > far_nacks_in[c])
+        fail($sformatf("NACK_RECEIVED[%0d] reads %0d, only %0d NACKs arrived", c, value[1], far_nacks_in[c]));
+      if (value[2] != monitor_frames_replayed[c])
+        fail($sformatf("FRAMES_REPLAYED[%0d] reads %0d, %0d frames were replayed", c, value[2], monitor_frames_replayed[c]));
+      if (value[3] != monitor_beats_replayed[c])
+        fail($sformatf("BEATS_REPLAYED[%0d] reads %0d, %0d beats were replayed", c, value[3], monitor_beats_replayed[c]));
+      if (value[4] != far_uncorr_in[c])
+        fail($sformatf("UNCORR_CODEWORDS[%0d] reads %0d, %0d codewords were flagged", c, value[4], far_uncorr_in[c]));
+      if (value[1] + value[6] > far_acknacks_in[c])
+        fail($sformatf("NACK_RECEIVED + ACKNACK_IGNORED[%0d] read %0d, only %0d ACKs and NACKs arrived", c, value[1] + value[6], far_acknacks_in[c]));
+      if (value[8] != source_last_errors[c])
+        fail($sformatf("HOST_LENGTH_ERRORS[%0d] reads %0d, %0d beats had a wrong last flag", c, value[8], source_last_errors[c]));
+      if (value[9] != monitor_frames_new[c])
+        fail($sformatf("FRAMES_SENT[%0d] reads %0d, %0d new frames were sent", c, value[9], monitor_frames_new[c]));
+    end
+  endtask
+
+  task automatic finish_run();
+    for (int c = 0; c < 4; c++)
+      if (frames_lost[0][c] + frames_lost[1][c] > 0)
+        $display("channel %0d: %0d frames lost in resets (to the far end), %0d (to the host)", c, frames_lost[0][c], frames_lost[1][c]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic set_defaults();
+    for (int c = 0; c < 4; c++) begin
+      source_enable[c] = 0;
+      source_length_mode[c] = 1;
+      source_length_min[c] = 72;
+      source_length_max[c] = 4096;
+      source_prio_mask[c] = 8'hFF;
+      source_frame_limit[c] = -1;
+      source_last_error_permille[c] = 0;
+      source_odd_length_permille[c] = 0;
+      source_pause_grace[c] = 0;
+      sink_ready_mode[c] = 0;
+      sink_ready_permille[c] = 1000;
+      far_source_enable[c] = 0;
+      far_length_mode[c] = 1;
+      far_length_min[c] = 72;
+      far_length_max[c] = 4096;
+      far_prio_mask[c] = 8'hFF;
+      far_frame_limit[c] = -1;
+      far_pattern[c] = 0;
+      far_align_phase[c] = -1;
+      far_hold_to_codeword[c] = 0;
+      far_flag_out_permille[c] = 0;
+      far_flag_in_permille[c] = 0;
+      far_drop_out_permille[c] = 0;
+      far_scramble[c] = 0;
+      far_wire_delay[c] = 0;
+      far_ack_cycles[c] = FAR_ACK_CYCLES;
+      far_ack_coalesce[c] = 1;
+      far_ack_delay[c] = 0;
+      far_nack_repeat[c] = 717;
+      far_replay_timeout[c] = 1600;
+      far_init_interval[c] = 256;
+      far_flag_set_kind[c] = 0;
+      far_flag_set_count[c] = 0;
+      far_flag_frame_codeword[c] = 0;
+      far_flag_in_kind[c] = 0;
+      far_flag_in_count[c] = 0;
+      far_flag_out_count[c] = 0;
+      far_mark_frames[c] = 0;
+      far_xoff_probe_beat[c] = -1;
+      far_answer_time[c] = -1;
+      far_pfc_random_interval[c] = 0;
+      nack_probe_time[c] = -1;
+      xoff_probe_time[c] = -1;
+      xoff_probe_prio[c] = 0;
+      xon_seen_time[c] = -1;
+      pfc_in_time[c] = -1;
+      block_phase_known[c] = 0;
+      pause_last[c] = '0;
+      for (int p = 0; p < 8; p++) begin
+        pause_rise[c][p] = -1;
+        pause_fall[c][p] = -1;
+      end
+    end
+    for (int i = 0; i < 28; i++) begin
+      nack_latency[i] = 0;
+      xoff_latency[i] = 0;
+    end
+  endtask
+
+  task automatic core_reset(int cycles, bit release_at_axi_tick = 0);
+    @(negedge core_clk);
+    #0.002;
+    core_rst_n = 0;
+    for (int c = 0; c < 4; c++) clear_counts(c);
+    wait_cycles(cycles);
+    if (release_at_axi_tick) axi_tick();
+    else @(negedge core_clk);
+    #0.002;
+    core_rst_n = 1;
+  endtask
+
+  // the pause bit falls after the timer has run out at phase 0 of the transmit slot
+  task automatic check_pause_span(int c, int p, longint pfc_time, int quanta);
+    int slots;
+    longint span;
+    slots = (quanta + 9) / 10;
+    span = pause_fall[c][p] - pfc_time;
+    if (pause_rise[c][p] < pfc_time || pause_rise[c][p] > pfc_time + 40)
+      fail($sformatf("host_tx%0d_pause[%0d] rises %0d cycles after the PFC beat", c, p, pause_rise[c][p] - pfc_time));
+    if (pause_fall[c][p] < 0 || span < (slots - 1) * 28 || span > slots * 28 + 40)
+      fail($sformatf("host_tx%0d_pause[%0d] lasts %0d cycles for %0d quanta", c, p, span, quanta));
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real rate;
+    real slowest;
+    watchdog_cycles = 60000;
+    for (int c = 0; c < 4; c++) begin
+      source_length_mode[c] = c < 3 ? 0 : 1;
+      source_length_min[c] = c < 2 ? 4096 : c == 2 ? 3296 : 72;
+      source_length_max[c] = 4096;
+      far_length_mode[c] = 1;
+      far_length_min[c] = 72;
+      far_length_max[c] = 4096;
+      source_enable[c] = 1;
+      far_source_enable[c] = 1;
+    end
+    wait_cycles(2800);
+    throughput_window = 1;
+    wait_cycles(20160);
+    throughput_window = 0;
+    wait_cycles(60);
+    stop_traffic();
+    wait_quiet(8000);
+    expect_rest(1200);
+    check_statistics();
+    slowest = 1.0e9;
+    for (int c = 0; c < 4; c++) begin
+      if (window_cycles[c] == 0) begin
+        fail($sformatf("channel %0d: no whole codeword in the throughput window", c));
+        continue;
+      end
+      rate = real'(busy_beats[c]) * 256.0 / (real'(window_cycles[c]) * period_ns);
+      $display("channel %0d: %0d non-idle beats in %0d cycles, %.2f Gb/s, %0d frames sent", c, busy_beats[c],
+               window_cycles[c], rate, monitor_frames_new[c]);
+      $display("channel %0d: ACK loop at the replay buffer %0d cycles on average, %0d at most (%0d allowed)", c,
+               loop_total[c] / (loop_count[c] > 0 ? loop_count[c] : 1), loop_longest[c], LOOP_CYCLES);
+      if (loop_longest[c] > LOOP_CYCLES) fail($sformatf("channel %0d: the far end's ACK loop exceeds %0d cycles", c, LOOP_CYCLES));
+      if (rate < slowest) slowest = rate;
+    end
+    $display("FIGURE channel_gbps %.2f", slowest);
+  endtask
+
+  task automatic nack_rounds(int c);
+    int phase;
+    longint start;
+    for (int round = 0; round < 7; round++) begin
+      phase = 4 * round + c;
+      far_align_phase[c] = phase;
+      wait_cycles(80);
+      far_mark_frames[c] = 1;
+      far_probe_nack[c] = 1;
+      source_frame_limit[c] = 1;
+      start = now;
+      while (nack_latency[phase] == 0 && now - start < 1500) wait_cycles(4);
+      if (nack_latency[phase] == 0) fail($sformatf("channel %0d: no replay measured for a NACK at phase %0d", c, phase));
+      start = now;
+      while ((frames_expected(0, c) != 0 || far_pending_ack[c] != 0 || source_busy[c]) && now - start < 2000) wait_cycles(4);
+      wait_cycles(40);
+    end
+    far_align_phase[c] = -1;
+  endtask
+
+  task automatic test_nack();
+    int worst;
+    int expected_cycles;
+    watchdog_cycles = 20000;
+    for (int c = 0; c < 4; c++) begin
+      far_hold_to_codeword[c] = 1;
+      far_ack_cycles[c] = 60;
+      source_length_mode[c] = 0;
+      source_length_min[c] = 96;
+      source_frame_limit[c] = 0;
+      source_enable[c] = 1;
+    end
+    fork
+      nack_rounds(0);
+      nack_rounds(1);
+      nack_rounds(2);
+      nack_rounds(3);
+    join
+    worst = 0;
+    for (int phase = 0; phase < 28; phase++) begin
+      expected_cycles = SLOT_VALID[(phase + 6) % 28] ? 7 : 8;
+      if (verbose) $display("NACK at phase %0d: first replayed beat in cycle %0d", phase, nack_latency[phase]);
+      if (nack_latency[phase] != expected_cycles)
+        fail($sformatf("NACK at phase %0d: first replayed beat in cycle %0d, the latency table gives %0d",
+                       phase, nack_latency[phase], expected_cycles));
+      if (nack_latency[phase] > worst) worst = nack_latency[phase];
+    end
+    stop_traffic();
+    wait_quiet(4000);
+    check_statistics();
+    $display("FIGURE nack_replay_cycles %0d", worst);
+  endtask
+
+  task automatic xoff_rounds(int c);
+    int phase;
+    longint start;
+    for (int round = 0; round < 7; round++) begin
+      phase = 4 * round + c;
+      far_align_phase[c] = (phase + 28 - 11) % 28;
+      wait_cycles(80);
+      xon_seen_time[c] = -1;
+      far_prio_mask[c] = 8'b1 << round;
+      far_xoff_probe_beat[c] = 8;
+      far_frame_limit[c] = 1;
+      start = now;
+      while (xoff_latency[phase] == 0 && now - start < 1500) wait_cycles(4);
+      if (xoff_latency[phase] == 0) fail($sformatf("channel %0d: no PFC beat for a crossing at phase %0d", c, phase));
+      start = now;
+      while (xon_seen_time[c] < 0 && now - start < 3000) wait_cycles(4);
+      if (xon_seen_time[c] < 0) fail($sformatf("channel %0d: no XON after priority %0d drained", c, round));
+      start = now;
+      while ((frames_expected(1, c) != 0 || far_outstanding[c] != 0) && now - start < 3000) wait_cycles(4);
+      wait_cycles(40);
+    end
+    far_align_phase[c] = -1;
+  endtask
+
+  task automatic test_xoff();
+    int worst;
+    int expected_cycles;
+    watchdog_cycles = 30000;
+    for (int p = 0; p < 7; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), 2);
+      write_register(ADDRESS_XON + 12'(4 * p), 0);
+    end
+    for (int c = 0; c < 4; c++) begin
+      far_hold_to_codeword[c] = 1;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 768;
+      far_frame_limit[c] = 0;
+      far_source_enable[c] = 1;
+    end
+    fork
+      xoff_rounds(0);
+      xoff_rounds(1);
+      xoff_rounds(2);
+      xoff_rounds(3);
+    join
+    worst = 0;
+    for (int phase = 0; phase < 28; phase++) begin
+      expected_cycles = SLOT_VALID[(phase + 9) % 28] ? 10 : 11;
+      if (verbose) $display("XOFF crossing at phase %0d: first PFC beat in cycle %0d", phase, xoff_latency[phase]);
+      if (xoff_latency[phase] != expected_cycles)
+        fail($sformatf("XOFF crossing at phase %0d: first PFC beat in cycle %0d, the latency table gives %0d",
+                       phase, xoff_latency[phase], expected_cycles));
+      if (xoff_latency[phase] > worst) worst = xoff_latency[phase];
+    end
+    stop_traffic();
+    wait_quiet(6000);
+    check_statistics();
+    $display("FIGURE xoff_pfc_cycles %0d", worst);
+  endtask
+
+  task automatic test_mixed();
+    watchdog_cycles = 80000;
+    for (int c = 0; c < 4; c++) begin
+      source_length_mode[c] = 2;
+      source_odd_length_permille[c] = 30;
+      source_last_error_permille[c] = 10;
+      source_enable[c] = 1;
+      far_length_mode[c] = 2;
+      far_pattern[c] = 1;
+      far_flag_out_permille[c] = 15;
+      far_flag_in_permille[c] = 15;
+      far_scramble[c] = 1;
+      far_drop_out_permille[c] = 5;
+      far_pfc_random_interval[c] = 1500;
+      far_source_enable[c] = 1;
+      sink_ready_mode[c] = 2;
+      sink_ready_permille[c] = 900;
+    end
+    wait_cycles(16000);
+    stop_traffic();
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_quiet(30000);
+    expect_rest(1200);
+    check_statistics();
+  endtask
+
+  // with the receive buffer empty exactly 64 one-block frames are admitted
+  task automatic leak_check();
+    for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 127);
+    for (int c = 0; c < 4; c++) begin
+      sink_ready_mode[c] = 1;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 256;
+      far_prio_mask[c] = 8'hFF;
+      far_frame_limit[c] = 70;
+      far_source_enable[c] = 1;
+    end
+    wait_cycles(2500);
+    for (int c = 0; c < 4; c++)
+      if (far_outstanding[c] != 6)
+        fail($sformatf("channel %0d: %0d one-block frames admitted into an empty buffer, expected 64", c, 70 - far_outstanding[c]));
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_quiet(20000);
+    for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
+    for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 24);
+  endtask
+
+  task automatic test_hold_host_rx();
+    longint start;
+    bit filled;
+    watchdog_cycles = 110000;
+    for (int c = 0; c < 4; c++) begin
+      far_source_enable[c] = 1;
+      source_length_max[c] = 2048;
+      source_enable[c] = 1;
+      sink_ready_mode[c] = 1;
+      sink_ready_permille[c] = 300;
+    end
+    wait_cycles(3000);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 2;
+    wait_cycles(2000);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 1;
+    wait_cycles(3000);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_cycles(1000);
+    stop_traffic();
+    wait_quiet(30000);
+
+    // one free block, then two 3-beat frames of different priorities back to back
+    for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 127);
+    for (int c = 0; c < 4; c++) begin
+      sink_ready_mode[c] = 1;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 256;
+      far_frame_limit[c] = 63;
+      far_source_enable[c] = 1;
+    end
+    start = now;
+    do begin
+      wait_cycles(16);
+      filled = 1;
+      for (int c = 0; c < 4; c++)
+        if (far_frame_limit[c] != 0 || far_outstanding[c] != 0 || far_pending_ack[c] != 0) filled = 0;
+    end while (!filled && now - start < 4000);
+    if (!filled) fail("63 one-block frames are not all admitted into an empty buffer");
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      far_length_min[c] = 96;
+      far_prio_sequence[c].push_back(1);
+      far_prio_sequence[c].push_back(5);
+      far_frame_limit[c] = 2;
+    end
+    wait_cycles(600);
+    for (int c = 0; c < 4; c++)
+      if (far_outstanding[c] != 1)
+        fail($sformatf("channel %0d: %0d of two 3-beat frames for one free block left unacknowledged, expected 1",
+                       c, far_outstanding[c]));
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_quiet(20000);
+    for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
+    leak_check();
+    expect_rest(1200);
+    check_statistics();
+  endtask
+
+  task automatic test_lost_acknack();
+    logic [31:0] timeouts [4];
+    logic [31:0] value;
+    longint start;
+    bit done;
+    watchdog_cycles = 80000;
+
+    // a lost NACK, never repeated: the replay timer recovers
+    for (int c = 0; c < 4; c++) begin
+      source_length_max[c] = 1024;
+      source_enable[c] = 1;
+      far_nack_repeat[c] = 60000;
+      far_hold_to_codeword[c] = 1;
+    end
+    wait_cycles(1500);
+    for (int c = 0; c < 4; c++) begin
+      far_flag_set_kind[c] = SET_NACK;
+      far_flag_set_count[c] = 1;
+      far_mark_frames[c] = 1;
+    end
+    wait_cycles(5000);
+    for (int c = 0; c < 4; c++) begin
+      if (far_flag_set_count[c] != 0) fail($sformatf("channel %0d: the NACK to be lost was never sent", c));
+      read_register(stat_address(c, 7), timeouts[c]);
+      if (timeouts[c] == 0) fail($sformatf("channel %0d: no replay time-out after the NACK was lost", c));
+    end
+
+    // the last ACKs lost
+    for (int c = 0; c < 4; c++) source_enable[c] = 0;
+    start = now;
+    do begin
+      wait_cycles(4);
+      done = 1;
+      for (int c = 0; c < 4; c++) if (source_busy[c] || frames_expected(0, c) != 0) done = 0;
+    end while (!done && now - start < 6000);
+    for (int c = 0; c < 4; c++) begin
+      if (far_pending_ack[c] == 0) fail($sformatf("channel %0d: no ACK left to lose", c));
+      far_flag_set_kind[c] = SET_ACK;
+      far_flag_set_count[c] = 1000;
+    end
+    start = now;
+    do begin
+      wait_cycles(4);
+      done = 1;
+      for (int c = 0; c < 4; c++) if (far_pending_ack[c] != 0) done = 0;
+    end while (!done && now - start < 3000);
+    for (int c = 0; c < 4; c++) far_flag_set_count[c] = 0;
+
+    // the replay timer resends what the lost ACKs covered and the far end acknowledges the duplicates
+    wait_cycles(2500);
+    wait_quiet(8000);
+    expect_rest(1200);
+    for (int c = 0; c < 4; c++) begin
+      read_register(stat_address(c, 7), value);
+      if (value <= timeouts[c]) fail($sformatf("channel %0d: no replay time-out after the last ACKs were lost", c));
+    end
+
+    // a flagged ACK whose sequence reads ahead is ignored
+    for (int c = 0; c < 4; c++) begin
+      far_nack_repeat[c] = 717;
+      source_enable[c] = 1;
+    end
+    wait_cycles(1000);
+    for (int c = 0; c < 4; c++) begin
+      far_mark_frames[c] = 1;
+      far_bad_ack[c] = 1;
+    end
+    wait_cycles(4000);
+    for (int c = 0; c < 4; c++) begin
+      if (far_bad_ack[c]) fail($sformatf("channel %0d: the flagged ACK was never sent", c));
+      source_enable[c] = 0;
+    end
+    wait_quiet(10000);
+
+    // a maximum frame with its fifth codeword flagged, ACK_COALESCE at 1
+    write_register(ADDRESS_ACK_COALESCE, 1);
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      for (int c = 0; c < 4; c++) begin
+        far_length_mode[c] = 0;
+        far_length_min[c] = 4096;
+        far_flag_frame_codeword[c] = 5;
+        far_frame_limit[c] = 1;
+        far_source_enable[c] = 1;
+      end
+      wait_quiet(6000);
+      for (int c = 0; c < 4; c++)
+        if (far_flag_frame_codeword[c] != 0) fail($sformatf("channel %0d: the maximum frame was not flagged", c));
+    end
+    write_register(ADDRESS_ACK_COALESCE, 4);
+    stop_traffic();
+    wait_quiet(6000);
+    check_statistics();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 60000;
+    for (int c = 0; c < 4; c++) begin
+      source_length_max[c] = 2048;
+      far_length_max[c] = 2048;
+      source_enable[c] = 1;
+      far_source_enable[c] = 1;
+      sink_ready_mode[c] = 2;
+      sink_ready_permille[c] = 950;
+    end
+    wait_cycles(3000);
+
+    // an AXI read in flight when the core reset is asserted
+    fork
+      axi_read(stat_address(0, 9), data, response);
+      begin
+        wait (s_axi_arvalid);
+        @(negedge core_clk);
+        #0.002;
+        core_rst_n = 0;
+        for (int c = 0; c < 4; c++) clear_counts(c);
+      end
+    join
+    if (response !== OKAY) fail($sformatf("read in flight across the core reset answered %0d", response));
+
+    // the AXI domain keeps answering, statistics read 0
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
+      expect_register(status_address(c), 0);
+    end
+    expect_register(ADDRESS_ACK_DELAY, 64);
+    write_register(ADDRESS_ACK_DELAY, 80);
+    expect_register(ADDRESS_ACK_DELAY, 80);
+    write_register(ADDRESS_ACK_DELAY, 64);
+
+    // release with an access in the first cycle after it
+    axi_tick();
+    #0.002;
+    core_rst_n = 1;
+    axi_read(status_address(0), data, response, 1);
+    if (response !== OKAY || data !== 0) fail($sformatf("STATUS[0] right after the core reset reads %h, response %0d", data, response));
+    wait_links_up(4000);
+    wait_cycles(3000);
+
+    // a second, short reset: a new tag
+    core_reset(12);
+    wait_links_up(4000);
+    wait_cycles(2000);
+    stop_traffic();
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_quiet(20000);
+    expect_rest(1200);
+    check_statistics();
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int ticks;
+    watchdog_cycles = 40000;
+    write_register(ADDRESS_ACK_COALESCE, 3);
+    write_register(ADDRESS_ACK_DELAY, 100);
+    write_register(ADDRESS_PAUSE_REFRESH, 6000);
+    write_register(ADDRESS_INIT_INTERVAL, 300);
+    write_register(ADDRESS_XOFF + 12, 30);
+    write_register(ADDRESS_XON + 12, 10);
+    expect_register(ADDRESS_ACK_COALESCE, 3);
+    expect_register(ADDRESS_XON + 12, 10);
+    for (int c = 0; c < 4; c++) begin
+      source_length_max[c] = 2048;
+      far_length_max[c] = 2048;
+      source_enable[c] = 1;
+      far_source_enable[c] = 1;
+    end
+    wait_cycles(2000);
+
+    axi_tick();
+    #0.002;
+    axi_rst_n = 0;
+    ticks = axi_ticks;
+    wait_cycles(16);
+    if (axi_ticks - ticks < 6) fail("axi_clk_out stops in AXI reset");
+
+    // release with an access in the first cycle after it
+    axi_tick();
+    #0.002;
+    axi_rst_n = 1;
+    axi_read(ADDRESS_ACK_DELAY, data, response, 1);
+    if (response !== OKAY || data !== 64) fail($sformatf("ACK_DELAY right after the AXI reset reads %h, response %0d", data, response));
+    for (int i = 0; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
+    wait_cycles(2000);
+    stop_traffic();
+    wait_quiet(20000);
+    expect_rest(1200);
+    check_statistics();
+  endtask
+
+  task automatic test_pause();
+    int candidates;
+    int other_before [4];
+    logic [31:0] candidate_id [4];
+    bit candidate [4];
+    longint start;
+    logic [127:0] times;
+    watchdog_cycles = 40000;
+    for (int c = 0; c < 4; c++) begin
+      source_prio_mask[c] = 8'b0100_0100;
+      source_length_min[c] = 320;
+      source_length_max[c] = 1280;
+      source_pause_grace[c] = 16;
+      source_enable[c] = 1;
+    end
+    candidates = 0;
+    for (int event_index = 0; event_index < 4; event_index++) begin
+      wait_cycles(random_range(0, 300, 600));
+      times = '0;
+      times[16*2 +: 16] = 300;
+      for (int c = 0; c < 4; c++) begin
+        pause_rise[c][2] = -1;
+        pause_fall[c][2] = -1;
+        pfc_in_time[c] = -1;
+        far_pfc_enable[c] = 8'b0000_0100;
+        far_pfc_times[c] = times;
+        far_pfc_request[c] = 1;
+      end
+      start = now;
+      while (pause_rise[0][2] < 0 && now - start < 200) wait_cycles(1);
+      wait_cycles(17);
+      for (int c = 0; c < 4; c++) begin
+        candidate[c] = source_busy[c] && source_active_prio[c] == 2;
+        candidate_id[c] = source_active_id[c];
+        other_before[c] = prio_frames_sent[c][6];
+      end
+      start = now;
+      while (now - start < 1200) begin
+        wait_cycles(4);
+        for (int c = 0; c < 4; c++)
+          if (candidate[c] && pause_fall[c][2] >= 0) begin
+            if (source_busy[c] && source_active_id[c] == candidate_id[c])
+              fail($sformatf("host_tx%0d: frame %0d presented before the pause is held until the pause ends", c, candidate_id[c]));
+            candidates++;
+            candidate[c] = 0;
+          end
+      end
+      for (int c = 0; c < 4; c++) begin
+        check_pause_span(c, 2, pfc_in_time[c], 300);
+        if (prio_frames_sent[c][6] - other_before[c] < 3)
+          fail($sformatf("host_tx%0d: %0d priority 6 frames taken while priority 2 was paused", c, prio_frames_sent[c][6] - other_before[c]));
+      end
+    end
+    if (candidates == 0) fail("no frame of the paused priority was presented before the pause took effect");
+
+    // a pause ended early by a pause time of 0
+    times = '0;
+    times[16*6 +: 16] = 3000;
+    for (int c = 0; c < 4; c++) begin
+      other_before[c] = prio_frames_sent[c][2];
+      pause_rise[c][6] = -1;
+      pause_fall[c][6] = -1;
+      far_pfc_enable[c] = 8'b0100_0000;
+      far_pfc_times[c] = times;
+      far_pfc_request[c] = 1;
+    end
+    wait_cycles(400);
+    for (int c = 0; c < 4; c++) begin
+      if (pause_rise[c][6] < 0) fail($sformatf("host_tx%0d_pause[6] does not rise", c));
+      far_pfc_times[c] = '0;
+      far_pfc_request[c] = 1;
+      pfc_in_time[c] = -1;
+    end
+    wait_cycles(200);
+    for (int c = 0; c < 4; c++) begin
+      if (pause_fall[c][6] < 0 || pfc_in_time[c] < 0 || pause_fall[c][6] - pfc_in_time[c] > 40)
+        fail($sformatf("host_tx%0d_pause[6] does not fall after a pause time of 0", c));
+      if (prio_frames_sent[c][2] - other_before[c] < 1)
+        fail($sformatf("host_tx%0d: priority 2 does not flow while priority 6 is paused", c));
+    end
+    stop_traffic();
+    wait_quiet(10000);
+    check_statistics();
+  endtask
+
+  task automatic test_drop_race();
+    watchdog_cycles = 80000;
+    for (int c = 0; c < 4; c++) begin
+      far_prio_mask[c] = 8'b0000_1000;
+      far_length_min[c] = 96;
+      far_length_max[c] = 1280;
+      far_flag_out_permille[c] = 60;
+      far_scramble[c] = 1;
+      far_source_enable[c] = 1;
+      sink_ready_mode[c] = 2;
+      sink_ready_permille[c] = 300;
+      source_length_max[c] = 1024;
+      source_enable[c] = 1;
+    end
+    wait_cycles(10000);
+    stop_traffic();
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    wait_quiet(30000);
+    expect_rest(1200);
+    check_statistics();
+    leak_check();
+  endtask
+
+  // a read and a write taken in one cycle at one address
+  task automatic same_cycle_access(logic [11:0] address, logic [31:0] value, logic [31:0] old_value);
+    longint read_taken;
+    longint write_taken;
+    int waited;
+    read_taken = -1;
+    write_taken = -1;
+    waited = 0;
+    axi_tick();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1;
+    s_axi_bready = 0;
+    #0.001;
+    while (read_taken < 0 || write_taken < 0) begin
+      if (s_axi_arvalid && s_axi_arready) read_taken = now;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wready) write_taken = now;
+      axi_tick();
+      if (read_taken >= 0) s_axi_arvalid = 0;
+      if (write_taken >= 0) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+      #0.001;
+      if (++waited > 50) begin
+        fail("read and write at one address are not taken");
+        s_axi_arvalid = 0;
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        break;
+      end
+    end
+    if (read_taken != write_taken) fail($sformatf("a read and a write presented together are taken %0d cycles apart", write_taken - read_taken));
+    waited = 0;
+    while (!(s_axi_rvalid && s_axi_bvalid) && waited < 50) begin
+      axi_tick();
+      #0.001;
+      waited++;
+    end
+    if (s_axi_rdata !== old_value) fail($sformatf("read taken with a write to %h returns %h, expected the old value %h", address, s_axi_rdata, old_value));
+    if (s_axi_rresp !== OKAY || s_axi_bresp !== OKAY) fail("read and write at one address not answered OKAY");
+    s_axi_rready = 1;
+    s_axi_bready = 1;
+    axi_tick();
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+    expect_register(address, value);
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [14];
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [31:0] stats [10];
+    watchdog_cycles = 40000;
+
+    // reset values
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_REPLAY_DEPTH, REPLAY_DEPTH_VALUE);
+    for (int i = 0; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
+      expect_register(status_address(c), 1);
+    end
+
+    // widths and byte strobes
+    for (int i = 0; i < RW_COUNT; i++) begin
+      write_register(rw_address[i], 32'hFFFF_FFFF);
+      expect_register(rw_address[i], rw_mask[i]);
+      write_register(rw_address[i], 0);
+      expect_register(rw_address[i], 0);
+      axi_write(rw_address[i], 32'hA5C3_5A3C, 4'b0101, response);
+      if (response != OKAY) fail("strobed write not answered OKAY");
+      expect_register(rw_address[i], 32'h00C3_003C & rw_mask[i]);
+      axi_write(rw_address[i], 32'h9966_1188, 4'b1010, response);
+      expect_register(rw_address[i], 32'h99C3_113C & rw_mask[i]);
+      axi_write(rw_address[i], 32'h0000_0000, 4'b0000, response);
+      expect_register(rw_address[i], 32'h99C3_113C & rw_mask[i]);
+      write_register(rw_address[i], rw_default[i]);
+      expect_register(rw_address[i], rw_default[i]);
+    end
+
+    // unmapped and read-only addresses
+    unmapped = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h03C, 12'h080, 12'h0FC, 12'h128, 12'h138, 12'h168,
+                 12'h200, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 0, SLVERR);
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== SLVERR) fail($sformatf("write to unmapped %h answered %0d", unmapped[i], response));
+      expect_register(unmapped[i], 0, SLVERR);
+    end
+    axi_write(ADDRESS_ID, 0, 4'hF, response);
+    if (response !== SLVERR) fail($sformatf("write to ID answered %0d", response));
+    axi_write(ADDRESS_REPLAY_DEPTH, 0, 4'hF, response);
+    if (response !== SLVERR) fail($sformatf("write to REPLAY_DEPTH answered %0d", response));
+    axi_write(stat_address(1, 3), 32'h1234, 4'hF, response);
+    if (response !== SLVERR) fail($sformatf("write to a statistics counter answered %0d", response));
+    axi_write(status_address(2), 0, 4'hF, response);
+    if (response !== SLVERR) fail($sformatf("write to STATUS answered %0d", response));
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_REPLAY_DEPTH, REPLAY_DEPTH_VALUE);
+    expect_register(stat_address(1, 3), 0);
+    expect_register(status_address(2), 1);
+    for (int i = 0; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
+
+    // the two low address bits are ignored
+    expect_register(ADDRESS_ACK_COALESCE | 12'h3, 4);
+    write_register(ADDRESS_ACK_DELAY | 12'h2, 99);
+    expect_register(ADDRESS_ACK_DELAY, 99);
+    write_register(ADDRESS_ACK_DELAY, 64);
+
+    same_cycle_access(ADDRESS_ACK_DELAY, 200, 64);
+    same_cycle_access(ADDRESS_XOFF + 20, 31, 24);
+    write_register(ADDRESS_ACK_DELAY, 64);
+    write_register(ADDRESS_XOFF + 20, 24);
+
+    // counted events on channel 0
+    source_length_mode[0] = 0;
+    source_length_min[0] = 160;
+    source_last_error_permille[0] = 100;
+    source_frame_limit[0] = 10;
+    source_enable[0] = 1;
+    far_mark_frames[0] = 1;
+    wait_quiet(6000);
+    source_enable[0] = 0;
+    far_hold_to_codeword[0] = 1;
+    far_length_mode[0] = 0;
+    far_length_min[0] = 256;
+    far_source_enable[0] = 1;
+    far_frame_limit[0] = 1;
+    wait_quiet(3000);
+    far_flag_set_kind[0] = 0;
+    far_flag_set_count[0] = 1;
+    far_frame_limit[0] = 1;
+    wait_quiet(4000);
+    far_duplicate[0] = 1;
+    wait_cycles(400);
+    far_out_of_range[0] = 1;
+    wait_cycles(200);
+    far_out_of_range[0] = 1;
+    wait_cycles(200);
+    wait_quiet(3000);
+    for (int k = 0; k < 10; k++) read_register(stat_address(0, k), stats[k]);
+    if (stats[0] != 1) fail($sformatf("NACK_SENT[0] reads %0d, expected 1", stats[0]));
+    if (stats[1] != 1) fail($sformatf("NACK_RECEIVED[0] reads %0d, expected 1", stats[1]));
+    if (stats[2] == 0 || stats[3] == 0) fail("FRAMES_REPLAYED[0] or BEATS_REPLAYED[0] reads 0 after a NACK");
+    if (stats[4] != 1) fail($sformatf("UNCORR_CODEWORDS[0] reads %0d, expected 1", stats[4]));
+    if (stats[5] != 2) fail($sformatf("FRAMES_DROPPED[0] reads %0d, expected 2 (one marked, one duplicate)", stats[5]));
+    if (stats[6] != 2) fail($sformatf("ACKNACK_IGNORED[0] reads %0d, expected 2", stats[6]));
+    if (stats[7] != 0) fail($sformatf("REPLAY_TIMEOUTS[0] reads %0d, expected 0", stats[7]));
+    if (stats[9] != 10) fail($sformatf("FRAMES_SENT[0] reads %0d, expected 10", stats[9]));
+    check_statistics();
+    for (int c = 1; c < 4; c++)
+      for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
+  endtask
+
+  task automatic test_init_race();
+    longint start;
+    bit quiet;
+    watchdog_cycles = 60000;
+    for (int c = 0; c < 4; c++) begin
+      source_length_max[c] = 1024;
+      far_length_max[c] = 1024;
+      source_enable[c] = 1;
+      far_source_enable[c] = 1;
+    end
+    wait_cycles(2000);
+    for (int round = 0; round < 2; round++) begin
+      // the far end loses no acknowledged state in its reset: let its ACKs reach the block first
+      for (int c = 0; c < 4; c++) source_enable[c] = 0;
+      start = now;
+      do begin
+        wait_cycles(4);
+        quiet = 1;
+        for (int c = 0; c < 4; c++)
+          if (source_busy[c] || frames_expected(0, c) != 0 || far_pending_ack[c] != 0 || !far_rx_idle[c]) quiet = 0;
+      end while (!quiet && now - start < 6000);
+      if (!quiet)
+        for (int c = 0; c < 4; c++)
+          fail($sformatf("channel %0d: the far end does not quiesce before its reset (source busy %0d, %0d frames missing, %0d acks pending, receiver idle %0d)",
+                         c, source_busy[c], frames_expected(0, c), far_pending_ack[c], far_rx_idle[c]));
+
+      // flag the block's first answers; the flags start with the next codeword
+      for (int c = 0; c < 4; c++) begin
+        far_init_interval[c] = round == 0 ? 100 : 30;
+        far_flag_in_kind[c] = SET_INIT_ANSWER;
+        far_flag_in_count[c] = round == 0 ? 2 : 1;
+      end
+      wait_cycles(30);
+      for (int c = 0; c < 4; c++) far_reset[c] = 1;
+      wait_cycles(5);
+      for (int c = 0; c < 4; c++) source_enable[c] = 1;
+      wait_links_up(4000);
+      wait_cycles(600);
+      for (int c = 0; c < 4; c++) far_repeat_request[c] = 1;
+      wait_cycles(300);
+      for (int c = 0; c < 4; c++) far_stray_answer[c] = 1;
+      wait_cycles(1500);
+    end
+    stop_traffic();
+    wait_quiet(20000);
+    expect_rest(1200);
+    for (int c = 0; c < 4; c++)
+      if (request_tags[c].size() != 0) fail($sformatf("channel %0d: %0d INIT requests never answered", c, request_tags[c].size()));
+    check_statistics();
+  endtask
+
+  function automatic void clear_state();
+    errors = 0;
+    throughput_window = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 2; d++) begin
+        next_id[d][c] = 0;
+        frames_lost[d][c] = 0;
+        frames_delivered[d][c] = 0;
+      end
+      source_frames_taken[c] = 0;
+      source_last_errors[c] = 0;
+      source_busy[c] = 0;
+      source_active_prio[c] = -1;
+      source_active_id[c] = '0;
+      far_bad_ack[c] = 0;
+      far_stray_answer[c] = 0;
+      far_out_of_range[c] = 0;
+      far_duplicate[c] = 0;
+      far_reset[c] = 0;
+      far_pfc_request[c] = 0;
+      far_probe_nack[c] = 0;
+      far_repeat_request[c] = 0;
+      far_link_up[c] = 0;
+      far_outstanding[c] = 0;
+      far_pending_ack[c] = 0;
+      far_rx_idle[c] = 1;
+      far_acknacks_out_of_range[c] = 0;
+      far_paused[c] = '0;
+      monitor_tag_seen[c] = 0;
+      monitor_frames_new[c] = 0;
+      monitor_frames_replayed[c] = 0;
+      monitor_nacks[c] = 0;
+      busy_beats[c] = 0;
+      loop_longest[c] = 0;
+      loop_total[c] = 0;
+      loop_count[c] = 0;
+      window_cycles[c] = 0;
+      for (int p = 0; p < 8; p++) prio_frames_sent[c][p] = 0;
+      clear_counts(c);
+    end
+  endfunction
+
+  initial begin
+    now = 0;
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    for (int i = 0; i < 16; i++) random_state[i] = mix(32'(seed) * 32'd16 + 32'(i) + 32'd1) | 32'd1;
+    clear_state();
+    set_defaults();
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    wait_cycles(10);
+
+    // the registers run releases both resets together, the others release the AXI reset later
+    #0.002;
+    core_rst_n = 1;
+    if (test_name == "registers") axi_rst_n = 1;
+    wait_cycles(8);
+    axi_rst_n = 1;
+    wait_links_up(3000);
+    case (test_name)
+      "workload": test_workload();
+      "nack": test_nack();
+      "xoff": test_xoff();
+      "mixed": test_mixed();
+      "hold_host_rx": test_hold_host_rx();
+      "lost_acknack": test_lost_acknack();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "pause": test_pause();
+      "drop_race": test_drop_race();
+      "registers": test_registers();
+      "init_race": test_init_race();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
