@@ -467,7 +467,11 @@ clock divider's reset domain, so it changes at every core reset and starts
 again from 0 only after both resets have been asserted together.
 
 * A received INIT request(r, t) is always answered with an INIT answer
-  carrying this side's tail and the tag t. Unless t equals the applied tag
+  carrying this side's tail and the tag t. While an answer waits to be sent
+  (behind a frame on the line), a further request replaces its tag with its
+  own, and the one answer then serves every request that arrived while it
+  waited. The requester accepts only an answer with its current tag, so no
+  answer is lost by this. Unless t equals the applied tag
   that this side remembers, the request is also applied: E becomes
   r, the error state ends, a frame in reception is dropped, and the
   transmitter replays from its tail. The applied tag is remembered until a

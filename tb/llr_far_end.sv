@@ -88,6 +88,8 @@ module llr_far_end #(
   longint ack_first_ready = 0;
   bit in_flagged = 0;
   longint first_time_of [4096];
+  logic [11:0] unacked_seq [$];
+  logic [31:0] unacked_id [$];
   int in_flag_seen = 0;
 
   // wires: entries written at cycle t are read at t + delay
@@ -178,6 +180,19 @@ module llr_far_end #(
     start_replay(s);
   endfunction
 
+  // frames accepted here whose acknowledgment has not yet reached the block
+  function automatic void block_released_to(logic [11:0] next_tail);
+    int index;
+    index = -1;
+    foreach (unacked_seq[i])
+      if (index < 0 && unacked_seq[i] == next_tail) index = i;
+    if (index < 0 && unacked_seq.size() > 0 && unacked_seq[$] + 12'd1 == next_tail) index = unacked_seq.size();
+    for (int i = 0; i < index; i++) begin
+      void'(unacked_seq.pop_front());
+      void'(unacked_id.pop_front());
+    end
+  endfunction
+
   function automatic void far_reset_now();
     link_init = 1;
     own_tag = own_tag + 16'h0011;
@@ -201,6 +216,10 @@ module llr_far_end #(
     pfc_pending = 0;
     for (int p = 0; p < 8; p++) pause_timer[p] = 0;
     mark_may_lose(1, CHANNEL);
+    allow_redelivery(0, CHANNEL, unacked_id.size() > 0 ? unacked_id[0] : next_id[0][CHANNEL]);
+    allow_redelivery(1, CHANNEL, next_id[1][CHANNEL]);
+    unacked_seq.delete();
+    unacked_id.delete();
   endfunction
 
   // receiver side
@@ -221,6 +240,7 @@ module llr_far_end #(
     logic [15:0] tag;
     case (classify(data))
       KIND_FRAME: begin
+        applied_any = 0;
         rx_in_frame = 1;
         rx_seq = data[19:8];
         rx_prio = data[22:20];
@@ -253,6 +273,7 @@ module llr_far_end #(
         kind = data[11:8];
         seq = data[23:12];
         tag = data[39:24];
+        if (kind == SET_ACK || kind == SET_NACK || kind == SET_PFC) applied_any = 0;
         case (kind)
           SET_ACK: block_ack(seq);
           SET_NACK: block_nack(seq);
@@ -296,7 +317,9 @@ module llr_far_end #(
     if (rx_class != 0) return;
     if (rx_marked) return;
     if (!rx_intact) fail($sformatf("%s: frame seq %0d (id %0d) accepted with wrong data", who(), rx_seq, rx_id));
-    frame_arrived(0, CHANNEL, 0, rx_id, rx_prio, rx_length, who());
+    frame_arrived(0, CHANNEL, 0, rx_id, rx_seq, rx_prio, rx_length, who());
+    unacked_seq.push_back(rx_seq);
+    unacked_id.push_back(rx_id);
     expected_seq++;
     error_state = 0;
     first_time_of[rx_seq] = rx_first_time;
@@ -400,6 +423,10 @@ module llr_far_end #(
       for (int i = 0; i < 4096; i++) frame_clean[i] = 0;
       mark_may_lose(0, CHANNEL);
       mark_may_lose(1, CHANNEL);
+      allow_redelivery(0, CHANNEL, next_id[0][CHANNEL]);
+      allow_redelivery(1, CHANNEL, tail != head ? frame_id[tail] : next_id[1][CHANNEL]);
+      unacked_seq.delete();
+      unacked_id.delete();
     end
     if (core_rst_n && block_in_reset) begin
       block_in_reset = 0;
@@ -527,7 +554,7 @@ module llr_far_end #(
         end
       end else if (far_hold_to_codeword[CHANNEL] && !cw_start) begin
         beat_data = idle_beat();
-      end else if (far_bad_ack[CHANNEL] && cw_start) begin
+      end else if (far_bad_ack[CHANNEL] && cw_start && !link_init) begin
         // a corrupted ACK that still reads well formed, in a flagged codeword
         far_bad_ack[CHANNEL] = 0;
         bad_seq = rx_highest_seq;
@@ -536,16 +563,12 @@ module llr_far_end #(
       end else if (link_init && now >= next_request_time) begin
         beat_data = set_beat(SET_INIT_REQUEST, head, own_tag, '0, '0);
         next_request_time = now + far_init_interval[CHANNEL];
-      end else if (far_repeat_request[CHANNEL] && !link_init) begin
-        // a late copy of the request that opened this link
-        far_repeat_request[CHANNEL] = 0;
-        beat_data = set_beat(SET_INIT_REQUEST, '0, own_tag, '0, '0);
       end else if (answer_tags.size() > 0) begin
         beat_data = set_beat(SET_INIT_ANSWER, tail, answer_tags.pop_front(), '0, '0);
       end else if (far_stray_answer[CHANNEL]) begin
         far_stray_answer[CHANNEL] = 0;
         beat_data = set_beat(SET_INIT_ANSWER, tail, 16'(random_word(STREAM)), '0, '0);
-      end else if (pfc_pending) begin
+      end else if (pfc_pending && !link_init) begin
         pfc_pending = 0;
         beat_data = set_beat(SET_PFC, '0, '0, pfc_enable, pfc_times);
       end else if (far_out_of_range[CHANNEL] && !link_init) begin
@@ -659,11 +682,15 @@ module llr_far_end #(
         end
       end else if (!flagged && listening && classify(beat) == KIND_SET) begin
         case (int'(beat[11:8]))
-          SET_ACK: far_acknacks_in[CHANNEL]++;
+          SET_ACK: begin
+            far_acknacks_in[CHANNEL]++;
+            if (!block_deaf) block_released_to(beat[23:12] + 12'd1);
+          end
           SET_PFC: pfc_in_time[CHANNEL] = now;
           SET_NACK: begin
             far_acknacks_in[CHANNEL]++;
             far_nacks_in[CHANNEL]++;
+            if (!block_deaf) block_released_to(beat[23:12]);
             if (far_probe_nack[CHANNEL]) begin
               far_probe_nack[CHANNEL] = 0;
               nack_probe_time[CHANNEL] = now;

@@ -19,6 +19,7 @@ module llr_host_sink #(
   int length = 0;
   logic [2:0] prio = '0;
   logic [31:0] id = '0;
+  logic [11:0] seq = '0;
   bit intact = 1;
   bit in_reset = 0;
   longint reset_start = 0;
@@ -57,6 +58,7 @@ module llr_host_sink #(
         intact = 1;
         prio = host_rx_prio;
         id = data[95:64];
+        seq = data[19:8];
         length = int'(data[36:24]);
         beats = beats_of(length);
         if (classify(data) != KIND_FRAME)
@@ -74,7 +76,7 @@ module llr_host_sink #(
         fail($sformatf("host_rx%0d: last is %0d on beat %0d of %0d (frame %0d)", CHANNEL, host_rx_last, beat, beats, id));
       if (beat == beats - 1) begin
         if (!intact) fail($sformatf("host_rx%0d: frame %0d payload differs from what was sent", CHANNEL, id));
-        frame_arrived(1, CHANNEL, prio, id, prio, length, $sformatf("host_rx%0d", CHANNEL));
+        frame_arrived(1, CHANNEL, prio, id, seq, prio, length, $sformatf("host_rx%0d", CHANNEL));
         active = 0;
       end else begin
         beat++;

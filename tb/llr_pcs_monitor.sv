@@ -143,8 +143,11 @@ module llr_pcs_monitor #(
                   if (verbose) $display("cycle %0d: pcs_tx%0d INIT answer tag %h, %0d requests waiting", now, CHANNEL, data[39:24], request_tags[CHANNEL].size());
                   if (request_tags[CHANNEL].size() == 0)
                     fail($sformatf("%s: INIT answer (tag %h) to no request", who(), data[39:24]));
-                  else if (request_tags[CHANNEL].pop_front() != data[39:24])
-                    fail($sformatf("%s: INIT answer tag %h out of turn", who(), data[39:24]));
+                  else if (request_tags[CHANNEL][0] != data[39:24])
+                    fail($sformatf("%s: INIT answer tag %h out of turn, the oldest request waiting has tag %h", who(),
+                                   data[39:24], request_tags[CHANNEL].pop_front()));
+                  else
+                    void'(request_tags[CHANNEL].pop_front());
                 end
                 SET_PFC: begin
                   monitor_pfc[CHANNEL]++;

@@ -371,13 +371,14 @@ module llr_tb;
     if (response != OKAY) fail($sformatf("read of %h answered %0d", address, response));
   endtask
 
-  // AXI port rules, checked where the master samples
+  // AXI port rules, checked before the edge at which the master samples. The check waits a quarter
+  // cycle, because the master drives just after the falling edge and ready follows valid in that time step.
   int axi_reset_ticks = 0;
   int axi_settle = 0;
   int axi_ticks = 0;
   always @(negedge core_clk) begin
     if (axi_clk_out === 1'b0) begin
-      #0.002;
+      #(period_ns / 4.0);
       axi_ticks++;
       if (!axi_rst_n) begin
         axi_reset_ticks++;
@@ -526,9 +527,13 @@ module llr_tb;
   endtask
 
   task automatic finish_run();
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       if (frames_lost[0][c] + frames_lost[1][c] > 0)
         $display("channel %0d: %0d frames lost in resets (to the far end), %0d (to the host)", c, frames_lost[0][c], frames_lost[1][c]);
+      if (frames_redelivered[0][c] + frames_redelivered[1][c] > 0)
+        $display("channel %0d: %0d frames delivered again after a reset (to the far end), %0d (to the host)", c,
+                 frames_redelivered[0][c], frames_redelivered[1][c]);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -976,7 +981,12 @@ module llr_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0] response;
+    int redelivered;
     watchdog_cycles = 60000;
+
+    // slow ACKs, so that frames already delivered to the host are unacknowledged at the resets
+    write_register(ADDRESS_ACK_COALESCE, 16);
+    write_register(ADDRESS_ACK_DELAY, 400);
     for (int c = 0; c < 4; c++) begin
       source_length_max[c] = 2048;
       far_length_max[c] = 2048;
@@ -1005,10 +1015,10 @@ module llr_tb;
       for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
       expect_register(status_address(c), 0);
     end
-    expect_register(ADDRESS_ACK_DELAY, 64);
+    expect_register(ADDRESS_ACK_DELAY, 400);
     write_register(ADDRESS_ACK_DELAY, 80);
     expect_register(ADDRESS_ACK_DELAY, 80);
-    write_register(ADDRESS_ACK_DELAY, 64);
+    write_register(ADDRESS_ACK_DELAY, 400);
 
     // release with an access in the first cycle after it
     axi_tick();
@@ -1028,6 +1038,9 @@ module llr_tb;
     wait_quiet(20000);
     expect_rest(1200);
     check_statistics();
+    redelivered = 0;
+    for (int c = 0; c < 4; c++) redelivered += frames_redelivered[1][c];
+    if (redelivered == 0) fail("no frame delivered to the host before a core reset is delivered again after it");
   endtask
 
   task automatic test_axi_reset();
@@ -1320,6 +1333,11 @@ module llr_tb;
     far_flag_set_count[0] = 1;
     far_frame_limit[0] = 1;
     wait_quiet(4000);
+    far_length_min[0] = 4096;
+    far_flag_frame_codeword[0] = 2;
+    far_frame_limit[0] = 1;
+    wait_quiet(6000);
+    if (far_flag_frame_codeword[0] != 0) fail("channel 0: the maximum frame was not flagged");
     far_duplicate[0] = 1;
     wait_cycles(400);
     far_out_of_range[0] = 1;
@@ -1328,11 +1346,13 @@ module llr_tb;
     wait_cycles(200);
     wait_quiet(3000);
     for (int k = 0; k < 10; k++) read_register(stat_address(0, k), stats[k]);
-    if (stats[0] != 1) fail($sformatf("NACK_SENT[0] reads %0d, expected 1", stats[0]));
+    if (stats[0] != 2) fail($sformatf("NACK_SENT[0] reads %0d, expected 2", stats[0]));
     if (stats[1] != 1) fail($sformatf("NACK_RECEIVED[0] reads %0d, expected 1", stats[1]));
     if (stats[2] == 0 || stats[3] == 0) fail("FRAMES_REPLAYED[0] or BEATS_REPLAYED[0] reads 0 after a NACK");
-    if (stats[4] != 1) fail($sformatf("UNCORR_CODEWORDS[0] reads %0d, expected 1", stats[4]));
-    if (stats[5] != 2) fail($sformatf("FRAMES_DROPPED[0] reads %0d, expected 2 (one marked, one duplicate)", stats[5]));
+    if (stats[4] != 2) fail($sformatf("UNCORR_CODEWORDS[0] reads %0d, expected 2", stats[4]));
+    if (stats[5] != 2)
+      fail($sformatf("FRAMES_DROPPED[0] reads %0d, expected 2 (one marked after its preamble, one duplicate; the frame with a flagged preamble is not counted)",
+                     stats[5]));
     if (stats[6] != 2) fail($sformatf("ACKNACK_IGNORED[0] reads %0d, expected 2", stats[6]));
     if (stats[7] != 0) fail($sformatf("REPLAY_TIMEOUTS[0] reads %0d, expected 0", stats[7]));
     if (stats[9] != 10) fail($sformatf("FRAMES_SENT[0] reads %0d, expected 10", stats[9]));
@@ -1341,9 +1361,21 @@ module llr_tb;
       for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
   endtask
 
+  // every INIT request that reached the block has been answered
+  task automatic expect_answers();
+    for (int c = 0; c < 4; c++) begin
+      if (request_tags[c].size() != 0)
+        fail($sformatf("channel %0d: %0d INIT requests never answered (oldest tag %h)", c, request_tags[c].size(), request_tags[c][0]));
+      request_tags[c].delete();
+    end
+  endtask
+
   task automatic test_init_race();
     longint start;
     bit quiet;
+    int requests [4];
+    int answers [4];
+    int redelivered;
     watchdog_cycles = 60000;
     for (int c = 0; c < 4; c++) begin
       source_length_max[c] = 1024;
@@ -1352,44 +1384,59 @@ module llr_tb;
       far_source_enable[c] = 1;
     end
     wait_cycles(2000);
-    for (int round = 0; round < 2; round++) begin
-      // the far end loses no acknowledged state in its reset: let its ACKs reach the block first
-      for (int c = 0; c < 4; c++) source_enable[c] = 0;
-      start = now;
-      do begin
-        wait_cycles(4);
-        quiet = 1;
-        for (int c = 0; c < 4; c++)
-          if (source_busy[c] || frames_expected(0, c) != 0 || far_pending_ack[c] != 0 || !far_rx_idle[c]) quiet = 0;
-      end while (!quiet && now - start < 6000);
-      if (!quiet)
-        for (int c = 0; c < 4; c++)
-          fail($sformatf("channel %0d: the far end does not quiesce before its reset (source busy %0d, %0d frames missing, %0d acks pending, receiver idle %0d)",
-                         c, source_busy[c], frames_expected(0, c), far_pending_ack[c], far_rx_idle[c]));
 
-      // flag the block's first answers; the flags start with the next codeword
-      for (int c = 0; c < 4; c++) begin
-        far_init_interval[c] = round == 0 ? 100 : 30;
-        far_flag_in_kind[c] = SET_INIT_ANSWER;
-        far_flag_in_count[c] = round == 0 ? 2 : 1;
-      end
-      wait_cycles(30);
-      for (int c = 0; c < 4; c++) far_reset[c] = 1;
-      wait_cycles(5);
-      for (int c = 0; c < 4; c++) source_enable[c] = 1;
-      wait_links_up(4000);
-      wait_cycles(600);
-      for (int c = 0; c < 4; c++) far_repeat_request[c] = 1;
-      wait_cycles(300);
-      for (int c = 0; c < 4; c++) far_stray_answer[c] = 1;
-      wait_cycles(1500);
+    // quiet far end reset: its ACKs reach the block first
+    for (int c = 0; c < 4; c++) source_enable[c] = 0;
+    start = now;
+    do begin
+      wait_cycles(4);
+      quiet = 1;
+      for (int c = 0; c < 4; c++)
+        if (source_busy[c] || frames_expected(0, c) != 0 || far_pending_ack[c] != 0 || !far_rx_idle[c]) quiet = 0;
+    end while (!quiet && now - start < 6000);
+    if (!quiet)
+      for (int c = 0; c < 4; c++)
+        fail($sformatf("channel %0d: the far end does not quiesce before its reset (source busy %0d, %0d frames missing, %0d acks pending, receiver idle %0d)",
+                       c, source_busy[c], frames_expected(0, c), far_pending_ack[c], far_rx_idle[c]));
+
+    // requests every 30 cycles against a round trip of about 90, and the first two answers flagged,
+    // so that several copies of one request cross the answers
+    for (int c = 0; c < 4; c++) begin
+      far_init_interval[c] = 30;
+      far_flag_in_kind[c] = SET_INIT_ANSWER;
+      far_flag_in_count[c] = 2;
+      requests[c] = far_requests_in[c];
+      answers[c] = monitor_answers[c];
     end
+    wait_cycles(30);
+    for (int c = 0; c < 4; c++) far_reset[c] = 1;
+    wait_cycles(5);
+    for (int c = 0; c < 4; c++) source_enable[c] = 1;
+    wait_links_up(4000);
+    for (int c = 0; c < 4; c++)
+      if (far_requests_in[c] - requests[c] < 4 || monitor_answers[c] - answers[c] < 3)
+        fail($sformatf("channel %0d: %0d copies of the INIT request and %0d answers before the link came up, expected several",
+                       c, far_requests_in[c] - requests[c], monitor_answers[c] - answers[c]));
+    wait_cycles(1500);
+    expect_answers();
+
+    // far end reset in mid-traffic, with a new tag
+    for (int c = 0; c < 4; c++) far_flag_in_count[c] = 1;
+    wait_cycles(30);
+    for (int c = 0; c < 4; c++) far_reset[c] = 1;
+    wait_cycles(5);
+    wait_links_up(4000);
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++) far_stray_answer[c] = 1;
+    wait_cycles(1500);
     stop_traffic();
     wait_quiet(20000);
     expect_rest(1200);
-    for (int c = 0; c < 4; c++)
-      if (request_tags[c].size() != 0) fail($sformatf("channel %0d: %0d INIT requests never answered", c, request_tags[c].size()));
+    expect_answers();
     check_statistics();
+    redelivered = 0;
+    for (int c = 0; c < 4; c++) redelivered += frames_redelivered[0][c];
+    if (redelivered == 0) fail("no frame accepted by the far end before its reset is delivered again after it");
   endtask
 
   function automatic void clear_state();
@@ -1399,6 +1446,11 @@ module llr_tb;
       for (int d = 0; d < 2; d++) begin
         next_id[d][c] = 0;
         frames_lost[d][c] = 0;
+        frames_redelivered[d][c] = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          delivered[d][c][lane].delete();
+          redeliverable[d][c][lane].delete();
+        end
         frames_delivered[d][c] = 0;
       end
       source_frames_taken[c] = 0;
@@ -1413,7 +1465,6 @@ module llr_tb;
       far_reset[c] = 0;
       far_pfc_request[c] = 0;
       far_probe_nack[c] = 0;
-      far_repeat_request[c] = 0;
       far_link_up[c] = 0;
       far_outstanding[c] = 0;
       far_pending_ack[c] = 0;
@@ -1442,6 +1493,10 @@ module llr_tb;
     for (int i = 0; i < 16; i++) random_state[i] = mix(32'(seed) * 32'd16 + 32'(i) + 32'd1) | 32'd1;
     clear_state();
     set_defaults();
+
+    // the line delay cannot change while the line runs
+    if (test_name == "init_race")
+      for (int c = 0; c < 4; c++) far_wire_delay[c] = 40;
     core_rst_n = 0;
     axi_rst_n = 0;
     wait_cycles(10);

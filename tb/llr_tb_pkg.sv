@@ -37,6 +37,12 @@ package llr_tb_pkg;
     logic may_lose;
   } frame_record_t;
 
+  typedef struct packed {
+    logic [31:0] id;
+    logic [11:0] seq;
+    logic [12:0] length;
+  } delivery_t;
+
   // time and verdict
   longint now;
   int errors;
@@ -49,6 +55,11 @@ package llr_tb_pkg;
   // expected frames: direction 0 host to far end (lane 0), 1 far end to host (lane = priority)
   frame_record_t expected [2][4][8][$];
   int frames_lost [2][4];
+  int frames_redelivered [2][4];
+
+  // recent deliveries, and those that may come again after a core reset
+  delivery_t delivered [2][4][8][$];
+  delivery_t redeliverable [2][4][8][$];
   int frames_delivered [2][4];
   int next_id [2][4];
 
@@ -110,7 +121,6 @@ package llr_tb_pkg;
   bit far_reset [4];
   bit far_pfc_request [4];
   bit far_probe_nack [4];
-  bit far_repeat_request [4];
   int far_flag_out_count [4];
   int far_prio_sequence [4][$];
   longint pfc_in_time [4];
@@ -301,15 +311,49 @@ package llr_tb_pkg;
       foreach (expected[direction][channel][lane][i]) expected[direction][channel][lane][i].may_lose = 1;
   endfunction
 
+  // frames delivered from first_id on, not yet acknowledged at a core reset, may be delivered once more
+  function automatic void allow_redelivery(int direction, int channel, logic [31:0] first_id);
+    for (int lane = 0; lane < 8; lane++) begin
+      redeliverable[direction][channel][lane].delete();
+      foreach (delivered[direction][channel][lane][i])
+        if (delivered[direction][channel][lane][i].id >= first_id)
+          redeliverable[direction][channel][lane].push_back(delivered[direction][channel][lane][i]);
+    end
+  endfunction
+
+  // Earlier frames of the lane may be skipped, because an acknowledgment still on the line at
+  // the reset can release them before the replay.
+  function automatic void frame_redelivered(int direction, int channel, int lane, logic [31:0] id,
+                                            logic [11:0] seq, int length, string where);
+    int index;
+    delivery_t first;
+    index = -1;
+    foreach (redeliverable[direction][channel][lane][i])
+      if (index < 0 && redeliverable[direction][channel][lane][i].id == id) index = i;
+    if (index < 0) begin
+      fail($sformatf("%s channel %0d: frame %0d arrived twice or was never sent", where, channel, id));
+      return;
+    end
+    first = redeliverable[direction][channel][lane][index];
+    if (first.seq != seq)
+      fail($sformatf("%s channel %0d: frame %0d delivered again with sequence %0d, first with %0d", where, channel,
+                     id, seq, first.seq));
+    if (first.length != length)
+      fail($sformatf("%s channel %0d: frame %0d delivered again with length %0d, first with %0d", where, channel,
+                     id, length, first.length));
+    for (int i = 0; i <= index; i++) void'(redeliverable[direction][channel][lane].pop_front());
+    frames_redelivered[direction][channel]++;
+  endfunction
+
   // a whole frame arrived: in order, once, as sent
-  function automatic void frame_arrived(int direction, int channel, int lane, logic [31:0] id,
+  function automatic void frame_arrived(int direction, int channel, int lane, logic [31:0] id, logic [11:0] seq,
                                         logic [2:0] prio, int length, string where);
     int index;
     index = -1;
     foreach (expected[direction][channel][lane][i])
       if (index < 0 && expected[direction][channel][lane][i].id == id) index = i;
     if (index < 0) begin
-      fail($sformatf("%s channel %0d: frame %0d arrived twice or was never sent", where, channel, id));
+      frame_redelivered(direction, channel, lane, id, seq, length, where);
       return;
     end
     for (int i = 0; i < index; i++) begin
@@ -327,6 +371,11 @@ package llr_tb_pkg;
                      expected[direction][channel][lane][0].length));
     void'(expected[direction][channel][lane].pop_front());
     frames_delivered[direction][channel]++;
+
+    // a new frame comes after every replayed one of its lane
+    redeliverable[direction][channel][lane].delete();
+    delivered[direction][channel][lane].push_back('{id: id, seq: seq, length: 13'(length)});
+    if (delivered[direction][channel][lane].size() > 512) void'(delivered[direction][channel][lane].pop_front());
   endfunction
 
   function automatic int frames_expected(int direction, int channel);
