@@ -466,20 +466,17 @@ idle beats. The tag is a count of core resets modulo 2^16. It is kept in the
 clock divider's reset domain, so it changes at every core reset and starts
 again from 0 only after both resets have been asserted together.
 
-* A received INIT request(r, t) is always answered with an INIT answer
-  carrying this side's tail and the tag t. While an answer waits to be sent
-  (behind a frame on the line), a further request replaces its tag with its
-  own, and the one answer then serves every request that arrived while it
-  waited. The requester accepts only an answer with its current tag, so no
-  answer is lost by this. Unless t equals the applied tag
-  that this side remembers, the request is also applied: E becomes
-  r, the error state ends, a frame in reception is dropped, and the
-  transmitter replays from its tail. The applied tag is remembered until a
-  frame preamble, ACK, NACK or PFC beat that is not flagged arrives after it,
-  and none is remembered after a core reset.
-  The far end sends none of these while in link initialization, and the line
-  keeps its order, so every repeated copy of the request has arrived by then
-  and is answered without being applied.
+* A received INIT request(r, t) is always applied and answered. Applying it
+  sets E to r, ends the error state, cancels a pending ACK and a pending NACK,
+  drops a frame in reception and makes the transmitter replay from its tail.
+  The answer carries this side's tail and the tag t. While an answer waits to
+  be sent (behind a frame on the line), a further request replaces its tag
+  with its own, and the one answer then serves every request that arrived
+  while it waited. The requester accepts only an answer with its current tag,
+  so no answer is lost by this. Repeated copies of one request are harmless,
+  because the far end sends them before any of its frames: each resets E to
+  the same r, and the frames replayed again arrive as duplicates, which are
+  dropped and acknowledged.
 * A received INIT answer(a, t) whose tag equals this side's own request tag,
   while in link initialization, ends it: E becomes a and
   ``host_tx<c>_ready`` may rise. Any other answer is ignored. An answer is
@@ -500,9 +497,10 @@ them. Frames held in the receive buffer at the reset, and frames that the
 host had handed to the reset side but that the far end had not accepted, are
 lost.
 
-A delayed INIT answer from before a reset of both domains together can carry
-a tag equal to the new one, because the count then starts again. The block
-does not tell such an answer apart.
+The tag only matches answers to requests. A delayed INIT answer from before a
+reset of both domains together can carry a tag equal to the new one, because
+the count then starts again, and the block does not tell such an answer
+apart.
 
 ``link_up`` in the channel status register is 1 once link initialization has
 ended.

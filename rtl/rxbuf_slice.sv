@@ -28,6 +28,13 @@ module rxbuf_slice
   input  logic [15:0]  pause_refresh
 );
 
+  // reset tree stage
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // input register
   logic [255:0] beat_data;
   logic         beat_valid;
@@ -43,7 +50,7 @@ module rxbuf_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= rxq_valid;
@@ -82,7 +89,7 @@ module rxbuf_slice
 
   queue_manager u_queue_manager (
     .core_clk            (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .beat_valid          (beat_valid),
     .beat_last           (beat_last),
@@ -111,7 +118,7 @@ module rxbuf_slice
 
   sp_sched u_sp_sched (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .queue_ready       (queue_ready),
     .queue_heads       (queue_heads),
     .successor_pending (successor_pending),
@@ -137,7 +144,7 @@ module rxbuf_slice
 
   pfc_ctrl u_pfc_ctrl (
     .core_clk            (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .occupancy_increment (occupancy_increment),
     .occupancy_decrement (occupancy_decrement),
     .xoff_threshold      (xoff_threshold),
@@ -225,7 +232,7 @@ module rxbuf_slice
   assign leave_slot = read_half || beat_is_last;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slots_valid <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -282,7 +289,7 @@ module rxbuf_slice
 
   // pfc and credit outputs
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pfc_valid <= 1'b0;
       pfc_xoff <= '0;
       pfc_xon <= '0;
