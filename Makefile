@@ -1,0 +1,49 @@
+BUILD ?= build
+THREADS ?= 6
+LEVELS := llr_channel llr_rxbuf llr_top
+PARTITIONS := llr_channel llr_rxbuf
+STAGES := synth floorplan pdn place
+LEVEL_MAKE = $(MAKE) -f flow/lib/level.mk BUILD=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: all ci $(LEVELS) abstracts
+
+all: $(LEVELS)
+
+# stages by level, as make STAGE-LEVEL
+define level_targets
+.PHONY: $(foreach stage,$(STAGES) abstract,$(stage)-$(1)) check-$(1) early-$(1)
+$(foreach stage,$(STAGES) abstract,$(stage)-$(1)):
+	$$(LEVEL_MAKE) LEVEL=$(1) $$(firstword $$(subst -, ,$$@))
+$(1): place-$(1)
+check-$(1): place-$(1)
+	$$(LEVEL_MAKE) LEVEL=$(1) check
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# The top is placed with the partitions' views, written from their placed databases.
+abstracts: abstract-llr_channel abstract-llr_rxbuf
+floorplan-llr_top pdn-llr_top place-llr_top: abstracts
+
+# early sign-off, each run in its own folder
+early-llr_channel early-llr_rxbuf: early-%: place-%
+	signoff run signoff/$*.toml -D build=$(BUILD) --early $(BUILD)/$*/3_place.odb --out $(BUILD)/signoff/$*.early
+early-llr_top: synth-llr_top
+	signoff run signoff/llr_top.toml -D build=$(BUILD) --early $(BUILD)/llr_top/1_synth.v --out $(BUILD)/signoff/llr_top.early
+
+# on the synthesized netlist, where a level is not placed
+early-synth-%: synth-%
+	signoff run signoff/$*.toml -D build=$(BUILD) --early $(BUILD)/$*/1_synth.v --out $(BUILD)/signoff/$*.early_synth
+
+# The floorplan check must reject a database with a rotated macro.
+.PHONY: test-check-floorplan
+test-check-floorplan: place-llr_channel
+	$(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(BUILD))/llr_channel/rotated_macro.odb rotated_macro
+	! $(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(BUILD))/llr_channel/rotated_macro.odb check \
+	  > $(BUILD)/llr_channel/rotated_macro.log 2>&1
+	grep -q "has orientation MX" $(BUILD)/llr_channel/rotated_macro.log
+
+# Continuous integration: the main partition through placement, where the
+# flow stops on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply, then the floorplan check and
+# early sign-off of every level, the buffer partition on its netlist.
+ci: place-llr_channel check-llr_channel test-check-floorplan early-llr_channel early-synth-llr_rxbuf early-llr_top

@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# Sign-off names the mode in SIGNOFF_MODE. The flow runs without it, as func
+# with scan_en free, so that shift paths get hold repair too.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 914 shift 10000} $mode]
+
+# core clock
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test mode
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en and test_mode are static in each mode, 1 in shift and 0 in func
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  # test_mode is held with scan_en for the same reason
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+}
+
+# drivers and loads
+# The timing views are written without a driving cell, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM views are typical only, so they get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# partition budgets
+# Every port is registered at the edge. An output leaves within 35% of the
+# period after the mean clock arrival, and an input leaves 45% before capture.
+set outside [at_mean_arrival core_clk]
+set input_budget [expr {round(0.55 * 914)}]
+set output_budget [expr {round(0.65 * 914)}]
+
+# pcs interface
+set_input_delay {*}$outside -max $input_budget [get_ports pcs_rx_*]
+set_input_delay {*}$outside -min 0 [get_ports pcs_rx_*]
+set_output_delay {*}$outside -max $output_budget [get_ports pcs_tx_*]
+set_output_delay {*}$outside -min 0 [get_ports pcs_tx_*]
+
+# host transmit interface
+set_input_delay {*}$outside -max $input_budget [get_ports {host_tx_data* host_tx_valid host_tx_last host_tx_prio*}]
+set_input_delay {*}$outside -min 0 [get_ports {host_tx_data* host_tx_valid host_tx_last host_tx_prio*}]
+set_output_delay {*}$outside -max $output_budget [get_ports {host_tx_ready host_tx_pause*}]
+set_output_delay {*}$outside -min 0 [get_ports {host_tx_ready host_tx_pause*}]
+
+# buffer partition
+set_output_delay {*}$outside -max $output_budget [get_ports rxq_*]
+set_output_delay {*}$outside -min 0 [get_ports rxq_*]
+set_input_delay {*}$outside -max $input_budget [get_ports {pfc_* credit_*}]
+set_input_delay {*}$outside -min 0 [get_ports {pfc_* credit_*}]
+
+# registers, statistics and reset
+set_input_delay {*}$outside -max $input_budget [get_ports {cfg_* init_tag* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_* init_tag* rst_n}]
+set_output_delay {*}$outside -max $output_budget [get_ports {stat_event* link_up}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_event* link_up}]
+
+# scan
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,101 @@
+# Stage rules for one level, run as: make -f flow/lib/level.mk LEVEL=llr_channel place
+# A stage is redone when the content of its inputs changes. Each stage has a
+# stamp file that lists the checksums of its inputs and its settings; the stamp
+# is rewritten only when that list changes, so make's date test follows content.
+
+LEVEL ?= llr_channel
+BUILD ?= build
+THREADS ?= 6
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export DESIGN := $(LEVEL)
+export OUT := $(abspath $(BUILD))/$(LEVEL)
+export BUILD_ROOT := $(abspath $(BUILD))
+
+include flow/lib/asap7.mk
+include flow/$(LEVEL)/setup.mk
+export THREADS
+export SDC_FILE := constraints/$(LEVEL).sdc
+LOGS := $(OUT)/logs
+
+json = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open("designs/$(LEVEL).json"))$(1)))')
+export SYNTH_FILES := $(call json,["files"])
+
+# views
+export SLOW_LIBS := $(foreach vt,$(PLACE_VT),$(call vt_libs,$(vt),SS))
+export FAST_LIBS := $(foreach vt,$(PLACE_VT),$(call vt_libs,$(vt),FF))
+export TYPICAL_LIBS := $(foreach vt,$(PLACE_VT),$(call vt_libs,$(vt),TT))
+export MACRO_LIBS
+export BLOCK_SLOW_LIBS
+export BLOCK_FAST_LIBS
+export SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt),SS)) $(MACRO_LIBS) $(SYNTH_BLOCK_LIBS)
+export CELL_LEFS := $(foreach vt,$(PLACE_VT),$(call vt_lef,$(vt))) $(MACRO_LEFS)
+
+COMMON_INPUTS := flow/lib/level.mk flow/lib/asap7.mk
+COMMON_SETTINGS := LEVEL THREADS FLOW_HOME
+stage_settings = $(COMMON_SETTINGS) $(filter $(1)_%,$(.VARIABLES))
+
+# $(1) stage, $(2) input files, $(3) setting names
+define write_stamp
+@mkdir -p $(OUT) $(LOGS)
+@{ sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; $(foreach v,$(3),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) } > $(OUT)/$(1).stamp.new
+@if cmp -s $(OUT)/$(1).stamp.new $(OUT)/$(1).stamp; then rm $(OUT)/$(1).stamp.new; \
+ else mv $(OUT)/$(1).stamp.new $(OUT)/$(1).stamp; echo "$(LEVEL) $(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(COMMON_INPUTS) flow/lib/synth.tcl designs/$(LEVEL).json $(SYNTH_FILES) $(SYNTH_LIBS)
+FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILE) $(FLOOR_BLOCK_VIEWS)
+PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
+PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/place.tcl $(SDC_FILE)
+ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+# $(1) script, $(2) log name
+run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+
+.PHONY: synth floorplan pdn place abstract check rotated_macro FORCE
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_1_floorplan.odb
+pdn: $(OUT)/2_2_pdn.odb
+place: $(OUT)/3_place.odb
+abstract: $(OUT)/$(LEVEL).lef
+
+$(OUT)/synth.stamp: FORCE
+	$(call write_stamp,synth,$(SYNTH_INPUTS),$(call stage_settings,SYNTH))
+$(OUT)/floorplan.stamp: FORCE
+	$(call write_stamp,floorplan,$(FLOOR_INPUTS),$(call stage_settings,FLOOR) PLACE_VT)
+$(OUT)/pdn.stamp: FORCE
+	$(call write_stamp,pdn,$(PDN_INPUTS),$(call stage_settings,PDN))
+$(OUT)/place.stamp: FORCE
+	$(call write_stamp,place,$(PLACE_INPUTS),$(call stage_settings,PLACE))
+$(OUT)/abstract.stamp: FORCE
+	$(call write_stamp,abstract,$(ABSTRACT_INPUTS),$(call stage_settings,ABSTRACT))
+
+$(OUT)/1_synth.v: $(OUT)/synth.stamp
+	yosys -q -l $(LOGS)/1_synth.log -c flow/lib/synth.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(OUT)/2_1_floorplan.odb: $(OUT)/floorplan.stamp $(OUT)/1_synth.v
+	$(call run_openroad,flow/$(LEVEL)/floorplan.tcl,2_1_floorplan)
+
+$(OUT)/2_2_pdn.odb: $(OUT)/pdn.stamp $(OUT)/2_1_floorplan.odb
+	$(call run_openroad,flow/$(LEVEL)/pdn.tcl,2_2_pdn)
+
+$(OUT)/3_place.odb: $(OUT)/place.stamp $(OUT)/2_2_pdn.odb
+	$(call run_openroad,flow/lib/place.tcl,3_place)
+
+$(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/3_place.odb
+	VIEW_CORNER=fast $(call run_openroad,flow/lib/abstract.tcl,4_abstract_fast)
+	VIEW_CORNER=typical $(call run_openroad,flow/lib/abstract.tcl,4_abstract_typical)
+	VIEW_CORNER=slow $(call run_openroad,flow/lib/abstract.tcl,4_abstract_slow)
+
+CHECK_DATABASE ?= $(OUT)/3_place.odb
+export CHECK_DATABASE
+check:
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# a bad input for the check's own test
+rotated_macro:
+	$(OPENROAD) tests/cases/rotated_macro.tcl

@@ -1,0 +1,37 @@
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# synthesis
+export SYNTH_VT := RVT
+export SYNTH_CLOCK_PS := 914
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+export SYNTH_BLACKBOXES :=
+export SYNTH_BLACKBOX_PARAMETERS :=
+
+# floorplan
+export FLOOR_UTILIZATION := 53
+export FLOOR_CORE_WIDTH := 107.028
+export FLOOR_CORE_MARGIN := 1.08
+export FLOOR_MACRO_HALO := 1.5
+export FLOOR_NORTH_BAND := 12
+export FLOOR_SOUTH_BAND := 8.64
+export FLOOR_ROW_GAP := 6
+export FLOOR_CONTROL_SHARE := 18
+export FLOOR_PIN_VERTICAL := M5
+export FLOOR_PIN_HORIZONTAL := M4
+export FLOOR_PIN_LENGTH := 0.192
+export FLOOR_TAP_DISTANCE := 25
+
+# power grid
+export PDN_STRAP_PITCH := 5.4
+
+# placement
+export PLACE_VT := RVT LVT SLVT
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_DENSITY := 0.60
+export PLACE_SLVT_LIMIT := 28
+export PLACE_MAX_UTILIZATION := 70
+export PLACE_REPAIR_TIMING := 1
+export PLACE_LAYERS := M2-M5
+export PLACE_CLOCK_LAYERS := M4-M5

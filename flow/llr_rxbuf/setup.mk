@@ -1,0 +1,40 @@
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+
+# synthesis
+export SYNTH_VT := RVT
+export SYNTH_CLOCK_PS := 914
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+export SYNTH_BLACKBOXES :=
+export SYNTH_BLACKBOX_PARAMETERS :=
+
+# floorplan
+# Each slice stands over its channel partition, so a slice is as wide as a
+# channel's die and the slices are as far apart as the channels.
+export FLOOR_UTILIZATION := 50
+export FLOOR_SLICE_WIDTH := 109.188
+export FLOOR_SLICE_GAP := 11.772
+export FLOOR_CORE_MARGIN := 1.08
+export FLOOR_MACRO_HALO := 1.5
+export FLOOR_CONTROL_SHARE := 18
+export FLOOR_TAP_DISTANCE := 25
+export FLOOR_PIN_VERTICAL := M5
+export FLOOR_PIN_HORIZONTAL := M4
+export FLOOR_PIN_LENGTH := 0.192
+
+# power grid
+export PDN_STRAP_PITCH := 5.4
+
+# placement
+export PLACE_VT := RVT LVT SLVT
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_DENSITY := 0.60
+export PLACE_SLVT_LIMIT := 28
+export PLACE_MAX_UTILIZATION := 70
+# Setup repair is left out until rst_n is registered at the partition edge.
+# The worst endpoints lie behind its unregistered fan-out across all four
+# slices, and repair made no progress on them in five minutes.
+export PLACE_REPAIR_TIMING := 0
+export PLACE_LAYERS := M2-M5
+export PLACE_CLOCK_LAYERS := M4-M5

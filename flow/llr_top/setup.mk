@@ -1,0 +1,44 @@
+# The partitions enter the top as the views written from their placed databases.
+BLOCKS := llr_channel llr_rxbuf
+MACRO_LEFS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/$(block).lef)
+MACRO_LIBS :=
+BLOCK_SLOW_LIBS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/$(block)_slow.lib)
+BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/$(block)_fast.lib)
+
+# synthesis
+export SYNTH_VT := RVT
+export SYNTH_CLOCK_PS := 914
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+export SYNTH_BLACKBOXES := $(BLOCKS)
+export SYNTH_BLACKBOX_PARAMETERS := REPLAY_DEPTH
+# The partitions' SRAM views let the front end read their wrappers, which it
+# parses although it does not elaborate them.
+SYNTH_BLOCK_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# floorplan
+export FLOOR_BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+export FLOOR_WEST_STRIP := 25
+export FLOOR_PARTITION_GAP := 11.772
+export FLOOR_STATION_CHANNEL := 12
+export FLOOR_EDGE_MARGIN := 4.32
+export FLOOR_CORE_MARGIN := 1.08
+export FLOOR_BLOCK_HALO := 1.08
+export FLOOR_CONTROL_SHARE := 18
+export FLOOR_TAP_DISTANCE := 25
+export FLOOR_PIN_VERTICAL := M7
+export FLOOR_PIN_HORIZONTAL := M6
+export FLOOR_PIN_LENGTH := 0.256
+
+# power grid
+export PDN_STRAP_PITCH := 10.8
+
+# placement
+export PLACE_VT := RVT LVT SLVT
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_DENSITY := 0.60
+export PLACE_SLVT_LIMIT := 28
+export PLACE_MAX_UTILIZATION := 70
+export PLACE_REPAIR_TIMING := 1
+export PLACE_LAYERS := M2-M7
+export PLACE_CLOCK_LAYERS := M6-M7

@@ -1,0 +1,36 @@
+include = "signoff/llr_rxbuf.limits.toml"
+design = "designs/llr_rxbuf.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/llr_rxbuf/1_synth.v"
+odb = "$build/llr_rxbuf/6_final.odb"
+gds = "$build/llr_rxbuf/6_final.gds"
+
+# Partition budgets: an output leaves within 35% of the period after the mean
+# clock arrival, and an input leaves 45% of it before the capture edge.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.503]
+output_ns = [0.0, 0.594]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llr_rxbuf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llr_rxbuf.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and until then the RTL ties the scan outputs low"
