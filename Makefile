@@ -46,4 +46,21 @@ test-check-floorplan: place-llr_channel
 # flow stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, then the floorplan check and
 # early sign-off of every level, the buffer partition on its netlist.
-ci: place-llr_channel check-llr_channel test-check-floorplan early-llr_channel early-synth-llr_rxbuf early-llr_top
+ci: test-reference function-llr_top function-llr_channel function-llr_rxbuf \
+    place-llr_channel check-llr_channel test-check-floorplan early-llr_channel early-synth-llr_rxbuf early-llr_top
+
+# reference model
+.PHONY: test-reference
+test-reference:
+	python3 -m pytest -q tests
+
+# bench, lock and mutants of each level, each in its own folder
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+.PHONY: $(foreach level,$(LEVELS),function-$(level))
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+
+# Murphi models, outside CI
+.PHONY: model
+model:
+	MODEL_BUILD=$(abspath $(BUILD))/model sh model/run.sh

@@ -47,7 +47,8 @@ module llr_far_end #(
   longint next_request_time = 0;
   bit applied_any = 0;
   logic [15:0] applied_tag = '0;
-  logic [15:0] answer_tags [$];
+  bit answer_pending = 0;
+  logic [15:0] answer_tag = '0;
   bit pfc_pending = 0;
   logic [7:0] pfc_enable = '0;
   logic [127:0] pfc_times = '0;
@@ -212,7 +213,7 @@ module llr_far_end #(
     ack_queue_seq.delete();
     ack_queue_time.delete();
     ack_ready_count = 0;
-    answer_tags.delete();
+    answer_pending = 0;
     pfc_pending = 0;
     for (int p = 0; p < 8; p++) pause_timer[p] = 0;
     mark_may_lose(1, CHANNEL);
@@ -278,7 +279,9 @@ module llr_far_end #(
           SET_ACK: block_ack(seq);
           SET_NACK: block_nack(seq);
           SET_INIT_REQUEST: begin
-            answer_tags.push_back(tag);
+            // a waiting answer takes the latest tag
+            answer_pending = 1;
+            answer_tag = tag;
             block_tag = tag;
             block_tag_known = 1;
             if (!applied_any || tag != applied_tag) begin
@@ -420,6 +423,7 @@ module llr_far_end #(
       block_tag_known = 0;
       far_answer_time[CHANNEL] = -1;
       request_tags[CHANNEL].delete();
+      request_times[CHANNEL].delete();
       for (int i = 0; i < 4096; i++) frame_clean[i] = 0;
       mark_may_lose(0, CHANNEL);
       mark_may_lose(1, CHANNEL);
@@ -563,8 +567,9 @@ module llr_far_end #(
       end else if (link_init && now >= next_request_time) begin
         beat_data = set_beat(SET_INIT_REQUEST, head, own_tag, '0, '0);
         next_request_time = now + far_init_interval[CHANNEL];
-      end else if (answer_tags.size() > 0) begin
-        beat_data = set_beat(SET_INIT_ANSWER, tail, answer_tags.pop_front(), '0, '0);
+      end else if (answer_pending) begin
+        answer_pending = 0;
+        beat_data = set_beat(SET_INIT_ANSWER, tail, answer_tag, '0, '0);
       end else if (far_stray_answer[CHANNEL]) begin
         far_stray_answer[CHANNEL] = 0;
         beat_data = set_beat(SET_INIT_ANSWER, tail, 16'(random_word(STREAM)), '0, '0);
@@ -701,6 +706,7 @@ module llr_far_end #(
             far_requests_in[CHANNEL]++;
             if (verbose) $display("cycle %0d: pcs_rx%0d INIT request tag %h", now, CHANNEL, beat[39:24]);
             request_tags[CHANNEL].push_back(beat[39:24]);
+            request_times[CHANNEL].push_back(now);
           end
           SET_INIT_ANSWER: begin
             if (block_deaf && block_tag_known && beat[39:24] == block_tag) begin

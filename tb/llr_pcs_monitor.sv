@@ -23,9 +23,70 @@ module llr_pcs_monitor #(
   logic [31:0] sent_id [4096];
   int phase = 0;
   bit counting = 0;
+  // requests that the last answer may or may not have served
+  logic [15:0] maybe_tags [$];
+  longint maybe_times [$];
 
   function automatic string who();
     return $sformatf("pcs_tx%0d", CHANNEL);
+  endfunction
+
+  function automatic bit is_due(longint arrival);
+    return arrival <= now - INIT_ANSWER_CYCLES + 1;
+  endfunction
+
+  // one answer serves every request up to the latest it carries the tag of;
+  // requests of the last few cycles may be left to a later answer
+  function automatic void init_answer(logic [15:0] tag);
+    logic [15:0] tags [$];
+    longint times [$];
+    int known;
+    int due;
+    int served;
+    known = maybe_tags.size();
+    tags = {maybe_tags, request_tags[CHANNEL]};
+    times = {maybe_times, request_times[CHANNEL]};
+    due = known;
+    while (due < times.size() && is_due(times[due])) due++;
+    served = 0;
+    // registered at pcs_rx and at pcs_tx
+    foreach (tags[i])
+      if (times[i] <= now - 2 && tags[i] == tag) served = i + 1;
+    if (served == 0) begin
+      fail($sformatf("%s: INIT answer tag %h to no request waiting", who(), tag));
+      served = due;
+    end else if (served < due) begin
+      fail($sformatf("%s: INIT answer tag %h, not that of the latest request due, tag %h from cycle %0d", who(),
+                     tag, tags[due - 1], times[due - 1]));
+      served = due;
+    end
+    maybe_tags.delete();
+    maybe_times.delete();
+    for (int i = 0; i < served; i++) begin
+      if (i >= due) begin
+        maybe_tags.push_back(request_tags[CHANNEL][0]);
+        maybe_times.push_back(request_times[CHANNEL][0]);
+      end
+      if (i >= known) begin
+        void'(request_tags[CHANNEL].pop_front());
+        void'(request_times[CHANNEL].pop_front());
+      end
+    end
+  endfunction
+
+  // a free beat other than an INIT beat: no answer may be due
+  function automatic void init_free_beat(logic [255:0] data);
+    while (maybe_times.size() > 0 && is_due(maybe_times[0])) begin
+      void'(maybe_tags.pop_front());
+      void'(maybe_times.pop_front());
+    end
+    if (request_times[CHANNEL].size() > 0 && is_due(request_times[CHANNEL][0]))
+      fail($sformatf("%s: INIT request tag %h from cycle %0d unanswered at a free beat (control word %h)", who(),
+                     request_tags[CHANNEL][0], request_times[CHANNEL][0], data[63:0]));
+    while (request_times[CHANNEL].size() > 0 && is_due(request_times[CHANNEL][0])) begin
+      void'(request_tags[CHANNEL].pop_front());
+      void'(request_times[CHANNEL].pop_front());
+    end
   endfunction
 
   always @(negedge core_clk) begin
@@ -38,6 +99,8 @@ module llr_pcs_monitor #(
       in_reset = 1;
       block_phase_known[CHANNEL] = 0;
       in_frame = 0;
+      maybe_tags.delete();
+      maybe_times.delete();
       if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
     end else begin
       if (in_reset) begin
@@ -93,6 +156,8 @@ module llr_pcs_monitor #(
             monitor_last_frame_time[CHANNEL] = now;
           end
         end else begin
+          if (!(classify(data) == KIND_SET && (data[11:8] == SET_INIT_REQUEST || data[11:8] == SET_INIT_ANSWER)))
+            init_free_beat(data);
           case (classify(data))
             KIND_FRAME: begin
               seq = data[19:8];
@@ -141,13 +206,7 @@ module llr_pcs_monitor #(
                 SET_INIT_ANSWER: begin
                   monitor_answers[CHANNEL]++;
                   if (verbose) $display("cycle %0d: pcs_tx%0d INIT answer tag %h, %0d requests waiting", now, CHANNEL, data[39:24], request_tags[CHANNEL].size());
-                  if (request_tags[CHANNEL].size() == 0)
-                    fail($sformatf("%s: INIT answer (tag %h) to no request", who(), data[39:24]));
-                  else if (request_tags[CHANNEL][0] != data[39:24])
-                    fail($sformatf("%s: INIT answer tag %h out of turn, the oldest request waiting has tag %h", who(),
-                                   data[39:24], request_tags[CHANNEL].pop_front()));
-                  else
-                    void'(request_tags[CHANNEL].pop_front());
+                  init_answer(data[39:24]);
                 end
                 SET_PFC: begin
                   monitor_pfc[CHANNEL]++;

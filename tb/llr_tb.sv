@@ -1367,6 +1367,7 @@ module llr_tb;
       if (request_tags[c].size() != 0)
         fail($sformatf("channel %0d: %0d INIT requests never answered (oldest tag %h)", c, request_tags[c].size(), request_tags[c][0]));
       request_tags[c].delete();
+      request_times[c].delete();
     end
   endtask
 

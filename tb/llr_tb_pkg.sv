@@ -28,6 +28,10 @@ package llr_tb_pkg;
   localparam int MAX_FRAME_CYCLES = 180;
   localparam int FAR_ACK_CYCLES = LOOP_CYCLES - BLOCK_TX_CYCLES - BLOCK_RX_CYCLES - MAX_FRAME_CYCLES;
 
+  // INIT request at pcs_rx to its answer at pcs_tx on a free line, taken
+  // from the NACK figure until stated (cycle 7, or the next valid beat)
+  localparam int INIT_ANSWER_CYCLES = 7;
+
   typedef enum int {KIND_BAD, KIND_FRAME, KIND_SET, KIND_IDLE} beat_kind_t;
 
   typedef struct packed {
@@ -143,6 +147,7 @@ package llr_tb_pkg;
   int far_frames_dropped_expected [4];
   longint far_answer_time [4];
   logic [15:0] request_tags [4][$];
+  longint request_times [4][$];
   logic [7:0] far_paused [4];
 
   // latency probes
