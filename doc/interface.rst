@@ -364,6 +364,9 @@ at ``pcs_tx<c>_data``:
        to the first PFC beat
      - idle link
      - 10, or 11 when cycle 10 is an invalid phase
+   * - INIT request received to its INIT answer
+     - transmitter sending idle beats
+     - at most 7, or 8 when cycle 7 is an invalid phase
 
 Acknowledgment and replay (transmit side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
