@@ -75,7 +75,9 @@
   "model": "model/llr_ref.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "llr_channel",
+    "llr_rxbuf"
   ],
   "platform": "asap7",
   "flow": {
