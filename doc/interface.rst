@@ -383,7 +383,8 @@ The transmitter keeps a tail (oldest unacknowledged sequence) and a head
   up to head - 1, then goes on with new frames.
 * A NACK(s) that arrives while the replay started by an earlier NACK(s) is in
   progress is ignored. The replay is in progress from the accepted NACK until
-  the transmitter has sent every frame that was outstanding when it arrived.
+  the transmitter has sent every frame that was outstanding when it arrived,
+  or until an INIT request is applied or the replay timer expires.
 * An ACK or NACK outside these ranges is ignored. Ignored ACKs and NACKs are
   counted.
 * Replay timer: while tail differs from head, a counter runs and restarts

@@ -82,8 +82,16 @@ module ack_gen (
   // an ACK leaving now covers every frame counted so far.
   assign ack_due = duplicate || (ack_sent ? (frame_accepted && (coalesce == 8'd1)) : (coalesce_done || delay_done));
 
+  // an applied INIT request cancels the ACK with the old sequence. One sent
+  // in the cycle of the cancel still goes ahead of the INIT answer, where
+  // the far end, in link initialization, ignores it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted_count <= '0;
+      delay_count <= '0;
+      delay_running <= 1'b0;
+      ack_pending <= 1'b0;
+    end else if (init_request_applied) begin
       accepted_count <= '0;
       delay_count <= '0;
       delay_running <= 1'b0;

@@ -96,12 +96,18 @@ module descriptor_ring (
     .rdata (ram_data)
   );
 
-  // a read that hits a pending write takes the pending word
+  // a read that hits a pending write takes the pending word. A write that
+  // arrives in the cycle of the read is not in the queue yet, so it is
+  // compared as well: a NACK of the frame whose first beat is taken in that
+  // cycle reads its own entry.
   logic [PENDING-1:0] hit;
+  logic arrival_hit;
   logic [31:0] hit_word;
 
+  assign arrival_hit = write_valid && (write_index == read_seq[7:0]);
+
   always_comb begin
-    hit_word = '0;
+    hit_word = arrival_hit ? write_word : 32'd0;
     for (int i = 0; i < PENDING; i++) begin
       hit[i] = entry_valid[i] && (entry_index[i] == read_seq[7:0]);
       hit_word = hit_word | (hit[i] ? entry_word[i] : 32'd0);
@@ -110,7 +116,7 @@ module descriptor_ring (
 
   always_comb begin
     if (rst_n) begin
-      assert ($countones(hit) <= 1);
+      assert ($countones({hit, arrival_hit}) <= 1);
       assert (!(write_valid && pending_count == 3'(PENDING) && !write_now));
     end
   end
@@ -142,7 +148,7 @@ module descriptor_ring (
 
   always_ff @(posedge clk) begin
     read_seq_q <= read_seq;
-    bypass <= |hit;
+    bypass <= (|hit) || arrival_hit;
     bypass_word <= hit_word;
     result_seq <= read_seq_q;
     result_word <= bypass ? bypass_word : ram_data;

@@ -160,7 +160,6 @@ module llr_channel
   logic [7:0] pfc_classes;
   logic [127:0] pfc_times;
   logic init_request_received;
-  logic init_request_applied;
   logic [15:0] init_request_tag;
   logic slot_start;
 
@@ -195,7 +194,6 @@ module llr_channel
     .pfc_classes           (pfc_classes),
     .pfc_times             (pfc_times),
     .init_request_received (init_request_received),
-    .init_request_applied  (init_request_applied),
     .init_request_tag      (init_request_tag)
   );
 
@@ -227,7 +225,7 @@ module llr_channel
     .error_event          (error_event),
     .out_of_sequence      (out_of_sequence),
     .duplicate            (duplicate),
-    .init_request_applied (init_request_applied),
+    .init_request_applied (init_request_received),
     .ack_sent             (ack_sent),
     .nack_sent            (nack_sent),
     .ack_pending          (ack_pending),
@@ -262,7 +260,7 @@ module llr_channel
   // host frames into the replay buffer
   logic host_length_error;
   logic [11:0] tail_seq;
-  logic [10:0] tail_stamp;
+  logic [10:0] release_stamp;
   logic [11:0] head_seq;
   logic [10:0] alloc_stamp;
   logic [11:0] written_seq;
@@ -290,7 +288,7 @@ module llr_channel
     .host_length_error (host_length_error),
     .link_init         (link_init_state),
     .tail_seq          (tail_seq),
-    .tail_stamp        (tail_stamp),
+    .release_stamp     (release_stamp),
     .head_seq          (head_seq),
     .alloc_stamp       (alloc_stamp),
     .written_seq       (written_seq),
@@ -344,6 +342,7 @@ module llr_channel
   logic [11:0] next_seq;
   logic frame_read_done;
   logic [11:0] frame_read_seq;
+  logic line_below_tail;
   logic redirect;
   logic [11:0] redirect_seq;
   logic [9:0] redirect_address;
@@ -362,7 +361,7 @@ module llr_channel
     .ack_received         (ack_received),
     .nack_received        (nack_received),
     .set_seq              (set_seq),
-    .init_request_applied (init_request_applied),
+    .init_request_applied (init_request_received),
     .head_seq             (head_seq),
     .alloc_stamp          (alloc_stamp),
     .written_seq          (written_seq),
@@ -371,6 +370,7 @@ module llr_channel
     .next_seq             (next_seq),
     .frame_read_done      (frame_read_done),
     .frame_read_seq       (frame_read_seq),
+    .line_below_tail      (line_below_tail),
     .nack_read            (nack_read),
     .replay_read          (replay_read),
     .tail_read            (tail_read),
@@ -383,7 +383,7 @@ module llr_channel
     .result_seq           (result_seq),
     .result_word          (result_word),
     .tail_seq             (tail_seq),
-    .tail_stamp           (tail_stamp),
+    .release_stamp        (release_stamp),
     .redirect             (redirect),
     .redirect_seq         (redirect_seq),
     .redirect_address     (redirect_address),
@@ -445,6 +445,7 @@ module llr_channel
     .next_seq             (next_seq),
     .frame_read_done      (frame_read_done),
     .frame_read_seq       (frame_read_seq),
+    .line_below_tail      (line_below_tail),
     .read_enable          (read_enable),
     .read_address         (read_address),
     .read_busy            (read_busy),

@@ -21,6 +21,7 @@ module replay_ctrl
   input  logic [11:0] next_seq,
   input  logic        frame_read_done,
   input  logic [11:0] frame_read_seq,
+  input  logic        line_below_tail,
 
   output logic        nack_read,
   output logic        replay_read,
@@ -35,7 +36,7 @@ module replay_ctrl
   input  logic [31:0] result_word,
 
   output logic [11:0] tail_seq,
-  output logic [10:0] tail_stamp,
+  output logic [10:0] release_stamp,
 
   output logic        redirect,
   output logic [11:0] redirect_seq,
@@ -159,6 +160,7 @@ module replay_ctrl
   end
 
   // tail and its place in the buffer
+  logic [10:0] tail_stamp;
   logic tail_read_pending;
   logic replay_read_pending;
   logic nack_read_granted;
@@ -195,6 +197,17 @@ module replay_ctrl
   end
 
   assign tail_read = tail_read_pending && outstanding;
+
+  // space up to the tail is released only while no frame behind the tail
+  // is on the line or about to start. Both stamps only move forward, so a
+  // held release keeps the space of every frame from the line frame on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_stamp <= '0;
+    end else if (!line_below_tail) begin
+      release_stamp <= tail_stamp;
+    end
+  end
 
   // replays from the tail, and NACK reads that lost the ring
   always_ff @(posedge clk) begin
@@ -234,7 +247,7 @@ module replay_ctrl
       replay_active <= 1'b1;
       replay_nack_seq <= set_seq_q;
       replay_end <= head_seq;
-    end else if ((frame_read_done && (frame_read_seq + 12'd1 == replay_end)) || !outstanding) begin
+    end else if ((frame_read_done && (frame_read_seq + 12'd1 == replay_end)) || timer_done || init_request_applied || !outstanding) begin
       replay_active <= 1'b0;
     end
   end

@@ -39,7 +39,6 @@ module rx_checker
   output logic [127:0] pfc_times,
 
   output logic         init_request_received,
-  output logic         init_request_applied,
   output logic [15:0]  init_request_tag
 );
 
@@ -117,8 +116,6 @@ module rx_checker
   logic set_expected;
   logic [11:0] set_expected_seq;
   logic [6:0] credit;
-  logic applied_tag_valid;
-  logic [15:0] applied_tag;
 
   // sequence compare, with the move still in flight
   always_comb begin
@@ -161,7 +158,7 @@ module rx_checker
   assign lose_boundaries = control_expected && !well_formed && !lost;
   assign set_beat = beat_valid && !flagged;
   assign good_set = control_expected && !flagged;
-  assign apply_request = set_beat && is_init_request && (!applied_tag_valid || (word_tag != applied_tag));
+  assign apply_request = set_beat && is_init_request;
   assign answer_match = set_beat && is_init_answer && link_init && (word_tag == own_tag);
 
   // blocks of an admitted frame that its beats will not use
@@ -233,23 +230,12 @@ module rx_checker
     end
   end
 
-  // link initialization, and the tag of the last request applied, which is
-  // forgotten at the next preamble, ACK, NACK or PFC beat
+  // link initialization
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_init <= 1'b1;
-      applied_tag_valid <= 1'b0;
-      applied_tag <= '0;
-    end else begin
-      if (answer_match) begin
-        link_init <= 1'b0;
-      end
-      if (apply_request) begin
-        applied_tag_valid <= 1'b1;
-        applied_tag <= word_tag;
-      end else if (good_set && (is_preamble || is_ack || is_nack || is_pfc)) begin
-        applied_tag_valid <= 1'b0;
-      end
+    end else if (answer_match) begin
+      link_init <= 1'b0;
     end
   end
 
@@ -329,7 +315,6 @@ module rx_checker
       pfc_received <= 1'b0;
       pfc_classes <= '0;
       init_request_received <= 1'b0;
-      init_request_applied <= 1'b0;
       init_request_tag <= '0;
     end else begin
       frame_accepted <= accept_q;
@@ -342,8 +327,7 @@ module rx_checker
       set_seq <= word_set_seq;
       pfc_received <= good_set && is_pfc;
       pfc_classes <= word_classes;
-      init_request_received <= set_beat && is_init_request;
-      init_request_applied <= apply_request;
+      init_request_received <= apply_request;
       init_request_tag <= word_tag;
     end
   end

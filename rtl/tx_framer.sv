@@ -16,7 +16,7 @@ module tx_framer
 
   input  logic         link_init,
   input  logic [11:0]  tail_seq,
-  input  logic [10:0]  tail_stamp,
+  input  logic [10:0]  release_stamp,
 
   output logic [11:0]  head_seq,
   output logic [10:0]  alloc_stamp,
@@ -210,7 +210,7 @@ module tx_framer
   logic frame_owed;
   logic new_frame_fits;
 
-  assign used = alloc_stamp - tail_stamp;
+  assign used = alloc_stamp - release_stamp;
   assign outstanding = head_seq - tail_seq;
   assign permits = {2'd0, host_tx_ready} + {2'd0, ready_history[0]} + {2'd0, ready_history[1]} + {2'd0, ready_history[2]};
   assign frame_owed = host_in_frame && ({4'd0, permits} < beats_left);

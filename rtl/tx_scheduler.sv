@@ -43,6 +43,7 @@ module tx_scheduler
   output logic [11:0]  next_seq,
   output logic         frame_read_done,
   output logic [11:0]  frame_read_seq,
+  output logic         line_below_tail,
 
   output logic         read_enable,
   output logic [9:0]   read_address,
@@ -234,6 +235,21 @@ module tx_scheduler
 
   assign frame_read_done = read_last;
   assign frame_read_seq = read_seq;
+
+  // an ACK can release frames that are being replayed. Their space is held
+  // while such a frame is read or may start, because a host frame written
+  // into it could overtake the read. The start terms are a superset of
+  // start, built from registers to keep them off the start path. No frame
+  // starts while start_hold waits for the host, and holding the space then
+  // would keep the host out for good.
+  logic read_below_tail;
+  logic redirect_below_tail;
+  logic next_below_tail;
+
+  assign read_below_tail = reading && seq_below(read_seq, tail_seq);
+  assign redirect_below_tail = replay_start && seq_below(redirect_seq, tail_seq);
+  assign next_below_tail = next_ready && !start_hold && seq_below(next_seq, tail_seq);
+  assign line_below_tail = read_below_tail || redirect_below_tail || next_below_tail;
 
   // where the next frame starts
   logic take_redirect;
