@@ -50,6 +50,7 @@ module llr_far_end #(
   bit answer_pending = 0;
   logic [15:0] answer_tag = '0;
   bit pfc_pending = 0;
+  bit garbage_sent = 0;
   logic [7:0] pfc_enable = '0;
   logic [127:0] pfc_times = '0;
   longint next_random_pfc = 0;
@@ -456,7 +457,7 @@ module llr_far_end #(
     end
     if (line_in_valid && in_flagged && far_flag_in_count[CHANNEL] > 0 && classify(data) != KIND_BAD) begin
       if ((far_flag_in_kind[CHANNEL] == 0 && data[7:0] == CODE_FRAME) ||
-          (far_flag_in_kind[CHANNEL] == SET_INIT_ANSWER && is_init(data) && data[11:8] == SET_INIT_ANSWER))
+          (far_flag_in_kind[CHANNEL] != 0 && classify(data) == KIND_SET && int'(data[11:8]) == far_flag_in_kind[CHANNEL]))
         in_flag_seen = 1;
     end
     if (line_in_valid && in_flagged && far_scramble[CHANNEL] && random_word(STREAM) % 2 == 0)
@@ -573,18 +574,28 @@ module llr_far_end #(
       end else if (far_stray_answer[CHANNEL]) begin
         far_stray_answer[CHANNEL] = 0;
         beat_data = set_beat(SET_INIT_ANSWER, tail, 16'(random_word(STREAM)), '0, '0);
+      end else if (pfc_pending && !link_init && far_pfc_garbage[CHANNEL] && !garbage_sent) begin
+        // a malformed beat just before the PFC beat, which must end the hunt
+        garbage_sent = 1;
+        beat_data = idle_beat();
+        beat_data[200] = 1'b1;
       end else if (pfc_pending && !link_init) begin
         pfc_pending = 0;
+        if (garbage_sent) far_pfc_garbage[CHANNEL] = 0;
+        garbage_sent = 0;
         beat_data = set_beat(SET_PFC, '0, '0, pfc_enable, pfc_times);
       end else if (far_out_of_range[CHANNEL] && !link_init) begin
         far_out_of_range[CHANNEL] = 0;
         beat_data = set_beat(far_acknacks_out_of_range[CHANNEL] % 2 == 0 ? SET_ACK : SET_NACK, expected_seq + 12'd1000, '0, '0, '0);
         far_acknacks_out_of_range[CHANNEL]++;
+      end else if (far_set_once[CHANNEL] && !link_init) begin
+        far_set_once[CHANNEL] = 0;
+        beat_data = set_beat(far_set_once_kind[CHANNEL], far_set_once_seq[CHANNEL], '0, '0, '0);
       end else if (nack_pending && !link_init) begin
         nack_pending = 0;
         last_nack_time = now;
         beat_data = set_beat(SET_NACK, expected_seq, '0, '0, '0);
-      end else if (!link_init && (ack_duplicate || ack_ready_count >= (far_ack_coalesce[CHANNEL] > 0 ? far_ack_coalesce[CHANNEL] : 1) ||
+      end else if (!link_init && !far_ack_mute[CHANNEL] && (ack_duplicate || ack_ready_count >= (far_ack_coalesce[CHANNEL] > 0 ? far_ack_coalesce[CHANNEL] : 1) ||
                                   (ack_ready_count > 0 && now - ack_first_ready >= far_ack_delay[CHANNEL]))) begin
         if (ack_duplicate) begin
           beat_data = set_beat(SET_ACK, expected_seq - 1, '0, '0, '0);
@@ -679,8 +690,11 @@ module llr_far_end #(
       if (out_frame[read_index]) begin
         if (out_beat[read_index] == 0) pop_frame_clean = listening && !block_deaf;
         if (flagged || !listening) pop_frame_clean = 0;
-        if (out_beat[read_index] == out_beats[read_index] - 1 && pop_frame_clean)
+        if (out_beat[read_index] == out_beats[read_index] - 1 && pop_frame_clean) begin
           frame_clean[out_seq[read_index]] = 1;
+          far_frame_end_time[CHANNEL] = now;
+          far_frame_end_seq[CHANNEL] = out_seq[read_index];
+        end
         if (out_probe[read_index] && !flagged) begin
           xoff_probe_time[CHANNEL] = now;
           xoff_probe_prio[CHANNEL] = int'(frame_prio[out_seq[read_index]]);
@@ -689,11 +703,13 @@ module llr_far_end #(
         case (int'(beat[11:8]))
           SET_ACK: begin
             far_acknacks_in[CHANNEL]++;
+            if (far_set_once_time[CHANNEL] == -2 && beat[23:12] == far_set_once_seq[CHANNEL]) far_set_once_time[CHANNEL] = now;
             if (!block_deaf) block_released_to(beat[23:12] + 12'd1);
           end
           SET_PFC: pfc_in_time[CHANNEL] = now;
           SET_NACK: begin
             far_acknacks_in[CHANNEL]++;
+            if (far_set_once_time[CHANNEL] == -2 && beat[23:12] == far_set_once_seq[CHANNEL]) far_set_once_time[CHANNEL] = now;
             far_nacks_in[CHANNEL]++;
             if (!block_deaf) block_released_to(beat[23:12]);
             if (far_probe_nack[CHANNEL]) begin

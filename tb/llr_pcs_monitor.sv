@@ -92,6 +92,7 @@ module llr_pcs_monitor #(
   always @(negedge core_clk) begin
     logic [255:0] data;
     logic [3:0] kind;
+    int probe_phase;
     data = pcs_tx_data;
 
     if (!core_rst_n) begin
@@ -181,6 +182,7 @@ module llr_pcs_monitor #(
                 sent_id[seq] = id;
                 monitor_frames_new[CHANNEL]++;
               end
+              if (replay && replay_watch[CHANNEL] && seq == replay_watch_seq[CHANNEL]) replay_watch_times[CHANNEL].push_back(now);
               if (nack_probe_time[CHANNEL] >= 0 && seq == nack_probe_seq[CHANNEL]) begin
                 nack_latency[int'((nack_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - nack_probe_time[CHANNEL] + 1);
                 nack_probe_time[CHANNEL] = -1;
@@ -189,11 +191,28 @@ module llr_pcs_monitor #(
             KIND_SET: begin
               kind = data[11:8];
               case (kind)
-                SET_ACK: monitor_acks[CHANNEL]++;
+                SET_ACK: begin
+                  monitor_acks[CHANNEL]++;
+                  monitor_ack_time[CHANNEL] = now;
+                  monitor_ack_seq[CHANNEL] = data[23:12];
+                end
                 SET_NACK: monitor_nacks[CHANNEL]++;
                 SET_INIT_REQUEST: begin
                   monitor_requests[CHANNEL]++;
                   if (data[23:12] != '0) fail($sformatf("%s: INIT request carries head %0d", who(), data[23:12]));
+                  if (data[39:24] != 16'(core_resets))
+                    fail($sformatf("%s: INIT request tag %h after %0d core resets", who(), data[39:24], core_resets));
+                  // at once, then every INIT_INTERVAL cycles; a slot gap or an answer may delay one
+                  if (monitor_requests[CHANNEL] == 1) begin
+                    monitor_first_request[CHANNEL] = now;
+                    if (now > block_phase_zero[CHANNEL] + 2)
+                      fail($sformatf("%s: first INIT request %0d cycles after the first codeword start", who(),
+                                     now - block_phase_zero[CHANNEL]));
+                  end else if (now - monitor_first_request[CHANNEL] < longint'(monitor_requests[CHANNEL] - 1) * init_interval ||
+                               now - monitor_first_request[CHANNEL] > longint'(monitor_requests[CHANNEL] - 1) * init_interval + 2) begin
+                    fail($sformatf("%s: INIT request %0d comes %0d cycles after the first, INIT_INTERVAL is %0d", who(),
+                                   monitor_requests[CHANNEL], now - monitor_first_request[CHANNEL], init_interval));
+                  end
                   if (monitor_requests[CHANNEL] == 1) begin
                     if (monitor_tag_seen[CHANNEL] && data[39:24] == monitor_last_tag[CHANNEL])
                       fail($sformatf("%s: INIT tag %h repeats across a core reset", who(), data[39:24]));
@@ -213,8 +232,15 @@ module llr_pcs_monitor #(
                   if (data[255:192] != '0) fail({who(), ": PFC beat with bits 255:192 set"});
                   for (int p = 0; p < 8; p++)
                     if (data[40 + p] && data[64 + 16*p +: 16] == 0 && p == xoff_probe_prio[CHANNEL]) xon_seen_time[CHANNEL] = now;
+                  if (xoff_watch_prio[CHANNEL] >= 0 && xoff_probe_time[CHANNEL] < 0 && data[40 + xoff_watch_prio[CHANNEL]] &&
+                      data[64 + 16*xoff_watch_prio[CHANNEL] +: 16] != 0)
+                    fail($sformatf("%s: XOFF for priority %0d before its occupancy reaches the threshold", who(), xoff_watch_prio[CHANNEL]));
                   if (xoff_probe_time[CHANNEL] >= 0 && data[40 + xoff_probe_prio[CHANNEL]] &&
                       data[64 + 16*xoff_probe_prio[CHANNEL] +: 16] != 0) begin
+                    probe_phase = int'((xoff_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28);
+                    xoff_last_latency[CHANNEL] = int'(now - xoff_probe_time[CHANNEL] + 1);
+                    xoff_last_expected[CHANNEL] = SLOT_VALID[(probe_phase + 9) % 28] ? 10 : 11;
+                    xoff_watch_prio[CHANNEL] = -1;
                     xoff_latency[int'((xoff_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - xoff_probe_time[CHANNEL] + 1);
                     xoff_probe_time[CHANNEL] = -1;
                   end

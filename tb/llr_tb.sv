@@ -355,6 +355,7 @@ module llr_tb;
     logic [1:0] response;
     axi_write(address, data, 4'hF, response);
     if (response != OKAY) fail($sformatf("write to %h answered %0d", address, response));
+    if ({address[11:2], 2'b0} == ADDRESS_INIT_INTERVAL) init_interval = int'(data[15:0]);
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [1:0] expected_response = OKAY);
@@ -397,6 +398,14 @@ module llr_tb;
         end
       end
     end
+  end
+
+  // INIT tag: core resets since both resets were asserted together
+  logic core_rst_last = 0;
+  always @(negedge core_clk) begin
+    if (!core_rst_n && !axi_rst_n) core_resets = 0;
+    else if (!core_rst_n && core_rst_last) core_resets++;
+    core_rst_last = core_rst_n;
   end
 
   // pause bits seen by the host
@@ -582,6 +591,13 @@ module llr_tb;
       far_xoff_probe_beat[c] = -1;
       far_answer_time[c] = -1;
       far_pfc_random_interval[c] = 0;
+      far_ack_mute[c] = 0;
+      far_set_once[c] = 0;
+      far_set_once_kind[c] = SET_ACK;
+      far_set_once_time[c] = -1;
+      far_pfc_garbage[c] = 0;
+      xoff_watch_prio[c] = -1;
+      replay_watch[c] = 0;
       nack_probe_time[c] = -1;
       xoff_probe_time[c] = -1;
       xoff_probe_prio[c] = 0;
@@ -598,13 +614,24 @@ module llr_tb;
       nack_latency[i] = 0;
       xoff_latency[i] = 0;
     end
+    core_resets = 0;
+    init_interval = 256;
   endtask
 
-  task automatic core_reset(int cycles, bit release_at_axi_tick = 0);
+  // the far end loses the first requests after the reset, so that several are seen
+  function automatic void lose_requests(int count);
+    for (int c = 0; c < 4; c++) begin
+      far_flag_in_kind[c] = SET_INIT_REQUEST;
+      far_flag_in_count[c] = count;
+    end
+  endfunction
+
+  task automatic core_reset(int cycles, bit release_at_axi_tick = 0, int requests_lost = 0);
     @(negedge core_clk);
     #0.002;
     core_rst_n = 0;
     for (int c = 0; c < 4; c++) clear_counts(c);
+    if (requests_lost > 0) lose_requests(requests_lost);
     wait_cycles(cycles);
     if (release_at_axi_tick) axi_tick();
     else @(negedge core_clk);
@@ -661,6 +688,9 @@ module llr_tb;
       $display("channel %0d: ACK loop at the replay buffer %0d cycles on average, %0d at most (%0d allowed)", c,
                loop_total[c] / (loop_count[c] > 0 ? loop_count[c] : 1), loop_longest[c], LOOP_CYCLES);
       if (loop_longest[c] > LOOP_CYCLES) fail($sformatf("channel %0d: the far end's ACK loop exceeds %0d cycles", c, LOOP_CYCLES));
+      // with the loop within 717 cycles, 768 beats of replay buffer keep the line busy
+      if (rate < 0.99 * 20.0 * 256.0 / (28.0 * period_ns))
+        fail($sformatf("channel %0d: %.2f Gb/s, below line rate with the ACK loop within %0d cycles", c, rate, LOOP_CYCLES));
       if (rate < slowest) slowest = rate;
     end
     $display("FIGURE channel_gbps %.2f", slowest);
@@ -743,10 +773,59 @@ module llr_tb;
     far_align_phase[c] = -1;
   endtask
 
+  // one-block frames into a held host port: XOFF at the threshold frame, none before
+  task automatic xoff_threshold_round(int c, int p, int threshold);
+    longint start;
+    far_hold_to_codeword[c] = 0;
+    far_length_mode[c] = 0;
+    far_length_min[c] = 256;
+    far_prio_mask[c] = 8'b1 << p;
+    sink_ready_mode[c] = 1;
+    xoff_watch_prio[c] = p;
+    xoff_last_latency[c] = 0;
+    far_frame_limit[c] = threshold - 1;
+    start = now;
+    while (far_frame_limit[c] != 0 && now - start < 2000) wait_cycles(2);
+    wait_cycles(60);
+    xon_seen_time[c] = -1;
+    far_xoff_probe_beat[c] = 0;
+    far_frame_limit[c] = 1;
+    start = now;
+    while (xoff_last_latency[c] == 0 && now - start < 300) wait_cycles(2);
+    if (xoff_last_latency[c] == 0)
+      fail($sformatf("channel %0d: no XOFF for priority %0d when its occupancy reaches the threshold %0d", c, p, threshold));
+    else if (xoff_last_latency[c] != xoff_last_expected[c])
+      fail($sformatf("channel %0d: XOFF for priority %0d (threshold %0d) in cycle %0d, the latency table gives %0d", c, p,
+                     threshold, xoff_last_latency[c], xoff_last_expected[c]));
+    xoff_watch_prio[c] = -1;
+    sink_ready_mode[c] = 0;
+    start = now;
+    while (xon_seen_time[c] < 0 && now - start < 3000) wait_cycles(4);
+    if (xon_seen_time[c] < 0) fail($sformatf("channel %0d: no XON after priority %0d drained", c, p));
+    while ((frames_expected(1, c) != 0 || far_outstanding[c] != 0) && now - start < 5000) wait_cycles(4);
+    wait_cycles(40);
+  endtask
+
   task automatic test_xoff();
     int worst;
     int expected_cycles;
-    watchdog_cycles = 30000;
+    int xoff_values [8];
+    int xon_values [8];
+    watchdog_cycles = 40000;
+
+    // default thresholds, every priority
+    for (int c = 0; c < 4; c++) begin
+      far_frame_limit[c] = 0;
+      far_source_enable[c] = 1;
+    end
+    fork
+      begin xoff_threshold_round(0, 0, 24); xoff_threshold_round(0, 4, 24); end
+      begin xoff_threshold_round(1, 1, 24); xoff_threshold_round(1, 5, 24); end
+      begin xoff_threshold_round(2, 2, 24); xoff_threshold_round(2, 6, 24); end
+      begin xoff_threshold_round(3, 3, 24); xoff_threshold_round(3, 7, 24); end
+    join
+    for (int i = 0; i < 28; i++) xoff_latency[i] = 0;
+
     for (int p = 0; p < 7; p++) begin
       write_register(ADDRESS_XOFF + 12'(4 * p), 2);
       write_register(ADDRESS_XON + 12'(4 * p), 0);
@@ -773,6 +852,20 @@ module llr_tb;
                        phase, xoff_latency[phase], expected_cycles));
       if (xoff_latency[phase] > worst) worst = xoff_latency[phase];
     end
+
+    // written thresholds, every priority
+    xoff_values = '{5, 17, 31, 40, 20, 13, 63, 9};
+    xon_values = '{2, 8, 20, 30, 6, 4, 50, 0};
+    for (int p = 0; p < 8; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), xoff_values[p]);
+      write_register(ADDRESS_XON + 12'(4 * p), xon_values[p]);
+    end
+    fork
+      begin xoff_threshold_round(0, 2, xoff_values[2]); xoff_threshold_round(0, 6, xoff_values[6]); end
+      begin xoff_threshold_round(1, 3, xoff_values[3]); xoff_threshold_round(1, 7, xoff_values[7]); end
+      begin xoff_threshold_round(2, 4, xoff_values[4]); xoff_threshold_round(2, 0, xoff_values[0]); end
+      begin xoff_threshold_round(3, 5, xoff_values[5]); xoff_threshold_round(3, 1, xoff_values[1]); end
+    join
     stop_traffic();
     wait_quiet(6000);
     check_statistics();
@@ -884,6 +977,93 @@ module llr_tb;
     check_statistics();
   endtask
 
+  // 18 outstanding after a partial ACK: time-out replay, NACK(tail) replay, time-out replay.
+  // the cycles beyond REPLAY_TIMEOUT are not stated, so they need only agree between events
+  task automatic timeout_rounds();
+    int timeout;
+    int offset [4];
+    int first_offset [4];
+    longint first;
+    longint again;
+    longint ack_time [4];
+    int replays [4];
+    longint start;
+    bit done;
+    for (int round = 0; round < 2; round++) begin
+      timeout = round == 0 ? 896 : 450;
+      if (round == 1) write_register(ADDRESS_REPLAY_TIMEOUT, timeout);
+      for (int c = 0; c < 4; c++) begin
+        far_hold_to_codeword[c] = 0;
+        far_ack_mute[c] = 1;
+        source_length_mode[c] = 0;
+        source_length_min[c] = 72;
+        source_frame_limit[c] = 20;
+        source_enable[c] = 1;
+      end
+      start = now;
+      do begin
+        wait_cycles(4);
+        done = 1;
+        for (int c = 0; c < 4; c++) if (source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) done = 0;
+      end while (!done && now - start < 2000);
+      for (int c = 0; c < 4; c++) begin
+        source_enable[c] = 0;
+        replay_watch_times[c].delete();
+        replay_watch_seq[c] = monitor_next_seq[c] - 12'd18;
+        replay_watch[c] = 1;
+        replays[c] = monitor_frames_replayed[c];
+        far_set_once_kind[c] = SET_ACK;
+        far_set_once_seq[c] = monitor_next_seq[c] - 12'd19;
+        far_set_once_time[c] = -2;
+        far_set_once[c] = 1;
+      end
+      wait_cycles(timeout + timeout / 2);
+      for (int c = 0; c < 4; c++) begin
+        ack_time[c] = far_set_once_time[c];
+        far_set_once_kind[c] = SET_NACK;
+        far_set_once_seq[c] = replay_watch_seq[c];
+        far_set_once_time[c] = -2;
+        far_set_once[c] = 1;
+      end
+      wait_cycles(timeout + 200);
+      for (int c = 0; c < 4; c++) begin
+        replay_watch[c] = 0;
+        if (ack_time[c] < 0 || far_set_once_time[c] < 0) begin
+          fail($sformatf("channel %0d: the partial ACK or the NACK was never sent", c));
+          continue;
+        end
+        if (replay_watch_times[c].size() != 3) begin
+          fail($sformatf("channel %0d: %0d replays from tail after a partial ACK and a NACK(tail), REPLAY_TIMEOUT %0d, expected 3", c,
+                         replay_watch_times[c].size(), timeout));
+          continue;
+        end
+        // counted like the latency table, from the ACK or NACK at pcs_rx
+        first = replay_watch_times[c][0] - ack_time[c] + 1;
+        again = replay_watch_times[c][2] - far_set_once_time[c] + 1;
+        offset[c] = int'(first) - timeout;
+        if (verbose) $display("channel %0d: REPLAY_TIMEOUT %0d: time-out replay in cycle %0d after the ACK, NACK replay in cycle %0d, time-out replay in cycle %0d after the NACK",
+                              c, timeout, first, replay_watch_times[c][1] - far_set_once_time[c] + 1, again);
+        if (offset[c] < 1 || offset[c] > 16)
+          fail($sformatf("channel %0d: first replayed beat in cycle %0d after the ACK that moved tail, REPLAY_TIMEOUT %0d", c, first, timeout));
+        if (replay_watch_times[c][1] - far_set_once_time[c] + 1 > 8)
+          fail($sformatf("channel %0d: NACK(tail) replayed in cycle %0d", c, replay_watch_times[c][1] - far_set_once_time[c] + 1));
+        if (again - timeout < offset[c] - 1 || again - timeout > offset[c] + 1)
+          fail($sformatf("channel %0d: time-out replay in cycle %0d after a NACK started a replay, but in cycle %0d after an ACK moved tail, REPLAY_TIMEOUT %0d",
+                         c, again, first, timeout));
+        if (round == 0) first_offset[c] = offset[c];
+        else if (offset[c] < first_offset[c] - 1 || offset[c] > first_offset[c] + 1)
+          fail($sformatf("channel %0d: replay time-out comes %0d cycles after REPLAY_TIMEOUT %0d, but %0d cycles after 896", c,
+                         offset[c], timeout, first_offset[c]));
+        if (monitor_frames_replayed[c] - replays[c] != 54)
+          fail($sformatf("channel %0d: %0d frames replayed by two time-outs and a NACK with 18 outstanding, expected 54", c,
+                         monitor_frames_replayed[c] - replays[c]));
+      end
+      for (int c = 0; c < 4; c++) far_ack_mute[c] = 0;
+      wait_quiet(6000);
+    end
+    write_register(ADDRESS_REPLAY_TIMEOUT, 896);
+  endtask
+
   task automatic test_lost_acknack();
     logic [31:0] timeouts [4];
     logic [31:0] value;
@@ -975,6 +1155,7 @@ module llr_tb;
     write_register(ADDRESS_ACK_COALESCE, 4);
     stop_traffic();
     wait_quiet(6000);
+    timeout_rounds();
     check_statistics();
   endtask
 
@@ -1006,6 +1187,7 @@ module llr_tb;
         #0.002;
         core_rst_n = 0;
         for (int c = 0; c < 4; c++) clear_counts(c);
+        lose_requests(3);
       end
     join
     if (response !== OKAY) fail($sformatf("read in flight across the core reset answered %0d", response));
@@ -1029,8 +1211,9 @@ module llr_tb;
     wait_links_up(4000);
     wait_cycles(3000);
 
-    // a second, short reset: a new tag
-    core_reset(12);
+    // a second, short reset: a new tag, requests every 100 cycles
+    write_register(ADDRESS_INIT_INTERVAL, 100);
+    core_reset(12, 0, 3);
     wait_links_up(4000);
     wait_cycles(2000);
     stop_traffic();
@@ -1041,6 +1224,16 @@ module llr_tb;
     redelivered = 0;
     for (int c = 0; c < 4; c++) redelivered += frames_redelivered[1][c];
     if (redelivered == 0) fail("no frame delivered to the host before a core reset is delivered again after it");
+
+    // counters after a reset on a quiet link; the far end NACKs the lost requests' codewords
+    core_reset(6, 0, 2);
+    wait_links_up(2000);
+    wait_cycles(200);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), k == 6 ? far_acknacks_in[c] : 0);
+      expect_register(status_address(c), 1);
+    end
+    write_register(ADDRESS_INIT_INTERVAL, 256);
   endtask
 
   task automatic test_axi_reset();
@@ -1164,6 +1357,31 @@ module llr_tb;
         fail($sformatf("host_tx%0d_pause[6] does not fall after a pause time of 0", c));
       if (prio_frames_sent[c][2] - other_before[c] < 1)
         fail($sformatf("host_tx%0d: priority 2 does not flow while priority 6 is paused", c));
+    end
+
+    // well-formed PFC beats on an idle receiver are no error events
+    for (int c = 0; c < 4; c++)
+      if (monitor_nacks[c] != 0) fail($sformatf("channel %0d: %0d NACKs sent with only well-formed beats received", c, monitor_nacks[c]));
+
+    // every priority, in a PFC beat that ends the hunt after a malformed beat
+    times = '0;
+    for (int p = 0; p < 8; p++) times[16*p +: 16] = 16'(25 + 20 * p);
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 8; p++) begin
+        pause_rise[c][p] = -1;
+        pause_fall[c][p] = -1;
+      end
+      pfc_in_time[c] = -1;
+      far_pfc_enable[c] = 8'hFF;
+      far_pfc_times[c] = times;
+      far_pfc_garbage[c] = 1;
+      far_pfc_request[c] = 1;
+    end
+    wait_cycles(700);
+    for (int c = 0; c < 4; c++) begin
+      if (far_pfc_garbage[c]) fail($sformatf("channel %0d: the malformed beat before the PFC beat was never sent", c));
+      for (int p = 0; p < 8; p++) check_pause_span(c, p, pfc_in_time[c], 25 + 20 * p);
+      if (monitor_nacks[c] != 1) fail($sformatf("channel %0d: %0d NACKs after one loss of frame boundaries", c, monitor_nacks[c]));
     end
     stop_traffic();
     wait_quiet(10000);
@@ -1359,6 +1577,60 @@ module llr_tb;
     check_statistics();
     for (int c = 1; c < 4; c++)
       for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
+    ack_coalesce_check(20);
+  endtask
+
+  // no ACK until the coalesce count of accepted frames, then one for the last of them
+  task automatic ack_coalesce_check(int count);
+    int acks [4];
+    longint start;
+    bit done;
+    wait_quiet(3000);
+    write_register(ADDRESS_ACK_COALESCE, count);
+    write_register(ADDRESS_ACK_DELAY, 4000);
+    for (int c = 0; c < 4; c++) begin
+      acks[c] = monitor_acks[c];
+      far_hold_to_codeword[c] = 0;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 256;
+      far_frame_limit[c] = count - 1;
+      far_source_enable[c] = 1;
+    end
+    start = now;
+    do begin
+      wait_cycles(4);
+      done = 1;
+      for (int c = 0; c < 4; c++) if (far_frame_limit[c] != 0 || frames_expected(1, c) != 0) done = 0;
+    end while (!done && now - start < 3000);
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++) begin
+      if (monitor_acks[c] != acks[c])
+        fail($sformatf("channel %0d: ACK after %0d accepted frames, ACK_COALESCE %0d", c, count - 1, count));
+      acks[c] = monitor_acks[c];
+      far_frame_limit[c] = 1;
+    end
+    start = now;
+    do begin
+      wait_cycles(2);
+      done = 1;
+      for (int c = 0; c < 4; c++) if (monitor_acks[c] == acks[c]) done = 0;
+    end while (!done && now - start < 600);
+    for (int c = 0; c < 4; c++) begin
+      if (monitor_acks[c] == acks[c]) begin
+        fail($sformatf("channel %0d: no ACK after %0d accepted frames, ACK_COALESCE %0d", c, count, count));
+        continue;
+      end
+      if (verbose) $display("channel %0d: ACK in cycle %0d after the last beat of frame %0d", c,
+                            monitor_ack_time[c] - far_frame_end_time[c] + 1, count);
+      if (monitor_ack_seq[c] != far_frame_end_seq[c])
+        fail($sformatf("channel %0d: ACK(%0d) after the frame of sequence %0d", c, monitor_ack_seq[c], far_frame_end_seq[c]));
+      if (monitor_ack_time[c] - far_frame_end_time[c] + 1 > 40)
+        fail($sformatf("channel %0d: ACK %0d cycles after the last beat of frame %0d, ACK_COALESCE %0d", c,
+                       monitor_ack_time[c] - far_frame_end_time[c] + 1, count, count));
+    end
+    write_register(ADDRESS_ACK_COALESCE, 4);
+    write_register(ADDRESS_ACK_DELAY, 64);
+    wait_quiet(4000);
   endtask
 
   // every INIT request that reached the block has been answered

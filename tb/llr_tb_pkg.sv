@@ -149,6 +149,18 @@ package llr_tb_pkg;
   logic [15:0] request_tags [4][$];
   longint request_times [4][$];
   logic [7:0] far_paused [4];
+  bit far_ack_mute [4];
+  bit far_set_once [4];
+  int far_set_once_kind [4];
+  logic [11:0] far_set_once_seq [4];
+  longint far_set_once_time [4];
+  longint far_frame_end_time [4];
+  logic [11:0] far_frame_end_seq [4];
+  bit far_pfc_garbage [4];
+
+  // INIT tag and interval the requests must carry
+  int core_resets;
+  int init_interval;
 
   // latency probes
   longint nack_probe_time [4];
@@ -159,6 +171,14 @@ package llr_tb_pkg;
   int xoff_latency [28];
   int far_xoff_probe_beat [4];
   longint xon_seen_time [4];
+  int xoff_watch_prio [4];
+  int xoff_last_latency [4];
+  int xoff_last_expected [4];
+
+  // replay time-out probe
+  bit replay_watch [4];
+  logic [11:0] replay_watch_seq [4];
+  longint replay_watch_times [4][$];
 
   // transmit monitor
   longint block_phase_zero [4];
@@ -172,6 +192,9 @@ package llr_tb_pkg;
   int monitor_answers [4];
   int monitor_requests [4];
   logic [15:0] monitor_last_tag [4];
+  longint monitor_first_request [4];
+  longint monitor_ack_time [4];
+  logic [11:0] monitor_ack_seq [4];
   bit monitor_tag_seen [4];
   logic [11:0] monitor_next_seq [4];
   longint monitor_last_frame_time [4];
