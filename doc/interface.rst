@@ -364,6 +364,9 @@ at ``pcs_tx<c>_data``:
        to the first PFC beat
      - idle link
      - 10, or 11 when cycle 10 is an invalid phase
+   * - Last beat of the ``ACK_COALESCE``-th accepted frame to its ACK
+     - transmitter sending idle beats
+     - 6, or 7 when cycle 6 is an invalid phase
    * - INIT request received to its INIT answer
      - transmitter sending idle beats
      - at most 7, or 8 when cycle 7 is an invalid phase
@@ -388,9 +391,12 @@ The transmitter keeps a tail (oldest unacknowledged sequence) and a head
 * An ACK or NACK outside these ranges is ignored. Ignored ACKs and NACKs are
   counted.
 * Replay timer: while tail differs from head, a counter runs and restarts
-  whenever tail moves or a replay starts. When it reaches
-  ``REPLAY_TIMEOUT``, the transmitter replays from tail, counts a replay
-  time-out and restarts the counter.
+  whenever tail moves, a NACK is accepted or a replay is decided. When it
+  reaches ``REPLAY_TIMEOUT``, the transmitter replays from tail, counts a
+  replay time-out and restarts the counter. On an idle transmitter the first
+  replayed beat leaves ``REPLAY_TIMEOUT + 11`` cycles after the ACK or NACK
+  beat at ``pcs_rx<c>_data`` that last restarted the counter (12 when that
+  cycle is an invalid phase).
 
 Receiving
 ---------
@@ -463,12 +469,15 @@ Link initialization
 ~~~~~~~~~~~~~~~~~~~
 
 After a core reset each channel is in link initialization. It sends an INIT
-request carrying its head (0) and its tag at once and then every
-``INIT_INTERVAL`` cycles, and holds ``host_tx<c>_ready`` at 0. While in link
+request carrying its head (0) and its tag at the first codeword start after
+the release, and a further request every ``INIT_INTERVAL`` cycles counted from
+the first, each at the next free valid beat. It holds ``host_tx<c>_ready`` at
+0. While in link
 initialization the transmitter sends only INIT requests, INIT answers and
 idle beats. The tag is a count of core resets modulo 2^16. It is kept in the
-clock divider's reset domain, so it changes at every core reset and starts
-again from 0 only after both resets have been asserted together.
+clock divider's reset domain and starts from 0 when both resets are asserted
+together, so the first link initialization after that carries tag 0, and
+every core reset alone adds 1 when it is asserted.
 
 * A received INIT request(r, t) is always applied and answered. Applying it
   sets E to r, ends the error state, cancels a pending ACK and a pending NACK,
