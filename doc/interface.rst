@@ -366,7 +366,7 @@ at ``pcs_tx<c>_data``:
      - 10, or 11 when cycle 10 is an invalid phase
    * - Last beat of the ``ACK_COALESCE``-th accepted frame to its ACK
      - transmitter sending idle beats
-     - 6, or 7 when cycle 6 is an invalid phase
+     - at most 8
    * - INIT request received to its INIT answer
      - transmitter sending idle beats
      - at most 7, or 8 when cycle 7 is an invalid phase
