@@ -13,6 +13,8 @@ module pfc_ctrl (
 );
 
   logic [6:0]  occupancy [8];
+  logic [6:0]  occupancy_kept [8];
+  logic [6:0]  occupancy_raised [8];
   logic [6:0]  occupancy_next [8];
   logic [15:0] refresh_timer [8];
   logic [7:0]  paused;
@@ -22,11 +24,17 @@ module pfc_ctrl (
   logic [7:0]  xoff_next;
   logic [7:0]  xon_next;
 
+  // The increment arrives late from this cycle's beat, so it only selects
+  // between compares made without it.
   always_comb begin
     for (int prio = 0; prio < 8; prio++) begin
-      occupancy_next[prio] = occupancy[prio] + 7'(occupancy_increment[prio]) - 7'(occupancy_decrement[prio*5 +: 5]);
-      above_xoff[prio] = occupancy_next[prio] >= xoff_threshold[prio*7 +: 7];
-      below_xon[prio] = occupancy_next[prio] <= xon_threshold[prio*7 +: 7];
+      occupancy_kept[prio] = occupancy[prio] - 7'(occupancy_decrement[prio*5 +: 5]);
+      occupancy_raised[prio] = occupancy_kept[prio] + 7'd1;
+      occupancy_next[prio] = occupancy_increment[prio] ? occupancy_raised[prio] : occupancy_kept[prio];
+      above_xoff[prio] = occupancy_increment[prio] ? occupancy_raised[prio] >= xoff_threshold[prio*7 +: 7]
+                                                   : occupancy_kept[prio] >= xoff_threshold[prio*7 +: 7];
+      below_xon[prio] = occupancy_increment[prio] ? occupancy_raised[prio] <= xon_threshold[prio*7 +: 7]
+                                                  : occupancy_kept[prio] <= xon_threshold[prio*7 +: 7];
       refresh_due[prio] = refresh_timer[prio] == 16'd0;
     end
   end

@@ -9,7 +9,8 @@ module queue_manager (
   input  logic [2:0]  beat_prio,
 
   output logic        gather_enable,
-  output logic        write_enable,
+  output logic        hold_enable,
+  output logic        write_request,
   output logic [7:0]  write_address,
 
   input  logic        start_valid,
@@ -40,8 +41,6 @@ module queue_manager (
   logic [4:0]  frame_blocks;
   logic [63:0] frame_mask;
 
-  logic        flush_pending;
-  logic [1:0]  flush_row;
   logic        link_pending;
   logic [2:0]  link_prio;
   logic [5:0]  link_first;
@@ -66,25 +65,28 @@ module queue_manager (
   logic       dropping;
   logic       linking;
   logic       allocate;
+  logic [5:0] row_block;
   logic [4:0] drop_credit;
-  logic       odd_write;
 
   assign first_beat = !in_frame;
   assign current_prio = in_frame ? frame_prio : beat_prio;
   assign dropping = beat_valid && beat_last && beat_drop;
   assign linking = beat_valid && beat_last && !beat_drop;
   assign allocate = beat_valid && beat_index[2:0] == 3'd0 && !dropping;
+  assign row_block = allocate ? spare_block : write_block;
 
   // A dropped frame returns a block for every eight beats received, its last
   // beat included although that beat is not stored. The channel refunds the
   // rest of what it charged at admission.
   assign drop_credit = frame_blocks + 5'(beat_index[2:0] == 3'd0);
 
-  // row writes
-  assign odd_write = beat_valid && beat_index[0] && !dropping;
+  // row write of the next cycle
+  // An odd beat is written one cycle after it arrives, from the hold register,
+  // and an even last beat from the gather register, so the two never meet.
   assign gather_enable = beat_valid && !beat_index[0];
-  assign write_enable = flush_pending || odd_write;
-  assign write_address = flush_pending ? {write_block, flush_row} : {write_block, beat_index[2:1]};
+  assign hold_enable = beat_valid && beat_index[0] && !dropping;
+  assign write_request = hold_enable || (linking && !beat_index[0]);
+  assign write_address = {row_block, beat_index[2:1]};
 
   // frame in reception
   always_ff @(posedge core_clk) begin
@@ -122,25 +124,21 @@ module queue_manager (
     end
   end
 
-  // An even last beat is written from the gather register in the next cycle.
-  // The frame is linked in that cycle too, so that the next-block table needs
-  // one write port.
+  // The frame is linked in the cycle after its last beat, so that the
+  // next-block table needs one write port.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      flush_pending <= 1'b0;
       link_pending <= 1'b0;
     end else begin
-      flush_pending <= linking && !beat_index[0];
       link_pending <= linking;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    flush_row <= beat_index[2:1];
     if (linking) begin
       link_prio <= current_prio;
       link_first <= first_beat ? spare_block : frame_first_block;
-      link_last <= allocate ? spare_block : write_block;
+      link_last <= row_block;
     end
   end
 
@@ -231,28 +229,38 @@ module queue_manager (
   end
 
   // priority queues
+  // A pop needs a ready queue, which stays ready unless its one frame leaves.
+  // The pop reaches the count one cycle late, which is safe because the next
+  // start is at least three cycles away.
   logic [7:0] push;
   logic [7:0] pop;
-  logic [6:0] count_next [8];
+  logic [7:0] popped;
+  logic [7:0] single;
+  logic [6:0] count_kept [8];
+  logic [6:0] count_lowered [8];
 
   always_comb begin
     for (int prio = 0; prio < 8; prio++) begin
       push[prio] = link_pending && link_prio == 3'(prio);
       pop[prio] = start_valid && start_prio == 3'(prio);
-      count_next[prio] = frame_count[prio] + 7'(push[prio]) - 7'(pop[prio]);
+      single[prio] = frame_count[prio] == 7'd1;
+      count_kept[prio] = frame_count[prio] + 7'(push[prio]);
+      count_lowered[prio] = count_kept[prio] - 7'd1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       queue_ready <= '0;
+      popped <= '0;
       for (int prio = 0; prio < 8; prio++) begin
         frame_count[prio] <= '0;
       end
     end else begin
+      queue_ready <= push | (queue_ready & ~(pop & single));
+      popped <= pop;
       for (int prio = 0; prio < 8; prio++) begin
-        frame_count[prio] <= count_next[prio];
-        queue_ready[prio] <= count_next[prio] != 7'd0;
+        frame_count[prio] <= popped[prio] ? count_lowered[prio] : count_kept[prio];
       end
     end
   end

@@ -59,7 +59,8 @@ module rxbuf_slice
 
   // buffer control
   logic        gather_enable;
-  logic        write_enable;
+  logic        hold_enable;
+  logic        write_request;
   logic [7:0]  write_address;
   logic        start_valid;
   logic [2:0]  start_prio;
@@ -85,7 +86,7 @@ module rxbuf_slice
   logic [7:0]  read_address;
   logic        capture;
   logic        capture_first;
-  logic [2:0]  frame_prio;
+  logic [2:0]  capture_prio;
 
   queue_manager u_queue_manager (
     .core_clk            (core_clk),
@@ -96,7 +97,8 @@ module rxbuf_slice
     .beat_drop           (beat_drop),
     .beat_prio           (beat_prio),
     .gather_enable       (gather_enable),
-    .write_enable        (write_enable),
+    .hold_enable         (hold_enable),
+    .write_request       (write_request),
     .write_address       (write_address),
     .start_valid         (start_valid),
     .start_prio          (start_prio),
@@ -122,7 +124,7 @@ module rxbuf_slice
     .queue_ready       (queue_ready),
     .queue_heads       (queue_heads),
     .successor_pending (successor_pending),
-    .write_busy        (write_enable),
+    .write_busy        (write_request),
     .slots_valid       (slots_valid),
     .read_length       (read_data[FRAME_LENGTH_LSB +: LENGTH_BITS]),
     .lookup_next       (lookup_next),
@@ -131,7 +133,7 @@ module rxbuf_slice
     .read_address      (read_address),
     .capture           (capture),
     .capture_first     (capture_first),
-    .frame_prio        (frame_prio),
+    .capture_prio      (capture_prio),
     .start_valid       (start_valid),
     .start_prio        (start_prio),
     .end_valid         (end_valid),
@@ -156,7 +158,9 @@ module rxbuf_slice
 
   // write gather
   logic         gather_clock;
+  logic         hold_clock;
   logic [255:0] gather_data;
+  logic [255:0] hold_data;
 
   clock_gate u_gather_gate (
     .clk       (core_clk),
@@ -169,20 +173,46 @@ module rxbuf_slice
     gather_data <= beat_data;
   end
 
-  // row storage
+  clock_gate u_hold_gate (
+    .clk       (core_clk),
+    .enable    (hold_enable),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= beat_data;
+  end
+
+  // row access
+  // The macros sit up to 60 um from the logic, so their controls come
+  // straight from registers, set one cycle ahead of the access.
   logic         bank_enable;
+  logic         bank_write;
   logic [7:0]   bank_address;
   logic [511:0] write_data;
 
-  assign bank_enable = write_enable || read_enable;
-  assign bank_address = write_enable ? write_address : read_address;
-  assign write_data = {beat_data, gather_data};
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      bank_enable <= 1'b0;
+      bank_write <= 1'b0;
+    end else begin
+      bank_enable <= write_request || read_enable;
+      bank_write <= write_request;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bank_address <= write_request ? write_address : read_address;
+  end
+
+  assign write_data = {hold_data, gather_data};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_256x128 u_sram (
       .clk   (core_clk),
       .ce    (bank_enable),
-      .we    (write_enable),
+      .we    (bank_write),
       .addr  (bank_address),
       .wdata (write_data[bank*128 +: 128]),
       .rdata (read_data[bank*128 +: 128])
@@ -216,20 +246,61 @@ module rxbuf_slice
   end
 
   // host output
+  // A row that arrives while both slots are empty also goes straight from the
+  // macro to the output register, so the longer read pipeline keeps line rate.
+  logic         source_held;
   logic         source_valid;
   logic         source_first;
+  logic [2:0]   source_prio;
   logic [255:0] source_beat;
+  logic         output_free;
   logic         load;
   logic [6:0]   remaining;
   logic         beat_is_last;
   logic         leave_slot;
 
-  assign source_valid = slots_valid[read_slot];
-  assign source_first = slots_first[read_slot] && !read_half;
-  assign source_beat = slot_data[read_slot][read_half*256 +: 256];
-  assign load = (!host_rx_valid || host_rx_ready) && source_valid;
+  assign source_held = slots_valid[read_slot];
+  assign source_valid = source_held || capture;
+  assign source_first = (source_held ? slots_first[read_slot] : capture_first) && !read_half;
+  assign source_prio = source_held ? slots_prio[read_slot] : capture_prio;
+  assign source_beat = read_half ? slot_data[read_slot][511:256] : source_held ? slot_data[read_slot][255:0] : read_data[255:0];
+  assign output_free = !host_rx_valid || host_rx_ready;
+  assign load = output_free && source_valid;
   assign beat_is_last = !source_first && remaining == 7'd1;
   assign leave_slot = read_half || beat_is_last;
+
+  // slot state with and without a beat taken
+  // host_rx_ready arrives late, so it only selects between the two.
+  logic [1:0] slots_kept;
+  logic [1:0] slots_moved;
+  logic       read_slot_moved;
+  logic       read_half_moved;
+  logic [6:0] remaining_moved;
+  logic       last_moved;
+  logic [2:0] prio_moved;
+
+  always_comb begin
+    slots_kept = slots_valid;
+    if (capture) begin
+      slots_kept[write_slot] = 1'b1;
+    end
+    slots_moved = slots_kept;
+    read_slot_moved = read_slot;
+    read_half_moved = read_half;
+    remaining_moved = remaining;
+    last_moved = host_rx_last;
+    prio_moved = host_rx_prio;
+    if (source_valid) begin
+      last_moved = beat_is_last;
+      prio_moved = source_prio;
+      remaining_moved = source_first ? 7'((source_beat[FRAME_LENGTH_LSB +: LENGTH_BITS] - 13'd1) >> 5) : remaining - 7'd1;
+      read_half_moved = !leave_slot;
+      if (leave_slot) begin
+        slots_moved[read_slot] = 1'b0;
+        read_slot_moved = !read_slot;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -242,22 +313,15 @@ module rxbuf_slice
       host_rx_prio <= '0;
     end else begin
       if (capture) begin
-        slots_valid[write_slot] <= 1'b1;
         write_slot <= !write_slot;
       end
-      if (load) begin
-        host_rx_last <= beat_is_last;
-        host_rx_prio <= slots_prio[read_slot];
-        if (leave_slot) begin
-          slots_valid[read_slot] <= 1'b0;
-          read_slot <= !read_slot;
-          read_half <= 1'b0;
-        end else begin
-          read_half <= 1'b1;
-        end
-      end
-      if (!host_rx_valid || host_rx_ready) begin
+      slots_valid <= output_free ? slots_moved : slots_kept;
+      if (output_free) begin
+        read_slot <= read_slot_moved;
+        read_half <= read_half_moved;
         host_rx_valid <= source_valid;
+        host_rx_last <= last_moved;
+        host_rx_prio <= prio_moved;
       end
     end
   end
@@ -265,10 +329,10 @@ module rxbuf_slice
   always_ff @(posedge core_clk) begin
     if (capture) begin
       slots_first[write_slot] <= capture_first;
-      slots_prio[write_slot] <= frame_prio;
+      slots_prio[write_slot] <= capture_prio;
     end
-    if (load) begin
-      remaining <= source_first ? 7'((source_beat[FRAME_LENGTH_LSB +: LENGTH_BITS] - 13'd1) >> 5) : remaining - 7'd1;
+    if (output_free) begin
+      remaining <= remaining_moved;
     end
   end
 
@@ -288,6 +352,17 @@ module rxbuf_slice
   end
 
   // pfc and credit outputs
+  // Credit takes one more register, so the output register can sit at its pin.
+  logic [4:0] credit_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      credit_pending <= '0;
+    end else begin
+      credit_pending <= credit_next;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       pfc_valid <= 1'b0;
@@ -299,8 +374,8 @@ module rxbuf_slice
       pfc_valid <= |{xoff_request, xon_request};
       pfc_xoff <= xoff_request;
       pfc_xon <= xon_request;
-      credit_valid <= credit_next != 5'd0;
-      credit_blocks <= credit_next;
+      credit_valid <= credit_pending != 5'd0;
+      credit_blocks <= credit_pending;
     end
   end
 

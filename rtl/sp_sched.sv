@@ -15,7 +15,7 @@ module sp_sched (
   output logic [7:0]  read_address,
   output logic        capture,
   output logic        capture_first,
-  output logic [2:0]  frame_prio,
+  output logic [2:0]  capture_prio,
 
   output logic        start_valid,
   output logic [2:0]  start_prio,
@@ -28,17 +28,23 @@ module sp_sched (
 );
 
   logic       active;
+  logic [2:0] frame_prio;
+  logic       length_known;
   logic [5:0] current_block;
   logic [1:0] row;
   logic [6:0] rows_issued;
   logic [6:0] rows_total;
   logic [5:0] next_of_current;
+  logic       fetch;
+  logic       fetch_first;
+  logic [2:0] fetch_prio;
 
   // frame state
   logic       frame_done;
   logic       space;
   logic       can_read;
   logic       any_ready;
+  logic       start_ready;
   logic [2:0] select;
   logic       bypass;
   logic [5:0] start_block;
@@ -46,13 +52,16 @@ module sp_sched (
   logic       more_rows;
   logic       advance;
 
-  // Rows 0 and 1 are read before the preamble is back from the macro, so the
-  // frame length is trusted only once two rows have been issued.
-  assign frame_done = active && rows_issued[6:1] != 6'd0 && rows_issued == rows_total;
+  // Row 0's length is registered three cycles after its read is issued. The
+  // slot rule keeps row 2 from issuing before then.
+  assign frame_done = active && length_known && rows_issued == rows_total;
 
   // A read is issued only when its row has a free slot even if the host takes
-  // nothing, to keep host_rx_ready out of the macro address path.
-  assign space = !(slots_valid[0] && slots_valid[1]) && !((slots_valid[0] || slots_valid[1]) && capture);
+  // nothing, to keep host_rx_ready out of the read decision. Rows in the
+  // macro and at its output count as taken.
+  assign space = !(slots_valid[0] && slots_valid[1])
+              && !((slots_valid[0] || slots_valid[1]) && (capture || fetch))
+              && !(capture && fetch);
   assign can_read = !write_busy && space;
 
   always_comb begin
@@ -68,29 +77,27 @@ module sp_sched (
   assign bypass = frame_done && successor_pending && select == frame_prio;
   assign start_block = bypass ? next_of_current : queue_heads[select*6 +: 6];
 
-  assign start_valid = (!active || frame_done) && any_ready && can_read;
+  assign start_ready = (!active || frame_done) && any_ready;
+  assign start_valid = start_ready && can_read;
   assign start_prio = select;
   assign continue_read = active && !frame_done && can_read;
   assign more_rows = rows_issued + 7'd1 != rows_total;
   assign advance = continue_read && row == 2'd3 && more_rows;
 
   assign read_enable = start_valid || continue_read;
-  assign read_address = start_valid ? {start_block, 2'b00} : {current_block, row};
+  assign read_address = start_ready ? {start_block, 2'b00} : {current_block, row};
 
   assign end_valid = frame_done;
   assign end_prio = frame_prio;
   assign end_next = next_of_current;
-  assign release_valid = advance || frame_done;
-  assign release_block = current_block;
-  assign release_prio = frame_prio;
   assign lookup_block = current_block;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       rows_issued <= '0;
+      fetch <= 1'b0;
       capture <= 1'b0;
-      capture_first <= 1'b0;
     end else begin
       if (start_valid) begin
         active <= 1'b1;
@@ -100,9 +107,24 @@ module sp_sched (
       end else if (frame_done) begin
         active <= 1'b0;
       end
-      capture <= read_enable;
-      capture_first <= start_valid;
+      fetch <= read_enable;
+      capture <= fetch;
     end
+  end
+
+  // A block is released one cycle after its last row is issued, to keep the
+  // read decision out of the free list and the occupancy counters.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= advance || frame_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    release_block <= current_block;
+    release_prio <= frame_prio;
   end
 
   always_ff @(posedge core_clk) begin
@@ -119,7 +141,25 @@ module sp_sched (
     next_of_current <= lookup_next;
   end
 
+  // row tags through the macro
+  always_ff @(posedge core_clk) begin
+    fetch_first <= start_valid;
+    fetch_prio <= start_valid ? select : frame_prio;
+    capture_first <= fetch_first;
+    capture_prio <= fetch_prio;
+  end
+
   // rows of the frame from the preamble length
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      length_known <= 1'b0;
+    end else if (start_valid) begin
+      length_known <= 1'b0;
+    end else if (capture && capture_first) begin
+      length_known <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (capture && capture_first) begin
       rows_total <= 7'((read_length + 13'd63) >> 6);
