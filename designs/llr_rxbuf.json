@@ -3,9 +3,7 @@
   "files": [
     "rtl/llr_pkg.sv",
     "rtl/sram_256x128.sv",
-    "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
-    "rtl/reset_sync.sv",
     "rtl/queue_manager.sv",
     "rtl/pfc_ctrl.sv",
     "rtl/sp_sched.sv",
@@ -28,6 +26,8 @@
   "bench": {
     "top": "llr_tb",
     "files": [
+      "rtl/sram_256x32.sv",
+      "rtl/reset_sync.sv",
       "rtl/descriptor_ring.sv",
       "rtl/replay_buffer.sv",
       "rtl/replay_ctrl.sv",
