@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 6
 LEVELS := llr_channel llr_rxbuf llr_top
 PARTITIONS := llr_channel llr_rxbuf
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place groute
 LEVEL_MAKE = $(MAKE) -f flow/lib/level.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all ci $(LEVELS) abstracts
@@ -33,6 +33,11 @@ early-llr_top: synth-llr_top
 # on the synthesized netlist, where a level is not placed
 early-synth-%: synth-%
 	signoff run signoff/$*.toml -D build=$(BUILD) --early $(BUILD)/$*/1_synth.v --out $(BUILD)/signoff/$*.early_synth
+
+# layout pictures for the run records
+.PHONY: $(foreach level,$(LEVELS),picture-$(level))
+$(foreach level,$(LEVELS),picture-$(level)): picture-%:
+	$(LEVEL_MAKE) LEVEL=$* picture
 
 # The floorplan check must reject a database with a rotated macro.
 .PHONY: test-check-floorplan

@@ -15,10 +15,11 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # test_mode is static, 1 in shift and 0 otherwise. It selects the test clock
 # mux, so the flow holds it too, or the AXI domain would be timed on core_clk.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en is static in each mode, 1 in shift and 0 in func
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-}
+# scan_en is static too, 1 in shift and 0 otherwise. Unlike the partitions,
+# the top holds it in the flow as well, because from the west pin it crosses
+# the die to all five partitions, a path that exists only at the 10 ns of
+# shift. Hold on shift paths therefore needs its own pass in shift mode.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # axi clock
 if {$mode eq "func"} {

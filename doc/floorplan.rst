@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a rectangle of 513.1 by 341.3 um (3:2). The four channel
+The block is a rectangle of 510.9 by 339.1 um (3:2). The four channel
 partitions stand along the south edge in channel order, west to east, each
 under the PCS pins of its channel. The buffer partition spans all four
 channels above a station channel, and each of its slices stands over its own
@@ -19,14 +19,14 @@ the AXI pins. The core clock enters at the south-west corner.
      - 0, 0
      - 25 wide, full height
    * - ``u_channel0`` to ``u_channel3``
-     - 36.720 + 120.960 c, 4.320
+     - 36.720 + 120.960 c, 2.160
      - 109.188 x 198.720 each
    * - station channel
-     - 36.720, 203.040
+     - 36.720, 200.880
      - 472.068 x 10.8
    * - ``u_rxbuf``
-     - 36.720, 213.840
-     - 472.068 x 123.120
+     - 36.720, 211.680
+     - 472.068 x 125.280
 
 Partition outlines
 ------------------
@@ -44,11 +44,11 @@ from it and the areas.
      - ``llr_channel``
      - ``llr_rxbuf``
    * - cells after synthesis
-     - 16,635
-     - 41,410
+     - 16,777
+     - 47,555
    * - standard cell area (um2)
-     - 2,408
-     - 6,032
+     - 2,424
+     - 6,346
    * - macros
      - 6 ``fakeram_256x128``, 1 ``fakeram7_256x32``
      - 16 ``fakeram_256x128``
@@ -60,10 +60,10 @@ from it and the areas.
      - 50%
    * - core (um)
      - 107.028 x 196.560
-     - 469.908 x 120.960
-   * - utilization as built
-     - 53.2%
-     - 50.1%
+     - 469.908 x 123.120
+   * - utilization as placed
+     - 54%
+     - 50%
 
 The core height is rounded to 2.16 um, the common multiple of the row height
 (0.27 um) and the M4 pitch (0.048 um), so that macro pins fall on tracks.
@@ -74,36 +74,47 @@ The buffer partition is as wide as the four channels and the three gaps
 between them (4 x 109.188 + 3 x 11.772 = 472.068 um). Its height then follows
 from its area. With a channel core of width w, the block is
 
-    W = 25 + 11.72 + 4 (w + 2.16) + 3 x 11.772 + 4.32
+    W = 25 + 11.72 + 4 (w + 2.16) + 3 x 11.772 + 2.16
 
 wide and
 
-    H = 4.32 + 21,106 / w + 2.16 + 10.8 + 56,984 / (4 w + 41.8) + 2.16 + 4.32
+    H = 2.16 + 21,136 / w + 2.16 + 10.8 + 57,636 / (4 w + 41.8) + 2.16 + 2.16
 
-high, before the heights are rounded to the 2.16 um grid. A channel core of
-107.028 um gives W = 513.1 um and H = 341.3 um, a ratio of 1.50. A narrower
-channel grows taller and pushes the ratio down (100 um gives 1.33), and a
+high, before the heights are rounded to the 2.16 um grid. The top keeps
+2.16 um between its die edge and the partitions, its core margin of 1.08 um
+and one partition halo, so that no row is left between a partition and the
+core edge, where no M5 strap could reach it. A channel core of 107.028 um
+gives W = 510.9 um and H = 339.1 um, a ratio of 1.51. A narrower
+channel grows taller and pushes the ratio down (100 um gives 1.34), and a
 wider one leaves no room between its two macro rows.
 
 Channel partition
 -----------------
 
-The six replay macros form three banks, each two ``fakeram_256x128`` side by
-side for the 256 bits of a beat. The two macros of a bank stand back to back:
-the low half in R0 with its pins on the west edge, the high half mirrored
-(MY) with its pins on the east edge, so that both face logic. Banks 0 and 1
-share the north row, with logic columns of 10.0, 20.1 and 10.0 um beside
-them. Bank 2 stands alone in the middle of the south row, with the receive
-checker, ACK generator and replay controller to its west and the transmit
-output and bank mux to its east. The descriptor ring macro stands at the east
-edge of the south row, in R0, with its pins towards the replay controller.
+The six replay macros form three banks, each two ``fakeram_256x128`` for the
+256 bits of a beat, a low half and a high half. The macros are grouped by
+half, not by bank: the low halves of all three banks face one logic column
+and the high halves another. Bit i of every bank then lies in the same
+column, so the shared write register and the three-way read mux of each bit
+need no wire across a macro. This matters because no layer up to M5 runs east
+and west over a macro, and the horizontal tracks between the logic columns
+are only those of the host band, the gap between the rows and the PCS band.
+The first floorplan, with each bank as one back-to-back pair, sent every data
+bit across a macro and did not route (channel run 3).
+
+In the north row, bank 0 stands at the two edges of the core, its low half
+in the west mirrored (MY) with its pins facing east and its high half in the
+east in R0 with its pins facing west. Bank 1 stands back to back in the
+middle (low half R0, high half MY), which leaves a low column of 20.0 um and
+a high column of 19.7 um. Bank 2 stands back to back under bank 1 in the
+south row, where the columns widen to the core edges. The descriptor ring
+macro stands at the east edge of the south row, in R0, with its pins towards
+the replay controller.
 
 Every macro pin lies on M4 along one side edge, read data in the lower 37 um,
 write data in the next 37 um and control at the top. The write pins of the
 north row therefore face the host band, and the read pins lie nearest the
-PCS band. The two rows are 7.9 um apart, which gives the horizontal wiring
-that crosses the partition a path between them, since no layer up to M5 runs
-east and west over a macro.
+PCS band. The two rows are 7.9 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +127,7 @@ east and west over a macro.
      - host transmit input, framer, ``rxq`` output
    * - north macro row
      - 84.0
-     - banks 0 and 1, three logic columns
+     - banks 0 and 1, low and high columns
    * - gap
      - 7.9
      - horizontal wiring, bank control
@@ -180,8 +191,8 @@ the edge, where the clock tree taps the partition.
    * - ``llr_rxbuf``
      - west
      - 139 (registers, reset, scan)
-     - 123.1
-     - 0.89
+     - 125.3
+     - 0.90
    * - ``llr_top``
      - south, each channel
      - 517 (PCS)
@@ -195,8 +206,8 @@ the edge, where the clock tree taps the partition.
    * - ``llr_top``
      - west
      - 159 (AXI, resets, test)
-     - 204.8
-     - 1.29
+     - 203.5
+     - 1.28
 
 Channels between partitions
 ---------------------------

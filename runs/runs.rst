@@ -2,9 +2,11 @@ Runs
 ====
 
 Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal
-clocks and parasitics estimated from placement. Hold is shown before any hold
-repair, which follows the clock tree. Overflow is the global placer's routing
-estimate, and no level has been routed, so no DRC count exists yet. Every run
+clocks and parasitics estimated from placement, or from global routing where
+the stage reached says so. Hold is shown before any hold repair, which
+follows the clock tree. Overflow is the global router's total over M2 to M5,
+or the global placer's estimate where noted. No level has been detail-routed,
+so no DRC count exists yet. Every run
 used a pinned thread count, and the channel gave the same figures on 1 and 6
 threads.
 
@@ -61,6 +63,36 @@ threads.
      - not routed
      - 29,081 (51%)
      - 6, 9 min
+   * - channel-3
+     - ``llr_channel``
+     - global routing, bank-wise floorplan
+     - -788.9 (+7.8 placed)
+     - -77,564 (0.0 placed)
+     - -19.7
+     - 18,666 (M2 12,396)
+     - not routed
+     - 11,447 (54%)
+     - 6, 4 min placement, 24 min routing
+   * - channel-4
+     - ``llr_channel``
+     - global routing, macros grouped by half
+     - -188.4 (+33.8 placed)
+     - -18,093 (0.0 placed)
+     - -19.7
+     - 0
+     - not routed
+     - 11,439 (54%), 21,077 cells
+     - 3, 5 min placement, 1 min routing
+   * - rxbuf-3
+     - ``llr_rxbuf``
+     - placement without setup repair, registered reset, outputs not yet registered
+     - -37.8
+     - -2,982
+     - -19.9
+     - not measured
+     - not routed
+     - 29,728 (50%), 57,623 cells
+     - 3, 11 min
    * - top-1
      - ``llr_top``
      - floorplan, with both partitions' placed views
@@ -69,5 +101,22 @@ threads.
      - not reached
      - not reached
      - not routed
-     - 2,075 own cells after synthesis
+     - 2,075 um2 of its own cells after synthesis
      - 6, 1 min
+   * - top-2
+     - ``llr_top``
+     - placement on the partitions' views
+     - -154.3 (-106.4 after global placement)
+     - -358.3 (-164.1)
+     - +17.9
+     - not measured
+     - not routed
+     - 149,314 (87%) with the partitions, 24,107 cells
+     - 3, 6 min
+
+The pictures are drawn by ``make picture-LEVEL``, which draws the placed
+database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
+the placed channel of run 4 and ``top-2.png`` the floorplan
+(``2_1_floorplan.odb``) of top run 2. The
+top's figures rest on the partitions' abstracts and on typical-only SRAM
+views, so they are estimates.

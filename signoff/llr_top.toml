@@ -9,6 +9,41 @@ synth = "$build/llr_top/1_synth.v"
 odb = "$build/llr_top/6_final.odb"
 gds = "$build/llr_top/6_final.gds"
 
+# Ports without a budget in the specification. The scan ports get half a
+# period in func, and shift keeps the functional delays against its 10 ns
+# clock, so the least of them binds there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.457]
+output_ns = [0.0, 0.457]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llr_top.sdc"]

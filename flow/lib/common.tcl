@@ -198,11 +198,30 @@ proc interleave {first second} {
 }
 
 # Every endpoint must be constrained, because an unconstrained one is never
-# repaired and is seen only at sign-off.
+# repaired and is seen only at sign-off. Only the ports that the level's
+# settings name in PLACE_UNTIMED_PORTS, each with its reason, are passed over.
 proc check_constraints {} {
-  with_output_to_variable found { check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops }
-  if {[string trim $found] ne ""} {
-    puts $found
+  with_output_to_variable found { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+  set exempt {}
+  if {[info exists ::env(PLACE_UNTIMED_PORTS)]} {
+    set exempt $::env(PLACE_UNTIMED_PORTS)
+  }
+  set faults 0
+  foreach line [split $found "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There *" $line]} continue
+    set passed 0
+    foreach pattern $exempt {
+      if {[string match $pattern $name]} {
+        set passed 1
+      }
+    }
+    if {!$passed} {
+      puts $line
+      incr faults
+    }
+  }
+  if {$faults} {
     error "constraints: check_setup found unconstrained endpoints, unclocked registers or loops"
   }
 }

@@ -50,17 +50,19 @@ SYNTH_INPUTS := $(COMMON_INPUTS) flow/lib/synth.tcl designs/$(LEVEL).json $(SYNT
 FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILE) $(FLOOR_BLOCK_VIEWS)
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/place.tcl $(SDC_FILE)
+GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
 run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: synth floorplan pdn place abstract check rotated_macro FORCE
+.PHONY: synth floorplan pdn place groute abstract check picture rotated_macro FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_1_floorplan.odb
 pdn: $(OUT)/2_2_pdn.odb
 place: $(OUT)/3_place.odb
+groute: $(OUT)/5_1_groute.odb
 abstract: $(OUT)/$(LEVEL).lef
 
 $(OUT)/synth.stamp: FORCE
@@ -71,6 +73,8 @@ $(OUT)/pdn.stamp: FORCE
 	$(call write_stamp,pdn,$(PDN_INPUTS),$(call stage_settings,PDN))
 $(OUT)/place.stamp: FORCE
 	$(call write_stamp,place,$(PLACE_INPUTS),$(call stage_settings,PLACE))
+$(OUT)/groute.stamp: FORCE
+	$(call write_stamp,groute,$(GROUTE_INPUTS),$(call stage_settings,GROUTE))
 $(OUT)/abstract.stamp: FORCE
 	$(call write_stamp,abstract,$(ABSTRACT_INPUTS),$(call stage_settings,ABSTRACT))
 
@@ -86,6 +90,9 @@ $(OUT)/2_2_pdn.odb: $(OUT)/pdn.stamp $(OUT)/2_1_floorplan.odb
 $(OUT)/3_place.odb: $(OUT)/place.stamp $(OUT)/2_2_pdn.odb
 	$(call run_openroad,flow/lib/place.tcl,3_place)
 
+$(OUT)/5_1_groute.odb: $(OUT)/groute.stamp $(OUT)/3_place.odb
+	$(call run_openroad,flow/lib/groute.tcl,5_1_groute)
+
 $(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/3_place.odb
 	VIEW_CORNER=fast $(call run_openroad,flow/lib/abstract.tcl,4_abstract_fast)
 	VIEW_CORNER=typical $(call run_openroad,flow/lib/abstract.tcl,4_abstract_typical)
@@ -95,6 +102,14 @@ CHECK_DATABASE ?= $(OUT)/3_place.odb
 export CHECK_DATABASE
 check:
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# layout picture, drawn on a virtual display
+PICTURE_DATABASE ?= $(OUT)/3_place.odb
+PICTURE_FILE ?= $(OUT)/$(LEVEL).png
+export PICTURE_DATABASE PICTURE_FILE
+export PICTURE_WIDTH ?= 600
+picture:
+	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # a bad input for the check's own test
 rotated_macro:

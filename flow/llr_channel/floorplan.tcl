@@ -15,34 +15,44 @@ initialize_floorplan -site $::env(SITE) \
 source $::env(TRACKS_TCL)
 puts "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
-# replay banks
-# Banks 0 and 1 sit side by side in the north row, bank 2 alone in the south
-# row, so the write pins face the host band and the read pins the pcs band.
-set replay {}
+# replay macros
+# The low halves of the three banks face one logic column and the high halves
+# another, so that the write fan-out and the read mux of every bit stay within
+# one column. Horizontal wires cannot cross a macro below M5. Bank 0 stands at
+# the two edges of the north row with its pins facing inwards, bank 1 back to
+# back in the middle of the north row, and bank 2 under it in the south row.
+set low {}
+set high {}
 foreach bank {0 1 2} {
-  lappend replay [lindex [get_macros [format {g_bank\[%d\]\.u_low} $bank]] 0]
-  lappend replay [lindex [get_macros [format {g_bank\[%d\]\.u_high} $bank]] 0]
+  lappend low [lindex [get_macros [format {g_bank\[%d\]\.u_low} $bank]] 0]
+  lappend high [lindex [get_macros [format {g_bank\[%d\]\.u_high} $bank]] 0]
 }
 set ring [lindex [instances_of fakeram7_256x32] 0]
-if {[llength [instances_of fakeram_256x128]] != 6 || "" in $replay || $ring eq ""} {
+if {[llength [instances_of fakeram_256x128]] != 6 || "" in [concat $low $high] || $ring eq ""} {
   error "floorplan: expected three replay banks of two fakeram_256x128 and one fakeram7_256x32"
 }
-set macro_width [ord::dbu_to_microns [[[lindex $replay 0] getMaster] getWidth]]
-set macro_height [ord::dbu_to_microns [[[lindex $replay 0] getMaster] getHeight]]
-set pair_width [expr {2 * $macro_width}]
-set free_width [expr {$core_width - 2 * $pair_width}]
+set macro_width [ord::dbu_to_microns [dbu_master_width fakeram_256x128]]
+set macro_height [ord::dbu_to_microns [dbu_master_height fakeram_256x128]]
 set north_y [snap [expr {$margin + $core_height - $::env(FLOOR_NORTH_BAND) - $macro_height}] 2.16]
 set south_y [snap [expr {$margin + $::env(FLOOR_SOUTH_BAND)}] 2.16]
 if {$north_y - $south_y - $macro_height < $::env(FLOOR_ROW_GAP)} {
   error "floorplan: core height [format %.2f $core_height] leaves less than $::env(FLOOR_ROW_GAP) um between the macro rows"
 }
-place_pair [lindex $replay 0] [lindex $replay 1] [snap [expr {$margin + $free_width / 4}] 0.432] $north_y
-place_pair [lindex $replay 2] [lindex $replay 3] [snap [expr {$margin + 3 * $free_width / 4 + $pair_width}] 0.432] $north_y
-place_pair [lindex $replay 4] [lindex $replay 5] [snap [expr {$margin + ($core_width - $pair_width) / 2}] 0.432] $south_y
+set west_x [expr {ceil($margin / 0.432) * 0.432}]
+set east_x [expr {floor(($margin + $core_width - $macro_width) / 0.432) * 0.432}]
+set column [expr {($east_x - $west_x - 3 * $macro_width) / 2}]
+set centre_x [snap [expr {$west_x + $macro_width + $column}] 0.432]
+place_macro -macro_name [[lindex $low 0] getName] -location [list $west_x $north_y] -orientation MY -exact
+place_macro -macro_name [[lindex $high 0] getName] -location [list $east_x $north_y] -orientation R0 -exact
+[lindex $low 0] setPlacementStatus FIRM
+[lindex $high 0] setPlacementStatus FIRM
+place_pair [lindex $low 1] [lindex $high 1] $centre_x $north_y
+place_pair [lindex $low 2] [lindex $high 2] $centre_x $south_y
+puts "macros: columns [format %.2f [expr {$centre_x - $west_x - $macro_width}]] and [format %.2f [expr {$east_x - $centre_x - 2 * $macro_width}]] um"
 
 # descriptor ring
 # It stands at the east edge of the south row with its pins facing west,
-# towards the replay controller beside bank 2.
+# towards the replay controller in the high column.
 set ring_width [ord::dbu_to_microns [[$ring getMaster] getWidth]]
 set ring_x [snap [expr {$margin + $core_width - $ring_width - $::env(FLOOR_MACRO_HALO)}] 0.432]
 place_macro -macro_name [$ring getName] -location [list $ring_x $south_y] -orientation R0 -exact

@@ -35,3 +35,7 @@ export PLACE_MAX_UTILIZATION := 70
 export PLACE_REPAIR_TIMING := 1
 export PLACE_LAYERS := M2-M5
 export PLACE_CLOCK_LAYERS := M4-M5
+
+# global routing
+export GROUTE_LAYERS := M2-M5
+export GROUTE_CLOCK_LAYERS := M4-M5

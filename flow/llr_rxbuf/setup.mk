@@ -38,3 +38,7 @@ export PLACE_MAX_UTILIZATION := 70
 export PLACE_REPAIR_TIMING := 0
 export PLACE_LAYERS := M2-M5
 export PLACE_CLOCK_LAYERS := M4-M5
+
+# global routing
+export GROUTE_LAYERS := M2-M5
+export GROUTE_CLOCK_LAYERS := M4-M5

@@ -21,7 +21,9 @@ export FLOOR_BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 export FLOOR_WEST_STRIP := 25
 export FLOOR_PARTITION_GAP := 11.772
 export FLOOR_STATION_CHANNEL := 12
-export FLOOR_EDGE_MARGIN := 4.32
+# The partitions stand one halo inside the core, so that no row is left
+# between them and the core edge, where no M5 strap can reach its rails.
+export FLOOR_EDGE_MARGIN := 2.16
 export FLOOR_CORE_MARGIN := 1.08
 export FLOOR_BLOCK_HALO := 1.08
 export FLOOR_CONTROL_SHARE := 18
@@ -38,7 +40,17 @@ export PLACE_VT := RVT LVT SLVT
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_DENSITY := 0.60
 export PLACE_SLVT_LIMIT := 28
-export PLACE_MAX_UTILIZATION := 70
+# The partitions fill about 85% of the top's core, so the limit on repair
+# is counted over what is left beside them.
+export PLACE_MAX_UTILIZATION := 95
 export PLACE_REPAIR_TIMING := 1
+# The forwarded AXI clock is a clock on its port and has no data check. The
+# partitions tie their scan outputs low until the chains are stitched, so
+# their views have no arc to scan_out.
+export PLACE_UNTIMED_PORTS := axi_clk_out scan_out*
 export PLACE_LAYERS := M2-M7
 export PLACE_CLOCK_LAYERS := M6-M7
+
+# global routing
+export GROUTE_LAYERS := M2-M7
+export GROUTE_CLOCK_LAYERS := M6-M7

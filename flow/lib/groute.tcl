@@ -1,0 +1,20 @@
+source flow/lib/common.tcl
+load_stage 3_place
+set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
+
+# layer adjustments
+# M2 keeps half of its tracks, because the cells' M1 pins are reached on M2
+# and the rails take a track a row. The other layers keep the platform's 25%
+# reserve for vias and pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.25
+
+# The router finishes even where it overflows, so that the congestion map
+# of a bad floorplan can be read.
+file delete -force [report_file 5_1_groute_congestion.rpt]
+global_route -allow_congestion -verbose \
+  -congestion_report_file [report_file 5_1_groute_congestion.rpt]
+estimate_parasitics -global_routing
+
+report_stage 5_1_groute
+save_stage 5_1_groute
