@@ -136,7 +136,6 @@ module llr_top (
   logic [3:0][2:0]   channel_tx_prio;
   logic [3:0]        channel_tx_ready;
   logic [3:0][7:0]   channel_tx_pause;
-  logic [3:0]        host_tx_ready_station;
 
   logic [3:0][255:0] rxq_data_channel;
   logic [3:0]        rxq_valid_channel;
@@ -271,9 +270,9 @@ module llr_top (
   );
 
   // Host transmit stations. Only beats taken at the port are passed on,
-  // because the channel takes every beat that it is presented. Ready is
-  // also cleared by the reset pipe, so that no beat is taken in the cycles
-  // before the channel's own ready has come through its station.
+  // because the channel takes every beat that it is presented. The returned
+  // ready also takes the synchronized reset, so that it falls in the same
+  // cycle as the reset pipe, before the channel's own ready has come back.
   station #(
     .WIDTH (261)
   ) u_host_tx_station0 (
@@ -286,11 +285,10 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station0 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[0], channel_tx_pause[0]}),
-    .q   ({host_tx_ready_station[0], host_tx0_pause})
+    .d   ({channel_tx_ready[0] && core_rst_n_sync, channel_tx_pause[0]}),
+    .q   ({host_tx0_ready, host_tx0_pause})
   );
 
-  assign host_tx0_ready = host_tx_ready_station[0] && core_rst_n_pipe;
 
   station #(
     .WIDTH (261)
@@ -304,11 +302,10 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station1 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[1], channel_tx_pause[1]}),
-    .q   ({host_tx_ready_station[1], host_tx1_pause})
+    .d   ({channel_tx_ready[1] && core_rst_n_sync, channel_tx_pause[1]}),
+    .q   ({host_tx1_ready, host_tx1_pause})
   );
 
-  assign host_tx1_ready = host_tx_ready_station[1] && core_rst_n_pipe;
 
   station #(
     .WIDTH (261)
@@ -322,11 +319,10 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station2 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[2], channel_tx_pause[2]}),
-    .q   ({host_tx_ready_station[2], host_tx2_pause})
+    .d   ({channel_tx_ready[2] && core_rst_n_sync, channel_tx_pause[2]}),
+    .q   ({host_tx2_ready, host_tx2_pause})
   );
 
-  assign host_tx2_ready = host_tx_ready_station[2] && core_rst_n_pipe;
 
   station #(
     .WIDTH (261)
@@ -340,11 +336,10 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station3 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[3], channel_tx_pause[3]}),
-    .q   ({host_tx_ready_station[3], host_tx3_pause})
+    .d   ({channel_tx_ready[3] && core_rst_n_sync, channel_tx_pause[3]}),
+    .q   ({host_tx3_ready, host_tx3_pause})
   );
 
-  assign host_tx3_ready = host_tx_ready_station[3] && core_rst_n_pipe;
 
   // stations between the partitions
   for (genvar channel = 0; channel < 4; channel++) begin : g_station

@@ -29,6 +29,11 @@ sdc = ["constraints/llr_rxbuf.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The partition is tested where it stands, in the top's bench, whose channels
+# hold the descriptor ring macro.
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
