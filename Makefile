@@ -61,9 +61,10 @@ test-reference:
 
 # bench, lock and mutants of each level, each in its own folder
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_THREADS ?= 12
 .PHONY: $(foreach level,$(LEVELS),function-$(level))
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml -D build=$(BUILD) -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(FUNCTION_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
 # Murphi models, outside CI
 .PHONY: model
