@@ -170,9 +170,11 @@ claimed here.
        so frames were delivered twice and the exchange never ended.
      - high
      - INIT request and answer are separate. Requests carry a tag that
-       differs between resets and answers echo it. Only the first matching
-       answer is accepted, a request with a tag already applied is answered
-       but not applied, and an answer is never answered.
+       differs between resets and answers echo it. Only an answer with the
+       current tag is accepted, and only in link initialization, and an answer
+       is never answered. Repeated requests are all applied, which is harmless
+       because they arrive before any frame of the new link (the retry model
+       showed that skipping a request by its tag could leave E stale).
      - ``init_race``, ``model/retry.m``
    * - S5
      - With whole-frame admission and 512 beats of replay buffer, four
@@ -190,6 +192,15 @@ claimed here.
        starting frames of a paused priority within 16 cycles of the pause
        bit, and the headroom rule includes that frame.
      - ``pause``
+   * - F1
+     - With each replay bank as a back-to-back pair, bit i of the three banks
+       faced three different logic columns, so every write bit and read-mux
+       input crossed a macro, which blocks M1 to M4. Global routing of the
+       channel partition overflowed by 18,666 (run channel-3).
+     - high
+     - The low halves of all banks face one logic column and the high halves
+       another. Outline, utilization and pin order are unchanged.
+     - run channel-4 (no overflow)
 
 Besides these faults, the plan's NACK and XOFF pipelines at SS, the PCS, host
 and AXI port budgets, the outline and partition areas at their stated
