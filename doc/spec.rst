@@ -179,8 +179,8 @@ Channel units
 
 ``link_init``
    Sends INIT requests with the partition's ``init_tag`` after a reset,
-   answers requests, applies new tags and ends link initialization on the
-   first matching answer.
+   answers and applies every request, and ends link initialization on an
+   answer that carries its own tag.
 
 NACK path
 ~~~~~~~~~
@@ -334,9 +334,8 @@ Top
 Reset tree
    The core and AXI synchronizers, the divider's own synchronizer, and the
    register pipeline that carries the core reset to each partition. The top
-   also supplies each channel's ``init_tag``, which must differ between
-   successive core resets, so its source is not cleared by ``core_rst_n``
-   alone.
+   also supplies each channel's ``init_tag``, a count of core resets whose
+   register is cleared only when both resets are asserted together.
 
 The register map is given in the Interface specification, section Registers.
 
@@ -351,8 +350,8 @@ The ACK round trip is counted where the replay buffer sees it, from the write
 of a frame's first beat into the replay buffer to the release of its space by
 the ACK that covers it. This is the time that the buffer's space must cover.
 It is set to 512 beats at line rate, 655.36 ns, which is 717 cycles. The
-block's own cycles on each side are measured on the RTL, and the bench's far
-end is given the remainder so that the loop is 717 cycles. The far end's
+bench's far end is given what the block's own cycles leave of the 717, and the
+bench measures every loop at the replay buffer's ports. The far end's
 share includes a wait behind one maximum frame of its own (128 beats, 179
 cycles on the line). The table counts the loop for a maximum frame, which
 sets the far end's delay, and a shorter frame sees a shorter loop. A frame is
@@ -364,9 +363,9 @@ includes the frame's own write time.
 
    * - Part of the loop
      - Cycles
-   * - block, transmit side: first beat written into the replay buffer to
+   * - block, transmit side: last beat written into the replay buffer to
        first beat at ``pcs_tx_data``, idle transmitter
-     - to be measured
+     - 3
    * - frame on the line, first beat to last beat at ``pcs_tx_data``
      - 179
    * - far end, last beat of the frame at our ``pcs_tx_data`` to the ACK beat
@@ -375,9 +374,14 @@ includes the frame's own write time.
      - 717 less the other rows
    * - block, receive side: ACK beat at ``pcs_rx_data`` to release of the
        frame's space
-     - to be measured
+     - 3
    * - total
      - 717
+
+The block's own cycles in the table are taken from the latency table of the
+Interface specification and have not been measured on their own. The bench
+fails a run if any loop exceeds 717 cycles. In its workload run (commit
+3d7cece) the loops averaged 585 to 595 cycles and reached at most 708.
 
 A frame is taken from the host only when all of it fits. At line rate the
 buffer holds the frames of one round trip, 512 beats. Because a frame's whole
@@ -623,5 +627,6 @@ Targets
      - 200 Gb/s
      - 200.06 Gb/s line rate
 
-No figure in this table has been measured yet. How each target is checked is
+The last column is the plan. Measured figures, each with the run and commit
+that gave it, are in the README's table, and how each target is checked is
 given in the Verification plan.
