@@ -381,7 +381,7 @@ includes the frame's own write time.
 The block's own cycles in the table are taken from the latency table of the
 Interface specification and have not been measured on their own. The bench
 fails a run if any loop exceeds 717 cycles. In its workload run (commit
-3d7cece) the loops averaged 585 to 595 cycles and reached at most 708.
+becc19b) the loops averaged 585 to 595 cycles and reached at most 708.
 
 A frame is taken from the host only when all of it fits. At line rate the
 buffer holds the frames of one round trip, 512 beats. Because a frame's whole
