@@ -51,7 +51,7 @@ test-check-floorplan: place-llr_channel
 # flow stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, then the floorplan check and
 # early sign-off of every level, the buffer partition on its netlist.
-ci: test-reference function-llr_top function-llr_channel function-llr_rxbuf \
+ci: test-reference four-state function-llr_top function-llr_channel function-llr_rxbuf \
     place-llr_channel check-llr_channel test-check-floorplan early-llr_channel early-synth-llr_rxbuf early-llr_top
 
 # reference model
@@ -65,6 +65,12 @@ FUNCTION_THREADS ?= 12
 .PHONY: $(foreach level,$(LEVELS),function-$(level))
 $(foreach level,$(LEVELS),function-$(level)): function-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(FUNCTION_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+
+# no control output unknown after reset, and the check's own bad input
+.PHONY: four-state
+four-state:
+	bash tests/four_state/run.sh
+	bash tests/four_state/run.sh --unreset
 
 # Murphi models, outside CI
 .PHONY: model

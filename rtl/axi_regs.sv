@@ -74,12 +74,21 @@ module axi_regs #(
   logic [31:0] read_value;
   logic        read_mapped;
 
+  // The clock stops while both resets are asserted, so the synchronous reset
+  // cannot clear the response registers then. The synchronized reset, which
+  // asserts at once, holds the valid outputs low instead.
+  logic write_pending;
+  logic read_pending;
+
+  assign s_axi_bvalid = write_pending && rst_n;
+  assign s_axi_rvalid = read_pending && rst_n;
+
   // handshakes
-  assign write_take = s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && rst_n;
+  assign write_take = s_axi_awvalid && s_axi_wvalid && !write_pending && rst_n;
   assign s_axi_awready = write_take;
   assign s_axi_wready = write_take;
 
-  assign read_take = s_axi_arvalid && !s_axi_rvalid && rst_n;
+  assign read_take = s_axi_arvalid && !read_pending && rst_n;
   assign s_axi_arready = read_take;
 
   assign write_word = s_axi_awaddr[11:2];
@@ -140,13 +149,13 @@ module axi_regs #(
   // write response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      write_pending <= 1'b0;
       s_axi_bresp <= RespOkay;
     end else if (write_take) begin
-      s_axi_bvalid <= 1'b1;
+      write_pending <= 1'b1;
       s_axi_bresp <= write_mapped ? RespOkay : RespSlaveError;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_pending <= 1'b0;
     end
   end
 
@@ -192,13 +201,13 @@ module axi_regs #(
   // read response, loaded only when a read is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      read_pending <= 1'b0;
       s_axi_rresp <= RespOkay;
     end else if (read_take) begin
-      s_axi_rvalid <= 1'b1;
+      read_pending <= 1'b1;
       s_axi_rresp <= read_mapped ? RespOkay : RespSlaveError;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_pending <= 1'b0;
     end
   end
 
