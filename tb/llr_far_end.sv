@@ -195,6 +195,14 @@ module llr_far_end #(
     end
   endfunction
 
+  // an ACK or NACK the block accepts: the new tail lies between the old one and what was sent
+  function automatic void tail_seen_moves(logic [11:0] next_tail);
+    if (next_tail == tail_seen[CHANNEL] || !seq_within(next_tail, tail_seen[CHANNEL], monitor_next_seq[CHANNEL])) return;
+    tail_seen[CHANNEL] = next_tail;
+    tail_moves[CHANNEL].push_back(next_tail);
+    tail_move_times[CHANNEL].push_back(now);
+  endfunction
+
   function automatic void far_reset_now();
     link_init = 1;
     own_tag = own_tag + 16'h0011;
@@ -379,7 +387,8 @@ module llr_far_end #(
     logic [7:0] allowed;
     int start;
     allowed = far_prio_mask[CHANNEL];
-    for (int p = 0; p < 8; p++) if (pause_timer[p] != 0) allowed[p] = 0;
+    if (!far_pause_deaf[CHANNEL])
+      for (int p = 0; p < 8; p++) if (pause_timer[p] != 0) allowed[p] = 0;
     if (allowed == '0) return -1;
     start = random_range(STREAM, 0, 7);
     for (int i = 0; i < 8; i++)
@@ -432,6 +441,9 @@ module llr_far_end #(
       allow_redelivery(1, CHANNEL, tail != head ? frame_id[tail] : next_id[1][CHANNEL]);
       unacked_seq.delete();
       unacked_id.delete();
+      tail_seen[CHANNEL] = '0;
+      tail_moves[CHANNEL].delete();
+      tail_move_times[CHANNEL].delete();
     end
     if (core_rst_n && block_in_reset) begin
       block_in_reset = 0;
@@ -440,6 +452,12 @@ module llr_far_end #(
 
     if (far_reset[CHANNEL]) begin
       far_reset[CHANNEL] = 0;
+      far_reset_now();
+    end
+
+    // a reset that cuts the frame on the line before the given beat
+    if (far_cut_beat[CHANNEL] >= 0 && tx_in_frame && tx_beat == far_cut_beat[CHANNEL]) begin
+      far_cut_beat[CHANNEL] = -1;
       far_reset_now();
     end
 
@@ -686,7 +704,10 @@ module llr_far_end #(
       beat = out_data[read_index];
       flagged = out_uncorr[read_index];
       listening = core_rst_n && (now >= block_release_time + 4 || block_tag_known);
-      if (out_cw_start[read_index] && flagged && listening) far_uncorr_in[CHANNEL]++;
+      if (out_cw_start[read_index] && flagged && listening) begin
+        far_uncorr_in[CHANNEL]++;
+        far_flagged_times[CHANNEL].push_back(now);
+      end
       if (out_frame[read_index]) begin
         if (out_beat[read_index] == 0) pop_frame_clean = listening && !block_deaf;
         if (flagged || !listening) pop_frame_clean = 0;
@@ -704,14 +725,20 @@ module llr_far_end #(
           SET_ACK: begin
             far_acknacks_in[CHANNEL]++;
             if (far_set_once_time[CHANNEL] == -2 && beat[23:12] == far_set_once_seq[CHANNEL]) far_set_once_time[CHANNEL] = now;
-            if (!block_deaf) block_released_to(beat[23:12] + 12'd1);
+            if (!block_deaf) begin
+              block_released_to(beat[23:12] + 12'd1);
+              tail_seen_moves(beat[23:12] + 12'd1);
+            end
           end
           SET_PFC: pfc_in_time[CHANNEL] = now;
           SET_NACK: begin
             far_acknacks_in[CHANNEL]++;
             if (far_set_once_time[CHANNEL] == -2 && beat[23:12] == far_set_once_seq[CHANNEL]) far_set_once_time[CHANNEL] = now;
             far_nacks_in[CHANNEL]++;
-            if (!block_deaf) block_released_to(beat[23:12]);
+            if (!block_deaf) begin
+              block_released_to(beat[23:12]);
+              tail_seen_moves(beat[23:12]);
+            end
             if (far_probe_nack[CHANNEL]) begin
               far_probe_nack[CHANNEL] = 0;
               nack_probe_time[CHANNEL] = now;

@@ -31,6 +31,7 @@ module llr_host_sink #(
     case (sink_ready_mode[CHANNEL])
       0: ready = 1;
       1: ready = 0;
+      3: ready = sink_frame_budget[CHANNEL] > 0;
       default: ready = random_range(STREAM, 0, 999) < sink_ready_permille[CHANNEL];
     endcase
     host_rx_ready <= ready;
@@ -77,6 +78,7 @@ module llr_host_sink #(
       if (beat == beats - 1) begin
         if (!intact) fail($sformatf("host_rx%0d: frame %0d payload differs from what was sent", CHANNEL, id));
         frame_arrived(1, CHANNEL, prio, id, seq, prio, length, $sformatf("host_rx%0d", CHANNEL));
+        if (sink_frame_budget[CHANNEL] > 0) sink_frame_budget[CHANNEL]--;
         active = 0;
       end else begin
         beat++;

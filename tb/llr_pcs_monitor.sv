@@ -26,6 +26,7 @@ module llr_pcs_monitor #(
   // requests that the last answer may or may not have served
   logic [15:0] maybe_tags [$];
   longint maybe_times [$];
+  logic [11:0] tail_settled = '0;
 
   function automatic string who();
     return $sformatf("pcs_tx%0d", CHANNEL);
@@ -89,6 +90,25 @@ module llr_pcs_monitor #(
     end
   endfunction
 
+  // a frame that an accepted ACK or NACK released does not start after cycle SKIP_CYCLES,
+  // counted like the latency table
+  function automatic void check_released(logic [11:0] frame_seq);
+    longint gap;
+    while (tail_move_times[CHANNEL].size() > 0 && tail_move_times[CHANNEL][0] + SKIP_CYCLES <= now) begin
+      tail_settled = tail_moves[CHANNEL].pop_front();
+      void'(tail_move_times[CHANNEL].pop_front());
+    end
+    if (seq_below(frame_seq, tail_settled)) begin
+      fail($sformatf("%s: frame seq %0d starts after cycle %0d from an ACK or NACK at pcs_rx that moved the tail to %0d",
+                     who(), frame_seq, SKIP_CYCLES, tail_settled));
+      return;
+    end
+    gap = -1;
+    foreach (tail_moves[CHANNEL][i])
+      if (gap < 0 && seq_below(frame_seq, tail_moves[CHANNEL][i])) gap = now - tail_move_times[CHANNEL][i] + 1;
+    if (gap > skip_late_worst) skip_late_worst = int'(gap);
+  endfunction
+
   always @(negedge core_clk) begin
     logic [255:0] data;
     logic [3:0] kind;
@@ -100,6 +120,7 @@ module llr_pcs_monitor #(
       in_reset = 1;
       block_phase_known[CHANNEL] = 0;
       in_frame = 0;
+      tail_settled = '0;
       maybe_tags.delete();
       maybe_times.delete();
       if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
@@ -167,6 +188,7 @@ module llr_pcs_monitor #(
               beat = 1;
               in_frame = 1;
               intact = data[255:96] == payload(0, CHANNEL, id, 0) >> 96;
+              check_released(seq);
               if (sent_once[seq]) begin
                 replay = 1;
                 monitor_frames_replayed[CHANNEL]++;
@@ -196,7 +218,11 @@ module llr_pcs_monitor #(
                   monitor_ack_time[CHANNEL] = now;
                   monitor_ack_seq[CHANNEL] = data[23:12];
                 end
-                SET_NACK: monitor_nacks[CHANNEL]++;
+                SET_NACK: begin
+                  monitor_nacks[CHANNEL]++;
+                  monitor_nack_times[CHANNEL].push_back(now);
+                  monitor_nack_seqs[CHANNEL].push_back(data[23:12]);
+                end
                 SET_INIT_REQUEST: begin
                   monitor_requests[CHANNEL]++;
                   if (data[23:12] != '0) fail($sformatf("%s: INIT request carries head %0d", who(), data[23:12]));
@@ -230,6 +256,14 @@ module llr_pcs_monitor #(
                 SET_PFC: begin
                   monitor_pfc[CHANNEL]++;
                   if (data[255:192] != '0) fail({who(), ": PFC beat with bits 255:192 set"});
+                  for (int p = 0; p < 8; p++)
+                    if (data[40 + p]) begin
+                      if (data[64 + 16*p +: 16] != 0) pfc_xoff_times[CHANNEL][p].push_back(now);
+                      else begin
+                        pfc_xon_count[CHANNEL][p]++;
+                        pfc_xon_time[CHANNEL][p] = now;
+                      end
+                    end
                   for (int p = 0; p < 8; p++)
                     if (data[40 + p] && data[64 + 16*p +: 16] == 0 && p == xoff_probe_prio[CHANNEL]) xon_seen_time[CHANNEL] = now;
                   if (xoff_watch_prio[CHANNEL] >= 0 && xoff_probe_time[CHANNEL] < 0 && data[40 + xoff_watch_prio[CHANNEL]] &&

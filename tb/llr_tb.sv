@@ -536,6 +536,7 @@ module llr_tb;
   endtask
 
   task automatic finish_run();
+    if (verbose) $display("latest first beat of a released frame: cycle %0d from the ACK or NACK", skip_late_worst);
     for (int c = 0; c < 4; c++) begin
       if (frames_lost[0][c] + frames_lost[1][c] > 0)
         $display("channel %0d: %0d frames lost in resets (to the far end), %0d (to the host)", c, frames_lost[0][c], frames_lost[1][c]);
@@ -597,6 +598,17 @@ module llr_tb;
       far_set_once_time[c] = -1;
       far_pfc_garbage[c] = 0;
       xoff_watch_prio[c] = -1;
+      far_cut_beat[c] = -1;
+      far_pause_deaf[c] = 0;
+      sink_frame_budget[c] = 0;
+      far_flagged_times[c].delete();
+      monitor_nack_times[c].delete();
+      monitor_nack_seqs[c].delete();
+      for (int p = 0; p < 8; p++) begin
+        pfc_xoff_times[c][p].delete();
+        pfc_xon_count[c][p] = 0;
+        pfc_xon_time[c][p] = -1;
+      end
       replay_watch[c] = 0;
       nack_probe_time[c] = -1;
       xoff_probe_time[c] = -1;
@@ -716,6 +728,106 @@ module llr_tb;
     far_align_phase[c] = -1;
   endtask
 
+  // flag the next codeword start the far end sends and return when it reaches pcs_rx
+  task automatic flag_codeword(int c, output longint arrival);
+    int seen;
+    longint start;
+    seen = far_flagged_times[c].size();
+    far_flag_out_count[c] = 1;
+    start = now;
+    while (far_flagged_times[c].size() == seen && now - start < 100) wait_cycles(1);
+    arrival = far_flagged_times[c].size() > seen ? far_flagged_times[c][$] : -1;
+  endtask
+
+  // flagged codewords on an idle line, each a loss of frame boundaries in the error state,
+  // with an unflagged codeword between them. Where the interval starts and ends is not
+  // stated, so it is taken as from the NACK at pcs_tx to the event at pcs_rx, within 12 cycles.
+  task automatic nack_repeat_round(int c, int interval);
+    int targets [$];
+    longint first;
+    longint arrival;
+    int nacks;
+    monitor_nack_times[c].delete();
+    monitor_nack_seqs[c].delete();
+    far_flagged_times[c].delete();
+    far_align_phase[c] = 0;
+    wait_cycles(60);
+    flag_codeword(c, arrival);
+    wait_cycles(60);
+    // later codewords start at another phase on each channel, so events fall at other offsets
+    far_align_phase[c] = 7 * c + interval % 7;
+    if (arrival < 0 || monitor_nack_times[c].size() != 1) begin
+      fail($sformatf("channel %0d: %0d NACKs for one loss of frame boundaries outside the error state", c, monitor_nack_times[c].size()));
+      return;
+    end
+    first = monitor_nack_times[c][0];
+    targets = '{84, 196, interval / 2, interval - 150, interval - 12, interval + 40};
+    arrival = first;
+    foreach (targets[i]) begin
+      if (targets[i] < 84 || (i > 0 && targets[i] < targets[i - 1] + 28)) continue;
+      while (now < first + targets[i] - 28 || now < arrival + 30) wait_cycles(1);
+      nacks = monitor_nack_times[c].size();
+      flag_codeword(c, arrival);
+      wait_cycles(40);
+      if (arrival < 0) begin
+        fail($sformatf("channel %0d: flagged codeword never sent", c));
+        return;
+      end
+      if (arrival - first < interval - 12 && monitor_nack_times[c].size() != nacks)
+        fail($sformatf("channel %0d: NACK repeated for an error event %0d cycles after the last NACK, NACK_REPEAT %0d", c,
+                       arrival - first, interval));
+      if (arrival - first >= interval + 12 && monitor_nack_times[c].size() != nacks + 1)
+        fail($sformatf("channel %0d: %0d NACKs for the first error event %0d cycles after the last NACK, NACK_REPEAT %0d", c,
+                       monitor_nack_times[c].size() - nacks, arrival - first, interval));
+      if (verbose) $display("channel %0d: error event %0d cycles after the NACK, NACK_REPEAT %0d: %0d NACKs", c, arrival - first,
+                            interval, monitor_nack_times[c].size() - nacks);
+    end
+    if (monitor_nack_times[c].size() == 2 && monitor_nack_seqs[c][1] != monitor_nack_seqs[c][0])
+      fail($sformatf("channel %0d: NACK(%0d) repeated as NACK(%0d) with no frame accepted", c, monitor_nack_seqs[c][0],
+                     monitor_nack_seqs[c][1]));
+    far_align_phase[c] = -1;
+    // an accepted frame ends the error state
+    far_source_enable[c] = 1;
+    far_frame_limit[c] = 1;
+    wait_cycles(400);
+  endtask
+
+  // an ACK during a NACK replay releases frames that the replay has not sent yet
+  task automatic skip_round(int c);
+    logic [11:0] first;
+    longint start;
+    int replays;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = 24;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd24;
+    replays = monitor_frames_replayed[c];
+    far_set_once_kind[c] = SET_NACK;
+    far_set_once_seq[c] = first;
+    far_set_once_time[c] = -2;
+    far_set_once[c] = 1;
+    start = now;
+    while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+    wait_cycles(18 + 5 * c);
+    far_set_once_kind[c] = SET_ACK;
+    far_set_once_seq[c] = first + 12'd17;
+    far_set_once_time[c] = -2;
+    far_set_once[c] = 1;
+    wait_cycles(300);
+    if (far_set_once_time[c] < 0) fail($sformatf("channel %0d: the ACK during the replay was never sent", c));
+    if (monitor_frames_replayed[c] - replays >= 24 || monitor_frames_replayed[c] - replays < 6)
+      fail($sformatf("channel %0d: %0d of 24 frames replayed after NACK(%0d) and, during the replay, ACK(%0d)", c,
+                     monitor_frames_replayed[c] - replays, first, first + 12'd17));
+    far_ack_mute[c] = 0;
+    far_hold_to_codeword[c] = 1;
+  endtask
+
   task automatic test_nack();
     int worst;
     int expected_cycles;
@@ -744,6 +856,36 @@ module llr_tb;
       if (nack_latency[phase] > worst) worst = nack_latency[phase];
     end
     stop_traffic();
+    wait_quiet(4000);
+
+    // NACK repeat interval, at its default and written
+    for (int c = 0; c < 4; c++) begin
+      far_length_mode[c] = 0;
+      far_length_min[c] = 256;
+      far_frame_limit[c] = 0;
+    end
+    fork
+      nack_repeat_round(0, 717);
+      nack_repeat_round(1, 717);
+      nack_repeat_round(2, 717);
+      nack_repeat_round(3, 717);
+    join
+    write_register(ADDRESS_NACK_REPEAT, 300);
+    fork
+      nack_repeat_round(0, 300);
+      nack_repeat_round(1, 300);
+      nack_repeat_round(2, 300);
+      nack_repeat_round(3, 300);
+    join
+    write_register(ADDRESS_NACK_REPEAT, 717);
+    stop_traffic();
+    wait_quiet(4000);
+    fork
+      skip_round(0);
+      skip_round(1);
+      skip_round(2);
+      skip_round(3);
+    join
     wait_quiet(4000);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);
@@ -806,12 +948,91 @@ module llr_tb;
     wait_cycles(40);
   endtask
 
+  // XOFF at the threshold; two more frames while paused; refreshes every PAUSE_REFRESH;
+  // then one frame read at a time: XON with the read that takes the occupancy to the
+  // XON threshold and none before, and no refresh after it
+  task automatic xon_round(int c, int p, int xoff, int xon, int refresh);
+    longint start;
+    int held;
+    int refreshes;
+    far_hold_to_codeword[c] = 0;
+    far_length_mode[c] = 0;
+    far_length_min[c] = 256;
+    far_prio_mask[c] = 8'b1 << p;
+    sink_ready_mode[c] = 3;
+    sink_frame_budget[c] = 0;
+    pfc_xoff_times[c][p].delete();
+    pfc_xon_count[c][p] = 0;
+    xoff_watch_prio[c] = p;
+    xoff_last_latency[c] = 0;
+    far_frame_limit[c] = xoff - 1;
+    start = now;
+    while (far_frame_limit[c] != 0 && now - start < 2000) wait_cycles(2);
+    wait_cycles(60);
+    far_xoff_probe_beat[c] = 0;
+    far_frame_limit[c] = 1;
+    start = now;
+    while (xoff_last_latency[c] == 0 && now - start < 300) wait_cycles(2);
+    if (xoff_last_latency[c] == 0)
+      fail($sformatf("channel %0d: no XOFF for priority %0d when its occupancy reaches the threshold %0d", c, p, xoff));
+    else if (xoff_last_latency[c] != xoff_last_expected[c])
+      fail($sformatf("channel %0d: XOFF for priority %0d (threshold %0d) in cycle %0d, the latency table gives %0d", c, p,
+                     xoff, xoff_last_latency[c], xoff_last_expected[c]));
+    xoff_watch_prio[c] = -1;
+    far_pause_deaf[c] = 1;
+    far_frame_limit[c] = 2;
+    start = now;
+    while (far_frame_limit[c] != 0 && now - start < 300) wait_cycles(2);
+    far_pause_deaf[c] = 0;
+    wait_cycles(2 * refresh + 20);
+    held = xoff + 2;
+    while (held > xon) begin
+      if (pfc_xon_count[c][p] != 0)
+        fail($sformatf("channel %0d: XON for priority %0d with %0d blocks held, XON threshold %0d", c, p, held, xon));
+      sink_frame_budget[c] = 1;
+      start = now;
+      while (sink_frame_budget[c] != 0 && now - start < 300) wait_cycles(1);
+      held--;
+      wait_cycles(40);
+    end
+    if (pfc_xon_count[c][p] != 1)
+      fail($sformatf("channel %0d: %0d XONs for priority %0d once its occupancy falls to the XON threshold %0d", c,
+                     pfc_xon_count[c][p], p, xon));
+    refreshes = pfc_xoff_times[c][p].size();
+    if (refreshes < 3)
+      fail($sformatf("channel %0d: %0d XOFF beats for priority %0d over %0d cycles, PAUSE_REFRESH %0d", c, refreshes, p,
+                     pfc_xon_time[c][p] - pfc_xoff_times[c][p][0], refresh));
+    for (int i = 1; i < refreshes; i++)
+      if (pfc_xoff_times[c][p][i] - pfc_xoff_times[c][p][i - 1] < refresh - 1 ||
+          pfc_xoff_times[c][p][i] - pfc_xoff_times[c][p][i - 1] > refresh + 1)
+        fail($sformatf("channel %0d: XOFF for priority %0d repeated after %0d cycles, PAUSE_REFRESH %0d", c, p,
+                       pfc_xoff_times[c][p][i] - pfc_xoff_times[c][p][i - 1], refresh));
+    if (refreshes > 0 && pfc_xon_time[c][p] - pfc_xoff_times[c][p][refreshes - 1] > refresh + 1)
+      fail($sformatf("channel %0d: no XOFF refresh for priority %0d in the %0d cycles before XON, PAUSE_REFRESH %0d", c, p,
+                     pfc_xon_time[c][p] - pfc_xoff_times[c][p][refreshes - 1], refresh));
+    wait_cycles(refresh + 40);
+    if (pfc_xoff_times[c][p].size() != refreshes)
+      fail($sformatf("channel %0d: XOFF for priority %0d after its XON", c, p));
+    sink_ready_mode[c] = 0;
+    start = now;
+    while ((frames_expected(1, c) != 0 || far_outstanding[c] != 0) && now - start < 5000) wait_cycles(4);
+    wait_cycles(40);
+  endtask
+
+  task automatic xon_rounds(int c, int refresh, int xoff_values [8], int xon_values [8]);
+    int p;
+    for (int i = 0; i < 8; i++) begin
+      p = (2 * c + i) % 8;
+      xon_round(c, p, xoff_values[p], xon_values[p], refresh);
+    end
+  endtask
+
   task automatic test_xoff();
     int worst;
     int expected_cycles;
     int xoff_values [8];
     int xon_values [8];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
 
     // default thresholds, every priority
     for (int c = 0; c < 4; c++) begin
@@ -853,19 +1074,21 @@ module llr_tb;
       if (xoff_latency[phase] > worst) worst = xoff_latency[phase];
     end
 
-    // written thresholds, every priority
-    xoff_values = '{5, 17, 31, 40, 20, 13, 63, 9};
-    xon_values = '{2, 8, 20, 30, 6, 4, 50, 0};
+    // written thresholds with bits 4 and 5 set, every priority on every channel
+    xoff_values = '{52, 53, 54, 58, 50, 62, 57, 54};
+    xon_values = '{49, 50, 51, 56, 48, 59, 53, 52};
     for (int p = 0; p < 8; p++) begin
       write_register(ADDRESS_XOFF + 12'(4 * p), xoff_values[p]);
       write_register(ADDRESS_XON + 12'(4 * p), xon_values[p]);
     end
+    write_register(ADDRESS_PAUSE_REFRESH, 150);
     fork
-      begin xoff_threshold_round(0, 2, xoff_values[2]); xoff_threshold_round(0, 6, xoff_values[6]); end
-      begin xoff_threshold_round(1, 3, xoff_values[3]); xoff_threshold_round(1, 7, xoff_values[7]); end
-      begin xoff_threshold_round(2, 4, xoff_values[4]); xoff_threshold_round(2, 0, xoff_values[0]); end
-      begin xoff_threshold_round(3, 5, xoff_values[5]); xoff_threshold_round(3, 1, xoff_values[1]); end
+      xon_rounds(0, 150, xoff_values, xon_values);
+      xon_rounds(1, 150, xoff_values, xon_values);
+      xon_rounds(2, 150, xoff_values, xon_values);
+      xon_rounds(3, 150, xoff_values, xon_values);
     join
+    write_register(ADDRESS_PAUSE_REFRESH, 5736);
     stop_traffic();
     wait_quiet(6000);
     check_statistics();
@@ -917,6 +1140,30 @@ module llr_tb;
     wait_quiet(20000);
     for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
     for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 24);
+  endtask
+
+  // far end resets that cut an admitted frame at various beats
+  task automatic cut_rounds(int c);
+    int beats [$];
+    int cut;
+    longint start;
+    beats = '{1, 2, 7, 8, 9, 15, 16, 17, 24, 33, 64, 100, 126, 127};
+    foreach (beats[i]) begin
+      cut = beats[(i + 4 * c) % beats.size()];
+      far_length_mode[c] = 0;
+      far_length_min[c] = cut >= 90 ? 4096 : 4096 - 160 * ((i + c) % 3);
+      far_cut_beat[c] = cut;
+      far_frame_limit[c] = 1;
+      far_source_enable[c] = 1;
+      start = now;
+      while ((far_cut_beat[c] >= 0 || !far_link_up[c] || far_answer_time[c] < 0) && now - start < 2000) wait_cycles(4);
+      if (far_cut_beat[c] >= 0) begin
+        fail($sformatf("channel %0d: no frame cut at beat %0d", c, cut));
+        far_cut_beat[c] = -1;
+      end
+      wait_cycles(30);
+    end
+    far_source_enable[c] = 0;
   endtask
 
   task automatic test_hold_host_rx();
@@ -972,6 +1219,13 @@ module llr_tb;
     for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
     wait_quiet(20000);
     for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
+    fork
+      cut_rounds(0);
+      cut_rounds(1);
+      cut_rounds(2);
+      cut_rounds(3);
+    join
+    wait_quiet(6000);
     leak_check();
     expect_rest(1200);
     check_statistics();
@@ -1211,11 +1465,29 @@ module llr_tb;
     wait_links_up(4000);
     wait_cycles(3000);
 
-    // a second, short reset: a new tag, requests every 100 cycles
+    // a second, short reset: a new tag, requests every 100 cycles, with frames held in
+    // the buffer, others being read and linked
     write_register(ADDRESS_INIT_INTERVAL, 100);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 1;
+    wait_cycles(1500);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 2;
+    wait_cycles(5);
     core_reset(12, 0, 3);
     wait_links_up(4000);
     wait_cycles(2000);
+
+    // three more with short frames being linked, read and freed at the reset
+    for (int c = 0; c < 4; c++) begin
+      far_length_min[c] = 72;
+      far_length_max[c] = 160;
+      sink_ready_mode[c] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(500 + 13 * i);
+      core_reset(8);
+      wait_links_up(4000);
+    end
+    wait_cycles(1000);
     stop_traffic();
     for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
     wait_quiet(20000);

@@ -28,6 +28,11 @@ package llr_tb_pkg;
   localparam int MAX_FRAME_CYCLES = 180;
   localparam int FAR_ACK_CYCLES = LOOP_CYCLES - BLOCK_TX_CYCLES - BLOCK_RX_CYCLES - MAX_FRAME_CYCLES;
 
+  // ACK at pcs_rx that moves the tail past frames a replay has not yet sent,
+  // to the last first beat at pcs_tx that may still carry one of them; taken
+  // from the NACK figure (cycle 7 or 8) plus the two-cycle ring read, until stated
+  localparam int SKIP_CYCLES = 10;
+
   // INIT request at pcs_rx to its answer at pcs_tx on a free line, taken
   // from the NACK figure until stated (cycle 7, or the next valid beat)
   localparam int INIT_ANSWER_CYCLES = 7;
@@ -157,6 +162,9 @@ package llr_tb_pkg;
   longint far_frame_end_time [4];
   logic [11:0] far_frame_end_seq [4];
   bit far_pfc_garbage [4];
+  int far_cut_beat [4];
+  bit far_pause_deaf [4];
+  longint far_flagged_times [4][$];
 
   // INIT tag and interval the requests must carry
   int core_resets;
@@ -205,6 +213,20 @@ package llr_tb_pkg;
   longint loop_count [4];
   longint window_cycles [4];
   int prio_frames_sent [4][8];
+  longint monitor_nack_times [4][$];
+  logic [11:0] monitor_nack_seqs [4][$];
+  longint pfc_xoff_times [4][8][$];
+  int pfc_xon_count [4][8];
+  longint pfc_xon_time [4][8];
+
+  // sink frames left to take in mode 3
+  int sink_frame_budget [4];
+
+  // tail as the block's pcs_rx saw it, and when each move arrived
+  logic [11:0] tail_seen [4];
+  logic [11:0] tail_moves [4][$];
+  longint tail_move_times [4][$];
+  int skip_late_worst;
 
   function automatic void fail(string message);
     errors++;
