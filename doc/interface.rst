@@ -367,6 +367,13 @@ at ``pcs_tx<c>_data``:
    * - Last beat of the ``ACK_COALESCE``-th accepted frame to its ACK
      - transmitter sending idle beats
      - at most 8
+   * - Flagged beat that starts an error event to its NACK
+     - transmitter sending idle beats
+     - 5, or 6 when cycle 5 is an invalid phase
+   * - ACK or NACK that releases frames during a replay, to the last cycle
+       in which a released frame may still be started
+     - any
+     - 10
    * - INIT request received to its INIT answer
      - transmitter sending idle beats
      - at most 7, or 8 when cycle 7 is an invalid phase
@@ -387,7 +394,8 @@ The transmitter keeps a tail (oldest unacknowledged sequence) and a head
 * A NACK(s) that arrives while the replay started by an earlier NACK(s) is in
   progress is ignored. The replay is in progress from the accepted NACK until
   the transmitter has sent every frame that was outstanding when it arrived,
-  or until an INIT request is applied or the replay timer expires.
+  or until an INIT request is applied or the replay timer expires. A frame
+  that an ACK or NACK releases during a replay is skipped.
 * An ACK or NACK outside these ranges is ignored. Ignored ACKs and NACKs are
   counted.
 * Replay timer: while tail differs from head, a counter runs and restarts
@@ -445,8 +453,11 @@ An error event is a marked frame (at its first flagged beat), a refused frame,
 a loss of frame boundaries, or an out-of-sequence frame while not in the error
 state. On an error event outside the error state, the receiver enters the error
 state and sends NACK(E). In the error state, a later error event sends NACK(E)
-again only if ``NACK_REPEAT`` cycles have passed since the last NACK. The
-error state ends when a frame is accepted.
+again only if ``NACK_REPEAT`` cycles have passed since the last NACK, counted
+from the last NACK beat at ``pcs_tx<c>_data`` to the event's beat at
+``pcs_rx<c>_data`` with two cycles of pipeline allowed (a count of
+``NACK_REPEAT - 2`` or more repeats). The error state ends when a frame is
+accepted.
 
 ACK
 ~~~
@@ -542,7 +553,8 @@ clear, the slice sets it and requests a PFC beat that pauses p for
 ``PAUSE_QUANTA``. When the next value falls to ``XON_THRESHOLD[p]`` or less
 while the state is set, the slice clears it and requests a PFC beat with a
 pause time of 0 for p. While the state is set, the XOFF request is repeated
-every ``PAUSE_REFRESH`` cycles.
+every ``PAUSE_REFRESH`` cycles, which is the spacing of the XOFF beats at
+``pcs_tx<c>_data`` on an idle link.
 Requests of one cycle for several priorities go in one PFC beat.
 
 Reading
