@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a rectangle of 510.9 by 339.1 um (3:2). The four channel
+The block is a rectangle of 510.9 by 341.3 um (3:2). The four channel
 partitions stand along the south edge in channel order, west to east, each
 under the PCS pins of its channel. The buffer partition spans all four
 channels above a station channel, and each of its slices stands over its own
@@ -26,7 +26,7 @@ the AXI pins. The core clock enters at the south-west corner.
      - 472.068 x 10.8
    * - ``u_rxbuf``
      - 36.720, 211.680
-     - 472.068 x 125.280
+     - 472.068 x 127.440
 
 Partition outlines
 ------------------
@@ -48,7 +48,7 @@ from it and the areas.
      - 47,555
    * - standard cell area (um2)
      - 2,424
-     - 6,346
+     - 6,803
    * - macros
      - 6 ``fakeram_256x128``, 1 ``fakeram7_256x32``
      - 16 ``fakeram_256x128``
@@ -60,7 +60,7 @@ from it and the areas.
      - 50%
    * - core (um)
      - 107.028 x 196.560
-     - 469.908 x 123.120
+     - 469.908 x 125.280
    * - utilization as placed
      - 54%
      - 50%
@@ -78,14 +78,14 @@ from its area. With a channel core of width w, the block is
 
 wide and
 
-    H = 2.16 + 21,136 / w + 2.16 + 10.8 + 57,636 / (4 w + 41.8) + 2.16 + 2.16
+    H = 2.16 + 21,136 / w + 2.16 + 10.8 + 58,549 / (4 w + 41.8) + 2.16 + 2.16
 
 high, before the heights are rounded to the 2.16 um grid. The top keeps
 2.16 um between its die edge and the partitions, its core margin of 1.08 um
 and one partition halo, so that no row is left between a partition and the
 core edge, where no M5 strap could reach it. A channel core of 107.028 um
-gives W = 510.9 um and H = 339.1 um, a ratio of 1.51. A narrower
-channel grows taller and pushes the ratio down (100 um gives 1.34), and a
+gives W = 510.9 um and H = 341.3 um, a ratio of 1.50. A narrower
+channel grows taller and pushes the ratio down (100 um gives 1.33), and a
 wider one leaves no room between its two macro rows.
 
 Channel partition

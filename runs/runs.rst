@@ -113,10 +113,41 @@ threads.
      - not routed
      - 149,314 (87%) with the partitions, 24,107 cells
      - 3, 6 min
+   * - rxbuf-4
+     - ``llr_rxbuf``
+     - placement with setup repair, ``scan_en`` held in the flow, outputs registered
+     - +10.5 (-1.1 after global placement)
+     - 0.0 (-1.1)
+     - -19.9
+     - not measured
+     - not routed
+     - 29,709 (50%), 57,338 cells
+     - 3, 11 min
+   * - channel-5
+     - ``llr_channel``
+     - global routing with repair after it
+     - +1.2 (-188.4 before repair, +33.8 placed)
+     - 0.0 (-18,093)
+     - -19.7
+     - 0
+     - not routed
+     - 11,457 (54%), 21,148 cells
+     - 3, 7 min from synthesis, 2 min routing
+   * - top-3
+     - ``llr_top``
+     - placement on views written again, clock tree path removed from them
+     - +45.0 (+55.6 after global placement)
+     - 0.0 (0.0)
+     - -17.9
+     - not measured
+     - not routed
+     - 149,304 (87%) with the partitions, 23,928 cells
+     - 3, 8 min
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
-the placed channel of run 4 and ``top-2.png`` the floorplan
-(``2_1_floorplan.odb``) of top run 2. The
+the placed channel of run 4, ``top-2.png`` the floorplan
+(``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
+run 3. Each record names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -19,7 +19,25 @@ read_constraints
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(OUT)/$::env(DESIGN)_$corner.lib
+set view $::env(OUT)/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
+
+# clock tree path
+# The views are written before the clock tree, yet the clock pin gets a clock
+# tree path, the delay of the slowest clock gate into its unbuffered fan-out
+# (746 ps in a channel at the slow corner). With ideal clocks the top
+# subtracts it from every output arc, so it is set to zero until the views
+# come from a database with a clock tree.
+set file [open $view]
+set text [read $file]
+close $file
+set pattern {(clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
+if {[regsub -all $pattern $text {\10.0\20.0} text] != 2} {
+  error "abstract: $view does not have exactly two clock tree paths"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
 }

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 load_stage 3_place
+keep_wrapper_cells
 set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
 
 # layer adjustments
@@ -15,6 +16,24 @@ file delete -force [report_file 5_1_groute_congestion.rpt]
 global_route -allow_congestion -verbose \
   -congestion_report_file [report_file 5_1_groute_congestion.rpt]
 estimate_parasitics -global_routing
+report_stage 5_1_groute_unrepaired
+
+# repair on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 0 -max_utilization $::env(GROUTE_MAX_UTILIZATION) -repair_tns 100
+global_route -start_incremental
+detailed_placement
+file delete -force [report_file 5_1_groute_congestion_repaired.rpt]
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file [report_file 5_1_groute_congestion_repaired.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
 
 report_stage 5_1_groute
+report_vt_share [report_file 5_1_groute.vt]
 save_stage 5_1_groute

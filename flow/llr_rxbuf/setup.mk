@@ -32,13 +32,11 @@ export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_DENSITY := 0.60
 export PLACE_SLVT_LIMIT := 28
 export PLACE_MAX_UTILIZATION := 70
-# Setup repair is left out until rst_n is registered at the partition edge.
-# The worst endpoints lie behind its unregistered fan-out across all four
-# slices, and repair made no progress on them in five minutes.
-export PLACE_REPAIR_TIMING := 0
+export PLACE_REPAIR_TIMING := 1
 export PLACE_LAYERS := M2-M5
 export PLACE_CLOCK_LAYERS := M4-M5
 
 # global routing
 export GROUTE_LAYERS := M2-M5
 export GROUTE_CLOCK_LAYERS := M4-M5
+export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
