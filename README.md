@@ -27,9 +27,9 @@ typical-only SRAM views as well. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload`, a237a62 |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack`, a237a62 |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff`, a237a62 |
+| throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel` | slack 0 or more | +33.8 ps placed; +1.2 ps after global routing and repair | channel-5, 5899625 |
 | setup at SS, `llr_rxbuf` | slack 0 or more | +10.5 ps placed | rxbuf-4, 5899625 |
 | setup at SS, `llr_top` (partitions as views) | slack 0 or more | +45.0 ps placed | top-3, 5899625 |
@@ -52,9 +52,11 @@ of 512 beats and a waiting frame of up to 127 beats, so 512 beats would hold
 103-beat frames to 161 Gb/s. The block therefore has six replay macros a
 channel and 44 in all. The Block specification derives this.
 
-The bench's mutant check catches 27 of 30 general and 20 of 20 control
-mutants on `llr_channel`, 30 and 17 on `llr_rxbuf`, and 29 and 17 on
-`llr_top`. The survivors left change nothing seen at the ports. RTL coverage
+In the CI run of commit c24976d the bench's mutant check caught 27 of 30
+general and 20 of 20 control mutants on `llr_channel`, 30 and 17 on
+`llr_rxbuf`, and 29 and 17 on `llr_top`. The survivors left in the partitions
+were traced and change nothing seen at the ports; those of the top have not
+been traced yet. RTL coverage
 at the top passed the 90% bars of lines and branches (commit c8b30f4).
 
 ## Repository
@@ -84,7 +86,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench and mutant checks, the channel partition through
 placement with the floorplan check and its bad input, and early sign-off of
-every level. It takes about 25 minutes on 15 cores.
+every level. In a clean clone it took 18 min 37 s on 15 cores (commit
+c24976d).
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
