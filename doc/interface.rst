@@ -72,8 +72,10 @@ Each reset is released through a two-stage synchronizer. The AXI domain
 leaves reset two or three ``axi_clk`` edges after ``axi_rst_n`` rises. The core
 reset then passes one pipeline register in the top and the partitions' input
 registers, so channels and buffer leave reset four core clock edges after
-``core_rst_n`` rises. A reset takes effect one to two cycles after its pin
-falls.
+``core_rst_n`` rises. On assertion, ``host_tx<c>_ready`` falls at the first
+core clock edge after ``core_rst_n`` falls, and ``pcs_tx<c>_valid`` and
+``host_rx<c>_valid`` by the third. The AXI outputs are held idle as soon as
+``axi_rst_n`` falls.
 
 * A core reset alone returns the channels, the receive buffer and the
   statistics to their reset state. The AXI domain keeps answering, and

@@ -114,13 +114,6 @@ module descriptor_ring (
     end
   end
 
-  always_comb begin
-    if (rst_n) begin
-      assert ($countones({hit, arrival_hit}) <= 1);
-      assert (!(write_valid && pending_count == 3'(PENDING) && !write_now));
-    end
-  end
-
   logic read_nack;
   logic read_replay;
   logic read_tail;

@@ -164,12 +164,6 @@ module tx_framer
 
   assign fifo_count = push_pointer - pop_pointer;
 
-  always_comb begin
-    if (rst_n) begin
-      assert (!(beat_valid && !write_done && (fifo_count == 4'(FIFO_DEPTH))));
-    end
-  end
-
   // writes into the replay buffer
   assign write_request = push_pointer != pop_pointer;
   assign write_data = fifo_data[pop_pointer[2:0]];

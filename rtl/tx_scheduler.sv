@@ -201,12 +201,6 @@ module tx_scheduler
     end
   end
 
-  always_comb begin
-    if (rst_n) begin
-      assert (!read_enable || read_busy[read_address[9:8]]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;

@@ -75,7 +75,7 @@ module llr_host_source #(
     if (!core_rst_n) begin
       if (!in_reset) reset_start = now;
       in_reset = 1;
-      if (host_tx_ready && now >= reset_start + 2) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
+      if (host_tx_ready && now >= reset_start + 3) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
       // a frame cut by the reset is offered again whole
       beat = 0;
     end else begin

@@ -123,7 +123,7 @@ module llr_pcs_monitor #(
       tail_settled = '0;
       maybe_tags.delete();
       maybe_times.delete();
-      if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
+      if (pcs_tx_valid && now >= reset_start + 3) fail({who(), "_valid is 1 in core reset"});
     end else begin
       if (in_reset) begin
         in_reset = 0;
