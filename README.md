@@ -56,7 +56,10 @@ In the CI run of commit c24976d the bench's mutant check caught 27 of 30
 general and 20 of 20 control mutants on `llr_channel`, 30 and 17 on
 `llr_rxbuf`, and 29 and 17 on `llr_top`. The survivors left in the partitions
 were traced and change nothing seen at the ports; those of the top have not
-been traced yet. RTL coverage
+been traced yet. The sign-off command's gate simulation of the synthesized
+netlists of `llr_channel` and `llr_rxbuf` passes all twelve runs from three
+random starts and from all ones (commit 99a69fc). The four-state reset check
+(Icarus) finds no control output unknown after reset. RTL coverage
 at the top passed the 90% bars of lines and branches (commit c8b30f4).
 
 ## Repository
@@ -105,6 +108,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   across the hierarchy are not produced yet.
 - Delivery across a core reset of one side is at least once: frames delivered
   but not yet acknowledged come again, with their original sequence numbers.
+- Host data that happens to form a well-formed INIT beat (192 fixed pattern
+  bits and a check byte) cuts its own frame at the far end and starts link
+  initialization there. Random data does so with a probability of about
+  2^-228 a beat, but a crafted payload can, and no model covers it.
+- Hold is not repaired at any level, and the top's figures rest on the
+  partitions' placed views.
 - The Murphi models were written at the same time as the RTL, not before it.
   The rules they found (INIT requests always applied, pending ACK and NACK
   cancelled, a silent receiver during link initialization, the descriptor
