@@ -46,6 +46,10 @@ typical-only SRAM views as well. Runs are described in `runs/`.
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
+The placement runs used the tree of commit 5899625 with the flow changes that
+were then committed as c7d289f. The RTL changed after them only in the AXI
+response valids and the removal of simulation assertions.
+
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
 of 512 beats and a waiting frame of up to 127 beats, so 512 beats would hold
