@@ -93,8 +93,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench and mutant checks, the channel partition through
 placement with the floorplan check and its bad input, and early sign-off of
-every level. In a clean clone it took 18 min 37 s on 15 cores (commit
-c24976d).
+every level. In a clean clone it passed in 17 min 4 s on 15 cores (commit
+99a69fc).
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
