@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 6
 LEVELS := llr_channel llr_rxbuf llr_top
 PARTITIONS := llr_channel llr_rxbuf
-STAGES := synth floorplan pdn place groute
+STAGES := synth floorplan pdn place cts groute route finish gds
 LEVEL_MAKE = $(MAKE) -f flow/lib/level.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all ci $(LEVELS) abstracts
@@ -14,15 +14,17 @@ define level_targets
 .PHONY: $(foreach stage,$(STAGES) abstract,$(stage)-$(1)) check-$(1) early-$(1)
 $(foreach stage,$(STAGES) abstract,$(stage)-$(1)):
 	$$(LEVEL_MAKE) LEVEL=$(1) $$(firstword $$(subst -, ,$$@))
-$(1): place-$(1)
-check-$(1): place-$(1)
+$(1): gds-$(1)
+check-$(1): gds-$(1)
 	$$(LEVEL_MAKE) LEVEL=$(1) check
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-# The top is placed with the partitions' views, written from their placed databases.
+# The top is built on the partitions' views, written from their routed
+# databases, and its GDS holds theirs.
 abstracts: abstract-llr_channel abstract-llr_rxbuf
-floorplan-llr_top pdn-llr_top place-llr_top: abstracts
+floorplan-llr_top pdn-llr_top place-llr_top cts-llr_top groute-llr_top route-llr_top finish-llr_top: abstracts
+gds-llr_top: gds-llr_channel gds-llr_rxbuf
 
 # early sign-off, each run in its own folder
 early-llr_channel early-llr_rxbuf: early-%: place-%
@@ -59,8 +61,8 @@ ci: test-reference four-state function-llr_top function-llr_channel function-llr
 test-reference:
 	python3 -m pytest -q tests
 
-# bench, lock and mutants of each level, each in its own folder
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# lock, bench, coverage and mutants of each level, each in its own folder
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 12
 .PHONY: $(foreach level,$(LEVELS),function-$(level))
 $(foreach level,$(LEVELS),function-$(level)): function-%:
@@ -76,3 +78,48 @@ four-state:
 .PHONY: model
 model:
 	MODEL_BUILD=$(abspath $(BUILD))/model sh model/run.sh
+
+# Full sign-off of every level, the partitions first, because the top's
+# check of its levels reads their runs. Every run is made, and the target
+# fails at the end if any verdict was not a pass.
+SIGNOFF_THREADS ?= 8
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
+	@mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/$*.failed
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$*.log 2>&1 \
+	  || touch $(BUILD)/signoff/$*.failed
+	tail -1 $(BUILD)/signoff/$*.log
+signoff-llr_top: signoff-llr_channel signoff-llr_rxbuf
+
+# the project's own checks of the targets that sign-off does not measure
+.PHONY: own-checks
+own-checks: four-state
+signoff: signoff-llr_top own-checks
+	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi
+
+# hand-off views of every level
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds-llr_top abstracts
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	for level in $(PARTITIONS); do \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	cp flow/llr_top/clock.tcl $(HANDOFF)/llr_top/htree.tcl
+	ls -R $(HANDOFF)
+
+# supply feed points of the top, written from its power grid into the
+# committed sign-off settings
+.PHONY: bumps
+bumps: pdn-llr_top
+	BUMPS_FILE=$(abspath signoff/llr_top.bumps.toml) $(LEVEL_MAKE) LEVEL=llr_top script SCRIPT=flow/llr_top/bumps.tcl

@@ -14,20 +14,35 @@ foreach lib [dict get [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) 
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(OUT)/3_place.odb
+read_db $::env(OUT)/$::env(ABSTRACT_SOURCE).odb
+set routed [expr {$::env(ABSTRACT_SOURCE) eq "6_final"}]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+}
 read_constraints
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set view $::env(OUT)/$::env(DESIGN)_$corner.lib
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
 
 # clock tree path
-# The views are written before the clock tree, yet the clock pin gets a clock
-# tree path, the delay of the slowest clock gate into its unbuffered fan-out
+# Views written before the clock tree still give the clock pin a clock tree
+# path, the delay of the slowest clock gate into its unbuffered fan-out
 # (746 ps in a channel at the slow corner). With ideal clocks the top
 # subtracts it from every output arc, so it is set to zero until the views
-# come from a database with a clock tree.
+# come from the routed database.
+if {$routed} {
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
+  }
+  exit
+}
 set file [open $view]
 set text [read $file]
 close $file

@@ -13,3 +13,4 @@ export TIE_HIGH := TIEHIx1_ASAP7_75t_R H
 export TIE_LOW := TIELOx1_ASAP7_75t_R L
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+CELL_GDS = $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))_220121a.gds)

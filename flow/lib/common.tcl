@@ -312,3 +312,17 @@ proc dbu_master_width {name} {
 proc dbu_master_height {name} {
   return [[[ord::get_db] findMaster $name] getHeight]
 }
+
+# Hold is repaired in func and then in shift. scan_en is held by case
+# analysis in func, so the scan inputs' hold paths appear only in the second
+# pass, which reads the shift constraints.
+proc repair_hold {max_utilization} {
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $max_utilization \
+      -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+  }
+  unset ::env(SIGNOFF_MODE)
+  read_constraints
+}

@@ -1,5 +1,8 @@
 source flow/lib/common.tcl
-load_stage 3_place
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
 keep_wrapper_cells
 set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
 
@@ -26,6 +29,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0 -max_utilization $::env(GROUTE_MAX_UTILIZATION) -repair_tns 100
+repair_hold $::env(GROUTE_MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
 file delete -force [report_file 5_1_groute_congestion_repaired.rpt]

@@ -47,22 +47,31 @@ define write_stamp
 endef
 
 SYNTH_INPUTS := $(COMMON_INPUTS) flow/lib/synth.tcl designs/$(LEVEL).json $(SYNTH_FILES) $(SYNTH_LIBS)
-FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILE) $(FLOOR_BLOCK_VIEWS)
+FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILE) $(FLOOR_BLOCK_VIEWS)
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
-PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/place.tcl $(SDC_FILE)
+PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/place.tcl $(SDC_FILE)
+CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
+ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
+FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
+GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
 run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: synth floorplan pdn place groute abstract check picture rotated_macro FORCE
+.PHONY: synth floorplan pdn place cts groute route finish gds final abstract check picture rotated_macro FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_1_floorplan.odb
 pdn: $(OUT)/2_2_pdn.odb
 place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
 groute: $(OUT)/5_1_groute.odb
+route: $(OUT)/5_2_route.odb
+finish: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
+final: $(OUT)/6_final.gds
 abstract: $(OUT)/$(LEVEL).lef
 
 $(OUT)/synth.stamp: FORCE
@@ -75,6 +84,14 @@ $(OUT)/place.stamp: FORCE
 	$(call write_stamp,place,$(PLACE_INPUTS),$(call stage_settings,PLACE))
 $(OUT)/groute.stamp: FORCE
 	$(call write_stamp,groute,$(GROUTE_INPUTS),$(call stage_settings,GROUTE))
+$(OUT)/cts.stamp: FORCE
+	$(call write_stamp,cts,$(CTS_INPUTS),$(call stage_settings,CTS))
+$(OUT)/route.stamp: FORCE
+	$(call write_stamp,route,$(ROUTE_INPUTS),$(call stage_settings,ROUTE))
+$(OUT)/finish.stamp: FORCE
+	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
+$(OUT)/gds.stamp: FORCE
+	$(call write_stamp,gds,$(GDS_INPUTS),$(call stage_settings,GDS))
 $(OUT)/abstract.stamp: FORCE
 	$(call write_stamp,abstract,$(ABSTRACT_INPUTS),$(call stage_settings,ABSTRACT))
 
@@ -90,10 +107,31 @@ $(OUT)/2_2_pdn.odb: $(OUT)/pdn.stamp $(OUT)/2_1_floorplan.odb
 $(OUT)/3_place.odb: $(OUT)/place.stamp $(OUT)/2_2_pdn.odb
 	$(call run_openroad,flow/lib/place.tcl,3_place)
 
-$(OUT)/5_1_groute.odb: $(OUT)/groute.stamp $(OUT)/3_place.odb
+$(OUT)/4_cts.odb: $(OUT)/cts.stamp $(OUT)/3_place.odb
+	$(call run_openroad,flow/lib/cts.tcl,4_cts)
+
+$(OUT)/5_1_groute.odb: $(OUT)/groute.stamp $(OUT)/4_cts.odb
 	$(call run_openroad,flow/lib/groute.tcl,5_1_groute)
 
-$(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/3_place.odb
+$(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
+	$(call run_openroad,flow/lib/droute.tcl,5_2_route)
+
+$(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/5_2_route.odb
+	$(call run_openroad,flow/lib/finish.tcl,6_final)
+
+# GDS, merged by the platform's stream script from the final DEF
+$(OUT)/klayout.lyt: $(OUT)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(OUT) > $(LOGS)/6_klayout_tech.log 2>&1
+
+$(OUT)/6_final.gds: $(OUT)/gds.stamp $(OUT)/6_final.odb $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	mv $@.tmp $@
+
+$(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/$(ABSTRACT_SOURCE).odb
 	VIEW_CORNER=fast $(call run_openroad,flow/lib/abstract.tcl,4_abstract_fast)
 	VIEW_CORNER=typical $(call run_openroad,flow/lib/abstract.tcl,4_abstract_typical)
 	VIEW_CORNER=slow $(call run_openroad,flow/lib/abstract.tcl,4_abstract_slow)
@@ -114,3 +152,8 @@ picture:
 # a bad input for the check's own test
 rotated_macro:
 	$(OPENROAD) tests/cases/rotated_macro.tcl
+
+# any script in the level's setting, for inspection
+.PHONY: script
+script:
+	$(OPENROAD) $(SCRIPT)

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 load_netlist
 
 # outline
@@ -68,5 +69,8 @@ place_ports_along [bus core_clk] south [expr {$die_width / 2 - 0.5}] [expr {$die
 # taps
 tapcell -distance $::env(FLOOR_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(FLOOR_MACRO_HALO) -halo_width_y $::env(FLOOR_MACRO_HALO)
+
+# scan flops
+scan_swap
 
 save_stage 2_1_floorplan

@@ -40,3 +40,37 @@ export PLACE_CLOCK_LAYERS := M4-M5
 export GROUTE_LAYERS := M2-M5
 export GROUTE_CLOCK_LAYERS := M4-M5
 export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+
+# clock tree
+# Clock wires are estimated on M5, where the tree runs, and not at the
+# platform's default resistance, which is nearly three times higher.
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
+# registers a clock gate drives, at most, once it is cloned
+export CTS_GATE_SINKS := 32
+export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 25
+# Leaves more than the tolerance ahead of the latest get delay buffers, in
+# steps a little longer than one buffer's delay so that they converge from
+# below. Both are in picoseconds of slow and fast latency added.
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_SKEW_STEP := 30
+export CTS_SKEW_TOLERANCE := 40
+export CTS_SKEW_ROUNDS := 3
+export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# alone, so it is repaired with a margin.
+export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_BUFFER_PERCENT := 40
+
+# detailed routing
+export ROUTE_ITERATIONS := 64
+
+# finish
+export FINISH_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# timing views
+export ABSTRACT_SOURCE := 6_final

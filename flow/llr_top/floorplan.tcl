@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 load_netlist
 
 # partitions
@@ -79,5 +80,8 @@ place_ports_along [bus core_clk] south 1.0 3.0
 # taps
 tapcell -distance $::env(FLOOR_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(FLOOR_BLOCK_HALO) -halo_width_y $::env(FLOOR_BLOCK_HALO)
+
+# scan flops
+scan_swap
 
 save_stage 2_1_floorplan

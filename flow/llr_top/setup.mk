@@ -51,7 +51,58 @@ export PLACE_UNTIMED_PORTS := axi_clk_out scan_out*
 export PLACE_LAYERS := M2-M7
 export PLACE_CLOCK_LAYERS := M6-M7
 
+# clock tree
+# The top's clock nets run on M6 and M7, whose resistance is close to M6's.
+export CTS_WIRE_LAYER := M6
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 40
+# Leaves more than the tolerance ahead of the latest get delay buffers, in
+# steps a little longer than one buffer's delay so that they converge from
+# below. Both are in picoseconds of slow and fast latency added.
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_SKEW_STEP := 30
+export CTS_SKEW_TOLERANCE := 20
+export CTS_SKEW_ROUNDS := 3
+export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_BUFFER_PERCENT := 20
+# Tap to sink latency of a partition at the slow corner, in ps, which the
+# padded branches follow while the partitions' views carry no clock tree path.
+export CTS_PARTITION_LATENCY := 235
+
 # global routing
 export GROUTE_LAYERS := M2-M7
 export GROUTE_CLOCK_LAYERS := M6-M7
 export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+
+# clock tree
+# The H-tree, its padded branches and the AXI domain's tree are built by the
+# level's own clock script. Clock wires are estimated on M6, where the tree runs.
+export CTS_WIRE_LAYER := M6
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
+# registers a clock gate drives, at most, once it is cloned
+export CTS_GATE_SINKS := 32
+export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 25
+# Leaves more than the tolerance ahead of the latest get delay buffers, in
+# steps a little longer than one buffer's delay so that they converge from
+# below. Both are in picoseconds of slow and fast latency added.
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_SKEW_STEP := 30
+export CTS_SKEW_TOLERANCE := 20
+export CTS_SKEW_ROUNDS := 3
+export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_BUFFER_PERCENT := 20
+
+# detailed routing
+export ROUTE_ITERATIONS := 64
+
+# finish
+export FINISH_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)

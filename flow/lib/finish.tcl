@@ -1,0 +1,23 @@
+source flow/lib/common.tcl
+load_stage 5_2_route
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+# filler
+# Decaps go first, so that the gaps hold as much decoupling as they can.
+filler_placement $::env(FINISH_FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# final views
+write_db $::env(OUT)/6_final.odb
+write_def $::env(OUT)/6_final.def
+write_verilog $::env(OUT)/6_final.v
+
+# report on extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 6_final
+report_vt_share [report_file 6_final.vt]
+write_spef $::env(OUT)/6_final.spef

@@ -1,0 +1,158 @@
+# Leaf balancing after the tree builder. Its trees come out with leaf
+# latencies about 120 ps apart, mostly between branches near the clock pin
+# and those across the partition. Every leaf buffer that lies well ahead of
+# the latest ones gets delay buffers in front of it, which narrows the skew
+# without raising the insertion delay, set by the latest leaves.
+#
+# Leaves are compared on the sum of their slow and fast latencies. Balanced
+# at the slow corner alone, leaves with several delay buffers came out 60 ps
+# ahead of wire-bound leaves at the fast corner, because cell delay shrinks
+# more than wire delay there.
+
+# mean latency of the sinks under each leaf driver, slow and fast added
+proc leaf_latencies {} {
+  estimate_parasitics -placement
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      dict lappend groups [[$driver getInst] getName] [expr {[dict get $corners slow] + [dict get $corners fast]}]
+    }
+  }
+  set means {}
+  dict for {leaf values} $groups {
+    dict set means $leaf [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# a buffer between a leaf's input pin and the net that drives it
+proc delay_leaf {leaf master index} {
+  set block [ord::get_db_block]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL"} {
+    set input [$leaf findITerm CLK]
+  }
+  set net [$input getNet]
+  set name "clkdelay_${index}"
+  set buffer [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block "${name}_net"]
+  $delayed setSigType CLOCK
+  $input disconnect
+  $input connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_clock_tree {master step tolerance rounds} {
+  set master [[ord::get_db] findMaster $master]
+  set block [ord::get_db_block]
+  set index 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set means [leaf_latencies]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "skew: round %d, leaf means (slow and fast added) from %.1f to %.1f ps" $round $earliest $latest]
+    set added 0
+    dict for {leaf mean} $means {
+      set count [expr {int(($latest - $tolerance - $mean) / $step)}]
+      set inst [$block findInst $leaf]
+      for {set i 0} {$i < $count} {incr i} {
+        delay_leaf $inst $master [incr index]
+        incr added
+      }
+    }
+    puts "skew: $added delay buffers added"
+    if {!$added} break
+    detailed_placement
+  }
+}
+
+# Clock gate cloning before the tree. A gate with hundreds of registers sits
+# at the root of its own subtree, clocked about 150 ps ahead of its
+# registers, and its enable path loses that time. Each gate is cloned until
+# every copy drives at most a cluster of nearby registers, so that the gates
+# become leaves of the main tree.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend second [lindex $entry 1]
+  }
+  return [concat [split_sinks $first $size] [split_sinks $second $size]]
+}
+
+proc clone_clock_gates {master_pattern size} {
+  set block [ord::get_db_block]
+  set clones 0
+  foreach gate [$block getInsts] {
+    if {![string match $master_pattern [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_sinks $sinks $size]
+    foreach group [lrange $groups 1 end] {
+      incr clones
+      set name "[$gate getName]_clone$clones"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+    }
+    # the original keeps the first group and moves to its centre
+    set group [lindex $groups 0]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+  puts "clock gates: $clones clones added"
+}
