@@ -1,7 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the mode in SIGNOFF_MODE. The flow runs without it, as func
-# with scan_en free, so that shift paths get hold repair too.
+# Sign-off names the mode in SIGNOFF_MODE. The flow runs without it, as func.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -14,12 +13,13 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # test mode
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en and test_mode are static in each mode, 1 in shift and 0 in func
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-  # test_mode is held with scan_en for the same reason
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
-}
+# scan_en and test_mode are static, 1 in shift and 0 in func, and the flow
+# holds them too. Left free, scan_en would be timed at the 914 ps of func into
+# every scan flop and clock gate, a path that exists only at the 10 ns of
+# shift. Hold on shift paths therefore gets its own pass in shift mode.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# test_mode is held with scan_en for the same reason
+set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 
 # drivers and loads
 # The timing views are written without a driving cell, because

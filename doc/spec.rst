@@ -444,6 +444,20 @@ same insertion as the core sinks. The registers on port paths must also lie
 close to their partition's mean arrival, because port budgets count from that
 mean (the clocks check allows 5% of the period or 30 ps on ASAP7).
 
+Inside a partition the tree is built in three steps. The clock gates are
+upsized to ICGx4 and cloned by location until each copy drives at most 32
+registers, so that every gate stands at the leaf level of the main tree and
+its enable keeps nearly the whole period. A gate left at the root of a
+subtree of 256 registers is clocked about 150 ps ahead of them, and its
+enable path loses that time. The SRAM clock pins are taken off before the
+tree builder runs and each is then driven by a copy of the nearest leaf
+buffer of the ungated tree, because the builder would otherwise put the
+SRAMs on a tree of their own, about 200 ps ahead of their registers. Last,
+every leaf that lies ahead of the latest leaves by more than a tolerance gets
+BUFx4 delay buffers in front of it. Leaves are compared on their slow and
+fast latencies added, since a leaf padded with cells and a leaf delayed by
+wire drift apart by tens of picoseconds between the corners.
+
 Receive data into the buffer partition and PFC requests back to each channel
 cross between subtrees that share only the trunk. The on-chip variation that
 remains on those branches, about 25 to 30 ps at the fast corner, is repaired

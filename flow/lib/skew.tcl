@@ -48,6 +48,24 @@ proc delay_leaf {leaf master index} {
   $buffer setPlacementStatus PLACED
 }
 
+# the clock gate above a leaf, or nothing for the ungated tree
+proc gate_above {inst} {
+  while {1} {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+}
+
 proc balance_clock_tree {master step tolerance rounds} {
   set master [[ord::get_db] findMaster $master]
   set block [ord::get_db_block]
@@ -58,8 +76,29 @@ proc balance_clock_tree {master step tolerance rounds} {
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
     puts [format "skew: round %d, leaf means (slow and fast added) from %.1f to %.1f ps" $round $earliest $latest]
     set added 0
+    set counts {}
+    set gates {}
     dict for {leaf mean} $means {
-      set count [expr {int(($latest - $tolerance - $mean) / $step)}]
+      set count [expr {max(0, int(($latest - $tolerance - $mean) / $step))}]
+      dict set counts $leaf $count
+      dict lappend gates [gate_above [$block findInst $leaf]] $leaf
+    }
+
+    # Delay that every leaf under a clock gate needs goes in front of the
+    # gate, so that the gate's clock stays close to its registers' clock.
+    dict for {gate leaves} $gates {
+      if {$gate eq ""} continue
+      set common [tcl::mathfunc::min {*}[lmap leaf $leaves {dict get $counts $leaf}]]
+      for {set i 0} {$i < $common} {incr i} {
+        delay_leaf [$block findInst $gate] $master [incr index]
+        incr added
+      }
+      foreach leaf $leaves {
+        dict incr counts $leaf [expr {-$common}]
+      }
+    }
+
+    dict for {leaf count} $counts {
       set inst [$block findInst $leaf]
       for {set i 0} {$i < $count} {incr i} {
         delay_leaf $inst $master [incr index]

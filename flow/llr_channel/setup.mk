@@ -63,7 +63,9 @@ export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # Hold inside a partition reads a few picoseconds worse in flat timing than
 # alone, so it is repaired with a margin.
 export CTS_HOLD_MARGIN := 10
-export CTS_HOLD_BUFFER_PERCENT := 20
+# Every scan input is a hold path from its neighbour on the chain, so about
+# half the scan flops need a hold buffer.
+export CTS_HOLD_BUFFER_PERCENT := 40
 
 # detailed routing
 export ROUTE_ITERATIONS := 64

@@ -67,7 +67,9 @@ export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 export CTS_HOLD_MARGIN := 10
-export CTS_HOLD_BUFFER_PERCENT := 20
+# Every scan input is a hold path from its neighbour on the chain, so about
+# half the scan flops need a hold buffer.
+export CTS_HOLD_BUFFER_PERCENT := 40
 # Tap to sink latency of a partition at the slow corner, in ps, which the
 # padded branches follow while the partitions' views carry no clock tree path.
 export CTS_PARTITION_LATENCY := 235
@@ -97,7 +99,9 @@ export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 export CTS_HOLD_MARGIN := 10
-export CTS_HOLD_BUFFER_PERCENT := 20
+# Every scan input is a hold path from its neighbour on the chain, so about
+# half the scan flops need a hold buffer.
+export CTS_HOLD_BUFFER_PERCENT := 40
 
 # detailed routing
 export ROUTE_ITERATIONS := 64
