@@ -91,10 +91,6 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
 	  || touch $(BUILD)/signoff/$*.failed
 	tail -1 $(BUILD)/signoff/$*.log
 signoff-llr_top: signoff-llr_channel signoff-llr_rxbuf
-
-# the project's own checks of the targets that sign-off does not measure
-.PHONY: own-checks
-own-checks: four-state
 signoff: signoff-llr_top own-checks
 	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi
@@ -123,3 +119,6 @@ handoff: gds-llr_top abstracts
 .PHONY: bumps
 bumps: pdn-llr_top
 	BUMPS_FILE=$(abspath signoff/llr_top.bumps.toml) $(LEVEL_MAKE) LEVEL=llr_top script SCRIPT=flow/llr_top/bumps.tcl
+
+# the project's own checks of the targets that sign-off does not measure
+include flow/lib/checks.mk

@@ -254,7 +254,6 @@ module rxbuf_slice
   logic [2:0]   source_prio;
   logic [255:0] source_beat;
   logic         output_free;
-  logic         load;
   logic [6:0]   remaining;
   logic         beat_is_last;
   logic         leave_slot;
@@ -265,7 +264,6 @@ module rxbuf_slice
   assign source_prio = source_held ? slots_prio[read_slot] : capture_prio;
   assign source_beat = read_half ? slot_data[read_slot][511:256] : source_held ? slot_data[read_slot][255:0] : read_data[255:0];
   assign output_free = !host_rx_valid || host_rx_ready;
-  assign load = output_free && source_valid;
   assign beat_is_last = !source_first && remaining == 7'd1;
   assign leave_slot = read_half || beat_is_last;
 
@@ -336,19 +334,23 @@ module rxbuf_slice
     end
   end
 
-  // The gate enable follows host_rx_ready within the cycle, so the port's
-  // input budget must cover the gate's setup as well as the flop's.
+  // The gate opens for any beat on offer, and host_rx_ready only selects
+  // whether the register takes it. A gate enable that followed the port
+  // within the cycle missed the gate's setup by over 100 ps, because the gate
+  // is clocked ahead of the registers it drives.
   logic output_clock;
 
   clock_gate u_output_gate (
     .clk       (core_clk),
-    .enable    (load),
+    .enable    (source_valid),
     .scan_en   (scan_en),
     .gated_clk (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    host_rx_data <= source_beat;
+    if (output_free) begin
+      host_rx_data <= source_beat;
+    end
   end
 
   // pfc and credit outputs

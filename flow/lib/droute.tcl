@@ -10,8 +10,6 @@ if {![grt::have_routes]} {
 }
 
 # detailed routing
-lassign [split $::env(GROUTE_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc [report_file 5_2_route_drc.rpt] -drc_report_iter_step 10 \
+detailed_route -output_drc [report_file 5_2_route_drc.rpt] -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 save_stage 5_2_route
