@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 read_constraints
 
 # filler
-# Decaps go first, so that the gaps hold as much decoupling as they can.
 filler_placement $::env(FINISH_FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -2,6 +2,9 @@
 # A stage is redone when the content of its inputs changes. Each stage has a
 # stamp file that lists the checksums of its inputs and its settings; the stamp
 # is rewritten only when that list changes, so make's date test follows content.
+# The recipes in this file are not among the inputs, so that a change to one
+# stage's recipe does not redo every stage. Remove a stage's stamp by hand
+# after such a change.
 
 LEVEL ?= llr_channel
 BUILD ?= build
@@ -34,7 +37,7 @@ export BLOCK_FAST_LIBS
 export SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt),SS)) $(MACRO_LIBS) $(SYNTH_BLOCK_LIBS)
 export CELL_LEFS := $(foreach vt,$(PLACE_VT),$(call vt_lef,$(vt))) $(MACRO_LEFS)
 
-COMMON_INPUTS := flow/lib/level.mk flow/lib/asap7.mk
+COMMON_INPUTS := flow/lib/asap7.mk
 COMMON_SETTINGS := LEVEL THREADS FLOW_HOME
 stage_settings = $(COMMON_SETTINGS) $(filter $(1)_%,$(.VARIABLES))
 
@@ -126,10 +129,10 @@ $(OUT)/klayout.lyt: $(OUT)/gds.stamp
 
 $(OUT)/6_final.gds: $(OUT)/gds.stamp $(OUT)/6_final.odb $(OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$(OUT)/6_final.tmp.gds \
 	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(OUT)/6_final.tmp.gds $@
 
 $(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/$(ABSTRACT_SOURCE).odb
 	VIEW_CORNER=fast $(call run_openroad,flow/lib/abstract.tcl,4_abstract_fast)

@@ -71,8 +71,10 @@ export CTS_HOLD_BUFFER_PERCENT := 40
 export ROUTE_ITERATIONS := 64
 
 # finish
-export FINISH_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Decaps go first, and every threshold voltage gets its own filler, because
+# the implant layers must run unbroken along a row.
+export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))))
 
 # timing views
 export ABSTRACT_SOURCE := 6_final
