@@ -52,7 +52,8 @@ endef
 SYNTH_INPUTS := $(COMMON_INPUTS) flow/lib/synth.tcl designs/$(LEVEL).json $(SYNTH_FILES) $(SYNTH_LIBS)
 FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILE) $(FLOOR_BLOCK_VIEWS)
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
-PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/place.tcl $(SDC_FILE)
+PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/global_place.tcl flow/lib/place.tcl \
+  $(SDC_FILE)
 CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
@@ -108,6 +109,7 @@ $(OUT)/2_2_pdn.odb: $(OUT)/pdn.stamp $(OUT)/2_1_floorplan.odb
 	$(call run_openroad,flow/$(LEVEL)/pdn.tcl,2_2_pdn)
 
 $(OUT)/3_place.odb: $(OUT)/place.stamp $(OUT)/2_2_pdn.odb
+	$(call run_openroad,flow/lib/global_place.tcl,3_1_global)
 	$(call run_openroad,flow/lib/place.tcl,3_place)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.stamp $(OUT)/3_place.odb
