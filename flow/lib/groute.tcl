@@ -28,8 +28,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
+# Hold was repaired after the tree. Repair on global-route parasitics took
+# over half an hour without finishing a round in the channel, so the misses
+# that routing leaves are repaired on the routed database.
 repair_timing -setup -setup_margin 0 -max_utilization $::env(GROUTE_MAX_UTILIZATION) -repair_tns 100
-repair_hold $::env(GROUTE_MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
 file delete -force [report_file 5_1_groute_congestion_repaired.rpt]
