@@ -15,14 +15,14 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(OUT)/$::env(ABSTRACT_SOURCE).odb
-set routed [expr {$::env(ABSTRACT_SOURCE) eq "6_final"}]
-if {$routed} {
+set tree [expr {$::env(ABSTRACT_SOURCE) ni {3_place}}]
+if {$tree} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
 }
 read_constraints
 source $::env(SET_RC_TCL)
-if {$routed} {
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
@@ -36,8 +36,8 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 # path, the delay of the slowest clock gate into its unbuffered fan-out
 # (746 ps in a channel at the slow corner). With ideal clocks the top
 # subtracts it from every output arc, so it is set to zero until the views
-# come from the routed database.
-if {$routed} {
+# come from a database with a tree.
+if {$tree} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
   }

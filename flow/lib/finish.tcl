@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

@@ -57,6 +57,7 @@ PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/
 CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
+ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/eco.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
@@ -65,7 +66,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
 run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: synth floorplan pdn place cts groute route finish gds final abstract check picture rotated_macro FORCE
+.PHONY: synth floorplan pdn place cts groute route eco finish gds final abstract check picture rotated_macro FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_1_floorplan.odb
 pdn: $(OUT)/2_2_pdn.odb
@@ -73,6 +74,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 groute: $(OUT)/5_1_groute.odb
 route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 final: $(OUT)/6_final.gds
@@ -92,6 +94,8 @@ $(OUT)/cts.stamp: FORCE
 	$(call write_stamp,cts,$(CTS_INPUTS),$(call stage_settings,CTS))
 $(OUT)/route.stamp: FORCE
 	$(call write_stamp,route,$(ROUTE_INPUTS),$(call stage_settings,ROUTE))
+$(OUT)/eco.stamp: FORCE
+	$(call write_stamp,eco,$(ECO_INPUTS),$(call stage_settings,ECO))
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -121,7 +125,10 @@ $(OUT)/5_1_groute.odb: $(OUT)/groute.stamp $(OUT)/4_cts.odb
 $(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
 	$(call run_openroad,flow/lib/droute.tcl,5_2_route)
 
-$(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/5_2_route.odb
+$(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
+	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
+
+$(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/5_3_eco.odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)
 
 # GDS, merged by the platform's stream script from the final DEF

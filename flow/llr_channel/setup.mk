@@ -70,6 +70,9 @@ export CTS_HOLD_BUFFER_PERCENT := 40
 # detailed routing
 export ROUTE_ITERATIONS := 64
 
+# hold repair on the routed database
+export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+
 # finish
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.

@@ -70,9 +70,11 @@ export CTS_HOLD_MARGIN := 10
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40
-# Tap to sink latency of a partition at the slow corner, in ps, which the
-# padded branches follow while the partitions' views carry no clock tree path.
-export CTS_PARTITION_LATENCY := 235
+# Latency from a tap buffer's input to the sinks of its partition at the slow
+# corner, in ps, which the padded branches follow while the partitions' views
+# carry no clock tree path: about 235 inside the partition and 25 in the tap
+# buffer.
+export CTS_PARTITION_LATENCY := 260
 
 # global routing
 export GROUTE_LAYERS := M2-M7
@@ -106,7 +108,12 @@ export CTS_HOLD_BUFFER_PERCENT := 40
 # detailed routing
 export ROUTE_ITERATIONS := 64
 
+# hold repair on the routed database
+export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+
 # finish
-export FINISH_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Decaps go first, and every threshold voltage gets its own filler, because
+# the implant layers must run unbroken along a row.
+export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))))
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)

@@ -1,0 +1,53 @@
+source flow/lib/common.tcl
+load_stage 5_2_route
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
+if {![grt::have_routes]} {
+  error "eco: the database holds no global route"
+}
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 5_3_eco_before
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# hold repair
+global_route -start_incremental
+repair_hold $::env(ECO_MAX_UTILIZATION)
+detailed_placement
+
+# Every net that gained a cell or lost its route to a moved cell is routed
+# again, the rest keep their wires.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+global_connect
+check_placement -verbose
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 5_3_eco
+save_stage 5_3_eco
