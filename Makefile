@@ -54,7 +54,28 @@ test-check-floorplan: place-llr_channel
 # an illegal macro or an unconnected supply, then the floorplan check and
 # early sign-off of every level, the buffer partition on its netlist.
 ci: test-reference four-state function-llr_top function-llr_channel function-llr_rxbuf \
-    place-llr_channel check-llr_channel test-check-floorplan early-llr_channel early-synth-llr_rxbuf early-llr_top
+    place-llr_channel check-llr_channel test-check-floorplan scan-sim-llr_channel test-scan-sim test-check-scan \
+    early-llr_channel early-synth-llr_rxbuf early-llr_top
+
+# scan shift simulation through every chain, and its bad inputs
+SCAN_DATABASE ?= 3_place
+.PHONY: scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top test-scan-sim test-check-scan
+scan-sim-llr_channel scan-sim-llr_rxbuf: scan-sim-%: place-%
+	bash tests/scan/run.sh --build $(BUILD) $* $(BUILD)/$*/$(SCAN_DATABASE).odb
+scan-sim-llr_top:
+	bash tests/scan/run.sh --build $(BUILD) llr_top $(BUILD)/llr_top/$(SCAN_DATABASE).odb \
+	  $(BUILD)/llr_channel/$(SCAN_DATABASE).odb $(BUILD)/llr_rxbuf/$(SCAN_DATABASE).odb
+
+# The shift simulation must reject a chain whose flops are out of order.
+test-scan-sim: place-llr_channel
+	bash tests/scan/run.sh --build $(BUILD) --reordered llr_channel $(BUILD)/llr_channel/3_place.odb
+
+# The floorplan check must reject a chain with one SI pin cut.
+test-check-scan: place-llr_channel
+	$(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(BUILD))/llr_channel/broken_scan_chain.odb broken_scan_chain
+	! $(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(BUILD))/llr_channel/broken_scan_chain.odb check \
+	  > $(BUILD)/llr_channel/broken_scan_chain.log 2>&1
+	grep -q "feeds 0 chain pins" $(BUILD)/llr_channel/broken_scan_chain.log
 
 # reference model
 .PHONY: test-reference
@@ -120,5 +141,8 @@ handoff: gds-llr_top abstracts
 bumps: pdn-llr_top
 	BUMPS_FILE=$(abspath signoff/llr_top.bumps.toml) $(LEVEL_MAKE) LEVEL=llr_top script SCRIPT=flow/llr_top/bumps.tcl
 
-# the project's own checks of the targets that sign-off does not measure
+# the project's own checks of the targets that sign-off does not measure,
+# with the shift simulation on the final databases
 include flow/lib/checks.mk
+own-checks: four-state scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top
+signoff own-checks: SCAN_DATABASE = 6_final

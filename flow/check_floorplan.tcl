@@ -194,18 +194,203 @@ if {$level eq "llr_top"} {
 }
 
 # scan chains
-# Until scan is inserted the scan inputs drive nothing, and the chains are
-# reported as missing rather than judged.
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [[$bterm getNet] getITermCount] > 0} {
-    incr stitched
+# Each own scan input heads a chain through SI pins and lockup latches, and
+# through any buffers that repair added, to the scan output of the same bit.
+# The other scan inputs run through a partition to their outputs. Chain
+# lengths in flops may differ by one at most. A chain passes only SDFH flops
+# and DLL latches, so it can never end on a reset synchronizer's DFFASRHQN.
+source flow/lib/scan.tcl
+set balance_tolerance 1
+
+# chain pins that a net feeds, each with the inversion on the way
+proc chain_loads {net inverted} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
+      lappend found [list $inst $inverted]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list "[$inst getName]/$pin" $inverted]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[chain_loads [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend found {*}[chain_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list [$bterm getName] $inverted]
+    }
+  }
+  return $found
+}
+
+# the port or partition pin behind a net, through buffers
+proc scan_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc domain_of {inst} {
+  return [scan_clock_domain [[$inst findITerm CLK] getNet]]
+}
+
+set scan_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFFHQN* $master]} {
+    incr plain_flops
+    if {$plain_flops <= 5} {
+      fault "flop [$inst getName] is a $master, not a scan flop"
+    }
+  } elseif {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+    if {[scan_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      fault "SE of [$inst getName] does not come from scan_en"
+    }
+  } elseif {[string match ICG* $master] && [scan_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    fault "SE of clock gate [$inst getName] does not come from scan_en"
   }
 }
-puts "scan inputs with loads $stitched"
-if {!$stitched} {
-  puts "NOTE scan chains are not inserted yet, so chain length and order are not checked"
+if {$plain_flops > 5} {
+  fault "[expr {$plain_flops - 5}] more flops are not scan flops"
 }
+
+set inputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    lappend inputs [list [scan_port_index [$bterm getName]] $bterm]
+  }
+}
+set lengths {}
+set chains 0
+foreach item [lsort -integer -index 0 $inputs] {
+  set input [lindex $item 1]
+  set name [$input getName]
+  set index [scan_port_index $name]
+  set output "scan_out\[$index\]"
+  if {[$block findBTerm $output] eq "NULL"} {
+    fault "$name has no $output"
+    continue
+  }
+  incr chains
+  set next [chain_loads [$input getNet] 0]
+
+  # chain through a partition
+  if {[llength $next] == 1 && [string match */scan_in* [lindex $next 0 0]]} {
+    set pin [lindex $next 0 0]
+    set back [scan_source [[$block findBTerm $output] getNet]]
+    regexp {^(.*)/scan_in\[(\d+)\]$} $pin -> partition bit
+    if {$back ne "$partition/scan_out\[$bit\]"} {
+      fault "$name enters $pin, but $output comes from [expr {$back eq "" ? "nothing" : $back}]"
+    }
+    puts "scan chain $index through $partition"
+    continue
+  }
+
+  # own chain
+  set length 0
+  set lockups 0
+  set previous ""
+  set latch ""
+  set where $name
+  set first ""
+  while {1} {
+    if {[llength $next] != 1} {
+      fault "chain $index: $where feeds [llength $next] chain pins, not one"
+      break
+    }
+    lassign [lindex $next 0] target inverted
+    if {$inverted} {
+      fault "chain $index: an inverter stands between $where and the next element"
+    }
+    if {[string match scan_out* $target]} {
+      if {$target ne $output} {
+        fault "chain $index ends at $target, not at $output"
+      }
+      break
+    }
+    if {[string match */* $target]} {
+      fault "chain $index runs into partition pin $target"
+      break
+    }
+    if {[info exists on_chain($target)]} {
+      fault "chain $index: [$target getName] is already on chain $on_chain($target)"
+      break
+    }
+    set on_chain($target) $index
+    if {[string match DLL* [[$target getMaster] getName]]} {
+      incr lockups
+      set latch $target
+      set next [chain_loads [[$target findITerm Q] getNet] 0]
+    } else {
+      incr length
+      if {$first eq ""} {
+        set first [$target getName]
+      }
+      if {$previous ne "" && [domain_of $previous] ne [domain_of $target]} {
+        if {$latch eq ""} {
+          fault "chain $index changes clock from [domain_of $previous] to [domain_of $target] at [$target getName] without a lockup latch"
+        } elseif {[domain_of $latch] ne [domain_of $previous]} {
+          fault "chain $index: lockup latch [$latch getName] is clocked by [domain_of $latch], not by the launching [domain_of $previous]"
+        }
+      }
+      set previous $target
+      set latch ""
+      set next [chain_loads [[$target findITerm QN] getNet] 0]
+    }
+    set where [$target getName]
+  }
+  lappend lengths $length
+  puts "scan chain $index: $length flops, $lockups lockup latches, from $first to $where"
+}
+if {!$chains} {
+  fault "the level has no scan chains"
+}
+set loose 0
+foreach flop $scan_flops {
+  if {![info exists on_chain($flop)]} {
+    incr loose
+    if {$loose <= 5} {
+      fault "scan flop [$flop getName] is on no chain"
+    }
+  }
+}
+if {$loose > 5} {
+  fault "[expr {$loose - 5}] more scan flops are on no chain"
+}
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > $balance_tolerance} {
+    fault "chain lengths [join $lengths {, }] differ by $spread flops, more than $balance_tolerance"
+  }
+}
+puts "scan flops [llength $scan_flops], own chains [llength $lengths]"
 
 if {$faults} {
   puts "check_floorplan: $faults findings"

@@ -19,6 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # hold repair
+# Repair reads placement parasitics, because on extracted ones it did not
+# finish its first round in 20 minutes in the channel (1,477 endpoints).
+# Hold paths are short, so the two differ little on them.
+estimate_parasitics -placement
 global_route -start_incremental
 repair_hold $::env(ECO_MAX_UTILIZATION)
 detailed_placement

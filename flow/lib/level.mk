@@ -66,7 +66,8 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
 run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: synth floorplan pdn place cts groute route eco finish gds final abstract check picture rotated_macro FORCE
+.PHONY: synth floorplan pdn place cts groute route eco finish gds final abstract check picture rotated_macro \
+  broken_scan_chain FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_1_floorplan.odb
 pdn: $(OUT)/2_2_pdn.odb
@@ -161,9 +162,11 @@ export PICTURE_WIDTH ?= 600
 picture:
 	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# a bad input for the check's own test
+# bad inputs for the check's own tests
 rotated_macro:
 	$(OPENROAD) tests/cases/rotated_macro.tcl
+broken_scan_chain:
+	$(OPENROAD) tests/cases/broken_scan_chain.tcl
 
 # any script in the level's setting, for inspection
 .PHONY: script

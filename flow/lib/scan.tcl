@@ -141,6 +141,23 @@ proc scan_place_beside {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# the partition pin that a scan input reaches, through any buffers
+proc scan_block_input {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set pin [scan_block_input [[$inst findITerm Y] getNet]]
+      if {$pin ne ""} {
+        return $pin
+      }
+    }
+  }
+  return ""
+}
+
 # Position of a flop as {along across}, along the die edge that holds the
 # scan ports and away from it.
 proc scan_axes {flop side die} {
@@ -201,10 +218,9 @@ proc scan_stitch {} {
       lappend heads [scan_port_index $name]
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict set blocks [scan_port_index $name] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
+    set pin [scan_block_input $net]
+    if {$pin ne ""} {
+      dict set blocks [scan_port_index $name] $pin
     }
   }
   set heads [lsort -integer $heads]
@@ -331,7 +347,8 @@ proc scan_stitch {} {
       }
     }
   }
-  dict for {index pin} $blocks {
+  foreach index [lsort -integer [dict keys $blocks]] {
+    set pin [dict get $blocks $index]
     puts $report [format "%-6d %-12s %-13s through %s" $index "scan_in\[$index\]" "scan_out\[$index\]" [join $pin /]]
   }
   close $report
@@ -345,7 +362,8 @@ proc scan_stitch {} {
       puts $file "[lindex $element 0] [lindex $element 1]"
     }
   }
-  dict for {index pin} $blocks {
+  foreach index [lsort -integer [dict keys $blocks]] {
+    set pin [dict get $blocks $index]
     puts $file "chain $index through [lindex $pin 0] [scan_port_index [lindex $pin 1]]"
   }
   close $file
