@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-load_stage 5_3_eco
+load_stage $::env(FINISH_SOURCE)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

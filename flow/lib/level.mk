@@ -129,7 +129,7 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
 $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
 	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
 
-$(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/5_3_eco.odb
+$(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)
 
 # GDS, merged by the platform's stream script from the final DEF

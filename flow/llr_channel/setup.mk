@@ -74,6 +74,10 @@ export ROUTE_ITERATIONS := 64
 export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # finish
+# The hold repair on the routed database left the channel's detailed router
+# with 308,057 violations halfway through its first round, after 9,124 nets
+# had lost their wires, so the final database is taken from routing.
+export FINISH_SOURCE := 5_2_route
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \

@@ -38,7 +38,9 @@ export PDN_STRAP_PITCH := 10.8
 # placement
 export PLACE_VT := RVT LVT SLVT
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-export PLACE_DENSITY := 0.60
+# The station channel is 10.8 um high, and with scan flops the stations
+# filled it so that one flop found no legal site at a target density of 0.60.
+export PLACE_DENSITY := 0.50
 export PLACE_SLVT_LIMIT := 28
 # The partitions fill about 85% of the top's core, so the limit on repair
 # is counted over what is left beside them.
@@ -50,31 +52,6 @@ export PLACE_REPAIR_TIMING := 1
 export PLACE_UNTIMED_PORTS := axi_clk_out scan_out*
 export PLACE_LAYERS := M2-M7
 export PLACE_CLOCK_LAYERS := M6-M7
-
-# clock tree
-# The top's clock nets run on M6 and M7, whose resistance is close to M6's.
-export CTS_WIRE_LAYER := M6
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE := 20
-export CTS_CLUSTER_DIAMETER := 40
-# Leaves more than the tolerance ahead of the latest get delay buffers, in
-# steps a little longer than one buffer's delay so that they converge from
-# below. Both are in picoseconds of slow and fast latency added.
-export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_SKEW_STEP := 30
-export CTS_SKEW_TOLERANCE := 20
-export CTS_SKEW_ROUNDS := 3
-export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-export CTS_HOLD_MARGIN := 10
-# Every scan input is a hold path from its neighbour on the chain, so about
-# half the scan flops need a hold buffer.
-export CTS_HOLD_BUFFER_PERCENT := 40
-# Latency from a tap buffer's input to the sinks of its partition at the slow
-# corner, in ps, which the padded branches follow while the partitions' views
-# carry no clock tree path: about 235 inside the partition and 25 in the tap
-# buffer.
-export CTS_PARTITION_LATENCY := 260
 
 # global routing
 export GROUTE_LAYERS := M2-M7
@@ -104,6 +81,11 @@ export CTS_HOLD_MARGIN := 10
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40
+# Latency from a tap buffer's input to the sinks of its partition at the slow
+# corner, in ps, which the padded branches follow while the partitions' views
+# carry no clock tree path: about 235 inside the partition and 25 in the tap
+# buffer.
+export CTS_PARTITION_LATENCY := 260
 
 # detailed routing
 export ROUTE_ITERATIONS := 64
@@ -112,6 +94,10 @@ export ROUTE_ITERATIONS := 64
 export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # finish
+# The hold repair on the routed database left the channel's detailed router
+# with 308,057 violations halfway through its first round, after 9,124 nets
+# had lost their wires, so the final database is taken from routing.
+export FINISH_SOURCE := 5_2_route
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
