@@ -77,6 +77,17 @@ test-check-scan: place-llr_channel
 	  > $(BUILD)/llr_channel/broken_scan_chain.log 2>&1
 	grep -q "feeds 0 chain pins" $(BUILD)/llr_channel/broken_scan_chain.log
 
+# tap arrival at both corners, and the report's rejection of a slowed arm
+.PHONY: tap-arrival test-tap-arrival
+tap-arrival: cts-llr_top
+	$(LEVEL_MAKE) LEVEL=llr_top TAP_CORNER=slow tap_arrival
+	$(LEVEL_MAKE) LEVEL=llr_top TAP_CORNER=fast tap_arrival
+test-tap-arrival: cts-llr_top
+	$(LEVEL_MAKE) LEVEL=llr_top TAP_DATABASE=$(abspath $(BUILD))/llr_top/slow_tap_branch.odb slow_tap_branch
+	! $(LEVEL_MAKE) LEVEL=llr_top TAP_DATABASE=$(abspath $(BUILD))/llr_top/slow_tap_branch.odb \
+	  CHECK_REPORTS=$(abspath $(BUILD))/llr_top/slow_tap_branch tap_arrival > $(BUILD)/llr_top/slow_tap_branch.log 2>&1
+	grep -q "^FAIL tap arrival spread" $(BUILD)/llr_top/slow_tap_branch.log
+
 # reference model
 .PHONY: test-reference
 test-reference:
@@ -144,5 +155,5 @@ bumps: pdn-llr_top
 # the project's own checks of the targets that sign-off does not measure,
 # with the shift simulation on the final databases
 include flow/lib/checks.mk
-own-checks: four-state scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top
+own-checks: four-state scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
 signoff own-checks: SCAN_DATABASE = 6_final

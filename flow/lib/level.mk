@@ -54,7 +54,7 @@ FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/$(LE
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/global_place.tcl flow/lib/place.tcl \
   $(SDC_FILE)
-CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock.tcl)
+CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock*.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
 ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/eco.tcl $(SDC_FILE)
@@ -161,6 +161,17 @@ export PICTURE_DATABASE PICTURE_FILE
 export PICTURE_WIDTH ?= 600
 picture:
 	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# tap arrival report of the top, one corner a session, and its bad input
+TAP_DATABASE ?= $(OUT)/4_cts.odb
+TAP_CORNER ?= slow
+CHECK_REPORTS ?= $(OUT)/reports
+export TAP_DATABASE TAP_CORNER CHECK_REPORTS
+.PHONY: tap_arrival slow_tap_branch
+tap_arrival:
+	$(OPENROAD) checks/tap_arrival.tcl
+slow_tap_branch:
+	$(OPENROAD) tests/cases/slow_tap_branch.tcl
 
 # bad inputs for the check's own tests
 rotated_macro:
