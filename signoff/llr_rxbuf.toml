@@ -39,3 +39,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and until then the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test clock mux, and test_mode comes in only to keep the scan ports alike at every level"
+
+[[coverage.exclude]]
+module = "queue_manager"
+text = ["link_first <= first_beat ? spare_block : frame_first_block"]
+reason = "a frame is never linked on its first beat, because the channel never marks a first beat as last. The shortest frame has three beats, and a frame cut by an INIT beat ends on its second beat or later and is dropped"

@@ -81,3 +81,26 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 reason = "outside resets, asserted asynchronously and released through reset_sync"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register is wider than 16 bits, so the two upper data bytes and their strobes select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface ignores the byte offset in the two low address bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[coverage.exclude]]
+module = "queue_manager"
+text = ["link_first <= first_beat ? spare_block : frame_first_block"]
+reason = "a frame is never linked on its first beat, because the channel never marks a first beat as last. The shortest frame has three beats, and a frame cut by an INIT beat ends on its second beat or later and is dropped"

@@ -28,7 +28,9 @@ export PDN_STRAP_PITCH := 5.4
 
 # placement
 export PLACE_VT := RVT LVT SLVT
-export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The scan flops may be upsized once they are in; synthesis alone keeps
+# away from them.
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export PLACE_DENSITY := 0.60
 export PLACE_SLVT_LIMIT := 28
 export PLACE_MAX_UTILIZATION := 70
@@ -60,9 +62,10 @@ export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-# Hold inside a partition reads a few picoseconds worse in flat timing than
-# alone, so it is repaired with a margin.
-export CTS_HOLD_MARGIN := 10
+# Hold is repaired with a margin, because routing moved the channel's scan
+# inputs by up to 60 ps against the tree stage's estimate, and flat timing
+# reads a few picoseconds worse again.
+export CTS_HOLD_MARGIN := 40
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40

@@ -37,7 +37,9 @@ export PDN_STRAP_PITCH := 10.8
 
 # placement
 export PLACE_VT := RVT LVT SLVT
-export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The scan flops may be upsized once they are in; synthesis alone keeps
+# away from them.
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 # The station channel is 10.8 um high, and with scan flops the stations
 # filled it so that one flop found no legal site at a target density of 0.60.
 export PLACE_DENSITY := 0.50
@@ -77,7 +79,7 @@ export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_MARGIN := 40
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40
