@@ -444,6 +444,28 @@ same insertion as the core sinks. The registers on port paths must also lie
 close to their partition's mean arrival, because port budgets count from that
 mean (the clocks check allows 5% of the period or 30 ps on ASAP7).
 
+The H-tree itself (``flow/llr_top/clock.tcl``) takes its geometry from the
+partitions' clock pins. Its centre is the mean of the four channel taps, the
+first level of branches is 120.96 um long and the second 60.48 um. The trunk
+has a root buffer at the pin and a repeater about every 120 um. Every H-tree
+buffer is a BUFx12f in SLVT, because in LVT the 658 um of wire from the pin
+to the far taps took 333 ps at the slow corner. A tap buffer stands at each
+partition pin, so that every net of the tree proper reaches no register and
+stays on M6 and M7, where the router's clock layer range keeps it. The
+stations and the top's own registers hang on padded branches taken off at
+the branch points, three equal loads at each, and the west strip on two
+halves taken off at the stub's turn. Each padded branch holds delay cells
+counted against the partitions' mean latency from their timing views. The
+divider register is clocked from a branch off the trunk, early enough that
+the AXI registers behind the divider, the test clock mux and their own tree
+land near the core mean, and the forwarded clock ``axi_clk_out`` has a
+padded branch of its own.
+
+The whole wire from the pin to the far taps is 658 um (206 um north, 271 um
+east and 181 um of branches), against about 575 um in the budget, and pin to
+tap came out at 287 ps at the slow corner on views modelled as routed
+partitions, over the 270 ps budget.
+
 Inside a partition the tree is built in three steps. The clock gates are
 upsized to ICGx4 and cloned by location until each copy drives at most 32
 registers, so that every gate stands at the leaf level of the main tree and

@@ -1,14 +1,14 @@
 Runs
 ====
 
-Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal
-clocks and parasitics estimated from placement, or from global routing where
-the stage reached says so. Hold is shown before any hold repair, which
-follows the clock tree. Overflow is the global router's total over M2 to M5,
-or the global placer's estimate where noted. No level has been detail-routed,
-so no DRC count exists yet. Every run
-used a pinned thread count, and the channel gave the same figures on 1 and 6
-threads.
+Figures are at the slow corner (SS, 0.63 V, 100 C). Runs up to channel-5
+have ideal clocks and parasitics estimated from placement, or from global
+routing where the stage reached says so, and their hold is shown before any
+hold repair, which follows the clock tree. Later runs have propagated
+clocks, and a sign-off figure reads the layout with extracted parasitics. Overflow is the global router's total over M2 to M5,
+or the global placer's estimate where noted. The DRC column counts the
+detailed router's own violations. Every run used a pinned thread count, and
+the channel gave the same figures on 1 and 6 threads.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,36 @@ threads.
      - not routed
      - 149,304 (87%) with the partitions, 23,928 cells
      - 3, 8 min
+   * - channel-6
+     - ``llr_channel``
+     - clock tree trials on the placement of run 5, no scan
+     - +1.7 after the tree's repair
+     - 0.0
+     - +27.8 (SS), +10.2 (FF)
+     - not measured
+     - not routed
+     - about 12,000 (57%)
+     - 4 to 6, 3 to 20 min a trial
+   * - channel-7
+     - ``llr_channel``
+     - GDS with scan, clock tree and routing; sign-off run
+     - -21.4 at sign-off (+69.5 on the flow's extraction, -0.8 after global routing)
+     - -339.9 at sign-off
+     - -53.7 (SS), -75.7 (FF) at sign-off
+     - 0
+     - 0 (detailed router)
+     - 12,359 (59%)
+     - 6, 2 h 10 min from synthesis
+   * - top-4
+     - ``llr_top``
+     - H-tree and padded branches; hold repair stopped by legalization
+     - -371.5 after the tree, before repair
+     - -24,080
+     - -405.6 (SS), -333.9 (FF) before repair
+     - not measured
+     - not routed
+     - 149,585 (87%) with the partitions
+     - 6, 43 min to the tree stage
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -11,60 +11,45 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level placed on the partitions' views, run top-3](runs/top-3.png)
+![top level with scan and its clock tree, on the partitions' views, run top-4](runs/top-4.png)
 
-The design is **not signed off**. Every level has been synthesized and placed
-with the real clock. Scan stitching, clock trees, routing, GDS and the full
-sign-off runs of each level are the next work. Every target below that has no
-measured figure is open.
+The design is **not signed off**. This is the first pass through the whole
+flow: the channel partition has been taken from RTL to GDS with scan, its
+clock tree and detailed routing, and run through `signoff`; the buffer
+partition and the top are on their way through the same stages. The figures
+below say which run gave them, and every target without a figure is open.
 
 ## Targets and results
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, after placement with ideal clocks and
-parasitics estimated from placement, so they are estimates. They rest on
-typical-only SRAM views as well. Runs are described in `runs/`.
+specification's uncertainty. They rest on typical-only SRAM views, so they
+are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel` | slack 0 or more | +33.8 ps placed; +1.2 ps after global routing and repair | channel-5, 5899625 |
-| setup at SS, `llr_rxbuf` | slack 0 or more | +10.5 ps placed | rxbuf-4, 5899625 |
-| setup at SS, `llr_top` (partitions as views) | slack 0 or more | +45.0 ps placed | top-3, 5899625 |
-| hold at SS and FF | slack 0 or more | not met: -19.9 ps and -15.6 ps before hold repair, which follows the clock tree | rxbuf-4, 5899625 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -21.4 ps, 39 endpoints (outputs -54.2 ps, 72 endpoints) | sign-off of channel-7, b57912f |
+| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -53.7 ps (SS), -75.7 ps (FF), mostly scan inputs | sign-off of channel-7, b57912f |
+| setup and hold, `llr_rxbuf` and `llr_top` | slack 0 or more | not routed yet | |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | not built | |
-| insertion delay | 595 ps or less (714 ps through the divider) | not built | |
-| skew | 100 ps or less | not built | |
-| hold buffers | 10% of cell area or less | not built | |
-| SLVT | 28% of cells or less | 0.5% (`llr_channel`), 0.0% (`llr_rxbuf`), 0.0% (`llr_top`) | channel-5, rxbuf-4, top-3 |
-| starting utilization | 53% channel, 50% buffer | 53.2%, 50.1% | channel-4, rxbuf-4 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 0.9 ps (SS), 0.7 ps (FF) on views modelled as routed partitions; not yet on the real views | H-tree trial, 62bb100 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partition alone: 322 to 415 ps from the channel's clock pin and 541 to 680 ps from the buffer partition's, with about 287 ps of H-tree ahead of them | channel-7, rxbuf-5 views, 8ff3789 |
+| skew | 100 ps or less | 37 ps (SS) and 25 ps (FF) over the channel's leaves after balancing; flat figure not run | channel-7, b57912f |
+| hold buffers | 10% of cell area or less | not measured on a final database yet | |
+| SLVT | 28% of cells or less | 0.9% (`llr_channel`, global route) | channel-7 |
+| starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
-| static IR drop | 3% per rail or less | not run | |
+| static IR drop | 3% per rail or less | see the channel's sign-off run | |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
-
-The placement runs used the tree of commit 5899625 with the flow changes that
-were then committed as c7d289f. The RTL changed after them only in the AXI
-response valids and the removal of simulation assertions.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
 of 512 beats and a waiting frame of up to 127 beats, so 512 beats would hold
 103-beat frames to 161 Gb/s. The block therefore has six replay macros a
 channel and 44 in all. The Block specification derives this.
-
-In the CI run of commit c24976d the bench's mutant check caught 27 of 30
-general and 20 of 20 control mutants on `llr_channel`, 30 and 17 on
-`llr_rxbuf`, and 29 and 17 on `llr_top`. The survivors left in the partitions
-were traced and change nothing seen at the ports; those of the top have not
-been traced yet. The sign-off command's gate simulation of the synthesized
-netlists of `llr_channel` and `llr_rxbuf` passes all twelve runs from three
-random starts and from all ones (commit 99a69fc). The four-state reset check
-(Icarus) finds no control output unknown after reset. RTL coverage
-at the top passed the 90% bars of lines and branches (commit c8b30f4).
 
 ## Repository
 
