@@ -47,13 +47,15 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # Clock wires are estimated on M5, where the tree runs, and not at the
 # platform's default resistance, which is nearly three times higher.
 export CTS_WIRE_LAYER := M5
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree's buffers are SLVT, as in the H-tree, because in LVT the buffer
+# partition's tree took 541 to 680 ps at the slow corner from its pin.
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
 # registers a clock gate drives, at most, once it is cloned
 export CTS_GATE_SINKS := 32
 export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 25
+  -distance_between_buffers 50
 # Leaves more than the tolerance ahead of the latest get delay buffers, in
 # steps a little longer than one buffer's delay so that they converge from
 # below. Both are in picoseconds of slow and fast latency added.
