@@ -130,7 +130,7 @@ signoff: signoff-llr_top own-checks
 # hand-off views of every level
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds-llr_top abstracts
+handoff: gds-llr_top abstracts abstract-llr_top tap-arrival
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
@@ -140,9 +140,10 @@ handoff: gds-llr_top abstracts
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
 	done
-	for level in $(PARTITIONS); do \
+	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
+	cp $(BUILD)/llr_top/reports/tap_arrival_*.summary $(HANDOFF)/llr_top/
 	cp flow/llr_top/clock.tcl $(HANDOFF)/llr_top/htree.tcl
 	ls -R $(HANDOFF)
 

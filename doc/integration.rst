@@ -108,6 +108,31 @@ the buffer partition and chains 20 to 23 to the top. In shift mode
 clocks the AXI domain too, so all 24 chains shift on one clock. In functional
 operation ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 
+The scan flops are SDFH cells, which have only an inverted output, so a chain
+with an odd number of flops gives its pattern back inverted. The six reset
+synchronizer flops of the top have asynchronous set and reset, for which the
+library has no scan flop, and are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops a chain
+     - Lockup latches
+   * - 0 to 15
+     - ``llr_channel``, four a channel
+     - 1,072, 1,072, 1,071, 1,071
+     - none
+   * - 16 to 19
+     - ``llr_rxbuf``
+     - 3,185, 3,184, 3,184, 3,184
+     - none
+   * - 20 to 23
+     - ``llr_top``
+     - 954, 954, 954, 953
+     - one a chain, where it passes from ``core_clk`` into the AXI domain
+
 Host duties
 -----------
 
@@ -135,8 +160,9 @@ initialization.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed databases. None of
-them has been built yet.
+``make handoff`` collects the hand-off views of every level under
+``build/handoff`` from the final databases. They have not been built for the
+whole block yet, because the buffer partition and the top are not routed.
 
 .. list-table::
    :header-rows: 1
@@ -146,18 +172,21 @@ them has been built yet.
    * - GDS
      - the block with both partitions merged, and each partition on its own
    * - LEF
-     - the block's abstract with pins, obstructions and the M9 power straps
+     - the abstract of the block and of each partition
    * - Liberty
-     - timing models at the SS and FF corners, one corner per file
+     - timing models of the block and of each partition at the SS, TT and FF
+       corners, one corner per file, each written in a session of its own
    * - netlist
      - the final Verilog netlist of every level
    * - SPEF
-     - extracted parasitics of every level at each corner
+     - extracted parasitics of every level, from the flow's extraction rules
    * - SDC
      - the block's constraints for each mode, ``func`` and ``shift``
 
-The partition budgets, the H-tree script, the tap arrival report and the flat
-timing report across the hierarchy are handed over with these views.
+The H-tree script and the tap arrival report at both corners are copied with
+them. The partition budgets are in the constraints and the Block
+specification, and the flat timing report is written by ``make
+flat-timing``.
 
 Power
 -----

@@ -105,3 +105,6 @@ export FINISH_SOURCE := 5_2_route
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
   FILLER FILLERxp5,$(cell)_ASAP7_75t_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))))
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
+
+# timing views of the block for chip integration
+export ABSTRACT_SOURCE := 6_final
