@@ -5,8 +5,9 @@ The architecture was checked before design work by working concrete cases
 through it step by step and recomputing its budgets. Rows R1 to R13 are faults
 found by reading the plan against the requirements. Rows S1 to S6 are faults
 found by working cases through the retry and buffer rules once they were
-written out in full. Every fix below is part of the current design, as stated
-in the Block specification and the Interface specification.
+written out in full. Rows F1 and F2 came from flow runs. Every fix below is
+part of the current design, as stated in the Block specification and the
+Interface specification, except in F2, which has none yet.
 
 The last column names the bench run, model or flow report that must show each
 fix. A row's coverage is planned until that run has passed, and none is
@@ -201,6 +202,19 @@ claimed here.
      - The low halves of all banks face one logic column and the high halves
        another. Outline, utilization and pin order are unchanged.
      - run channel-4 (no overflow)
+   * - F2
+     - The buffer partition spans 436 um from a tap at the middle of its south
+       edge, and its own tree took 541 to 680 ps at the slow corner against
+       322 to 415 ps in a channel (LVT buffers). With the taps matched, its
+       sinks arrive 240 ps after the channels', over the 100 ps skew limit,
+       and padding the channel taps by that much puts insertion near 900 ps,
+       over the 595 ps limit. Hold repair on the stations then needed more
+       buffers than the station channel holds (run top-4).
+     - high
+     - None yet. The partition trees now use SLVT buffers. Feeding each of
+       the four buffer slices from a tap of its own would shorten the
+       partition's tree to about a channel's, and changes the plan.
+     - tap arrival report and flat insertion and skew, not yet passed
 
 Besides these faults, the plan's NACK and XOFF pipelines at SS, the PCS, host
 and AXI port budgets, the outline and partition areas at their stated
