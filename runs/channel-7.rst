@@ -75,3 +75,27 @@ Setup improves by 70 ps from global routing to extraction. Hold is the open
 item: the partition
 leaves about 1,500 hold misses, mostly scan inputs, for an ECO that keeps
 the placement of every other cell.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_channel.toml`` on this GDS (22 minutes on 8
+threads) passed placement, grid, macros, routing, DRC, LVS, IR drop, power,
+equivalence, crossings, the bench, gate simulation, coverage and mutants, and
+failed on timing and the clock tree::
+
+    FAIL  structure    fail listed: 2 [[allow]] names that match no finding: unread_input scan_in, constant_output scan_out
+    FAIL  electrical   fail slew/func/SS: 4395 pins over; worst u_descriptor_ring.bypass$_DFF_P_/SE 153.5 ns (at most 0.32)
+                       fail port_buffers: 6 ports meet logic with no buffer or pad between
+    FAIL  slack        fail output_setup/func/SS: -0.054234 ns, rxq_data[56]$_DFF_P_/QN to rxq_data[56]; 72 of 544 endpoints miss
+                       fail setup/func/SS: -0.021408 ns; 39 of 9539 endpoints miss
+                       fail hold/func/FF: -0.075677 ns, u_tx_framer.fifo_data[1427]$_DFF_P_/QN to u_tx_framer.fifo_data[403]$_DFF_P_/SI; 803 of 9539 endpoints miss
+    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.053651 ns (at most 0.0457); 164 of 1188 port registers over
+                       fail slew/func/TT: 189.25 ps (at most 60), u_tx_framer.fifo_data[1672]$_DFF_P_/CLK; 78 of 4286 pins over
+    ERROR record       runs/signoff.csv has no row for llr_channel
+    figures: synth_cells=16739 die_area_um2=21698 cell_area_um2=3488.8 power_mw=61.647 setup_slack_ns=-0.054234 hold_slack_ns=-0.075677
+
+The scan enable was left unbuffered because it is held by case analysis in
+the flow, and repair_design passes over constant nets. The placement stage
+now buffers the ports and lifts the case analysis while it repairs, and the
+two stale allowances are removed (commit 3023581).
