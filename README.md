@@ -36,12 +36,15 @@ are estimates. Runs are described in `runs/`.
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 0.9 ps (SS), 0.7 ps (FF) on views modelled as routed partitions; not yet on the real views | H-tree trial, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met on the partition alone: 322 to 415 ps from the channel's clock pin and 541 to 680 ps from the buffer partition's, with about 287 ps of H-tree ahead of them | channel-7, rxbuf-5 views, 8ff3789 |
-| skew | 100 ps or less | 37 ps (SS) and 25 ps (FF) over the channel's leaves after balancing; flat figure not run | channel-7, b57912f |
+| skew | 100 ps or less | not met inside the channel alone: 121 ps over its registers and SRAMs, mean arrival 452 ps (SS) from its pin with the sign-off driver; flat figure not run | sign-off of channel-7, b57912f |
 | hold buffers | 10% of cell area or less | not measured on a final database yet | |
-| SLVT | 28% of cells or less | 0.9% (`llr_channel`, global route) | channel-7 |
+| SLVT | 28% of cells or less | 0.9% (`llr_channel`, global route) | channel-7, b57912f |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
-| static IR drop | 3% per rail or less | see the channel's sign-off run | |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | 0.80% in the channel | sign-off of channel-7, b57912f |
+| power (sustained workload, TT) | none | 61.6 mW a channel, 46.9 mW of it SRAM | sign-off of channel-7, b57912f |
+| DRC and LVS | clean | channel clean (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-off of channel-7, b57912f |
+| coverage, lines and branches | 90% each | 100% and 100% at the channel | sign-off of channel-7, b57912f |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
@@ -58,9 +61,10 @@ channel and 44 in all. The Block specification derives this.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench `llr_tb` with far-end, host and PCS models |
 | `model/` | Murphi models of the retry protocol and the replay pipeline, Python reference model |
-| `tests/` | tests of the reference model, the four-state reset check, bad inputs for the project's own checks |
+| `tests/` | tests of the reference model, the four-state reset check, the scan shift simulation, bad inputs for the project's own checks |
+| `checks/` | the project's own checks: flat timing, insertion and skew, hold-buffer and SLVT shares, tap arrival |
 | `constraints/` | SDC of each level, functional and shift modes |
-| `flow/` | the Tcl flow: `lib/` for shared stages, a folder a level with its setup, floorplan and power grid |
+| `flow/` | the Tcl flow: `lib/` for shared stages (scan, clock tree, routing, ECO, finish), a folder a level with its setup, floorplan and power grid, and the top's H-tree |
 | `designs/` | design descriptions for the sign-off command |
 | `signoff/` | sign-off configurations; `*.limits.toml` hold the specification's limits |
 | `doc/` | Block specification, Interface specification, Floorplan, protocol models, verification plan, design review, integration notes |
@@ -68,41 +72,64 @@ channel and 44 in all. The Block specification derives this.
 
 ## Building and testing
 
-`make place-llr_channel` (likewise `llr_rxbuf`, then `llr_top`) runs
-synthesis, floorplan, power grid and placement, and `make groute-llr_channel`
-adds global routing. Each stage is saved under `build/` and is redone only
-when the content of its inputs changes. `make model` runs the Murphi models,
-outside CI.
+`make gds-llr_channel` (likewise `llr_rxbuf`, then `llr_top`) runs synthesis,
+floorplan, power grid, placement with scan, clock tree, global and detailed
+routing, filler and GDS; `make STAGE-LEVEL` stops at a stage (`synth`,
+`floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
+`gds`). Each stage is saved under `build/` and is redone only when the
+content of its inputs or its settings changes. The top is built on the
+partitions' timing views (`make abstracts`). `make signoff` rebuilds every
+level to GDS, runs `signoff` on the partitions and then the top, and runs the
+project's own checks: flat timing across the levels, insertion delay and skew
+over the flat design, hold-buffer and SLVT shares, the tap arrival report at
+SS and FF, the scan shift simulation through every chain and the four-state
+reset check. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and
+SDC of every level. `make model` runs the Murphi models, outside CI.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the four-state reset check with its bad input, each level's
-lock, design, bench and mutant checks, the channel partition through
-placement with the floorplan check and its bad input, and early sign-off of
+lock, design, bench, coverage and mutant checks, the channel partition
+through placement with the floorplan and scan chain checks, the scan shift
+simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone it passed in 17 min 4 s on 15 cores (commit
-99a69fc).
+99a69fc), before scan and coverage were added to it.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
-Icarus Verilog; Python 3 with pytest; Rumur and a C compiler for `make model`;
-xvfb for `make picture-LEVEL`; and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+Icarus Verilog; KLayout with Python for the GDS; Python 3 with pytest; Rumur
+and a C compiler for `make model`; xvfb for `make picture-LEVEL`; and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Scan chains are not stitched, so the scan outputs are tied low in the RTL,
-  and shift-mode hold is not yet seen by the flow.
-- No clock tree, hold repair, detailed routing, GDS, IR analysis, DRC or LVS
-  has run, and no level has had a full `signoff run`.
-- Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and flat timing
-  across the hierarchy are not produced yet.
+- The channel misses hold on scan inputs and a few setup and output paths,
+  and its clock tree misses the port skew and clock slew bars (sign-off of
+  channel-7). The hold repair on the routed database (eco stage) did not
+  converge: after it moved the neighbours of 375 hold buffers, 9,124 nets
+  lost their wires and the detailed router stood at 308,057 violations.
+- The buffer partition's own clock tree is 240 ps slower than a channel's,
+  so the block misses insertion (595 ps) and skew (100 ps) across the
+  partitions (design review F2, run top-4). The fix changes the plan and is
+  not made yet.
+- The top stops at its clock tree: hold repair needed more buffers than the
+  station channel holds. The buffer partition and the top are therefore not
+  routed, have no GDS and no sign-off run, and flat timing, the flat
+  insertion and skew check, the hold-buffer share and the hand-off views of
+  the whole block have not been run.
+- Pin to tap is 287 ps at the slow corner against the plan's 270 ps, with
+  658 um of wire where the plan assumed 575 um.
+- At the top, the scan outputs of channels 2 and 3 run about 400 um to the
+  west pins and miss the func budget of half a period that the top's
+  configuration gives the scan ports.
+- The scan shift simulation has no delays and two signal states. It checks
+  connectivity, order, inversion and the clock gates in shift, not hold or
+  lockup timing.
 - Delivery across a core reset of one side is at least once: frames delivered
   but not yet acknowledged come again, with their original sequence numbers.
 - Host data that happens to form a well-formed INIT beat (192 fixed pattern
   bits and a check byte) cuts its own frame at the far end and starts link
   initialization there. Random data does so with a probability of about
   2^-228 a beat, but a crafted payload can, and no model covers it.
-- Hold is not repaired at any level, and the top's figures rest on the
-  partitions' placed views.
 - The Murphi models were written at the same time as the RTL, not before it.
   The rules they found (INIT requests always applied, pending ACK and NACK
   cancelled, a silent receiver during link initialization, the descriptor
