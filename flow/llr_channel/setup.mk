@@ -65,9 +65,10 @@ export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # Hold is repaired with a margin, because routing moved the channel's scan
-# inputs by up to 60 ps against the tree stage's estimate, and flat timing
-# reads a few picoseconds worse again.
-export CTS_HOLD_MARGIN := 40
+# inputs by up to 60 ps against the tree stage's estimate. A margin of 40 ps
+# put seven hold buffers on some host inputs and failed their setup by
+# 102 ps, so the margin stays at 20 ps.
+export CTS_HOLD_MARGIN := 20
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40

@@ -79,7 +79,7 @@ export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-export CTS_HOLD_MARGIN := 40
+export CTS_HOLD_MARGIN := 20
 # Every scan input is a hold path from its neighbour on the chain, so about
 # half the scan flops need a hold buffer.
 export CTS_HOLD_BUFFER_PERCENT := 40
