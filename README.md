@@ -37,8 +37,8 @@ are estimates. Runs are described in `runs/`.
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 0.9 ps (SS), 0.7 ps (FF) on views modelled as routed partitions; not yet on the real views | H-tree trial, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met on the partition alone: 322 to 415 ps from the channel's clock pin and 541 to 680 ps from the buffer partition's, with about 287 ps of H-tree ahead of them | channel-7, rxbuf-5 views, 8ff3789 |
 | skew | 100 ps or less | not met inside the channel alone: 121 ps over its registers and SRAMs, mean arrival 452 ps (SS) from its pin with the sign-off driver; flat figure not run | sign-off of channel-7, b57912f |
-| hold buffers | 10% of cell area or less | not measured on a final database yet | |
-| SLVT | 28% of cells or less | 0.9% (`llr_channel`, global route) | channel-7, b57912f |
+| hold buffers | 10% of cell area or less | 9.35% in the channel (4,473 buffers, 326 um2); buffer partition and top not measured | `checks/layout_shares.tcl` on channel-7, b57912f |
+| SLVT | 28% of cells or less | 0.90% in the channel | `checks/layout_shares.tcl` on channel-7, b57912f |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | 0.80% in the channel | sign-off of channel-7, b57912f |
@@ -53,6 +53,14 @@ are estimates. Runs are described in `runs/`.
 of 512 beats and a waiting frame of up to 127 beats, so 512 beats would hold
 103-beat frames to 161 Gb/s. The block therefore has six replay macros a
 channel and 44 in all. The Block specification derives this.
+
+## RTL freeze
+
+The RTL is frozen at commit d105d96, whose last change gave the buffer
+partition's host receive output gate an enable that does not follow the
+late `host_rx_ready`. A later RTL change needs a reason from a report, a
+review row or a failing test, named in its commit message. Coverage runs in
+CI from the freeze on.
 
 ## Repository
 
