@@ -173,6 +173,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - 149,585 (87%) with the partitions
      - 6, 43 min to the tree stage
+   * - channel-8
+     - ``llr_channel``
+     - global routing; stopped on overflow
+     - -679.8 after global routing and repair (-9.3 after the tree)
+     - -67,133
+     - -240.8 (SS), -255.3 (FF)
+     - 1,331
+     - not routed
+     - 12,824 (61%), 32,400 cells
+     - 6, 55 min to global routing
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
