@@ -183,6 +183,26 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - 12,824 (61%), 32,400 cells
      - 6, 55 min to global routing
+   * - rxbuf-5
+     - ``llr_rxbuf``
+     - clock tree, LVT; views written from it for the top
+     - -41.3 after the tree's repair
+     - -12,303.8
+     - +11.3 (SS), -31.0 (FF)
+     - not measured
+     - not routed
+     - not reported
+     - 6, 1 h 10 min from synthesis
+   * - rxbuf-6
+     - ``llr_rxbuf``
+     - global routing, SLVT tree
+     - -25.9 after the tree's repair
+     - -1,383.8
+     - -17.9 (SS), -58.6 (FF)
+     - 0 before repair
+     - not routed
+     - not reported
+     - 6, 1 h 15 min to global routing
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
