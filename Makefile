@@ -15,7 +15,7 @@ define level_targets
 $(foreach stage,$(STAGES) abstract,$(stage)-$(1)):
 	$$(LEVEL_MAKE) LEVEL=$(1) $$(firstword $$(subst -, ,$$@))
 $(1): gds-$(1)
-check-$(1): gds-$(1)
+check-$(1): place-$(1)
 	$$(LEVEL_MAKE) LEVEL=$(1) check
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))

@@ -6,9 +6,10 @@ of detail. A reference model states the line format and the protocol rules in
 executable form, two Murphi models check the retry protocol and the replay
 pipeline exhaustively at a small size, and a self-checking testbench runs the
 RTL and the netlists of the whole block. Sign-off then checks each level and
-the flat design. This document is a plan, and none of the checks below has
-been run yet. Results are recorded in runs/ and in the README once they
-exist.
+the flat design. The function checks of every level have been run on the
+RTL, and their results are given in section Function results. The other
+checks are planned, and their results will be recorded in runs/ and in the
+README.
 
 Reference model
 ---------------
@@ -84,7 +85,11 @@ progress. All twelve runs together must finish within 40 seconds.
        checked against the original. It gives the activity for power.
      - ``FIGURE channel_gbps``
    * - ``+test=nack``
-     - a NACK at every phase of the transmit slot, with an idle transmitter
+     - a NACK at every phase of the transmit slot, with an idle transmitter,
+       the NACK repeat interval, an ACK during a replay, a frame lost whole
+       on the line, ACKs and NACKs sent back to back so that the descriptor
+       ring is kept reading, and a NACK of each new frame in the cycles
+       around its arrival from the host
      - ``FIGURE nack_replay_cycles``
    * - ``+test=xoff``
      - an XOFF crossing at every phase of the slot, on an idle link
@@ -185,11 +190,205 @@ bench, and each copy of ``llr_channel`` is tested.
      - the locked limits, the bench figures against their goals, and the
        levels
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with
-mutants once the bench passes and coverage from RTL freeze, and ``signoff
-run --early`` on every level. ``make signoff`` rebuilds every level from a
-clean checkout and runs the whole command and the scripts below. A miss stands
-in signoff/pending with its figure until it is fixed.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on every
+level (``make function-LEVEL``) and ``signoff run --early`` on every level.
+``make signoff`` rebuilds every level from a clean checkout and runs the whole
+command and the scripts below. A miss stands in signoff/pending with its
+figure until it is fixed.
+
+Function results
+----------------
+
+The function checks were run with ``make function-LEVEL FUNCTION_THREADS=6``
+for each level, on commit 7cf6b04 with uncommitted changes to the bench (the
+cases this section describes) and to the README and this document. All twelve
+runs pass at every level, in 11.2 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Time
+   * - ``llr_top``
+     - 100% of 1,056
+     - 100% of 447
+     - 30 of 30
+     - 19 of 20
+     - 449 s
+   * - ``llr_channel``
+     - 100% of 643
+     - 100% of 255
+     - 28 of 30
+     - 20 of 20
+     - 242 s
+   * - ``llr_rxbuf``
+     - 100% of 304
+     - 100% of 131
+     - 30 of 30
+     - 18 of 20
+     - 284 s
+
+Times are for the whole function run of the level on six threads, with
+other jobs on the machine. Coverage takes 113 s to 127 s of each. A whole
+``make ci`` in a clean clone of commit a809475 with these bench changes,
+with ``FUNCTION_THREADS=6``, took 2 h 4 min. The function checks of the three
+levels took 19 min 12 s of it and ``check-llr_channel``, which now builds the
+channel partition through detailed routing and GDS, took 1 h 33 min.
+
+One branch is excluded from coverage in the configurations of the top and
+the buffer partition, the first arm of the choice of ``link_first`` in
+``queue_manager``. It is taken only by a frame that is linked on its first
+beat. The channel never marks a first beat as last, because the shortest
+frame has three beats and a frame cut by an INIT beat ends on its second beat
+or later and is dropped.
+
+Earlier runs left four mutants of the top and three of the channel
+partition. Three of the top's and one of the channel's change what is seen at
+the ports, and four cases were added to the ``nack`` run to catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - A frame lost whole on the line (its codeword is dropped), so that the
+       next one arrives out of sequence outside the error state
+     - exactly one NACK, carrying the lost frame's sequence, and
+       ``FRAMES_DROPPED`` moves by one
+   * - ACKs held back until the replay buffer is full, then an ACK that frees
+       one maximum frame followed at once by five ignored NACKs
+     - ``host_tx_ready`` rises within 20 cycles of the ACK at ``pcs_rx``
+       (15 measured)
+   * - The host streams 72-byte frames while bursts of 12 to 19 ignored
+       NACKs keep the descriptor ring reading, so that descriptor writes
+       queue up, and an accepted NACK ends each burst
+     - the NACKed frame is replayed within 24 cycles of that NACK at
+       ``pcs_rx`` (14 at most measured)
+   * - NACK of the next new frame at ``pcs_rx`` from 3 cycles before to 8
+       cycles after the host's first beat of that frame, each offset with
+       four consecutive sequences, in 128-byte frames
+     - the frame and any replay of it are sent intact
+
+The two bounds are not stated in the Interface specification. They are the
+bench's own, set from the measured figures, until they are stated. The third
+case depends on timing that the bench does not control. With the present RTL
+the NACK that ends a burst finds its ring read refused for waiting writes in
+3 of the 16 bursts on channel 0, and only such a burst tells a lost replay
+(mutant 91 of the top). A change in the pipeline can leave none, so the case
+must be checked again after one. The far end sends the bursts in codewords
+whose 20 valid beats come first, which the specification allows.
+
+The mutants that survive were traced as follows. Numbers are those of the
+runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Verdict
+   * - ``llr_top`` 98
+     - ``distance != 0`` stuck at 1 in ``seq_below`` where ``tx_scheduler``
+       forms ``redirect_below_tail`` (``u_channel3``)
+     - Not observable against the specification. A replay that starts from
+       the tail then holds the release of replay space for the one or two
+       cycles of ``replay_start``, which can only delay a rise of
+       ``host_tx_ready`` by as much. The Interface specification sets no
+       cycle for the release. With the mutant applied by hand, every output
+       of all twelve runs is the same cycle for cycle.
+   * - ``llr_channel`` 5
+     - bit 9 of the reset value of ``replay_nack_seq`` inverted
+     - Equivalent. The register is read only while ``replay_active`` is 1,
+       and ``replay_active`` is set only in the cycle that loads it.
+   * - ``llr_channel`` 21
+     - ``!link_init`` stuck at 1 in ``nack_read``
+     - Not observable. During link initialization nothing is outstanding and
+       no descriptor write is waiting, so the extra ring read changes only
+       the macro's pins and a result that no NACK uses, because the NACK is
+       not accepted.
+   * - ``llr_rxbuf`` 93
+     - reset of ``link_pending`` lost in ``queue_manager`` (``u_slice2``)
+     - Not observable. The input register's valid is reset, so
+       ``link_pending`` is 0 from the second cycle of any reset. A link in
+       the first cycle only writes a queue's head and tail, which the first
+       link after the reset writes again before they are read.
+   * - ``llr_rxbuf`` 104
+     - ``bank_write`` stuck at 1 (``u_slice3``)
+     - Not observable. Every read of a row then also writes the gather
+       registers into that row. The macro model returns the old word, and a
+       row is read once and then freed. This rests on the macro reading
+       before it writes, which the fakeram model does.
+
+The channel partition's mutant 18 had been counted among the unobservable
+survivors. It inverts the next value of ``entry_valid[0]`` in
+``descriptor_ring``, so that a ring read in the cycle after a descriptor
+write to entry 0 misses the waiting entry and takes the macro's old word.
+A NACK of the frame just taken from the host shows it at ``pcs_tx``, and the
+fourth case above now catches it. With 96-byte frames the old word was that
+of the frame 256 sequences earlier, which had the same address, so the
+128-byte frames are needed.
+
+Logic checks
+------------
+
+``structure`` and ``crossings`` read each level's final database. Only the
+channel partition has one yet, from run channel-7, and both checks pass on it
+(``signoff run signoff/llr_channel.toml --only structure,crossings`` on
+commit 7dc34ab with uncommitted changes to the bench and this document). The
+netlist has no unlisted latch, loop, constant output, unread input, undriven
+net or fighting driver, and no clock-domain crossing without an entry in
+``func``. Mode ``shift`` only shifts the scan chains and is not searched. The
+buffer partition and the top have no final database, so neither check has
+run on them.
+
+``size`` runs on the synthesized netlists and passes at every level
+(``signoff run signoff/LEVEL.toml --only size``, same commit, on each level's
+last synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, buffers and ties aside
+     - Planned
+     - Registers
+   * - ``llr_channel``
+     - 15,726
+     - 42,000
+     - 4,286
+   * - ``llr_rxbuf``
+     - 46,828
+     - 44,000
+     - 12,737
+   * - ``llr_top``
+     - 15,056
+     - 20,000
+     - 3,821
+
+The configurations list the inputs that are known to be unread and the
+outputs that are known to be constant, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unread inputs
+     - Constant outputs
+   * - ``llr_channel``, ``llr_rxbuf``
+     - ``test_mode``
+     -
+   * - ``llr_top``
+     - ``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]``, ``s_axi_awaddr[1:0]``,
+       ``s_axi_araddr[1:0]``
+     - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
+
+The entries of the top are untried until its structure check runs. At the
+top, ``test_mode`` drives the select of the AXI clock mux, so it is read
+there.
 
 Project checks
 --------------

@@ -41,6 +41,8 @@ module llr_far_end #(
   logic [27:0] tx_mask = SLOT_VALID;
   bit codeword_flagged = 0;
   bit codeword_dropped = 0;
+  bit codeword_carries_lost = 0;
+  bit burst_on = 0;
   int frame_codeword = 0;
   bit link_init = 1;
   logic [15:0] own_tag = '0;
@@ -523,6 +525,7 @@ module llr_far_end #(
     if (tx_phase >= 0) begin
       if (tx_phase == 0) begin
         tx_mask = SLOT_VALID;
+        if (far_pattern[CHANNEL] == 2) tx_mask = 28'h00F_FFFF;
         if (far_pattern[CHANNEL] == 1) begin
           tx_mask = '1;
           for (int removed = 0; removed < 8; ) begin
@@ -546,6 +549,12 @@ module llr_far_end #(
 
     if (cw_start) begin
       codeword_dropped = !tx_in_frame && random_range(STREAM, 0, 999) < far_drop_out_permille[CHANNEL];
+      codeword_carries_lost = 0;
+      if (far_lose_frame[CHANNEL] && !tx_in_frame && new_frame_ready() && pick_prio() >= 0) begin
+        far_lose_frame[CHANNEL] = 0;
+        codeword_dropped = 1;
+        codeword_carries_lost = 1;
+      end
       codeword_flagged = random_range(STREAM, 0, 999) < far_flag_out_permille[CHANNEL];
       if (far_flag_out_count[CHANNEL] > 0) begin
         codeword_flagged = 1;
@@ -609,6 +618,10 @@ module llr_far_end #(
       end else if (far_set_once[CHANNEL] && !link_init) begin
         far_set_once[CHANNEL] = 0;
         beat_data = set_beat(far_set_once_kind[CHANNEL], far_set_once_seq[CHANNEL], '0, '0, '0);
+      end else if (far_burst_kind[CHANNEL].size() > 0 && !link_init && (burst_on || cw_start)) begin
+        burst_on = 1;
+        beat_data = set_beat(far_burst_kind[CHANNEL].pop_front(), far_burst_seq[CHANNEL].pop_front(), '0, '0, '0);
+        if (far_burst_kind[CHANNEL].size() == 0) burst_on = 0;
       end else if (nack_pending && !link_init) begin
         nack_pending = 0;
         last_nack_time = now;
@@ -645,8 +658,10 @@ module llr_far_end #(
         tx_probe_beat = -1;
         replay_next++;
         if (replay_next == replay_end) replaying = 0;
-      end else if (!codeword_dropped && new_frame_ready() && pick_prio() >= 0) begin
+      end else if ((!codeword_dropped || codeword_carries_lost) && new_frame_ready() && pick_prio() >= 0) begin
         prio = pick_prio();
+        if (codeword_carries_lost) far_lost_seq[CHANNEL] = head;
+        codeword_carries_lost = 0;
         if (far_prio_sequence[CHANNEL].size() > 0) prio = far_prio_sequence[CHANNEL].pop_front();
         length = pick_length();
         frame_id[head] = next_id[1][CHANNEL];

@@ -131,6 +131,7 @@ module llr_host_source #(
       if (far_answer_time[CHANNEL] < 0 || far_answer_time[CHANNEL] > now)
         fail($sformatf("host_tx%0d takes a beat during link initialization", CHANNEL));
       source_last_take[CHANNEL] = now;
+      if (beat == 0) source_first_take[CHANNEL] = now;
       if (last_wrong) source_last_errors[CHANNEL]++;
       if (beat == beats - 1) begin
         expect_frame(0, CHANNEL, 0, '{id: id, prio: prio, length: 13'(length), may_lose: 0});

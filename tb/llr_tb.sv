@@ -422,6 +422,16 @@ module llr_tb;
     end
   end
 
+  // rises of host_tx_ready
+  longint ready_rise [4];
+  logic ready_last [4];
+  always @(negedge core_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (host_tx_ready[c] && !ready_last[c]) ready_rise[c] = now;
+      ready_last[c] = host_tx_ready[c];
+    end
+  end
+
   always @(negedge core_clk) begin
     if (now > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
@@ -600,6 +610,11 @@ module llr_tb;
       xoff_watch_prio[c] = -1;
       far_cut_beat[c] = -1;
       far_pause_deaf[c] = 0;
+      far_burst_kind[c].delete();
+      far_burst_seq[c].delete();
+      far_lose_frame[c] = 0;
+      ready_rise[c] = -1;
+      ready_last[c] = 0;
       sink_frame_budget[c] = 0;
       far_flagged_times[c].delete();
       monitor_nack_times[c].delete();
@@ -828,9 +843,163 @@ module llr_tb;
     far_hold_to_codeword[c] = 1;
   endtask
 
+  // a frame lost whole on the line makes the next one out of sequence outside the error state
+  task automatic lost_frame_round(int c);
+    longint start;
+    far_hold_to_codeword[c] = 1;
+    far_length_mode[c] = 0;
+    far_length_min[c] = 96;
+    monitor_nack_seqs[c].delete();
+    monitor_nack_times[c].delete();
+    far_lose_frame[c] = 1;
+    far_frame_limit[c] = 2;
+    far_source_enable[c] = 1;
+    start = now;
+    while (far_frame_limit[c] != 0 && now - start < 400) wait_cycles(2);
+    wait_cycles(150);
+    if (far_lose_frame[c] || far_frame_limit[c] != 0)
+      fail($sformatf("channel %0d: the far end did not lose a frame on the line", c));
+    else if (monitor_nack_seqs[c].size() != 1 || monitor_nack_seqs[c][0] != far_lost_seq[c])
+      fail($sformatf("channel %0d: %0d NACKs (first NACK(%0d)) for a frame after the lost frame %0d, expected NACK(%0d)", c,
+                     monitor_nack_seqs[c].size(), monitor_nack_seqs[c].size() > 0 ? monitor_nack_seqs[c][0] : 12'd0,
+                     far_lost_seq[c], far_lost_seq[c]));
+    far_source_enable[c] = 0;
+    far_hold_to_codeword[c] = 0;
+  endtask
+
+  // ACKs held back until the replay buffer is full, then an ACK that frees one maximum frame,
+  // followed at once by ignored NACKs that keep the descriptor ring busy
+  task automatic release_round(int c);
+    logic [11:0] first;
+    longint start;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 4096;
+    source_frame_limit[c] = -1;
+    first = monitor_next_seq[c];
+    source_enable[c] = 1;
+    for (int i = 0; i < 3; i++) begin
+      start = now;
+      do wait_cycles(4);
+      while ((host_tx_ready[c] || !source_busy[c] || frames_expected(0, c) != 0) && now - start < 3000);
+      wait_cycles(20);
+      if (host_tx_ready[c]) fail($sformatf("channel %0d: host_tx_ready stays 1 with the replay buffer full", c));
+      ready_rise[c] = -1;
+      far_set_once_seq[c] = first + 12'(i);
+      far_set_once_time[c] = -2;
+      far_burst_kind[c] = '{SET_ACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK};
+      far_burst_seq[c] = '{first + 12'(i), first + 12'd2048, first + 12'd2048, first + 12'd2048, first + 12'd2048,
+                           first + 12'd2048};
+      start = now;
+      while ((far_set_once_time[c] < 0 || ready_rise[c] < 0) && now - start < 500) wait_cycles(1);
+      if (far_set_once_time[c] < 0) fail($sformatf("channel %0d: the ACK that frees the replay buffer was never sent", c));
+      else if (ready_rise[c] < 0 || ready_rise[c] - far_set_once_time[c] + 1 > RELEASE_CYCLES)
+        fail($sformatf("channel %0d: host_tx_ready %0s after ACK(%0d) freed a maximum frame, with ignored NACKs behind it", c,
+                       ready_rise[c] < 0 ? "does not rise" : $sformatf("rises in cycle %0d", ready_rise[c] - far_set_once_time[c] + 1),
+                       first + 12'(i)));
+      if (verbose) $display("channel %0d: host_tx_ready rises in cycle %0d after the ACK", c, ready_rise[c] - far_set_once_time[c] + 1);
+    end
+    source_enable[c] = 0;
+    far_ack_mute[c] = 0;
+    far_pattern[c] = 0;
+  endtask
+
+  // The host streams minimum frames while bursts of ignored NACKs keep the descriptor ring
+  // reading, so that descriptor writes queue up. The NACK that ends each burst must replay.
+  task automatic busy_ring_round(int c);
+    logic [11:0] nacked;
+    logic [11:0] replayed_head;
+    longint start;
+    longint cycles;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = -1;
+    source_enable[c] = 1;
+    wait_cycles(60);
+    replayed_head = monitor_next_seq[c] - 12'd3;
+    for (int burst = 0; burst < 16; burst++) begin
+      start = now;
+      while (seq_below(monitor_next_seq[c] - 12'd3, replayed_head) && now - start < 400) wait_cycles(1);
+      nacked = monitor_next_seq[c] - 12'd3;
+      for (int i = 0; i < 12 + burst % 8; i++) begin
+        far_burst_kind[c].push_back(SET_NACK);
+        far_burst_seq[c].push_back(nacked + 12'd2048);
+      end
+      far_burst_kind[c].push_back(SET_NACK);
+      far_burst_seq[c].push_back(nacked);
+      far_set_once_seq[c] = nacked;
+      far_set_once_time[c] = -2;
+      replay_watch_times[c].delete();
+      replay_watch_seq[c] = nacked;
+      replay_watch[c] = 1;
+      start = now;
+      while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+      replayed_head = monitor_next_seq[c];
+      wait_cycles(BUSY_NACK_CYCLES + 4);
+      replay_watch[c] = 0;
+      cycles = -1;
+      foreach (replay_watch_times[c][i])
+        if (cycles < 0 && replay_watch_times[c][i] >= far_set_once_time[c]) cycles = replay_watch_times[c][i] - far_set_once_time[c] + 1;
+      if (far_set_once_time[c] < 0) fail($sformatf("channel %0d: the NACK ending the burst was never sent", c));
+      else if (cycles < 0 || cycles > BUSY_NACK_CYCLES)
+        fail($sformatf("channel %0d: NACK(%0d) at the end of %0d ignored NACKs %0s", c, nacked, 12 + burst % 8,
+                       cycles < 0 ? "is not replayed" : $sformatf("replayed in cycle %0d", cycles)));
+      if (verbose) $display("channel %0d: NACK(%0d) after %0d ignored NACKs replayed in cycle %0d", c, nacked, 12 + burst % 8, cycles);
+    end
+    source_enable[c] = 0;
+    far_ack_mute[c] = 0;
+    far_pattern[c] = 0;
+  endtask
+
+  // NACK(head) at pcs_rx in the cycles around the host's first beat of the frame it names, so that
+  // the descriptor ring is read before, with and after that frame's descriptor is written. Each
+  // offset is tried with four sequences in turn, and both start early in a codeword of the far end.
+  task automatic arrival_round(int c);
+    logic [11:0] named;
+    longint start;
+    int offset;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_cycles[c] = 60;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 128;
+    source_frame_limit[c] = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      offset = trial / 4 - 3;
+      start = now;
+      while ((source_busy[c] || frames_expected(0, c) != 0) && now - start < 400) wait_cycles(1);
+      wait_cycles(4);
+      while (!pcs_rx_cw_start[c]) wait_cycles(1);
+      named = monitor_next_seq[c];
+      far_set_once_kind[c] = SET_NACK;
+      far_set_once_seq[c] = named;
+      far_set_once_time[c] = -2;
+      source_enable[c] = 1;
+      if (offset < 0) far_set_once[c] = 1;
+      else source_frame_limit[c] = 1;
+      wait_cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) source_frame_limit[c] = 1;
+      else far_set_once[c] = 1;
+      start = now;
+      while ((far_set_once_time[c] < 0 || source_frame_limit[c] != 0 || source_busy[c]) && now - start < 200) wait_cycles(1);
+      if (verbose) $display("channel %0d: NACK(%0d) at pcs_rx %0d cycles after the frame's first beat was taken", c, named,
+                            far_set_once_time[c] - source_first_take[c]);
+    end
+    source_enable[c] = 0;
+    far_ack_cycles[c] = FAR_ACK_CYCLES;
+    far_pattern[c] = 0;
+  endtask
+
   task automatic test_nack();
     int worst;
     int expected_cycles;
+    logic [31:0] dropped [4];
+    logic [31:0] value;
     watchdog_cycles = 20000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
@@ -887,6 +1056,48 @@ module llr_tb;
       skip_round(3);
     join
     wait_quiet(4000);
+
+    // lost frame, counted as dropped once
+    for (int c = 0; c < 4; c++) read_register(stat_address(c, 5), dropped[c]);
+    fork
+      lost_frame_round(0);
+      lost_frame_round(1);
+      lost_frame_round(2);
+      lost_frame_round(3);
+    join
+    wait_quiet(4000);
+    for (int c = 0; c < 4; c++) begin
+      read_register(stat_address(c, 5), value);
+      if (value != dropped[c] + 1)
+        fail($sformatf("FRAMES_DROPPED[%0d] moves by %0d for one frame out of sequence", c, value - dropped[c]));
+    end
+
+    // descriptor ring busy with NACK reads
+    write_register(ADDRESS_REPLAY_TIMEOUT, 8000);
+    fork
+      release_round(0);
+      release_round(1);
+      release_round(2);
+      release_round(3);
+    join
+    wait_quiet(6000);
+    write_register(ADDRESS_REPLAY_TIMEOUT, 896);
+    fork
+      busy_ring_round(0);
+      busy_ring_round(1);
+      busy_ring_round(2);
+      busy_ring_round(3);
+    join
+    wait_quiet(6000);
+
+    // NACKs around each frame's arrival
+    fork
+      arrival_round(0);
+      arrival_round(1);
+      arrival_round(2);
+      arrival_round(3);
+    join
+    wait_quiet(6000);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);
   endtask

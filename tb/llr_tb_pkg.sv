@@ -33,6 +33,11 @@ package llr_tb_pkg;
   // from the NACK figure (cycle 7 or 8) plus the two-cycle ring read, until stated
   localparam int SKIP_CYCLES = 10;
 
+  // ACK at pcs_rx that frees replay space to the rise of host_tx_ready, and NACK at the end of a
+  // burst to its first replayed beat behind one minimum frame, both measured until stated
+  localparam int RELEASE_CYCLES = 20;
+  localparam int BUSY_NACK_CYCLES = 24;
+
   // INIT request at pcs_rx to its answer at pcs_tx on a free line, taken
   // from the NACK figure until stated (cycle 7, or the next valid beat)
   localparam int INIT_ANSWER_CYCLES = 7;
@@ -86,6 +91,7 @@ package llr_tb_pkg;
   int source_last_errors [4];
   bit source_busy [4];
   longint source_last_take [4];
+  longint source_first_take [4];
   int source_active_prio [4];
   logic [31:0] source_active_id [4];
   longint source_active_start [4];
@@ -165,6 +171,12 @@ package llr_tb_pkg;
   int far_cut_beat [4];
   bit far_pause_deaf [4];
   longint far_flagged_times [4][$];
+
+  // ordered sets sent back to back from the next codeword start, and a frame lost whole on the line
+  int far_burst_kind [4][$];
+  logic [11:0] far_burst_seq [4][$];
+  bit far_lose_frame [4];
+  logic [11:0] far_lost_seq [4];
 
   // INIT tag and interval the requests must carry
   int core_resets;
