@@ -44,7 +44,8 @@ are estimates. Runs are described in `runs/`.
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | 0.80% in the channel | sign-off of channel-7, b57912f |
 | power (sustained workload, TT) | none | 61.6 mW a channel, 46.9 mW of it SRAM | sign-off of channel-7, b57912f |
 | DRC and LVS | clean | channel clean (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-off of channel-7, b57912f |
-| coverage, lines and branches | 90% each | 100% and 100% at the channel | sign-off of channel-7, b57912f |
+| coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
