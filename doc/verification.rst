@@ -393,41 +393,61 @@ there.
 Project checks
 --------------
 
-The project's own scripts cover what the command does not judge.
+The project's own scripts cover what the command does not judge. Each has
+a bad input in tests/cases/ that a make target runs and that must fail.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
+     - Script and target
      - Pass condition
+     - Result so far
    * - scan shift simulation
-     - a pattern shifted through each of the 24 chains on the final netlist in
-       ``shift`` mode comes out unchanged, after the chain's length in cycles
+     - ``tests/scan/run.sh``, ``make scan-sim-LEVEL`` (bad input:
+       ``test-scan-sim``)
+     - a pattern shifted through every chain in ``shift`` mode comes out
+       after the chain's length in cycles, inverted when the length is odd,
+       and every flop holds its expected bit during the last 16 shifts
+     - pass on the placed databases of all three levels (all 24 chains at
+       the top); not yet run on final databases
    * - four-state simulation (Icarus)
+     - ``tests/four_state/run.sh``, ``make four-state``
      - no control output is unknown after either reset, including the
        divider's output and ``axi_clk_out``
+     - pass (CI)
    * - flat timing
-     - setup and hold across the hierarchy at SS and FF on each level's
-       final netlist and parasitics, so that the partition budgets are
-       confirmed
-   * - insertion delay
+     - ``checks/flat_timing.tcl``, ``make flat-timing``
+     - setup and hold across the hierarchy at SS and hold at FF, on each
+       level's final netlist and parasitics from its sign-off run
+     - not run, because the buffer partition and the top are not routed
+   * - insertion delay and skew
+     - ``checks/clock_tree.tcl``, ``make check-clock-tree``
      - 595 ps or less from the pin to any flop or SRAM clock pin, 714 ps
-       through the divider
-   * - skew
-     - 100 ps or less across the ``core_clk`` domain
+       through the divider, and 100 ps or less of skew over the
+       ``core_clk`` domain
+     - not run flat; the buffer partition's tree is 240 ps slower than a
+       channel's (Design review, row F2)
    * - tap arrival spread
-     - 15 ps or less over the five taps, at SS and FF
-   * - hold-buffer share
-     - 10% of cell area or less
-   * - SLVT share
-     - 28% of cells or less
-   * - starting utilization
-     - 53% for the channel partition and 50% for the buffer partition
-   * - channel widths
-     - 12 um or less between partitions
+     - ``checks/tap_arrival.tcl``, ``make tap-arrival``
+     - 15 ps or less over the five taps, at SS and at FF, each in a session
+       of its own
+     - 2.0 ps (SS) and 1.2 ps (FF) on the top's tree stage (run top-4)
+   * - hold-buffer and SLVT shares
+     - ``checks/layout_shares.tcl``, ``make check-shares``
+     - hold buffers 10% of cell area or less, SLVT 28% of cells or less
+     - channel 9.35% and 0.90% (run channel-7); other levels not run
+   * - starting utilization, channel widths, pins, macros, chains
+     - ``flow/check_floorplan.tcl``, ``make check-LEVEL``
+     - 53% channel and 50% buffer partition, 12 um or less between
+       partitions, pins on their edges, macros R0 or MY, every flop on a
+       chain
+     - pass on the placed channel (CI)
    * - NACK and XOFF cycles
-     - 10 and 12 cycles or fewer, from the ``nack`` and ``xoff`` figures,
-       which the goals check of the top-level run also judges
+     - the bench's ``nack`` and ``xoff`` figures
+     - 10 and 12 cycles or fewer, which the goals check of the top-level
+       run also judges
+     - 8 and 11
 
 A short CI script also holds the placed design and the flow settings to the
 floorplan and scan targets: utilization, keep-outs, pin sides, macro
