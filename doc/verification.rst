@@ -453,6 +453,13 @@ A short CI script also holds the placed design and the flow settings to the
 floorplan and scan targets: utilization, keep-outs, pin sides, macro
 orientation, the 24 chains and the routing layers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d105d96. From then on an RTL change needs a
+reason from a report, a review row or a failing test, named in its commit
+message, and coverage runs in CI with the other function checks.
+
 Design review coverage
 ----------------------
 
