@@ -34,7 +34,7 @@ are estimates. Runs are described in `runs/`.
 | hold at SS and FF, `llr_channel` | slack 0 or more | not met: -53.7 ps (SS), -75.7 ps (FF), mostly scan inputs | sign-off of channel-7, b57912f |
 | setup and hold, `llr_rxbuf` and `llr_top` | slack 0 or more | not routed yet | |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 0.9 ps (SS), 0.7 ps (FF) on views modelled as routed partitions; not yet on the real views | H-tree trial, 62bb100 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met on the partition alone: 322 to 415 ps from the channel's clock pin and 541 to 680 ps from the buffer partition's, with about 287 ps of H-tree ahead of them | channel-7, rxbuf-5 views, 8ff3789 |
 | skew | 100 ps or less | not met inside the channel alone: 121 ps over its registers and SRAMs, mean arrival 452 ps (SS) from its pin with the sign-off driver; flat figure not run | sign-off of channel-7, b57912f |
 | hold buffers | 10% of cell area or less | 9.35% in the channel (4,473 buffers, 326 um2); buffer partition and top not measured | `checks/layout_shares.tcl` on channel-7, b57912f |
@@ -48,6 +48,11 @@ are estimates. Runs are described in `runs/`.
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
+
+The sign-off run of channel-7 read the bench and sign-off configuration of
+the working tree at the time. They were committed afterwards, the bench in
+b28e42d and the configuration in 3023581 with the two stale scan
+allowances removed.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
