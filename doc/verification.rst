@@ -410,7 +410,9 @@ a bad input in tests/cases/ that a make target runs and that must fail.
        after the chain's length in cycles, inverted when the length is odd,
        and every flop holds its expected bit during the last 16 shifts
      - pass on the placed databases of all three levels (all 24 chains at
-       the top); not yet run on final databases
+       the top), and on the channel's final database of run channel-7
+       (72,934 checks, through its hold buffers and cloned gates); the other
+       levels have no final database yet
    * - four-state simulation (Icarus)
      - ``tests/four_state/run.sh``, ``make four-state``
      - no control output is unknown after either reset, including the

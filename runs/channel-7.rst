@@ -99,3 +99,9 @@ The scan enable was left unbuffered because it is held by case analysis in
 the flow, and repair_design passes over constant nets. The placement stage
 now buffers the ports and lifts the case analysis while it repairs, and the
 two stale allowances are removed (commit 3023581).
+
+The scan shift simulation passed on the final database (``SCAN PASS 4
+chains, 72934 checks``), through the hold buffers on the scan inputs and the
+cloned ICGx4 gates. The chain order file of this placement had been written
+over by run channel-8, so the order was traced again from the final
+database for this run of the simulation.
