@@ -233,7 +233,7 @@ proc chain_loads {net inverted} {
 
 # the port or partition pin behind a net, through buffers
 proc scan_source {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 512} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
