@@ -211,3 +211,7 @@ the placed channel of run 4, ``top-2.png`` the floorplan
 run 3. Each record names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.
+
+``signoff.csv`` holds the main figures of each level's last full sign-off
+run. It is written by ``signoff run --record``, and sign-off's record check
+compares later runs with it.

@@ -50,10 +50,13 @@ are estimates. Runs are described in `runs/`.
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The sign-off run of channel-7 read the bench and sign-off configuration of
-the working tree at the time. They were committed afterwards, the bench in
-b28e42d and the configuration in 3023581 with the two stale scan
-allowances removed.
+The channel's GDS of run channel-7 was signed off twice. The first run read
+the bench and configuration of the working tree at the time, which were
+committed afterwards. The second, at commit 0469b18 with `--record`, passed
+every check but slack, clocks and electrical, which stand in
+`signoff/pending` with their figures, and the record check, whose row it had
+just written into `runs/signoff.csv`. With that row in place the channel's
+verdict is SIGNOFF OPEN, not a pass.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
