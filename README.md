@@ -52,7 +52,7 @@ are estimates. Runs are described in `runs/`.
 
 The channel's GDS of run channel-7 was signed off twice. The first run read
 the bench and configuration of the working tree at the time, which were
-committed afterwards. The second, at commit 0469b18 with `--record`, passed
+committed afterwards. The second, at commit 0c4d82a with `--record`, passed
 every check but slack, clocks and electrical, which stand in
 `signoff/pending` with their figures, and the record check, whose row it had
 just written into `runs/signoff.csv`. With that row in place the channel's
