@@ -195,10 +195,10 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 1 h 10 min from synthesis
    * - rxbuf-6
      - ``llr_rxbuf``
-     - global routing, SLVT tree
-     - -25.9 after the tree's repair
-     - -1,383.8
-     - -17.9 (SS), -58.6 (FF)
+     - global routing, SLVT tree; stopped during repair
+     - -25.9 after the tree's repair, -999.0 on global-route parasitics
+     - -624,095 on global-route parasitics
+     - -17.9 (SS), -58.6 (FF) after the tree; -379.4 (SS) on global-route parasitics
      - 0 before repair
      - not routed
      - not reported

@@ -28,8 +28,13 @@ a gate.
 Run 6 (SLVT tree, repeaters every 50 um, hold margin 20 ps, commit
 7cf6b04) brought the leaves to 532 to 826 ps before balancing and 788 to
 863 ps after it, slow and fast added, and needed 14,504 and 4,850 hold
-buffers. It reached global routing with no overflow in 18 minutes, and
-stands there.
+buffers. Global routing finished without overflow in 18 minutes, but on its
+parasitics setup read -999.0 ps and hold -379.4 ps (SS) before repair, the
+pattern of channel run 8: the hold buffers crowd the logic beside the
+macros and the detours stretch the paths. Electrical repair then fixed 1,249
+slew violations with 2,277 buffers, and the run was stopped during the
+incremental routing that follows, to free the machine at the end of the
+session.
 
 .. list-table:: slow corner, after the tree's repair
    :header-rows: 1
