@@ -43,51 +43,11 @@ export GROUTE_LAYERS := M2-M5
 export GROUTE_CLOCK_LAYERS := M4-M5
 export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
-# clock tree
-# Clock wires are estimated on M5, where the tree runs, and not at the
-# platform's default resistance, which is nearly three times higher.
-export CTS_WIRE_LAYER := M5
-# The tree's buffers are SLVT, as in the H-tree, because in LVT the buffer
-# partition's tree took 541 to 680 ps at the slow corner from its pin.
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
-export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
-# registers a clock gate drives, at most, once it is cloned
-export CTS_GATE_SINKS := 32
+# clock tree, routing and finish
+include flow/lib/stages.mk
+# The partition is 436 um wide, so its long branches get fewer repeaters.
 export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -distance_between_buffers 50
-# Leaves more than the tolerance ahead of the latest get delay buffers, in
-# steps a little longer than one buffer's delay so that they converge from
-# below. Both are in picoseconds of slow and fast latency added.
-export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_SKEW_STEP := 30
+# Its leaves are balanced to a looser tolerance, because each leaf padded
+# there costs delay buffers on some of its 13,000 registers.
 export CTS_SKEW_TOLERANCE := 40
-export CTS_SKEW_ROUNDS := 3
-export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-# Hold is repaired with a margin, because routing moved the channel's scan
-# inputs by up to 60 ps against the tree stage's estimate. A margin of 40 ps
-# put seven hold buffers on some host inputs and failed their setup by
-# 102 ps, so the margin stays at 20 ps.
-export CTS_HOLD_MARGIN := 20
-# Every scan input is a hold path from its neighbour on the chain, so about
-# half the scan flops need a hold buffer.
-export CTS_HOLD_BUFFER_PERCENT := 40
-
-# detailed routing
-export ROUTE_ITERATIONS := 64
-
-# hold repair on the routed database
-export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-
-# finish
-# The hold repair on the routed database left the channel's detailed router
-# with 308,057 violations halfway through its first round, after 9,124 nets
-# had lost their wires, so the final database is taken from routing.
-export FINISH_SOURCE := 5_2_route
-# Decaps go first, and every threshold voltage gets its own filler, because
-# the implant layers must run unbroken along a row.
-export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
-  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))))
-
-# timing views
-export ABSTRACT_SOURCE := 6_final

@@ -60,51 +60,17 @@ export GROUTE_LAYERS := M2-M7
 export GROUTE_CLOCK_LAYERS := M6-M7
 export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
-# clock tree
+# clock tree, routing and finish
+include flow/lib/stages.mk
 # The H-tree, its padded branches and the AXI domain's tree are built by the
-# level's own clock script. Clock wires are estimated on M6, where the tree runs.
+# level's own clock script. Clock wires are estimated on M6, where the tree
+# runs, and the padded branches' roots and leaf trees use LVT buffers.
 export CTS_WIRE_LAYER := M6
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
-# registers a clock gate drives, at most, once it is cloned
-export CTS_GATE_SINKS := 32
-export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 25
-# Leaves more than the tolerance ahead of the latest get delay buffers, in
-# steps a little longer than one buffer's delay so that they converge from
-# below. Both are in picoseconds of slow and fast latency added.
-export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_SKEW_STEP := 30
-export CTS_SKEW_TOLERANCE := 20
-export CTS_SKEW_ROUNDS := 3
-export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-export CTS_HOLD_MARGIN := 20
-# Every scan input is a hold path from its neighbour on the chain, so about
-# half the scan flops need a hold buffer.
-export CTS_HOLD_BUFFER_PERCENT := 40
 # Latency from a tap buffer's input to the sinks of its partition at the slow
 # corner, in ps, which the padded branches follow while the partitions' views
 # carry no clock tree path: about 235 inside the partition and 25 in the tap
 # buffer.
 export CTS_PARTITION_LATENCY := 260
-
-# detailed routing
-export ROUTE_ITERATIONS := 64
-
-# hold repair on the routed database
-export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
-
-# finish
-# The hold repair on the routed database left the channel's detailed router
-# with 308,057 violations halfway through its first round, after 9,124 nets
-# had lost their wires, so the final database is taken from routing.
-export FINISH_SOURCE := 5_2_route
-# Decaps go first, and every threshold voltage gets its own filler, because
-# the implant layers must run unbroken along a row.
-export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
-  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(vt))))))
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
-
-# timing views of the block for chip integration
-export ABSTRACT_SOURCE := 6_final
