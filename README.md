@@ -109,8 +109,9 @@ model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone it passed in 17 min 4 s on 15 cores (commit
-99a69fc), before scan and coverage were added to it.
+every level. In a clean clone with an empty HOME it passed in 27 min 48 s on
+15 cores at commit d5fd9b9, while flow and sign-off runs shared the machine;
+the scan steps and coverage took it past the 20 minutes it aims at.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
