@@ -1,5 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/skew.tcl
+source flow/lib/scan.tcl
+source flow/lib/restitch.tcl
 load_stage 3_place
 keep_wrapper_cells
 set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
@@ -132,6 +134,7 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   balance_clock_tree $::env(CTS_DELAY_BUFFER) $::env(CTS_SKEW_STEP) $::env(CTS_SKEW_TOLERANCE) \
     $::env(CTS_SKEW_ROUNDS)
 }
+scan_restitch $::env(CTS_SCAN_WINDOW)
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -54,7 +54,8 @@ FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/$(LE
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/global_place.tcl flow/lib/place.tcl \
   $(SDC_FILE)
-CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock*.tcl)
+CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl flow/lib/scan.tcl \
+  flow/lib/restitch.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock*.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
 ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/eco.tcl $(SDC_FILE)

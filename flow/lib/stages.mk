@@ -28,8 +28,13 @@ export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # put seven hold buffers on some host inputs and failed their setup by
 # 102 ps, so the margin stays at 20 ps.
 export CTS_HOLD_MARGIN := 20
-# Every scan input is a hold path from its neighbour on the chain, so about
-# half the scan flops need a hold buffer.
+# The chains are stitched again after the tree in order of falling clock
+# arrival. A hop may be captured at most this much later than it is launched,
+# in picoseconds of slow and fast latency added. On the channel's tree this
+# took the scan inputs that miss hold from 851 to 78 at the fast corner.
+export CTS_SCAN_WINDOW := 10
+# a bound on hold buffers, as a share of the instances, that leaves room for
+# the port inputs and for any chains stitched by location alone
 export CTS_HOLD_BUFFER_PERCENT := 40
 
 # detailed routing

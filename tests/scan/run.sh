@@ -32,6 +32,7 @@ mkdir -p "$out"
 # netlists, written from a database where one is given
 netlists=()
 modules=()
+designs=("$@")
 for design in "$@"; do
   if [ ! -s "$design" ]; then
     echo "scan: no design $design" >&2
@@ -62,14 +63,27 @@ if [ "${modules[0]}" != "$level" ]; then
 fi
 
 # chain order of every level in the run, the level's own first
+# The clock tree stage stitches the chains again, so a database from that
+# stage on has the order of scan_chains_tree.txt.
+chain_files=()
 chains=()
-for module in "${modules[@]}"; do
-  chains+=(--chains "$module=$build/$module/scan_chains.txt")
+for index in "${!modules[@]}"; do
+  design=${designs[$index]}
+  file=$(dirname "$design")/scan_chains.txt
+  case "$(basename "$design")" in
+    [4-6]_*) file=$(dirname "$design")/scan_chains_tree.txt ;;
+  esac
+  if [ ! -s "$file" ]; then
+    echo "scan: no chain order $file for $design" >&2
+    exit 1
+  fi
+  chain_files+=("$file")
+  chains+=(--chains "${modules[$index]}=$file")
 done
 
 # the bad input: two neighbouring flops of one chain change places
 if [ "$run" = reordered ]; then
-  python3 "$root/tests/cases/reorder_scan_chain.py" "$build/${modules[0]}/scan_chains.txt" \
+  python3 "$root/tests/cases/reorder_scan_chain.py" "${chain_files[0]}" \
     "${netlists[0]}" "$out/reordered.v" > "$out/reorder.log"
   netlists[0]=$out/reordered.v
 fi
