@@ -11,8 +11,8 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built and each is then driven by a copy of the nearest leaf buffer of the
-# ungated tree, placed beside it, so that an SRAM sees the latency of the
-# registers around it.
+# ungated tree, placed beside it. Leaf balancing passes over these copies, so
+# an SRAM stays a little ahead of the registers around it.
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -6,17 +6,87 @@ load_stage 3_1_global
 keep_wrapper_cells
 set_routing_layers -signal $::env(PLACE_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 
+# port buffers
+# Sign-off wants a buffer at every port. buffer_ports passes over the inputs
+# held by case analysis (scan_en, test_mode), which get theirs here, and the
+# forwarded AXI clock's mux is kept as it is.
+buffer_ports -inputs -outputs
+
+proc needs_port_buffer {bterm clock_ports} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        return 1
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {[$inst isDoNotTouch]} {
+        return 0
+      }
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc buffer_port {bterm master} {
+  set block [ord::get_db_block]
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+  set outer [odb::dbNet_create $block "port_net_$name"]
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer [[ord::get_db] findMaster $::env(PLACE_PORT_BUFFER)]
+set buffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[needs_port_buffer $bterm $clock_ports]} {
+    lappend buffered [$bterm getName]
+  }
+}
+foreach name $buffered {
+  buffer_port [[ord::get_db_block] findBTerm $name] $port_buffer
+}
+puts "place: [llength $buffered] more port buffers ([join $buffered {, }])"
+
 estimate_parasitics -placement
 report_stage 3_1_global
 
-# port buffers
-buffer_ports -inputs -outputs
-
 # electrical repair and timing repair
-# scan_en and test_mode are held by case analysis, and repair_design leaves a
-# constant net alone, so the hold is lifted while it runs. Left as it was,
-# scan_en drove 4,395 scan and gate enables of the channel with 153 ns of slew.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# scan_en is held by case analysis, and repair_design leaves a constant net
+# alone, so the hold is lifted while it runs. Left as it was, scan_en drove
+# 4,395 scan and gate enables of the channel with 153 ns of slew. test_mode
+# stays held, because at the top it reaches the clock mux, which is kept as
+# it is, and repair_design stops on a buffer it cannot put there (RSZ-3006).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 if {$::env(PLACE_REPAIR_TIMING)} {

@@ -18,6 +18,11 @@ proc leaf_latencies {} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
+      # The SRAM leaves are not delayed. Their inputs need 50 ps of hold,
+      # which an SRAM clocked ahead of the registers that write it has,
+      # whereas balanced with them the buffer partition needed about five
+      # hold buffers on each of 2,000 SRAM inputs.
+      if {[string match clkbuf_sram_* [[$driver getInst] getName]]} continue
       dict lappend groups [[$driver getInst] getName] [expr {[dict get $corners slow] + [dict get $corners fast]}]
     }
   }
