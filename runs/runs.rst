@@ -203,6 +203,26 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, 1 h 15 min to global routing
+   * - channel-9
+     - ``llr_channel``
+     - global routing; stopped on overflow
+     - -5.7 after the tree's repair
+     - -43.5
+     - +24.4 (SS), +18.6 (FF) after the tree's repair
+     - 747 before repair
+     - not routed
+     - not reported, 25,700 cells at the tree
+     - 6, 35 min from the tree to global routing
+   * - rxbuf-7
+     - ``llr_rxbuf``
+     - global routing; stopped on overflow
+     - -17.6 after the tree's repair
+     - -216.8
+     - +24.4 (SS), +7.4 (FF) after the tree's repair
+     - not reached, still in extra iterations
+     - not routed
+     - 34,218 (58%) at the tree
+     - 6, 1 h from the tree
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
