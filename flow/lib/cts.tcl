@@ -133,6 +133,9 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   set_propagated_clock [all_clocks]
   balance_clock_tree $::env(CTS_DELAY_BUFFER) $::env(CTS_SKEW_STEP) $::env(CTS_SKEW_TOLERANCE) \
     $::env(CTS_SKEW_ROUNDS)
+  if {[info exists ::env(CTS_MEAN_LATENCY)]} {
+    pad_clock_root $::env(CTS_DELAY_BUFFER) $::env(CTS_MEAN_LATENCY)
+  }
 }
 scan_restitch $::env(CTS_SCAN_WINDOW)
 global_connect

@@ -200,3 +200,52 @@ proc clone_clock_gates {master_pattern size} {
   }
   puts "clock gates: $clones clones added"
 }
+
+# Root padding. The partitions' sinks must agree in mean latency, so that a
+# path between two partitions sees little skew, and the buffer partition's
+# tree is the slowest. A partition with a faster tree gets delay buffers in
+# front of its root until its mean sink latency at the slow corner reaches
+# the target.
+proc mean_sink_latency {} {
+  estimate_parasitics -placement
+  set values {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      lappend values [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pad_clock_root {master target} {
+  set master [[ord::get_db] findMaster $master]
+  set block [ord::get_db_block]
+  set port [$block findBTerm core_clk]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set mean [mean_sink_latency]
+  set added 0
+  while {$mean < $target} {
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block $master "clkpad_$added"]
+    set padded [odb::dbNet_create $block "clkpad_${added}_net"]
+    $padded setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $padded
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $padded
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    set previous $mean
+    set mean [mean_sink_latency]
+    if {$mean - $previous <= 0 || $added > 64} {
+      error "skew: root padding stopped at $mean ps after $added buffers"
+    }
+  }
+  puts [format "skew: %d buffers ahead of the root, mean sink latency %.1f ps (slow)" $added $mean]
+}

@@ -46,3 +46,8 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # clock tree, routing and finish
 include flow/lib/stages.mk
+# The buffer partition's tree reaches its sinks at a mean of 536 ps at the
+# slow corner (run rxbuf-7) and the channel's own at 370 ps (run channel-10).
+# The channel's root is padded to the buffer partition's mean, so that the
+# stations and the paths between partitions see little skew.
+export CTS_MEAN_LATENCY := 536
