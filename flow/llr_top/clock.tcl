@@ -516,3 +516,13 @@ foreach iterm [concat $all_taps $sinks $test_inputs $axi_sinks] {
 if {$open} {
   error "clock: $open clock sinks are not driven"
 }
+
+# AXI port hold
+# With both corners in one session, the forwarded clock takes its latency
+# partly from the fast corner, so the AXI ports' paths read hold misses of up
+# to 380 ps at the slow corner (the tree of run top-4), where a session with
+# the slow corner alone finds the worst of them met by 61 ps. Their repair
+# filled the west strip. The flow leaves their hold to sign-off, which times
+# one corner at a time.
+set_false_path -hold -from [get_ports s_axi_*]
+set_false_path -hold -to [get_ports s_axi_*]
