@@ -7,11 +7,16 @@ keep_wrapper_cells
 set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
 
 # layer adjustments
-# M2 keeps half of its tracks, because the cells' M1 pins are reached on M2
-# and the rails take a track a row. The other layers keep the platform's 25%
-# reserve for vias and pin access.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
+# Only M2 and M4 run horizontally below M6, and a partition's horizontal nets
+# between its logic columns must pass through the bands and the gap between
+# the macro rows. With half of M2 and three quarters of M4 the channel
+# overflowed by 5,219 (run channel-10), with 70% and 90% by 894 on the same
+# placement, so those two layers keep that much. M3 and M5 keep the
+# platform's 25% reserve for vias and pin access.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.25
 
 # The router finishes even where it overflows, so that the congestion map
 # of a bad floorplan can be read.

@@ -205,7 +205,8 @@ proc clone_clock_gates {master_pattern size} {
 # path between two partitions sees little skew, and the buffer partition's
 # tree is the slowest. A partition with a faster tree gets delay buffers in
 # front of its root until its mean sink latency at the slow corner reaches
-# the target.
+# the target. The first buffer can lower the mean, because it takes the
+# root's wire off the weak driver that the constraints give the clock port.
 proc mean_sink_latency {} {
   estimate_parasitics -placement
   set values {}
@@ -241,9 +242,8 @@ proc pad_clock_root {master target} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
-    set previous $mean
     set mean [mean_sink_latency]
-    if {$mean - $previous <= 0 || $added > 64} {
+    if {$added >= 64} {
       error "skew: root padding stopped at $mean ps after $added buffers"
     }
   }
