@@ -25,6 +25,8 @@ source $::env(SET_RC_TCL)
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
+  # clock wires as the tree stage estimated them
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
 }
 
