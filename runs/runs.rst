@@ -223,6 +223,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - 34,218 (58%) at the tree
      - 6, 1 h from the tree
+   * - channel-10
+     - ``llr_channel``
+     - global routing; stopped on overflow
+     - -16.9 after the tree's repair (-35.4 placed)
+     - -119.8
+     - +24.5 (SS), +19.9 (FF) after the tree's repair
+     - 5,219 before repair (894 with the later layer adjustments)
+     - not routed
+     - not reported
+     - 6, 45 min to global routing
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
