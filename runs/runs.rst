@@ -233,6 +233,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, 45 min to global routing
+   * - channel-11
+     - ``llr_channel``
+     - GDS and views
+     - +51.0 final, extracted (-33.8 at global routing)
+     - 0.0
+     - -43.7 (SS), -37.2 (FF) final
+     - 0
+     - 0
+     - 12,484 (59%)
+     - 6, 1 h 20 min from placement to views
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

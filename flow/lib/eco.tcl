@@ -25,7 +25,21 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 global_route -start_incremental
 repair_hold $::env(ECO_MAX_UTILIZATION)
+
+# Only the new buffers are legalized. With every cell free, legalization
+# moved the neighbours of 375 hold buffers in the channel, 9,124 nets lost
+# their wires and the detailed router stood at 308,057 violations.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net that gained a cell or lost its route to a moved cell is routed
 # again, the rest keep their wires.
