@@ -9,8 +9,14 @@ set_routing_layers -signal $::env(PLACE_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS
 # port buffers
 # Sign-off wants a buffer at every port. buffer_ports passes over the inputs
 # held by case analysis (scan_en, test_mode), which get theirs here, and the
-# forwarded AXI clock's mux is kept as it is.
-buffer_ports -inputs -outputs
+# forwarded AXI clock's mux is kept as it is. At the top most ports lead
+# straight to a partition pin, behind which the partition has its own port
+# buffer, and the top's edges have no rows beside the partitions, where
+# 2,108 such buffers found no legal site (DPL-0036). There only the ports
+# that meet the top's own cells get a buffer.
+if {$::env(PLACE_PORT_BUFFERS) eq "all"} {
+  buffer_ports -inputs -outputs
+}
 
 proc needs_port_buffer {bterm clock_ports} {
   set net [$bterm getNet]
@@ -20,15 +26,21 @@ proc needs_port_buffer {bterm clock_ports} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {$::env(PLACE_PORT_BUFFERS) eq "all"} {
+        return 1
+      }
+      continue
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      if {![string match BUF* [$master getName]]} {
         return 1
       }
     } elseif {[$iterm isOutputSignal]} {
       if {[$inst isDoNotTouch]} {
         return 0
       }
-      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      if {![string match BUF* [$master getName]]} {
         return 1
       }
     }
@@ -41,15 +53,18 @@ proc buffer_port {bterm master} {
   set name [$bterm getName]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
-  set outer [odb::dbNet_create $block "port_net_$name"]
-  $bterm disconnect
-  $bterm connect $outer
+  # The port keeps its net, because the netlist names that net after the port.
+  set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   set core [$block getCoreArea]

@@ -32,6 +32,7 @@ export PLACE_VT := RVT LVT SLVT
 # away from them.
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export PLACE_PORT_BUFFER := BUFx2_ASAP7_75t_R
+export PLACE_PORT_BUFFERS := all
 export PLACE_DENSITY := 0.60
 export PLACE_SLVT_LIMIT := 28
 export PLACE_MAX_UTILIZATION := 70

@@ -41,6 +41,7 @@ export PLACE_VT := RVT LVT SLVT
 # away from them.
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export PLACE_PORT_BUFFER := BUFx2_ASAP7_75t_R
+export PLACE_PORT_BUFFERS := logic
 # The station channel is 10.8 um high, and with scan flops the stations
 # filled it so that one flop found no legal site at a target density of 0.60.
 export PLACE_DENSITY := 0.50
