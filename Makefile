@@ -139,6 +139,7 @@ handoff: gds-llr_top abstracts abstract-llr_top tap-arrival
 	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp $(BUILD)/$$level/scan_chains_tree.txt $(HANDOFF)/$$level/$$level.scan_chains.txt; \
 	done
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \

@@ -108,6 +108,14 @@ the buffer partition and chains 20 to 23 to the top. In shift mode
 clocks the AXI domain too, so all 24 chains shift on one clock. In functional
 operation ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 
+The order of the flops along a chain follows the clock tree. Once the tree
+is built, the flops between a chain's first and last flop (and between its
+lockup latches) are put in order of falling clock arrival, so that shift
+hold is met on nearly every hop without a hold buffer. The order of every
+chain is handed off with the layout, one file a level
+(``LEVEL.scan_chains.txt``, one line a flop or lockup latch from scan input
+to scan output).
+
 The scan flops are SDFH cells, which have only an inverted output, so a chain
 with an odd number of flops gives its pattern back inverted. The six reset
 synchronizer flops of the top have asynchronous set and reset, for which the
