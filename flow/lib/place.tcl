@@ -56,8 +56,13 @@ proc buffer_port {bterm master} {
   # The port keeps its net, because the netlist names that net after the port.
   set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
   foreach iterm [$net getITerms] {
+    # a cell kept as it is (the clock mux's select inverter) is let go for the move
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $inner
+    $inst setDoNotTouch $kept
   }
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
@@ -66,11 +71,17 @@ proc buffer_port {bterm master} {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
   }
+  # beside the cell it serves, because the top's edges have no rows
   set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
+  set location [list [$box xMin] [$box yMin]]
+  foreach iterm [$inner getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $buffer && ![[$inst getMaster] isBlock]} {
+      set location [$inst getLocation]
+      break
+    }
+  }
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
 }
 
