@@ -2,15 +2,15 @@ name,figure,value
 llr_channel,bench_channel_gbps,200.06
 llr_channel,bench_nack_replay_cycles,8
 llr_channel,bench_xoff_pfc_cycles,11
-llr_channel,cell_area_um2,3488.8
+llr_channel,cell_area_um2,3613.49
 llr_channel,core_area_um2,21037.4
 llr_channel,die_area_um2,21697.8
 llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
-llr_channel,hold_slack_ns,-0.075677
+llr_channel,hold_slack_ns,-0.021636
 llr_channel,period_ns,0.914
-llr_channel,power_mw,61.6471
-llr_channel,setup_slack_ns,-0.054234
+llr_channel,power_mw,63.1076
+llr_channel,setup_slack_ns,-0.04745
 llr_channel,synth_cells,16739
 llr_channel,timed_endpoints,20166
-llr_channel,wire_length_um,272099
+llr_channel,wire_length_um,293353
