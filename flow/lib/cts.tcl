@@ -160,7 +160,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization $::env(CTS_MAX_UTILIZATION) -repair_tns 100
 repair_hold $::env(CTS_MAX_UTILIZATION)
 
-detailed_placement
+detailed_placement {*}$::env(CTS_LEGALIZE_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies

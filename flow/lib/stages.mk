@@ -23,6 +23,8 @@ export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+# options of the legalization that follows repair
+export CTS_LEGALIZE_ARGS :=
 # Hold is repaired with a margin, because routing moved the channel's scan
 # inputs by up to 60 ps against the tree stage's estimate. A margin of 40 ps
 # put seven hold buffers on some host inputs and failed their setup by
