@@ -75,8 +75,9 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # carry no clock tree path: about 235 inside the partition and 25 in the tap
 # buffer.
 export CTS_PARTITION_LATENCY := 260
-# Hold buffers on the PCS inputs, which lead straight to the channels' pins,
-# have no row beside them, since the channels reach down to the core's edge.
-# They may move as far as the gaps between the channels.
-export CTS_LEGALIZE_ARGS := -max_displacement {150 30}
+# Hold buffers on ports that lead straight to a partition's pin have no row
+# beside them, since the partitions reach to the core's edge. They may move
+# anywhere in the core: with up to 150 um across and 30 um up, 3 of them
+# found no legal site (run top-7).
+export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
