@@ -20,7 +20,7 @@ if {$::env(PLACE_PORT_BUFFERS) eq "all"} {
 
 proc needs_port_buffer {bterm clock_ports} {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
     return 0
   }
   foreach iterm [$net getITerms] {
