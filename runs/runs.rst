@@ -243,6 +243,36 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 12,484 (59%)
      - 6, 1 h 20 min from placement to views
+   * - rxbuf-8
+     - ``llr_rxbuf``
+     - GDS; views from the tree stage
+     - -37.1 final, extracted (-207.1 at global routing)
+     - -425.3
+     - -69.4 (SS), -40.0 (FF) final
+     - 0
+     - 1
+     - 33,978 (58%)
+     - 6, 3 h 40 min from placement to GDS
+   * - top-5
+     - ``llr_top``
+     - placement; failed four times (legalization, kept cells)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reported
+     - 6, about 15 min an attempt
+   * - top-6
+     - ``llr_top``
+     - clock tree; legalization after hold repair failed
+     - -63.9 placed, ideal clocks
+     - -183.5
+     - not reached
+     - not reached
+     - not routed
+     - 149,691 (87%) placed
+     - 6, 40 min from placement
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
