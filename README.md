@@ -14,10 +14,11 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 ![top level with scan and its clock tree, on the partitions' views, run top-4](runs/top-4.png)
 
 The design is **not signed off**. This is the first pass through the whole
-flow: the channel partition has been taken from RTL to GDS with scan, its
-clock tree and detailed routing, and run through `signoff`; the buffer
-partition and the top are on their way through the same stages. The figures
-below say which run gave them, and every target without a figure is open.
+flow. Both partitions have been taken from RTL to GDS with scan, their clock
+trees and detailed routing, and the channel has been run through `signoff`;
+the top is on its way through the same stages on the partitions' views. The
+figures below say which run gave them, and every target without a figure is
+open.
 
 ## Targets and results
 
@@ -30,33 +31,35 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -21.4 ps, 39 endpoints (outputs -54.2 ps, 72 endpoints) | sign-off of channel-7, b57912f |
-| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -53.7 ps (SS), -75.7 ps (FF), mostly scan inputs | sign-off of channel-7, b57912f |
-| setup and hold, `llr_rxbuf` and `llr_top` | slack 0 or more | not routed yet | |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -47.5 ps, 65 endpoints, SRAM write data (outputs -30.3 ps, 46 endpoints) | sign-off of channel-11, recorded at 9d7db13 |
+| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -21.6 ps (FF), 36 endpoints, scan inputs; -5.8 ps at TT | sign-off of channel-11, 9d7db13 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -37.1 ps, hold -69.4 ps (SS) and -40.0 ps (FF) in the flow's final report; sign-off running | rxbuf-8, 46726dc |
+| setup and hold, `llr_top` | slack 0 or more | not routed yet | |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partition alone: 322 to 415 ps from the channel's clock pin and 541 to 680 ps from the buffer partition's, with about 287 ps of H-tree ahead of them | channel-7, rxbuf-5 views, 8ff3789 |
-| skew | 100 ps or less | not met inside the channel alone: 121 ps over its registers and SRAMs, mean arrival 452 ps (SS) from its pin with the sign-off driver; flat figure not run | sign-off of channel-7, b57912f |
-| hold buffers | 10% of cell area or less | 9.35% in the channel (4,473 buffers, 326 um2); buffer partition and top not measured | `checks/layout_shares.tcl` on channel-7, b57912f |
-| SLVT | 28% of cells or less | 0.90% in the channel | `checks/layout_shares.tcl` on channel-7, b57912f |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partitions alone: the channel's sinks 507.8 to 575.3 ps from its clock pin (root padded), the buffer partition's 382.5 to 507.8 ps, with about 287 ps of H-tree ahead of them; flat figure not run | channel-11 and rxbuf-8 tree stages, 46726dc |
+| skew | 100 ps or less | not met across partitions: the channel's mean sink latency is 554.2 ps against the buffer partition's 477.4 ps (SS, tree stage estimate), because the channel's padding aimed at a figure read with the platform's clock wire resistance; flat figure not run | channel-11 and rxbuf-8 |
+| hold buffers | 10% of cell area or less | 9.49% in the channel (4,703 buffers, 342.8 um2); buffer partition and top not measured | `checks/layout_shares.tcl` on channel-11 |
+| SLVT | 28% of cells or less | 4.43% in the channel | `checks/layout_shares.tcl` on channel-11 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | 0.80% in the channel | sign-off of channel-7, b57912f |
-| power (sustained workload, TT) | none | 61.6 mW a channel, 46.9 mW of it SRAM | sign-off of channel-7, b57912f |
-| DRC and LVS | clean | channel clean (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-off of channel-7, b57912f |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes) | sign-off of channel-11, 9d7db13 |
+| power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-11, 9d7db13 |
+| DRC and LVS | clean | channel clean (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-off of channel-11, 9d7db13 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database (72,934 checks) | `tests/scan/run.sh`, 243935a and channel-7 |
+| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database of channel-7 (72,934 checks); fails to compile on the final database of channel-11, whose netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6) | `tests/scan/run.sh`, 243935a, channel-7, channel-11 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The channel's GDS of run channel-7 was signed off twice. The first run read
-the bench and configuration of the working tree at the time, which were
-committed afterwards. The second, at commit 0c4d82a with `--record`, passed
-every check but slack, clocks and electrical, which stand in
-`signoff/pending` with their figures, and the record check, whose row it had
-just written into `runs/signoff.csv`. With that row in place the channel's
-verdict is SIGNOFF OPEN, not a pass.
+The channel's GDS of run channel-11 was signed off with `--record` (the
+figures stand in `runs/signoff.csv`). It passed 23 checks, among them
+placement, grid, routing, DRC, LVS, IR drop, equivalence, crossings, the
+bench, gate simulation, coverage and mutants. It failed structure, because
+the scripted port buffer of `scan_en` left the port's name on its inner net
+(fixed in placement since, not yet rebuilt), and slack, clocks and
+electrical stand in `signoff/pending` with their figures. The verdict is
+SIGNOFF FAIL.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -121,20 +124,31 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The channel misses hold on scan inputs and a few setup and output paths,
-  and its clock tree misses the port skew and clock slew bars (sign-off of
-  channel-7). The hold repair on the routed database (eco stage) did not
-  converge: after it moved the neighbours of 375 hold buffers, 9,124 nets
-  lost their wires and the detailed router stood at 308,057 violations.
-- The buffer partition's own clock tree is 240 ps slower than a channel's,
-  so the block misses insertion (595 ps) and skew (100 ps) across the
-  partitions (design review F2, run top-4). The fix changes the plan and is
-  not made yet.
-- The top stops at its clock tree: hold repair needed more buffers than the
-  station channel holds. The buffer partition and the top are therefore not
-  routed, have no GDS and no sign-off run, and flat timing, the flat
-  insertion and skew check, the hold-buffer share and the hand-off views of
-  the whole block have not been run.
+- The channel misses setup on SRAM write data (-47.5 ps), on outputs
+  (-30.3 ps) and hold on 36 scan inputs (-21.6 ps at FF), and 93 clock pins
+  behind the cloned gates exceed the clock slew bar (sign-off of
+  channel-11). Its scan enable reaches 109 gate enables at 616 ps of slew,
+  because the clones share their original's net. The stages after the
+  tree repair setup only, and the hold repair on the routed database
+  (eco stage) stops in the detailed router with broken guides, so hold
+  misses that routing adds stay.
+- The channel and buffer partition of runs channel-11 and rxbuf-8 were
+  placed before the port buffer fix: their netlists drive the input
+  `scan_en` from its buffer, which fails sign-off's structure check and
+  the shift simulation's compile. A rebuild from the committed flow has
+  the fix.
+- The buffer partition misses setup from `host_rx*_ready` to the 256 load
+  selects of each slice's host receive register, and hold on its inputs,
+  whose registers are clocked later than the mean arrival that the input
+  budget counts from (run rxbuf-8).
+- The partitions' trees are slower than the plan's 270 ps from tap to sink
+  (the buffer partition's mean 477 ps, the channel's own about 370 ps), so
+  the block misses insertion (595 ps) whatever the H-tree does. The
+  channel's root padding aimed at 536 ps and overshot the buffer
+  partition's mean by 77 ps (run channel-11); the next channel run aims at
+  477 ps.
+- Flat timing, the flat insertion and skew check, and the hand-off views of
+  the whole block wait for the top's routed database.
 - Pin to tap is 287 ps at the slow corner against the plan's 270 ps, with
   658 um of wire where the plan assumed 575 um.
 - At the top, the scan outputs of channels 2 and 3 run about 400 um to the
