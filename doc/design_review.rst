@@ -211,9 +211,17 @@ claimed here.
        over the 595 ps limit. Hold repair on the stations then needed more
        buffers than the station channel holds (run top-4).
      - high
-     - None yet. The partition trees now use SLVT buffers. Feeding each of
-       the four buffer slices from a tap of its own would shorten the
-       partition's tree to about a channel's, and changes the plan.
+     - In part. The partition trees use SLVT buffers, and the SRAM leaves
+       are balanced on their own goal, which brought the buffer partition's
+       sinks to 382 to 508 ps (mean 477 ps) at the slow corner from its pin
+       (run rxbuf-8). The channel's root is padded to that mean, as the
+       plan's clock budget provides, so that the skew between partitions
+       closes; run channel-11 aimed at a figure read with a higher wire
+       resistance and came out 77 ps late. Insertion stays over 595 ps,
+       because 287 ps of H-tree come ahead of the partitions' trees.
+       Feeding each of the four buffer slices from a tap of its own would
+       shorten the partition's tree to about a channel's, and changes the
+       plan.
      - tap arrival report and flat insertion and skew, not yet passed
 
 Besides these faults, the plan's NACK and XOFF pipelines at SS, the PCS, host
