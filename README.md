@@ -112,9 +112,9 @@ model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone with an empty HOME it passed in 27 min 48 s on
-15 cores at commit d5fd9b9, while flow and sign-off runs shared the machine;
-the scan steps and coverage took it past the 20 minutes it aims at.
+every level. In a clean clone with an empty HOME it passed in 30 min 50 s
+on 15 cores at commit 7a3f2b1, at low priority while three flow runs and a
+sign-off run shared the machine, past the 20 minutes it aims at.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
