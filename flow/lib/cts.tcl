@@ -11,8 +11,8 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built and each is then driven by a copy of the nearest leaf buffer of the
-# ungated tree, placed beside it. Leaf balancing passes over these copies, so
-# an SRAM stays a little ahead of the registers around it.
+# ungated tree, placed beside it. Leaf balancing brings these copies to a
+# little ahead of the registers, by CTS_SRAM_ADVANCE.
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -132,7 +132,7 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   attach_sram_clocks $detached
   set_propagated_clock [all_clocks]
   balance_clock_tree $::env(CTS_DELAY_BUFFER) $::env(CTS_SKEW_STEP) $::env(CTS_SKEW_TOLERANCE) \
-    $::env(CTS_SKEW_ROUNDS)
+    $::env(CTS_SKEW_ROUNDS) $::env(CTS_SRAM_ADVANCE)
   if {[info exists ::env(CTS_MEAN_LATENCY)]} {
     pad_clock_root $::env(CTS_DELAY_BUFFER) $::env(CTS_MEAN_LATENCY)
   }
@@ -156,7 +156,12 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 
 # timing repair
+# The gate clones share their original's scan enable net, so scan_en is let
+# go again while that net is repaired. The channel's clones left 109 enable
+# pins at 616 ps of slew (run channel-11).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints
 repair_timing -setup -setup_margin 0 -max_utilization $::env(CTS_MAX_UTILIZATION) -repair_tns 100
 repair_hold $::env(CTS_MAX_UTILIZATION)
 

@@ -18,11 +18,6 @@ proc leaf_latencies {} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
-      # The SRAM leaves are not delayed. Their inputs need 50 ps of hold,
-      # which an SRAM clocked ahead of the registers that write it has,
-      # whereas balanced with them the buffer partition needed about five
-      # hold buffers on each of 2,000 SRAM inputs.
-      if {[string match clkbuf_sram_* [[$driver getInst] getName]]} continue
       dict lappend groups [[$driver getInst] getName] [expr {[dict get $corners slow] + [dict get $corners fast]}]
     }
   }
@@ -71,20 +66,29 @@ proc gate_above {inst} {
   }
 }
 
-proc balance_clock_tree {master step tolerance rounds} {
+# An SRAM's inputs need 50 ps of hold. Balanced with the registers that
+# write them, the buffer partition needed about five hold buffers on each of
+# 2,000 SRAM inputs (run rxbuf-7). Left unbalanced, the channel's SRAMs were
+# clocked 134 ps ahead of their registers and the write data missed setup
+# by 47 ps (run channel-11). The SRAM leaves are therefore balanced to a goal
+# the given advance ahead of the registers'.
+proc balance_clock_tree {master step tolerance rounds advance} {
   set master [[ord::get_db] findMaster $master]
   set block [ord::get_db_block]
   set index 0
   for {set round 0} {$round < $rounds} {incr round} {
     set means [leaf_latencies]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values [dict filter $means script {leaf mean} {
+      expr {![string match clkbuf_sram_* $leaf]}
+    }]]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
     puts [format "skew: round %d, leaf means (slow and fast added) from %.1f to %.1f ps" $round $earliest $latest]
     set added 0
     set counts {}
     set gates {}
     dict for {leaf mean} $means {
-      set count [expr {max(0, int(($latest - $tolerance - $mean) / $step))}]
+      set goal [expr {$latest - $tolerance - ([string match clkbuf_sram_* $leaf] ? $advance : 0)}]
+      set count [expr {max(0, int(($goal - $mean) / $step))}]
       dict set counts $leaf $count
       dict lappend gates [gate_above [$block findInst $leaf]] $leaf
     }

@@ -22,6 +22,9 @@ export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
+# SRAM leaves are balanced to this much ahead of the registers, in ps of
+# slow and fast latency added, about 35 ps at the slow corner.
+export CTS_SRAM_ADVANCE := 60
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # options of the legalization that follows repair
 export CTS_LEGALIZE_ARGS :=

@@ -47,10 +47,10 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # clock tree, routing and finish
 include flow/lib/stages.mk
-# The channel's root is padded to the buffer partition's mean sink latency,
-# so that the stations and the paths between partitions see little skew. The
-# value, 536 ps at the slow corner, came from run rxbuf-7 read with the
-# platform's clock wire resistance. With the tree stage's estimate, which
-# the padding uses, run rxbuf-8 reaches 477 ps and the padded channel of run
-# channel-11 554 ps, so the next run of the channel should aim at 477.
-export CTS_MEAN_LATENCY := 536
+# The channel's root is padded to the buffer partition's mean sink latency
+# at the slow corner, 477 ps in run rxbuf-8 with the tree stage's clock wire
+# estimate, so that the stations and the paths between partitions see little
+# skew. An earlier target of 536 ps, read with the platform's clock wire
+# resistance, put the channel of run channel-11 77 ps after the buffer
+# partition.
+export CTS_MEAN_LATENCY := 477
