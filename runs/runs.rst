@@ -273,6 +273,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - 149,691 (87%) placed
      - 6, 40 min from placement
+   * - top-7
+     - ``llr_top``
+     - global routing, repair running
+     - -707.5 on global-route parasitics before repair (-283.8 after the tree)
+     - -42,546.3
+     - -364.9 (SS), -334.1 (FF) on global-route parasitics
+     - 0
+     - not routed
+     - not reported
+     - 6, 1 h 10 min from the tree
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -1,0 +1,34 @@
+Top run 7: first global routing of the top
+===========================================
+
+Run 7 took ``llr_top`` from the placement of run 6 on 6 threads, on the
+views of runs channel-11 (final) and rxbuf-8 (tree stage), with the AXI
+domain left out of the two-corner hold repair (commit 9f518c8 and the
+settings after it). Its tree stage ran twice. With the legalization
+after hold repair free to move cells 150 um across and 30 um up, 3 of
+3,004 hold buffers found no legal site::
+
+    [INFO RSZ-0046] Found 1429 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3004 hold buffers.
+    [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+
+With the whole core allowed (commit 34926ac), the stage passed, at -283.8
+ps of setup (SS) and +25.4 ps (SS) and +20.0 ps (FF) of hold, and
+global routing then found no overflow after 50 extra passes (M7 8.0% and
+M6 5.4% used, M2 to M5 10 to 17%). On its parasitics, though, setup read
+-707.5 ps at SS before repair, worst on the PCS inputs into the channels'
+pins::
+
+    slow setup_wns_ps -707.5   slow hold_wns_ps -364.9   fast hold_wns_ps -334.1
+    0* | ... | -685.153 | -74793.6 | -40338.6 | 320 | u_channel3/pcs_rx_data[...]
+
+The PCS inputs lead straight from the south edge to the channels' pins,
+where no row lies, so their hold buffers were legalized far from the net,
+and the detours cost the input budget of 410 ps. Their hold misses come
+from the channel of run channel-11, whose root padding put its sinks 77 ps
+after the buffer partition's and so after the top's mean arrival. A
+channel padded to the buffer partition's mean (run channel-12) should
+remove most of them, and the legalization limit then goes back.
+
+The repair at global routing had not finished its first pass 20 minutes
+in.
