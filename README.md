@@ -147,8 +147,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   channel's root padding aimed at 536 ps and overshot the buffer
   partition's mean by 77 ps (run channel-11); the next channel run aims at
   477 ps.
-- Flat timing, the flat insertion and skew check, and the hand-off views of
-  the whole block wait for the top's routed database.
+- The top (run top-7) passed its tree stage and global routing without
+  overflow, but on global-route parasitics its PCS inputs miss setup by up
+  to 708 ps: their hold buffers, needed because the channel of run
+  channel-11 is clocked late, found rows only far from their nets. It is
+  not routed, and flat timing, the flat insertion and skew check, and the
+  hand-off views of the whole block wait for it.
+- The flow at the head of the repository (channel padded to 477 ps, SRAM
+  leaves balanced 60 ps ahead, scan enable repaired after the gate clones)
+  has been run on the channel through global routing (run channel-12,
+  setup -9.2 ps, no overflow), not yet to sign-off.
 - Pin to tap is 287 ps at the slow corner against the plan's 270 ps, with
   658 um of wire where the plan assumed 575 um.
 - At the top, the scan outputs of channels 2 and 3 run about 400 um to the
