@@ -283,6 +283,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, 1 h 10 min from the tree
+   * - channel-12
+     - ``llr_channel``
+     - GDS, in a build folder of its own
+     - +59.4 final, extracted (-9.2 at global routing)
+     - 0.0
+     - -60.0 (SS), -43.7 (FF) final
+     - 0
+     - 0
+     - 12,477 (59%)
+     - 6 at low priority, 2 h from synthesis to GDS
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
