@@ -33,7 +33,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -47.5 ps, 65 endpoints, SRAM write data (outputs -30.3 ps, 46 endpoints) | sign-off of channel-11, recorded at 9d7db13 |
 | hold at SS and FF, `llr_channel` | slack 0 or more | not met: -21.6 ps (FF), 36 endpoints, scan inputs; -5.8 ps at TT | sign-off of channel-11, 9d7db13 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -37.1 ps, hold -69.4 ps (SS) and -40.0 ps (FF) in the flow's final report; sign-off running | rxbuf-8, 46726dc |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
 | setup and hold, `llr_top` | slack 0 or more | not routed yet | |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
@@ -43,9 +43,9 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 4.43% in the channel | `checks/layout_shares.tcl` on channel-11 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes) | sign-off of channel-11, 9d7db13 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
 | power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-11, 9d7db13 |
-| DRC and LVS | clean | channel clean (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-off of channel-11, 9d7db13 |
+| DRC and LVS | clean | channel clean, buffer partition LVS clean and one M4 short left by its router (LVS traces metal to the cells' pins, the kit has no LVS deck) | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
 | scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database of channel-7 (72,934 checks); fails to compile on the final database of channel-11, whose netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6) | `tests/scan/run.sh`, 243935a, channel-7, channel-11 |
@@ -60,6 +60,11 @@ the scripted port buffer of `scan_en` left the port's name on its inner net
 (fixed in placement since, not yet rebuilt), and slack, clocks and
 electrical stand in `signoff/pending` with their figures. The verdict is
 SIGNOFF FAIL.
+
+The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
+too. It passed 21 checks and failed structure (the same port buffer fault),
+routing (one short), IR drop (1.0036% against 1.0%), slack, clocks and
+electrical, all of which stand in `signoff/pending` with their figures.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
