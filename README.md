@@ -31,35 +31,36 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -47.5 ps, 65 endpoints, SRAM write data (outputs -30.3 ps, 46 endpoints) | sign-off of channel-11, recorded at 9d7db13 |
-| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -21.6 ps (FF), 36 endpoints, scan inputs; -5.8 ps at TT | sign-off of channel-11, 9d7db13 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -42.4 ps, 97 endpoints, SRAM write data (outputs -34.2 ps, 60 endpoints) | sign-off of channel-12 (flow f4e8892), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -31.2 ps (FF), 56 endpoints, scan inputs; -16.6 ps (SS), 2 endpoints | sign-off of channel-12 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
 | setup and hold, `llr_top` | slack 0 or more | not routed yet | |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partitions alone: the channel's sinks 507.8 to 575.3 ps from its clock pin (root padded), the buffer partition's 382.5 to 507.8 ps, with about 287 ps of H-tree ahead of them; flat figure not run | channel-11 and rxbuf-8 tree stages, 46726dc |
-| skew | 100 ps or less | not met across partitions: the channel's mean sink latency is 554.2 ps against the buffer partition's 477.4 ps (SS, tree stage estimate), because the channel's padding aimed at a figure read with the platform's clock wire resistance; flat figure not run | channel-11 and rxbuf-8 |
-| hold buffers | 10% of cell area or less | 9.49% in the channel (4,703 buffers, 342.8 um2); buffer partition and top not measured | `checks/layout_shares.tcl` on channel-11 |
-| SLVT | 28% of cells or less | 4.43% in the channel | `checks/layout_shares.tcl` on channel-11 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partitions alone: the buffer partition's sinks lie 382.5 to 507.8 ps from its clock pin and the channel's are padded to the same mean, with about 287 ps of H-tree ahead of them; flat figure not run | rxbuf-8 and channel-12 tree stages |
+| skew | 100 ps or less | not measured flat. The channel's root is padded to the buffer partition's mean sink latency, 477.4 ps at SS by the tree stage's estimate (run channel-12; run channel-11 came out 77 ps late), but the buffer partition's routed tree puts port registers up to 256 ps from its mean | channel-12 and rxbuf-8 |
+| hold buffers | 10% of cell area or less | 9.25% in the channel (4,575 buffers); not met in the buffer partition, 12.24% (18,926 buffers); top not measured | `checks/layout_shares.tcl` on channel-12 and rxbuf-8 |
+| SLVT | 28% of cells or less | 4.35% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-12 and rxbuf-8 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
-| power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-11, 9d7db13 |
+| power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-12 |
 | DRC and LVS | clean | clean in both partitions (LVS traces metal to the cells' pins, the kit has no LVS deck); the buffer partition's router left one M4 short, which sign-off's routing check counts | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database of channel-7 (72,934 checks); fails to compile on the final database of channel-11, whose netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6) | `tests/scan/run.sh`, 243935a, channel-7, channel-11 |
+| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database of channel-12 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6) | `tests/scan/run.sh` on channel-12 and rxbuf-8 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The channel's GDS of run channel-11 was signed off with `--record` (the
-figures stand in `runs/signoff.csv`). It passed 23 checks, among them
-placement, grid, routing, DRC, LVS, IR drop, equivalence, crossings, the
-bench, gate simulation, coverage and mutants. It failed structure, because
-the scripted port buffer of `scan_en` left the port's name on its inner net
-(fixed in placement since, not yet rebuilt), and slack, clocks and
-electrical stand in `signoff/pending` with their figures. The verdict is
-SIGNOFF FAIL.
+The channel's GDS was signed off twice with `--record`. Run channel-11
+passed 23 checks and failed structure, because the scripted port buffer of
+`scan_en` left the port's name on its inner net. Run channel-12, built
+from synthesis with the flow at commit f4e8892, which fixes that, passed
+the same 23 checks and structure too, apart from the stale pending row of
+that fault, which was then removed. Its slack, clocks and electrical stand
+in `signoff/pending` with their figures, so the channel's verdict is
+SIGNOFF OPEN once the row is gone, and not a pass. The figures in
+`runs/signoff.csv` are those of run channel-12.
 
 The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
 too. It passed 21 checks and failed structure (the same port buffer fault),
@@ -129,19 +130,19 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The channel misses setup on SRAM write data (-47.5 ps), on outputs
-  (-30.3 ps) and hold on 36 scan inputs (-21.6 ps at FF), and 93 clock pins
-  behind the cloned gates exceed the clock slew bar (sign-off of
-  channel-11). Its scan enable reaches 109 gate enables at 616 ps of slew,
-  because the clones share their original's net. The stages after the
-  tree repair setup only, and the hold repair on the routed database
-  (eco stage) stops in the detailed router with broken guides, so hold
-  misses that routing adds stay.
-- The channel and buffer partition of runs channel-11 and rxbuf-8 were
-  placed before the port buffer fix: their netlists drive the input
-  `scan_en` from its buffer, which fails sign-off's structure check and
-  the shift simulation's compile. A rebuild from the committed flow has
-  the fix.
+- The channel misses setup on SRAM write data (-42.4 ps), on outputs
+  (-34.2 ps) and hold on 56 scan inputs (-31.2 ps at FF), 86 clock pins
+  behind the cloned gates exceed the clock slew bar, and 17 gate enables
+  the slew bar (sign-off of channel-12). The stages after the tree repair
+  setup only, and the hold repair on the routed database (eco stage) stops
+  in the detailed router with broken guides, so hold misses that routing
+  adds stay.
+- The buffer partition of run rxbuf-8 was placed before the port buffer
+  fix: its netlist drives the input `scan_en` from its buffer, which fails
+  sign-off's structure check and the shift simulation's compile. A rebuild
+  from the committed flow has the fix, as run channel-12 shows for the
+  channel.
+- The top was built on the views of run channel-11, not channel-12.
 - The buffer partition misses setup from `host_rx*_ready` to the 256 load
   selects of each slice's host receive register, and hold on its inputs,
   whose registers are clocked later than the mean arrival that the input
