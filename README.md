@@ -58,8 +58,9 @@ passed 23 checks and failed structure, because the scripted port buffer of
 from synthesis with the flow at commit f4e8892, which fixes that, passed
 the same 23 checks and structure too, apart from the stale pending row of
 that fault, which was then removed. Its slack, clocks and electrical stand
-in `signoff/pending` with their figures, so the channel's verdict is
-SIGNOFF OPEN once the row is gone, and not a pass. The figures in
+in `signoff/pending` with their figures. Its verdict was SIGNOFF FAIL on
+that stale row alone; with the row gone every remaining miss is pending,
+which would make it SIGNOFF OPEN, not a pass, but the run was not repeated. The figures in
 `runs/signoff.csv` are those of run channel-12.
 
 The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
