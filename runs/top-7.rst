@@ -30,5 +30,11 @@ after the buffer partition's and so after the top's mean arrival. A
 channel padded to the buffer partition's mean (run channel-12) should
 remove most of them, and the legalization limit then goes back.
 
-The repair at global routing had not finished its first pass 20 minutes
-in.
+The repair at global routing ended at -299.2 ps of setup (SS) and
+-364.9 ps (SS) and -331.5 ps (FF) of hold, without overflow. Detailed
+routing was started on that database so that the first pass reaches GDS,
+with ``make -o`` holding the placement and tree stages' stamps: their
+inputs had changed since in code that does not touch this run (supply
+ports, which the top's placement does not buffer, and the partitions'
+clock tree stage, which the top replaces with its own script). It stood
+at 8,535 violations after its first pass when the session ended.
