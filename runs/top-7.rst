@@ -33,8 +33,10 @@ remove most of them, and the legalization limit then goes back.
 The repair at global routing ended at -299.2 ps of setup (SS) and
 -364.9 ps (SS) and -331.5 ps (FF) of hold, without overflow. Detailed
 routing was started on that database so that the first pass reaches GDS,
-with ``make -o`` holding the placement and tree stages' stamps: their
-inputs had changed since in code that does not touch this run (supply
-ports, which the top's placement does not buffer, and the partitions'
-clock tree stage, which the top replaces with its own script). It stood
-at 8,535 violations after its first pass when the session ended.
+with ``make -o`` holding the placement and tree stages' stamps, whose
+inputs had changed since. The placement change (no buffer on supply ports)
+does not touch the top. The tree stage change does in one point: the head
+flow also repairs the scan enable net after the tree, which this run's
+tree stage did not, so a rebuild from the committed files gives a
+different top. Detailed routing stood at 8,535 violations after its
+first pass when the session ended.
