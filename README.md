@@ -11,7 +11,7 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level with scan and its clock tree, on the partitions' views, run top-4](runs/top-4.png)
+![top level after global routing, on the views of runs channel-11 and rxbuf-8, run top-7](runs/top-7.png)
 
 The design is **not signed off**. This is the first pass through the whole
 flow. Both partitions have been taken from RTL to GDS with scan, their clock
