@@ -275,14 +275,14 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 40 min from placement
    * - top-7
      - ``llr_top``
-     - global routing, repair running
-     - -707.5 on global-route parasitics before repair (-283.8 after the tree)
-     - -42,546.3
-     - -364.9 (SS), -334.1 (FF) on global-route parasitics
+     - GDS, on partition views; no sign-off yet
+     - -64.2 final, extracted (-299.2 at global routing, -707.5 before repair)
+     - -139.9
+     - -246.7 (SS), -269.0 (FF) final
      - 0
-     - not routed
-     - not reported
-     - 6, 1 h 10 min from the tree
+     - 0
+     - 150,057 (87%), partitions included
+     - 6, 2 h 50 min from the tree to GDS
    * - channel-12
      - ``llr_channel``
      - GDS, in a build folder of its own

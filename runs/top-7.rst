@@ -38,5 +38,10 @@ inputs had changed since. The placement change (no buffer on supply ports)
 does not touch the top. The tree stage change does in one point: the head
 flow also repairs the scan enable net after the tree, which this run's
 tree stage did not, so a rebuild from the committed files gives a
-different top. Detailed routing stood at 8,535 violations after its
-first pass when the session ended.
+different top. Detailed routing ended without violations after 1 h 13
+min (8,535 after its first pass), and the finish and GDS stages followed,
+with the partitions' GDS merged in. On the flow's extraction, with the
+partitions as their views, the final top reads -64.2 ps of setup (SS,
+TNS -139.9 ps) and -246.7 ps (SS) and -269.0 ps (FF) of hold, at 150,057
+um2 (87% of the core, partitions included). Neither sign-off nor flat
+timing was run on it in this session.

@@ -14,9 +14,9 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 ![top level after global routing, on the views of runs channel-11 and rxbuf-8, run top-7](runs/top-7.png)
 
 The design is **not signed off**. This is the first pass through the whole
-flow. Both partitions have been taken from RTL to GDS with scan, their clock
-trees and detailed routing, and the channel has been run through `signoff`;
-the top is on its way through the same stages on the partitions' views. The
+flow. Both partitions and the top have been taken from RTL to GDS with
+scan, their clock trees and detailed routing, and both partitions have been
+run through `signoff`; the top's sign-off and flat timing have not been run. The
 figures below say which run gave them, and every target without a figure is
 open.
 
@@ -34,7 +34,7 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -42.4 ps, 97 endpoints, SRAM write data (outputs -34.2 ps, 60 endpoints) | sign-off of channel-12 (flow f4e8892), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | not met: -31.2 ps (FF), 56 endpoints, scan inputs; -16.6 ps (SS), 2 endpoints | sign-off of channel-12 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
-| setup and hold, `llr_top` | slack 0 or more | not routed yet | |
+| setup and hold, `llr_top` | slack 0 or more | not met in the flow's final report (partitions as views): setup -64.2 ps, hold -246.7 ps (SS) and -269.0 ps (FF); routed without violations, GDS written, sign-off not run | top-7 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met on the partitions alone: the buffer partition's sinks lie 382.5 to 507.8 ps from its clock pin and the channel's are padded to the same mean, with about 287 ps of H-tree ahead of them; flat figure not run | rxbuf-8 and channel-12 tree stages |
@@ -119,9 +119,9 @@ model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone with an empty HOME it passed in 30 min 50 s
-on 15 cores at commit 7a3f2b1, at low priority while three flow runs and a
-sign-off run shared the machine, past the 20 minutes it aims at.
+every level. In a clean clone with an empty HOME it passed in 31 min 29 s
+on 15 cores at commit f696a1f, while flow runs shared the machine, past the
+20 minutes it aims at.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
@@ -154,12 +154,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   channel's root padding aimed at 536 ps and overshot the buffer
   partition's mean by 77 ps (run channel-11); the next channel run aims at
   477 ps.
-- The top (run top-7) passed its tree stage and global routing without
-  overflow, but on global-route parasitics its PCS inputs miss setup by up
-  to 708 ps: their hold buffers, needed because the channel of run
-  channel-11 is clocked late, found rows only far from their nets. It is
-  not routed, and flat timing, the flat insertion and skew check, and the
-  hand-off views of the whole block wait for it.
+- The top (run top-7) is routed without violations and has a GDS, but it
+  has not been through `signoff`, and flat timing, the flat insertion and
+  skew check and the hand-off views of the whole block have not been run.
+  Its hold misses (-269 ps at FF in the flow's report) and the PCS
+  inputs' setup come from the channel of run channel-11, which is clocked
+  late, and from hold buffers legalized far from their nets.
 - The flow at the head of the repository (channel padded to 477 ps, SRAM
   leaves balanced 60 ps ahead, scan enable repaired after the gate clones)
   has been run on the channel through global routing (run channel-12,
