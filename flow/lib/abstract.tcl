@@ -23,7 +23,7 @@ if {$tree} {
 read_constraints
 source $::env(SET_RC_TCL)
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_extracted_parasitics $::env(OUT)/4_abstract_$corner.spef
 } else {
   # clock wires as the tree stage estimated them
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

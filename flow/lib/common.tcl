@@ -38,6 +38,22 @@ proc read_constraints {} {
   }
 }
 
+# extracted parasitics
+# extract_parasitics keeps its result in the database only, so timing read
+# after it alone sees pin loads and no wire. Each corner reads the SPEF.
+# The technology LEF gives the cuts no resistance, so they get the
+# platform's values first (ohms a cut).
+proc read_extracted_parasitics {spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc load_stage {name} {
   read_views
   read_db $::env(OUT)/$name.odb

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(OUT)/5_3_eco_before.spef
 report_stage 5_3_eco_before
 
 set block [ord::get_db_block]
@@ -66,6 +66,6 @@ detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -droute_end_iter $::env
 
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(OUT)/5_3_eco.spef
 report_stage 5_3_eco
 save_stage 5_3_eco

@@ -16,7 +16,6 @@ write_def $::env(OUT)/6_final.def
 write_verilog $::env(OUT)/6_final.v
 
 # report on extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics $::env(OUT)/6_final.spef
 report_stage 6_final
 report_vt_share [report_file 6_final.vt]
-write_spef $::env(OUT)/6_final.spef
