@@ -129,6 +129,7 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   set detached [detach_sram_clocks]
   clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}$::env(CTS_ARGS) -apply_ndr none
+  split_wide_leaves $::env(CTS_LEAF_SPAN)
   attach_sram_clocks $detached
   set_propagated_clock [all_clocks]
   balance_clock_tree $::env(CTS_DELAY_BUFFER) $::env(CTS_SKEW_STEP) $::env(CTS_SKEW_TOLERANCE) \

@@ -253,3 +253,97 @@ proc pad_clock_root {master target} {
   }
   puts [format "skew: %d buffers ahead of the root, mean sink latency %.1f ps (slow)" $added $mean]
 }
+
+# Wide leaves. The tree builder sizes its leaf regions by sink count, so
+# where ungated registers are sparse one leaf net can reach across a slice
+# (116 um by 60 um in run rxbuf-8). The router takes leaf nets on M2 and M3
+# like signals, and such a net reached 485 ps of slew at its far registers.
+# Each leaf whose registers span more than the given half-perimeter (um) is
+# split by halving along its longer side, and every part but the first gets
+# a copy of the leaf buffer at its centre, on the same input net.
+proc split_by_span {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  return [concat [split_by_span $first $span] [split_by_span $second $span]]
+}
+
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match "*DFF*" $name] || [string match "SDF*" $name]}]
+}
+
+proc split_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set span [expr {int($span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  set copies 0
+  set split 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set master [$leaf getMaster]
+    # clock gates that drive registers directly are left whole, because a
+    # copy would need its enable timed again
+    if {![string match "BUF*" [$master getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set groups [split_by_span $sinks $span]
+    if {[llength $groups] == 1} continue
+    incr split
+    foreach group [lrange $groups 1 end] {
+      incr copies
+      set name "clkleaf_$copies"
+      set copy [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$copy findITerm [[$driver getMTerm] getName]] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $output
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "skew: $split wide leaves split, $copies leaf drivers added"
+}

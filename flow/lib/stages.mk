@@ -15,6 +15,10 @@ export CTS_GATE_MASTER := ICGx4_ASAP7_75t_L
 export CTS_GATE_SINKS := 32
 export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -distance_between_buffers 25
+# Leaf nets are routed on M2 and M3 like signals, at 36 to 46 ohm/um, so a
+# leaf's registers may span at most this half-perimeter in um. Wider leaves
+# are split after the tree is built.
+export CTS_LEAF_SPAN := 30
 # Leaves more than the tolerance ahead of the latest get delay buffers, in
 # steps a little longer than one buffer's delay so that they converge from
 # below. Both are in picoseconds of slow and fast latency added.
