@@ -50,7 +50,9 @@ proc needs_port_buffer {bterm clock_ports} {
 
 proc buffer_port {bterm master} {
   set block [ord::get_db_block]
-  set name [$bterm getName]
+  # bus brackets are left out of the new names, because the extracted
+  # parasitics would name such a net without escapes and lose it
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
   # The port keeps its net, because the netlist names that net after the port.
