@@ -120,7 +120,11 @@ read_constraints
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 0 -max_utilization $::env(PLACE_MAX_UTILIZATION) -repair_tns 100
 }
-detailed_placement
+set legalize_args {}
+if {[info exists ::env(PLACE_LEGALIZE_ARGS)]} {
+  set legalize_args $::env(PLACE_LEGALIZE_ARGS)
+}
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

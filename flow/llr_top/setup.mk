@@ -50,6 +50,10 @@ export PLACE_SLVT_LIMIT := 28
 # is counted over what is left beside them.
 export PLACE_MAX_UTILIZATION := 95
 export PLACE_REPAIR_TIMING := 1
+# The stations fill the station channel, and with the port buffers beside
+# them two station registers found no site within 27 um (run top-8, on the
+# routed channel's views), so legalization may move a cell further.
+export PLACE_LEGALIZE_ARGS := -max_displacement {500 320}
 # The forwarded AXI clock is a clock on its port and has no data check. The
 # partitions tie their scan outputs low until the chains are stitched, so
 # their views have no arc to scan_out.
