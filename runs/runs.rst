@@ -5,7 +5,11 @@ Figures are at the slow corner (SS, 0.63 V, 100 C). Runs up to channel-5
 have ideal clocks and parasitics estimated from placement, or from global
 routing where the stage reached says so, and their hold is shown before any
 hold repair, which follows the clock tree. Later runs have propagated
-clocks, and a sign-off figure reads the layout with extracted parasitics. Overflow is the global router's total over M2 to M5,
+clocks, and a sign-off figure reads the layout with extracted parasitics.
+Until commit fc6a19d the flow's own final report timed the routed design
+without wire parasitics, because ``extract_parasitics`` keeps its result in
+the database and the report never read it back. Those rows give the sign-off
+figure where one was run, and the flow's figure only in parentheses. Overflow is the global router's total over M2 to M5,
 or the global placer's estimate where noted. The DRC column counts the
 detailed router's own violations. Every run used a pinned thread count, and
 the channel gave the same figures on 1 and 6 threads.
@@ -236,9 +240,9 @@ the channel gave the same figures on 1 and 6 threads.
    * - channel-11
      - ``llr_channel``
      - GDS and views
-     - +51.0 final, extracted (-33.8 at global routing)
-     - 0.0
-     - -43.7 (SS), -37.2 (FF) final
+     - -47.5 sign-off (+51.0 in the flow's report without wires, -33.8 at global routing)
+     - not read at sign-off
+     - -21.6 (FF) sign-off, SS met (-43.7 and -37.2 in the flow's report)
      - 0
      - 0
      - 12,484 (59%)
@@ -246,9 +250,9 @@ the channel gave the same figures on 1 and 6 threads.
    * - rxbuf-8
      - ``llr_rxbuf``
      - GDS; views from the tree stage
-     - -37.1 final, extracted (-207.1 at global routing)
-     - -425.3
-     - -69.4 (SS), -40.0 (FF) final
+     - -208.4 sign-off (-37.1 in the flow's report without wires, -207.1 at global routing)
+     - -74,990 sign-off
+     - -164.5 (SS), -189.4 (FF) sign-off (-69.4 and -40.0 in the flow's report)
      - 0
      - 1
      - 33,978 (58%)
@@ -276,9 +280,9 @@ the channel gave the same figures on 1 and 6 threads.
    * - top-7
      - ``llr_top``
      - GDS, on partition views; no sign-off yet
-     - -64.2 final, extracted (-299.2 at global routing, -707.5 before repair)
+     - -64.2 in the flow's report without wires (-299.2 at global routing, -707.5 before repair)
      - -139.9
-     - -246.7 (SS), -269.0 (FF) final
+     - -246.7 (SS), -269.0 (FF) in the flow's report without wires
      - 0
      - 0
      - 150,057 (87%), partitions included
@@ -286,9 +290,9 @@ the channel gave the same figures on 1 and 6 threads.
    * - channel-12
      - ``llr_channel``
      - GDS, in a build folder of its own
-     - +59.4 final, extracted (-9.2 at global routing)
-     - 0.0
-     - -60.0 (SS), -43.7 (FF) final
+     - -42.4 sign-off, and the same in the flow since fc6a19d (+59.4 in its report without wires, -9.2 at global routing)
+     - -1,621.7
+     - -16.6 (SS), -31.2 (FF) sign-off (-60.0 and -43.7 in the flow's report)
      - 0
      - 0
      - 12,477 (59%)

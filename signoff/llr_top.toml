@@ -1,5 +1,6 @@
 include = ["signoff/llr_top.limits.toml", "signoff/llr_top.bumps.toml"]
 design = "designs/llr_top.json"
+patience = 4
 
 [vars]
 build = "build"
