@@ -65,3 +65,27 @@ The partition's views for the top were written from the tree stage
 ended; the top's figures are estimates until the views come from the
 routed database.
 
+
+Sign-off and the re-read with wires
+-----------------------------------
+
+Sign-off found setup at -208.4 ps and hold at -164.5 ps (SS) and -189.4 ps
+(FF), far from the flow's final report. The report had called
+``extract_parasitics`` and then timed the design, but that command keeps its
+result in the database, so the timer saw pin loads and no wire (a leaf of
+21 registers read 7.2 fF, against 70.6 fF at sign-off). Since commit fc6a19d
+the flow writes the extracted parasitics to a SPEF and reads it back for
+each corner, with the platform's cut resistances. Re-read so, the final
+database gives hold -164.5 ps at SS, as sign-off does, and setup -177.1 ps
+(sign-off -208.4 ps, with its own input budget reference).
+
+The worst clock pins explain most of the rest. The tree builder sizes its
+leaf regions by sink count, and where ungated registers are sparse one leaf
+net reached from x = 1 um to 118 um and from y = 59 um to 120 um. The router
+takes leaf nets like signals, and 177 um of that net ran on M3::
+
+    clknet_leaf_25_core_clk_regs  M2 21 um  M3 177 um  M4 110 um
+    u_slice1.write_slot/CLK  slew 484.8 ps (TT), arrival 160 ps after its leaf buffer
+
+Over the whole partition 29,600 um of the clock's 51,600 um were on M2 and
+M3. Leaf nets wider than 30 um are split since commit 0752e06 (run rxbuf-9).
