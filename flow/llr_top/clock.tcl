@@ -376,7 +376,7 @@ dict for {branch side} $branch_takeoff {
   set branch_root($branch) [$block findInst $name]
   set branch_delays($branch) {}
   if {[llength $group($branch)] > 1} {
-    lappend leaf_nets $name
+    lappend leaf_nets ${name}_net
   }
 }
 
@@ -402,7 +402,7 @@ set branch_delays(port) {}
 set group(port) {}
 dict set branch_takeoff port port
 move_loads $axi_sinks [add_buffer axi_root $::env(CTS_ROOT_BUFFER) $axi_net {*}[pin_centre $mux]]
-lappend leaf_nets axi_root
+lappend leaf_nets axi_root_net
 
 # leaf trees
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
