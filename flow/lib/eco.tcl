@@ -19,12 +19,19 @@ foreach inst [$block getInsts] {
 }
 
 # hold repair
-# Repair reads placement parasitics, because on extracted ones it did not
+# Repair reads global-route parasitics, because on extracted ones it did not
 # finish its first round in 20 minutes in the channel (1,477 endpoints).
 # Hold paths are short, so the two differ little on them.
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 global_route -start_incremental
-repair_hold $::env(ECO_MAX_UTILIZATION)
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+    -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+}
+unset ::env(SIGNOFF_MODE)
+read_constraints
 
 # Only the new buffers are legalized. With every cell free, legalization
 # moved the neighbours of 375 hold buffers in the channel, 9,124 nets lost
@@ -40,29 +47,22 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -allow_congestion
 
-# Every net that gained a cell or lost its route to a moved cell is routed
-# again, the rest keep their wires.
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
+# Every wire is routed again on the guides. Kept wires beside the new ones
+# left pins without access (DRT-1231) and broken guides in an earlier trial.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
 }
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
+detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 global_connect
 check_placement -verbose

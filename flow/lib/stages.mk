@@ -50,13 +50,14 @@ export CTS_HOLD_BUFFER_PERCENT := 40
 export ROUTE_ITERATIONS := 64
 
 # hold repair on the routed database
+# Repair reads global-route parasitics, which put the channel's PCS inputs
+# up to 19 ps earlier than extraction did. With a margin of 10 ps they still
+# missed hold by 9 ps at FF after the ECO (trial on run channel-12).
 export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
+export ECO_HOLD_MARGIN := 25
 
 # finish
-# The hold repair on the routed database left the channel's detailed router
-# with 308,057 violations halfway through its first round, after 9,124 nets
-# had lost their wires, so the final database is taken from routing.
-export FINISH_SOURCE := 5_2_route
+export FINISH_SOURCE := 5_3_eco
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
