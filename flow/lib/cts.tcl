@@ -130,6 +130,11 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}$::env(CTS_ARGS) -apply_ndr none
   split_wide_leaves $::env(CTS_LEAF_SPAN)
+  # The copies hang on their leaf's parent net, which then reached across
+  # the partition with up to 29 loads and lost 128 ps on one stage, so long
+  # clock nets get repeaters before the leaves are balanced.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
   attach_sram_clocks $detached
   set_propagated_clock [all_clocks]
   balance_clock_tree $::env(CTS_DELAY_BUFFER) $::env(CTS_SKEW_STEP) $::env(CTS_SKEW_TOLERANCE) \

@@ -19,6 +19,8 @@ export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_cluste
 # leaf's registers may span at most this half-perimeter in um. Wider leaves
 # are split after the tree is built.
 export CTS_LEAF_SPAN := 30
+# longest clock wire without a repeater after the split, in um
+export CTS_MAX_WIRE := 80
 # Leaves more than the tolerance ahead of the latest get delay buffers, in
 # steps a little longer than one buffer's delay so that they converge from
 # below. Both are in picoseconds of slow and fast latency added.
