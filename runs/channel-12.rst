@@ -40,3 +40,44 @@ after its first three passes).
 
 The final area is 12,477 um2 (59% of the core). Hold is still open after
 routing, as in run 11: no stage after the tree repairs it.
+
+Hold repair on the routed database
+----------------------------------
+
+The ECO stage was tried on this run's routed database, in a scratch folder
+with 4 threads (flow/lib/eco.tcl at commit 5fdc7c2, hold margin 10 ps). It
+reads the extracted parasitics back, repairs hold on global-route
+parasitics in both modes, legalizes only the new buffers, and routes every
+wire again on the kept guides. An earlier form, which kept the untouched
+wires, had left pins without access and a crashed router.
+
+::
+
+    [INFO RSZ-0046] Found 111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 124 hold buffers.
+    eco: 124 cells added, 26517 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took 48 minutes. The figures before are those of sign-off
+(see above), which the flow now reproduces.
+
+.. list-table:: extracted parasitics, 5% OCV
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+   * - routed
+     - -42.4
+     - -1,621.7
+     - -16.6 / -31.2
+   * - after the ECO
+     - -34.4
+     - -1,713.7
+     - +7.3 / -9.0
+
+The hold misses left at FF are PCS inputs (``pcs_rx_data`` into
+``rx_data``), which global-route parasitics put up to 19 ps earlier than
+extraction, so the stage's margin was raised to 25 ps. The ECO joined the
+chain (``FINISH_SOURCE`` 5_3_eco) with that margin.
