@@ -44,4 +44,35 @@ with the partitions' GDS merged in. On the flow's extraction, with the
 partitions as their views, the final top reads -64.2 ps of setup (SS,
 TNS -139.9 ps) and -246.7 ps (SS) and -269.0 ps (FF) of hold, at 150,057
 um2 (87% of the core, partitions included). Neither sign-off nor flat
-timing was run on it in this session.
+timing was run on it in the session that built it. That final report had no
+wires, as explained in run rxbuf-8's record.
+
+Flat timing and the flat clock check
+------------------------------------
+
+The project's flat checks ran on the sign-off outputs of this top and of
+runs channel-11 and rxbuf-8 (``make flat-timing check-clock-tree`` with
+``CHECK_SIGNOFF`` on those outputs, 2 threads a session). Every session
+failed. 132 drivers were only partly annotated, the H-tree's among them,
+whose nets shared their buffers' names in this netlist (fixed for the next
+top in commit 0752e06), so the top's own tree is read short here::
+
+    flat func SS setup wns   -373.3 ps  tns  -219202.2 ps  violating endpoints 2405
+    flat func SS hold  wns   -164.5 ps  tns    -7597.9 ps  violating endpoints 207
+    flat func FF hold  wns   -210.0 ps  tns  -170023.7 ps  violating endpoints 4242
+    flat shift SS hold wns   -164.5 ps  violating endpoints 62
+    flat shift FF hold wns   -185.6 ps  violating endpoints 1471
+
+    place        clock         sinks      min      max     mean   spread   (SS)
+    top          core_clk       3566    413.4    538.3    487.0    124.9
+    u_channel0   core_clk       4293    632.6    745.0    704.0    112.4
+    u_rxbuf      core_clk      12753    534.1    858.5    619.0    324.4
+    insertion core_clk 858.5 ps at u_rxbuf/u_slice1.write_slot$_SDFFE_PN0P_/CLK, limit 595 ps
+    skew core_clk 445.1 ps, limit 100 ps
+
+The worst setup paths are PCS inputs into channel 3 and ``host_rx2_ready``
+into the buffer partition's load selects. The latest clock pin is the
+buffer partition's wide leaf of run rxbuf-8, and the channel's sinks lie
+85 ps after the buffer partition's mean, because the channel's root was
+padded on an estimate that had no wires.
+
