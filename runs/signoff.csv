@@ -29,3 +29,18 @@ llr_rxbuf,setup_slack_ns,-0.20838
 llr_rxbuf,synth_cells,49398
 llr_rxbuf,timed_endpoints,58604
 llr_rxbuf,wire_length_um,836118
+llr_top,bench_channel_gbps,200.06
+llr_top,bench_nack_replay_cycles,8
+llr_top,bench_xoff_pfc_cycles,11
+llr_top,cell_area_um2,2873.83
+llr_top,core_area_um2,172540
+llr_top,die_area_um2,174376
+llr_top,excepted_endpoints,24
+llr_top,exceptions,4
+llr_top,hold_slack_ns,-0.129918
+llr_top,max_delays_ns,0.914
+llr_top,period_ns,0.914
+llr_top,setup_slack_ns,-0.277507
+llr_top,synth_cells,15718
+llr_top,timed_endpoints,27222
+llr_top,wire_length_um,534237

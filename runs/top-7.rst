@@ -76,3 +76,36 @@ buffer partition's wide leaf of run rxbuf-8, and the channel's sinks lie
 85 ps after the buffer partition's mean, because the channel's root was
 padded on an estimate that had no wires.
 
+
+Sign-off
+--------
+
+``signoff run signoff/llr_top.toml --record`` ran on this top's GDS, with
+the partitions of runs channel-11 and rxbuf-8, and took 2 h 16 min, most
+of it in DRC. LVS passed (7 of 7), and so did placement, routing, grid,
+macros, design, bench, coverage, mutants, sdc, constrained and exceptions.
+It failed::
+
+    rtl, structure, crossings, equiv, gatesim, power, ir
+        yosys: Cannot add cell `\axi_port' because a signal with the same name was already created
+    drc       M6.W.2 (max. vertical width of M6, 640 nm) 1,218; V6.S.1-2-3 (V6 spacing, 45 nm) 76,259
+    parasitics  2,268 of 25,935 loaded nets with no or partial parasitics (port_buffer_host_tx1_data[254]_net, ...)
+    slack     setup -277.5 ps (SS, pcs_rx3_data[246] into u_channel3); hold -121.1 ps (SS),
+              -78.5 ps (FF), 755 to 848 endpoints, retry counters into s_axi_rdata; output hold
+              -15.3 ps on s_axi_arvalid to s_axi_arready
+    clocks    port registers 67.2 ps from the mean (limit 45.7 ps), 107 of 1,084
+    electrical  scan enable slew 0.91 ns at the station registers; 2,158 ports that meet a
+              partition's pin with no buffer at the top
+    levels    both partitions' own sign-off failed
+
+The netlist named the H-tree's nets after their buffers, and the netlist
+reader stops on that, so seven checks did not run; the nets are renamed
+since commit 0752e06. The nets without parasitics are the scripted port
+buffers' nets, whose names kept the bus index and came out of extraction
+unescaped (fixed in commit a10289f). Both DRC rules fall in the power
+grid's M5 to M8 via stacks: their M6 landing is as tall as the 1.6 um M8
+strap, and pdngen packs the V6 cuts 34 nm apart. The scan enable was not
+repaired after this top's tree (see above). The ports on the north and
+south edges lead straight to partition pins, which stand one halo inside
+the core with no row between them and the edge, so they have no buffer at
+the top; each meets a port buffer inside its partition.
