@@ -19,14 +19,17 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $::env(PDN_ST
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch $::env(PDN_STRAP_PITCH) -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 keep one column of six cuts at 78 nm. pdngen's
+# default packed the V6 cuts 34 nm apart and landed on M6 as tall as the M8
+# strap (1.6 um), which broke V6.S.1-2-3 and M6.W.2 at sign-off (run top-7).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 # the default via arrays between M8 and M9 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 # Their supply pins are the M5 straps, joined to M8 by via stacks.
 define_pdn_grid -name partitions -macro -cells {llr_channel llr_rxbuf} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
 check_power_grid -net VDD
