@@ -279,8 +279,8 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 40 min from placement
    * - top-7
      - ``llr_top``
-     - GDS, on partition views; no sign-off yet
-     - -64.2 in the flow's report without wires (-299.2 at global routing, -707.5 before repair)
+     - GDS, on partition views; sign-off recorded (fails), flat checks run
+     - -277.5 sign-off, -373.3 flat (-64.2 in the flow's report without wires, -299.2 at global routing)
      - -139.9
      - -246.7 (SS), -269.0 (FF) in the flow's report without wires
      - 0
@@ -297,6 +297,36 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 12,477 (59%)
      - 6 at low priority, 2 h from synthesis to GDS
+   * - channel-13
+     - ``llr_channel``
+     - GDS after the hold ECO; sign-off recorded
+     - -45.1 sign-off (-49.9 routed, -27.9 at global routing)
+     - -1,391 sign-off
+     - met at sign-off (+36.9 SS, +9.2 FF in the flow's final report; -33.4 FF before the ECO)
+     - 0
+     - 0 in the router; sign-off routing and DRC fail (ECO routing without minimum-area patches)
+     - 12,600 (60%), 28,045 cells
+     - 6, 2 h 20 min from the tree to GDS
+   * - rxbuf-9
+     - ``llr_rxbuf``
+     - global routing, stopped
+     - -26.9 after the tree; -580.7 at global routing before repair
+     - -2,590.5 after the tree
+     - +15.9 (SS), +7.6 (FF) after the tree
+     - 0
+     - not routed
+     - not reported
+     - 6, 1 h 50 min from the floorplan
+   * - top-8
+     - ``llr_top``
+     - tree stage, failed (see record)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reported
+     - 6, 1 h 40 min
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
