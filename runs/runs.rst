@@ -327,6 +327,26 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, 1 h 40 min
+   * - rxbuf-10
+     - ``llr_rxbuf``
+     - detailed routing, running at the time of writing
+     - -132.5 at global routing, repaired (-25.2 after the tree)
+     - -84,584 at global routing
+     - -150.2 (SS), -140.4 (FF) at global routing
+     - 0
+     - not finished
+     - not reported
+     - 6 at low priority, 2 h 10 min from placement to global routing
+   * - top-9
+     - ``llr_top``
+     - tree stage, running at the time of writing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reported
+     - 6
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -15,10 +15,16 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 The design is **not signed off**. This is the first pass through the whole
 flow. Both partitions and the top have been taken from RTL to GDS with
-scan, their clock trees and detailed routing, and both partitions have been
-run through `signoff`; the top's sign-off and flat timing have not been run. The
-figures below say which run gave them, and every target without a figure is
-open.
+scan, their clock trees and detailed routing, and every level has been run
+through `signoff` in both modes at SS, TT and FF. Flat timing and the flat
+insertion and skew check have been run once, on the top of run top-7 and
+the partitions it was built on. The figures below say which run gave them,
+and every target without a figure is open.
+
+Until commit fc6a19d the flow's own final timing had no wire parasitics,
+because `extract_parasitics` keeps its result in the database; figures
+from those reports are marked as such in `runs/`, and the routed figures
+below come from sign-off.
 
 ## Targets and results
 
@@ -31,28 +37,29 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -42.4 ps, 97 endpoints, SRAM write data (outputs -34.2 ps, 60 endpoints) | sign-off of channel-12 (flow f4e8892), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | not met: -31.2 ps (FF), 56 endpoints, scan inputs; -16.6 ps (SS), 2 endpoints | sign-off of channel-12 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -45.1 ps, 127 endpoints, SRAM write data (outputs -47.2 ps, 65 endpoints) | sign-off of channel-13 (flow 5fdc7c2), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF after the hold ECO on the routed database, whose routing then failed sign-off's routing, DRC and LVS checks; -31.2 ps (FF) without the ECO | sign-offs of channel-13 and channel-12 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
-| setup and hold, `llr_top` | slack 0 or more | not met in the flow's final report (partitions as views): setup -64.2 ps, hold -246.7 ps (SS) and -269.0 ps (FF); routed without violations, GDS written, sign-off not run | top-7 |
+| setup and hold, `llr_top` | slack 0 or more | not met: setup -277.5 ps (SS, PCS inputs into channel 3), hold -121.1 ps (SS) and -78.5 ps (FF), retry counters into `s_axi_rdata`, partitions as views | sign-off of top-7, recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -373.3 ps (SS), hold -164.5 ps (SS) and -210.0 ps (FF); 132 drivers only partly annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met on the partitions alone: the buffer partition's sinks lie 382.5 to 507.8 ps from its clock pin and the channel's are padded to the same mean, with about 287 ps of H-tree ahead of them; flat figure not run | rxbuf-8 and channel-12 tree stages |
-| skew | 100 ps or less | not measured flat. The channel's root is padded to the buffer partition's mean sink latency, 477.4 ps at SS by the tree stage's estimate (run channel-12; run channel-11 came out 77 ps late), but the buffer partition's routed tree puts port registers up to 256 ps from its mean | channel-12 and rxbuf-8 |
-| hold buffers | 10% of cell area or less | 9.25% in the channel (4,575 buffers); not met in the buffer partition, 12.24% (18,926 buffers); top not measured | `checks/layout_shares.tcl` on channel-12 and rxbuf-8 |
-| SLVT | 28% of cells or less | 4.35% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-12 and rxbuf-8 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 858.5 ps (SS) at a wide leaf of the buffer partition, 658.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
+| skew | 100 ps or less | not met: 445.1 ps (SS); the buffer partition's sinks spread over 324 ps, and the channels' mean lies 85 ps after the buffer partition's | same run |
+| hold buffers | 10% of cell area or less | not met: 12.38% in the channel of channel-13 (2,435 of its 6,490 buffers from the ECO; 9.25% in channel-12 without it), 12.24% in the buffer partition (18,926 buffers); top not measured | `checks/layout_shares.tcl` on channel-13, channel-12 and rxbuf-8 |
+| SLVT | 28% of cells or less | 4.27% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-13 and rxbuf-8 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
 | power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-12 |
-| DRC and LVS | clean | clean in both partitions (LVS traces metal to the cells' pins, the kit has no LVS deck); the buffer partition's router left one M4 short, which sign-off's routing check counts | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
+| DRC and LVS | clean | clean in the channel without the ECO (channel-12) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel after the ECO fails both (channel-13, minimum-area patches missing); the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, rxbuf-8 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final database of channel-12 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6) | `tests/scan/run.sh` on channel-12 and rxbuf-8 |
+| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6); not run on the top's final database | `tests/scan/run.sh` on channel-13, channel-12 and rxbuf-8 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The channel's GDS was signed off twice with `--record`. Run channel-11
+The channel's GDS has been signed off three times with `--record`. Run channel-11
 passed 23 checks and failed structure, because the scripted port buffer of
 `scan_en` left the port's name on its inner net. Run channel-12, built
 from synthesis with the flow at commit f4e8892, which fixes that, passed
@@ -60,13 +67,26 @@ the same 23 checks and structure too, apart from the stale pending row of
 that fault, which was then removed. Its slack, clocks and electrical stand
 in `signoff/pending` with their figures. Its verdict was SIGNOFF FAIL on
 that stale row alone; with the row gone every remaining miss is pending,
-which would make it SIGNOFF OPEN, not a pass, but the run was not repeated. The figures in
-`runs/signoff.csv` are those of run channel-12.
+which would make it SIGNOFF OPEN, not a pass, but the run was not repeated.
+Run channel-13 added split clock leaves and the hold ECO on the routed
+database. Hold then passed at every corner, but the ECO's routing lost its
+minimum-area patches, so routing, DRC and LVS failed. The flow therefore
+takes its final database from routing again (commit e7cbaf8, see
+`flow/lib/stages.mk`), and the ECO stays outside the chain. The channel's
+figures in `runs/signoff.csv` are those of run channel-13.
 
 The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
 too. It passed 21 checks and failed structure (the same port buffer fault),
 routing (one short), IR drop (1.0036% against 1.0%), slack, clocks and
 electrical, all of which stand in `signoff/pending` with their figures.
+
+The top of run top-7 was signed off with `--record`. LVS and 15 other
+checks passed. Seven checks (rtl, structure, crossings, equiv, gatesim,
+power, ir) could not read its netlist, which named the H-tree's nets after
+their buffers, and the nets of its scripted port buffers came out of
+extraction without parasitics; both are fixed in the flow but the top has
+not been rebuilt through sign-off since. DRC, slack, clocks, electrical and
+levels failed, and every miss stands in `signoff/pending`.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -131,39 +151,37 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The channel misses setup on SRAM write data (-42.4 ps), on outputs
-  (-34.2 ps) and hold on 56 scan inputs (-31.2 ps at FF), 86 clock pins
-  behind the cloned gates exceed the clock slew bar, and 17 gate enables
-  the slew bar (sign-off of channel-12). The stages after the tree repair
-  setup only, and the hold repair on the routed database (eco stage) stops
-  in the detailed router with broken guides, so hold misses that routing
-  adds stay.
+- Hold after routing. The ECO stage (`flow/lib/eco.tcl`) repairs hold on
+  the routed database and met hold at every corner in the channel (run
+  channel-13), but its detailed routing, run after incremental global
+  routing, leaves minimum-area patches out (1,204 against 38,154) and fails
+  sign-off's routing, DRC and LVS checks; keeping the untouched wires
+  crashed the router. It stays outside the chain, so every level's final
+  database misses the hold that routing adds.
+- The channel misses setup on SRAM write data (-45.1 ps) and on outputs
+  (-47.2 ps), 67 clock pins exceed the 60 ps clock slew bar (156.7 ps at
+  TT, below split leaves without repeaters), and 14 gate enables the slew
+  bar (sign-off of channel-13).
 - The buffer partition of run rxbuf-8 was placed before the port buffer
-  fix: its netlist drives the input `scan_en` from its buffer, which fails
-  sign-off's structure check and the shift simulation's compile. A rebuild
-  from the committed flow has the fix, as run channel-12 shows for the
-  channel.
-- The top was built on the views of run channel-11, not channel-12.
-- The buffer partition misses setup from `host_rx*_ready` to the 256 load
-  selects of each slice's host receive register, and hold on its inputs,
-  whose registers are clocked later than the mean arrival that the input
-  budget counts from (run rxbuf-8).
-- The partitions' trees are slower than the plan's 270 ps from tap to sink
-  (the buffer partition's mean 477 ps, the channel's own about 370 ps), so
-  the block misses insertion (595 ps) whatever the H-tree does. The
-  channel's root padding aimed at 536 ps and overshot the buffer
-  partition's mean by 77 ps (run channel-11); the next channel run aims at
-  477 ps.
-- The top (run top-7) is routed without violations and has a GDS, but it
-  has not been through `signoff`, and flat timing, the flat insertion and
-  skew check and the hand-off views of the whole block have not been run.
-  Its hold misses (-269 ps at FF in the flow's report) and the PCS
-  inputs' setup come from the channel of run channel-11, which is clocked
-  late, and from hold buffers legalized far from their nets.
-- The flow at the head of the repository (channel padded to 477 ps, SRAM
-  leaves balanced 60 ps ahead, scan enable repaired after the gate clones)
-  has been run on the channel through global routing (run channel-12,
-  setup -9.2 ps, no overflow), not yet to sign-off.
+  fix, and its wide clock leaves (up to 130 um, routed on M2 and M3) put
+  registers 256 ps from the mean with 485 ps of clock slew. Run rxbuf-10,
+  with leaves of at most 30 um and repeaters on long clock nets, read
+  setup -132.5 ps and hold -150.2 ps (SS) and -140.4 ps (FF) at global
+  routing, against -207.1, -166.5 and -202.4 ps in run rxbuf-8; it was
+  still routing when this README was written. Its tree stage needed
+  22,089 hold buffers, so the hold buffer share stays over 10%.
+- The top's north and south ports lead straight to partition pins, with
+  no row between the partitions and the core edge, so 2,158 ports have no
+  buffer at the top (each meets a port buffer inside its partition). A
+  strip of rows along both edges is the fix; it changes the outline.
+- The top's next build (run top-9, started from its power grid with the
+  via stacks fixed) was in its tree stage when this README was written. It
+  has the renamed H-tree nets, port buffer names without brackets and the
+  channel's views with wires (run channel-12).
+- Insertion delay and skew cannot meet 595 ps and 100 ps with the present
+  plan: flat, the sinks lie 534 to 858 ps from the clock pin at SS, of
+  which about 287 ps is H-tree (flat check of run top-7: insertion
+  858.5 ps, skew 445.1 ps). Design review F2 names per-slice taps as the plan change.
 - Pin to tap is 287 ps at the slow corner against the plan's 270 ps, with
   658 um of wire where the plan assumed 575 um.
 - At the top, the scan outputs of channels 2 and 3 run about 400 um to the
