@@ -29,7 +29,7 @@ report_stage 5_1_groute_unrepaired
 # repair on global-route parasitics
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$::env(GROUTE_LEGALIZE_ARGS)
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 # that routing leaves are repaired on the routed database.
 repair_timing -setup -setup_margin 0 -max_utilization $::env(GROUTE_MAX_UTILIZATION) -repair_tns 100
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$::env(GROUTE_LEGALIZE_ARGS)
 file delete -force [report_file 5_1_groute_congestion_repaired.rpt]
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file [report_file 5_1_groute_congestion_repaired.rpt]

@@ -48,6 +48,9 @@ export CTS_SCAN_WINDOW := 10
 # the port inputs and for any chains stitched by location alone
 export CTS_HOLD_BUFFER_PERCENT := 40
 
+# options of the legalizations during repair at global routing
+export GROUTE_LEGALIZE_ARGS :=
+
 # detailed routing
 export ROUTE_ITERATIONS := 64
 

@@ -84,4 +84,7 @@ export CTS_PARTITION_LATENCY := 260
 # anywhere in the core: with up to 150 um across and 30 um up, 3 of them
 # found no legal site (run top-7).
 export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
+# A repair buffer on such a net found no site within 27 um at global
+# routing (run top-9).
+export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
