@@ -339,10 +339,10 @@ the channel gave the same figures on 1 and 6 threads.
      - 6 at low priority, 2 h 10 min from placement to global routing
    * - top-9
      - ``llr_top``
-     - tree stage, running at the time of writing
-     - not reached
-     - not reached
-     - not reached
+     - global routing (restarted after a legalization stop), running at the time of writing
+     - -345.9 after the tree
+     - -47,231.4 after the tree
+     - +20.2 (SS), +20.1 (FF) after the tree
      - not reached
      - not routed
      - not reported
