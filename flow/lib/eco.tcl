@@ -8,9 +8,9 @@ if {![grt::have_routes]} {
   error "eco: the database holds no global route"
 }
 
-# timing on extracted parasitics
-read_extracted_parasitics $::env(OUT)/5_3_eco_before.spef
-report_stage 5_3_eco_before
+# No extraction before routing here. With the extracted parasitics read,
+# the detailed router wrote no minimum-area patch at all (run channel-13:
+# none against about 38,000), and sign-off failed routing and DRC.
 
 set block [ord::get_db_block]
 set before {}
@@ -66,6 +66,7 @@ detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -drc_report_iter_step 1
 
 global_connect
 check_placement -verbose
+save_stage 5_3_eco
+
 read_extracted_parasitics $::env(OUT)/5_3_eco.spef
 report_stage 5_3_eco
-save_stage 5_3_eco

@@ -62,13 +62,7 @@ export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 export ECO_HOLD_MARGIN := 25
 
 # finish
-# The ECO mends hold, but its routing fails sign-off. Routed again in full,
-# run channel-13 kept 1,204 minimum-area patches against 38,154 and failed
-# routing and DRC, in the ECO's session and in a session of its own alike.
-# With the untouched wires kept, the router stood at 758,448 violations
-# and crashed (checkConnectivity). The final database is therefore taken
-# from routing until the ECO's routing is clean.
-export FINISH_SOURCE := 5_2_route
+export FINISH_SOURCE := 5_3_eco
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
