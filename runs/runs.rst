@@ -307,6 +307,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 in the router; sign-off routing and DRC fail (ECO routing without minimum-area patches)
      - 12,600 (60%), 28,045 cells
      - 6, 2 h 20 min from the tree to GDS
+   * - channel-14
+     - ``llr_channel``
+     - GDS after the hold ECO of run 13's routed database, without extraction before routing; sign-off OPEN, recorded
+     - -57.2 sign-off
+     - -2,076 sign-off
+     - met at sign-off in both modes at SS, TT and FF
+     - 0
+     - 0; sign-off routing, DRC and LVS pass
+     - 12,600 (60%), 28,045 cells
+     - 6, 45 min for the ECO and GDS
    * - rxbuf-9
      - ``llr_rxbuf``
      - global routing, stopped
