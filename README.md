@@ -37,8 +37,8 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -45.1 ps, 127 endpoints, SRAM write data (outputs -47.2 ps, 65 endpoints) | sign-off of channel-13 (flow 5fdc7c2), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF after the hold ECO on the routed database, whose routing then failed sign-off's routing, DRC and LVS checks; -31.2 ps (FF) without the ECO | sign-offs of channel-13 and channel-12 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -57.2 ps, 154 endpoints, SRAM write data (outputs -41.5 ps, 60 endpoints); SIGNOFF OPEN with 24 checks passed | sign-off of channel-14 (ECO of 1c9e324), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF after the hold ECO on the routed database, with routing, DRC and LVS clean; -31.2 ps (FF) without the ECO | sign-offs of channel-14 and channel-12 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
 | setup and hold, `llr_top` | slack 0 or more | not met: setup -277.5 ps (SS, PCS inputs into channel 3), hold -121.1 ps (SS) and -78.5 ps (FF), retry counters into `s_axi_rdata`, partitions as views | sign-off of top-7, recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -373.3 ps (SS), hold -164.5 ps (SS) and -210.0 ps (FF); 132 drivers only partly annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
@@ -46,20 +46,20 @@ are estimates. Runs are described in `runs/`.
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 858.5 ps (SS) at a wide leaf of the buffer partition, 658.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
 | skew | 100 ps or less | not met: 445.1 ps (SS); the buffer partition's sinks spread over 324 ps, and the channels' mean lies 85 ps after the buffer partition's | same run |
-| hold buffers | 10% of cell area or less | not met: 12.38% in the channel of channel-13 (2,435 of its 6,490 buffers from the ECO; 9.25% in channel-12 without it), 12.24% in the buffer partition (18,926 buffers); top not measured | `checks/layout_shares.tcl` on channel-13, channel-12 and rxbuf-8 |
-| SLVT | 28% of cells or less | 4.27% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-13 and rxbuf-8 |
+| hold buffers | 10% of cell area or less | not met: 12.38% in the channel of channel-13 and channel-14 (2,435 of its 6,490 buffers from the ECO; 9.25% in channel-12 without it), 12.24% in the buffer partition (18,926 buffers); top not measured | `checks/layout_shares.tcl` on channel-13, channel-12 and rxbuf-8 |
+| SLVT | 28% of cells or less | 4.27% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-14 and rxbuf-8 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
 | power (sustained workload, TT) | none | 63.1 mW a channel | sign-off of channel-12 |
-| DRC and LVS | clean | clean in the channel without the ECO (channel-12) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel after the ECO fails both (channel-13, minimum-area patches missing); the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, rxbuf-8 and top-7 |
+| DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 with it) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, channel-14, rxbuf-8 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6); not run on the top's final database | `tests/scan/run.sh` on channel-13, channel-12 and rxbuf-8 |
+| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6); not run on the top's final database; channel-14 passes too | `tests/scan/run.sh` on channel-14, channel-13, channel-12 and rxbuf-8 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The channel's GDS has been signed off three times with `--record`. Run channel-11
+The channel's GDS has been signed off four times with `--record`. Run channel-11
 passed 23 checks and failed structure, because the scripted port buffer of
 `scan_en` left the port's name on its inner net. Run channel-12, built
 from synthesis with the flow at commit f4e8892, which fixes that, passed
@@ -70,10 +70,12 @@ that stale row alone; with the row gone every remaining miss is pending,
 which would make it SIGNOFF OPEN, not a pass, but the run was not repeated.
 Run channel-13 added split clock leaves and the hold ECO on the routed
 database. Hold then passed at every corner, but the ECO's routing lost its
-minimum-area patches, so routing, DRC and LVS failed. The flow therefore
-takes its final database from routing again (commit e7cbaf8, see
-`flow/lib/stages.mk`), and the ECO stays outside the chain. The channel's
-figures in `runs/signoff.csv` are those of run channel-13.
+minimum-area patches, so routing, DRC and LVS failed. The cause was the
+extracted parasitics read into the ECO's session before routing. Without
+them (commit 1c9e324), the same routed database gave run channel-14, whose
+sign-off is SIGNOFF OPEN: 24 checks pass, and slack (setup only), clocks
+and electrical stand in `signoff/pending`. The channel's figures in
+`runs/signoff.csv` are those of run channel-14.
 
 The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
 too. It passed 21 checks and failed structure (the same port buffer fault),
@@ -151,17 +153,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Hold after routing. The ECO stage (`flow/lib/eco.tcl`) repairs hold on
-  the routed database and met hold at every corner in the channel (run
-  channel-13), but its detailed routing, run after incremental global
-  routing, leaves minimum-area patches out (1,204 against 38,154) and fails
-  sign-off's routing, DRC and LVS checks; keeping the untouched wires
-  crashed the router. It stays outside the chain, so every level's final
-  database misses the hold that routing adds.
-- The channel misses setup on SRAM write data (-45.1 ps) and on outputs
-  (-47.2 ps), 67 clock pins exceed the 60 ps clock slew bar (156.7 ps at
-  TT, below split leaves without repeaters), and 14 gate enables the slew
-  bar (sign-off of channel-13).
+- Hold after routing is repaired by the ECO stage (`flow/lib/eco.tcl`),
+  which routes every wire again on the kept guides (36 minutes in the
+  channel). It has been signed off on the channel only (run channel-14).
+  Its 25 ps margin on global-route parasitics takes the channel's hold
+  buffers to 12.38% of the cell area, over the 10% target.
+- The channel misses setup on SRAM write data (-57.2 ps) and on outputs
+  (-41.5 ps), 67 clock pins exceed the 60 ps clock slew bar (156.6 ps at
+  TT, below split leaves without repeaters), and 11 gate enables the slew
+  bar (sign-off of channel-14). Its tree predates the repeaters of commit
+  9a36657.
 - The buffer partition of run rxbuf-8 was placed before the port buffer
   fix, and its wide clock leaves (up to 130 um, routed on M2 and M3) put
   registers 256 ps from the mean with 485 ps of clock slew. Run rxbuf-10,
@@ -175,7 +176,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   buffer at the top (each meets a port buffer inside its partition). A
   strip of rows along both edges is the fix; it changes the outline.
 - The top's next build (run top-9, started from its power grid with the
-  via stacks fixed) was in its tree stage when this README was written. It
+  via stacks fixed) was in global routing when this README was written,
+  without the ECO. Run rxbuf-10 was in its ECO stage. It
   has the renamed H-tree nets, port buffer names without brackets and the
   channel's views with wires (run channel-12).
 - Insertion delay and skew cannot meet 595 ps and 100 ps with the present
