@@ -44,10 +44,10 @@ and setup misses by 45.1 ps (127 endpoints, write data into the replay
 SRAMs) and 47.2 ps on outputs. But routing (11,000 rule hits, mostly M2
 minimum area and corner spacing), DRC (10,272 V1 enclosure by M2, 904 M3
 corner spacing and others) and LVS (four M2 shapes of the database missing
-from the GDS) fail. The routed database before the ECO carried 38,154 patch
-rectangles in its DEF, this one 1,204: the router that ran in the ECO's
-session, after incremental global routing, did not patch minimum area. A
-trial with the detailed routing in a session of its own followed.
+from the GDS) fail. The routed database before the ECO carried about 38,000
+minimum-area patches in its DEF, this one none. The cause was the
+extracted parasitics read into the ECO's session before routing; run
+channel-14 records the trials and the fix.
 
 Clock slew still exceeds 60 ps on 67 of 4,286 clock pins (156.7 ps at TT),
 because the split leaves hang on their parents' nets (repeaters came with
