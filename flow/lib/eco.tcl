@@ -27,6 +27,13 @@ global_route -start_incremental
 foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
   read_constraints
+  # a divided clock's latency mixes the corners in one session, so its
+  # hold is left to sign-off, which times one corner at a time
+  set untimed [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)]
+  if {[llength $untimed]} {
+    set_false_path -hold -from $untimed
+    set_false_path -hold -to $untimed
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
     -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 }

@@ -60,6 +60,7 @@ export ROUTE_ITERATIONS := 64
 # missed hold by 9 ps at FF after the ECO (trial on run channel-12).
 export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 export ECO_HOLD_MARGIN := 25
+export ECO_HOLD_UNTIMED_CLOCKS :=
 
 # finish
 export FINISH_SOURCE := 5_3_eco

@@ -24,21 +24,37 @@ if {abs(3 * $channel_pitch + $channel_width - $rxbuf_width) > 0.01} {
 # The channels stand in channel order along the south edge, east of the west
 # strip. The buffer partition stands over them, past the station channel.
 set margin $::env(FLOOR_EDGE_MARGIN)
-set west [snap [expr {$::env(FLOOR_WEST_STRIP) + $::env(FLOOR_PARTITION_GAP)}] 0.432]
-set station_y [expr {$margin + $channel_height}]
-set rxbuf_y [expr {floor(($station_y + $::env(FLOOR_STATION_CHANNEL)) / 2.16) * 2.16}]
 set core_margin $::env(FLOOR_CORE_MARGIN)
+set halo $::env(FLOOR_BLOCK_HALO)
+set west [snap [expr {$::env(FLOOR_WEST_STRIP) + $::env(FLOOR_PARTITION_GAP)}] 0.432]
+set south [expr {$core_margin + $::env(FLOOR_PORT_STRIP) + $halo}]
+set station_y [expr {$south + $channel_height}]
+set rxbuf_y [expr {floor(($station_y + $::env(FLOOR_STATION_CHANNEL)) / 2.16) * 2.16}]
 set die_width [expr {2 * $core_margin + ceil(($west + $rxbuf_width + $margin - 2 * $core_margin) / 0.054) * 0.054}]
-set die_height [expr {$rxbuf_y + $rxbuf_height + $margin}]
+
+# port strips
+# The north and south strips hold the port buffers of the pins over the
+# partitions. Their M5 straps reach the supply only where an M8 strap
+# crosses, so the north strip grows until it holds a whole M8 strap.
+set strip_bottom [expr {$rxbuf_y + $rxbuf_height + $halo}]
+lassign $::env(FLOOR_M8_STRAPS) strap_pitch strap_offset strap_width
+set strap_offset [expr {$core_margin + $strap_offset}]
+set strap [expr {$strap_offset + ceil(($strip_bottom - $strap_offset) / $strap_pitch) * $strap_pitch}]
+set core_top [expr {max($strip_bottom + $::env(FLOOR_PORT_STRIP), $strap + $strap_width + 0.27)}]
+set core_top [expr {$core_margin + ceil(($core_top - $core_margin) / 0.54) * 0.54}]
+set die_height [expr {$core_top + $core_margin}]
+if {$strap_offset + $strap_width > $core_margin + $::env(FLOOR_PORT_STRIP)} {
+  error "floorplan: the first M8 strap at [format %.3f $strap_offset] um misses the south port strip"
+}
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(TRACKS_TCL)
-puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, station channel [format %.2f [expr {$rxbuf_y - $station_y}]] um"
+puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, station channel [format %.2f [expr {$rxbuf_y - $station_y}]] um, port strips [format %.2f [expr {$south - $core_margin - $halo}]] and [format %.2f [expr {$core_top - $strip_bottom}]] um"
 
 foreach channel {0 1 2 3} {
   set inst [lindex $channels $channel]
-  place_macro -macro_name [$inst getName] -location [list [expr {$west + $channel * $channel_pitch}] $margin] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$west + $channel * $channel_pitch}] $south] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 place_macro -macro_name [$rxbuf getName] -location [list $west $rxbuf_y] -orientation R0 -exact

@@ -15,7 +15,7 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $::env(PDN_STRAP_PITCH) -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing 3.8 -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_M8_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch $::env(PDN_STRAP_PITCH) -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -21,11 +21,15 @@ export FLOOR_BLOCK_VIEWS := $(MACRO_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 export FLOOR_WEST_STRIP := 25
 export FLOOR_PARTITION_GAP := 11.772
 export FLOOR_STATION_CHANNEL := 12
-# The partitions stand one halo inside the core, so that no row is left
-# between them and the core edge, where no M5 strap can reach its rails.
+# The partitions stand one halo inside the core on the east. On the north
+# and south a strip of rows lies between them and the core edge for the
+# port buffers, which had no legal site there in run top-7 and left 2,158
+# ports unbuffered. The north strip must hold an M8 strap of the grid.
 export FLOOR_EDGE_MARGIN := 2.16
 export FLOOR_CORE_MARGIN := 1.08
 export FLOOR_BLOCK_HALO := 1.08
+export FLOOR_PORT_STRIP := 3.24
+export FLOOR_M8_STRAPS = $(PDN_STRAP_PITCH) $(PDN_M8_OFFSET) $(PDN_M8_WIDTH)
 export FLOOR_CONTROL_SHARE := 18
 export FLOOR_TAP_DISTANCE := 25
 export FLOOR_PIN_VERTICAL := M7
@@ -34,6 +38,8 @@ export FLOOR_PIN_LENGTH := 0.256
 
 # power grid
 export PDN_STRAP_PITCH := 10.8
+export PDN_M8_OFFSET := 1.0
+export PDN_M8_WIDTH := 1.6
 
 # placement
 export PLACE_VT := RVT LVT SLVT
@@ -41,7 +47,7 @@ export PLACE_VT := RVT LVT SLVT
 # away from them.
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export PLACE_PORT_BUFFER := BUFx2_ASAP7_75t_R
-export PLACE_PORT_BUFFERS := logic
+export PLACE_PORT_BUFFERS := all
 # The station channel is 10.8 um high, and with scan flops the stations
 # filled it so that one flop found no legal site at a target density of 0.60.
 export PLACE_DENSITY := 0.50
@@ -87,4 +93,7 @@ export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
 # A repair buffer on such a net found no site within 27 um at global
 # routing (run top-9).
 export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
+# The tree stage leaves the AXI domain's hold to sign-off (see clock.tcl),
+# and so does the ECO.
+export ECO_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
