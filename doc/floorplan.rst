@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a rectangle of 510.9 by 341.3 um (3:2). The four channel
+The block is a rectangle of 510.9 by 351.0 um (about 3:2). The four channel
 partitions stand along the south edge in channel order, west to east, each
 under the PCS pins of its channel. The buffer partition spans all four
 channels above a station channel, and each of its slices stands over its own
@@ -18,15 +18,21 @@ the AXI pins. The core clock enters at the south-west corner.
    * - west strip
      - 0, 0
      - 25 wide, full height
+   * - south port strip
+     - 1.080, 1.080
+     - core width x 3.24
    * - ``u_channel0`` to ``u_channel3``
-     - 36.720 + 120.960 c, 2.160
+     - 36.720 + 120.960 c, 5.400
      - 109.188 x 198.720 each
    * - station channel
-     - 36.720, 200.880
-     - 472.068 x 10.8
+     - 36.720, 204.120
+     - 472.068 x 11.88
    * - ``u_rxbuf``
-     - 36.720, 211.680
+     - 36.720, 216.000
      - 472.068 x 127.440
+   * - north port strip
+     - 1.080, 344.520
+     - core width x 5.40
 
 Partition outlines
 ------------------
@@ -78,14 +84,18 @@ from its area. With a channel core of width w, the block is
 
 wide and
 
-    H = 2.16 + 21,136 / w + 2.16 + 10.8 + 58,549 / (4 w + 41.8) + 2.16 + 2.16
+    H = 5.40 + 21,136 / w + 2.16 + 11.88 + 58,549 / (4 w + 41.8) + 2.16 + 7.56
 
-high, before the heights are rounded to the 2.16 um grid. The top keeps
-2.16 um between its die edge and the partitions, its core margin of 1.08 um
-and one partition halo, so that no row is left between a partition and the
-core edge, where no M5 strap could reach it. A channel core of 107.028 um
-gives W = 510.9 um and H = 341.3 um, a ratio of 1.50. A narrower
-channel grows taller and pushes the ratio down (100 um gives 1.33), and a
+high, before the heights are rounded to the 2.16 um grid.
+On the east the top keeps 2.16 um between its die edge and the partitions, its core margin of 1.08 um
+and one partition halo. On the north and south a strip of rows lies between
+the partition halos and the core edge, so that every north and south port
+gets its buffer at the top beside its pin. The south strip is 3.24 um high
+and holds the first M8 strap of the grid. The north strip is at least
+3.24 um high and grows until it holds a whole M8 strap too (5.40 um),
+because the strips' M5 straps reach the supply only where an M8 strap
+crosses them. A channel core of 107.028 um gives W = 510.9 um and
+H = 351.0 um, a ratio of 1.46. A narrower channel grows taller and pushes the ratio down (100 um gives 1.33), and a
 wider one leaves no room between its two macro rows.
 
 Channel partition

@@ -339,7 +339,7 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 1 h 40 min
    * - rxbuf-10
      - ``llr_rxbuf``
-     - detailed routing, running at the time of writing
+     - detailed routing; lost with its machine before the ECO ended
      - -132.5 at global routing, repaired (-25.2 after the tree)
      - -84,584 at global routing
      - -150.2 (SS), -140.4 (FF) at global routing
@@ -349,7 +349,7 @@ the channel gave the same figures on 1 and 6 threads.
      - 6 at low priority, 2 h 10 min from placement to global routing
    * - top-9
      - ``llr_top``
-     - global routing (restarted after a legalization stop), running at the time of writing
+     - global routing (restarted after a legalization stop); lost with its machine before it ended
      - -345.9 after the tree
      - -47,231.4 after the tree
      - +20.2 (SS), +20.1 (FF) after the tree
@@ -357,6 +357,36 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6
+   * - channel-15
+     - ``llr_channel``
+     - GDS from synthesis with split leaves and the hold ECO; sign-off OPEN, recorded
+     - -57.3 sign-off (-29.8 inside, -1.0 at global routing)
+     - not read at sign-off
+     - +9.6 at sign-off, worst of both modes at SS, TT and FF
+     - 0
+     - 0 in routing, 3 after the ECO's routing; sign-off routing and DRC pass
+     - 3,820 um2 of cells, 28,103 cells
+     - 6, 36 min from synthesis to GDS
+   * - rxbuf-11
+     - ``llr_rxbuf``
+     - ECO stopped on congestion (``GRT-0232``) after 11,103 hold misses
+     - -132.5 at global routing, repaired (-25.2 after the tree)
+     - -84,584 at global routing
+     - -150.2 (SS), -140.4 (FF) at global routing
+     - 0
+     - routed; no final database
+     - not reported
+     - 6, 1 h 20 min from synthesis to detailed routing
+   * - top-10
+     - ``llr_top``
+     - tree stage, stopped on the hold buffer bound (``RSZ-0060``)
+     - -148.2 placed, -324.2 after the tree's setup repair
+     - -40,175 after the tree's setup repair
+     - -81.1 (FF) placed; 2,137 endpoints up to -192.0 before hold repair
+     - not reached
+     - not routed
+     - not reported
+     - 6, 35 min from the floorplan
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -2,18 +2,18 @@ name,figure,value
 llr_channel,bench_channel_gbps,200.06
 llr_channel,bench_nack_replay_cycles,8
 llr_channel,bench_xoff_pfc_cycles,11
-llr_channel,cell_area_um2,3822.07
+llr_channel,cell_area_um2,3820.32
 llr_channel,core_area_um2,21037.4
 llr_channel,die_area_um2,21697.8
 llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
-llr_channel,hold_slack_ns,0.0104
+llr_channel,hold_slack_ns,0.009648
 llr_channel,period_ns,0.914
-llr_channel,power_mw,65.1232
-llr_channel,setup_slack_ns,-0.057249
+llr_channel,power_mw,64.332
+llr_channel,setup_slack_ns,-0.057254
 llr_channel,synth_cells,16739
 llr_channel,timed_endpoints,20166
-llr_channel,wire_length_um,298144
+llr_channel,wire_length_um,295141
 llr_rxbuf,bench_channel_gbps,200.06
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
