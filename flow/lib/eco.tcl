@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
 # finish its first round in 20 minutes in the channel (1,477 endpoints).
 # Hold paths are short, so the two differ little on them.
 estimate_parasitics -global_routing
-global_route -start_incremental
 foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
   read_constraints
@@ -39,6 +38,11 @@ foreach mode {func shift} {
 }
 unset ::env(SIGNOFF_MODE)
 read_constraints
+
+# The incremental routing starts after repair, as in the stock flow. Started
+# before it, the buffer partition's ECO stopped on congestion (GRT-0232, run
+# rxbuf-11).
+global_route -start_incremental
 
 # Only the new buffers are legalized. With every cell free, legalization
 # moved the neighbours of 375 hold buffers in the channel, 9,124 nets lost
