@@ -224,8 +224,8 @@ Channels between partitions
 
 The gap between channel partitions is 11.772 um, so that the channel pitch of
 120.960 um is a multiple of 0.432 um (both the site and the M5 pitch) and every
-channel's pins fall on the same tracks. The station channel is 10.8 um, the
-rounding of the buffer partition to the 2.16 um grid. Both stay within the
+channel's pins fall on the same tracks. The station channel is 11.88 um, 12 um
+rounded down so that the buffer partition stands on the 2.16 um grid. Both stay within the
 specification's 12 um. The west strip is 25 um, and channel 0 starts 11.72 um
 east of it.
 

@@ -48,7 +48,7 @@ export PLACE_VT := RVT LVT SLVT
 export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export PLACE_PORT_BUFFER := BUFx2_ASAP7_75t_R
 export PLACE_PORT_BUFFERS := all
-# The station channel is 10.8 um high, and with scan flops the stations
+# The station channel is under 12 um high, and with scan flops the stations
 # filled it so that one flop found no legal site at a target density of 0.60.
 export PLACE_DENSITY := 0.50
 export PLACE_SLVT_LIMIT := 28
@@ -85,10 +85,10 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # carry no clock tree path: about 235 inside the partition and 25 in the tap
 # buffer.
 export CTS_PARTITION_LATENCY := 260
-# Hold buffers on ports that lead straight to a partition's pin have no row
-# beside them, since the partitions reach to the core's edge. They may move
-# anywhere in the core: with up to 150 um across and 30 um up, 3 of them
-# found no legal site (run top-7).
+# Hold buffers on ports that lead straight to a partition's pin find rows
+# only in the port strips and the station channel. They may move anywhere in
+# the core: with up to 150 um across and 30 um up, 3 of them found no legal
+# site (run top-7, before the port strips).
 export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
 # A repair buffer on such a net found no site within 27 um at global
 # routing (run top-9).
