@@ -33,29 +33,12 @@ detailed_placement {*}$::env(GROUTE_LEGALIZE_ARGS)
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
+# Hold was repaired after the tree. Repair on global-route parasitics routes
+# again after every buffer it adds, and took over half an hour without
+# finishing a round in the channel, and 40 minutes in the buffer partition
+# (run rxbuf-12), so the misses that routing leaves are repaired on the routed
+# database.
 repair_timing -setup -setup_margin 0 -max_utilization $::env(GROUTE_MAX_UTILIZATION) -repair_tns 100
-
-# hold
-# The router takes leaf clock nets on M2 and M3 like signals, while the tree
-# stage estimates every clock net on M5, so a routed leaf can arrive 70 ps
-# later than the tree stage expected. Where that leaves more hold misses than
-# the routed ECO can take (11,103 in the buffer partition, run rxbuf-11), they
-# are repaired here, before the incremental routing, as the stock flow does.
-if {$::env(GROUTE_REPAIR_HOLD)} {
-  foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    set untimed [get_clocks -quiet $::env(GROUTE_HOLD_UNTIMED_CLOCKS)]
-    if {[llength $untimed]} {
-      set_false_path -hold -from $untimed
-      set_false_path -hold -to $untimed
-    }
-    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization $::env(GROUTE_MAX_UTILIZATION) \
-      -max_buffer_percent $::env(GROUTE_HOLD_BUFFER_PERCENT)
-  }
-  unset ::env(SIGNOFF_MODE)
-  read_constraints
-}
 global_route -start_incremental
 detailed_placement {*}$::env(GROUTE_LEGALIZE_ARGS)
 file delete -force [report_file 5_1_groute_congestion_repaired.rpt]

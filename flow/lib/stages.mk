@@ -50,12 +50,6 @@ export CTS_HOLD_BUFFER_PERCENT := 40
 
 # options of the legalizations during repair at global routing
 export GROUTE_LEGALIZE_ARGS :=
-# hold repair at global routing, for levels whose routed tree strays far from
-# the tree stage's estimate
-export GROUTE_REPAIR_HOLD := 0
-export GROUTE_HOLD_MARGIN := 20
-export GROUTE_HOLD_BUFFER_PERCENT := 40
-export GROUTE_HOLD_UNTIMED_CLOCKS :=
 
 # detailed routing
 export ROUTE_ITERATIONS := 64

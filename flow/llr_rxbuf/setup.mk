@@ -53,9 +53,11 @@ export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_cluste
 # Its leaves are balanced to a looser tolerance, because each leaf padded
 # there costs delay buffers on some of its 13,000 registers.
 export CTS_SKEW_TOLERANCE := 40
-# Global routing left 11,103 hold misses (run rxbuf-11), so hold is repaired
-# there as well.
-export GROUTE_REPAIR_HOLD := 1
+# The final database is written from detailed routing, without the hold ECO.
+# The routed tree leaves about 11,000 hold misses (run rxbuf-11), which the
+# ECO could not take, and repair on global-route parasitics was too slow to
+# finish (run rxbuf-12), so hold stays open at sign-off.
+export FINISH_SOURCE := 5_2_route
 # The top is built on the views of the partition's tree stage, because the
 # partition takes about two hours more to route, and the top waits for them.
 # Its clock latency there is estimated, so the top's figures are estimates

@@ -93,9 +93,7 @@ export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
 # A repair buffer on such a net found no site within 27 um at global
 # routing (run top-9).
 export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
-export GROUTE_REPAIR_HOLD := 1
 # The tree stage leaves the AXI domain's hold to sign-off (see clock.tcl),
-# and so do global routing and the ECO.
-export GROUTE_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
+# and so does the ECO.
 export ECO_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
