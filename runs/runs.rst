@@ -387,6 +387,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, 35 min from the floorplan
+   * - channel-16
+     - ``llr_channel``
+     - GDS from synthesis on a new machine, ECO again after a script edit broke it; sign-off OPEN, recorded
+     - -48.2 sign-off (-27.1 inside, -1.0 at global routing)
+     - not read at sign-off
+     - +13.7 at sign-off, worst of both modes at SS, TT and FF
+     - 0
+     - 0 after the ECO's routing; sign-off routing and DRC pass
+     - 3,820 um2 of cells, 28,103 cells
+     - 6, 48 min from synthesis to the first ECO, 32 min for the second
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

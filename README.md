@@ -37,8 +37,8 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -57.3 ps on outputs (64 endpoints, `rxq_data`) and -29.8 ps inside (50 endpoints, clock gate enables); SIGNOFF OPEN with 24 checks passed | sign-off of channel-15 (3be9898), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+9.6 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-15 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -48.2 ps on outputs (62 endpoints, `rxq_data`) and -27.1 ps inside (48 endpoints, framer pointers into the replay macros); SIGNOFF OPEN with 24 checks passed | sign-off of channel-16 (e1c292a, ECO at a1ce5f8), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
 | setup and hold, `llr_top` | slack 0 or more | not met: setup -277.5 ps (SS, PCS inputs into channel 3), hold -121.1 ps (SS) and -78.5 ps (FF), retry counters into `s_axi_rdata`, partitions as views | sign-off of top-7, recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -373.3 ps (SS), hold -164.5 ps (SS) and -210.0 ps (FF); 132 drivers only partly annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
@@ -46,16 +46,16 @@ are estimates. Runs are described in `runs/`.
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 858.5 ps (SS) at a wide leaf of the buffer partition, 658.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
 | skew | 100 ps or less | not met: 445.1 ps (SS); the buffer partition's sinks spread over 324 ps, and the channels' mean lies 85 ps after the buffer partition's | same run |
-| hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 (6,841 buffers, the ECO's included), 12.24% in the buffer partition (18,926 buffers, rxbuf-8); top not measured | `checks/layout_shares.tcl` on channel-15 and rxbuf-8 |
-| SLVT | 28% of cells or less | 4.30% in the channel, 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-15 and rxbuf-8 |
+| hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 and of channel-16 (6,841 buffers, the ECO's included), 12.24% in the buffer partition (18,926 buffers, rxbuf-8); top not measured | `checks/layout_shares.tcl` on channel-15, channel-16 and rxbuf-8 |
+| SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-15, channel-16 and rxbuf-8 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
-| channels between partitions | 12 um or less | 11.772 um between channels, 10.8 um station channel | top-3 |
+| channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
-| power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-15 |
+| power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-16 |
 | DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 with it) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, channel-14, rxbuf-8 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6); not run on the top's final database; channel-14 and channel-15 pass too (72,934 checks) | `tests/scan/run.sh` on channel-14, channel-13, channel-12 and rxbuf-8 |
+| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-8 does not compile, since its netlist drives the input `scan_en` from its port buffer (placement fixed since 0e9a9b6); not run on the top's final database; channel-14, channel-15 and channel-16 pass too (72,934 checks) | `tests/scan/run.sh` on channel-14, channel-13, channel-12 and rxbuf-8 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
@@ -77,7 +77,10 @@ sign-off is SIGNOFF OPEN: 24 checks pass, and slack (setup only), clocks
 and electrical stand in `signoff/pending`. Run channel-15 rebuilt the
 channel from synthesis with the committed flow, ECO included, in 36
 minutes, and its sign-off is SIGNOFF OPEN with the same 24 checks passed.
-The channel's figures in `runs/signoff.csv` are those of run channel-15.
+Run channel-16 repeated it on a new machine, with the ECO's incremental
+routing started after repair, and its sign-off is SIGNOFF OPEN with the same
+24 checks passed. The channel's figures in `runs/signoff.csv` are those of
+run channel-16.
 
 The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
 too. It passed 21 checks and failed structure (the same port buffer fault),
