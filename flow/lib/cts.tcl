@@ -169,7 +169,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 repair_timing -setup -setup_margin 0 -max_utilization $::env(CTS_MAX_UTILIZATION) -repair_tns 100
-repair_hold $::env(CTS_MAX_UTILIZATION)
+if {$::env(CTS_REPAIR_HOLD)} {
+  repair_hold $::env(CTS_MAX_UTILIZATION)
+}
 
 detailed_placement {*}$::env(CTS_LEGALIZE_ARGS)
 check_placement -verbose

@@ -47,6 +47,7 @@ export CTS_SCAN_WINDOW := 10
 # a bound on hold buffers, as a share of the instances, that leaves room for
 # the port inputs and for any chains stitched by location alone
 export CTS_HOLD_BUFFER_PERCENT := 40
+export CTS_REPAIR_HOLD := 1
 
 # options of the legalizations during repair at global routing
 export GROUTE_LEGALIZE_ARGS :=
