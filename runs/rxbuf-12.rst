@@ -1,0 +1,41 @@
+Buffer partition run 12: hold repair at global routing, then no ECO
+===================================================================
+
+Run 12 rebuilt ``llr_rxbuf`` from synthesis on 6 threads with the flow of
+commit e1c292a, on a new machine. Its tree stage repeats run rxbuf-11
+exactly: setup -25.2 ps, hold +26.9 ps (SS) and +10.2 ps (FF) after repair.
+Its views for the top were written from the tree stage, as before.
+
+Hold repair on global-route parasitics
+--------------------------------------
+
+Run rxbuf-11 ended with 11,103 hold misses after routing, which its ECO
+could not take. A comparison on the channel's tree stage showed why the
+routed tree differs from the estimate: the router takes leaf clock nets on
+M2 and M3 like signal nets, while the tree stage estimates every clock wire
+on M5. A framer leaf of 10 registers was routed with 45 um of M2 and 79 um
+of M3, and its registers arrived 66 ps later than estimated.
+
+Commit a1ce5f8 therefore repaired hold at global routing, in both modes,
+before the incremental routing. Global routing read setup -451.8 ps and
+hold -188.4 ps (SS) and -164.2 ps (FF) before repair, and found 4,197
+endpoints that miss hold after setup repair. Hold repair then ran for
+40 minutes on one thread without finishing its first pass. A stack sample
+showed why::
+
+    grt::FastRouteCore::getOverflow2Dmaze
+    grt::GlobalRouter::updateDirtyRoutes
+    est::EstimateParasitics::updateParasitics
+    rsz::RepairHold::makeHoldDelay
+
+Every hold buffer routes the design's changed nets again before the next
+one goes in. The run was stopped, and commit 69ecb88 took the repair out
+again.
+
+Without the ECO
+---------------
+
+So that the buffer partition reaches GDS and sign-off in this pass, its
+final database is written from detailed routing (``FINISH_SOURCE``
+5_2_route), and hold stays open at sign-off. The run went on from global
+routing with the flow of that commit.

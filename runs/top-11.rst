@@ -1,0 +1,83 @@
+Top run 11: input hold traced, routed without hold repair
+=========================================================
+
+Run 11 built ``llr_top`` from synthesis on 6 threads with the flow of
+commit 4d1fb76, on the views of runs channel-16 (final, with wires) and
+rxbuf-12 (tree stage). Placement ended at -164.4 ps of setup (SS) and
+-80.3 ps of hold (FF), on ideal clocks, and the tree stage placed the
+padded branches within 1.4 ps of their targets. Hold repair then stopped
+as in run top-10::
+
+    [INFO RSZ-0046] Found 2103 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12077 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Cause
+-----
+
+The tree stage's database before repair was timed again at the fast corner
+with the tree stage's estimate, and the hold misses grouped by start and
+end (the AXI domain left out, as the stage leaves it):
+
+.. list-table:: hold misses before repair, FF, func
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+   * - ``host_tx*_data`` inputs
+     - station registers ``channel_tx_data``
+     - 1,018
+   * - ``pcs_rx*_data`` inputs
+     - channel partitions
+     - 1,020
+   * - other inputs and scan
+     -
+     - 35
+
+Every miss starts at an input. An input's budget counts from the register
+whose clock arrival lies nearest the mean of all corners
+(``u_retry_stats.event_q[19]``), and its minimum delay is zero. At the fast
+corner that register is clocked at about 430 ps, while the station
+registers are clocked up to 563 ps, behind a leaf buffer that takes 86 ps.
+The PCS inputs miss hold in the same way at the channels' pins, against the
+hold times of the channels' views. The worst host input misses by 133.8 ps,
+about six hold buffers, on each of some 2,000 inputs. At the slow corner the stations' mean
+lies only 24 ps after that of all the top's registers (801.8 against
+777.9 ps), because the branches are padded at the slow corner alone.
+
+The tap arrival report on the tree stage shows the same at the partitions.
+The taps agree within 8.8 ps (SS) and 5.5 ps (FF), but the channels' views
+put their sinks 512 ps after the tap at SS and the buffer partition's view
+410 ps, so the channels' sinks arrive 94 ps after the buffer partition's.
+The channel's root is padded to a mean of 477 ps that an earlier buffer
+partition tree set, and the buffer partition's view of its tree stage now
+gives less. At the fast corner the top's own registers lie 35.9 ps ahead of
+the partitions' mean.
+
+.. list-table:: tap arrival report on the tree stage (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Tap spread
+     - Channel sinks
+     - Buffer partition sinks
+     - Top registers' mean
+   * - SS
+     - 8.8
+     - 796.1 to 797.0
+     - 703.0
+     - 778.0
+   * - FF
+     - 5.5
+     - 529.1 to 529.8
+     - 499.1
+     - 487.4
+
+What went on
+------------
+
+So that the top reaches GDS and sign-off in this pass, its tree stage
+leaves hold unrepaired and its final database is written from detailed
+routing, without the ECO (commit bdd6563). Hold is open at sign-off. The
+fix lies in the clock arrivals at the fast corner, not in more buffers.
