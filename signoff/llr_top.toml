@@ -97,6 +97,11 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "registers are 32-bit words, and the interface ignores the byte offset in the two low address bits"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_20_1", "scan_lockup_21_1", "scan_lockup_22_1"]
+reason = "lockup latches where a scan chain passes from one clock's registers to another's, clocked by the registers before them"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"

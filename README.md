@@ -11,7 +11,7 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level after global routing, on the views of runs channel-11 and rxbuf-8, run top-7](runs/top-7.png)
+![top level after detailed routing, on the views of runs channel-16 and rxbuf-12, run top-11](runs/top-11.png)
 
 The design is **not signed off**. This is the first pass through the whole
 flow. Both partitions and the top have been taken from RTL to GDS with
@@ -40,7 +40,7 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -48.2 ps on outputs (62 endpoints, `rxq_data`) and -27.1 ps inside (48 endpoints, framer pointers into the replay macros); SIGNOFF OPEN with 24 checks passed | sign-off of channel-16 (e1c292a, ECO at a1ce5f8), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
-| setup and hold, `llr_top` | slack 0 or more | not met: setup -277.5 ps (SS, PCS inputs into channel 3), hold -121.1 ps (SS) and -78.5 ps (FF), retry counters into `s_axi_rdata`, partitions as views | sign-off of top-7, recorded |
+| setup and hold, `llr_top` | slack 0 or more | not met: setup -127.6 ps (SS, a scan input into channel 3) and outputs -143.8 ps; hold -340.4 ps (SS) and -224.6 ps (FF) on 1,047 to 1,480 endpoints, routed without hold repair; partitions as views | partial sign-off of top-11 (bdd6563), without drc, lvs, power, ir and the function checks |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -373.3 ps (SS), hold -164.5 ps (SS) and -210.0 ps (FF); 132 drivers only partly annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
@@ -100,7 +100,18 @@ routed buffer partition found 11,103 endpoints that miss hold and stopped
 on routing congestion. Run top-10, whose floorplan adds rows between the
 partitions and the north and south edges so that every port gets a buffer
 at the top (die 510.9 x 351.0 um), stopped at its tree stage when hold
-repair reached its bound of 12,094 buffers. Both are described in `runs/`.
+repair reached its bound of 12,094 buffers.
+
+On a new machine every level was then built again from synthesis (runs
+channel-16, rxbuf-12 and top-11). Hold repair on global-route parasitics
+proved too slow to finish in the buffer partition, so the buffer
+partition's final database comes from detailed routing without the hold
+ECO. The top's hold misses were traced to its inputs (about 2,000 PCS and
+host inputs, captured up to 130 ps after the register their budget counts
+from at the fast corner, because the branches are padded at the slow
+corner and the partitions' views disagree by 94 ps), so the top was routed
+without hold repair and without the ECO. In both, hold is open at
+sign-off. The picture above shows the top of run top-11.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
