@@ -397,12 +397,32 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the ECO's routing; sign-off routing and DRC pass
      - 3,820 um2 of cells, 28,103 cells
      - 6, 48 min from synthesis to the first ECO, 32 min for the second
+   * - rxbuf-12
+     - ``llr_rxbuf``
+     - hold repair at global routing stopped after 40 min; again without it, routed, final database without the ECO
+     - -132.5 at global routing, repaired (-25.2 after the tree)
+     - -84,584 at global routing
+     - -150.2 (SS), -140.4 (FF) at global routing
+     - 0
+     - see its record
+     - not reported
+     - 6
+   * - top-11
+     - ``llr_top``
+     - tree stage stopped on the hold buffer bound again; then routed without hold repair or ECO, partial sign-off
+     - -164.4 placed, -268.5 at global routing, -127.6 at partial sign-off
+     - -2,476 at global routing
+     - -340.4 (SS), -224.6 (FF) at partial sign-off, unrepaired
+     - 0
+     - 0 after detailed routing
+     - not reported
+     - 6
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, and ``top-7.png`` the top of run 7 after global routing. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, and ``top-11.png`` the top of run 11 after detailed routing. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.
