@@ -39,3 +39,10 @@ So that the buffer partition reaches GDS and sign-off in this pass, its
 final database is written from detailed routing (``FINISH_SOURCE``
 5_2_route), and hold stays open at sign-off. The run went on from global
 routing with the flow of that commit.
+
+Global routing repeated run rxbuf-11 (no overflow, setup -132.5 ps, hold
+-150.2 ps at SS and -140.4 ps at FF after setup repair), and detailed
+routing ended with no violation. The final database, extracted and timed
+by the flow, reads setup -130.2 ps and hold -203.5 ps (SS) and -191.1 ps
+(FF). On it ``checks/layout_shares.tcl`` gives 22,089 hold buffers, all from
+the tree stage, 13.90% of the cell area (limit 10%), and 5.85% SLVT cells.

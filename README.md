@@ -46,8 +46,8 @@ are estimates. Runs are described in `runs/`.
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 858.5 ps (SS) at a wide leaf of the buffer partition, 658.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
 | skew | 100 ps or less | not met: 445.1 ps (SS); the buffer partition's sinks spread over 324 ps, and the channels' mean lies 85 ps after the buffer partition's | same run |
-| hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 and of channel-16 (6,841 buffers, the ECO's included), 12.24% in the buffer partition (18,926 buffers, rxbuf-8); top not measured | `checks/layout_shares.tcl` on channel-15, channel-16 and rxbuf-8 |
-| SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.98% in the buffer partition | `checks/layout_shares.tcl` on channel-15, channel-16 and rxbuf-8 |
+| hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 and of channel-16 (6,841 buffers, the ECO's included), 13.90% in the buffer partition (22,089 buffers from its tree stage, rxbuf-12, without the ECO); 0 in the top of top-11, whose hold was not repaired | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
+| SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.85% in the buffer partition (rxbuf-12), 1.46% in the top (top-11) | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
