@@ -55,7 +55,7 @@ are estimates. Runs are described in `runs/`.
 | DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 with it) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, channel-14, rxbuf-8 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the placed databases of all three levels (24 chains at the top) and on the channel's final databases of channel-12 and channel-13 (72,934 checks, chains in clock arrival order); the buffer partition's final database of rxbuf-12 passes (216,603 checks), where that of rxbuf-8 did not compile because its netlist drove the input `scan_en` from its port buffer; not run on the top's final database; channel-14, channel-15 and channel-16 pass too (72,934 checks) | `tests/scan/run.sh` on channel-16, channel-15, channel-14, channel-13, channel-12, rxbuf-12 and rxbuf-8 |
+| scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-11 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-11, rxbuf-12 and channel-16 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
