@@ -41,11 +41,11 @@ are estimates. Runs are described in `runs/`.
 | hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
 | setup and hold, `llr_top` | slack 0 or more | not met: setup -127.6 ps (SS, a scan input into channel 3) and outputs -143.8 ps; hold -340.4 ps (SS) and -224.6 ps (FF) on 1,047 to 1,480 endpoints, routed without hold repair; partitions as views | partial sign-off of top-11 (bdd6563), without drc, lvs, power, ir and the function checks |
-| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -373.3 ps (SS), hold -164.5 ps (SS) and -210.0 ps (FF); 132 drivers only partly annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
+| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.2 ps (SS), hold -340.4 ps (SS) and -224.6 ps (FF), in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-11, channel-16 and rxbuf-12 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.0 ps (SS), 1.2 ps (FF), pin to tap 287 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on top-4, 62bb100 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 858.5 ps (SS) at a wide leaf of the buffer partition, 658.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-7, channel-11 and rxbuf-8 |
-| skew | 100 ps or less | not met: 445.1 ps (SS); the buffer partition's sinks spread over 324 ps, and the channels' mean lies 85 ps after the buffer partition's | same run |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-11 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,074.2 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 788.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-11, channel-16 and rxbuf-12 |
+| skew | 100 ps or less | not met: 337.4 ps (SS), 326.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps | same run |
 | hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 and of channel-16 (6,841 buffers, the ECO's included), 13.90% in the buffer partition (22,089 buffers from its tree stage, rxbuf-12, without the ECO); 0 in the top of top-11, whose hold was not repaired | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
 | SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.85% in the buffer partition (rxbuf-12), 1.46% in the top (top-11) | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
