@@ -39,7 +39,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -48.2 ps on outputs (62 endpoints, `rxq_data`) and -27.1 ps inside (48 endpoints, framer pointers into the replay macros); SIGNOFF OPEN with 24 checks passed | sign-off of channel-16 (e1c292a, ECO at a1ce5f8), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -208.4 ps, 1,454 endpoints (host receive ready into the load selects), outputs -107.1 ps; hold -189.4 ps (FF), 2,032 endpoints, and -164.5 ps (SS) | sign-off of rxbuf-8, recorded |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -151.2 ps, 1,233 endpoints (host receive ready into the host receive registers), outputs -105.5 ps; hold -185.1 ps (SS) and -178.9 ps (FF), final database without the hold ECO | sign-off of rxbuf-12 (69ecb88), recorded |
 | setup and hold, `llr_top` | slack 0 or more | not met: setup -127.6 ps (SS, a scan input into channel 3) and outputs -143.8 ps; hold -340.4 ps (SS) and -224.6 ps (FF) on 1,047 to 1,480 endpoints, routed without hold repair; partitions as views | partial sign-off of top-11 (bdd6563), without drc, lvs, power, ir and the function checks |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.2 ps (SS), hold -340.4 ps (SS) and -224.6 ps (FF), in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-11, channel-16 and rxbuf-12 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -50,7 +50,7 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.85% in the buffer partition (rxbuf-12), 1.46% in the top (top-11) | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share | sign-offs of channel-11 (9d7db13) and rxbuf-8 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); 1.0036% on VDD in the buffer partition, just over its 1.0% share (rxbuf-8); the top's VDD within its share, VSS 885% at a clock buffer in the north-east corner of the north port strip, whose cells are not joined to the VSS grid (top-11, not traced) | sign-offs of channel-11 (9d7db13), rxbuf-8 and top-11 |
 | power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-16 |
 | DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 with it) and in the buffer partition, whose router left one M4 short that sign-off's routing check counts (rxbuf-8); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top passes LVS and fails DRC in its grid's via stacks, 1,218 M6.W.2 and 76,259 V6.S.1-2-3 (top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12, channel-13, channel-14, rxbuf-8 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
