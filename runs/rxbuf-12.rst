@@ -46,3 +46,13 @@ routing ended with no violation. The final database, extracted and timed
 by the flow, reads setup -130.2 ps and hold -203.5 ps (SS) and -191.1 ps
 (FF). On it ``checks/layout_shares.tcl`` gives 22,089 hold buffers, all from
 the tree stage, 13.90% of the cell area (limit 10%), and 5.85% SLVT cells.
+
+Sign-off (``--record``) reads setup -151.2 ps at SS on 1,233 endpoints
+(``host_rx*_ready`` into the host receive registers), outputs -105.5 ps,
+and hold -185.1 ps (SS) and -178.9 ps (FF). The scan enable reaches the
+write-gather clock gate clones at 773 ps of slew (233 pins over 320 ps).
+Routing now passes, since the short of run rxbuf-8 is gone, and the scan
+shift simulation passes on the final database (4 chains, 216,603 checks).
+In the flat check the buffer partition's routed sinks spread from 736.8
+to 1,074.2 ps at SS, against 703.0 ps for its mean in the tree stage's
+view, which is the routed tree's departure from its estimate again.

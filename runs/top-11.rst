@@ -81,3 +81,40 @@ So that the top reaches GDS and sign-off in this pass, its tree stage
 leaves hold unrepaired and its final database is written from detailed
 routing, without the ECO (commit bdd6563). Hold is open at sign-off. The
 fix lies in the clock arrivals at the fast corner, not in more buffers.
+
+Results
+-------
+
+Global routing found no overflow (setup -268.5 ps), and detailed routing
+ended with no violation. A sign-off run without drc, lvs, power, ir and the
+function checks, and then a full one with ``--record``, gave these
+figures:
+
+.. list-table:: run top-11, slow corner unless noted
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl, structure, crossings, equiv, parasitics, power, gatesim
+     - pass (each had failed or not run on run top-7); structure with the
+       three scan lockup latches listed
+   * - slack
+     - setup -127.6 ps (``scan_in[12]`` into channel 3), outputs
+       -143.8 ps; hold -340.4 ps (SS) and -224.6 ps (FF), 1,047 to 1,480
+       endpoints, unrepaired
+   * - clocks
+     - port registers up to 64.8 ps from the mean (132 of 1,083)
+   * - electrical
+     - 581 ps of slew at the test clock mux's select inverter
+   * - ir
+     - VDD within its share; VSS 885% at a clock buffer at (509.3,
+       344.5) um, in the north-east corner of the north port strip, whose
+       cells are not joined to the VSS grid (not traced)
+
+On the final databases ``checks/layout_shares.tcl`` finds no hold buffer
+and 1.46% SLVT cells, and the scan shift simulation passes through all 24
+chains with the partitions (180,632 checks). Flat timing over every
+level's sign-off netlist and parasitics gives setup -213.2 ps (SS) and hold
+-340.4 ps (SS) and -224.6 ps (FF), and the flat clock check an insertion
+of 1,074.2 ps and a skew of 337.4 ps at SS, set by the buffer partition's
+routed leaves.
