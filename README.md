@@ -17,8 +17,8 @@ The design is **not signed off**. This is the first pass through the whole
 flow. Both partitions and the top have been taken from RTL to GDS with
 scan, their clock trees and detailed routing, and every level has been run
 through `signoff` in both modes at SS, TT and FF. Flat timing and the flat
-insertion and skew check have been run once, on the top of run top-7 and
-the partitions it was built on. The figures below say which run gave them,
+insertion and skew check were last run on the top of run top-11 and the
+partitions it was built on (channel-16, rxbuf-12). The figures below say which run gave them,
 and every target without a figure is open.
 
 Until commit fc6a19d the flow's own final timing had no wire parasitics,
@@ -94,6 +94,14 @@ their buffers, and the nets of its scripted port buffers came out of
 extraction without parasitics; both are fixed in the flow but the top has
 not been rebuilt through sign-off since. DRC, slack, clocks, electrical and
 levels failed, and every miss stands in `signoff/pending`.
+
+The buffer partition of run rxbuf-12 and the top of run top-11 were signed
+off with `--record` as well, both from detailed routing without hold
+repair on the routed database (the top without any hold repair). On the
+top, rtl, structure, crossings, equiv, parasitics, power and gate
+simulation now pass. Slack, clocks, electrical and IR drop stand in
+`signoff/pending` with their figures, the top's VSS grid not reaching the
+north-east corner of its north port strip among them.
 
 Two later rebuilds did not reach GDS. In run rxbuf-11 the hold ECO on the
 routed buffer partition found 11,103 endpoints that miss hold and stopped
