@@ -56,3 +56,9 @@ shift simulation passes on the final database (4 chains, 216,603 checks).
 In the flat check the buffer partition's routed sinks spread from 736.8
 to 1,074.2 ps at SS, against 703.0 ps for its mean in the tree stage's
 view, which is the routed tree's departure from its estimate again.
+
+The verdict was SIGNOFF FAIL, on the pending rows of structure, routing and
+IR drop alone, which nothing failed any longer (the port buffer fault of
+``scan_en``, the short and the drop of run rxbuf-8). Those rows are gone,
+so the same results now leave slack, clocks and electrical open, with
+24 checks passed, DRC and LVS among them. The run was not repeated.

@@ -96,7 +96,10 @@ not been rebuilt through sign-off since. DRC, slack, clocks, electrical and
 levels failed, and every miss stands in `signoff/pending`.
 
 The buffer partition of run rxbuf-12 and the top of run top-11 were signed
-off with `--record` as well, both from detailed routing without hold
+off with `--record` as well. The buffer partition's verdict was SIGNOFF FAIL
+on three stale pending rows alone (structure, routing and IR drop now pass,
+DRC and LVS too), which are gone, so its remaining misses are slack, clocks
+and electrical. Both were built from detailed routing without hold
 repair on the routed database (the top without any hold repair). On the
 top, rtl, structure, crossings, equiv, parasitics, power and gate
 simulation now pass. Slack, clocks, electrical and IR drop stand in
