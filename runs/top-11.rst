@@ -118,3 +118,6 @@ level's sign-off netlist and parasitics gives setup -213.2 ps (SS) and hold
 -340.4 ps (SS) and -224.6 ps (FF), and the flat clock check an insertion
 of 1,074.2 ps and a skew of 337.4 ps at SS, set by the buffer partition's
 routed leaves.
+
+The full run's DRC was still running when this record was written, so its
+verdict, DRC and the levels check are not recorded here.
