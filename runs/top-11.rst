@@ -119,5 +119,5 @@ level's sign-off netlist and parasitics gives setup -213.2 ps (SS) and hold
 of 1,074.2 ps and a skew of 337.4 ps at SS, set by the buffer partition's
 routed leaves.
 
-The full run's DRC was still running when this record was written, so its
-verdict, DRC and the levels check are not recorded here.
+The full run passed LVS. Its DRC was still running when this record was
+written, so its verdict, DRC and the levels check are not recorded here.

@@ -52,7 +52,7 @@ are estimates. Runs are described in `runs/`.
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); within its share in the buffer partition of rxbuf-12 (1.0036% in rxbuf-8); the top's VDD within its share, VSS 885% at a clock buffer in the north-east corner of the north port strip, whose cells are not joined to the VSS grid (top-11, not traced) | sign-offs of channel-11 (9d7db13), rxbuf-12 and top-11 |
 | power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-16 |
-| DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 to channel-16 with it) and in the buffer partition of rxbuf-12, where routing passes as well (rxbuf-8 had left one M4 short); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top of top-7 passed LVS and failed DRC in its grid's via stacks (1,218 M6.W.2 and 76,259 V6.S.1-2-3), and the top of top-11 was still in DRC when this table was written. LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12 to channel-16, rxbuf-8, rxbuf-12 and top-7 |
+| DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 to channel-16 with it) and in the buffer partition of rxbuf-12, where routing passes as well (rxbuf-8 had left one M4 short); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top of top-7 passed LVS and failed DRC in its grid's via stacks (1,218 M6.W.2 and 76,259 V6.S.1-2-3), and the top of top-11 passes LVS, its DRC still running when this table was written. LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12 to channel-16, rxbuf-8, rxbuf-12 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
 | scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-11 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-11, rxbuf-12 and channel-16 |
