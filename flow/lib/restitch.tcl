@@ -162,20 +162,36 @@ proc scan_restitch {window} {
       }
     }
     lappend runs $run
+    # The chain's first and last flop stay, because the ports drive and load
+    # them. A run's ends beside a lockup latch are put in order with the rest,
+    # because the latch gives its hops half a cycle. Kept there, the top's
+    # last flop before a lockup captured from the divider register, the
+    # earliest of its run, and missed hold by 340 ps (run top-11).
     set order {}
-    foreach run $runs {
+    set count [llength $runs]
+    for {set position 0} {$position < $count} {incr position} {
+      set run [lindex $runs $position]
       set insts [lmap element $run {lindex $element 1}]
-      if {[llength $insts] > 3 && [lindex $run 0 0] eq "flop"} {
-        set middle [lrange $insts 1 end-1]
+      if {[lindex $run 0 0] ne "flop"} {
+        lappend order {*}$insts
+        continue
+      }
+      set head [lrange $insts 0 [expr {$position == 0 ? 0 : -1}]]
+      set tail [lrange $insts [expr {$position == $count - 1 ? "end" : [llength $insts]}] end]
+      set middle [lrange $insts [llength $head] end-[llength $tail]]
+      if {[llength $middle] > 1} {
         foreach flop $middle {
           if {![dict exists $arrivals [$flop getName]]} {
             error "scan: [$flop getName] has no clock arrival"
           }
         }
-        set insts [list [lindex $insts 0] \
-          {*}[scan_order_by_arrival $middle $arrivals $window [[lindex $insts 0] getLocation]] [lindex $insts end]]
+        set start [expr {[llength $head] ? [lindex $head 0] : [lindex $order end]}]
+        if {$start eq ""} {
+          set start [lindex $middle 0]
+        }
+        set middle [scan_order_by_arrival $middle $arrivals $window [$start getLocation]]
       }
-      lappend order {*}$insts
+      lappend order {*}$head {*}$middle {*}$tail
     }
 
     # rewiring, where a predecessor changed

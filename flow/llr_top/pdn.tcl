@@ -27,8 +27,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
-# Their supply pins are the M5 straps, joined to M8 by via stacks.
-define_pdn_grid -name partitions -macro -cells {llr_channel llr_rxbuf} -halo {1.08 1.08 1.08 1.08}
+# Their supply pins are the M5 straps, joined to M8 by via stacks. The halo
+# is kept on the east and west only. With it on the north and south too, the
+# M5 straps over the north port strip stopped half a micron short of the
+# rail beside the buffer partition, and the cells on that rail found the
+# ground grid only through 470 um of M1 and M2 (VSS drop 885% at the strip's
+# east end, run top-11).
+define_pdn_grid -name partitions -macro -cells {llr_channel llr_rxbuf} -halo {1.08 0 1.08 0}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
