@@ -423,9 +423,13 @@ foreach pin [all_registers -clock_pins] {
 # first for the gate's arc delay left the arrivals behind the gate stale.
 set_propagated_clock [all_clocks]
 set gate [get_cells [$divider_gate getName]]
-set delay_cell BUFx4_ASAP7_75t_L
-set trims {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The padding is SLVT like the partitions' tree buffers, so that it follows
+# them from the slow to the fast corner. In LVT, padded at the slow corner,
+# the top's registers came 35.9 ps ahead of the partitions' mean at the fast
+# corner (run top-11).
+set delay_cell BUFx4_ASAP7_75t_SL
+set trims {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
 set branches [dict keys $branch_takeoff]
 foreach tuned [list [lsearch -all -inline -not -regexp $branches {^(test|port)$}] {test port}] {
   foreach branch $tuned {

@@ -76,10 +76,12 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 include flow/lib/stages.mk
 # The H-tree, its padded branches and the AXI domain's tree are built by the
 # level's own clock script. Clock wires are estimated on M6, where the tree
-# runs, and the padded branches' roots and leaf trees use LVT buffers.
+# runs. The padded branches' roots and leaf trees use SLVT buffers, as the
+# partitions' trees do, so that the top's registers and the partitions'
+# sinks keep together at both corners.
 export CTS_WIRE_LAYER := M6
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Latency from a tap buffer's input to the sinks of its partition at the slow
 # corner, in ps, which the padded branches follow while the partitions' views
 # carry no clock tree path: about 235 inside the partition and 25 in the tap
