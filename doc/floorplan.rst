@@ -237,4 +237,7 @@ pairs on a 5.4 um pitch. The straps run over the SRAMs and connect to their
 M4 supply bars, and they are the partition's supply pins. The top has the same
 rails and M5 straps between the partitions, and M8 and M9 straps 1.6 um wide
 on a 10.8 um pitch, joined to the partitions' M5 pins by via stacks. The
-bumps that feed the top are listed in its sign-off configuration.
+top's M5 straps stop at the partitions' halos on the east and west only. On
+the north and south they run on past the rail beside the partition, because
+a strap that stopped at the halo left that rail without a via, and the cells
+on it then reached the ground grid only along the rails. The bumps that feed the top are listed in its sign-off configuration.

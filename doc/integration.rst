@@ -109,9 +109,11 @@ clocks the AXI domain too, so all 24 chains shift on one clock. In functional
 operation ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 
 The order of the flops along a chain follows the clock tree. Once the tree
-is built, the flops between a chain's first and last flop (and between its
-lockup latches) are put in order of falling clock arrival, so that shift
-hold is met on nearly every hop without a hold buffer. The order of every
+is built, the flops of each run between lockup latches are put in order of
+falling clock arrival, so that shift hold is met on nearly every hop without
+a hold buffer. Only a chain's first and last flop keep their places, because
+the scan ports drive and load them. Beside a lockup latch a run's ends are
+free, since the latch gives those hops half a cycle. The order of every
 chain is handed off with the layout, one file a level
 (``LEVEL.scan_chains.txt``, one line a flop or lockup latch from scan input
 to scan output).

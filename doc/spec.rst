@@ -456,6 +456,9 @@ stations and the top's own registers hang on padded branches taken off at
 the branch points, three equal loads at each, and the west strip on two
 halves taken off at the stub's turn. Each padded branch holds delay cells
 counted against the partitions' mean latency from their timing views. The
+delay cells, the branch roots and the leaf trees below them are SLVT, as the
+partitions' tree buffers are, so that the padding follows the partitions
+from the slow to the fast corner. The
 divider register is clocked from a branch off the trunk, early enough that
 the AXI registers behind the divider, the test clock mux and their own tree
 land near the core mean, and the forwarded clock ``axi_clk_out`` has a
