@@ -125,9 +125,67 @@ proc balance_clock_tree {master step tolerance rounds advance} {
 # registers, and its enable path loses that time. Each gate is cloned until
 # every copy drives at most a cluster of nearby registers, so that the gates
 # become leaves of the main tree.
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+# Sinks on both sides of a macro. A clock gate clone or leaf driver is put
+# at its sinks' centre, so such a group would have it legalized beside the
+# macro on one side, with its wires across the macro on M5 alone. In the
+# buffer partition a host receive gate clone stood east of a replay bank and
+# its delay cells west of it, and after routing those wires, 122 to 140 um
+# long for 37 um apart, put its registers 331 ps later than the tree stage
+# estimate (run rxbuf-12). The halves are then taken on either side of the
+# macro.
+proc macro_cut {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x0 && $right > $x1 && $top > $y0 && $bottom < $y1} {
+      return [list 0 [expr {($x0 + $x1) / 2}]]
+    }
+    if {$bottom < $y0 && $top > $y1 && $right > $x0 && $left < $x1} {
+      return [list 1 [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  return {}
+}
+
+# halves of a group of sinks, across a macro if they lie on both sides of
+# one, or else at the median along the longer side
+proc halve_sinks {sinks} {
+  set cut [macro_cut $sinks]
+  if {[llength $cut]} {
+    lassign $cut axis position
+    set first {}
+    set second {}
+    foreach sink $sinks {
+      if {[lindex [[$sink getInst] getLocation] $axis] < $position} {
+        lappend first $sink
+      } else {
+        lappend second $sink
+      }
+    }
+    return [list $first $second]
   }
   set xs {}
   set ys {}
@@ -145,14 +203,16 @@ proc split_sinks {sinks size} {
   }
   set keyed [lsort -integer -index 0 $keyed]
   set half [expr {[llength $keyed] / 2}]
-  set first {}
-  set second {}
-  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
-    lappend first [lindex $entry 1]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  return [list $first $second]
+}
+
+proc split_sinks {sinks size} {
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $size && ![llength [macro_cut $sinks]])} {
+    return [list $sinks]
   }
-  foreach entry [lrange $keyed $half end] {
-    lappend second [lindex $entry 1]
-  }
+  lassign [halve_sinks $sinks] first second
   return [concat [split_sinks $first $size] [split_sinks $second $size]]
 }
 
@@ -271,18 +331,10 @@ proc split_by_span {sinks span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || $width + $height <= $span} {
+  if {[llength $sinks] < 2 || ($width + $height <= $span && ![llength [macro_cut $sinks]])} {
     return [list $sinks]
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach sink $sinks {
-    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
-  set second [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  lassign [halve_sinks $sinks] first second
   return [concat [split_by_span $first $span] [split_by_span $second $span]]
 }
 
