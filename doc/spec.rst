@@ -472,7 +472,11 @@ partitions, over the 270 ps budget.
 Inside a partition the tree is built in three steps. The clock gates are
 upsized to ICGx4 and cloned by location until each copy drives at most 32
 registers, so that every gate stands at the leaf level of the main tree and
-its enable keeps nearly the whole period. A gate left at the root of a
+its enable keeps nearly the whole period. No copy, and no leaf buffer of the
+tree, takes registers on both sides of a macro. Such a copy stands at its
+registers' centre over the macro and is moved beside it by legalization,
+and its wires then cross the macro on M5 alone, where the router takes them
+on detours of about three times their length. A gate left at the root of a
 subtree of 256 registers is clocked about 150 ps ahead of them, and its
 enable path loses that time. The SRAM clock pins are taken off before the
 tree builder runs and each is then driven by a copy of the nearest leaf
