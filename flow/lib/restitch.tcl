@@ -163,10 +163,12 @@ proc scan_restitch {window} {
     }
     lappend runs $run
     # The chain's first and last flop stay, because the ports drive and load
-    # them. A run's ends beside a lockup latch are put in order with the rest,
-    # because the latch gives its hops half a cycle. Kept there, the top's
-    # last flop before a lockup captured from the divider register, the
-    # earliest of its run, and missed hold by 340 ps (run top-11).
+    # them. A run's ends beside a lockup latch are put in order with the
+    # rest. The latch is clocked with the flop before it, so that it takes
+    # the earliest flop of the run as well as any, and gives the next hop
+    # half a cycle. Kept there, the top's last flop before a lockup captured
+    # from the divider register, the earliest of its run, and missed hold by
+    # 340 ps (run top-11).
     set order {}
     set count [llength $runs]
     for {set position 0} {$position < $count} {incr position} {
@@ -207,6 +209,19 @@ proc scan_restitch {window} {
           $pin disconnect
           $pin connect [[$previous findITerm [expr {[string match DLL* [[$previous getMaster] getName]] ? "Q" : "QN"}]] getNet]
           incr rewired
+          # A lockup latch follows its new predecessor, on that flop's clock
+          # and beside it, as the chains were stitched. Left on the old
+          # flop's clock and place, the latch after the divider register,
+          # now last of its run, missed hold by 176 ps at the fast corner and
+          # stood 190 um away, and the longer clock to output put the AXI
+          # registers 77 ps behind the tuned divided clock at the slow
+          # corner (run top-12).
+          if {$kind eq "lockup"} {
+            set clock [$inst findITerm CLK]
+            $clock disconnect
+            $clock connect [[$previous findITerm CLK] getNet]
+            $inst setLocation {*}[$previous getLocation]
+          }
         }
       }
       lappend listed [list $kind [$inst getName] [scan_clock_domain [[$inst findITerm CLK] getNet]]]

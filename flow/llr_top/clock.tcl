@@ -238,10 +238,15 @@ foreach iterm [$axi_net getITerms] {
 
 # groups of the top's own registers
 # Registers in the west strip form a south and a north group, and the rest
-# join the channel tap nearest to them.
+# join the channel tap nearest to them, in the station channel or north of
+# the buffer partition. The host transmit registers that stand in the north
+# port strip get branches of their own, because a leaf tree that reached
+# them from the station channel took 81 ps in its last buffer at the fast
+# corner, and their inputs missed hold by 110 ps (run top-12).
 set taps_x [lmap tap $channel_taps {lindex [pin_centre $tap] 0}]
 set west_edge [ord::dbu_to_microns [[[[lindex $channel_taps 0] getInst] getBBox] xMin]]
-foreach name {strip station0 station1 station2 station3} {
+set north_edge [ord::dbu_to_microns [[[$buffer_tap getInst] getBBox] yMax]]
+foreach name {strip station0 station1 station2 station3 north0 north1 north2 north3} {
   set group($name) {}
 }
 foreach iterm $sinks {
@@ -257,7 +262,7 @@ foreach iterm $sinks {
       set nearest $index
     }
   }
-  lappend group(station$nearest) $iterm
+  lappend group([expr {$y > $north_edge ? "north" : "station"}]$nearest) $iterm
 }
 set group(strip) [lmap entry [lsort -real -index 0 [lmap iterm $group(strip) {
   list [lindex [pin_centre $iterm] 1] $iterm
@@ -369,6 +374,11 @@ foreach inst [$block getInsts] {
 # registers, and its delay cells are counted once the leaf trees exist.
 set branch_takeoff [dict create strip_south strip_south strip_north strip_north station0 west station1 west \
   station2 east station3 east divider divider test divider]
+foreach index {0 1 2 3} side {west west east east} {
+  if {[llength $group(north$index)]} {
+    dict set branch_takeoff north$index $side
+  }
+}
 set leaf_nets {}
 dict for {branch side} $branch_takeoff {
   set name branch_${branch}_root

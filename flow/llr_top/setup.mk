@@ -98,12 +98,9 @@ export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
 # The tree stage leaves the AXI domain's hold to sign-off (see clock.tcl),
 # and so does the ECO.
 export ECO_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
-# In this pass the top goes to its final database without hold repair. The
-# PCS and host transmit inputs are captured up to 130 ps after the register
-# that their budget counts from at the fast corner (the station registers'
-# leaf trees and the channels' views), so their 2,048 hold misses took the
-# tree stage past its bound of 12,077 buffers (RSZ-0060, runs top-10 and
-# top-11). Hold stays open at sign-off until the top's clock arrivals agree.
+# The top's hold is repaired by the ECO on the routed database alone. The
+# tree stage's repair reads the constraints again for each mode, which drops
+# the AXI domain's hold exceptions that the clock script sets, and in runs
+# top-10 and top-11 it ran into its bound of 12,077 buffers (RSZ-0060).
 export CTS_REPAIR_HOLD := 0
-export FINISH_SOURCE := 5_2_route
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
