@@ -417,6 +417,36 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - not reported
      - 6
+   * - top-12
+     - ``llr_top``
+     - SLVT padding, grid halo fix; stopped in detailed routing after two faults were traced on the tree stage
+     - -215.8 after the tree (flow, both corners)
+     - -2,905 after the tree
+     - -110.6 (FF, core clock, one corner), before repair
+     - 0
+     - not routed
+     - not reported
+     - 6
+   * - channel-17
+     - ``llr_channel``
+     - from channel-16's placement, gate clones kept to one side of a macro; GDS, sign-off FAIL on two stale items (not recorded), clocks pass
+     - -78.3 sign-off (-15.0 on outputs)
+     - -2,429 at sign-off
+     - +8.7 at sign-off
+     - 0
+     - 0 after the ECO's routing; DRC and LVS pass
+     - 3,784 um2 of cells
+     - 6, 40 min from the tree to GDS
+   * - rxbuf-13
+     - ``llr_rxbuf``
+     - from rxbuf-12's placement, gate clones kept to one side of a macro; detailed routing
+     - -257.2 at global routing, repaired
+     - -138,400 at global routing
+     - -56.9 (SS), -90.5 (FF) at global routing
+     - 0
+     - 0 after detailed routing
+     - not reported
+     - 6
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
