@@ -91,3 +91,34 @@ late. The worst path, ``host_rx2_ready`` into ``host_rx2_data`` at
 -257.2 ps, fans the ready input out to the 512 registers of its slice in
 the time that its budget leaves, and the late clock of run rxbuf-12 had
 hidden part of it.
+
+After detailed routing
+----------------------
+
+Detailed routing ended with no violation. The final database was written
+from it without the ECO, as the buffer partition's settings ask, on
+4 threads. The flow's extracted figures, and the clock sinks timed on the
+final SPEF of both runs:
+
+.. list-table:: final database, extracted
+   :header-rows: 1
+
+   * - Figure
+     - rxbuf-12
+     - rxbuf-13
+   * - setup, SS (ps)
+     - -130.2
+     - -243.9
+   * - hold, SS and FF (ps)
+     - -203.5, -191.1
+     - -73.3, -105.8
+   * - clock sinks at SS (ps)
+     - 476.3 to 813.4 (337.1)
+     - 446.8 to 644.6 (197.8)
+   * - clock sinks at FF (ps)
+     - 306.6 to 575.3 (268.7)
+     - 284.3 to 448.9 (164.6)
+
+The latest routed sink came 169 ps earlier at SS. The spread is still
+three times the plan's 60 ps. No GDS, views or sign-off were made of run
+13, so the top kept run rxbuf-12.
