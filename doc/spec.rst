@@ -454,7 +454,9 @@ partition pin, so that every net of the tree proper reaches no register and
 stays on M6 and M7, where the router's clock layer range keeps it. The
 stations and the top's own registers hang on padded branches taken off at
 the branch points, three equal loads at each, and the west strip on two
-halves taken off at the stub's turn. Each padded branch holds delay cells
+halves taken off at the stub's turn. The host transmit registers north of
+the buffer partition, beside their pins, hang on four branches of their
+own, one a channel, taken off with the stations. Each padded branch holds delay cells
 counted against the partitions' mean latency from their timing views. The
 delay cells, the branch roots and the leaf trees below them are SLVT, as the
 partitions' tree buffers are, so that the padding follows the partitions
