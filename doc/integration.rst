@@ -112,8 +112,9 @@ The order of the flops along a chain follows the clock tree. Once the tree
 is built, the flops of each run between lockup latches are put in order of
 falling clock arrival, so that shift hold is met on nearly every hop without
 a hold buffer. Only a chain's first and last flop keep their places, because
-the scan ports drive and load them. Beside a lockup latch a run's ends are
-free, since the latch gives those hops half a cycle. The order of every
+the scan ports drive and load them. A lockup latch is clocked with the flop
+before it and stands beside it, so a run's ends beside a latch are free,
+and the flop after the latch has half a cycle of hold. The order of every
 chain is handed off with the layout, one file a level
 (``LEVEL.scan_chains.txt``, one line a flop or lockup latch from scan input
 to scan output).

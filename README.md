@@ -11,20 +11,15 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level after detailed routing, on the views of runs channel-16 and rxbuf-12, run top-11](runs/top-11.png)
+![top level after the ECO's routing, on the views of runs channel-16 and rxbuf-12, run top-13](runs/top-13.png)
 
 The design is **not signed off**. This is the first pass through the whole
 flow. Both partitions and the top have been taken from RTL to GDS with
 scan, their clock trees and detailed routing, and every level has been run
 through `signoff` in both modes at SS, TT and FF. Flat timing and the flat
-insertion and skew check were last run on the top of run top-11 and the
-partitions it was built on (channel-16, rxbuf-12). The figures below say which run gave them,
-and every target without a figure is open.
-
-Until commit fc6a19d the flow's own final timing had no wire parasitics,
-because `extract_parasitics` keeps its result in the database; figures
-from those reports are marked as such in `runs/`, and the routed figures
-below come from sign-off.
+insertion and skew check were last run on the top of run top-13 and the
+partitions it was built on (channel-16, rxbuf-12). The figures below say
+which run gave them, and every target without a figure is open.
 
 ## Targets and results
 
@@ -59,70 +54,23 @@ are estimates. Runs are described in `runs/`.
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
-The channel's GDS has been signed off five times with `--record`. Run channel-11
-passed 23 checks and failed structure, because the scripted port buffer of
-`scan_en` left the port's name on its inner net. Run channel-12, built
-from synthesis with the flow at commit f4e8892, which fixes that, passed
-the same 23 checks and structure too, apart from the stale pending row of
-that fault, which was then removed. Its slack, clocks and electrical stand
-in `signoff/pending` with their figures. Its verdict was SIGNOFF FAIL on
-that stale row alone; with the row gone every remaining miss is pending,
-which would make it SIGNOFF OPEN, not a pass, but the run was not repeated.
-Run channel-13 added split clock leaves and the hold ECO on the routed
-database. Hold then passed at every corner, but the ECO's routing lost its
-minimum-area patches, so routing, DRC and LVS failed. The cause was the
-extracted parasitics read into the ECO's session before routing. Without
-them (commit 1c9e324), the same routed database gave run channel-14, whose
-sign-off is SIGNOFF OPEN: 24 checks pass, and slack (setup only), clocks
-and electrical stand in `signoff/pending`. Run channel-15 rebuilt the
-channel from synthesis with the committed flow, ECO included, in 36
-minutes, and its sign-off is SIGNOFF OPEN with the same 24 checks passed.
-Run channel-16 repeated it on a new machine, with the ECO's incremental
-routing started after repair, and its sign-off is SIGNOFF OPEN with the same
-24 checks passed. The channel's figures in `runs/signoff.csv` are those of
-run channel-16.
+## Sign-off status
 
-The buffer partition's GDS of run rxbuf-8 was signed off with `--record`
-too. It passed 21 checks and failed structure (the same port buffer fault),
-routing (one short), IR drop (1.0036% against 1.0%), slack, clocks and
-electrical, all of which stand in `signoff/pending` with their figures.
+Each level's last full `signoff run` with `--record` is in
+`runs/signoff.csv`, and every miss stands in `signoff/pending` with its
+figure.
 
-The top of run top-7 was signed off with `--record`. LVS and 15 other
-checks passed. Seven checks (rtl, structure, crossings, equiv, gatesim,
-power, ir) could not read its netlist, which named the H-tree's nets after
-their buffers, and the nets of its scripted port buffers came out of
-extraction without parasitics; both are fixed in the flow but the top has
-not been rebuilt through sign-off since. DRC, slack, clocks, electrical and
-levels failed, and every miss stands in `signoff/pending`.
+| level | run | verdict | passed | open |
+| --- | --- | --- | --- | --- |
+| `llr_channel` | channel-16 | SIGNOFF OPEN | 24, DRC and LVS among them | slack (setup), clocks, electrical |
+| `llr_rxbuf` | rxbuf-12 | SIGNOFF FAIL on three stale pending rows, since removed | 24, DRC and LVS among them | slack (setup and hold, no hold ECO), clocks, electrical |
+| `llr_top` | TOPRUN | TOPVERDICT | TOPPASSED | TOPOPEN |
 
-The buffer partition of run rxbuf-12 and the top of run top-11 were signed
-off with `--record` as well. The buffer partition's verdict was SIGNOFF FAIL
-on three stale pending rows alone (structure, routing and IR drop now pass,
-DRC and LVS too), which are gone, so its remaining misses are slack, clocks
-and electrical. Both were built from detailed routing without hold
-repair on the routed database (the top without any hold repair). On the
-top, rtl, structure, crossings, equiv, parasitics, power and gate
-simulation now pass. Slack, clocks, electrical and IR drop stand in
-`signoff/pending` with their figures, the top's VSS grid not reaching the
-north-east corner of its north port strip among them.
-
-Two later rebuilds did not reach GDS. In run rxbuf-11 the hold ECO on the
-routed buffer partition found 11,103 endpoints that miss hold and stopped
-on routing congestion. Run top-10, whose floorplan adds rows between the
-partitions and the north and south edges so that every port gets a buffer
-at the top (die 510.9 x 351.0 um), stopped at its tree stage when hold
-repair reached its bound of 12,094 buffers.
-
-On a new machine every level was then built again from synthesis (runs
-channel-16, rxbuf-12 and top-11). Hold repair on global-route parasitics
-proved too slow to finish in the buffer partition, so the buffer
-partition's final database comes from detailed routing without the hold
-ECO. The top's hold misses were traced to its inputs (about 2,000 PCS and
-host inputs, captured up to 130 ps after the register their budget counts
-from at the fast corner, because the branches are padded at the slow
-corner and the partitions' views disagree by 94 ps), so the top was routed
-without hold repair and without the ECO. In both, hold is open at
-sign-off. The picture above shows the top of run top-11.
+Run channel-17 (commit deb4bb5, not recorded, because the top was built on
+the views of channel-16) keeps clock gate copies and leaves to one side of
+a macro. Its clocks check passes, hold is met, and setup inside is -78.3 ps.
+Run rxbuf-13 carries the same change to global routing, where its latest
+sink came 126 ps earlier than in rxbuf-12.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -186,45 +134,40 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Hold after routing is repaired by the ECO stage (`flow/lib/eco.tcl`),
-  which routes every wire again on the kept guides (36 minutes in the
-  channel). It has been signed off on the channel only (run channel-14).
-  Its 25 ps margin on global-route parasitics takes the channel's hold
-  buffers to 12.38% of the cell area, over the 10% target.
-- The channel misses setup on SRAM write data (-57.2 ps) and on outputs
-  (-41.5 ps), 67 clock pins exceed the 60 ps clock slew bar (156.6 ps at
-  TT, below split leaves without repeaters), and 11 gate enables the slew
-  bar (sign-off of channel-14). Its tree predates the repeaters of commit
-  9a36657.
-- The buffer partition of run rxbuf-8 was placed before the port buffer
-  fix, and its wide clock leaves (up to 130 um, routed on M2 and M3) put
-  registers 256 ps from the mean with 485 ps of clock slew. Run rxbuf-10,
-  with leaves of at most 30 um and repeaters on long clock nets, read
-  setup -132.5 ps and hold -150.2 ps (SS) and -140.4 ps (FF) at global
-  routing, against -207.1, -166.5 and -202.4 ps in run rxbuf-8; it was
-  still routing when this README was written. Its tree stage needed
-  22,089 hold buffers, so the hold buffer share stays over 10%.
-- The top's north and south ports lead straight to partition pins, with
-  no row between the partitions and the core edge, so 2,158 ports have no
-  buffer at the top (each meets a port buffer inside its partition). A
-  strip of rows along both edges is the fix; it changes the outline.
-- The top's next build (run top-9, started from its power grid with the
-  via stacks fixed) was in global routing when this README was written,
-  without the ECO. Run rxbuf-10 was in its ECO stage. It
-  has the renamed H-tree nets, port buffer names without brackets and the
-  channel's views with wires (run channel-12).
-- Insertion delay and skew cannot meet 595 ps and 100 ps with the present
-  plan: flat, the sinks lie 534 to 858 ps from the clock pin at SS, of
-  which about 287 ps is H-tree (flat check of run top-7: insertion
-  858.5 ps, skew 445.1 ps). Design review F2 names per-slice taps as the plan change.
-- Pin to tap is 287 ps at the slow corner against the plan's 270 ps, with
-  658 um of wire where the plan assumed 575 um.
-- At the top, the scan outputs of channels 2 and 3 run about 400 um to the
-  west pins and miss the func budget of half a period that the top's
-  configuration gives the scan ports.
+- Clock trees. Inside the partitions the tree stage estimates every clock
+  wire as a straight Steiner tree on M5. Clock nets route on M4 and M5,
+  and neither layer crosses a macro horizontally, so nets that join
+  buffers across the macro columns detour through the bands. In the buffer
+  partition the routed sinks spread over 337.4 ps (rxbuf-12), and after the
+  macro-aware clone split of commit deb4bb5 still over 191 ps on
+  global-route parasitics (rxbuf-13). This sets the flat insertion and
+  skew and most of the buffer partition's hold misses. The trees also
+  exceed the plan's tap-to-sink budget of 270 ps (512 ps in the channel's
+  view and 410 ps in the buffer partition's at SS), and pin to tap is
+  about 287 ps against 270 ps.
+- Input hold at the top. The port budgets count from a reference register,
+  and OpenSTA gives an input delay with a reference pin no clock
+  reconvergence credit, so 5% OCV on both clock paths of about 500 ps
+  falls on every input. The 1,020 host transmit inputs miss hold by about
+  67 ps at FF on the tree stage of top-13 even with their registers at the
+  partitions' mean. HOLDNOTE
+- The buffer partition's hold is not repaired on its routed database
+  (rxbuf-12): the ECO of rxbuf-11 stopped on congestion with 11,103 misses,
+  and repair at global routing took too long.
+- Hold buffers exceed 10% of the cell area in both partitions (13.05% and
+  13.90%). In rxbuf-12, 5,303 of its 22,089 hold buffers feed the SRAMs'
+  write data, whose typical-only view asks 50 ps of hold.
+- Setup: `host_rx*_ready` fans out to the 512 host receive registers of a
+  slice within its 455 ps budget (-151.2 ps in rxbuf-12, -257.2 ps at
+  global routing in rxbuf-13 once the registers were no longer clocked
+  late); the channel's framer pointers into the replay macros' write data
+  and its outputs.
+- Scan enable reaches the clock gate clones over one shared net, 773 ps of
+  slew in rxbuf-12 and 429 ps in channel-17.
 - The scan shift simulation has no delays and two signal states. It checks
   connectivity, order, inversion and the clock gates in shift, not hold or
   lockup timing.
+- `make handoff` has not been run on a signed-off set.
 - Delivery across a core reset of one side is at least once: frames delivered
   but not yet acknowledged come again, with their original sequence numbers.
 - Host data that happens to form a well-formed INIT beat (192 fixed pattern
