@@ -35,14 +35,14 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -48.2 ps on outputs (62 endpoints, `rxq_data`) and -27.1 ps inside (48 endpoints, framer pointers into the replay macros); SIGNOFF OPEN with 24 checks passed | sign-off of channel-16 (e1c292a, ECO at a1ce5f8), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -151.2 ps, 1,233 endpoints (host receive ready into the host receive registers), outputs -105.5 ps; hold -185.1 ps (SS) and -178.9 ps (FF), final database without the hold ECO | sign-off of rxbuf-12 (69ecb88), recorded |
-| setup and hold, `llr_top` | slack 0 or more | not met: setup -127.6 ps (SS, a scan input into channel 3) and outputs -143.8 ps; hold -340.4 ps (SS) and -224.6 ps (FF) on 1,047 to 1,480 endpoints, routed without hold repair; partitions as views | partial sign-off of top-11 (bdd6563), without drc, lvs, power, ir and the function checks |
-| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.2 ps (SS), hold -340.4 ps (SS) and -224.6 ps (FF), in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-11, channel-16 and rxbuf-12 |
+| setup and hold, `llr_top` | slack 0 or more | not met: setup -127.7 ps (SS, 24 endpoints, scan inputs into channel 3) and outputs -127.6 ps (channel 3's scan outputs); hold -6.0 ps (SS, 1 endpoint) and -30.5 ps (FF, 6 endpoints, AXI inputs) after the hold ECO; partitions as views | sign-off of top-13 (1bed1b9), recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.0 ps (SS); hold -204.4 ps (SS) and -215.5 ps (FF) in func, -131.8 ps (FF) in shift, nearly all into the buffer partition's late-clocked host receive registers; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS), placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-11 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,074.2 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 788.6 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-11, channel-16 and rxbuf-12 |
-| skew | 100 ps or less | not met: 337.4 ps (SS), 326.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps | same run |
-| hold buffers | 10% of cell area or less | not met: 13.05% in the channel of channel-15 and of channel-16 (6,841 buffers, the ECO's included), 13.90% in the buffer partition (22,089 buffers from its tree stage, rxbuf-12, without the ECO); 0 in the top of top-11, whose hold was not repaired | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
-| SLVT | 28% of cells or less | 4.30% in the channel (channel-15 and channel-16), 5.85% in the buffer partition (rxbuf-12), 1.46% in the top (top-11) | `checks/layout_shares.tcl` on channel-15, channel-16, rxbuf-12 and top-11 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS); top registers' mean -0.3 ps (SS) and -11.8 ps (FF) from the partitions', placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-13 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,065.4 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 748.4 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
+| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps; on global-route parasitics the macro-aware clone split brings the buffer partition's to 191 ps (rxbuf-13) and the channel's to 74.7 ps (channel-17) | same run; runs rxbuf-13 and channel-17 |
+| hold buffers | 10% of cell area or less | not met: 13.05% in the channel (channel-16, 6,841 buffers, the ECO's included), 13.90% in the buffer partition (rxbuf-12, 22,089 buffers from its tree stage, no ECO), 19.66% in the top (top-13, 9,875 buffers from its ECO) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
+| SLVT | 28% of cells or less | 4.30% in the channel (channel-16), 5.85% in the buffer partition (rxbuf-12), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); within its share in the buffer partition of rxbuf-12 (1.0036% in rxbuf-8); the top's VDD within its share, VSS 885% at a clock buffer in the north-east corner of the north port strip, whose cells are not joined to the VSS grid (top-11, not traced) | sign-offs of channel-11 (9d7db13), rxbuf-12 and top-11 |
@@ -50,7 +50,7 @@ are estimates. Runs are described in `runs/`.
 | DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 to channel-16 with it) and in the buffer partition of rxbuf-12, where routing passes as well (rxbuf-8 had left one M4 short); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top of top-7 passed LVS and failed DRC in its grid's via stacks (1,218 M6.W.2 and 76,259 V6.S.1-2-3), and the top of top-11 passes LVS, its DRC still running when this table was written. LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12 to channel-16, rxbuf-8, rxbuf-12 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-11 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-11, rxbuf-12 and channel-16 |
+| scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-13 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-13, rxbuf-12 and channel-16 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
