@@ -150,12 +150,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   reconvergence credit, so 5% OCV on both clock paths of about 500 ps
   falls on every input. The 1,020 host transmit inputs miss hold by about
   67 ps at FF on the tree stage of top-13 even with their registers at the
-  partitions' mean. HOLDNOTE
+  partitions' mean. The top's ECO met hold in both modes with 9,875 hold
+  buffers for 1,825 endpoints in func and 1,183 in shift, 19.66% of the
+  top's cell area (top-13).
 - The buffer partition's hold is not repaired on its routed database
   (rxbuf-12): the ECO of rxbuf-11 stopped on congestion with 11,103 misses,
   and repair at global routing took too long.
-- Hold buffers exceed 10% of the cell area in both partitions (13.05% and
-  13.90%). In rxbuf-12, 5,303 of its 22,089 hold buffers feed the SRAMs'
+- Hold buffers exceed 10% of the cell area at every level (13.05%,
+  13.90% and 19.66%). In rxbuf-12, 5,303 of its 22,089 hold buffers feed the SRAMs'
   write data, whose typical-only view asks 50 ps of hold.
 - Setup: `host_rx*_ready` fans out to the 512 host receive registers of a
   slice within its 455 ps budget (-151.2 ps in rxbuf-12, -257.2 ps at
