@@ -152,7 +152,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   67 ps at FF on the tree stage of top-13 even with their registers at the
   partitions' mean. The top's ECO added 9,875 hold buffers for 1,825
   endpoints in func and 1,183 in shift, 19.66% of the top's cell area, and
-  sign-off then found seven inputs that still miss, by up to 30.5 ps at FF
+  sign-off then found up to six endpoints a corner that still miss, by up to 30.5 ps at FF
   (top-13).
 - The buffer partition's hold is not repaired on its routed database
   (rxbuf-12): the ECO of rxbuf-11 stopped on congestion with 11,103 misses,
