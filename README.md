@@ -45,7 +45,7 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 4.30% in the channel (channel-16), 5.85% in the buffer partition (rxbuf-12), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (sign-off ir passes); within its share in the buffer partition of rxbuf-12 (1.0036% in rxbuf-8); the top's VDD within its share, VSS 885% at a clock buffer in the north-east corner of the north port strip, whose cells are not joined to the VSS grid (top-11, not traced) | sign-offs of channel-11 (9d7db13), rxbuf-12 and top-11 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (channel-16) and the buffer partition (rxbuf-12); the top's VDD 0.95% and VSS 0.82% (6.7 and 5.8 mV), after the grid fix that joins the north port strip's bottom rail to its M5 straps (top-11 had read 885% on VSS there) | sign-offs of channel-16, rxbuf-12 and top-13 |
 | power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-16 |
 | DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 to channel-16 with it) and in the buffer partition of rxbuf-12, where routing passes as well (rxbuf-8 had left one M4 short); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top of top-7 passed LVS and failed DRC in its grid's via stacks (1,218 M6.W.2 and 76,259 V6.S.1-2-3), and the top of top-11 passes LVS, its DRC still running when this table was written. LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12 to channel-16, rxbuf-8, rxbuf-12 and top-7 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
