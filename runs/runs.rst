@@ -427,6 +427,16 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6
+   * - top-13
+     - ``llr_top``
+     - north branches, lockups on their predecessor's clock, ECO; GDS and full sign-off, recorded
+     - -127.7 at sign-off (-215.8 after the tree)
+     - not read at sign-off
+     - -6.0 (SS), -30.5 (FF) at sign-off, after the ECO
+     - 0
+     - 0 after the ECO's routing
+     - CELLAREA
+     - 6, 10 min tree stage, 30 min routing, 40 min ECO
    * - channel-17
      - ``llr_channel``
      - from channel-16's placement, gate clones kept to one side of a macro; GDS, sign-off FAIL on two stale items (not recorded), clocks pass
@@ -452,7 +462,7 @@ The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, and ``top-11.png`` the top of run 11 after detailed routing. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, and ``top-13.png`` the top of run 13 after the ECO's routing. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -90,4 +90,62 @@ cell area (limit 10%), and 2.48% SLVT cells.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run --record`` on the final database:
+
+.. list-table:: sign-off of top-13 against top-11
+   :header-rows: 1
+
+   * - Check
+     - top-11 (no hold repair)
+     - top-13
+   * - slack, setup
+     - -127.6 ps (scan input into channel 3), outputs -143.8 ps
+     - -127.7 ps (24 endpoints, the same scan inputs), outputs -127.6 ps
+       (9, channel 3's scan outputs)
+   * - slack, hold
+     - -340.4 ps (SS), -224.6 ps (FF)
+     - -6.0 ps (SS, 1 endpoint), -30.5 ps (FF, 6, ``s_axi_bready`` into
+       the AXI registers); output hold up to -22.3 ps
+   * - clocks
+     - open, port registers up to 64.8 ps from the mean
+     - pass
+   * - ir
+     - VSS 885%
+     - pass, VDD 0.95%, VSS 0.82%
+   * - electrical
+     - 581 ps slew at the test clock mux
+     - 722 ps slew at the test clock mux's select inverter (19 pins)
+   * - DRC, LVS
+     - pass, pass
+     - DRCLVS
+
+VERDICT
+
+The scan shift simulation passes through all 24 chains with the
+partitions (180,632 checks). Flat timing over the sign-off outputs of
+top-13, channel-16 and rxbuf-12:
+
+.. list-table:: flat timing (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - func
+     - -213.0 (scan inputs into channel 3)
+     - -204.4
+     - -215.5
+   * - shift
+     - +803.5
+     - -32.0
+     - -131.8
+
+Nearly all flat hold misses end in the buffer partition: ``host_rx*_ready``
+into its host receive registers in func, and the configuration registers
+into its PFC thresholds in shift, whose routed tree clocks those registers
+late against its view. The flat clock check gives an insertion of 1,065.4
+ps at SS at such a register (limit 595 ps), 748.4 ps through the divider
+(limit 714 ps, 788.6 ps in top-11), and a skew of 337.4 ps at SS and
+297.2 ps at FF. The top's own core clock registers spread over 53.8 ps at
+SS (112.6 ps in top-11).

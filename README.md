@@ -123,8 +123,8 @@ model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone with an empty HOME it passed in 13 min 53 s
-on 15 cores at commit 3bf5d12, while flow runs shared the machine.
+every level. In a clean clone with an empty HOME it passed in 31 min 30 s
+on 15 cores at commit 631e417, niced beside a sign-off run of the top.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
