@@ -69,8 +69,9 @@ figure.
 Run channel-17 (commit deb4bb5, not recorded, because the top was built on
 the views of channel-16) keeps clock gate copies and leaves to one side of
 a macro. Its clocks check passes, hold is met, and setup inside is -78.3 ps.
-Run rxbuf-13 carries the same change to global routing, where its latest
-sink came 126 ps earlier than in rxbuf-12.
+Run rxbuf-13 carries the same change through detailed routing, where its
+routed sinks spread over 197.8 ps at SS against 337.1 ps in rxbuf-12. Neither
+run has yet been used by the top.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
