@@ -140,8 +140,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and neither layer crosses a macro horizontally, so nets that join
   buffers across the macro columns detour through the bands. In the buffer
   partition the routed sinks spread over 337.4 ps (rxbuf-12), and after the
-  macro-aware clone split of commit deb4bb5 still over 191 ps on
-  global-route parasitics (rxbuf-13). This sets the flat insertion and
+  macro-aware clone split of commit deb4bb5 still over 197.8 ps
+  (rxbuf-13). This sets the flat insertion and
   skew and most of the buffer partition's hold misses. The trees also
   exceed the plan's tap-to-sink budget of 270 ps (512 ps in the channel's
   view and 410 ps in the buffer partition's at SS), and pin to tap is
