@@ -435,7 +435,7 @@ the channel gave the same figures on 1 and 6 threads.
      - -6.0 (SS), -30.5 (FF) at sign-off, after the ECO
      - 0
      - 0 after the ECO's routing
-     - CELLAREA
+     - 3,662.5 um2 of cells; 9,875 hold buffers from the ECO
      - 6, 10 min tree stage, 30 min routing, 40 min ECO
    * - channel-17
      - ``llr_channel``

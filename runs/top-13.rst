@@ -117,9 +117,14 @@ Sign-off
      - 722 ps slew at the test clock mux's select inverter (19 pins)
    * - DRC, LVS
      - pass, pass
-     - DRCLVS
+     - pass (4,784 s on 12 jobs), pass
 
-VERDICT
+Its verdict was ``SIGNOFF FAIL llr_top (not signed off): 24 passed;
+failed: ir, clocks; open: slack, electrical, levels``. The two failures are
+the pending rows of checks that now pass, which were removed, so the same
+results give SIGNOFF OPEN with 26 checks passed. Levels stays open because
+neither partition's own run passed. Sign-off recorded 3,662.5 um2 of cell
+area and 19.2 mW.
 
 The scan shift simulation passes through all 24 chains with the
 partitions (180,632 checks). Flat timing over the sign-off outputs of

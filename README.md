@@ -46,8 +46,8 @@ are estimates. Runs are described in `runs/`.
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (channel-16) and the buffer partition (rxbuf-12); the top's VDD 0.95% and VSS 0.82% (6.7 and 5.8 mV), after the grid fix that joins the north port strip's bottom rail to its M5 straps (top-11 had read 885% on VSS there) | sign-offs of channel-16, rxbuf-12 and top-13 |
-| power (sustained workload, TT) | none | 64.3 mW a channel | sign-off of channel-16 |
-| DRC and LVS | clean | clean in the channel (channel-12 without the ECO, channel-14 to channel-16 with it) and in the buffer partition of rxbuf-12, where routing passes as well (rxbuf-8 had left one M4 short); the channel of channel-13 failed both, because its ECO read extracted parasitics before routing and the router then wrote no minimum-area patch; the top of top-7 passed LVS and failed DRC in its grid's via stacks (1,218 M6.W.2 and 76,259 V6.S.1-2-3), and the top of top-11 passes LVS, its DRC still running when this table was written. LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-12 to channel-16, rxbuf-8, rxbuf-12 and top-7 |
+| power (sustained workload, TT) | none | 64.3 mW a channel; 19.2 mW in the top's own cells, with the partitions only as far as their views state | sign-offs of channel-16 and top-13 |
+| DRC and LVS | clean | clean at every level: the channel (channel-12, channel-14 to channel-17), the buffer partition (rxbuf-12) and the top (top-11 and top-13, whose grid via stacks failed DRC in top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-16, rxbuf-12, top-11 and top-13 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
 | scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-13 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-13, rxbuf-12 and channel-16 |
@@ -64,7 +64,7 @@ figure.
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-16 | SIGNOFF OPEN | 24, DRC and LVS among them | slack (setup), clocks, electrical |
 | `llr_rxbuf` | rxbuf-12 | SIGNOFF FAIL on three stale pending rows, since removed | 24, DRC and LVS among them | slack (setup and hold, no hold ECO), clocks, electrical |
-| `llr_top` | TOPRUN | TOPVERDICT | TOPPASSED | TOPOPEN |
+| `llr_top` | top-13 | SIGNOFF FAIL on two stale pending rows (clocks, IR), since removed | 24, DRC and LVS among them, and now clocks and IR | slack (setup on channel 3's scan ports, seven small hold misses), electrical, levels |
 
 Run channel-17 (commit deb4bb5, not recorded, because the top was built on
 the views of channel-16) keeps clock gate copies and leaves to one side of
