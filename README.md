@@ -40,11 +40,11 @@ are estimates. Runs are described in `runs/`.
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS); top registers' mean -0.3 ps (SS) and -11.8 ps (FF) from the partitions', placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-13 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,065.4 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 748.4 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
-| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps; on global-route parasitics the macro-aware clone split brings the buffer partition's to 191 ps (rxbuf-13) and the channel's to 74.7 ps (channel-17) | same run; runs rxbuf-13 and channel-17 |
+| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps; the macro-aware clone split brings the buffer partition's routed spread to 197.8 ps (rxbuf-13) and the channel's to 74.7 ps on global-route parasitics (channel-17) | same run; runs rxbuf-13 and channel-17 |
 | hold buffers | 10% of cell area or less | not met: 13.05% in the channel (channel-16, 6,841 buffers, the ECO's included), 13.90% in the buffer partition (rxbuf-12, 22,089 buffers from its tree stage, no ECO), 19.66% in the top (top-13, 9,875 buffers from its ECO) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
 | SLVT | 28% of cells or less | 4.30% in the channel (channel-16), 5.85% in the buffer partition (rxbuf-12), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
-| channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 and top-11 |
+| channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (channel-16) and the buffer partition (rxbuf-12); the top's VDD 0.95% and VSS 0.82% (6.7 and 5.8 mV), after the grid fix that joins the north port strip's bottom rail to its M5 straps (top-11 had read 885% on VSS there) | sign-offs of channel-16, rxbuf-12 and top-13 |
 | power (sustained workload, TT) | none | 64.3 mW a channel; 19.2 mW in the top's own cells, with the partitions only as far as their views state | sign-offs of channel-16 and top-13 |
 | DRC and LVS | clean | clean at every level: the channel (channel-12, channel-14 to channel-17), the buffer partition (rxbuf-12) and the top (top-11 and top-13, whose grid via stacks failed DRC in top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-16, rxbuf-12, top-11 and top-13 |
@@ -64,7 +64,7 @@ figure.
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-16 | SIGNOFF OPEN | 24, DRC and LVS among them | slack (setup), clocks, electrical |
 | `llr_rxbuf` | rxbuf-12 | SIGNOFF FAIL on three stale pending rows, since removed | 24, DRC and LVS among them | slack (setup and hold, no hold ECO), clocks, electrical |
-| `llr_top` | top-13 | SIGNOFF FAIL on two stale pending rows (clocks, IR), since removed | 24, DRC and LVS among them, and now clocks and IR | slack (setup on channel 3's scan ports, seven small hold misses), electrical, levels |
+| `llr_top` | top-13 | SIGNOFF FAIL on two stale pending rows (clocks, IR), since removed | 24, DRC and LVS among them, and now clocks and IR | slack (setup on channel 3's scan ports, hold misses on up to 6 endpoints a corner, at most -30.5 ps), electrical, levels |
 
 Run channel-17 (commit deb4bb5, not recorded, because the top was built on
 the views of channel-16) keeps clock gate copies and leaves to one side of
