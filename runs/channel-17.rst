@@ -3,7 +3,7 @@ Channel run 17: clock gate clones kept to one side of a macro
 
 Run 17 built ``llr_channel`` from the placed database of run channel-16 on
 6 threads with the flow of commit deb4bb5, through the ECO, GDS and views,
-in a build folder of its own. The top of this session (runs top-12 and
+in a build folder of its own. The tops built beside it (runs top-12 and
 top-13) kept the views and GDS of run channel-16, so run 17 was signed off
 without ``--record``.
 

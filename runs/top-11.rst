@@ -119,7 +119,7 @@ level's sign-off netlist and parasitics gives setup -213.2 ps (SS) and hold
 of 1,074.2 ps and a skew of 337.4 ps at SS, set by the buffer partition's
 routed leaves.
 
-The full run passed LVS. Its DRC did not end in that session, and a second
+The full run passed LVS. Its DRC had not ended when that run was stopped, and a second
 full run with ``--record`` (commit 25bc52c, same databases) gave::
 
     PASS  lvs          7 of 7 items passed, 3137 s
