@@ -56,8 +56,14 @@ set utilization [expr {100.0 * $used / $core_area}]
 puts "utilization [format %.1f $utilization]% of [format %.0f $core_area] um2"
 set target [dict get $targets $level utilization]
 if {$target ne ""} {
-  if {$::env(FLOOR_UTILIZATION) != $target} {
-    fault "the flow starts at $::env(FLOOR_UTILIZATION)% utilization, not at the specification's $target%"
+  set start_report $::env(CHECK_START_REPORT)
+  if {![file exists $start_report] || ![regexp {starting utilization ([0-9.]+)} [read [open $start_report]] -> start]} {
+    fault "no starting utilization in $start_report"
+  } else {
+    puts "starting utilization [format %.2f $start]% of the fixed outline"
+    if {abs($start - $target) > 1.0} {
+      fault "starting utilization [format %.2f $start]% is not the specification's $target%"
+    }
   }
   if {$utilization < $target - 1.0} {
     fault "placed utilization [format %.1f $utilization]% lies below the starting $target%"

@@ -24,3 +24,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"             # outline at 53% starting utilization, frozen with the RTL
+max = 21700

@@ -69,3 +69,7 @@ max = 10
 [[goal]]
 figure = "bench_xoff_pfc_cycles"    # idle link
 max = 12
+
+[[goal]]
+figure = "die_area_um2"             # partitions at their frozen outlines, 12 um channels
+max = 179400

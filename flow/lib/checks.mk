@@ -84,13 +84,15 @@ test-check-shares: place-llr_channel
 	  openroad -exit -no_init -no_splash checks/layout_shares.tcl > $(CHECK_TESTS)/slvt_heavy.log 2>&1
 	grep -q "^FAIL SLVT cells are" $(CHECK_TESTS)/slvt_heavy.log
 
-# The floorplan check must reject a flow that starts at another utilization,
+# The floorplan check must reject an outline at another starting utilization,
 # a placement below the starting one, and a channel wider than 12 um.
 .PHONY: test-check-floorplan-utilization test-check-floorplan-channels
 test-check-floorplan-utilization: place-llr_channel
 	mkdir -p $(CHECK_TESTS)
-	! $(LEVEL_MAKE) LEVEL=llr_channel FLOOR_UTILIZATION=45 check > $(CHECK_TESTS)/start_utilization.log 2>&1
-	grep -q "^FAIL the flow starts at 45% utilization" $(CHECK_TESTS)/start_utilization.log
+	echo "starting utilization 45.00" > $(CHECK_TESTS)/start_utilization.txt
+	! $(LEVEL_MAKE) LEVEL=llr_channel CHECK_START_REPORT=$(abspath $(CHECK_TESTS))/start_utilization.txt check \
+	  > $(CHECK_TESTS)/start_utilization.log 2>&1
+	grep -q "^FAIL starting utilization 45.00% is not the specification's 53%" $(CHECK_TESTS)/start_utilization.log
 	$(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(CHECK_TESTS))/sparse_cells.odb \
 	  script SCRIPT=tests/cases/sparse_cells.tcl > $(CHECK_TESTS)/sparse_cells_make.log 2>&1
 	! $(LEVEL_MAKE) LEVEL=llr_channel CHECK_DATABASE=$(abspath $(CHECK_TESTS))/sparse_cells.odb check \

@@ -127,6 +127,17 @@ proc netlist_area {} {
   return [list $cells $macros]
 }
 
+# The outline is fixed in the level's setup, so the netlist's share of it
+# is a result. The floorplan check reads it from the report.
+proc report_start_utilization {cell_area macro_area core_width core_height} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $utilization]
+  set report [open [report_file 2_1_floorplan.utilization] w]
+  puts $report [format "starting utilization %.2f" $utilization]
+  close $report
+}
+
 proc snap {value pitch {offset 0.0}} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }

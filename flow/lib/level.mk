@@ -152,6 +152,8 @@ $(OUT)/$(LEVEL).lef: $(OUT)/abstract.stamp $(OUT)/$(ABSTRACT_SOURCE).odb
 
 CHECK_DATABASE ?= $(OUT)/3_place.odb
 export CHECK_DATABASE
+CHECK_START_REPORT ?= $(OUT)/reports/2_1_floorplan.utilization
+export CHECK_START_REPORT
 check:
 	$(OPENROAD) flow/check_floorplan.tcl
 

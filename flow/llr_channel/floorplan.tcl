@@ -5,16 +5,15 @@ load_netlist
 # outline
 set margin $::env(FLOOR_CORE_MARGIN)
 set core_width $::env(FLOOR_CORE_WIDTH)
+set core_height $::env(FLOOR_CORE_HEIGHT)
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($::env(FLOOR_UTILIZATION) / 100.0)}]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(TRACKS_TCL)
-puts "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+report_start_utilization $cell_area $macro_area $core_width $core_height
 
 # replay macros
 # The low halves of the three banks face one logic column and the high halves

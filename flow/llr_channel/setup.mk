@@ -10,7 +10,8 @@ export SYNTH_BLACKBOXES :=
 export SYNTH_BLACKBOX_PARAMETERS :=
 
 # floorplan
-export FLOOR_UTILIZATION := 53
+# outline, frozen with the RTL at 53% starting utilization (run channel-16)
+export FLOOR_CORE_HEIGHT := 196.560
 export FLOOR_CORE_WIDTH := 107.028
 export FLOOR_CORE_MARGIN := 1.08
 export FLOOR_MACRO_HALO := 1.5

@@ -8,15 +8,14 @@ set slice_width $::env(FLOOR_SLICE_WIDTH)
 set slice_pitch [expr {$slice_width + $::env(FLOOR_SLICE_GAP)}]
 set die_width [expr {3 * $slice_pitch + $slice_width}]
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height $::env(FLOOR_CORE_HEIGHT)
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($::env(FLOOR_UTILIZATION) / 100.0)}]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(TRACKS_TCL)
-puts "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+report_start_utilization $cell_area $macro_area $core_width $core_height
 
 # slice macros
 # A slice's four macros hold one 512-bit row, two back-to-back pairs in the

@@ -12,7 +12,8 @@ export SYNTH_BLACKBOX_PARAMETERS :=
 # floorplan
 # Each slice stands over its channel partition, so a slice is as wide as a
 # channel's die and the slices are as far apart as the channels.
-export FLOOR_UTILIZATION := 50
+# outline, frozen with the RTL at 50% starting utilization (run rxbuf-12)
+export FLOOR_CORE_HEIGHT := 125.280
 export FLOOR_SLICE_WIDTH := 109.188
 export FLOOR_SLICE_GAP := 11.772
 export FLOOR_CORE_MARGIN := 1.08
