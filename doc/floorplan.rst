@@ -37,11 +37,18 @@ the AXI pins. The core clock enters at the south-west corner.
 Partition outlines
 ------------------
 
-Each partition's core is sized from its first synthesis at the starting
+Each partition's core was sized from its first synthesis at the starting
 utilization, counted as OpenROAD counts it: standard cells and macros over
 the core. The channel width is the one free choice. It is set so that the
 outline of the whole block comes out at 3:2, and every other size follows
-from it and the areas.
+from it and the areas. The outlines were frozen with the RTL at the sizes
+below (runs channel-16 and rxbuf-12), and each partition's setup now gives
+its core width and height (``FLOOR_CORE_WIDTH``, ``FLOOR_CORE_HEIGHT``), so
+that a later netlist change keeps the outline. The floorplan stage reports
+the netlist's starting utilization on that outline, and the floorplan check
+fails when it lies more than 1% from the specification's figure. The die
+areas are 21,698 um2 (channel), 60,160 um2 (buffer partition) and
+179,343 um2 (top), within the frozen 21,700, 60,200 and 179,400 um2.
 
 .. list-table::
    :header-rows: 1
