@@ -144,6 +144,9 @@ if {[file exists flow/$::env(DESIGN)/clock.tcl]} {
   }
 }
 scan_restitch $::env(CTS_SCAN_WINDOW)
+if {[llength [info procs retune_clock]]} {
+  retune_clock
+}
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -166,6 +169,9 @@ report_stage 4_1_tree
 # go again while that net is repaired. The channel's clones left 109 enable
 # pins at 616 ps of slew (run channel-11).
 unset_case_analysis [get_ports scan_en]
+# test_mode likewise, which at the top crosses the die to the test clock
+# mux select and every partition (722 ps of slew there in run top-13)
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 repair_timing -setup -setup_margin 0 -max_utilization $::env(CTS_MAX_UTILIZATION) -repair_tns 100

@@ -236,6 +236,29 @@ foreach iterm [$axi_net getITerms] {
   }
 }
 
+# test mode fan-out
+# The port buffer beside the mux drives the mux select and, across the die,
+# every partition's test_mode pin, which left 722 ps of slew at the select
+# (run top-13). The partitions get a buffer of their own, so that repair
+# can size their net while the held mux keeps a short one.
+set mode_net [[$mux findITerm A2] getNet]
+set mode_driver [[$mode_net getFirstOutput] getInst]
+set mode_loads {}
+foreach iterm [$mode_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    lappend mode_loads $iterm
+  }
+}
+set mode_partitions [odb::dbNet_create $block test_mode_partitions]
+set mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] test_mode_partitions_buffer]
+[$mode_buffer findITerm A] connect $mode_net
+[$mode_buffer findITerm Y] connect $mode_partitions
+foreach iterm $mode_loads {
+  $iterm disconnect
+  $iterm connect $mode_partitions
+}
+place_at $mode_buffer {*}[pin_centre $mode_driver]
+
 # groups of the top's own registers
 # Registers in the west strip form a south and a north group, and the rest
 # join the channel tap nearest to them, in the station channel or north of
@@ -440,74 +463,85 @@ set gate [get_cells [$divider_gate getName]]
 set delay_cell BUFx4_ASAP7_75t_SL
 set trims {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
-set branches [dict keys $branch_takeoff]
-foreach tuned [list [lsearch -all -inline -not -regexp $branches {^(test|port)$}] {test port}] {
-  foreach branch $tuned {
-    set step($branch) 25.0
-    set count($branch) 0
-  }
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    estimate_parasitics -placement
-    sta::find_timing
-    set target [partition_mean $all_taps]
-    set changed 0
-    foreach branch $tuned {
-      set error [branch_error $branch $target $register_pins $group($branch) $axi_sinks $mux $gate \
-        $branch_root($branch)]
-      if {$pass > 1 && $count($branch) != $last_count($branch)} {
-        set step($branch) [expr {max(5.0, ($last_error($branch) - $error) / ($count($branch) - $last_count($branch)))}]
-      }
-      set last_error($branch) $error
-      set last_count($branch) $count($branch)
-      set wanted [expr {max(0, $count($branch) + round($error / $step($branch)))}]
-      if {$wanted != $count($branch)} {
-        set count($branch) $wanted
-        set branch_delays($branch) [set_delays $branch $wanted $takeoff([dict get $branch_takeoff $branch]) \
-          $branch_root($branch) $branch_delays($branch) $delay_cell]
-        set changed 1
-      }
-    }
-    if {!$changed} {
-      break
-    }
-  }
-  detailed_placement
-
-  foreach index {0 1} {
-    set round {}
-    foreach branch $tuned {
-      set cells [concat [lrange $branch_delays($branch) 0 0] [list $branch_root($branch)]]
-      if {$index < [llength $cells]} {
-        lappend round $branch [lindex $cells $index]
-      }
-    }
-    foreach master $trims {
-      foreach {branch inst} $round {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-      }
-      estimate_parasitics -placement
-      sta::find_timing
-      foreach {branch inst} $round {
-        set trial($branch,$master) [branch_error $branch $target $register_pins $group($branch) $axi_sinks \
-          $mux $gate $branch_root($branch)]
-      }
-    }
-    foreach {branch inst} $round {
-      set best [lindex $trims 0]
-      foreach master $trims {
-        if {abs($trial($branch,$master)) < abs($trial($branch,$best))} {
-          set best $master
+# The scan chains are stitched again after the tree, which changes the load
+# on the divider register's output and on some leaf nets, so the clock stage
+# tunes the branches once more on that final load (axi_clk came 34 ps over
+# its insertion limit in run top-13, tuned before the restitch).
+proc retune_clock {} {
+  uplevel #0 {
+    set branches [dict keys $branch_takeoff]
+    foreach tuned [list [lsearch -all -inline -not -regexp $branches {^(test|port)$}] {test port}] {
+      foreach branch $tuned {
+        if {![info exists count($branch)]} {
+          set step($branch) 25.0
+          set count($branch) 0
         }
       }
-      $inst swapMaster [[ord::get_db] findMaster $best]
-      set result($branch) $trial($branch,$best)
+      for {set pass 1} {$pass <= 8} {incr pass} {
+        estimate_parasitics -placement
+        sta::find_timing
+        set target [partition_mean $all_taps]
+        set changed 0
+        foreach branch $tuned {
+          set error [branch_error $branch $target $register_pins $group($branch) $axi_sinks $mux $gate \
+            $branch_root($branch)]
+          if {$pass > 1 && $count($branch) != $last_count($branch)} {
+            set step($branch) [expr {max(5.0, ($last_error($branch) - $error) / ($count($branch) - $last_count($branch)))}]
+          }
+          set last_error($branch) $error
+          set last_count($branch) $count($branch)
+          set wanted [expr {max(0, $count($branch) + round($error / $step($branch)))}]
+          if {$wanted != $count($branch)} {
+            set count($branch) $wanted
+            set branch_delays($branch) [set_delays $branch $wanted $takeoff([dict get $branch_takeoff $branch]) \
+              $branch_root($branch) $branch_delays($branch) $delay_cell]
+            set changed 1
+          }
+        }
+        if {!$changed} {
+          break
+        }
+      }
+      detailed_placement
+
+      foreach index {0 1} {
+        set round {}
+        foreach branch $tuned {
+          set cells [concat [lrange $branch_delays($branch) 0 0] [list $branch_root($branch)]]
+          if {$index < [llength $cells]} {
+            lappend round $branch [lindex $cells $index]
+          }
+        }
+        foreach master $trims {
+          foreach {branch inst} $round {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+          }
+          estimate_parasitics -placement
+          sta::find_timing
+          foreach {branch inst} $round {
+            set trial($branch,$master) [branch_error $branch $target $register_pins $group($branch) $axi_sinks \
+              $mux $gate $branch_root($branch)]
+          }
+        }
+        foreach {branch inst} $round {
+          set best [lindex $trims 0]
+          foreach master $trims {
+            if {abs($trial($branch,$master)) < abs($trial($branch,$best))} {
+              set best $master
+            }
+          }
+          $inst swapMaster [[ord::get_db] findMaster $best]
+          set result($branch) $trial($branch,$best)
+        }
+      }
+    }
+    foreach branch $branches {
+      puts [format "clock: branch %-11s %2d delay cells, %+.1f ps from its target" \
+        $branch $count($branch) [expr {-$result($branch)}]]
     }
   }
 }
-foreach branch $branches {
-  puts [format "clock: branch %-11s %2d delay cells, %+.1f ps from its target" \
-    $branch $count($branch) [expr {-$result($branch)}]]
-}
+retune_clock
 
 # legalization
 # The H-tree is legalized with the rest and then held, so that later
@@ -517,6 +551,15 @@ foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
 }
 global_connect
+
+# spacing rule
+# The trunk, branches and arms keep two tracks' spacing from other wires,
+# which takes off most of their coupling. Their width stays at the minimum,
+# because the kit's via rules ask for a cut as wide as the wire it lands on.
+create_ndr -name htree_spacing -spacing {M6:2* M7:2*}
+foreach inst $tree_cells {
+  assign_ndr -ndr htree_spacing -net [[[$inst findITerm Y] getNet] getName]
+}
 
 # every clock sink still driven
 set open 0
