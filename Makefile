@@ -52,7 +52,9 @@ test-check-floorplan: place-llr_channel
 # Continuous integration: the main partition through placement, where the
 # flow stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, then the floorplan check and
-# early sign-off of every level, the buffer partition on its netlist.
+# early sign-off of every level, the buffer partition on its netlist. It is
+# run as make -j 4 -O ci, so that the function checks run beside the
+# channel's placement.
 ci: test-reference four-state function-llr_top function-llr_channel function-llr_rxbuf \
     place-llr_channel check-llr_channel test-check-floorplan scan-sim-llr_channel test-scan-sim test-check-scan \
     early-llr_channel early-synth-llr_rxbuf early-llr_top
@@ -95,7 +97,7 @@ test-reference:
 
 # lock, bench, coverage and mutants of each level, each in its own folder
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-FUNCTION_THREADS ?= 12
+FUNCTION_THREADS ?= 4
 .PHONY: $(foreach level,$(LEVELS),function-$(level))
 $(foreach level,$(LEVELS),function-$(level)): function-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(FUNCTION_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function

@@ -119,7 +119,7 @@ SS and FF, the scan shift simulation through every chain and the four-state
 reset check. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and
 SDC of every level. `make model` runs the Murphi models, outside CI.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference
+The test command is `make -j 4 -O ci`, which `.ci/run` calls. It runs the reference
 model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
