@@ -129,26 +129,13 @@ signoff: signoff-llr_top own-checks
 	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi
 
-# hand-off views of every level
-HANDOFF := $(BUILD)/handoff
+# hand-off views of every level, collected under HANDOFF
+HANDOFF ?= $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds-llr_top abstracts abstract-llr_top tap-arrival
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	  cp $(BUILD)/$$level/scan_chains_tree.txt $(HANDOFF)/$$level/$$level.scan_chains.txt; \
-	done
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	cp $(BUILD)/llr_top/reports/tap_arrival_*.summary $(HANDOFF)/llr_top/
+handoff: $(foreach level,$(LEVELS),views-$(level)) tap-arrival-final boundary-slack
 	cp flow/llr_top/clock.tcl $(HANDOFF)/llr_top/htree.tcl
-	ls -R $(HANDOFF)
+	cp $(CHECK_REPORTS)/boundary_slack_*.summary $(HANDOFF)/
+	$(MAKE) readback BUILD=$(BUILD) HANDOFF=$(HANDOFF)
 
 # supply feed points of the top, written from its power grid into the
 # committed sign-off settings
@@ -161,3 +148,126 @@ bumps: pdn-llr_top
 include flow/lib/checks.mk
 own-checks: four-state scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
 signoff own-checks: SCAN_DATABASE = 6_final
+
+# Views of one level from its final database and parasitics, a session for
+# each corner and mode. The top's views are timed on the partitions'. As in
+# the stage rules, a level's views are written again only when the content
+# of their inputs has changed.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_MAKE = $(LEVEL_MAKE) HANDOFF=$(abspath $(HANDOFF)) LEVEL=$* script SCRIPT=flow/lib/handoff.tcl
+VIEW_INPUTS = $(addprefix $(BUILD)/$*/,6_final.odb 6_final.spef 6_final.gds scan_chains_tree.txt) \
+  flow/lib/handoff.tcl flow/lib/common.tcl constraints/$*.sdc \
+  $(if $(filter llr_top,$*),$(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/.stamp))
+.PHONY: $(foreach level,$(LEVELS),views-$(level) write-views-$(level))
+$(foreach level,$(LEVELS),views-$(level)): views-%: gds-%
+	@mkdir -p $(BUILD)/$*
+	@sha256sum $(VIEW_INPUTS) | sed 's|  $(CURDIR)/|  |' > $(BUILD)/$*/views.stamp
+	@if cmp -s $(BUILD)/$*/views.stamp $(HANDOFF)/$*/.stamp; then echo "$* views up to date"; \
+	else $(MAKE) write-views-$*; fi
+views-llr_top: views-llr_channel views-llr_rxbuf
+$(foreach level,$(LEVELS),write-views-$(level)): write-views-%:
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$* $(BUILD)/$*/logs
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_CORNER=$$corner HANDOFF_BLOCKS="$(if $(filter llr_top,$*),$(PARTITIONS))" \
+	    $(HANDOFF_MAKE) > $(BUILD)/$*/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$mode HANDOFF_BLOCKS="$(if $(filter llr_top,$*),$(PARTITIONS))" \
+	    $(HANDOFF_MAKE) > $(BUILD)/$*/logs/handoff_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/handoff_$$mode.log; exit 1; }; \
+	done
+	cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/scan_chains_tree.txt $(HANDOFF)/$*/$*.scan_chains.txt
+	cp $(BUILD)/$*/views.stamp $(HANDOFF)/$*/.stamp
+
+# Every view is read back by the tool that consumes it. Each finding is one
+# line, and the target fails after all levels are read if there is any.
+PYTHON_EXE ?= python3
+READBACK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+READBACK_THREADS ?= 2
+# timing sessions as corner-mode, every corner in func and the slow one in shift
+READBACK_SESSIONS ?= $(foreach corner,$(HANDOFF_CORNERS),$(corner)-func) slow-shift
+READBACK_ENV = HANDOFF=$(abspath $(HANDOFF)) READBACK_LEVEL=$$level READBACK_BLOCKS="$$blocks" \
+  PLATFORM_DIR=$(READBACK_PLATFORM)
+.PHONY: readback test-readback
+readback:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  blocks=""; \
+	  [ $$level != llr_top ] || blocks="$(PARTITIONS)"; \
+	  log=$(HANDOFF)/$$level/readback_layout.log; \
+	  $(READBACK_ENV) openroad -exit -no_init -no_splash -threads $(READBACK_THREADS) checks/readback_layout.tcl \
+	    > $$log 2>&1 || { failed=1; grep -q '^FAIL' $$log || echo "FAIL $$level: layout read-back stopped, see $$log"; }; \
+	  grep '^FAIL' $$log || true; \
+	  for session in $(READBACK_SESSIONS); do \
+	    log=$(HANDOFF)/$$level/readback_timing_$$session.log; \
+	    $(READBACK_ENV) READBACK_CORNER=$${session%-*} READBACK_MODE=$${session#*-} \
+	      sta -no_init -no_splash -exit -threads $(READBACK_THREADS) checks/readback_timing.tcl > $$log 2>&1 \
+	      || { failed=1; grep -q '^FAIL' $$log || echo "FAIL $$level $$session: timing read-back stopped, see $$log"; }; \
+	    grep '^FAIL' $$log || true; \
+	  done; \
+	  log=$(HANDOFF)/$$level/readback_gds.log; \
+	  $(PYTHON_EXE) checks/readback_gds.py $(HANDOFF) $$level --cells $$blocks \
+	    > $$log 2>&1 || { failed=1; grep -q '^FAIL' $$log || echo "FAIL $$level: GDS read-back stopped, see $$log"; }; \
+	  grep '^FAIL' $$log || true; \
+	done; \
+	if [ $$failed = 1 ]; then echo "readback: views of $(HANDOFF) have findings"; exit 1; fi; \
+	echo "readback: every view of $(LEVELS) read back clean"
+
+# The read-back must reject a channel SPEF with one net taken out.
+READBACK_TEST = $(BUILD)/tests/readback
+test-readback:
+	rm -rf $(READBACK_TEST)
+	mkdir -p $(READBACK_TEST)/llr_channel
+	ln -s $(abspath $(HANDOFF))/llr_channel/llr_channel* $(READBACK_TEST)/llr_channel/
+	rm $(READBACK_TEST)/llr_channel/llr_channel_slow.spef
+	python3 tests/cases/spef_without_net.py $(HANDOFF)/llr_channel/llr_channel_slow.spef \
+	  $(READBACK_TEST)/llr_channel/llr_channel_slow.spef > $(READBACK_TEST)/removed_net.txt
+	! $(MAKE) readback HANDOFF=$(READBACK_TEST) LEVELS=llr_channel READBACK_SESSIONS=slow-func > $(READBACK_TEST)/readback.log 2>&1
+	grep -q "^FAIL llr_channel slow func: net $$(cat $(READBACK_TEST)/removed_net.txt) has no parasitics" $(READBACK_TEST)/readback.log
+
+# tap arrival on the routed top with its extracted parasitics, the
+# partitions' sinks taken from their hand-off views
+TAP_FINAL = $(LEVEL_MAKE) LEVEL=llr_top TAP_DATABASE=$(abspath $(BUILD))/llr_top/6_final.odb \
+  TAP_PARASITICS=$(abspath $(BUILD))/llr_top/6_final.spef CHECK_REPORTS=$(abspath $(HANDOFF))/llr_top \
+  BLOCK_SLOW_LIBS="$(foreach block,$(PARTITIONS),$(abspath $(HANDOFF))/$(block)/$(block)_slow.lib)" \
+  BLOCK_FAST_LIBS="$(foreach block,$(PARTITIONS),$(abspath $(HANDOFF))/$(block)/$(block)_fast.lib)"
+.PHONY: tap-arrival-final test-tap-arrival-final
+tap-arrival-final: views-llr_top
+	$(TAP_FINAL) TAP_CORNER=slow tap_arrival
+	$(TAP_FINAL) TAP_CORNER=fast tap_arrival
+
+# The routed report must stop when its parasitics are missing.
+TAP_TEST = $(BUILD)/tests/tap_arrival
+test-tap-arrival-final: views-llr_channel views-llr_rxbuf finish-llr_top
+	rm -rf $(TAP_TEST)
+	mkdir -p $(TAP_TEST)
+	! $(TAP_FINAL) TAP_CORNER=slow TAP_PARASITICS=$(abspath $(TAP_TEST))/6_final.spef \
+	  CHECK_REPORTS=$(abspath $(TAP_TEST)) tap_arrival > $(TAP_TEST)/tap_arrival.log 2>&1
+	grep -q "^FAIL parasitics .*/6_final.spef cannot be read" $(TAP_TEST)/tap_arrival.log
+
+# worst flat slack across each partition's port groups, against the
+# partitions' own constraints as handed off
+BOUNDARY_SESSIONS := boundary-slack-SS boundary-slack-FF
+.PHONY: boundary-slack $(BOUNDARY_SESSIONS) test-boundary-slack
+boundary-slack: $(BOUNDARY_SESSIONS)
+	cat $(CHECK_REPORTS)/boundary_slack_*.summary
+$(BOUNDARY_SESSIONS): boundary-slack-%: views-llr_channel views-llr_rxbuf
+	$(STA_MAKE) sta-session SCRIPT=checks/boundary_slack.tcl SIGNOFF_MODE=func FLAT_CORNER=$* \
+	  BOUNDARY_VIEWS=$(abspath $(HANDOFF))
+
+# The boundary report must reject channel constraints without the pfc
+# input delays.
+BOUNDARY_TEST = $(CHECK_TESTS)/boundary_slack
+test-boundary-slack: views-llr_channel views-llr_rxbuf
+	rm -rf $(BOUNDARY_TEST)
+	mkdir -p $(BOUNDARY_TEST)/llr_channel
+	ln -s $(abspath $(HANDOFF))/llr_rxbuf $(BOUNDARY_TEST)/llr_rxbuf
+	grep -v "get_ports {pfc_" $(HANDOFF)/llr_channel/llr_channel_func.sdc > $(BOUNDARY_TEST)/llr_channel/llr_channel_func.sdc
+	! $(STA_MAKE) sta-session SCRIPT=checks/boundary_slack.tcl SIGNOFF_MODE=func FLAT_CORNER=SS \
+	  BOUNDARY_VIEWS=$(abspath $(BOUNDARY_TEST)) CHECK_REPORTS=$(abspath $(BOUNDARY_TEST)) \
+	  > $(BOUNDARY_TEST)/boundary_slack.log 2>&1
+	grep -q "^FAIL llr_channel pfc_\* has no port delay in llr_channel_func.sdc" $(BOUNDARY_TEST)/boundary_slack.log

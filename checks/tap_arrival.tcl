@@ -31,10 +31,39 @@ foreach lib [concat $libraries $::env(MACRO_LIBS)] {
 read_db $database
 set ::clock_tree_built 1
 read_constraints
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# parasitics
+# The routed top reads its extracted parasitics, and the tree stage is
+# estimated from placement with the clock wires on the tree's layer.
+set parasitics ""
+if {[info exists ::env(TAP_PARASITICS)]} {
+  set parasitics $::env(TAP_PARASITICS)
+}
+if {$parasitics ne ""} {
+  if {![file readable $parasitics]} {
+    puts "FAIL parasitics $parasitics cannot be read"
+    exit 1
+  }
+  sta::redirect_string_begin
+  set failed [catch { read_spef -corner $corner $parasitics } message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    puts "FAIL $parasitics cannot be read: $message"
+    exit 1
+  }
+  if {[regexp -line {^\[(WARNING|ERROR) } $log]} {
+    puts "FAIL $parasitics was read with warnings or errors"
+    exit 1
+  }
+  set wires "extracted ([file tail $parasitics])"
+} else {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 file mkdir $reports
 set summary [open $reports/tap_arrival_$corner.summary w]
@@ -43,6 +72,9 @@ proc record {line} {
   puts $line
   puts $summary $line
 }
+set views [dict get [list slow $::env(BLOCK_SLOW_LIBS) fast $::env(BLOCK_FAST_LIBS)] $corner]
+record "database $database, parasitics $wires"
+record "partition views [join $views {, }]"
 
 # taps
 set block [ord::get_db_block]

@@ -171,33 +171,398 @@ initialization.
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views of every level under
-``build/handoff`` from the final databases. They have not been built for the
-whole block yet, because the buffer partition and the top are not routed.
+``make handoff`` writes the views of every level from its final database
+(``6_final.odb``) and the parasitics extracted from it (``6_final.spef``),
+one folder a level under ``HANDOFF`` (``build/handoff`` unless it is set).
+The stage rules of each level run first, so a level whose database is up to
+date is not built again, and a level's views are written again only when the
+content of their inputs has changed. The partitions' views are written
+before the top's, because the top's timing model and its tap arrival report
+are timed on them. Each Liberty view is written in a session of its own
+corner, and each SDC file in a session of its own mode.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files of a level
      - Contents
    * - GDS
-     - the block with both partitions merged, and each partition on its own
+     - ``LEVEL.gds``
+     - the layout as streamed by the flow, with the partitions' cells in the
+       top's file
    * - LEF
-     - the abstract of the block and of each partition
+     - ``LEVEL.lef``
+     - the abstract, with the layers the level occupies blocked
    * - Liberty
-     - timing models of the block and of each partition at the SS, TT and FF
-       corners, one corner per file, each written in a session of its own
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF with propagated clocks and the final
+       parasitics, written with no driving cell on the inputs
    * - netlist
-     - the final Verilog netlist of every level
+     - ``LEVEL.v``
+     - the final netlist without fillers, decaps and tap cells, which have no
+       timing view
    * - SPEF
-     - extracted parasitics of every level, from the flow's extraction rules
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the final extraction, one file per corner
    * - SDC
-     - the block's constraints for each mode, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints in each mode as read on the final database,
+       written back by ``write_sdc``
+   * - scan chains
+     - ``LEVEL.scan_chains.txt``
+     - the order of every chain of the level
 
-The H-tree script and the tap arrival report at both corners are copied with
-them. The partition budgets are in the constraints and the Block
-specification, and the flat timing report is written by ``make
-flat-timing``.
+The top's folder also holds the H-tree script (``htree.tcl``) and the tap
+arrival report on the routed top at both corners. The boundary slack reports
+(``boundary_slack_SS.summary``, ``boundary_slack_FF.summary``) are written
+into ``HANDOFF`` itself. They are timed on the levels' sign-off outputs, as
+flat timing is, so ``make handoff`` needs a sign-off run of every level.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction under the name of each corner. A consumer that
+scales wire resistance by corner must do so itself.
+
+``write_timing_model`` adds the delay of an input's driving cell to every arc
+of the model, so the Liberty views are written from sessions in which no
+driving cell is set. The SDC files keep the ``BUFx2_ASAP7_75t_R`` driver and
+the 10 fF load of the constraints. They are resolved for their mode: the
+period, the case analysis on ``scan_en`` and ``test_mode``, and one port delay
+a line, in ps. A port delay counts from the register clock pin nearest the
+level's mean clock arrival (``-reference_pin``), as chosen on the final
+database at SS, because that is how the constraints count a budget from the
+mean arrival. The files are read on the level's netlist with propagated
+clocks.
+
+Read-back
+~~~~~~~~~
+
+``make readback``, the last step of ``make handoff``, reads every view with
+the tool that consumes it and prints one line for each finding. It fails if
+there is any finding, after all levels have been read. It checks that the
+views can be consumed, and it judges no slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Reads
+     - Finding
+   * - OpenROAD
+     - the kit's LEF, the partitions' abstracts, ``LEVEL.v`` linked against
+       them, then ``LEVEL.lef``
+     - a warning or error while reading or linking, a port without a pin in
+       the abstract or a pin without a port, a pin without shapes or with
+       another direction
+   * - OpenSTA, one session per corner in ``func`` and one at SS in
+       ``shift``
+     - the kit's Liberty of the corner, the partitions' Liberty views,
+       ``LEVEL.v``, the mode's SDC, the corner's SPEF and the level's own
+       Liberty view
+     - a warning or error while reading, including a black box at link, a
+       loaded driver without parasitics, a partly annotated net, a port
+       missing from the level's own view, no constrained path for
+       ``report_checks``
+   * - KLayout
+     - ``LEVEL.gds``
+     - a top cell other than the level alone, an empty top cell, and in the
+       top a partition cell that is missing, empty or not placed
+
+``make test-readback`` takes one net out of a copy of the channel's slow SPEF
+and checks that the read-back names that net.
+
+On the views of runs top-13, channel-16 and rxbuf-12 the read-back reported
+no finding. The netlists linked with 28,110 (``llr_channel``), 84,845
+(``llr_rxbuf``) and 31,696 (``llr_top``) instances, and every loaded driver
+was annotated. In the top's GDS the channel cell is placed four times and the
+buffer partition's cell once. The test removed net ``_00000_`` and the
+read-back reported ``FAIL llr_channel slow func: net _00000_ has no
+parasitics``.
+
+Tap arrival report
+------------------
+
+``checks/tap_arrival.tcl`` reports, at one corner a session, the arrival of
+``core_clk`` at the clock pin of each of the five partitions, the spread of
+those arrivals against the specification's 15 ps, each partition's mean sink
+arrival, and the mean arrival at the top's own registers branch by branch. A
+partition's mean sink arrival is its tap arrival plus the clock tree path of
+its timing view, so it is an estimate from the view, while the top's
+registers are timed themselves. The report fails when the spread is over the
+limit, when a tap is not reached, or when its parasitics can't be read.
+
+``make tap-arrival`` runs it on the tree stage of the top (``4_cts.odb``) with
+parasitics estimated from placement, on the partition views that the top was
+built with. ``make tap-arrival-final`` runs it on the routed top
+(``6_final.odb``) with its extracted parasitics (``6_final.spef``) and the
+partitions' hand-off views, and writes the reports into the top's hand-off
+folder. ``make test-tap-arrival-final`` checks that it stops when the
+parasitics are missing.
+
+On the routed top of run top-13, with the views of runs channel-16 and
+rxbuf-12 (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - tap arrival, ``u_channel0`` to ``u_channel3``
+     - 294.5, 301.7, 294.6, 290.3
+     - 216.9, 222.6, 216.4, 213.1
+   * - tap arrival, ``u_rxbuf``
+     - 298.1
+     - 218.5
+   * - tap arrival spread (limit 15)
+     - 11.5
+     - 9.5
+   * - mean sink arrival, channels
+     - 802.2 to 813.7
+     - 539.9 to 549.4
+   * - mean sink arrival, ``u_rxbuf``
+     - 897.6
+     - 656.2
+   * - partitions' mean
+     - 825.3
+     - 566.5
+   * - top's ``core_clk`` registers (3,568), mean
+     - 787.2 (-38.1 from the partitions')
+     - 526.7 (-39.8)
+   * - AXI registers (254), mean
+     - 714.4
+     - 432.8
+
+On the tree stage of the same run the spread was 8.8 ps at SS and 5.5 ps at
+FF, and the top's registers stood within 12 ps of the partitions' mean. The
+top was built on the buffer partition's views from its tree stage, and its
+routed sinks arrive 195 ps later than those views gave (897.6 against
+703.0 ps at SS). That raises the partitions' mean by 47 ps, so the top's
+registers now stand about 38 ps ahead of it.
+
+Partition budgets
+-----------------
+
+Every partition port is registered at the partition edge. An output must
+leave within 35% of the period after the partition's mean clock arrival, and
+an input must allow 45% of the period before the capture edge, as derived in
+the Block specification (Port budgets). The partitions' constraints therefore
+give every port an output delay of 0.65 x 914 = 594 ps or an input delay of
+0.55 x 914 = 503 ps, with a minimum of 0 ps, against ``core_clk`` and counted
+from the register clock pin nearest the partition's mean arrival. In the
+written constraints that reference is
+``u_tx_framer.fifo_data[1512]$_DFF_P_/CLK`` in the channel and
+``u_slice2.g_slot[0].row_data[184]$_DFF_P_/CLK`` in the buffer partition.
+
+``checks/boundary_slack.tcl`` (``make boundary-slack``) confirms the budgets
+in one flat session per corner, built as for flat timing from every level's
+final netlist and extracted parasitics in ``func``, as written by each
+level's sign-off run (``CHECK_SIGNOFF``). For each port group of
+each partition it gives the worst slack of the paths through the group's
+pins, over all instances of the partition, setup and hold. It fails when
+the partition's constraints are missing, when a delay line of them can't be
+read, when a port is in no group or has no delay, or when no path crosses a
+group. ``make test-boundary-slack`` checks it against channel constraints
+without the ``pfc_*`` delays. The scan ports and ``scan_en`` and
+``test_mode`` carry no function in ``func`` and are left to flat timing in
+``shift``.
+
+Worst flat slack in ``func`` on runs top-13, channel-16 and rxbuf-12 (ps),
+where ``<c>`` stands for the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Port group
+     - Direction
+     - Delay, max and min
+     - Rule
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``llr_channel``
+     - ``pcs_rx_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 50.0
+     - 40.7
+     - 196.0
+     - 15.5
+   * - ``llr_channel``
+     - ``pcs_tx_*``
+     - output
+     - 594, 0
+     - 35% inside
+     - 210.2
+     - 136.3
+     - 375.2
+     - 43.4
+   * - ``llr_channel``
+     - ``host_tx_*`` (data, valid, last, prio)
+     - input
+     - 503, 0
+     - 45% inside
+     - 219.4
+     - 161.4
+     - 520.1
+     - 74.7
+   * - ``llr_channel``
+     - ``host_tx_*`` (ready, pause)
+     - output
+     - 594, 0
+     - 35% inside
+     - 348.1
+     - 125.1
+     - 573.1
+     - 55.0
+   * - ``llr_channel``
+     - ``rxq_*``
+     - output
+     - 594, 0
+     - 35% inside
+     - 454.2
+     - 58.1
+     - 637.1
+     - 14.8
+   * - ``llr_channel``
+     - ``pfc_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 413.4
+     - 158.7
+     - 656.1
+     - 71.4
+   * - ``llr_channel``
+     - ``credit_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 417.6
+     - 177.0
+     - 657.8
+     - 69.2
+   * - ``llr_channel``
+     - ``cfg_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 42.4
+     - 144.9
+     - 396.7
+     - -15.2
+   * - ``llr_channel``
+     - ``stat_*``
+     - output
+     - 594, 0
+     - 35% inside
+     - 283.2
+     - 83.1
+     - 554.0
+     - 19.2
+   * - ``llr_channel``
+     - ``init_tag*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 47.0
+     - 202.5
+     - 336.7
+     - 102.4
+   * - ``llr_channel``
+     - ``link_up``
+     - output
+     - 594, 0
+     - 35% inside
+     - 354.3
+     - 136.9
+     - 613.0
+     - 50.2
+   * - ``llr_channel``
+     - ``rst_n``
+     - input
+     - 503, 0
+     - 45% inside
+     - 156.9
+     - 289.9
+     - 474.4
+     - 136.1
+   * - ``llr_rxbuf``
+     - ``rxq<c>_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 280.3
+     - 102.0
+     - 625.0
+     - 0.7
+   * - ``llr_rxbuf``
+     - ``host_rx<c>_ready``
+     - input
+     - 503, 0
+     - 45% inside
+     - -144.7
+     - -204.4
+     - 30.5
+     - -215.5
+   * - ``llr_rxbuf``
+     - ``host_rx<c>_*`` (data, valid, last, prio)
+     - output
+     - 594, 0
+     - 35% inside
+     - -7.8
+     - 149.9
+     - 73.0
+     - 75.4
+   * - ``llr_rxbuf``
+     - ``pfc<c>_*``
+     - output
+     - 594, 0
+     - 35% inside
+     - 496.1
+     - 86.1
+     - 634.2
+     - 50.4
+   * - ``llr_rxbuf``
+     - ``credit<c>_*``
+     - output
+     - 594, 0
+     - 35% inside
+     - 500.9
+     - 101.0
+     - 637.3
+     - 52.3
+   * - ``llr_rxbuf``
+     - ``cfg_*``
+     - input
+     - 503, 0
+     - 45% inside
+     - 331.3
+     - 17.9
+     - 671.9
+     - -182.9
+   * - ``llr_rxbuf``
+     - ``rst_n``
+     - input
+     - 503, 0
+     - 45% inside
+     - 190.9
+     - 387.5
+     - 579.4
+     - 125.5
+
+Setup is judged at SS and hold at both corners. The misses are among the
+worst paths of flat timing on the same runs. ``host_rx<c>_ready`` comes
+straight from the top's pin and enables the output registers of its slice
+(-144.7 ps setup from ``host_rx0_ready``, -204.4 ps hold at SS and -215.5 ps
+at FF from ``host_rx3_ready``). Both ``cfg_*`` misses at FF are launched by
+the AXI registers, whose mean arrival is 432.8 ps against the partitions'
+566.5 ps (-182.9 ps into ``u_slice0.u_pfc_ctrl.xoff_threshold[49]`` of the
+buffer partition, -15.2 ps into ``init_interval[14]`` of a channel). The
+reports list the start and end of every worst path.
 
 Power
 -----
