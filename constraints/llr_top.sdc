@@ -91,3 +91,11 @@ set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en 
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# In func scan_en is held low, so the chains carry no function and their
+# ports have no setup to meet. The testbench asserts that scan_en and
+# test_mode stay low in every functional run. Hold is still checked against
+# the zero delays above, and shift times the ports at 10 ns.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

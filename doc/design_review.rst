@@ -5,9 +5,10 @@ The architecture was checked before design work by working concrete cases
 through it step by step and recomputing its budgets. Rows R1 to R13 are faults
 found by reading the plan against the requirements. Rows S1 to S6 are faults
 found by working cases through the retry and buffer rules once they were
-written out in full. Rows F1 and F2 came from flow runs. Every fix below is
-part of the current design, as stated in the Block specification and the
-Interface specification, except in F2, which has none yet.
+written out in full. Rows F1 to F3 came from the flow and the kit's rules.
+Every fix below is part of the current design, as stated in the Block
+specification and the Interface specification, except in F2, which the
+partitions' upper trees of the clock revision answer.
 
 The last column names the bench run, model or flow report that must show each
 fix. A row's coverage is planned until that run has passed, and none is
@@ -223,6 +224,15 @@ claimed here.
        shorten the partition's tree to about a channel's, and changes the
        plan.
      - tap arrival report and flat insertion and skew, not yet passed
+   * - F3
+     - The plan asks for clock wires at double width and double spacing.
+       The kit's rules forbid an M4 or M5 width that is an even multiple of
+       the minimum (M4.W.3, M5.W.3) and ask for a via as wide as the wire
+       it lands on (V4.M5.AUX.2), so a 48 nm clock wire fails DRC.
+     - medium
+     - The clock rule doubles the spacing and keeps the minimum width, on
+       M4 and M5 in the partitions and on M6 and M7 in the H-tree.
+     - sign-off DRC of every level
 
 Besides these faults, the plan's NACK and XOFF pipelines at SS, the PCS, host
 and AXI port budgets, the outline and partition areas at their stated
@@ -231,3 +241,177 @@ channel and the buffer's row bandwidth were worked through and found to close
 at 512 beats of replay buffer. The outline and the channel partition area are
 checked again in the Floorplan document for the six replay macros of 768
 beats.
+
+Clock and closure revision
+--------------------------
+
+After the first full pass the clock budget was revised to one window for
+every ``core_clk`` sink, each partition got a scripted upper tree, and the
+closure changes to the RTL and constraints were planned. The revision was
+read against the budgets and at mode changes before work started. Rows C1
+to C4 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Host transmit data at FF needs about 50 ps of hold on the hop from
+       the port to the station (5% OCV on two clock paths of about 340 ps
+       with no reconvergence credit, 8 ps uncertainty and about 9 ps of
+       hold time). Clocking the station 30 ps early (about 18 ps at FF)
+       launches the next hop 18 ps earlier, so that hop loses what the first
+       gains. At 10 to 15 ps a buffer, 1,020 bits need 3,400 to 5,100 hold
+       buffers against about 4,480 that 10% of the top's cell area allows.
+     - high
+     - Both hops' hold are counted together, and a port register is clocked
+       early only where its next hop has that much hold slack to give. Hold
+       delay is taken from the cell with the best delay per area, after its
+       pin access has been tried in the detailed router.
+     - hold-buffer share of each level, ``checks/layout_shares.tcl`` on the
+       final databases, not yet passed
+   * - C2
+     - Spreads of 60 ps inside each partition and partition means within
+       15 ps allow 60 + 15 + 60 = 135 ps of skew, not 90. An SRAM clock led
+       45 ps at SS in the buffer partition and a channel tail 60 ps late give
+       105 ps. The top's own registers had no spread bound (53.8 ps in run
+       top-13), and a top mean 15 ps late with half that spread reaches
+       602 ps of insertion.
+     - high
+     - One window for every ``core_clk`` sink of every level, flops, SRAM
+       clock pins and the top's registers alike: T ± 45 ps at SS with T at
+       most 545 ps, and the same window scaled at FF.
+     - flat insertion and skew check, ``checks/clock_tree.tcl``, at SS and
+       FF, not yet passed
+   * - C3
+     - Leading the channel's replay macros by about 45 ps at SS to save
+       write-data hold buffers turns the framer's setup slack of -27.1 ps
+       (run channel-16) and -78.3 ps (run channel-17) into about -72 and
+       -123 ps, and the NACK path's row address capture loses the same.
+     - medium
+     - An SRAM clock is led only where its write side has at least the lead
+       as positive setup slack. Otherwise the macro stays at its region's
+       latency and the write hold is taken as delay on the data nets.
+     - sign-off setup of ``llr_channel`` at SS and its hold-buffer share,
+       not yet passed
+   * - C4
+     - A full false path on the scan ports in func removes their hold check,
+       and sign-off keeps a clocked port's hold check, so an unconstrained or
+       fully false scan port fails the constrained-endpoint check at the top
+       in every run.
+     - medium
+     - In func the scan inputs and outputs get a setup-only exception, with
+       its written reason (``scan_en`` is held low by case analysis and the
+       chains carry no function), and their hold is kept against a zero
+       delay. The testbench asserts that ``scan_en`` stays low in functional
+       operation.
+     - ``signoff run`` of the top in func, early and full, and the
+       testbench's ``scan_en`` assertion
+
+The partitions' upper trees and the RTL changes of the revision were then
+read once more, against the requirements and the plan alone, before they
+were built. Rows D1 to D9 are the faults found there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The tap-to-sink range of 240 to 330 ps assumes every tap at 260 ps.
+       With taps 15 ps apart, a sink at 485 ps in one partition and one at
+       590 ps in another are 105 ps apart, outside the window and over the
+       skew limit.
+     - medium
+     - The window is checked on every sink of the flat design, not per
+       partition. Each partition's tree is aimed at the window less its own
+       measured tap arrival.
+     - flat insertion and skew check at SS and FF, not yet passed
+   * - D2
+     - T + 45 ps = 590 ps leaves 5 ps to the 595 ps limit, and the clock
+       ECO after routing leaves leaves alone within its tolerance, so a leaf
+       at 600 ps can pass the ECO and fail the limit.
+     - medium
+     - Insertion is read midway between early and late arrival, so the
+       5% derates do not count. The clock ECO works to a goal at the latest
+       leaves less 20 ps (slow and fast latency added), and T is aimed at
+       535 ps.
+     - flat insertion and skew check after the clock ECO, not yet passed
+   * - D3
+     - An SRAM clock pin lies on the macro's pin edge, inside the macro
+       outline, so a test for the region that holds it finds none. The area
+       above the ring macro and the strip east of it lie in no region, and
+       the ring's clock pin lies outside the south-east block.
+     - high
+     - Each SRAM clock pin joins the region its pin edge faces. The regions
+       cover the core less the macros, and the clock stage stops unless every
+       sink is on exactly one branch net.
+     - clock stage log of each partition (sinks by region against the
+       netlist's count)
+   * - D4
+     - The channel holds six replay macros, three banks, where the plan
+       names four, so the block has 44 macros, not 36, and the channel is
+       198.72 um tall, not about 170 um.
+     - medium
+     - None. ``REPLAY_DEPTH`` is 768 so that the channel keeps full rate
+       with whole-frame admission (row S5); 768 lies within the legal 256 to
+       1,024.
+     - ``workload`` (103-beat frames)
+   * - D5
+     - With two slots of two beats and registered free flags, the host
+       receive output cannot offer a beat in every cycle after a stall. With
+       writes taking 10 of 28 row cycles, it gives about 0.70 beats a cycle
+       against the 0.714 of line rate.
+     - high
+     - Three slots of two beats behind a 6:1 mux with a one-hot select
+       register, and a read issued only while fewer than three rows are held,
+       in the macro or the slots.
+     - ``hold_host_rx`` and ``workload``
+   * - D6
+     - With one idle state for the whole write port, an address handshake
+       drops both ``s_axi_awready`` and ``s_axi_wready``, and write data that
+       comes two cycles later is never taken, so the port deadlocks. A ready
+       that rises when idle also accepts transfers in reset.
+     - high
+     - Address and data are each held until the other arrives, each ready
+       falls only after its own handshake, and every ready is low while the
+       synchronized reset is asserted.
+     - AXI cases of the testbench (data before, with and after the address,
+       reset with every valid high)
+   * - D7
+     - Copies of a select register with the same inputs are merged by
+       synthesis unless kept, and the slow path returns unseen. A copy that
+       missed an update would stay wrong with nothing to show it.
+     - medium
+     - Every copy is written in one generate loop from the same next value
+       and reset, so the copies cannot differ in the RTL, and each carries a
+       keep attribute so that synthesis keeps them apart.
+     - the copies in the synthesized netlists (eight select copies a buffer
+       slice, four pointer copies in the framer)
+   * - D8
+     - At FF a launch register at the early edge of the window is about
+       26 ps early, so a station hop needs about 54 ps of hold, about two
+       hold cells a bit, 27% of the top's own cell area for some 2,300 hop
+       endpoints.
+     - medium
+     - Hold on the station hops is counted with the port hop (row C1), and
+       the skew that causes it is cut first. The share is measured on every
+       level's final database.
+     - ``checks/layout_shares.tcl``, not yet passed
+   * - D9
+     - ``scan_en`` is constant in both modes, so its paths to every scan
+       flop and clock gate are timed in neither, and the change from shift to
+       capture is never checked.
+     - low
+     - None yet. Timing ``scan_en`` in shift as an input with the tester's
+       delay is open.
+     - open

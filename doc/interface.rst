@@ -564,9 +564,16 @@ Reading
 
 Whenever the host port is free, the slice starts the frame at the head of the
 highest priority (7 is highest) that has a linked frame, and sends all its
-beats to ``host_rx<c>``, first beat (the preamble as received) included. A
+beats to ``host_rx<c>``, first beat (the preamble as received) included. The
+choice is made when the frame's first row is read from storage, at which
+time at most two rows (four beats) are held ahead of it for the host. A
 frame, once started, is sent to its end. Beats are presented with valid and
 ready. ``host_rx<c>_ready`` may fall at any beat.
+
+While it holds linked frames and writes no received frame, a slice presents
+a beat in every cycle in which ``host_rx<c>_ready`` is 1, with no idle cycle
+between frames. A received frame takes one storage cycle for every two of its
+beats, and a read that waits for it can delay a beat.
 
 Headroom rule for the thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,8 +597,12 @@ the line, and no threshold prevents refusals then. The defaults (XOFF 24, XON
 Partition ports
 ---------------
 
-Every partition port is registered at the partition's edge, except
-``host_rx_ready``, which enables the output register directly.
+Every partition port is registered at the partition's edge, with one
+exception in the buffer partition. There ``host_rx_ready`` chooses the next
+state of a few flops that track the beat on offer, and ``host_rx_data`` and
+``host_rx_prio`` leave through a one-hot multiplexer of registers whose
+select is itself a register. ``host_rx_valid`` and ``host_rx_last`` are
+registers.
 
 ``llr_channel`` (``u_channel0`` to ``u_channel3``):
 
@@ -798,17 +809,25 @@ core reset.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-* A write is taken when ``awvalid`` and ``wvalid`` are both 1 and no write
-  response is waiting. ``awready`` and ``wready`` are then 1 together in that
-  cycle, and ``bvalid`` rises in the next cycle and stays until ``bready``.
-* A read is taken when ``arvalid`` is 1 and no read response is waiting.
-  ``arready`` is then 1, and ``rvalid`` rises with the data in the next cycle
-  and stays until ``rready``.
+* ``awready``, ``wready`` and ``arready`` are driven from the slave's own
+  registers and never depend on an input in the same cycle. Each is 1
+  whenever its channel can take a transfer, whether or not the master
+  presents one.
+* ``awready`` is 1 while no write response is waiting and no write address
+  is held, and ``wready`` likewise for write data. An address taken without
+  its data, or data without its address, is held, and the ready of that
+  channel stays 0 until the other half is taken, so the two readies differ
+  only then. The write is made in the cycle in which its second half is
+  taken, or in which both are taken together, and ``bvalid`` rises in the
+  next cycle and stays until ``bready``.
+* ``arready`` is 1 while no read response is waiting. A read is taken when
+  ``arvalid`` and ``arready`` are both 1, and ``rvalid`` rises with the data
+  in the next cycle and stays until ``rready``.
 * ``wstrb`` selects the bytes written.
 * An unmapped address reads as 0 with ``SLVERR`` (2). A write to an unmapped
   or read-only address changes nothing and answers ``SLVERR``. Every other
   access answers ``OKAY`` (0).
-* A read and a write taken in the same cycle at the same address: the read
+* A read taken in the cycle in which a write to the same address is made
   returns the value from before the write.
 * A register write reaches the core domain in the next core cycle. A counter
   read returns its value from the cycle in which the read was taken.

@@ -154,6 +154,15 @@ Channel units
    cycle. The writes and the reads must therefore fall in different banks in
    most cycles, and a read on the NACK path must never wait behind a write.
 
+   The write data comes from the framer's eight-beat FIFO through a
+   multiplexer whose select is four one-hot copies of the pop pointer, one
+   for each 64-bit group of the data. With the 3-bit pointer decoded in
+   front of 2,048 multiplexer inputs, the path from the pointer to the
+   macros' write data took five buffer stages and missed setup by 78.3 ps
+   in run channel-17. The copies carry a keep attribute, so that synthesis
+   does not merge them. Writes keep their cycles, so the NACK path below is
+   unchanged.
+
 ``descriptor_ring``
    256 entries in one ``fakeram7_256x32``, with 9-bit head, tail and replay
    pointers so that 256 outstanding frames are told apart from none. Because
@@ -248,6 +257,55 @@ Storage
    Starts the frame at the head of the highest priority with a linked frame
    whenever the host port is free, and reads it to its end.
 
+Host output
+~~~~~~~~~~~
+
+Three read slots of one row each are filled in turn from the macro output.
+The beat on offer is one of the six slot halves, chosen by a one-hot select
+register, so ``host_rx_data`` leaves through a multiplexer of registers with
+a registered select. ``host_rx_ready`` only chooses between two next values
+of the select, the slot valid flags, the beat counter and the
+``host_rx_valid`` and ``host_rx_last`` registers, 65 flops in all.
+
+A row read is issued only when its row will find a free slot even if the
+host takes nothing, counting rows in the macro and at its output as held, so
+the read decision never sees ``host_rx_ready``. A slot's valid flag is a
+register that clears at the edge at which its last beat is taken. A read
+issued in that cycle reaches its slot three edges later (bank registers,
+macro, slot register), and the other two slots hold the four beats that
+cover that time, which is why there are three. Writes take priority, so a row
+write in that cycle delays the read and can delay a beat at the port.
+
+The row's length is registered three cycles after row 0 is read. Every
+frame has at least two rows, so ``sp_sched`` issues row 1 at once and only
+row 2 and later wait for the length. With three slots the length would
+otherwise come too late to stop a read past the end of a two-row frame.
+
+The select is kept in eight copies, each driving the multiplexer of one
+32-bit group of the data, so that each copy has 32 multiplexer inputs
+rather than 256 and reaches them through one buffer stage. The output path
+is then the copy's clock-to-output, that stage, an AND and a six-input OR.
+This path is not closed yet. A trial placement of this structure (commit
+caa9250 with the change uncommitted, through the placement stage's repair,
+ideal clocks, placement parasitics, SS) left it at -45.5 ps, the
+``host_rx_ready`` paths at -29.6 ps and a total of -17.6 ns. The registered
+output that it replaces gave -38.5 ps, -6.2 ps and -0.24 ns at the same
+stage, and failed only after the clock tree and routing (runs rxbuf-12 and
+rxbuf-13). Synthesis places ``host_rx_ready`` up to six gates deep in the
+next-state logic, because it maps without the input's arrival time.
+The copies carry a keep attribute, without which synthesis merges them into
+one register. ``host_rx_valid`` and ``host_rx_last`` are registers, and
+``host_rx_prio`` comes from the slots' priority registers through the slot
+part of the select.
+
+There is no output register, and so no clock gate whose enable would follow
+``host_rx_ready``. The slot registers keep their clock gates, whose enables
+(the row capture and the slot to fill) are registers. Because the slot
+registers drive ``host_rx_data`` through the multiplexer, they and the
+select copies are the port registers of that output. They belong in the
+north band under the host pins and must be clocked near the partition's
+mean arrival, which the clocks check of sign-off judges.
+
 Block accounting
 ~~~~~~~~~~~~~~~~
 
@@ -315,7 +373,11 @@ Top
 
 ``axi_regs``
    The AXI4-Lite slave in ``axi_clk``. It holds the configuration registers
-   and reads the statistics from ``retry_stats`` synchronously.
+   and reads the statistics from ``retry_stats`` synchronously. Its ready
+   outputs are formed from its own registers (response waiting, address or
+   data held, and the synchronized reset), so no path runs from an AXI input
+   to an AXI output. An address or data beat that comes alone is held in a
+   register until the other half arrives.
 
 ``retry_stats``
    Forty 32-bit counters in ``core_clk``, ten for each channel, counting the
@@ -567,9 +629,12 @@ minimum of 0 ps). They divide between the levels as follows.
      - none
      - 1098 ps
 
-``host_rx<c>_ready`` enables the buffer's output register directly, so its
+``host_rx<c>_ready`` has no register of its own at the buffer's edge, so its
 48 ps in the top is the shortest share. The buffer partition's north band
-sits under the host pins to keep that wire short.
+sits under the host pins to keep that wire short. Inside the buffer it only
+selects the next value of 65 flops per channel (section Host output), and
+``host_rx<c>_data`` leaves through a multiplexer of registers whose select
+is a register, which must fit the 320 ps of a partition output.
 
 Power
 -----

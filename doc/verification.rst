@@ -73,6 +73,15 @@ the events the bench caused. It prints ``BENCH PASS`` as its last line only
 when every check has passed, and a watchdog ends a run that stops making
 progress. All twelve runs together must finish within 40 seconds.
 
+Every run is functional operation, and a concurrent assertion in ``llr_tb``
+(``scan_ports_low``) checks at every rising edge of ``core_clk`` that
+``scan_en`` and ``test_mode`` are 0. The top's constraints time the scan
+ports in ``func`` on that basis, so a run that drives either port fails.
+The bench also checks the AXI ports in every AXI cycle of every run. They are
+idle in an AXI reset, and ``awready``, ``wready`` and ``arready`` are 1
+whenever no response waits and no half of a write is held, before any valid
+is presented.
+
 .. list-table::
    :header-rows: 1
 
@@ -99,8 +108,10 @@ progress. All twelve runs together must finish within 40 seconds.
        frames, and random uncorrectable codewords in both directions
      -
    * - ``+test=hold_host_rx``
-     - ``host_rx<c>_ready`` held low under line-rate traffic, and two 3-beat
-       frames of different priorities arriving with one free block
+     - ``host_rx<c>_ready`` held low under line-rate traffic, two 3-beat
+       frames of different priorities arriving with one free block, and the
+       drain of the 507 beats then buffered, with a beat in each of the
+       first 400 cycles after ready rises
      -
    * - ``+test=lost_acknack``
      - flagged codewords carrying a NACK and the last ACK, a corrupted ACK
@@ -123,7 +134,8 @@ progress. All twelve runs together must finish within 40 seconds.
      -
    * - ``+test=registers``
      - the register map, AXI corner cases (unmapped and read-only addresses,
-       byte strobes, a read and a write to one address in one cycle) and
+       byte strobes, a read and a write to one address in one cycle, writes
+       whose address and data come in different cycles in either order) and
        every statistics counter
      -
    * - ``+test=init_race``
@@ -199,10 +211,12 @@ figure until it is fixed.
 Function results
 ----------------
 
-The function checks were run with ``make function-LEVEL FUNCTION_THREADS=6``
-for each level, on commit 7cf6b04 with uncommitted changes to the bench (the
-cases this section describes) and to the README and this document. All twelve
-runs pass at every level, in 11.2 s of simulation together.
+The function checks were last run after the RTL changes of the host receive
+output, the framer's pop pointer and the AXI readies, with
+``signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,coverage,mutants``
+for each level in turn, in a build folder of their own, on commit caa9250
+with those changes uncommitted. All twelve runs pass at every level, in
+11.9 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -214,26 +228,26 @@ runs pass at every level, in 11.2 s of simulation together.
      - Mutants, control
      - Time
    * - ``llr_top``
-     - 100% of 1,056
-     - 100% of 447
+     - 100% of 1,084
+     - 100% of 454
      - 30 of 30
      - 19 of 20
-     - 449 s
+     - 588 s
    * - ``llr_channel``
-     - 100% of 643
-     - 100% of 255
+     - 100% of 656
+     - 100% of 258
      - 28 of 30
      - 20 of 20
-     - 242 s
+     - 326 s
    * - ``llr_rxbuf``
-     - 100% of 304
-     - 100% of 131
+     - 100% of 303
+     - 100% of 123
      - 30 of 30
      - 18 of 20
-     - 284 s
+     - 464 s
 
-Times are for the whole function run of the level on six threads, with
-other jobs on the machine. Coverage takes 113 s to 127 s of each. A whole
+Times are for the whole function run of the level on four threads, with
+other jobs on the machine. Coverage takes 225 s to 262 s of each. A whole
 ``make ci`` in a clean clone of commit a809475 with these bench changes,
 with ``FUNCTION_THREADS=6``, took 2 h 4 min. The function checks of the three
 levels took 19 min 12 s of it and ``check-llr_channel``, which now builds the
@@ -291,15 +305,16 @@ runs above.
    * - Level, mutant
      - Change
      - Verdict
-   * - ``llr_top`` 98
+   * - ``llr_top`` 97
      - ``distance != 0`` stuck at 1 in ``seq_below`` where ``tx_scheduler``
        forms ``redirect_below_tail`` (``u_channel3``)
      - Not observable against the specification. A replay that starts from
        the tail then holds the release of replay space for the one or two
        cycles of ``replay_start``, which can only delay a rise of
        ``host_tx_ready`` by as much. The Interface specification sets no
-       cycle for the release. With the mutant applied by hand, every output
-       of all twelve runs is the same cycle for cycle.
+       cycle for the release. With the mutant applied by hand to the RTL
+       before the changes above, every output of all twelve runs was the
+       same cycle for cycle.
    * - ``llr_channel`` 5
      - bit 9 of the reset value of ``replay_nack_seq`` inverted
      - Equivalent. The register is read only while ``replay_active`` is 1,
@@ -310,7 +325,7 @@ runs above.
        no descriptor write is waiting, so the extra ring read changes only
        the macro's pins and a result that no NACK uses, because the NACK is
        not accepted.
-   * - ``llr_rxbuf`` 93
+   * - ``llr_rxbuf`` 92
      - reset of ``link_pending`` lost in ``queue_manager`` (``u_slice2``)
      - Not observable. The input register's valid is reset, so
        ``link_pending`` is 0 from the second cycle of any reset. A link in

@@ -60,7 +60,16 @@ module axi_regs #(
   localparam logic [3:0] IndexStatus = 4'hF;
 
   logic        write_take;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic [9:0]  held_word;
+  logic [15:0] held_data;
+  logic [1:0]  held_strobe;
   logic [9:0]  write_word;
+  logic [15:0] write_data;
+  logic [1:0]  write_strobe;
   logic [6:0]  write_group;
   logic [2:0]  write_priority;
   logic [15:0] write_mask;
@@ -84,17 +93,44 @@ module axi_regs #(
   assign s_axi_rvalid = read_pending && rst_n;
 
   // handshakes
-  assign write_take = s_axi_awvalid && s_axi_wvalid && !write_pending && rst_n;
-  assign s_axi_awready = write_take;
-  assign s_axi_wready = write_take;
+  // The ready outputs depend on registers alone, so no ready follows its
+  // valid input within the cycle. An address or data beat that comes alone
+  // is held until the other one is taken, and the write is made then.
+  assign s_axi_awready = !write_pending && !address_held && rst_n;
+  assign s_axi_wready = !write_pending && !data_held && rst_n;
+  assign s_axi_arready = !read_pending && rst_n;
 
-  assign read_take = s_axi_arvalid && !read_pending && rst_n;
-  assign s_axi_arready = read_take;
+  assign address_take = s_axi_awvalid && s_axi_awready;
+  assign data_take = s_axi_wvalid && s_axi_wready;
+  assign write_take = (address_take || address_held) && (data_take || data_held);
+  assign read_take = s_axi_arvalid && s_axi_arready;
 
-  assign write_word = s_axi_awaddr[11:2];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      address_held <= (address_held || address_take) && !write_take;
+      data_held <= (data_held || data_take) && !write_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_take) begin
+      held_word <= s_axi_awaddr[11:2];
+    end
+    if (data_take) begin
+      held_data <= s_axi_wdata;
+      held_strobe <= s_axi_wstrb;
+    end
+  end
+
+  assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
+  assign write_data = data_held ? held_data : s_axi_wdata;
+  assign write_strobe = data_held ? held_strobe : s_axi_wstrb;
   assign write_group = write_word[9:3];
   assign write_priority = write_word[2:0];
-  assign write_mask = {{8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
+  assign write_mask = {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
   always_comb begin
     write_mapped = 1'b0;
@@ -128,20 +164,20 @@ module axi_regs #(
       cfg_xon_threshold <= {8{7'd12}};
     end else if (write_take) begin
       case (write_word)
-        WordAckCoalesce: cfg_ack_coalesce <= (cfg_ack_coalesce & ~write_mask[7:0]) | (s_axi_wdata[7:0] & write_mask[7:0]);
-        WordAckDelay: cfg_ack_delay <= (cfg_ack_delay & ~write_mask) | (s_axi_wdata & write_mask);
-        WordReplayTimeout: cfg_replay_timeout <= (cfg_replay_timeout & ~write_mask) | (s_axi_wdata & write_mask);
-        WordNackRepeat: cfg_nack_repeat <= (cfg_nack_repeat & ~write_mask) | (s_axi_wdata & write_mask);
-        WordPauseQuanta: cfg_pause_quanta <= (cfg_pause_quanta & ~write_mask) | (s_axi_wdata & write_mask);
-        WordPauseRefresh: cfg_pause_refresh <= (cfg_pause_refresh & ~write_mask) | (s_axi_wdata & write_mask);
-        WordInitInterval: cfg_init_interval <= (cfg_init_interval & ~write_mask) | (s_axi_wdata & write_mask);
+        WordAckCoalesce: cfg_ack_coalesce <= (cfg_ack_coalesce & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
+        WordAckDelay: cfg_ack_delay <= (cfg_ack_delay & ~write_mask) | (write_data & write_mask);
+        WordReplayTimeout: cfg_replay_timeout <= (cfg_replay_timeout & ~write_mask) | (write_data & write_mask);
+        WordNackRepeat: cfg_nack_repeat <= (cfg_nack_repeat & ~write_mask) | (write_data & write_mask);
+        WordPauseQuanta: cfg_pause_quanta <= (cfg_pause_quanta & ~write_mask) | (write_data & write_mask);
+        WordPauseRefresh: cfg_pause_refresh <= (cfg_pause_refresh & ~write_mask) | (write_data & write_mask);
+        WordInitInterval: cfg_init_interval <= (cfg_init_interval & ~write_mask) | (write_data & write_mask);
         default: ;
       endcase
       if (write_group == GroupXoff) begin
-        cfg_xoff_threshold[write_priority] <= (cfg_xoff_threshold[write_priority] & ~write_mask[6:0]) | (s_axi_wdata[6:0] & write_mask[6:0]);
+        cfg_xoff_threshold[write_priority] <= (cfg_xoff_threshold[write_priority] & ~write_mask[6:0]) | (write_data[6:0] & write_mask[6:0]);
       end
       if (write_group == GroupXon) begin
-        cfg_xon_threshold[write_priority] <= (cfg_xon_threshold[write_priority] & ~write_mask[6:0]) | (s_axi_wdata[6:0] & write_mask[6:0]);
+        cfg_xon_threshold[write_priority] <= (cfg_xon_threshold[write_priority] & ~write_mask[6:0]) | (write_data[6:0] & write_mask[6:0]);
       end
     end
   end

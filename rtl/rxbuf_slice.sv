@@ -80,12 +80,11 @@ module rxbuf_slice
   logic [4:0]  credit_next;
   logic [7:0]  xoff_request;
   logic [7:0]  xon_request;
-  logic [1:0]  slots_valid;
+  logic [2:0]  slots_valid;
   logic [511:0] read_data;
   logic        read_enable;
   logic [7:0]  read_address;
   logic        capture;
-  logic        capture_first;
   logic [2:0]  capture_prio;
 
   queue_manager u_queue_manager (
@@ -132,7 +131,6 @@ module rxbuf_slice
     .read_enable       (read_enable),
     .read_address      (read_address),
     .capture           (capture),
-    .capture_first     (capture_first),
     .capture_prio      (capture_prio),
     .start_valid       (start_valid),
     .start_prio        (start_prio),
@@ -220,20 +218,31 @@ module rxbuf_slice
   end
 
   // read slots
-  logic         write_slot;
-  logic         read_slot;
-  logic         read_half;
-  logic [1:0]   slots_first;
-  logic [2:0]   slots_prio [2];
-  logic [511:0] slot_data [2];
+  // A slot is refilled only once its registered free flag is set, and the
+  // row arrives three cycles after its read. Three slots therefore keep a
+  // beat on offer in every cycle while the host takes one a cycle.
+  localparam int SLOTS = 3;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  logic [SLOTS-1:0] write_slot;
+  logic [2:0]       slot_prio [SLOTS];
+  logic [511:0]     slot_data [SLOTS];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      write_slot <= 3'b001;
+    end else if (capture) begin
+      write_slot <= {write_slot[1:0], write_slot[2]};
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic         slot_clock;
     logic [511:0] row_data;
+    logic [2:0]   row_prio;
 
     clock_gate u_slot_gate (
       .clk       (core_clk),
-      .enable    (capture && write_slot == 1'(slot)),
+      .enable    (capture && write_slot[slot]),
       .scan_en   (scan_en),
       .gated_clk (slot_clock)
     );
@@ -242,114 +251,120 @@ module rxbuf_slice
       row_data <= read_data;
     end
 
+    // reset so that host_rx_prio is known before the first row
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        row_prio <= '0;
+      end else if (capture && write_slot[slot]) begin
+        row_prio <= capture_prio;
+      end
+    end
+
     assign slot_data[slot] = row_data;
+    assign slot_prio[slot] = row_prio;
   end
 
   // host output
-  // A row that arrives while both slots are empty also goes straight from the
-  // macro to the output register, so the longer read pipeline keeps line rate.
-  logic         source_held;
-  logic         source_valid;
-  logic         source_first;
-  logic [2:0]   source_prio;
-  logic [255:0] source_beat;
-  logic         output_free;
-  logic [6:0]   remaining;
-  logic         beat_is_last;
-  logic         leave_slot;
+  // The beat on offer is one of the six slot halves, picked by a one-hot
+  // select register, so host_rx_ready only chooses between two next values
+  // of the select and of a few state flops.
+  localparam int GROUPS = 8;
 
-  assign source_held = slots_valid[read_slot];
-  assign source_valid = source_held || capture;
-  assign source_first = (source_held ? slots_first[read_slot] : capture_first) && !read_half;
-  assign source_prio = source_held ? slots_prio[read_slot] : capture_prio;
-  assign source_beat = read_half ? slot_data[read_slot][511:256] : source_held ? slot_data[read_slot][255:0] : read_data[255:0];
-  assign output_free = !host_rx_valid || host_rx_ready;
-  assign beat_is_last = !source_first && remaining == 7'd1;
-  assign leave_slot = read_half || beat_is_last;
+  logic             take;
+  logic             leave;
+  logic [SLOTS-1:0] read_slot;
+  logic             read_half;
+  logic             frame_start;
+  logic [6:0]       remaining;
+  logic [6:0]       first_remaining;
+  logic [SLOTS-1:0] slots_kept;
+  logic [SLOTS-1:0] slots_moved;
+  logic [SLOTS-1:0] slot_moved;
+  logic [5:0]       select_moved;
+  logic             valid_kept;
+  logic             valid_moved;
+  logic             last_moved;
+  logic [5:0]       beat_select [GROUPS];
 
-  // slot state with and without a beat taken
-  // host_rx_ready arrives late, so it only selects between the two.
-  logic [1:0] slots_kept;
-  logic [1:0] slots_moved;
-  logic       read_slot_moved;
-  logic       read_half_moved;
-  logic [6:0] remaining_moved;
-  logic       last_moved;
-  logic [2:0] prio_moved;
+  assign take = host_rx_valid && host_rx_ready;
+  assign leave = read_half || host_rx_last;
 
-  always_comb begin
-    slots_kept = slots_valid;
-    if (capture) begin
-      slots_kept[write_slot] = 1'b1;
-    end
-    slots_moved = slots_kept;
-    read_slot_moved = read_slot;
-    read_half_moved = read_half;
-    remaining_moved = remaining;
-    last_moved = host_rx_last;
-    prio_moved = host_rx_prio;
-    if (source_valid) begin
-      last_moved = beat_is_last;
-      prio_moved = source_prio;
-      remaining_moved = source_first ? 7'((source_beat[FRAME_LENGTH_LSB +: LENGTH_BITS] - 13'd1) >> 5) : remaining - 7'd1;
-      read_half_moved = !leave_slot;
-      if (leave_slot) begin
-        slots_moved[read_slot] = 1'b0;
-        read_slot_moved = !read_slot;
-      end
-    end
+  // state after a beat is taken, and without
+  assign slots_kept = slots_valid | (capture ? write_slot : '0);
+  assign slots_moved = leave ? slots_kept & ~read_slot : slots_kept;
+  assign slot_moved = leave ? {read_slot[1:0], read_slot[2]} : read_slot;
+  assign valid_kept = |(slots_kept & read_slot);
+  assign valid_moved = |(slots_moved & slot_moved);
+  assign last_moved = !host_rx_last && !frame_start && remaining == 7'd1;
+  assign first_remaining = 7'((host_rx_data[FRAME_LENGTH_LSB +: LENGTH_BITS] - 13'd1) >> 5) - 7'd1;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select_moved
+    assign select_moved[2*slot] = slot_moved[slot] && leave;
+    assign select_moved[2*slot + 1] = slot_moved[slot] && !leave;
   end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       slots_valid <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      read_slot <= 3'b001;
       read_half <= 1'b0;
+      frame_start <= 1'b1;
       host_rx_valid <= 1'b0;
       host_rx_last <= 1'b0;
-      host_rx_prio <= '0;
+    end else if (take) begin
+      slots_valid <= slots_moved;
+      read_slot <= slot_moved;
+      read_half <= !leave;
+      frame_start <= host_rx_last;
+      host_rx_valid <= valid_moved;
+      host_rx_last <= last_moved;
     end else begin
-      if (capture) begin
-        write_slot <= !write_slot;
-      end
-      slots_valid <= output_free ? slots_moved : slots_kept;
-      if (output_free) begin
-        read_slot <= read_slot_moved;
-        read_half <= read_half_moved;
-        host_rx_valid <= source_valid;
-        host_rx_last <= last_moved;
-        host_rx_prio <= prio_moved;
-      end
+      slots_valid <= slots_kept;
+      host_rx_valid <= valid_kept;
     end
   end
 
+  // beats left in the frame after the one on offer
   always_ff @(posedge core_clk) begin
-    if (capture) begin
-      slots_first[write_slot] <= capture_first;
-      slots_prio[write_slot] <= capture_prio;
-    end
-    if (output_free) begin
-      remaining <= remaining_moved;
+    if (take) begin
+      remaining <= frame_start ? first_remaining : remaining - 7'd1;
     end
   end
 
-  // The gate opens for any beat on offer, and host_rx_ready only selects
-  // whether the register takes it. A gate enable that followed the port
-  // within the cycle missed the gate's setup by over 100 ps, because the gate
-  // is clocked ahead of the registers it drives.
-  logic output_clock;
+  // select copies
+  // Each copy drives the mux of one 32-bit group of the data, so that the
+  // select reaches its mux inputs in one buffer stage and the data meets the
+  // output budget. The keep attribute stops synthesis from merging the
+  // copies into one register.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    logic [5:0] select;
 
-  clock_gate u_output_gate (
-    .clk       (core_clk),
-    .enable    (source_valid),
-    .scan_en   (scan_en),
-    .gated_clk (output_clock)
-  );
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        select <= 6'b000001;
+      end else if (take) begin
+        select <= select_moved;
+      end
+    end
 
-  always_ff @(posedge output_clock) begin
-    if (output_free) begin
-      host_rx_data <= source_beat;
+    assign beat_select[group] = select;
+  end
+
+  // output mux
+  always_comb begin
+    host_rx_data = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int source = 0; source < 2 * SLOTS; source++) begin
+        host_rx_data[group*32 +: 32] |= {32{beat_select[group][source]}} & slot_data[source / 2][(source % 2)*256 + group*32 +: 32];
+      end
+    end
+  end
+
+  always_comb begin
+    host_rx_prio = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      host_rx_prio |= {3{read_slot[slot]}} & slot_prio[slot];
     end
   end
 

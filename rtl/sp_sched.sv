@@ -6,7 +6,7 @@ module sp_sched (
   input  logic [47:0] queue_heads,
   input  logic        successor_pending,
   input  logic        write_busy,
-  input  logic [1:0]  slots_valid,
+  input  logic [2:0]  slots_valid,
   input  logic [12:0] read_length,
   input  logic [5:0]  lookup_next,
   output logic [5:0]  lookup_block,
@@ -14,7 +14,6 @@ module sp_sched (
   output logic        read_enable,
   output logic [7:0]  read_address,
   output logic        capture,
-  output logic        capture_first,
   output logic [2:0]  capture_prio,
 
   output logic        start_valid,
@@ -38,9 +37,11 @@ module sp_sched (
   logic       fetch;
   logic       fetch_first;
   logic [2:0] fetch_prio;
+  logic       capture_first;
 
   // frame state
   logic       frame_done;
+  logic [2:0] rows_held;
   logic       space;
   logic       can_read;
   logic       any_ready;
@@ -52,16 +53,13 @@ module sp_sched (
   logic       more_rows;
   logic       advance;
 
-  // Row 0's length is registered three cycles after its read is issued. The
-  // slot rule keeps row 2 from issuing before then.
   assign frame_done = active && length_known && rows_issued == rows_total;
 
   // A read is issued only when its row has a free slot even if the host takes
   // nothing, to keep host_rx_ready out of the read decision. Rows in the
   // macro and at its output count as taken.
-  assign space = !(slots_valid[0] && slots_valid[1])
-              && !((slots_valid[0] || slots_valid[1]) && (capture || fetch))
-              && !(capture && fetch);
+  assign rows_held = 3'(slots_valid[0]) + 3'(slots_valid[1]) + 3'(slots_valid[2]) + 3'(fetch) + 3'(capture);
+  assign space = rows_held < 3'd3;
   assign can_read = !write_busy && space;
 
   always_comb begin
@@ -80,7 +78,10 @@ module sp_sched (
   assign start_ready = (!active || frame_done) && any_ready;
   assign start_valid = start_ready && can_read;
   assign start_prio = select;
-  assign continue_read = active && !frame_done && can_read;
+
+  // Row 0's length is registered three cycles after its read is issued.
+  // Every frame has at least two rows, so only row 2 and later wait for it.
+  assign continue_read = active && !frame_done && can_read && (length_known || rows_issued == 7'd1);
   assign more_rows = rows_issued + 7'd1 != rows_total;
   assign advance = continue_read && row == 2'd3 && more_rows;
 

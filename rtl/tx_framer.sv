@@ -165,8 +165,45 @@ module tx_framer
   assign fifo_count = push_pointer - pop_pointer;
 
   // writes into the replay buffer
+  // The FIFO's read mux is selected by one-hot copies of the pop pointer, one
+  // for each 64-bit group of the data. Decoded from the 3-bit pointer, the
+  // select reached its 2,048 mux inputs through five buffer stages, in the
+  // cycle that ends at the macros' setup. The keep attribute stops synthesis
+  // from merging the copies into one register.
+  localparam int GROUPS = 4;
+
+  logic [FIFO_DEPTH-1:0] pop_select [GROUPS];
+  logic                  write_last;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_pop_select
+    logic [FIFO_DEPTH-1:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= FIFO_DEPTH'(1);
+      end else if (write_done) begin
+        select <= {select[FIFO_DEPTH-2:0], select[FIFO_DEPTH-1]};
+      end
+    end
+
+    assign pop_select[group] = select;
+  end
+
   assign write_request = push_pointer != pop_pointer;
-  assign write_data = fifo_data[pop_pointer[2:0]];
+
+  always_comb begin
+    write_data = '0;
+    write_last = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        write_data[group*64 +: 64] |= {64{pop_select[group][entry]}} & fifo_data[entry][group*64 +: 64];
+      end
+    end
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      write_last |= pop_select[0][entry] && fifo_last[entry];
+    end
+  end
 
   // the address after the current one is kept ready, and a frame counts as
   // written one cycle after its last beat, to keep both off the read
@@ -185,7 +222,7 @@ module tx_framer
         write_address <= write_address_next;
         write_address_next <= next_beat_address(write_address_next, BANKS);
       end
-      frame_written <= write_done && fifo_last[pop_pointer[2:0]];
+      frame_written <= write_done && write_last;
       if (frame_written) begin
         written_seq <= written_seq + 12'd1;
       end

@@ -59,6 +59,11 @@ module llr_tb;
 
   always @(posedge core_clk) now <= now + 1;
 
+  // Every run is functional operation, in which the top's constraints take
+  // scan_en and test_mode as 0 and time the scan ports in func on that basis.
+  scan_ports_low: assert property (@(posedge core_clk) scan_en === 1'b0 && test_mode === 1'b0)
+    else $error("scan_en %b, test_mode %b in functional operation", scan_en, test_mode);
+
   llr_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -373,10 +378,13 @@ module llr_tb;
   endtask
 
   // AXI port rules, checked before the edge at which the master samples. The check waits a quarter
-  // cycle, because the master drives just after the falling edge and ready follows valid in that time step.
+  // cycle, after the master has driven its inputs just after the falling edge. The readies depend on
+  // the slave's state alone, so each is 1 whenever its channel can take a transfer. Only a write whose
+  // address and data come in different cycles (axi_split) parts awready from wready.
   int axi_reset_ticks = 0;
   int axi_settle = 0;
   int axi_ticks = 0;
+  bit axi_split = 0;
   always @(negedge core_clk) begin
     if (axi_clk_out === 1'b0) begin
       #(period_ns / 4.0);
@@ -389,8 +397,12 @@ module llr_tb;
       end else begin
         axi_reset_ticks = 0;
         axi_settle++;
-        if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+        if (!axi_split && s_axi_awready !== s_axi_wready) fail("awready and wready differ");
         if (axi_settle > 4) begin
+          if (!axi_split && !s_axi_bvalid && !s_axi_awready)
+            fail("awready and wready are 0 although no write response is waiting");
+          if (!s_axi_rvalid && !s_axi_arready)
+            fail("arready is 0 although no read response is waiting");
           if (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !s_axi_awready)
             fail($sformatf("AXI write to %h not taken although no response is waiting (core reset pin %0d)", s_axi_awaddr, core_rst_n));
           if (s_axi_arvalid && !s_axi_rvalid && !s_axi_arready)
@@ -1377,6 +1389,20 @@ module llr_tb;
     far_source_enable[c] = 0;
   endtask
 
+  // A slice that holds frames gives the host a beat in every cycle while ready is 1, across frame
+  // boundaries. Checked over 400 cycles of the 507 buffered beats, once ready has risen.
+  task automatic drain_rate(int c);
+    int idle;
+    idle = 0;
+    @(negedge core_clk);
+    while (!host_rx_ready[c]) @(negedge core_clk);
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      if (!host_rx_valid[c]) idle++;
+      @(negedge core_clk);
+    end
+    if (idle != 0) fail($sformatf("host_rx%0d: %0d cycles without a beat in 400 while buffered frames drain", c, idle));
+  endtask
+
   task automatic test_hold_host_rx();
     longint start;
     bit filled;
@@ -1428,6 +1454,12 @@ module llr_tb;
         fail($sformatf("channel %0d: %0d of two 3-beat frames for one free block left unacknowledged, expected 1",
                        c, far_outstanding[c]));
     for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    fork
+      drain_rate(0);
+      drain_rate(1);
+      drain_rate(2);
+      drain_rate(3);
+    join
     wait_quiet(20000);
     for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
     fork
@@ -1895,6 +1927,60 @@ module llr_tb;
   endtask
 
   // a read and a write taken in one cycle at one address
+  // an address and its data presented in different cycles, in either order. The half that comes
+  // first is taken at once and held, its ready stays 0 until the write, and the write is made and
+  // answered when the other half is taken.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                             input bit data_first, input int gap, output logic [1:0] response);
+    response = 2'bxx;
+    axi_tick();
+    axi_split = 1;
+    if (data_first) begin
+      s_axi_wdata = value;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = 1;
+    end else begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1;
+    end
+    s_axi_bready = 1;
+    #0.001;
+    if (!(s_axi_awready && s_axi_wready)) fail("AXI write channels not ready before a split write");
+    for (int tick = 0; tick <= gap; tick++) begin
+      axi_tick();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_awaddr = '0;
+      s_axi_wdata = '0;
+      s_axi_wstrb = '0;
+      #0.001;
+      if (s_axi_bvalid) fail($sformatf("AXI write to %h answered before its %0s", address, data_first ? "address" : "data"));
+      if (data_first ? (s_axi_wready || !s_axi_awready) : (s_axi_awready || !s_axi_wready))
+        fail($sformatf("split AXI write to %h: awready %b and wready %b while its first half is held", address,
+                       s_axi_awready, s_axi_wready));
+    end
+    if (data_first) begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1;
+    end else begin
+      s_axi_wdata = value;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = 1;
+    end
+    axi_tick();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    #0.001;
+    if (!s_axi_bvalid) fail($sformatf("split AXI write to %h: bvalid not 1 in the cycle after its second half", address));
+    if (s_axi_awready || s_axi_wready) fail($sformatf("split AXI write to %h: ready while its response waits", address));
+    response = s_axi_bresp;
+    axi_tick();
+    s_axi_bready = 0;
+    #0.001;
+    if (!(s_axi_awready && s_axi_wready)) fail($sformatf("split AXI write to %h: not ready again after its response", address));
+    axi_split = 0;
+  endtask
+
   task automatic same_cycle_access(logic [11:0] address, logic [31:0] value, logic [31:0] old_value);
     longint read_taken;
     longint write_taken;
@@ -2009,6 +2095,22 @@ module llr_tb;
     write_register(ADDRESS_ACK_DELAY | 12'h2, 99);
     expect_register(ADDRESS_ACK_DELAY, 99);
     write_register(ADDRESS_ACK_DELAY, 64);
+
+    // address and data in different cycles
+    split_write(ADDRESS_ACK_DELAY, 32'h0000_0321, 4'hF, 0, 0, response);
+    if (response !== OKAY) fail($sformatf("split write, address first, answered %0d", response));
+    expect_register(ADDRESS_ACK_DELAY, 32'h321);
+    split_write(ADDRESS_ACK_DELAY, 32'h0000_5A77, 4'b0001, 1, 3, response);
+    if (response !== OKAY) fail($sformatf("split write, data first, answered %0d", response));
+    expect_register(ADDRESS_ACK_DELAY, 32'h377);
+    split_write(ADDRESS_XON + 12, 32'h0000_0055, 4'hF, 0, 5, response);
+    expect_register(ADDRESS_XON + 12, 32'h55);
+    split_write(ADDRESS_XON + 28, 32'h0000_0033, 4'b0010, 1, 0, response);
+    expect_register(ADDRESS_XON + 28, 12);
+    split_write(12'h030, 32'hFFFF_FFFF, 4'hF, 1, 2, response);
+    if (response !== SLVERR) fail($sformatf("split write to unmapped 030 answered %0d", response));
+    write_register(ADDRESS_ACK_DELAY, 64);
+    write_register(ADDRESS_XON + 12, 12);
 
     same_cycle_access(ADDRESS_ACK_DELAY, 200, 64);
     same_cycle_access(ADDRESS_XOFF + 20, 31, 24);
