@@ -457,6 +457,36 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - not reported
      - 6
+   * - top-14
+     - ``llr_top``
+     - from top-13's placement, branches tuned again after the restitch, test mode fan-out split, spaced H-tree; detailed routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after detailed routing
+     - not reported
+     - 4, 20 min tree stage, 40 min routing
+   * - channel-18
+     - ``llr_channel``
+     - hold ECO of channel-17 with HB cells allowed
+     - not read
+     - not read
+     - -2.6 in repair, margin 25
+     - 0
+     - 0 after the ECO's routing
+     - 13.80% hold cells
+     - 4, 36 min
+   * - rxbuf-14
+     - ``llr_rxbuf``
+     - hold ECO of rxbuf-13, stopped in its first repair pass after 2 h 13 min
+     - not read
+     - not read
+     - -99.5 before repair (10,347 endpoints)
+     - not routed
+     - not routed
+     - not reported
+     - 6, stopped
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

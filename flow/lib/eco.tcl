@@ -1,5 +1,11 @@
 source flow/lib/common.tcl
 load_stage 5_2_route
+# Hold delay cells that the placement stages keep out, taken for their delay
+# per area. The HB cells are on the platform's don't-use list for pin access,
+# which the detailed router then has to show.
+if {[llength $::env(ECO_HOLD_CELLS)]} {
+  unset_dont_use $::env(ECO_HOLD_CELLS)
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

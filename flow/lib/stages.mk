@@ -62,6 +62,9 @@ export ROUTE_ITERATIONS := 64
 export ECO_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 export ECO_HOLD_MARGIN := 25
 export ECO_HOLD_UNTIMED_CLOCKS :=
+# cells released from the don't-use list for the hold ECO (none by default,
+# see run channel-18)
+export ECO_HOLD_CELLS :=
 
 # finish
 export FINISH_SOURCE := 5_3_eco
