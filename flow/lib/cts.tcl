@@ -11,8 +11,8 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built and each is then driven by a copy of the nearest leaf buffer of the
-# ungated tree, placed beside it. Leaf balancing brings these copies to a
-# little ahead of the registers, by CTS_SRAM_ADVANCE.
+# ungated tree. Leaf balancing brings these copies to a little ahead of the
+# registers, by CTS_SRAM_ADVANCE, where the write paths allow it.
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -82,33 +82,43 @@ proc attach_sram_clocks {detached} {
   foreach entry $detached {
     lassign $entry pin net
     set leaves [leaf_buffers $net]
-    if {![llength $leaves]} {
-      $pin connect $net
-      continue
-    }
     set pin_box [$pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
+    # Where every register of a clock region stands behind a clock gate,
+    # there is no leaf buffer to copy, and the SRAM gets a buffer of its own
+    # on the region's net, so that leaf balancing can still delay it. Hung
+    # on that net directly, a buffer partition SRAM came 60 ps ahead of its
+    # region.
+    set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set input_net $net
     set best 1e18
     foreach leaf $leaves {
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best} {
         set best $distance
-        set nearest $leaf
+        set master [$leaf getMaster]
+        set input_net [[$leaf findITerm A] getNet]
       }
     }
-    set input_net [[$nearest findITerm A] getNet]
     set name "clkbuf_sram_[incr count]"
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block $master $name]
     set clock_net [odb::dbNet_create $block "${name}_net"]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $clock_net
     $pin connect $clock_net
-    # beside its twin, so that the parent net stays short
-    $buffer setLocation {*}[$nearest getLocation]
+    # The copy stands outside the macro at its clock pin. Beside its twin,
+    # one in the middle of a channel column reached a pin at the end of the
+    # macro's 84 um pin edge with 13 fF of wire, at 154 ps of slew.
+    set macro_box [[$pin getInst] getBBox]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+      set x [expr {[$macro_box xMin] - [$master getWidth] - [ord::microns_to_dbu 1.0]}]
+    } else {
+      set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
   puts "cts: [llength $detached] SRAM clock pins on the register tree"
@@ -183,6 +193,9 @@ detailed_placement {*}$::env(CTS_LEGALIZE_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies
+if {[info exists ::region_names]} {
+  report_regions "after repair"
+}
 report_stage 4_cts
 report_clock_skew -digits 1 > [report_file 4_cts.skew]
 report_vt_share [report_file 4_cts.vt]

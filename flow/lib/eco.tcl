@@ -24,6 +24,37 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# clock leaves
+# The clock stage before this one read the routed tree on extracted
+# parasitics and listed the leaves that depart from the tree stage's balance.
+# They are corrected here, on a database without extraction, before hold is
+# repaired against them.
+source flow/lib/skew.tcl
+set resized {}
+set index 0
+set changes [open $::env(OUT)/reports/5_3_clock_eco.txt]
+foreach line [split [read $changes] "\n"] {
+  if {$line eq ""} continue
+  lassign $line action leaf value
+  set inst [$block findInst $leaf]
+  switch $action {
+    delay {
+      for {set count 0} {$count < $value} {incr count} {
+        delay_leaf $inst [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] eco_[incr index]
+      }
+    }
+    upsize {
+      $inst swapMaster [[ord::get_db] findMaster $value]
+      lappend resized $leaf
+    }
+    default {
+      error "eco: unknown clock change $line"
+    }
+  }
+}
+close $changes
+puts "eco: $index clock delay cells added, [llength $resized] clock leaves upsized"
+
 # hold repair
 # Repair reads global-route parasitics, because on extracted ones it did not
 # finish its first round in 20 minutes in the channel (1,477 endpoints).
@@ -55,7 +86,7 @@ global_route -start_incremental
 # their wires and the detailed router stood at 308,057 violations.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

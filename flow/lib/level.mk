@@ -54,11 +54,11 @@ FLOOR_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/$(LE
 PDN_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/global_place.tcl flow/lib/place.tcl \
   $(SDC_FILE)
-CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl flow/lib/scan.tcl \
+CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/skew.tcl flow/lib/upper_tree.tcl flow/lib/scan.tcl \
   flow/lib/restitch.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock*.tcl)
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
-ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/eco.tcl $(SDC_FILE)
+ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/clock_eco.tcl flow/lib/skew.tcl flow/lib/eco.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
@@ -128,6 +128,7 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
 	$(call run_openroad,flow/lib/droute.tcl,5_2_route)
 
 $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
+	$(call run_openroad,flow/lib/clock_eco.tcl,5_3_clock_eco)
 	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb

@@ -9,16 +9,26 @@
 # ahead of wire-bound leaves at the fast corner, because cell delay shrinks
 # more than wire delay there.
 
-# mean latency of the sinks under each leaf driver, slow and fast added
+# Mean latency of the sinks under each leaf driver, slow and fast added. A
+# driver that also feeds clock buffers or gates is no leaf, because delay
+# there moves every leaf below it as well. Taken as leaves, such drivers
+# took the buffer partition's latest leaf from 541 to 661 ps in three
+# rounds.
 proc leaf_latencies {} {
   estimate_parasitics -placement
   set groups {}
+  set leaves {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
-      dict lappend groups [[$driver getInst] getName] [expr {[dict get $corners slow] + [dict get $corners fast]}]
+      set name [[$driver getInst] getName]
+      if {![dict exists $leaves $name]} {
+        dict set leaves $name [drives_sinks_only $net]
+      }
+      if {![dict get $leaves $name]} continue
+      dict lappend groups $name [expr {[dict get $corners slow] + [dict get $corners fast]}]
     }
   }
   set means {}
@@ -26,6 +36,27 @@ proc leaf_latencies {} {
     dict set means $leaf [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
+}
+
+# Clock sinks are registers, the scan lockup latches and macros. The tree
+# builder's dummy loads drive nothing and are passed over.
+proc is_clock_sink {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
+}
+
+proc drives_sinks_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_sink $inst]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # a buffer between a leaf's input pin and the net that drives it
@@ -70,12 +101,44 @@ proc gate_above {inst} {
 # write them, the buffer partition needed about five hold buffers on each of
 # 2,000 SRAM inputs (run rxbuf-7). Left unbalanced, the channel's SRAMs were
 # clocked 134 ps ahead of their registers and the write data missed setup
-# by 47 ps (run channel-11). The SRAM leaves are therefore balanced to a goal
-# the given advance ahead of the registers'.
+# by 47 ps (run channel-11). An SRAM leaf is therefore balanced to a goal
+# the given advance ahead of the registers', but only where every input of
+# its macro has at least that much setup slack. The rest are balanced with
+# the registers.
+proc sram_advances {advance} {
+  set advances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    set macro ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set macro [$iterm getInst]
+      }
+    }
+    set worst 1e18
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+      set slack [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set advances [$inst getName] [expr {$worst >= $advance ? $advance : 0}]
+    puts [format "skew: %s, write setup slack %.1f ps, advance %d ps" [$macro getName] $worst \
+      [dict get $advances [$inst getName]]]
+  }
+  return $advances
+}
+
 proc balance_clock_tree {master step tolerance rounds advance} {
   set master [[ord::get_db] findMaster $master]
   set block [ord::get_db_block]
   set index 0
+  set advances {}
+  if {$advance > 0} {
+    estimate_parasitics -placement
+    set advances [sram_advances $advance]
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     set means [leaf_latencies]
     set latest [tcl::mathfunc::max {*}[dict values [dict filter $means script {leaf mean} {
@@ -87,7 +150,7 @@ proc balance_clock_tree {master step tolerance rounds advance} {
     set counts {}
     set gates {}
     dict for {leaf mean} $means {
-      set goal [expr {$latest - $tolerance - ([string match clkbuf_sram_* $leaf] ? $advance : 0)}]
+      set goal [expr {$latest - $tolerance - ([dict exists $advances $leaf] ? [dict get $advances $leaf] : 0)}]
       set count [expr {max(0, int(($goal - $mean) / $step))}]
       dict set counts $leaf $count
       dict lappend gates [gate_above [$block findInst $leaf]] $leaf
@@ -216,8 +279,12 @@ proc split_sinks {sinks size} {
   return [concat [split_sinks $first $size] [split_sinks $second $size]]
 }
 
-proc clone_clock_gates {master_pattern size} {
+# Where the clock is built by region, a gate's registers are first grouped
+# by the given command, which names a sink's region, and each copy keeps to
+# the leaf span, so that the copy drives its registers without a tree.
+proc clone_clock_gates {master_pattern size {span 0} {key ""}} {
   set block [ord::get_db_block]
+  set span [expr {int($span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set clones 0
   foreach gate [$block getInsts] {
     if {![string match $master_pattern [[$gate getMaster] getName]]} continue
@@ -228,7 +295,24 @@ proc clone_clock_gates {master_pattern size} {
         lappend sinks $iterm
       }
     }
-    set groups [split_sinks $sinks $size]
+    set parts [list $sinks]
+    if {$key ne ""} {
+      set keyed {}
+      foreach sink $sinks {
+        dict lappend keyed [{*}$key $sink] $sink
+      }
+      set parts [dict values $keyed]
+    }
+    set groups {}
+    foreach part $parts {
+      foreach group [split_sinks $part $size] {
+        if {$span > 0} {
+          lappend groups {*}[split_by_span $group $span]
+        } else {
+          lappend groups $group
+        }
+      }
+    }
     foreach group [lrange $groups 1 end] {
       incr clones
       set name "[$gate getName]_clone$clones"

@@ -29,8 +29,26 @@ export CTS_SKEW_STEP := 30
 export CTS_SKEW_TOLERANCE := 20
 export CTS_SKEW_ROUNDS := 3
 # SRAM leaves are balanced to this much ahead of the registers, in ps of
-# slow and fast latency added, about 35 ps at the slow corner.
+# slow and fast latency added, about 35 ps at the slow corner, where the
+# inputs of the macro have that much setup slack at the tree stage.
 export CTS_SRAM_ADVANCE := 60
+# upper tree of a partition with a clock plan of its own
+export CTS_UPPER_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_SL
+# longest upper-tree wire between two buffers, in um
+export CTS_UPPER_SPAN := 65
+# A region with fewer clock sinks than this joins its nearest neighbour.
+export CTS_REGION_SINKS := 40
+# region delay step, in ps of slow and fast latency added, before it is
+# measured, a little over one delay cell so that the first pass stays below
+export CTS_REGION_STEP := 40
+export CTS_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
+# Mean sink latency from the clock pin at the slow corner that every
+# partition is padded up to, in ps. The buffer partition's tree is the
+# slowest, about 300 ps at the tree stage, and the channel's about 253 ps,
+# so the channel gets one delay cell at its root and both sit inside one
+# window of 90 ps.
+export CTS_TARGET_LATENCY := 270
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # options of the legalization that follows repair
 export CTS_LEGALIZE_ARGS :=
@@ -65,6 +83,12 @@ export ECO_HOLD_UNTIMED_CLOCKS :=
 # cells released from the don't-use list for the hold ECO (none by default,
 # see run channel-18)
 export ECO_HOLD_CELLS :=
+# Clock leaves whose routed latency lies more than the tolerance from the
+# goal, near the latest leaves (this percentile of them), are corrected
+# before hold repair. Both are in ps of slow and fast latency added; an
+# empty tolerance leaves the tree as routed.
+export ECO_CLOCK_TOLERANCE := 20
+export ECO_CLOCK_PERCENTILE := 90
 
 # finish
 export FINISH_SOURCE := 5_3_eco

@@ -48,10 +48,3 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # clock tree, routing and finish
 include flow/lib/stages.mk
-# The channel's root is padded to the buffer partition's mean sink latency
-# at the slow corner, 477 ps in run rxbuf-8 with the tree stage's clock wire
-# estimate, so that the stations and the paths between partitions see little
-# skew. An earlier target of 536 ps, read with the platform's clock wire
-# resistance, put the channel of run channel-11 77 ps after the buffer
-# partition.
-export CTS_MEAN_LATENCY := 477

@@ -54,6 +54,14 @@ export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 20 -sink_cluste
 # Its leaves are balanced to a looser tolerance, because each leaf padded
 # there costs delay buffers on some of its 13,000 registers.
 export CTS_SKEW_TOLERANCE := 40
+# The H of the upper tree has arms of 121 um, which its buffers drive
+# without repeaters.
+export CTS_UPPER_SPAN := 125
+export CTS_UPPER_BUFFER := BUFx24_ASAP7_75t_SL
+# Clock nets get repeaters only beyond the H's arms of 121 um, because at
+# 80 um, and at 130 um, they went into one arm of the H and not the other,
+# 27 and 15 ps apart. The repair has no way to leave a net alone.
+export CTS_MAX_WIRE := 150
 # The final database is written from detailed routing, without the hold ECO.
 # The routed tree leaves about 11,000 hold misses (run rxbuf-11), which the
 # ECO could not take, and repair on global-route parasitics was too slow to

@@ -98,6 +98,9 @@ export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
 # The tree stage leaves the AXI domain's hold to sign-off (see clock.tcl),
 # and so does the ECO.
 export ECO_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
+# The top's own registers hang on branches tuned to the partitions' mean,
+# so its routed clock is left as it is.
+export ECO_CLOCK_TOLERANCE :=
 # The top's hold is repaired by the ECO on the routed database alone. The
 # tree stage's repair reads the constraints again for each mode, which drops
 # the AXI domain's hold exceptions that the clock script sets, and in runs
