@@ -45,10 +45,11 @@ export CTS_REGION_STEP := 40
 export CTS_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 # Mean sink latency from the clock pin at the slow corner that every
 # partition is padded up to, in ps. The buffer partition's tree is the
-# slowest, about 300 ps at the tree stage, and the channel's about 253 ps,
-# so the channel gets one delay cell at its root and both sit inside one
-# window of 90 ps.
-export CTS_TARGET_LATENCY := 270
+# slowest, with a mean of 301 ps at the tree stage (trial rxbuf-15), so the
+# channel, about 253 ps unpadded, is brought to it and the two means meet.
+# At 270 ps the channel's mean lay 36 ps under the buffer partition's on
+# global-route parasitics (channel-19).
+export CTS_TARGET_LATENCY := 300
 export CTS_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 # options of the legalization that follows repair
 export CTS_LEGALIZE_ARGS :=
