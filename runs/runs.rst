@@ -487,6 +487,26 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - not reported
      - 6, stopped
+   * - channel-19
+     - ``llr_channel``
+     - from channel-16's placement, upper tree by region; global routing (trials)
+     - 0.0 after repair at global routing
+     - not read
+     - +17.9 (SS), +8.5 (FF) at global routing
+     - 0
+     - not routed
+     - not reported
+     - 1 to 6
+   * - rxbuf-15
+     - ``llr_rxbuf``
+     - from rxbuf-12's placement, upper tree by region; global routing (trials)
+     - -91.5 after repair at global routing
+     - not read
+     - +18.3 (SS), -4.9 (FF) at global routing
+     - 0
+     - not routed
+     - 9,851 hold buffers from the tree stage
+     - 4 or 5
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
