@@ -163,6 +163,7 @@ PICTURE_DATABASE ?= $(OUT)/3_place.odb
 PICTURE_FILE ?= $(OUT)/$(LEVEL).png
 export PICTURE_DATABASE PICTURE_FILE
 export PICTURE_WIDTH ?= 600
+export PICTURE_CLOCK ?= 0
 picture:
 	xvfb-run -a $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
