@@ -29,9 +29,13 @@ foreach inst [$block getInsts] {
 # parasitics and listed the leaves that depart from the tree stage's balance.
 # They are corrected here, on a database without extraction, before hold is
 # repaired against them.
+# The changes are made inside an incremental route, so that the global
+# router follows their nets. Made outside it, two new delay cells in front of
+# gate copies kept no route to their gates (run channel-20).
 source flow/lib/skew.tcl
 set resized {}
 set index 0
+global_route -start_incremental
 set changes [open $::env(OUT)/reports/5_3_clock_eco.txt]
 foreach line [split [read $changes] "\n"] {
   if {$line eq ""} continue
@@ -53,6 +57,7 @@ foreach line [split [read $changes] "\n"] {
   }
 }
 close $changes
+global_route -end_incremental -allow_congestion
 puts "eco: $index clock delay cells added, [llength $resized] clock leaves upsized"
 
 # hold repair
