@@ -108,6 +108,14 @@ four-state:
 	bash tests/four_state/run.sh
 	bash tests/four_state/run.sh --unreset
 
+# the same on the final netlists of every level, outside CI
+.PHONY: four-state-netlists
+four-state-netlists: gds-llr_top
+	bash tests/four_state/run.sh --netlist $(BUILD)/llr_channel/6_final.v
+	bash tests/four_state/run.sh --netlist $(BUILD)/llr_rxbuf/6_final.v
+	bash tests/four_state/run.sh --netlist $(BUILD)/llr_top/6_final.v --netlist $(BUILD)/llr_channel/6_final.v \
+	  --netlist $(BUILD)/llr_rxbuf/6_final.v
+
 # Murphi models, outside CI
 .PHONY: model
 model:
@@ -146,7 +154,7 @@ bumps: pdn-llr_top
 # the project's own checks of the targets that sign-off does not measure,
 # with the shift simulation on the final databases
 include flow/lib/checks.mk
-own-checks: four-state scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
+own-checks: four-state four-state-netlists scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
 signoff own-checks: SCAN_DATABASE = 6_final
 
 # Views of one level from its final database and parasitics, a session for

@@ -119,12 +119,12 @@ is presented.
        flagged under ACK coalescing of 1
      -
    * - ``+test=core_reset``
-     - a core reset alone in mid-traffic, an AXI read in flight across it,
-       and accesses in the first cycle after its release
+     - core resets alone in mid-traffic, an AXI read in flight across one,
+       and accesses in the first cycle after each release (section Resets)
      -
    * - ``+test=axi_reset``
-     - an AXI reset alone in mid-traffic, and an access in the first cycle
-       after its release
+     - AXI resets alone in mid-traffic, and accesses in the first cycle
+       after the release (section Resets)
      -
    * - ``+test=pause``
      - one priority paused by the far end while another flows
@@ -141,6 +141,71 @@ is presented.
    * - ``+test=init_race``
      - repeated INIT requests with one tag, then a new tag
      -
+
+Resets
+~~~~~~
+
+Each reset is tested alone in mid-traffic, with frames flowing both ways on
+every channel, and with an access in the first cycle after it ends. The
+outcomes are those of the Interface specification, section Clocks and
+resets. Every run starts from both resets asserted together, and the checks
+of the first group below hold in every core reset of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Check
+   * - Ports during a core reset
+     - every run, ``+test=core_reset``
+     - ``host_tx<c>_ready`` is 0 from the first rising edge after
+       ``core_rst_n`` falls, ``pcs_tx<c>_valid`` and ``host_rx<c>_valid``
+       from the third
+   * - Core reset with an AXI read in flight, host and far end sending on
+       all four channels
+     - ``+test=core_reset``
+     - the read is answered OKAY, every statistics counter and ``STATUS``
+       read 0 during the reset, and a register written during it reads back
+   * - AXI read issued in the first ``axi_clk`` cycle after the core reset
+     - ``+test=core_reset``
+     - ``STATUS[0]`` reads 0 with OKAY
+   * - Host frames offered through the core reset and in the first cycle
+       after it
+     - ``+test=core_reset``
+     - no beat is taken until the far end's INIT answer has reached the
+       block, and every frame cut by the reset is offered again whole
+   * - PCS receive beats in the last cycle of a core reset and in the first
+       cycle after it
+     - ``+test=core_reset``
+     - ACKs reach ``pcs_rx<c>`` in every cycle around the release. The
+       beats from the fourth cycle after ``core_rst_n`` rises are counted in
+       ``ACKNACK_IGNORED``, exactly, and those before are not
+   * - AXI reset with a read answer waiting and a write address held alone
+     - ``+test=axi_reset``
+     - ``rvalid``, ``bvalid`` and every ready are 0 as soon as
+       ``axi_rst_n`` falls, and the held address writes nothing
+   * - AXI write and read offered through the AXI reset
+     - ``+test=axi_reset``
+     - neither is taken at the first two ``axi_clk`` edges after
+       ``axi_rst_n`` rises, both are taken at the third, the read returns
+       the default and the write lands, and every other register reads its
+       default
+   * - Core domain after an AXI reset
+     - ``+test=axi_reset``
+     - priority 5 holds 32 blocks under an XOFF threshold of 100 on an idle
+       link. The reset lowers it to the default 24, and the XOFF beat must
+       reach ``pcs_tx<c>`` exactly 7 cycles after ``axi_rst_n`` falls, or 8
+       when the seventh is an invalid phase
+   * - Traffic across an AXI reset
+     - ``+test=axi_reset``
+     - every frame is delivered once and in order, and the statistics agree
+
+The reset falls just before a rising edge of ``axi_clk``. The 7 cycles are
+the default taking effect at that edge, the buffer partition's threshold
+register at the next, its XOFF flag at the third, and four registers from
+there to ``pcs_tx`` (buffer output, station, channel input, transmit output).
+A default that reached the core domain a cycle later fails the case.
 
 The figures are defined as follows.
 
@@ -202,6 +267,12 @@ bench, and each copy of ``llr_channel`` is tested.
      - the locked limits, the bench figures against their goals, and the
        levels
 
+The bench runs on netlists in the command's ``gatesim`` check, which repeats
+every run on the synthesized netlist and on the final netlist of the level,
+each from three random starts and from all ones, with cells taken from
+Liberty without delay and the scan inputs held as the configuration's
+``[[inserted]]`` table says. It was not part of the function runs below.
+
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on every
 level (``make function-LEVEL``) and ``signoff run --early`` on every level.
 ``make signoff`` rebuilds every level from a clean checkout and runs the whole
@@ -211,12 +282,13 @@ figure until it is fixed.
 Function results
 ----------------
 
-The function checks were last run after the RTL changes of the host receive
-output, the framer's pop pointer and the AXI readies, with
-``signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,coverage,mutants``
-for each level in turn, in a build folder of their own, on commit caa9250
-with those changes uncommitted. All twelve runs pass at every level, in
-11.9 s of simulation together.
+The function checks were last run after the reset cases and the release
+case above were added to the bench, with
+``signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants``
+for each level in turn, in a build folder of their own, on commit a3f1c0c
+with uncommitted changes to the bench, this document and
+``rtl/rxbuf_slice.sv`` (the host receive output). All twelve runs pass at
+every level, in 12.2 s to 15.6 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -228,26 +300,27 @@ with those changes uncommitted. All twelve runs pass at every level, in
      - Mutants, control
      - Time
    * - ``llr_top``
-     - 100% of 1,084
-     - 100% of 454
+     - 100% of 1,116
+     - 100% of 472
      - 30 of 30
-     - 19 of 20
-     - 588 s
+     - 20 of 20
+     - 700 s
    * - ``llr_channel``
      - 100% of 656
      - 100% of 258
      - 28 of 30
      - 20 of 20
-     - 326 s
+     - 630 s
    * - ``llr_rxbuf``
-     - 100% of 303
-     - 100% of 123
-     - 30 of 30
+     - 100% of 335
+     - 100% of 141
+     - 29 of 30
      - 18 of 20
-     - 464 s
+     - 760 s
 
-Times are for the whole function run of the level on four threads, with
-other jobs on the machine. Coverage takes 225 s to 262 s of each. A whole
+Times are for the whole function run of the level on three threads, with
+other jobs on the machine. Coverage takes 233 s to 251 s of each. An earlier
+whole
 ``make ci`` in a clean clone of commit a809475 with these bench changes,
 with ``FUNCTION_THREADS=6``, took 2 h 4 min. The function checks of the three
 levels took 19 min 12 s of it and ``check-llr_channel``, which now builds the
@@ -261,8 +334,9 @@ frame has three beats and a frame cut by an INIT beat ends on its second beat
 or later and is dropped.
 
 Earlier runs left four mutants of the top and three of the channel
-partition. Three of the top's and one of the channel's change what is seen at
-the ports, and four cases were added to the ``nack`` run to catch them.
+partition. All four of the top's and one of the channel's change what is
+seen at the ports, and the five cases below were added to the ``nack`` run to
+catch them.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +360,15 @@ the ports, and four cases were added to the ``nack`` run to catch them.
        cycles after the host's first beat of that frame, each offset with
        four consecutive sequences, in 128-byte frames
      - the frame and any replay of it are sent intact
+   * - With the replay buffer full and the line idle, an ACK that frees one
+       maximum frame, alone and then followed 1 to 10 cycles later by a
+       NACK of the new tail
+     - ``host_tx_ready`` rises in the same cycle after the ACK as for the
+       ACK alone (12 measured), or one cycle later when the NACK arrives 3
+       cycles after the ACK, because its descriptor read then takes the ring
+       from the ACK's tail read
 
-The two bounds are not stated in the Interface specification. They are the
+The bounds are not stated in the Interface specification. They are the
 bench's own, set from the measured figures, until they are stated. The third
 case depends on timing that the bench does not control. With the present RTL
 the NACK that ends a burst finds its ring read refused for waiting writes in
@@ -305,38 +386,44 @@ runs above.
    * - Level, mutant
      - Change
      - Verdict
-   * - ``llr_top`` 97
-     - ``distance != 0`` stuck at 1 in ``seq_below`` where ``tx_scheduler``
-       forms ``redirect_below_tail`` (``u_channel3``)
-     - Not observable against the specification. A replay that starts from
-       the tail then holds the release of replay space for the one or two
-       cycles of ``replay_start``, which can only delay a rise of
-       ``host_tx_ready`` by as much. The Interface specification sets no
-       cycle for the release. With the mutant applied by hand to the RTL
-       before the changes above, every output of all twelve runs was the
-       same cycle for cycle.
    * - ``llr_channel`` 5
      - bit 9 of the reset value of ``replay_nack_seq`` inverted
      - Equivalent. The register is read only while ``replay_active`` is 1,
        and ``replay_active`` is set only in the cycle that loads it.
    * - ``llr_channel`` 21
      - ``!link_init`` stuck at 1 in ``nack_read``
-     - Not observable. During link initialization nothing is outstanding and
-       no descriptor write is waiting, so the extra ring read changes only
-       the macro's pins and a result that no NACK uses, because the NACK is
-       not accepted.
-   * - ``llr_rxbuf`` 92
+     - Equivalent at the ports. A NACK received during link initialization
+       then reads the ring. Nothing is outstanding then, because the host
+       port is held and an INIT answer replays nothing, so no tail, replay
+       or descriptor write read waits for the ring. The NACK is not
+       accepted, so its result is never used, and only the macro's pins
+       change.
+   * - ``llr_rxbuf`` 27
+     - ``|(write_slot & read_slot & ~slots_valid)`` stuck at 0 in
+       ``from_macro`` (``u_slice0``)
+     - Not traced. It lies in the host receive output of ``rxbuf_slice``,
+       which was being changed when the run was made, and is to be answered
+       with that change.
+   * - ``llr_rxbuf`` 94
      - reset of ``link_pending`` lost in ``queue_manager`` (``u_slice2``)
      - Not observable. The input register's valid is reset, so
        ``link_pending`` is 0 from the second cycle of any reset. A link in
        the first cycle only writes a queue's head and tail, which the first
        link after the reset writes again before they are read.
-   * - ``llr_rxbuf`` 104
+   * - ``llr_rxbuf`` 110
      - ``bank_write`` stuck at 1 (``u_slice3``)
      - Not observable. Every read of a row then also writes the gather
        registers into that row. The macro model returns the old word, and a
        row is read once and then freed. This rests on the macro reading
        before it writes, which the fakeram model does.
+
+The top's mutant 97 had also been counted among them. It sets
+``distance != 0`` to 1 in ``seq_below`` where ``tx_scheduler`` forms
+``redirect_below_tail`` (``u_channel3``), so that a replay starting from the
+tail holds the release of replay space in the cycle of ``replay_start``. An
+ACK whose tail read ends in the cycle before a NACK of the new tail starts
+its replay then raises ``host_tx_ready`` one cycle late, which the fifth case
+above catches with the NACK 4 cycles behind the ACK (13 cycles against 12).
 
 The channel partition's mutant 18 had been counted among the unobservable
 survivors. It inverts the next value of ``entry_valid[0]`` in
@@ -346,6 +433,27 @@ A NACK of the frame just taken from the host shows it at ``pcs_tx``, and the
 fourth case above now catches it. With 96-byte frames the old word was that
 of the frame 256 sequences earlier, which had the same address, so the
 128-byte frames are needed.
+
+Open defect
+~~~~~~~~~~~
+
+A NACK(s) followed 2 cycles later by an ACK of every outstanding frame, with
+the transmitter idle at the head, makes the channel replay frames that the
+ACK released. The Interface specification, section Acknowledgment and
+replay, requires a frame released during a replay to be skipped, and its
+latency table lets a released frame start for 10 cycles after the ACK. The
+ACK moves the tail to the head before the NACK's descriptor read returns.
+No skip is decided then, because the transmitter is already at the head,
+and the descriptor result then redirects it to s, so every frame from s to
+the head is sent again. The far end drops them as duplicates and the replay
+space stays held while they are read, so no frame is lost, but the line
+carries up to 256 needless frames.
+
+The case is the last round of ``release_round`` in the ``nack`` run, enabled
+by the plusarg ``+release_to_head``. It fails on the present RTL on all four
+channels (frames 46 to 49 started long after ACK(49)). It is not among the
+runs of the design file yet, because a failing run also stops the coverage
+and mutant checks of every level. It joins them with the RTL fix.
 
 Logic checks
 ------------
@@ -429,10 +537,12 @@ a bad input in tests/cases/ that a make target runs and that must fail.
        (72,934 checks, through its hold buffers and cloned gates); the other
        levels have no final database yet
    * - four-state simulation (Icarus)
-     - ``tests/four_state/run.sh``, ``make four-state``
+     - ``tests/four_state/run.sh``, ``make four-state`` (bad input:
+       ``--unreset``)
      - no control output is unknown after either reset, including the
        divider's output and ``axi_clk_out``
-     - pass (CI)
+     - pass on the RTL (CI), fail on the netlists (section Four-state
+       simulation on netlists)
    * - flat timing
      - ``checks/flat_timing.tcl``, ``make flat-timing``
      - setup and hold across the hierarchy at SS and hold at FF, on each
@@ -465,6 +575,49 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - 10 and 12 cycles or fewer, which the goals check of the top-level
        run also judges
      - 8 and 11
+
+Four-state simulation on netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/four_state/run.sh --netlist FILE`` replaces the RTL of each module
+that the netlist defines, and the option can be repeated. The cells come from
+the kit's Verilog models under ``$FLOW_HOME/platforms/asap7/verilog``, which
+cover the RVT cells only, so the netlist is copied into the build folder with
+its LVT and SLVT cell names changed to RVT, and the physical-only cells take
+the kit's empty modules. The SRAMs use the kit's fakeram models, as in the RTL
+run. The simulation has no delays, so it judges unknown values and the
+outputs held in reset, not cycle timing. A netlist run may take 600 s of
+simulation (``FOUR_STATE_TIME_LIMIT`` sets another limit), the RTL run 120 s.
+
+The runs below were made on the partition netlists of runs channel-16 and
+rxbuf-12 (the copies that the top's hand-off read) and the top netlist of run
+top-13, with the RTL of the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Result
+     - Time
+   * - ``llr_channel`` (channel-16), four copies
+     - FAIL: bits of ``scan_out[15:0]`` unknown after every reset
+     - 64 s
+   * - ``llr_rxbuf`` (rxbuf-12)
+     - FAIL: ``scan_out[19:16]`` unknown after every reset
+     - 50 s
+   * - ``llr_top`` (top-13) with both partitions
+     - FAIL: ``scan_out[23:16]`` and bits of ``scan_out[15:0]`` unknown
+       after every reset
+     - 102 s
+
+Every other control output is known after each of the three resets in all
+three runs, and each is 0 where the check requires it. In the RTL the scan
+outputs are tied low until the chains are stitched, so the RTL run cannot
+see this. In a netlist each scan output is the last register of its chain,
+which in ``func`` can be a data register without a reset. The check holds
+``scan_out`` to being known, and the three runs stay as misses until either
+the last register of each chain is reset or the check is changed with a
+written reason. ``--unreset`` still fails as it must, on ``host_rx0_valid``.
 
 A short CI script also holds the placed design and the flow settings to the
 floorplan and scan targets: utilization, keep-outs, pin sides, macro

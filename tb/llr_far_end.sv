@@ -426,6 +426,8 @@ module llr_far_end #(
     int arrival;
     logic [11:0] count;
     logic [11:0] bad_seq;
+    int burst_kind;
+    logic [11:0] burst_seq;
     longint loop;
 
     // block reset seen at the pins
@@ -449,7 +451,8 @@ module llr_far_end #(
     end
     if (core_rst_n && block_in_reset) begin
       block_in_reset = 0;
-      block_release_time = now;
+      // the bench releases the pin just after a falling edge, which is the one before this
+      block_release_time = now - 1;
     end
 
     if (far_reset[CHANNEL]) begin
@@ -620,7 +623,10 @@ module llr_far_end #(
         beat_data = set_beat(far_set_once_kind[CHANNEL], far_set_once_seq[CHANNEL], '0, '0, '0);
       end else if (far_burst_kind[CHANNEL].size() > 0 && !link_init && (burst_on || cw_start)) begin
         burst_on = 1;
-        beat_data = set_beat(far_burst_kind[CHANNEL].pop_front(), far_burst_seq[CHANNEL].pop_front(), '0, '0, '0);
+        // kind 0 stands for an idle beat within the burst
+        burst_kind = far_burst_kind[CHANNEL].pop_front();
+        burst_seq = far_burst_seq[CHANNEL].pop_front();
+        beat_data = burst_kind == 0 ? idle_beat() : set_beat(burst_kind, burst_seq, '0, '0, '0);
         if (far_burst_kind[CHANNEL].size() == 0) burst_on = 0;
       end else if (nack_pending && !link_init) begin
         nack_pending = 0;
@@ -718,7 +724,7 @@ module llr_far_end #(
       logic [255:0] beat;
       beat = out_data[read_index];
       flagged = out_uncorr[read_index];
-      listening = core_rst_n && (now >= block_release_time + 4 || block_tag_known);
+      listening = core_rst_n && (now >= block_release_time + CHANNEL_RELEASE_CYCLES || block_tag_known);
       if (out_cw_start[read_index] && flagged && listening) begin
         far_uncorr_in[CHANNEL]++;
         far_flagged_times[CHANNEL].push_back(now);

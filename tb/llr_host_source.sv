@@ -24,8 +24,6 @@ module llr_host_source #(
   bit last_wrong = 0;
   logic [7:0] pause_history [32];
   int pause_index = 0;
-  bit in_reset = 0;
-  longint reset_start = 0;
 
   initial begin
     host_tx_data = '0;
@@ -72,14 +70,11 @@ module llr_host_source #(
     pause_history[pause_index] = host_tx_pause;
     pause_index = (pause_index + 1) % 32;
 
+    // ready falls at the first clock edge of a core reset
     if (!core_rst_n) begin
-      if (!in_reset) reset_start = now;
-      in_reset = 1;
-      if (host_tx_ready && now >= reset_start + 3) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
+      if (host_tx_ready) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
       // a frame cut by the reset is offered again whole
       beat = 0;
-    end else begin
-      in_reset = 0;
     end
 
     if (!active && source_enable[CHANNEL] && source_frame_limit[CHANNEL] != 0) begin

@@ -10,7 +10,8 @@ module llr_pcs_monitor #(
   import llr_tb_pkg::*;
 
   bit in_reset = 1;
-  longint reset_start = 0;
+  // the first falling edge follows the first rising edge
+  longint reset_start = 1;
   longint release_time = 0;
   bit in_frame = 0;
   int beat = 0;
@@ -123,7 +124,7 @@ module llr_pcs_monitor #(
       tail_settled = '0;
       maybe_tags.delete();
       maybe_times.delete();
-      if (pcs_tx_valid && now >= reset_start + 3) fail({who(), "_valid is 1 in core reset"});
+      if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
     end else begin
       if (in_reset) begin
         in_reset = 0;

@@ -51,6 +51,7 @@ module llr_tb;
   string test_name = "workload";
   int seed = 1;
   longint watchdog_cycles = 200000;
+  bit release_to_head = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.914;
@@ -392,7 +393,7 @@ module llr_tb;
       if (!axi_rst_n) begin
         axi_reset_ticks++;
         axi_settle = 0;
-        if (axi_reset_ticks >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        if (axi_reset_ticks >= 1 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
           fail("AXI port not idle in AXI reset");
       end else begin
         axi_reset_ticks = 0;
@@ -432,6 +433,17 @@ module llr_tb;
       end
       pause_last[c] = host_tx_pause[c];
     end
+  end
+
+  // ACKs at pcs_rx, for the core reset run
+  bit record_acks = 0;
+  longint ack_arrivals [4][$];
+  always @(negedge core_clk) begin
+    #0.003;
+    if (record_acks)
+      for (int c = 0; c < 4; c++)
+        if (pcs_rx_valid[c] && classify(pcs_rx_data[c]) == KIND_SET && int'(pcs_rx_data[c][11:8]) == SET_ACK)
+          ack_arrivals[c].push_back(now);
   end
 
   // rises of host_tx_ready
@@ -879,11 +891,40 @@ module llr_tb;
     far_hold_to_codeword[c] = 0;
   endtask
 
+  // the host waits for replay space and the transmitter sends idle beats only
+  task automatic wait_full_and_idle(int c);
+    longint start;
+    int settled;
+    start = now;
+    settled = 0;
+    while (settled < 40 && now - start < 4000) begin
+      wait_cycles(1);
+      settled++;
+      if (host_tx_ready[c] || !source_busy[c] || frames_expected(0, c) != 0 ||
+          (pcs_tx_valid[c] && classify(pcs_tx_data[c]) != KIND_IDLE)) settled = 0;
+    end
+    if (settled < 40) fail($sformatf("channel %0d: the replay buffer does not fill with the line idle", c));
+  endtask
+
+  task automatic wait_line_idle(int c, int cycles, int limit);
+    longint start;
+    int settled;
+    start = now;
+    settled = 0;
+    while (settled < cycles && now - start < limit) begin
+      wait_cycles(1);
+      settled++;
+      if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) != KIND_IDLE) settled = 0;
+    end
+    if (settled < cycles) fail($sformatf("pcs_tx%0d is not idle for %0d cycles", c, cycles));
+  endtask
+
   // ACKs held back until the replay buffer is full, then an ACK that frees one maximum frame,
   // followed at once by ignored NACKs that keep the descriptor ring busy
   task automatic release_round(int c);
     logic [11:0] first;
     longint start;
+    int alone_rise;
     far_pattern[c] = 2;
     far_hold_to_codeword[c] = 0;
     far_ack_mute[c] = 1;
@@ -913,7 +954,59 @@ module llr_tb;
                        first + 12'(i)));
       if (verbose) $display("channel %0d: host_tx_ready rises in cycle %0d after the ACK", c, ready_rise[c] - far_set_once_time[c] + 1);
     end
+
+    // An ACK alone, then ACKs each followed after a gap by a NACK of the new tail, whose replay
+    // starts around the release of the ACK's space. The NACK may delay the release by one cycle
+    // only when its descriptor read takes the ring from the ACK's tail read.
+    for (int gap = -1; gap < 10; gap++) begin
+      logic [11:0] acked;
+      int rise;
+      acked = first + 12'(4 + gap);
+      wait_full_and_idle(c);
+      ready_rise[c] = -1;
+      far_set_once_seq[c] = acked;
+      far_set_once_time[c] = -2;
+      far_burst_kind[c] = '{SET_ACK};
+      far_burst_seq[c] = '{acked};
+      if (gap >= 0) begin
+        for (int i = 0; i < gap; i++) begin
+          far_burst_kind[c].push_back(0);
+          far_burst_seq[c].push_back('0);
+        end
+        far_burst_kind[c].push_back(SET_NACK);
+        far_burst_seq[c].push_back(acked + 12'd1);
+      end
+      start = now;
+      while ((far_set_once_time[c] < 0 || ready_rise[c] < 0) && now - start < 500) wait_cycles(1);
+      rise = ready_rise[c] < 0 ? -1 : int'(ready_rise[c] - far_set_once_time[c] + 1);
+      if (gap < 0) begin
+        alone_rise = rise;
+        if (rise < 0 || rise > RELEASE_CYCLES)
+          fail($sformatf("channel %0d: host_tx_ready %0s after ACK(%0d) freed a maximum frame", c,
+                         rise < 0 ? "does not rise" : $sformatf("rises in cycle %0d", rise), acked));
+      end else if (rise < 0 || rise > alone_rise + (gap + 1 == TAIL_READ_CYCLE ? 1 : 0)) begin
+        fail($sformatf("channel %0d: host_tx_ready %0s after ACK(%0d) with NACK(%0d) %0d cycles behind it, cycle %0d for the ACK alone",
+                       c, rise < 0 ? "does not rise" : $sformatf("rises in cycle %0d", rise), acked, acked + 12'd1, gap + 1,
+                       alone_rise));
+      end
+      if (verbose)
+        $display("channel %0d: host_tx_ready rises in cycle %0d after ACK(%0d)%0s", c, rise, acked,
+                 gap < 0 ? " alone" : $sformatf(", NACK %0d cycles behind", gap + 1));
+    end
+
+    // a NACK, then an ACK of every frame before its replay starts
+    if (release_to_head) begin
+      logic [11:0] nacked;
+      wait_full_and_idle(c);
+      nacked = first + 12'd14;
+      far_burst_kind[c] = '{SET_NACK, 0, SET_ACK};
+      far_burst_seq[c] = '{nacked, '0, monitor_next_seq[c] - 12'd1};
+      wait_cycles(400);
+    end
+
+    // ACKs stay held until the last replay has ended
     source_enable[c] = 0;
+    wait_line_idle(c, 200, 4000);
     far_ack_mute[c] = 0;
     far_pattern[c] = 0;
   endtask
@@ -1012,7 +1105,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -1660,6 +1753,9 @@ module llr_tb;
     logic [31:0] data;
     logic [1:0] response;
     int redelivered;
+    longint release_time;
+    bit seen_in_reset;
+    bit seen_after;
     watchdog_cycles = 60000;
 
     // slow ACKs, so that frames already delivered to the host are unacknowledged at the resets
@@ -1740,9 +1836,34 @@ module llr_tb;
     for (int c = 0; c < 4; c++) redelivered += frames_redelivered[1][c];
     if (redelivered == 0) fail("no frame delivered to the host before a core reset is delivered again after it");
 
-    // counters after a reset on a quiet link; the far end NACKs the lost requests' codewords
+    // counters after a reset on a quiet link. A burst of ACKs reaches pcs_rx in every cycle
+    // around the release, and only those from the first cycle after the channels leave reset
+    // are counted as ignored. The far end also NACKs the lost requests' codewords.
+    for (int c = 0; c < 4; c++) begin
+      far_pattern[c] = 2;
+      ack_arrivals[c].delete();
+      for (int i = 0; i < 20; i++) begin
+        far_burst_kind[c].push_back(SET_ACK);
+        far_burst_seq[c].push_back(12'd2048);
+      end
+    end
+    record_acks = 1;
+    while (ack_arrivals[0].size() == 0) wait_cycles(1);
     core_reset(6, 0, 2);
+    release_time = now;
     wait_links_up(2000);
+    record_acks = 0;
+    for (int c = 0; c < 4; c++) begin
+      far_pattern[c] = 0;
+      seen_in_reset = 0;
+      seen_after = 0;
+      foreach (ack_arrivals[c][i]) begin
+        if (ack_arrivals[c][i] == release_time + CHANNEL_RELEASE_CYCLES - 1) seen_in_reset = 1;
+        if (ack_arrivals[c][i] == release_time + CHANNEL_RELEASE_CYCLES) seen_after = 1;
+      end
+      if (!seen_in_reset || !seen_after)
+        fail($sformatf("channel %0d: the ACK burst misses the last cycle in reset or the first after it", c));
+    end
     wait_cycles(200);
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), k == 6 ? far_acknacks_in[c] : 0);
@@ -1755,6 +1876,10 @@ module llr_tb;
     logic [31:0] data;
     logic [1:0] response;
     int ticks;
+    int taken;
+    longint reset_time;
+    longint start;
+    bit busy;
     watchdog_cycles = 40000;
     write_register(ADDRESS_ACK_COALESCE, 3);
     write_register(ADDRESS_ACK_DELAY, 100);
@@ -1772,22 +1897,128 @@ module llr_tb;
     end
     wait_cycles(2000);
 
+    // a read answer waiting and a write address held alone at the reset
     axi_tick();
-    #0.002;
+    axi_split = 1;
+    s_axi_araddr = ADDRESS_ACK_COALESCE;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    s_axi_awaddr = ADDRESS_ACK_DELAY;
+    s_axi_awvalid = 1;
+    s_axi_bready = 0;
+    axi_tick();
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    #0.001;
+    if (!s_axi_rvalid || s_axi_awready || !s_axi_wready)
+      fail($sformatf("before the AXI reset: rvalid %b, awready %b, wready %b with a read answer waiting and an address held",
+                     s_axi_rvalid, s_axi_awready, s_axi_wready));
+    #0.001;
     axi_rst_n = 0;
+    #0.001;
+    if (s_axi_rvalid || s_axi_bvalid || s_axi_awready || s_axi_wready || s_axi_arready)
+      fail("AXI outputs not idle as soon as axi_rst_n falls");
     ticks = axi_ticks;
+
+    // a write and a read offered through the reset are taken in the first cycle after it
+    s_axi_awaddr = ADDRESS_ACK_COALESCE;
+    s_axi_wdata = 9;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    s_axi_araddr = ADDRESS_ACK_DELAY;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
     wait_cycles(16);
     if (axi_ticks - ticks < 6) fail("axi_clk_out stops in AXI reset");
-
-    // release with an access in the first cycle after it
     axi_tick();
     #0.002;
     axi_rst_n = 1;
-    axi_read(ADDRESS_ACK_DELAY, data, response, 1);
-    if (response !== OKAY || data !== 64) fail($sformatf("ACK_DELAY right after the AXI reset reads %h, response %0d", data, response));
-    for (int i = 0; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
+    taken = 0;
+    for (int edge_count = 1; edge_count <= 4 && taken == 0; edge_count++) begin
+      #0.001;
+      if (s_axi_awready !== s_axi_arready || s_axi_wready !== s_axi_arready)
+        fail($sformatf("after the AXI reset: awready %b, wready %b and arready %b differ before edge %0d", s_axi_awready,
+                       s_axi_wready, s_axi_arready, edge_count));
+      if (s_axi_arready) taken = edge_count;
+      axi_tick();
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    if (taken < AXI_RELEASE_EDGES + 1)
+      fail($sformatf("AXI transfers taken %0s after axi_rst_n rises",
+                     taken == 0 ? "at none of the first four edges" : $sformatf("at edge %0d", taken)));
+    #0.001;
+    if (!s_axi_bvalid || !s_axi_rvalid) fail("AXI write or read taken after the reset is not answered in the next cycle");
+    if (s_axi_bresp !== OKAY) fail($sformatf("write right after the AXI reset answered %0d", s_axi_bresp));
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== 64)
+      fail($sformatf("ACK_DELAY right after the AXI reset reads %h, response %0d", s_axi_rdata, s_axi_rresp));
+    if (verbose) $display("AXI transfers offered through the reset taken at edge %0d after axi_rst_n rises", taken);
+    axi_tick();
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    axi_split = 0;
+    expect_register(ADDRESS_ACK_COALESCE, 9);
+    for (int i = 1; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
+    write_register(ADDRESS_ACK_COALESCE, 4);
     wait_cycles(2000);
     stop_traffic();
+    wait_quiet(20000);
+    expect_rest(1200);
+    check_statistics();
+
+    // The core domain takes the defaults at once. Priority 5 fills 32 blocks under an XOFF
+    // threshold of 100, and the reset then lowers it to 24 on an idle link.
+    write_register(ADDRESS_XOFF + 20, 100);
+    for (int c = 0; c < 4; c++) begin
+      pfc_xoff_times[c][5].delete();
+      sink_ready_mode[c] = 1;
+      far_prio_mask[c] = 8'h20;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 4096;
+      far_frame_limit[c] = 2;
+      far_source_enable[c] = 1;
+    end
+    start = now;
+    do begin
+      wait_cycles(8);
+      busy = 0;
+      for (int c = 0; c < 4; c++)
+        if (far_frame_limit[c] != 0 || far_outstanding[c] != 0 || far_pending_ack[c] != 0) busy = 1;
+    end while (busy && now - start < 3000);
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      far_source_enable[c] = 0;
+      if (busy || pfc_xoff_times[c][5].size() != 0)
+        fail($sformatf("channel %0d: priority 5 not held below its XOFF threshold of 100 (%0d XOFF beats)", c,
+                       pfc_xoff_times[c][5].size()));
+    end
+    axi_tick();
+    #0.002;
+    axi_rst_n = 0;
+    reset_time = now;
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) begin
+      if (pfc_xoff_times[c][5].size() == 0)
+        fail($sformatf("channel %0d: no XOFF for priority 5 after the AXI reset restored its threshold", c));
+      else if (pfc_xoff_times[c][5][0] - reset_time !=
+               (SLOT_VALID[(reset_time + DEFAULT_XOFF_CYCLES - block_phase_zero[c]) % 28] ? DEFAULT_XOFF_CYCLES : DEFAULT_XOFF_CYCLES + 1))
+        fail($sformatf("channel %0d: XOFF for priority 5 in cycle %0d after the AXI reset", c, pfc_xoff_times[c][5][0] - reset_time));
+      else if (verbose)
+        $display("channel %0d: XOFF for priority 5 in cycle %0d after the AXI reset", c, pfc_xoff_times[c][5][0] - reset_time);
+    end
+    axi_tick();
+    #0.002;
+    axi_rst_n = 1;
+    for (int c = 0; c < 4; c++) begin
+      sink_ready_mode[c] = 0;
+      far_prio_mask[c] = 8'hFF;
+      far_length_mode[c] = 1;
+      far_length_min[c] = 72;
+      far_frame_limit[c] = -1;
+    end
     wait_quiet(20000);
     expect_rest(1200);
     check_statistics();
@@ -2346,6 +2577,7 @@ module llr_tb;
   initial begin
     now = 0;
     verbose = $test$plusargs("verbose");
+    release_to_head = $test$plusargs("release_to_head");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     for (int i = 0; i < 16; i++) random_state[i] = mix(32'(seed) * 32'd16 + 32'(i) + 32'd1) | 32'd1;

@@ -38,6 +38,23 @@ package llr_tb_pkg;
   localparam int RELEASE_CYCLES = 20;
   localparam int BUSY_NACK_CYCLES = 24;
 
+  // a NACK that reaches pcs_rx this many cycles after an ACK reads the descriptor ring in the
+  // cycle of the ACK's tail read, and goes first
+  localparam int TAIL_READ_CYCLE = 3;
+
+  // core_rst_n rising just after a falling clock edge, to the first cycle whose pcs_rx beat the
+  // channels act on. They leave reset at the fourth rising edge and take the beat presented after it.
+  localparam int CHANNEL_RELEASE_CYCLES = 4;
+
+  // axi_rst_n falling just before a rising edge of axi_clk, to the first XOFF beat at pcs_tx that
+  // the default threshold causes. The register takes its default at that edge, the buffer
+  // partition registers it at the next and sets the XOFF flag at the third, and four registers
+  // follow (buffer output, station, channel input, transmit output). An invalid phase adds one.
+  localparam int DEFAULT_XOFF_CYCLES = 7;
+
+  // edges of axi_clk after axi_rst_n rises at which the AXI domain is still in reset
+  localparam int AXI_RELEASE_EDGES = 2;
+
   // INIT request at pcs_rx to its answer at pcs_tx on a free line, taken
   // from the NACK figure until stated (cycle 7, or the next valid beat)
   localparam int INIT_ANSWER_CYCLES = 7;

@@ -3,24 +3,49 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
-time_limit=${FOUR_STATE_TIME_LIMIT:-120}
 
-case "${1:-}" in
-  "")
-    run=design
-    expect="FOUR-STATE PASS"
-    expect_error=
-    ;;
-  --unreset)
-    run=unreset
-    expect="FOUR-STATE FAIL"
-    expect_error="^error: host_rx[0-3]_valid is unknown"
-    ;;
-  *)
-    echo "usage: $0 [--unreset]" >&2
-    exit 2
-    ;;
-esac
+run=design
+expect="FOUR-STATE PASS"
+expect_error=
+netlists=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --unreset)
+      run=unreset
+      expect="FOUR-STATE FAIL"
+      expect_error="^error: host_rx[0-3]_valid is unknown"
+      shift
+      ;;
+    --netlist)
+      [ $# -ge 2 ] || { echo "$0: --netlist needs a file" >&2; exit 2; }
+      [ -f "$2" ] || { echo "$0: no netlist $2" >&2; exit 1; }
+      netlists+=("$(cd "$(dirname "$2")" && pwd)/$(basename "$2")")
+      shift 2
+      ;;
+    *)
+      echo "usage: $0 [--unreset] [--netlist FILE]..." >&2
+      exit 2
+      ;;
+  esac
+done
+
+# each netlist replaces the RTL of the modules it defines
+replaced=()
+for netlist in "${netlists[@]}"; do
+  for module in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$netlist"); do
+    if [ ! -f "$root/rtl/$module.sv" ]; then
+      echo "$0: $netlist defines $module, which has no RTL file" >&2
+      exit 1
+    fi
+    replaced+=("rtl/$module.sv")
+  done
+done
+time_limit=${FOUR_STATE_TIME_LIMIT:-120}
+if [ ${#netlists[@]} -gt 0 ]; then
+  time_limit=${FOUR_STATE_TIME_LIMIT:-600}
+  [ "$run" = design ] || { echo "$0: --unreset and --netlist do not combine" >&2; exit 2; }
+  run=netlist-$(printf '%s\n' "${replaced[@]}" | sed 's|rtl/||; s|\.sv||' | sort | paste -sd- -)
+fi
 
 out=$root/build/four_state/$run
 rm -rf "$out"
@@ -37,7 +62,21 @@ fi
 
 sources=()
 for file in $(jq -r '.files[]' "$root/designs/llr_top.json"); do
+  if printf '%s\n' "${replaced[@]}" | grep -qx "$file"; then
+    continue
+  fi
   sources+=("$source_root/$file")
+done
+
+# The kit has Verilog models of its RVT cells only. LVT and SLVT cells have the
+# same functions, so each netlist is copied with RVT cell names, and the
+# physical-only cells come from the kit's empty modules.
+mkdir -p "$out/netlist"
+for index in "${!netlists[@]}"; do
+  netlist=${netlists[$index]}
+  copy=$out/netlist/$index-$(basename "$netlist")
+  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$copy"
+  sources+=("$copy")
 done
 
 # kit models
@@ -57,6 +96,13 @@ models=(
   "$out/kit/fakeram_256x128.v"
   "$out/kit/fakeram7_256x32.v"
 )
+if [ ${#netlists[@]} -gt 0 ]; then
+  models+=(
+    "$kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+    "$kit/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v"
+    "$kit/stdcell/empty.v"
+  )
+fi
 
 # compile and run
 status=0
