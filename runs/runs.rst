@@ -507,6 +507,26 @@ the channel gave the same figures on 1 and 6 threads.
      - not routed
      - 9,851 hold buffers from the tree stage
      - 4 or 5
+   * - channel-20
+     - ``llr_channel``
+     - from synthesis, closure RTL, upper tree by region, clock and hold ECO; GDS and full sign-off, recorded
+     - -28.6 at sign-off (-23.5 on outputs)
+     - not read
+     - -2.4 (FF, 1 endpoint) at sign-off
+     - 0
+     - 0 after the ECO's routing; DRC and LVS pass
+     - 3,463 um2 of cells; 10.28% hold cells
+     - 6, about 90 min to GDS
+   * - rxbuf-16
+     - ``llr_rxbuf``
+     - from synthesis, new host receive output, upper tree by region; detailed routing
+     - -97.7 at global routing, repaired
+     - -14,291 at global routing
+     - +19.1 (SS), +6.9 (FF) at global routing
+     - 0
+     - 0 after detailed routing
+     - 10,527 um2 of cells; 8.09% hold cells
+     - 6, about 3 h to detailed routing
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -13,13 +13,16 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 ![top level after the ECO's routing, on the views of runs channel-16 and rxbuf-12, run top-13](runs/top-13.png)
 
-The design is **not signed off**. This is the first pass through the whole
-flow. Both partitions and the top have been taken from RTL to GDS with
-scan, their clock trees and detailed routing, and every level has been run
-through `signoff` in both modes at SS, TT and FF. Flat timing and the flat
-insertion and skew check were last run on the top of run top-13 and the
-partitions it was built on (channel-16, rxbuf-12). The figures below say
-which run gave them, and every target without a figure is open.
+The design is **not signed off**. Every level has been taken from RTL to
+GDS and through `signoff` once. Closure is under way: each partition now has
+a scripted upper clock tree by macro-free region, and the RTL carries the
+closure changes of commit 5f5c5f5. The channel of run channel-20 is built
+that way and signed off (SIGNOFF OPEN); the buffer partition of run rxbuf-16
+is routed but not signed off, and the top has not been rebuilt on them.
+Flat timing and the flat insertion and skew check were last run on the top
+of run top-13 and the partitions it was built on (channel-16, rxbuf-12). The
+figures below say which run gave them, and every target without a figure is
+open.
 
 ## Targets and results
 
@@ -32,25 +35,25 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -48.2 ps on outputs (62 endpoints, `rxq_data`) and -27.1 ps inside (48 endpoints, framer pointers into the replay macros); SIGNOFF OPEN with 24 checks passed | sign-off of channel-16 (e1c292a, ECO at a1ce5f8), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | met in both modes at SS, TT and FF (+13.7 ps) after the hold ECO on the routed database, with routing, DRC and LVS clean; -40.9 ps (FF) at global routing before the ECO | sign-off of channel-16 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -151.2 ps, 1,233 endpoints (host receive ready into the host receive registers), outputs -105.5 ps; hold -185.1 ps (SS) and -178.9 ps (FF), final database without the hold ECO | sign-off of rxbuf-12 (69ecb88), recorded |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | not met: -28.6 ps inside (38 endpoints, `replay_ctrl.skip_address` into the framer's pop select copies) and -23.5 ps on outputs (20 endpoints); SIGNOFF OPEN with 24 checks passed | sign-off of channel-20 (402a141), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | not met by 2.4 ps at FF on one input (`pcs_rx_data[7]`) after the clock and hold ECO, with routing, DRC and LVS clean | sign-off of channel-20 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -151.2 ps, 1,233 endpoints (host receive ready into the host receive registers), outputs -105.5 ps; hold -185.1 ps (SS) and -178.9 ps (FF), final database without the hold ECO. Run rxbuf-16 (new output and upper tree, routed, not signed off): setup -97.7 ps and hold met at both corners at global routing | sign-off of rxbuf-12 (69ecb88), recorded; run rxbuf-16 (402a141) |
 | setup and hold, `llr_top` | slack 0 or more | not met: setup -127.7 ps (SS, 24 endpoints, scan inputs into channel 3) and outputs -127.6 ps (channel 3's scan outputs); hold -6.0 ps (SS, 1 endpoint) and -30.5 ps (FF, 6 endpoints, AXI inputs) after the hold ECO; partitions as views | sign-off of top-13 (1bed1b9), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.0 ps (SS); hold -204.4 ps (SS) and -215.5 ps (FF) in func, -131.8 ps (FF) in shift, nearly all into the buffer partition's late-clocked host receive registers; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS); top registers' mean -0.3 ps (SS) and -11.8 ps (FF) from the partitions', placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-13 |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,065.4 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 748.4 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
-| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps; the macro-aware clone split brings the buffer partition's routed spread to 197.8 ps (rxbuf-13) and the channel's to 74.7 ps on global-route parasitics (channel-17) | same run; runs rxbuf-13 and channel-17 |
-| hold buffers | 10% of cell area or less | not met: 13.05% in the channel (channel-16, 6,841 buffers, the ECO's included), 13.90% in the buffer partition (rxbuf-12, 22,089 buffers from its tree stage, no ECO), 19.66% in the top (top-13, 9,875 buffers from its ECO) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
-| SLVT | 28% of cells or less | 4.30% in the channel (channel-16), 5.85% in the buffer partition (rxbuf-12), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-16, rxbuf-12 and top-13 |
+| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps. With the upper trees by region the channel's routed sinks spread over 49.6 ps (282.3 to 331.9 ps from its pin at SS) and the buffer partition's over 77.2 ps on global-route parasitics (275.4 to 352.7 ps) | same run; runs channel-20 and rxbuf-16 (`flow/lib/clock_regions.tcl`) |
+| hold buffers | 10% of cell area or less | not met: 10.28% in the channel (channel-20, 4,883 cells, the ECO's included), 19.66% in the top (top-13, 9,875 buffers from its ECO); 8.09% in the buffer partition's routed database before any ECO (rxbuf-16, 11,685 from its tree stage; 13.90% in rxbuf-12) | `checks/layout_shares.tcl` on channel-20, rxbuf-16 and top-13 |
+| SLVT | 28% of cells or less | 1.62% in the channel (channel-20), 13.46% in the buffer partition (rxbuf-16), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-20, rxbuf-16 and top-13 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (channel-16) and the buffer partition (rxbuf-12); the top's VDD 0.95% and VSS 0.82% (6.7 and 5.8 mV), after the grid fix that joins the north port strip's bottom rail to its M5 straps (top-11 had read 885% on VSS there) | sign-offs of channel-16, rxbuf-12 and top-13 |
-| power (sustained workload, TT) | none | 64.3 mW a channel; 19.2 mW in the top's own cells, with the partitions only as far as their views state | sign-offs of channel-16 and top-13 |
+| power (sustained workload, TT) | none | 61.4 mW a channel (channel-20); 19.2 mW in the top's own cells, with the partitions only as far as their views state | sign-offs of channel-16 and top-13 |
 | DRC and LVS | clean | clean at every level: the channel (channel-12, channel-14 to channel-17), the buffer partition (rxbuf-12) and the top (top-11 and top-13, whose grid via stacks failed DRC in top-7). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-16, rxbuf-12, top-11 and top-13 |
-| coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, b28e42d |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 19/20, channel 28/30 and 20/20, buffer 30/30 and 18/20; survivors traced in the verification plan | function checks, b28e42d |
-| scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-13 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-16 (4 chains, 72,934 checks), chains in clock arrival order | `tests/scan/run.sh` on top-13, rxbuf-12 and channel-16 |
+| coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 at 5f5c5f5; survivors traced in the verification plan | function checks, 5f5c5f5 and 6ebdf7b |
+| scan, shift through every chain | every chain passes | pass on the final databases of all three levels: the top of top-13 with its partitions (24 chains, 180,632 checks), the buffer partition of rxbuf-12 (4 chains, 216,603 checks) and the channel of channel-20 (4 chains, 73,478 checks), chains in clock arrival order | `tests/scan/run.sh` on top-13, rxbuf-12 and channel-20 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
@@ -62,16 +65,13 @@ figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-16 | SIGNOFF OPEN | 24, DRC and LVS among them | slack (setup), clocks, electrical |
+| `llr_channel` | channel-20 | SIGNOFF OPEN | 24, DRC and LVS among them | slack (setup, one hold endpoint at FF), clocks (leaf slew at TT), electrical (5 pins) |
 | `llr_rxbuf` | rxbuf-12 | SIGNOFF FAIL on three stale pending rows, since removed | 24, DRC and LVS among them | slack (setup and hold, no hold ECO), clocks, electrical |
 | `llr_top` | top-13 | SIGNOFF FAIL on two stale pending rows (clocks, IR), since removed | 24, DRC and LVS among them, and now clocks and IR | slack (setup on channel 3's scan ports, hold misses on up to 6 endpoints a corner, at most -30.5 ps), electrical, levels |
 
-Run channel-17 (commit deb4bb5, not recorded, because the top was built on
-the views of channel-16) keeps clock gate copies and leaves to one side of
-a macro. Its clocks check passes, hold is met, and setup inside is -78.3 ps.
-Run rxbuf-13 carries the same change through detailed routing, where its
-routed sinks spread over 197.8 ps at SS against 337.1 ps in rxbuf-12. Neither
-run has yet been used by the top.
+Run rxbuf-16 (commit 402a141) is routed with 0 violations and has not been
+signed off, and the top has not yet been built on the views of channel-20
+and rxbuf-16.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -81,11 +81,11 @@ channel and 44 in all. The Block specification derives this.
 
 ## RTL freeze
 
-The RTL is frozen at commit d105d96, whose last change gave the buffer
-partition's host receive output gate an enable that does not follow the
-late `host_rx_ready`. A later RTL change needs a reason from a report, a
-review row or a failing test, named in its commit message. Coverage runs in
-CI from the freeze on.
+The RTL was frozen at commit d105d96. A later RTL change needs a reason
+from a report, a review row or a failing test, named in its commit message.
+Commit 5f5c5f5 is such a change: the buffer partition's host receive output
+from slot registers, registered AXI readies and one-hot pointer copies in
+the framer, each with its report. Coverage runs in CI from the freeze on.
 
 ## Repository
 
@@ -124,8 +124,8 @@ model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone with an empty HOME it passed in 31 min 30 s
-on 15 cores at commit 631e417, niced beside a sign-off run of the top.
+every level. In a clean clone with an empty HOME it passed in 19 min 24 s
+(1,164 s) on 15 cores at commit 6ebdf7b, niced beside two flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
@@ -135,39 +135,38 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Clock trees. Inside the partitions the tree stage estimates every clock
-  wire as a straight Steiner tree on M5. Clock nets route on M4 and M5,
-  and neither layer crosses a macro horizontally, so nets that join
-  buffers across the macro columns detour through the bands. In the buffer
-  partition the routed sinks spread over 337.4 ps (rxbuf-12), and after the
-  macro-aware clone split of commit deb4bb5 still over 197.8 ps
-  (rxbuf-13). This sets the flat insertion and
-  skew and most of the buffer partition's hold misses. The trees also
-  exceed the plan's tap-to-sink budget of 270 ps (512 ps in the channel's
-  view and 410 ps in the buffer partition's at SS), and pin to tap is
-  about 287 ps against 270 ps.
-- Input hold at the top. The port budgets count from a reference register,
-  and OpenSTA gives an input delay with a reference pin no clock
-  reconvergence credit, so 5% OCV on both clock paths of about 500 ps
-  falls on every input. The 1,020 host transmit inputs miss hold by about
-  67 ps at FF on the tree stage of top-13 even with their registers at the
-  partitions' mean. The top's ECO added 9,875 hold buffers for 1,825
-  endpoints in func and 1,183 in shift, 19.66% of the top's cell area, and
-  sign-off then found up to six endpoints a corner that still miss, by up to 30.5 ps at FF
-  (top-13).
-- The buffer partition's hold is not repaired on its routed database
-  (rxbuf-12): the ECO of rxbuf-11 stopped on congestion with 11,103 misses,
-  and repair at global routing took too long.
-- Hold buffers exceed 10% of the cell area at every level (13.05%,
-  13.90% and 19.66%). In rxbuf-12, 5,303 of its 22,089 hold buffers feed the SRAMs'
-  write data, whose typical-only view asks 50 ps of hold.
-- Setup: `host_rx*_ready` fans out to the 512 host receive registers of a
-  slice within its 455 ps budget (-151.2 ps in rxbuf-12, -257.2 ps at
-  global routing in rxbuf-13 once the registers were no longer clocked
-  late); the channel's framer pointers into the replay macros' write data
-  and its outputs.
-- Scan enable reaches the clock gate clones over one shared net, 773 ps of
-  slew in rxbuf-12 and 429 ps in channel-17.
+- Clock budget. With the upper trees by region the partitions' sinks lie
+  282 to 332 ps (channel, routed) and 275 to 353 ps (buffer partition,
+  global routing) after their pins at SS, against 240 to 330 ps, and the
+  H-tree takes about 285 ps from the chip pin to a tap against 260 ps, so
+  flat insertion would still be about 640 ps against 595. The buffer
+  partition's trees need one stage less, and the H-tree a faster trunk.
+- The top has not been rebuilt on the new partitions, so flat timing, the
+  flat clock check, the top's levels and `make handoff` still rest on
+  top-13, channel-16 and rxbuf-12.
+- Setup: `host_rx*_ready` into the buffer partition's new output select
+  copies (-97.7 ps at global routing in rxbuf-16; the output multiplexer
+  started at -206 ps at placement); registers at the pins are the next
+  attempt. The channel's `replay_ctrl.skip_address` into the pop select
+  copies (-28.6 ps) and its outputs (-23.5 ps).
+- Hold cells: 10.28% in the channel and 19.66% in the top. The buffer
+  partition's hold is met at global routing in rxbuf-16, so its hold ECO
+  can now be tried; on rxbuf-13 it had not finished its first pass after
+  2 h 13 min (rxbuf-14). HB delay cells routed clean but raised the
+  channel's share (channel-18).
+- Input hold at the top: OpenSTA gives an input delay with a reference pin
+  no clock reconvergence credit, so 5% OCV on both clock paths falls on every
+  input, which the top's ECO answered with 9,875 buffers (top-13).
+- Clock pin slew at TT over 60 ps on 127 leaf pins of the channel
+  (74.4 ps).
+- `scan_en` is constant in both modes, so its paths to the scan flops and
+  clock gates are timed in neither (design review D9).
+- The four-state check fails on the final netlists: the last register of
+  each chain, which drives `scan_out`, has no reset.
+- A NACK followed two cycles later by an ACK of every frame replays frames
+  the ACK released; no frame is lost, but the interface specification asks
+  for them to be skipped. The reproducer is the `nack` run's
+  `+release_to_head` option, kept out of the default runs.
 - The scan shift simulation has no delays and two signal states. It checks
   connectivity, order, inversion and the clock gates in shift, not hold or
   lockup timing.
