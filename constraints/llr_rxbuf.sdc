@@ -52,8 +52,8 @@ set_output_delay {*}$outside -max $output_budget [get_ports {pfc* credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {pfc* credit*}]
 
 # host receive interfaces
-# host_rx_ready enables the output register without a register of its own, and
-# keeps the input budget all the same.
+# host_rx_ready selects the next value of 27 flops per slice without a
+# register of its own, and keeps the input budget all the same.
 set_output_delay {*}$outside -max $output_budget [get_ports {host_rx*_data* host_rx*_valid host_rx*_last host_rx*_prio*}]
 set_output_delay {*}$outside -min 0 [get_ports {host_rx*_data* host_rx*_valid host_rx*_last host_rx*_prio*}]
 set_input_delay {*}$outside -max $input_budget [get_ports host_rx*_ready]

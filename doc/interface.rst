@@ -599,9 +599,9 @@ Partition ports
 
 Every partition port is registered at the partition's edge, with one
 exception in the buffer partition. There ``host_rx_ready`` chooses the next
-state of a few flops that track the beat on offer, and ``host_rx_data`` and
-``host_rx_prio`` leave through a one-hot multiplexer of registers whose
-select is itself a register. ``host_rx_valid`` and ``host_rx_last`` are
+state of a few flops that track the beat on offer, and ``host_rx_data``
+leaves through a 2:1 multiplexer of two registers whose select is itself a
+register. ``host_rx_valid``, ``host_rx_last`` and ``host_rx_prio`` are
 registers.
 
 ``llr_channel`` (``u_channel0`` to ``u_channel3``):

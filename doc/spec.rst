@@ -261,50 +261,80 @@ Host output
 ~~~~~~~~~~~
 
 Three read slots of one row each are filled in turn from the macro output.
-The beat on offer is one of the six slot halves, chosen by a one-hot select
-register, so ``host_rx_data`` leaves through a multiplexer of registers with
-a registered select. ``host_rx_ready`` only chooses between two next values
-of the select, the slot valid flags, the beat counter and the
-``host_rx_valid`` and ``host_rx_last`` registers, 65 flops in all.
+Beats are loaded one at a time from the slots into two stage registers of 256
+bits, which are used in turn, and ``host_rx_data`` shows the stage that holds
+the oldest beat through a 2:1 multiplexer with a registered select.
+``host_rx_valid``, ``host_rx_last`` and ``host_rx_prio`` are registers of
+their own.
+
+A stage is loaded when its registered valid flag is clear and the next beat
+is in a slot, so neither the load nor the clock gate of a stage depends on
+``host_rx_ready``. A row whose slot is the next to be read when it leaves the
+macro has its first beat loaded into a stage at the same edge as the slot,
+from the macro output. The beat is then on offer in the cycle after the row
+leaves the macro, as early as it would be from a slot. The stages count a
+frame's beats from the length in its first beat when that beat is loaded,
+and the count marks the last beat.
 
 A row read is issued only when its row will find a free slot even if the
 host takes nothing, counting rows in the macro and at its output as held, so
-the read decision never sees ``host_rx_ready``. A slot's valid flag is a
-register that clears at the edge at which its last beat is taken. A read
-issued in that cycle reaches its slot three edges later (bank registers,
-macro, slot register), and the other two slots hold the four beats that
-cover that time, which is why there are three. Writes take priority, so a row
-write in that cycle delays the read and can delay a beat at the port.
+the read decision never sees ``host_rx_ready``. A slot is freed at the edge
+at which the host takes the row's last beat, not when the beat is loaded.
+The stages therefore hold copies of beats that are still in slots, and when
+a frame's first row is read at most two rows are held ahead of it, as the
+interface specification states (section Reading). A read issued in the cycle in which a slot is
+freed reaches its slot three edges later (bank registers, macro, slot
+register), and the other two slots hold the four beats that cover that time,
+which is why there are three. Writes take priority, so a row write in that
+cycle delays the read and can delay a beat at the port.
 
 The row's length is registered three cycles after row 0 is read. Every
 frame has at least two rows, so ``sp_sched`` issues row 1 at once and only
 row 2 and later wait for the length. With three slots the length would
 otherwise come too late to stop a read past the end of a two-row frame.
 
-The select is kept in eight copies, each driving the multiplexer of one
-32-bit group of the data, so that each copy has 32 multiplexer inputs
-rather than 256 and reaches them through one buffer stage. The output path
-is then the copy's clock-to-output, that stage, an AND and a six-input OR.
-This path is not closed yet. A trial placement of this structure (commit
-caa9250 with the change uncommitted, through the placement stage's repair,
-ideal clocks, placement parasitics, SS) left it at -45.5 ps, the
-``host_rx_ready`` paths at -29.6 ps and a total of -17.6 ns. The registered
-output that it replaces gave -38.5 ps, -6.2 ps and -0.24 ns at the same
-stage, and failed only after the clock tree and routing (runs rxbuf-12 and
-rxbuf-13). Synthesis places ``host_rx_ready`` up to six gates deep in the
-next-state logic, because it maps without the input's arrival time.
-The copies carry a keep attribute, without which synthesis merges them into
-one register. ``host_rx_valid`` and ``host_rx_last`` are registers, and
-``host_rx_prio`` comes from the slots' priority registers through the slot
-part of the select.
+``host_rx_ready`` only chooses between two next values, both formed from
+registers, of the flops below. Everything else in the slice is independent
+of it.
 
-There is no output register, and so no clock gate whose enable would follow
-``host_rx_ready``. The slot registers keep their clock gates, whose enables
-(the row capture and the slot to fill) are registers. Because the slot
-registers drive ``host_rx_data`` through the multiplexer, they and the
-select copies are the port registers of that output. They belong in the
-north band under the host pins and must be clocked near the partition's
-mean arrival, which the clocks check of sign-off judges.
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count per slice
+     - Next value after a take
+   * - ``host_rx_valid``, ``host_rx_last``, ``host_rx_prio``
+     - 5
+     - The other stage's beat, or the beat loaded into it at the same edge
+   * - Stage valid flags
+     - 2
+     - The offered stage's flag clears
+   * - Slot valid flags
+     - 3
+     - The slot clears when the beat taken is its row's last
+   * - Offered stage and its eight one-hot copies
+     - 17
+     - The other stage
+
+Each select copy drives the multiplexer of one 32-bit group of the data, so
+that a copy has 64 multiplexer inputs and ``host_rx_data`` is one AND-OR
+gate after a register. The copies carry a keep attribute, without which
+synthesis merges them into one register. The stage registers and the select
+copies are the port registers of ``host_rx_data``. They belong in the north
+band under the host pins and must be clocked near the partition's mean
+arrival, which the clocks check of sign-off judges.
+
+An output register that took a beat only when ``host_rx_ready`` was 1 would
+put the port into the enable of 256 flops. With the enable in front of the
+flops, that path failed setup by 151.2 ps in run rxbuf-12, and a clock gate
+enable that follows the port misses the gate's setup, because the gate is
+clocked ahead of the registers it drives. A multiplexer of the three slots
+with a one-hot select kept ``host_rx_ready`` to 65 flops but left the output
+at -206.2 ps before repair and -39.9 ps after it at placement. The present
+structure, placed with ideal clocks at SS, starts the placement repair at
+-39.6 ps and leaves ``host_rx_data`` at -1.3 ps, ``host_rx_prio`` at -3.7 ps
+(register, inverter and two buffers to the pin) and ``host_rx_ready`` at
++8.6 ps.
 
 Block accounting
 ~~~~~~~~~~~~~~~~
@@ -632,9 +662,9 @@ minimum of 0 ps). They divide between the levels as follows.
 ``host_rx<c>_ready`` has no register of its own at the buffer's edge, so its
 48 ps in the top is the shortest share. The buffer partition's north band
 sits under the host pins to keep that wire short. Inside the buffer it only
-selects the next value of 65 flops per channel (section Host output), and
-``host_rx<c>_data`` leaves through a multiplexer of registers whose select
-is a register, which must fit the 320 ps of a partition output.
+selects the next value of 27 flops per channel (section Host output), and
+``host_rx<c>_data`` leaves through one AND-OR gate after two stage registers
+and a registered select, which must fit the 320 ps of a partition output.
 
 Power
 -----

@@ -218,9 +218,6 @@ module rxbuf_slice
   end
 
   // read slots
-  // A slot is refilled only once its registered free flag is set, and the
-  // row arrives three cycles after its read. Three slots therefore keep a
-  // beat on offer in every cycle while the host takes one a cycle.
   localparam int SLOTS = 3;
 
   logic [SLOTS-1:0] write_slot;
@@ -251,7 +248,6 @@ module rxbuf_slice
       row_data <= read_data;
     end
 
-    // reset so that host_rx_prio is known before the first row
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         row_prio <= '0;
@@ -264,108 +260,195 @@ module rxbuf_slice
     assign slot_prio[slot] = row_prio;
   end
 
-  // host output
-  // The beat on offer is one of the six slot halves, picked by a one-hot
-  // select register, so host_rx_ready only chooses between two next values
-  // of the select and of a few state flops.
-  localparam int GROUPS = 8;
+  // next beat to load
+  // The first beat of a row that arrives while its slot is the next to be
+  // read is loaded from the macro output in the same cycle as the slot. It
+  // is then offered in the cycle after capture, which is what keeps a beat on
+  // offer in every cycle with three slots.
+  logic [SLOTS-1:0]       read_slot;
+  logic                   read_half;
+  logic                   frame_start;
+  logic [6:0]             remaining;
+  logic                   from_macro;
+  logic [2*SLOTS-1:0]     source_select;
+  logic [255:0]           source_data;
+  logic [LENGTH_BITS-1:0] source_length;
+  logic [2:0]             source_prio;
+  logic                   source_valid;
+  logic                   source_last;
+  logic                   leave;
 
-  logic             take;
-  logic             leave;
-  logic [SLOTS-1:0] read_slot;
-  logic             read_half;
-  logic             frame_start;
-  logic [6:0]       remaining;
-  logic [6:0]       first_remaining;
-  logic [SLOTS-1:0] slots_kept;
-  logic [SLOTS-1:0] slots_moved;
-  logic [SLOTS-1:0] slot_moved;
-  logic [5:0]       select_moved;
-  logic             valid_kept;
-  logic             valid_moved;
-  logic             last_moved;
-  logic [5:0]       beat_select [GROUPS];
+  assign from_macro = capture && |(write_slot & read_slot & ~slots_valid);
 
-  assign take = host_rx_valid && host_rx_ready;
-  assign leave = read_half || host_rx_last;
-
-  // state after a beat is taken, and without
-  assign slots_kept = slots_valid | (capture ? write_slot : '0);
-  assign slots_moved = leave ? slots_kept & ~read_slot : slots_kept;
-  assign slot_moved = leave ? {read_slot[1:0], read_slot[2]} : read_slot;
-  assign valid_kept = |(slots_kept & read_slot);
-  assign valid_moved = |(slots_moved & slot_moved);
-  assign last_moved = !host_rx_last && !frame_start && remaining == 7'd1;
-  assign first_remaining = 7'((host_rx_data[FRAME_LENGTH_LSB +: LENGTH_BITS] - 13'd1) >> 5) - 7'd1;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select_moved
-    assign select_moved[2*slot] = slot_moved[slot] && leave;
-    assign select_moved[2*slot + 1] = slot_moved[slot] && !leave;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_source_select
+    assign source_select[2*slot] = read_slot[slot] && slots_valid[slot] && !read_half;
+    assign source_select[2*slot + 1] = read_slot[slot] && slots_valid[slot] && read_half;
   end
 
+  always_comb begin
+    source_data = {256{from_macro}} & read_data[255:0];
+    for (int source = 0; source < 2 * SLOTS; source++) begin
+      source_data |= {256{source_select[source]}} & slot_data[source / 2][(source % 2)*256 +: 256];
+    end
+  end
+
+  always_comb begin
+    source_length = {LENGTH_BITS{from_macro}} & read_data[FRAME_LENGTH_LSB +: LENGTH_BITS];
+    source_prio = {3{from_macro}} & capture_prio;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      source_length |= {LENGTH_BITS{source_select[2*slot]}} & slot_data[slot][FRAME_LENGTH_LSB +: LENGTH_BITS];
+      source_prio |= {3{read_slot[slot] && slots_valid[slot]}} & slot_prio[slot];
+    end
+  end
+
+  assign source_valid = |(slots_valid & read_slot) || from_macro;
+  assign source_last = !frame_start && remaining == 7'd1;
+  assign leave = read_half || source_last;
+
+  // output stages
+  // The port shows one of two stage registers, which are loaded in turn. A
+  // stage is loaded only when its registered valid flag is clear, so neither
+  // the load nor the stage clock gate depends on host_rx_ready.
+  logic             load;
+  logic [1:0]       load_into;
+  logic             load_stage;
+  logic             offer_stage;
+  logic             take;
+  logic [1:0]       taken;
+  logic [SLOTS-1:0] offer_free;
+  logic [1:0]       stage_valid;
+  logic [1:0]       stage_last;
+  logic [2:0]       stage_prio [2];
+  logic [SLOTS-1:0] stage_free [2];
+  logic [255:0]     stage_data [2];
+
+  assign load = source_valid && !stage_valid[load_stage];
+  assign load_into = {load && load_stage, load && !load_stage};
+  assign take = host_rx_valid && host_rx_ready;
+  assign taken = {take && offer_stage, take && !offer_stage};
+  assign offer_free = offer_stage ? stage_free[1] : stage_free[0];
+
+  // slots and read position
+  // A slot is freed when the host takes the row's last beat, not when the
+  // beat is loaded, so the rows held for the host stay within three slots.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       slots_valid <= '0;
       read_slot <= 3'b001;
       read_half <= 1'b0;
       frame_start <= 1'b1;
+      load_stage <= 1'b0;
+    end else begin
+      slots_valid <= (slots_valid | (capture ? write_slot : '0)) & ~(take ? offer_free : '0);
+      if (load) begin
+        read_slot <= leave ? {read_slot[1:0], read_slot[2]} : read_slot;
+        read_half <= !leave;
+        frame_start <= source_last;
+        load_stage <= !load_stage;
+      end
+    end
+  end
+
+  // beats left in the frame after the last one loaded
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      remaining <= frame_start ? 7'((source_length - 13'd1) >> 5) : remaining - 7'd1;
+    end
+  end
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_stage
+    logic         stage_clock;
+    logic [255:0] beat;
+
+    clock_gate u_stage_gate (
+      .clk       (core_clk),
+      .enable    (load_into[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+      beat <= source_data;
+    end
+
+    assign stage_data[stage] = beat;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+      stage_last <= '0;
+      stage_prio[0] <= '0;
+      stage_prio[1] <= '0;
+      stage_free[0] <= '0;
+      stage_free[1] <= '0;
+    end else begin
+      stage_valid <= (stage_valid & ~taken) | load_into;
+      for (int stage = 0; stage < 2; stage++) begin
+        if (load_into[stage]) begin
+          stage_last[stage] <= source_last;
+          stage_prio[stage] <= source_prio;
+          stage_free[stage] <= leave ? read_slot : '0;
+        end
+      end
+    end
+  end
+
+  // port registers
+  // host_rx_ready only chooses between the next values with and without a
+  // take, which are formed from registers.
+  logic       kept_valid;
+  logic       kept_last;
+  logic [2:0] kept_prio;
+  logic       moved_valid;
+  logic       moved_last;
+  logic [2:0] moved_prio;
+
+  assign kept_valid = host_rx_valid || load_into[offer_stage];
+  assign kept_last = load_into[offer_stage] ? source_last : host_rx_last;
+  assign kept_prio = load_into[offer_stage] ? source_prio : host_rx_prio;
+  assign moved_valid = stage_valid[!offer_stage] || load_into[!offer_stage];
+  assign moved_last = load_into[!offer_stage] ? source_last : stage_last[!offer_stage];
+  assign moved_prio = load_into[!offer_stage] ? source_prio : stage_prio[!offer_stage];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      offer_stage <= 1'b0;
       host_rx_valid <= 1'b0;
       host_rx_last <= 1'b0;
+      host_rx_prio <= '0;
     end else if (take) begin
-      slots_valid <= slots_moved;
-      read_slot <= slot_moved;
-      read_half <= !leave;
-      frame_start <= host_rx_last;
-      host_rx_valid <= valid_moved;
-      host_rx_last <= last_moved;
+      offer_stage <= !offer_stage;
+      host_rx_valid <= moved_valid;
+      host_rx_last <= moved_last;
+      host_rx_prio <= moved_prio;
     end else begin
-      slots_valid <= slots_kept;
-      host_rx_valid <= valid_kept;
+      host_rx_valid <= kept_valid;
+      host_rx_last <= kept_last;
+      host_rx_prio <= kept_prio;
     end
   end
 
-  // beats left in the frame after the one on offer
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      remaining <= frame_start ? first_remaining : remaining - 7'd1;
-    end
-  end
+  // output multiplexer
+  // The stage select is kept in eight one-hot copies, each driving the
+  // multiplexer of one 32-bit group, so that host_rx_data is one AND-OR gate
+  // after a register. The keep attribute stops synthesis from merging the
+  // copies.
+  localparam int GROUPS = 8;
 
-  // select copies
-  // Each copy drives the mux of one 32-bit group of the data, so that the
-  // select reaches its mux inputs in one buffer stage and the data meets the
-  // output budget. The keep attribute stops synthesis from merging the
-  // copies into one register.
-  for (genvar group = 0; group < GROUPS; group++) begin : g_select
-    logic [5:0] select;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_pick
+    logic [1:0] pick;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
-        select <= 6'b000001;
+        pick <= 2'b01;
       end else if (take) begin
-        select <= select_moved;
+        pick <= {pick[0], pick[1]};
       end
     end
 
-    assign beat_select[group] = select;
-  end
-
-  // output mux
-  always_comb begin
-    host_rx_data = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int source = 0; source < 2 * SLOTS; source++) begin
-        host_rx_data[group*32 +: 32] |= {32{beat_select[group][source]}} & slot_data[source / 2][(source % 2)*256 + group*32 +: 32];
-      end
-    end
-  end
-
-  always_comb begin
-    host_rx_prio = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      host_rx_prio |= {3{read_slot[slot]}} & slot_prio[slot];
-    end
+    assign host_rx_data[group*32 +: 32] = ({32{pick[0]}} & stage_data[0][group*32 +: 32]) | ({32{pick[1]}} & stage_data[1][group*32 +: 32]);
   end
 
   // pfc and credit outputs
