@@ -62,13 +62,7 @@ export CTS_UPPER_BUFFER := BUFx24_ASAP7_75t_SL
 # 80 um, and at 130 um, they went into one arm of the H and not the other,
 # 27 and 15 ps apart. The repair has no way to leave a net alone.
 export CTS_MAX_WIRE := 150
-# The final database is written from detailed routing, without the hold ECO.
-# The routed tree leaves about 11,000 hold misses (run rxbuf-11), which the
-# ECO could not take, and repair on global-route parasitics was too slow to
-# finish (run rxbuf-12), so hold stays open at sign-off.
-export FINISH_SOURCE := 5_2_route
-# The top is built on the views of the partition's tree stage, because the
-# partition takes about two hours more to route, and the top waits for them.
-# Its clock latency there is estimated, so the top's figures are estimates
-# until the views come from the routed database.
-export ABSTRACT_SOURCE := 4_cts
+# The final database comes from the hold ECO on the routed database, and the
+# timing views from the final database, as in the channel. The tree holds
+# hold at global routing since the upper tree by region (+19.1 ps at SS,
+# +6.9 ps at FF in run rxbuf-16), so the ECO has few misses left to take.
