@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 6
 LEVELS := llr_channel llr_rxbuf llr_top
 PARTITIONS := llr_channel llr_rxbuf
-STAGES := synth floorplan pdn place cts groute route eco finish gds
+STAGES := synth floorplan pdn place cts groute route eco close finish gds
 LEVEL_MAKE = $(MAKE) -f flow/lib/level.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all ci $(LEVELS) abstracts
@@ -23,7 +23,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # The top is built on the partitions' views, written from their routed
 # databases, and its GDS holds theirs.
 abstracts: abstract-llr_channel abstract-llr_rxbuf
-floorplan-llr_top pdn-llr_top place-llr_top cts-llr_top groute-llr_top route-llr_top eco-llr_top finish-llr_top: abstracts
+floorplan-llr_top pdn-llr_top place-llr_top cts-llr_top groute-llr_top route-llr_top eco-llr_top close-llr_top finish-llr_top: abstracts
 gds-llr_top: gds-llr_channel gds-llr_rxbuf
 
 # early sign-off, each run in its own folder

@@ -59,6 +59,7 @@ CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/ske
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
 ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/clock_eco.tcl flow/lib/skew.tcl flow/lib/eco.tcl $(SDC_FILE)
+CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
@@ -67,7 +68,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
 run_openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: synth floorplan pdn place cts groute route eco finish gds final abstract check picture rotated_macro \
+.PHONY: synth floorplan pdn place cts groute route eco close finish gds final abstract check picture rotated_macro \
   broken_scan_chain FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_1_floorplan.odb
@@ -77,6 +78,7 @@ cts: $(OUT)/4_cts.odb
 groute: $(OUT)/5_1_groute.odb
 route: $(OUT)/5_2_route.odb
 eco: $(OUT)/5_3_eco.odb
+close: $(OUT)/5_4_close.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 final: $(OUT)/6_final.gds
@@ -98,6 +100,9 @@ $(OUT)/route.stamp: FORCE
 	$(call write_stamp,route,$(ROUTE_INPUTS),$(call stage_settings,ROUTE))
 $(OUT)/eco.stamp: FORCE
 	$(call write_stamp,eco,$(ECO_INPUTS),$(call stage_settings,ECO))
+$(OUT)/close.stamp: FORCE
+	$(call write_stamp,close,$(CLOSE_INPUTS),$(call stage_settings,CLOSE) ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS \
+	  CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -130,6 +135,9 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
 $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
 	$(call run_openroad,flow/lib/clock_eco.tcl,5_3_clock_eco)
 	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
+
+$(OUT)/5_4_close.odb: $(OUT)/close.stamp $(OUT)/5_3_eco.odb
+	$(call run_openroad,flow/lib/close.tcl,5_4_close)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

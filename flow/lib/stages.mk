@@ -91,8 +91,21 @@ export ECO_HOLD_CELLS :=
 export ECO_CLOCK_TOLERANCE := 20
 export ECO_CLOCK_PERCENTILE := 90
 
+# closing ECO on the extracted parasitics of the ECO's routed database
+# Clock leaf drivers step up within a family while any of their registers
+# sees more than this slew at the slow corner, in ps.
+export CLOSE_CLOCK_SLEW := 72
+export CLOSE_CLOCK_SIZES := \
+  ICGx4_ASAP7_75t_L,ICGx4_ASAP7_75t_SL,ICGx5_ASAP7_75t_SL,ICGx6p67DC_ASAP7_75t_SL,ICGx8DC_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_SL,BUFx6f_ASAP7_75t_SL,BUFx8_ASAP7_75t_SL,BUFx12f_ASAP7_75t_SL,BUFx16f_ASAP7_75t_SL
+# Setup is met by threshold voltage swaps, which keep the wires, to this
+# margin. On channel-20's routed database 61 swaps took -28.6 ps to +10.2 ps.
+export CLOSE_SETUP_MARGIN := 10
+# Hold repair here reads extraction, so a small margin serves.
+export CLOSE_HOLD_MARGIN := 5
+
 # finish
-export FINISH_SOURCE := 5_3_eco
+export FINISH_SOURCE := 5_4_close
 # Decaps go first, and every threshold voltage gets its own filler, because
 # the implant layers must run unbroken along a row.
 export FINISH_FILL_CELLS := $(foreach vt,$(PLACE_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
