@@ -111,7 +111,9 @@ is presented.
      - ``host_rx<c>_ready`` held low under line-rate traffic, two 3-beat
        frames of different priorities arriving with one free block, and the
        drain of the 507 beats then buffered, with a beat in each of the
-       first 400 cycles after ready rises
+       first 400 cycles after ready rises, and then 60 frames of 72 to 200
+       bytes a channel collected with ready low and drained with ready high,
+       with a beat in every cycle until the last
      -
    * - ``+test=lost_acknack``
      - flagged codewords carrying a NACK and the last ACK, a corrupted ACK
@@ -398,12 +400,6 @@ runs above.
        or descriptor write read waits for the ring. The NACK is not
        accepted, so its result is never used, and only the macro's pins
        change.
-   * - ``llr_rxbuf`` 27
-     - ``|(write_slot & read_slot & ~slots_valid)`` stuck at 0 in
-       ``from_macro`` (``u_slice0``)
-     - Not traced. It lies in the host receive output of ``rxbuf_slice``,
-       which was being changed when the run was made, and is to be answered
-       with that change.
    * - ``llr_rxbuf`` 94
      - reset of ``link_pending`` lost in ``queue_manager`` (``u_slice2``)
      - Not observable. The input register's valid is reset, so
@@ -416,6 +412,13 @@ runs above.
        registers into that row. The macro model returns the old word, and a
        row is read once and then freed. This rests on the macro reading
        before it writes, which the fakeram model does.
+
+The buffer partition's mutant 27 had also been counted among them. It
+holds ``from_macro`` at 0, so that a row's first beat is never loaded from
+the macro output in the cycle of its capture. Frames of 3 to 7 beats,
+collected while ready is low and drained at full rate, then leave idle
+cycles in the drain, which the short-frame drain of ``hold_host_rx``
+catches (22 to 31 idle cycles a channel in a drain of about 300 cycles).
 
 The top's mutant 97 had also been counted among them. It sets
 ``distance != 0`` to 1 in ``seq_below`` where ``tx_scheduler`` forms

@@ -1496,6 +1496,27 @@ module llr_tb;
     if (idle != 0) fail($sformatf("host_rx%0d: %0d cycles without a beat in 400 while buffered frames drain", c, idle));
   endtask
 
+  // An odd beat count ends a frame on a row of one beat, and the next row's first beat is then often
+  // needed in the cycle after that row leaves the macro. Checked from the rise of ready until the host
+  // has every frame.
+  task automatic drain_to_empty(int c);
+    int idle;
+    int cycles;
+    idle = 0;
+    cycles = 0;
+    @(negedge core_clk);
+    while (!host_rx_ready[c]) @(negedge core_clk);
+    while (frames_expected(1, c) != 0 && cycles < 1000) begin
+      if (!host_rx_valid[c]) idle++;
+      cycles++;
+      @(negedge core_clk);
+    end
+    if (verbose) $display("host_rx%0d: short frames drained in %0d cycles, %0d without a beat", c, cycles, idle);
+    if (frames_expected(1, c) != 0)
+      fail($sformatf("host_rx%0d: %0d short frames still missing after %0d cycles", c, frames_expected(1, c), cycles));
+    if (idle != 0) fail($sformatf("host_rx%0d: %0d cycles without a beat in %0d while buffered short frames drain", c, idle, cycles));
+  endtask
+
   task automatic test_hold_host_rx();
     longint start;
     bit filled;
@@ -1552,6 +1573,32 @@ module llr_tb;
       drain_rate(1);
       drain_rate(2);
       drain_rate(3);
+    join
+    wait_quiet(20000);
+
+    // 60 frames of 72 to 200 bytes held, then drained at full rate
+    for (int c = 0; c < 4; c++) begin
+      sink_ready_mode[c] = 1;
+      far_length_mode[c] = 1;
+      far_length_min[c] = 72;
+      far_length_max[c] = 200;
+      far_frame_limit[c] = 60;
+    end
+    start = now;
+    do begin
+      wait_cycles(16);
+      filled = 1;
+      for (int c = 0; c < 4; c++)
+        if (far_frame_limit[c] != 0 || far_outstanding[c] != 0 || far_pending_ack[c] != 0) filled = 0;
+    end while (!filled && now - start < 4000);
+    if (!filled) fail("60 short frames are not all admitted into an empty buffer");
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) sink_ready_mode[c] = 0;
+    fork
+      drain_to_empty(0);
+      drain_to_empty(1);
+      drain_to_empty(2);
+      drain_to_empty(3);
     join
     wait_quiet(20000);
     for (int c = 0; c < 4; c++) far_source_enable[c] = 0;
