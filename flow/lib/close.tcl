@@ -81,6 +81,85 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) 
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after swaps"
 
+# hold buffer recovery
+# Hold buffers from the tree stage and the ECO were sized on estimated and
+# global-route parasitics, and most keep 30 to 50 ps of hold slack once
+# extracted (channel-21). A buffer whose slack in both modes exceeds its own
+# delay at the slow corner by the margin is taken out, at most one a chain
+# per round, because the slack of a chain's buffers is shared.
+proc hold_slacks {names} {
+  set slacks {}
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    foreach name $names {
+      set slack [get_property [get_pins $name/Y] slack_min]
+      if {![string is double -strict $slack]} continue
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+  }
+  unset ::env(SIGNOFF_MODE)
+  read_constraints
+  return $slacks
+}
+proc hold_buffer {inst} {
+  return [regexp {^hold\d+$} [$inst getName]]
+}
+set reroute {}
+set recovered 0
+for {set round 0} {$round < 8} {incr round} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[hold_buffer $inst]} {
+      lappend names [$inst getName]
+    }
+  }
+  set chains {}
+  set chosen {}
+  foreach {name slack} [lsort -real -decreasing -stride 2 -index 1 [hold_slacks $names]] {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [hold_buffer [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+    }
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {[dict exists $chains [$net getName]] || $slack < $delay + $::env(CLOSE_HOLD_RECOVERY_MARGIN)} continue
+    dict set chains [$net getName] 1
+    lappend chosen $name
+  }
+  if {![llength $chosen]} break
+
+  # remove_buffers fails inside an incremental route (GRT-0703), so the
+  # loads are moved to the buffer's input by hand
+  foreach name $chosen {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict set reroute [$input getName] 1
+    incr recovered
+  }
+}
+puts "close: $recovered hold buffers taken out"
+report_misses "after recovery"
+
 # hold in both modes
 foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
@@ -134,8 +213,15 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -allow_congestion
 
 # routing
-# Only nets on cells that were added, moved or widened lose their wires.
+# Only nets on cells that were added, moved or widened, and nets that took
+# the loads of a removed hold buffer, lose their wires.
 set nets {}
+dict for {name value} $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
 foreach inst [lsort -unique $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
