@@ -21,11 +21,17 @@ proc report_misses {label} {
 }
 report_misses before
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# cell locations and masters before a round of changes
+proc placement {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
 }
+
+set block [ord::get_db_block]
+set before [placement]
 global_route -start_incremental
 
 # clock pin slew
@@ -182,68 +188,85 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) 
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after second swaps"
 
-# legalize the new and resized cells only
-set touched {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend touched $inst
-    continue
-  }
-  set master [lindex [dict get $before $name] 1]
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  if {$width != [[$inst getMaster] getWidth]} {
-    lappend touched $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
-    lappend touched $inst
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# routing
-# Only nets on cells that were added, moved or widened, and nets that took
-# the loads of a removed hold buffer, lose their wires.
-set nets {}
-dict for {name value} $reroute {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
-  }
-}
-foreach inst [lsort -unique $touched] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# The new and resized cells are legalized alone, and only nets on cells that
+# were added, moved or widened, and nets that took the loads of a removed
+# hold buffer, lose their wires.
+proc route_changes {before reroute} {
+  set block [ord::get_db_block]
+  set touched {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend touched $inst
+      continue
+    }
+    set width [[[ord::get_db] findMaster [lindex [dict get $before $name] 1]] getWidth]
+    if {$width != [[$inst getMaster] getWidth]} {
+      lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "close: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched]] cells placed again, [dict size $nets] nets to route again"
-detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+      lappend touched $inst
+    }
+  }
+  global_route -end_incremental -allow_congestion
 
-global_connect
+  set nets {}
+  foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  foreach inst [lsort -unique $touched] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "close: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched]] cells placed again, [dict size $nets] nets to route again"
+  detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  global_connect
+}
+route_changes $before [dict keys $reroute]
+read_extracted_parasitics $::env(OUT)/5_4_close.spef
+report_misses routed
+
+# slew and capacitance once routed
+# A rerouted net can come out longer than its global route, as the enable of
+# three widened gate copies did (359 ps at SS in channel-21).
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+puts "close: $slews slew and $capacitances capacitance misses once routed"
+if {$slews + $capacitances} {
+  set before [placement]
+  global_route -start_incremental
+  repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+  route_changes $before {}
+  read_extracted_parasitics $::env(OUT)/5_4_close.spef
+  puts "close: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+  report_misses "routed again"
+}
+
 check_placement -verbose
 save_stage 5_4_close
-
-read_extracted_parasitics $::env(OUT)/5_4_close.spef
-report_misses after
 report_stage 5_4_close
