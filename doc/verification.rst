@@ -98,7 +98,9 @@ is presented.
        the NACK repeat interval, an ACK during a replay, a frame lost whole
        on the line, ACKs and NACKs sent back to back so that the descriptor
        ring is kept reading, and a NACK of each new frame in the cycles
-       around its arrival from the host
+       around its arrival from the host. With ``+release_to_head``, which
+       the channel and top levels pass, also a NACK followed by an ACK of
+       every frame.
      - ``FIGURE nack_replay_cycles``
    * - ``+test=xoff``
      - an XOFF crossing at every phase of the slot, on an idle link
@@ -117,8 +119,9 @@ is presented.
      -
    * - ``+test=lost_acknack``
      - flagged codewords carrying a NACK and the last ACK, a corrupted ACK
-       with flipped bits, and a 128-beat frame with its fifth codeword
-       flagged under ACK coalescing of 1
+       with flipped bits, a 128-beat frame with its fifth codeword flagged
+       under ACK coalescing of 1, and an ACK of every frame in the cycles
+       around a replay time-out
      -
    * - ``+test=core_reset``
      - core resets alone in mid-traffic, an AXI read in flight across one,
@@ -292,6 +295,12 @@ with uncommitted changes to the bench, this document and
 ``rtl/rxbuf_slice.sv`` (the host receive output). All twelve runs pass at
 every level, in 12.2 s to 15.6 s of simulation together.
 
+The channel and the top were run again the same way after the change in
+section Frames released at the head, on commit c4893f5 with that change,
+its bench cases and the design files uncommitted. All twelve runs pass at
+both levels, in 13.3 s and 14.8 s of simulation together. Their rows below
+are from those runs, and the buffer partition's from the earlier one.
+
 .. list-table::
    :header-rows: 1
 
@@ -302,17 +311,17 @@ every level, in 12.2 s to 15.6 s of simulation together.
      - Mutants, control
      - Time
    * - ``llr_top``
-     - 100% of 1,116
-     - 100% of 472
+     - 100% of 1,121
+     - 100% of 474
      - 30 of 30
      - 20 of 20
-     - 700 s
+     - 739 s
    * - ``llr_channel``
-     - 100% of 656
-     - 100% of 258
+     - 100% of 661
+     - 100% of 260
      - 28 of 30
      - 20 of 20
-     - 630 s
+     - 399 s
    * - ``llr_rxbuf``
      - 100% of 335
      - 100% of 141
@@ -321,7 +330,7 @@ every level, in 12.2 s to 15.6 s of simulation together.
      - 760 s
 
 Times are for the whole function run of the level on three threads, with
-other jobs on the machine. Coverage takes 233 s to 251 s of each. An earlier
+other jobs on the machine. Coverage takes 233 s to 297 s of each. An earlier
 whole
 ``make ci`` in a clean clone of commit a809475 with these bench changes,
 with ``FUNCTION_THREADS=6``, took 2 h 4 min. The function checks of the three
@@ -437,26 +446,39 @@ fourth case above now catches it. With 96-byte frames the old word was that
 of the frame 256 sequences earlier, which had the same address, so the
 128-byte frames are needed.
 
-Open defect
-~~~~~~~~~~~
+Frames released at the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A NACK(s) followed 2 cycles later by an ACK of every outstanding frame, with
-the transmitter idle at the head, makes the channel replay frames that the
-ACK released. The Interface specification, section Acknowledgment and
-replay, requires a frame released during a replay to be skipped, and its
-latency table lets a released frame start for 10 cycles after the ACK. The
-ACK moves the tail to the head before the NACK's descriptor read returns.
-No skip is decided then, because the transmitter is already at the head,
-and the descriptor result then redirects it to s, so every frame from s to
-the head is sent again. The far end drops them as duplicates and the replay
-space stays held while they are read, so no frame is lost, but the line
-carries up to 256 needless frames.
+The Interface specification, section Acknowledgment and replay, requires a
+frame released during a replay to be skipped. A NACK(s) followed 2 cycles
+later by an ACK of every outstanding frame, with the transmitter idle at the
+head, made the channel replay frames that the ACK had released. The NACK's
+descriptor read returns before the ACK is applied, and the replay of s
+starts in that cycle. ``tx_scheduler`` kept ``next_seq`` at the head while it
+read a frame started by its own redirect. When the tail then reached the
+head, ``replay_ctrl`` found the transmitter at the head and decided no skip,
+and frames s + 1 up to the head followed s. A frame started by its redirect
+now sets ``next_seq`` like any other frame.
 
-The case is the last round of ``release_round`` in the ``nack`` run, enabled
-by the plusarg ``+release_to_head``. It fails on the present RTL on all four
-channels (frames 46 to 49 started long after ACK(49)). It is not among the
-runs of the design file yet, because a failing run also stops the coverage
-and mutant checks of every level. It joins them with the RTL fix.
+The same replay followed when a replay read (a replay time-out, or a NACK
+whose ring read was refused for waiting writes) returned after the tail had
+reached the head. ``replay_ctrl`` now keeps the replay reads granted in the
+last two cycles (``replay_in_ring``) and decides the skip when the tail
+reaches the head with either of them set. Both changes act only on the
+loads of the next-frame and skip registers, so the path from
+``skip_address`` into the framer's pop select copies is unchanged.
+
+The first case is the last round of ``release_round`` in the ``nack`` run,
+enabled by the plusarg ``+release_to_head``. It failed on all four channels
+before the change (frames 46 to 49 started long after ACK(49)). The second
+is a round of the ``lost_acknack`` run, in which the ACK of every frame is
+sent one cycle later in each of 8 tries around a replay time-out of 450
+cycles. The two tries that reach ``pcs_rx`` 454 cycles after the ACK that
+restarted the timer hit the race, and the round fails on all four channels
+without ``replay_in_ring``. Like the busy ring case above, it depends on
+timing that the bench does not control, and must be checked again after a
+change in the pipeline. The buffer partition's design file still runs
+``+test=nack`` without the plusarg.
 
 Logic checks
 ------------

@@ -262,7 +262,19 @@ module replay_ctrl
   logic skip_event;
   logic skip_behind_tail;
 
-  assign skip_event = tail_reaches_head && (next_seq != head_seq);
+  // a replay read granted in the last two cycles still redirects after the
+  // tail reaches the head, so the transmitter then counts as away from it.
+  logic [1:0] replay_in_ring;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_in_ring <= '0;
+    end else begin
+      replay_in_ring <= {replay_in_ring[0], replay_granted};
+    end
+  end
+
+  assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
   assign skip_behind_tail = result_tail && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
   always_ff @(posedge clk) begin

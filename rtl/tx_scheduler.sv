@@ -246,21 +246,22 @@ module tx_scheduler
   assign line_below_tail = read_below_tail || redirect_below_tail || next_below_tail;
 
   // where the next frame starts
-  logic take_redirect;
   logic step_next;
 
-  assign take_redirect = redirect && !(start && replay_now);
   assign step_next = read_last && !next_hold;
 
+  // a replay that starts in the cycle of its redirect is the frame being
+  // read, so it is not held. The skip decisions compare next_seq with the
+  // tail, and an old next_seq there would let released frames follow it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_seq <= '0;
       next_address <= '0;
       next_hold <= 1'b0;
-    end else if (take_redirect) begin
+    end else if (redirect) begin
       next_seq <= redirect_seq;
       next_address <= redirect_address;
-      next_hold <= reading || start;
+      next_hold <= reading || (start && !replay_now);
     end else if (read_last) begin
       if (!next_hold) begin
         next_seq <= read_seq + 12'd1;
@@ -278,7 +279,7 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_ready <= 1'b0;
-    end else if (take_redirect) begin
+    end else if (redirect) begin
       next_ready <= seq_below(redirect_seq, written_seq);
     end else if (step_next) begin
       next_ready <= seq_below(read_seq + 12'd1, written_seq);

@@ -1626,6 +1626,7 @@ module llr_tb;
     int replays [4];
     longint start;
     bit done;
+    bit released [4];
     for (int round = 0; round < 2; round++) begin
       timeout = round == 0 ? 896 : 450;
       if (round == 1) write_register(ADDRESS_REPLAY_TIMEOUT, timeout);
@@ -1697,6 +1698,58 @@ module llr_tb;
       end
       for (int c = 0; c < 4; c++) far_ack_mute[c] = 0;
       wait_quiet(6000);
+    end
+
+    // An ACK of every frame in the cycles around a replay time-out, with the transmitter idle
+    // at the head. The replay read may then return after the tail has reached the head.
+    for (int delta = 0; delta < RACE_OFFSETS; delta++) begin
+      for (int c = 0; c < 4; c++) begin
+        far_ack_mute[c] = 1;
+        source_frame_limit[c] = 6;
+        source_enable[c] = 1;
+      end
+      start = now;
+      do begin
+        wait_cycles(4);
+        done = 1;
+        for (int c = 0; c < 4; c++) if (source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) done = 0;
+      end while (!done && now - start < 2000);
+      for (int c = 0; c < 4; c++) begin
+        source_enable[c] = 0;
+        far_set_once_kind[c] = SET_ACK;
+        far_set_once_seq[c] = monitor_next_seq[c] - 12'd6;
+        far_set_once_time[c] = -2;
+        far_set_once[c] = 1;
+      end
+      start = now;
+      done = 0;
+      while (!done && now - start < 200) begin
+        wait_cycles(1);
+        done = 1;
+        for (int c = 0; c < 4; c++) if (far_set_once_time[c] < 0) done = 0;
+      end
+      if (!done) fail("the ACK that restarts the replay timer was never sent");
+      for (int c = 0; c < 4; c++) begin
+        ack_time[c] = far_set_once_time[c];
+        released[c] = 0;
+      end
+      while (now - start < 500 + timeout) begin
+        for (int c = 0; c < 4; c++)
+          if (!released[c] && now >= ack_time[c] + timeout + RACE_FIRST + delta) begin
+            released[c] = 1;
+            far_set_once_seq[c] = monitor_next_seq[c] - 12'd1;
+            far_set_once_time[c] = -2;
+            far_set_once[c] = 1;
+          end
+        wait_cycles(1);
+      end
+      for (int c = 0; c < 4; c++)
+        if (far_set_once_time[c] < 0) fail($sformatf("channel %0d: the ACK of every frame was never sent", c));
+        else if (verbose)
+          $display("channel %0d: ACK of every frame in cycle %0d after the ACK that restarted the replay timer", c,
+                   far_set_once_time[c] - ack_time[c] + 1);
+      for (int c = 0; c < 4; c++) far_ack_mute[c] = 0;
+      wait_quiet(2000);
     end
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
   endtask

@@ -42,6 +42,12 @@ package llr_tb_pkg;
   // cycle of the ACK's tail read, and goes first
   localparam int TAIL_READ_CYCLE = 3;
 
+  // ACK of every frame sent this many cycles past REPLAY_TIMEOUT after the ACK that restarted the
+  // replay timer, one cycle later in each try, so that a try reaches pcs_rx while the time-out's
+  // replay read is in the descriptor ring (cycle 454 with REPLAY_TIMEOUT 450 measured)
+  localparam int RACE_FIRST = -1;
+  localparam int RACE_OFFSETS = 8;
+
   // core_rst_n rising just after a falling clock edge, to the first cycle whose pcs_rx beat the
   // channels act on. They leave reset at the fourth rising edge and take the beat presented after it.
   localparam int CHANNEL_RELEASE_CYCLES = 4;

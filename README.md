@@ -85,7 +85,13 @@ The RTL was frozen at commit d105d96. A later RTL change needs a reason
 from a report, a review row or a failing test, named in its commit message.
 Commit 5f5c5f5 is such a change: the buffer partition's host receive output
 from slot registers, registered AXI readies and one-hot pointer copies in
-the framer, each with its report. Coverage runs in CI from the freeze on.
+the framer, each with its report. The skip of frames that an ACK releases
+when the tail reaches the head is another, answering the failing `nack` run
+with `+release_to_head`. A replay started by its own redirect now sets the
+next frame, and a replay read still in the descriptor ring forces the skip.
+The channel and the top now pass that option by default, and the
+`lost_acknack` run races an ACK of every frame with a replay time-out.
+Coverage runs in CI from the freeze on.
 
 ## Repository
 
@@ -163,10 +169,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   clock gates are timed in neither (design review D9).
 - The four-state check fails on the final netlists: the last register of
   each chain, which drives `scan_out`, has no reset.
-- A NACK followed two cycles later by an ACK of every frame replays frames
-  the ACK released; no frame is lost, but the interface specification asks
-  for them to be skipped. The reproducer is the `nack` run's
-  `+release_to_head` option, kept out of the default runs.
+- The skip fix in `replay_ctrl` and `tx_scheduler` came after runs
+  channel-21 and channel-22, so those routed channels lack it. The buffer
+  partition's design file still runs plain `nack`, because it is among the
+  inputs of that partition's synthesis, which was rebuilding when the fix
+  landed; its bench runs the same RTL.
 - The scan shift simulation has no delays and two signal states. It checks
   connectivity, order, inversion and the clock gates in shift, not hold or
   lockup timing.
