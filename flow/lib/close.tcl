@@ -260,6 +260,32 @@ puts "close: $slews slew and $capacitances capacitance misses once routed"
 if {$slews + $capacitances} {
   set before [placement]
   global_route -start_incremental
+
+  # Repair estimates the nets again and so sees no miss on a wire that the
+  # router lengthened. Loads over the limit on the routed extraction get a
+  # buffer of their own at their centre.
+  set loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[catch {get_property $pin slew_max} slew] || $slew <= $::env(CLOSE_SLEW_LIMIT)} continue
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {net pins} $loads {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr index
+    insert_buffer -buffer_cell $::env(CLOSE_SLEW_BUFFER) -net [get_nets $net] -load_pins $pins \
+      -location [list $x $y] -buffer_name close_slew_$index -net_name close_slew_${index}_net
+  }
+  puts "close: $index buffers for routed slew"
   repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
   route_changes $before {}
   read_extracted_parasitics $::env(OUT)/5_4_close.spef

@@ -39,7 +39,8 @@ global_route -start_incremental
 set changes [open $::env(OUT)/reports/5_3_clock_eco.txt]
 foreach line [split [read $changes] "\n"] {
   if {$line eq ""} continue
-  lassign $line action leaf value
+  # split, not list parsing, because leaf names hold escaped brackets
+  lassign [split $line " "] action leaf value
   set inst [$block findInst $leaf]
   switch $action {
     delay {
