@@ -79,7 +79,12 @@ for {set round 0} {$round < 4} {incr round} {
 puts "close: $upsized clock leaf drivers stepped up, [llength [slow_leaves $limit]] leaves still over $limit ps"
 
 # data slew and capacitance
+# Repair works to a limit under the specification's 320 ps, because a net
+# that the router lengthens can end over it once extracted (an enable net of
+# three widened gate copies at 359 ps in channel-21, estimated under 320 ps).
+set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
 repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+read_constraints
 
 # setup
 # Threshold voltage swaps keep each cell's layout, so its wires stay.
@@ -248,51 +253,13 @@ proc route_changes {before reroute} {
   global_connect
 }
 route_changes $before [dict keys $reroute]
-read_extracted_parasitics $::env(OUT)/5_4_close.spef
-report_misses routed
-
-# slew and capacitance once routed
-# A rerouted net can come out longer than its global route, as the enable of
-# three widened gate copies did (359 ps at SS in channel-21).
-set slews [sta::max_slew_violation_count]
-set capacitances [sta::max_capacitance_violation_count]
-puts "close: $slews slew and $capacitances capacitance misses once routed"
-if {$slews + $capacitances} {
-  set before [placement]
-  global_route -start_incremental
-
-  # Repair estimates the nets again and so sees no miss on a wire that the
-  # router lengthened. Loads over the limit on the routed extraction get a
-  # buffer of their own at their centre.
-  set loads {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {[catch {get_property $pin slew_max} slew] || $slew <= $::env(CLOSE_SLEW_LIMIT)} continue
-    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set index 0
-  dict for {net pins} $loads {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    incr index
-    insert_buffer -buffer_cell $::env(CLOSE_SLEW_BUFFER) -net [get_nets $net] -load_pins $pins \
-      -location [list $x $y] -buffer_name close_slew_$index -net_name close_slew_${index}_net
-  }
-  puts "close: $index buffers for routed slew"
-  repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
-  route_changes $before {}
-  read_extracted_parasitics $::env(OUT)/5_4_close.spef
-  puts "close: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
-  report_misses "routed again"
-}
-
 check_placement -verbose
 save_stage 5_4_close
+
+# No routing after extraction in one session: the detailed router then
+# writes no minimum-area patches (channel-13), and a second round here left
+# 9,000 routing violations and 5 wires short of the GDS in channel-22.
+read_extracted_parasitics $::env(OUT)/5_4_close.spef
+report_misses after
+puts "close: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses once routed"
 report_stage 5_4_close

@@ -107,10 +107,8 @@ export CLOSE_HOLD_MARGIN := 5
 # slow corner by this margin, in ps. With 8, 968 of the channel's 4,894 came
 # out with its hold unchanged at both corners (trial on channel-21).
 export CLOSE_HOLD_RECOVERY_MARGIN := 8
-# Loads that sit over this slew at SS once routed, in ps, get a buffer of
-# their own at their centre, a little under the limit of 320 ps.
-export CLOSE_SLEW_LIMIT := 300
-export CLOSE_SLEW_BUFFER := BUFx4_ASAP7_75t_R
+# Data slew is repaired to this limit in ps, under the specification's 320.
+export CLOSE_SLEW_LIMIT := 270
 
 # finish
 export FINISH_SOURCE := 5_4_close
