@@ -517,6 +517,26 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the ECO's routing; DRC and LVS pass
      - 3,463 um2 of cells; 10.28% hold cells
      - 6, about 90 min to GDS
+   * - channel-21
+     - ``llr_channel``
+     - closing ECO on channel-20's ECO database; GDS and full sign-off, recorded
+     - +8.4 at sign-off
+     - 0
+     - +5.4 (FF) at sign-off
+     - 0
+     - 0; DRC and LVS pass
+     - 3,465 um2 of cells; 10.30% hold cells
+     - 6, about 25 min for the stage
+   * - channel-22
+     - ``llr_channel``
+     - closing ECO with hold buffer recovery and a second routing round; sign-off stopped
+     - +3.6 on the flow's extraction
+     - 0
+     - +4.8 (FF) on the flow's extraction
+     - 0
+     - 0 by the router; sign-off routing and LVS fail (7,892 minimum-area on M2)
+     - 3,395 um2 of cells; 8.45% hold cells
+     - 6, about 30 min for the stage
    * - rxbuf-16
      - ``llr_rxbuf``
      - from synthesis, new host receive output, upper tree by region; detailed routing
