@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-load_stage 5_3_eco
+load_stage $::env(CLOSE_SOURCE)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 # database. Nets that a change below touches are estimated from the global
 # route again, and every other net keeps its extraction.
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(OUT)/5_3_eco.spef
+  read_spef -corner $corner $::env(OUT)/$::env(CLOSE_SOURCE).spef
 }
 proc report_misses {label} {
   puts [format "close: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $label \

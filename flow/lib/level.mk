@@ -136,7 +136,13 @@ $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
 	$(call run_openroad,flow/lib/clock_eco.tcl,5_3_clock_eco)
 	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
 
-$(OUT)/5_4_close.odb: $(OUT)/close.stamp $(OUT)/5_3_eco.odb
+# The closing stage reads its source's extraction: the ECO writes its own,
+# and a routed database is extracted on its own.
+$(OUT)/5_2_route.spef: $(OUT)/5_2_route.odb
+	EXTRACT_STAGE=5_2_route $(call run_openroad,flow/lib/extract.tcl,5_2_extract)
+$(OUT)/5_3_eco.spef: $(OUT)/5_3_eco.odb ;
+
+$(OUT)/5_4_close.odb: $(OUT)/close.stamp $(OUT)/$(CLOSE_SOURCE).odb $(OUT)/$(CLOSE_SOURCE).spef
 	$(call run_openroad,flow/lib/close.tcl,5_4_close)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb

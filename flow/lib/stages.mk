@@ -92,6 +92,7 @@ export ECO_CLOCK_TOLERANCE := 20
 export ECO_CLOCK_PERCENTILE := 90
 
 # closing ECO on the extracted parasitics of the ECO's routed database
+export CLOSE_SOURCE := 5_3_eco
 # Clock leaf drivers step up within a family while any of their registers
 # sees more than this slew at the slow corner, in ps.
 export CLOSE_CLOCK_SLEW := 72

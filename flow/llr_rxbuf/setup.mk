@@ -62,7 +62,10 @@ export CTS_UPPER_BUFFER := BUFx24_ASAP7_75t_SL
 # 80 um, and at 130 um, they went into one arm of the H and not the other,
 # 27 and 15 ps apart. The repair has no way to leave a net alone.
 export CTS_MAX_WIRE := 150
-# The final database comes from the hold ECO on the routed database, and the
-# timing views from the final database, as in the channel. The tree holds
-# hold at global routing since the upper tree by region (+19.1 ps at SS,
-# +6.9 ps at FF in run rxbuf-16), so the ECO has few misses left to take.
+# The closing stage starts from the routed database, without the clock and
+# hold ECO. In run rxbuf-17 the clock ECO delayed 366 leaves by a cell
+# towards the latest, and the hold repair that followed read 8,248 misses
+# (-65.9 ps) on global-route parasitics that missed pins on many nets
+# (GRT-0304). Hold was met at global routing (+10.4 ps SS, +9.2 ps FF), so
+# the closing stage repairs what extraction shows.
+export CLOSE_SOURCE := 5_2_route
