@@ -248,8 +248,20 @@ proc route_changes {before reroute} {
     }
   }
   puts "close: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched]] cells placed again, [dict size $nets] nets to route again"
-  detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  # The router can stop on a pin of an untouched net that has no access
+  # point left beside the new wires (DRT-1231, channel-23). Every wire is
+  # then routed again on the guides.
+  if {[catch {detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+    puts "close: detailed routing stopped ($message), every wire is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
   global_connect
 }
 route_changes $before [dict keys $reroute]
