@@ -241,6 +241,14 @@ proc route_changes {before reroute} {
       }
     }
   }
+  if {$::env(CLOSE_REROUTE) eq "all"} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

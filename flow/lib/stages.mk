@@ -93,6 +93,8 @@ export ECO_CLOCK_PERCENTILE := 90
 
 # closing ECO on the extracted parasitics of the ECO's routed database
 export CLOSE_SOURCE := 5_3_eco
+# nets whose wires are routed again: changed, or all
+export CLOSE_REROUTE := changed
 # Clock leaf drivers step up within a family while any of their registers
 # sees more than this slew at the slow corner, in ps.
 export CLOSE_CLOCK_SLEW := 72

@@ -69,3 +69,7 @@ export CTS_MAX_WIRE := 150
 # (GRT-0304). Hold was met at global routing (+10.4 ps SS, +9.2 ps FF), so
 # the closing stage repairs what extraction shows.
 export CLOSE_SOURCE := 5_2_route
+# Its closing stage routes every wire again, because routing only the changed
+# nets stopped on a pin without access (DRT-1231) after 20 minutes in run
+# rxbuf-17.
+export CLOSE_REROUTE := all
