@@ -537,6 +537,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 by the router; sign-off routing and LVS fail (7,892 minimum-area on M2)
      - 3,395 um2 of cells; 8.45% hold cells
      - 6, about 30 min for the stage
+   * - channel-23
+     - ``llr_channel``
+     - from synthesis, skip fix RTL, closing stage and a separate reroute of its violation nets; GDS and full sign-off, recorded
+     - +4.5 on the flow's extraction
+     - 0
+     - +9.2 (FF) on the flow's extraction
+     - 0
+     - 74 after the stage's full reroute, 0 after the separate reroute
+     - 3,391 um2 of cells; 8.73% hold cells
+     - 6, about 2 h 40 min to GDS with two restarts
    * - rxbuf-16
      - ``llr_rxbuf``
      - from synthesis, new host receive output, upper tree by region; detailed routing
@@ -547,12 +557,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - 10,527 um2 of cells; 8.09% hold cells
      - 6, about 3 h to detailed routing
+   * - rxbuf-17
+     - ``llr_rxbuf``
+     - from synthesis, pin stage registers, closing stage from the routed database with a full reroute; GDS and views, not signed off
+     - -159.7 on the flow's extraction (configuration inputs through hold chains)
+     - -801.2
+     - +5.9 (FF)
+     - 0
+     - 0 after the closing stage's routing
+     - 10,936 um2 of cells; 5.73% hold cells
+     - 6, about 4 h 40 min to GDS with the stopped ECO
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, and ``top-13.png`` the top of run 13 after the ECO's routing. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, and ``top-13.png`` the top of run 13 after the ECO's routing; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -2,18 +2,18 @@ name,figure,value
 llr_channel,bench_channel_gbps,200.06
 llr_channel,bench_nack_replay_cycles,8
 llr_channel,bench_xoff_pfc_cycles,11
-llr_channel,cell_area_um2,3463
+llr_channel,cell_area_um2,3391.35
 llr_channel,core_area_um2,21037.4
 llr_channel,die_area_um2,21697.8
 llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
-llr_channel,hold_slack_ns,-0.002403
+llr_channel,hold_slack_ns,0.007971
 llr_channel,period_ns,0.914
-llr_channel,power_mw,61.4059
-llr_channel,setup_slack_ns,-0.028616
-llr_channel,synth_cells,16217
-llr_channel,timed_endpoints,20466
-llr_channel,wire_length_um,280719
+llr_channel,power_mw,61.0748
+llr_channel,setup_slack_ns,0.003669
+llr_channel,synth_cells,16087
+llr_channel,timed_endpoints,20434
+llr_channel,wire_length_um,275962
 llr_rxbuf,bench_channel_gbps,200.06
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
