@@ -9,8 +9,11 @@ if {![grt::have_routes]} {
 }
 
 # The last misses are read on the extracted parasitics of the ECO's routed
-# database. Nets that a change below touches are estimated from the global
-# route again, and every other net keeps its extraction.
+# database. Nets that a change below makes or touches are estimated from
+# their placement. Without an estimate they would carry no wire at all: a
+# repair buffer that was timed on its pins drove 35 fF once routed, and the
+# stage ended 164 ps under its own figure (rxbuf-17).
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(OUT)/$::env(CLOSE_SOURCE).spef
 }
@@ -87,8 +90,13 @@ repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
 read_constraints
 
 # setup
-# Threshold voltage swaps keep each cell's layout, so its wires stay.
-repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) \
+# Threshold voltage swaps keep each cell's layout, so its wires stay. A level
+# that routes every wire again may also size and buffer.
+set setup_moves {}
+if {$::env(CLOSE_SETUP_MOVES) ne ""} {
+  set setup_moves [list -sequence $::env(CLOSE_SETUP_MOVES)]
+}
+repair_timing -setup {*}$setup_moves -setup_margin $::env(CLOSE_SETUP_MARGIN) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after swaps"
 
@@ -120,7 +128,11 @@ proc hold_buffer {inst} {
 }
 set reroute {}
 set recovered 0
-for {set round 0} {$round < 8} {incr round} {
+set rounds 8
+if {$::env(CLOSE_HOLD_RECOVERY_MARGIN) eq ""} {
+  set rounds 0
+}
+for {set round 0} {$round < $rounds} {incr round} {
   set names {}
   foreach inst [$block getInsts] {
     if {[hold_buffer $inst]} {
@@ -169,6 +181,47 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 puts "close: $recovered hold buffers taken out"
+
+# The nets that took a removed buffer's loads lose their extraction, which
+# no longer reaches the moved pins, and are estimated from their placement.
+proc drop_extraction {source target names} {
+  set drop {}
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set ids {}
+  set skip 0
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {$line eq "*END"} {
+        set skip 0
+      }
+      continue
+    }
+    if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $drop [string map {\\ {}} $name]]} {
+      dict set ids $id 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id] && [dict exists $ids $id]} {
+      set skip 1
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return [dict size $ids]
+}
+if {$recovered} {
+  set spef [file join $::env(OUT) 5_4_recovered.spef]
+  set dropped [drop_extraction $::env(OUT)/$::env(CLOSE_SOURCE).spef $spef [dict keys $reroute]]
+  puts "close: $dropped of [dict size $reroute] nets that took loads estimated again"
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
 report_misses "after recovery"
 
 # hold in both modes
@@ -189,7 +242,7 @@ report_misses "after hold"
 
 # Hold buffers can take a few ps from a tight setup path, which a second
 # round of swaps gives back.
-repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) \
+repair_timing -setup {*}$setup_moves -setup_margin $::env(CLOSE_SETUP_MARGIN) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after second swaps"
 

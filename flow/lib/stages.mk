@@ -104,11 +104,14 @@ export CLOSE_CLOCK_SIZES := \
 # Setup is met by threshold voltage swaps, which keep the wires, to this
 # margin. On channel-20's routed database 61 swaps took -28.6 ps to +10.2 ps.
 export CLOSE_SETUP_MARGIN := 10
+# moves of the setup repair, as its -sequence; empty allows every move
+export CLOSE_SETUP_MOVES := vt_swap
 # Hold repair here reads extraction, so a small margin serves.
 export CLOSE_HOLD_MARGIN := 5
 # A hold buffer is taken out where its hold slack exceeds its delay at the
 # slow corner by this margin, in ps. With 8, 968 of the channel's 4,894 came
-# out with its hold unchanged at both corners (trial on channel-21).
+# out with its hold unchanged at both corners (trial on channel-21). Empty
+# takes none out.
 export CLOSE_HOLD_RECOVERY_MARGIN := 8
 # Data slew is repaired to this limit in ps, under the specification's 320.
 export CLOSE_SLEW_LIMIT := 270

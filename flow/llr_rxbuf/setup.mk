@@ -73,3 +73,13 @@ export CLOSE_SOURCE := 5_2_route
 # nets stopped on a pin without access (DRT-1231) after 20 minutes in run
 # rxbuf-17.
 export CLOSE_REROUTE := all
+# Since every wire is routed again, setup repair may size and buffer. Routed,
+# the partition's worst paths lost 60 ps against global routing (rxbuf-17),
+# through weak buffers on select nets of 30 to 45 fF that only sizing
+# mends, so it repairs to a wider margin.
+export CLOSE_SETUP_MOVES :=
+export CLOSE_SETUP_MARGIN := 20
+# No hold buffer is taken out. Taking 1,142 out in rxbuf-17 left buffers of
+# a configuration input's chain driving 22 to 25 fF of wire that the stage
+# had timed without it, 160 ps under setup once routed.
+export CLOSE_HOLD_RECOVERY_MARGIN :=
