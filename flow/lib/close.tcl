@@ -9,11 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # The last misses are read on the extracted parasitics of the ECO's routed
-# database. Nets that a change below makes or touches are estimated from
-# their placement. Without an estimate they would carry no wire at all: a
-# repair buffer that was timed on its pins drove 35 fF once routed, and the
-# stage ended 164 ps under its own figure (rxbuf-17).
-estimate_parasitics -placement
+# database.
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(OUT)/$::env(CLOSE_SOURCE).spef
 }
@@ -80,6 +76,17 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} break
 }
 puts "close: $upsized clock leaf drivers stepped up, [llength [slow_leaves $limit]] leaves still over $limit ps"
+
+# Nets that a change below makes or touches are estimated from their
+# placement. Without an estimate they carry no wire at all: a repair buffer
+# that was timed on its pins drove 35 fF once routed, and the stage ended
+# 164 ps under its own figure (rxbuf-17). The estimate follows the clock
+# leaves' swaps, since repair after them stopped on an inconsistent state of
+# the parasitics (EST-0104).
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(OUT)/$::env(CLOSE_SOURCE).spef
+}
 
 # data slew and capacitance
 # Repair works to a limit under the specification's 320 ps, because a net
