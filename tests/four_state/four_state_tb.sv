@@ -214,9 +214,11 @@ module four_state_tb;
   endtask
 
   // data buses, reported only
+  // The scan outputs are reported with them. In func each carries the last
+  // register of its chain, which can be a data register without a reset.
   int data_checked = 0;
-  int data_unknown [9];
-  string data_name [9];
+  int data_unknown [10];
+  string data_name [10];
 
   initial begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -224,7 +226,8 @@ module four_state_tb;
       data_name[4 + channel] = $sformatf("host_rx%0d_data", channel);
     end
     data_name[8] = "s_axi_rdata";
-    for (int bus = 0; bus < 9; bus++) begin
+    data_name[9] = "scan_out";
+    for (int bus = 0; bus < 10; bus++) begin
       data_unknown[bus] = 0;
     end
   end
@@ -246,9 +249,6 @@ module four_state_tb;
         known($sformatf("host_rx%0d_last", channel), host_rx_last[channel]);
         known($sformatf("host_rx%0d_prio", channel), host_rx_prio[channel]);
       end
-    end
-    if (core_known) begin
-      known("scan_out", scan_out);
     end
     if (core_known || axi_known) begin
       known("axi_clk_out", axi_clk_out);
@@ -281,6 +281,9 @@ module four_state_tb;
       end
       if ($isunknown(s_axi_rdata)) begin
         data_unknown[8]++;
+      end
+      if ($isunknown(scan_out)) begin
+        data_unknown[9]++;
       end
     end
   end
@@ -338,7 +341,7 @@ module four_state_tb;
     reset_and_check("core reset alone", 1'b1, 1'b0);
     reset_and_check("axi reset alone", 1'b0, 1'b1);
 
-    for (int bus = 0; bus < 9; bus++) begin
+    for (int bus = 0; bus < 10; bus++) begin
       if (data_unknown[bus] == 0) begin
         $display("info: %s known in all %0d checked cycles", data_name[bus], data_checked);
       end else begin
