@@ -567,6 +567,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the closing stage's routing
      - 10,936 um2 of cells; 5.73% hold cells
      - 6, about 4 h 40 min to GDS with the stopped ECO
+   * - rxbuf-18
+     - ``llr_rxbuf``
+     - closing stage of commit 13f0b19 on rxbuf-17's routed database: changed nets estimated, setup repaired with every move, no hold buffer recovery, full reroute; signed off
+     - +2.8 (sign-off)
+     - 0.0
+     - +9.4 (SS), +5.8 (FF)
+     - 0
+     - 0 after the closing stage's routing
+     - 11,029 um2 of cells; 6.42% hold cells; 36 pins over the slew limit
+     - 6, about 1 h 20 min for the closing stage
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
