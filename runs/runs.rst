@@ -577,6 +577,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the closing stage's routing
      - 11,029 um2 of cells; 6.42% hold cells; 36 pins over the slew limit
      - 6, about 1 h 20 min for the closing stage
+   * - rxbuf-19
+     - ``llr_rxbuf``
+     - trial second closing pass on rxbuf-18, routing only its 56 changed nets; not kept, not signed off
+     - +7.8 on the flow's extraction
+     - 0.0
+     - +5.8 (FF)
+     - 0
+     - 0 after routing the changed nets
+     - 50 pins still over the slew limit
+     - 6, about 55 min for the pass
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

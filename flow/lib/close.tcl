@@ -316,9 +316,13 @@ proc route_changes {before reroute} {
     }
   }
   puts "close: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched]] cells placed again, [dict size $nets] nets to route again"
-  # The router can stop on a pin of an untouched net that has no access
-  # point left beside the new wires (DRT-1231, channel-23). Every wire is
-  # then routed again on the guides.
+  # A pin moved to another net keeps no access point, and the router then
+  # stopped on it (DRT-1231) in channel-23 and rxbuf-18, so access is found
+  # again for every pin. Should the router still stop, every wire is routed
+  # again on the guides.
+  if {$::env(CLOSE_REROUTE) ne "all"} {
+    pin_access
+  }
   if {[catch {detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
     puts "close: detailed routing stopped ($message), every wire is routed again"
