@@ -155,7 +155,9 @@ for {set round 0} {$round < $rounds} {incr round} {
       set net [[[$driver getInst] findITerm A] getNet]
       set driver [$net getFirstOutput]
     }
-    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    # a buffer on an untimed path has no arrival, and stays
+    if {[catch {expr {[get_property [get_pins $name/Y] arrival_max_rise] -
+                      [get_property [get_pins $name/A] arrival_max_rise]}} delay]} continue
     if {[dict exists $chains [$net getName]] || $slack < $delay + $::env(CLOSE_HOLD_RECOVERY_MARGIN)} continue
     dict set chains [$net getName] 1
     lappend chosen $name
