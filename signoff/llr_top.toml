@@ -82,6 +82,13 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 reason = "outside resets, asserted asynchronously and released through reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in", "u_rxbuf.scan_in"]
+modes = ["func"]
+reason = "scan inputs, under a setup-only false path in func, where scan_en is held low (case analysis, and a testbench assertion) so that they reach only the unselected scan input of each chain's first register; timed in shift against the 10 ns test clock"
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
