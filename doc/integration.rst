@@ -299,8 +299,9 @@ partitions' hand-off views, and writes the reports into the top's hand-off
 folder. ``make test-tap-arrival-final`` checks that it stops when the
 parasitics are missing.
 
-On the routed top of run top-13, with the views of runs channel-16 and
-rxbuf-12 (ps):
+On the routed top of run top-15, with the partitions' views of runs
+channel-23 and rxbuf-18 as the flow wrote them for the top (the hand-off
+views of this set have not been written) (ps):
 
 .. list-table::
    :header-rows: 1
@@ -309,36 +310,34 @@ rxbuf-12 (ps):
      - SS
      - FF
    * - tap arrival, ``u_channel0`` to ``u_channel3``
-     - 294.5, 301.7, 294.6, 290.3
-     - 216.9, 222.6, 216.4, 213.1
+     - 286.9, 283.4, 272.2, 273.0
+     - 211.4, 208.4, 198.8, 199.5
    * - tap arrival, ``u_rxbuf``
-     - 298.1
-     - 218.5
+     - 279.3
+     - 204.6
    * - tap arrival spread (limit 15)
-     - 11.5
-     - 9.5
+     - 14.7
+     - 12.5
    * - mean sink arrival, channels
-     - 802.2 to 813.7
-     - 539.9 to 549.4
+     - 574.7 to 589.4
+     - 391.8 to 404.4
    * - mean sink arrival, ``u_rxbuf``
-     - 897.6
-     - 656.2
+     - 540.5
+     - 388.3
    * - partitions' mean
-     - 825.3
-     - 566.5
+     - 573.2
+     - 395.7
    * - top's ``core_clk`` registers (3,568), mean
-     - 787.2 (-38.1 from the partitions')
-     - 526.7 (-39.8)
-   * - AXI registers (254), mean
-     - 714.4
-     - 432.8
+     - 570.2 (-3.1 from the partitions')
+     - 387.4 (-8.3)
+   * - AXI registers (284), mean
+     - 549.1
+     - 326.8
 
-On the tree stage of the same run the spread was 8.8 ps at SS and 5.5 ps at
-FF, and the top's registers stood within 12 ps of the partitions' mean. The
-top was built on the buffer partition's views from its tree stage, and its
-routed sinks arrive 195 ps later than those views gave (897.6 against
-703.0 ps at SS). That raises the partitions' mean by 47 ps, so the top's
-registers now stand about 38 ps ahead of it.
+The partitions' trees by region bring their sinks within 49 ps of each
+other at SS, against 95 ps in run top-13, and the top's registers follow
+the partitions' mean within 9 ps at both corners. Pin to tap is 272 to
+287 ps at SS, over the budget's 260 ps.
 
 Partition budgets
 -----------------

@@ -631,6 +631,12 @@ on ``scan_out`` alone for that reason, before the check was changed.
    * - ``llr_channel`` (channel-23), four copies
      - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
      - 83 s
+   * - ``llr_rxbuf`` (rxbuf-18)
+     - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
+     - 73 s
+   * - ``llr_top`` (top-15) with both partitions
+     - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
+     - 192 s
 
 Every control output is known after each of the three resets, and each is
 0 where the check requires it. ``--unreset`` still fails as it must, on
