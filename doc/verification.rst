@@ -557,10 +557,9 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - a pattern shifted through every chain in ``shift`` mode comes out
        after the chain's length in cycles, inverted when the length is odd,
        and every flop holds its expected bit during the last 16 shifts
-     - pass on the placed databases of all three levels (all 24 chains at
-       the top), and on the channel's final database of run channel-7
-       (72,934 checks, through its hold buffers and cloned gates); the other
-       levels have no final database yet
+     - pass on the final databases of runs channel-23 (73,478 checks),
+       rxbuf-18 (271,547 checks) and top-15 with both partitions (24
+       chains, 216,506 checks)
    * - four-state simulation (Icarus)
      - ``tests/four_state/run.sh``, ``make four-state`` (bad input:
        ``--unreset``)
@@ -572,7 +571,8 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - ``checks/flat_timing.tcl``, ``make flat-timing``
      - setup and hold across the hierarchy at SS and hold at FF, on each
        level's final netlist and parasitics from its sign-off run
-     - not run, because the buffer partition and the top are not routed
+     - fail on runs top-15, channel-23 and rxbuf-18: setup -13.8 ps at SS,
+       hold -9.7 ps at FF (``signoff/pending``)
    * - insertion delay and skew
      - ``checks/clock_tree.tcl``, ``make check-clock-tree``
      - 595 ps or less from the pin to any flop or SRAM clock pin, 714 ps

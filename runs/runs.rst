@@ -467,6 +467,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - not reported
      - 4, 20 min tree stage, 40 min routing
+   * - top-15
+     - ``llr_top``
+     - from synthesis on the views of channel-23 and rxbuf-17, rxbuf-18 from the closing stage on; ECO, closing stage, GDS; sign-off
+     - -9.4 on the flow's extraction (a scan path into an AXI register); met at sign-off
+     - -10.7
+     - -8.7 (FF, AXI address inputs, sign-off)
+     - 0
+     - 0 after the closing stage's routing
+     - 16.77% hold cells
+     - 6, about 4 h to GDS
    * - channel-18
      - ``llr_channel``
      - hold ECO of channel-17 with HB cells allowed
@@ -592,7 +602,7 @@ The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, and ``top-13.png`` the top of run 13 after the ECO's routing; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, and ``top-15.png`` the final top of run 15; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

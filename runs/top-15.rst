@@ -73,3 +73,32 @@ At FF the spread is 12.5 ps and the top's registers sit 8.3 ps before the
 partitions' mean (395.7 ps); the AXI registers are 68.9 ps early there.
 Pin to tap is 272 to 287 ps at SS against the budget's 260 ps, and the
 buffer partition's sinks come 33 to 49 ps before the channels'.
+
+Flat timing and the flat clock check
+------------------------------------
+
+``make flat-timing check-clock-tree`` on the sign-off outputs of runs
+top-15, channel-23 and rxbuf-18 (every driver annotated)::
+
+    flat func SS setup wns    -13.8 ps  tns      -69.6 ps  violating endpoints 13
+         -13.8 ps  host_rx2_ready -> u_rxbuf/host_rx2_last$_SDFFE_PN0P_/D
+    flat func FF hold  wns     -9.7 ps  tns      -65.7 ps  violating endpoints 13
+          -9.7 ps  cfg_xon_threshold[8]$_SDFFE_PN0P_/QN -> u_rxbuf/u_slice0.u_pfc_ctrl.xon_threshold[8]$_DFF_P_/D
+          -8.7 ps  s_axi_awaddr[6] -> u_axi_regs.held_word[4]$_DFFE_PP_/D
+    flat func SS hold  wns     20.5 ps  tns        0.0 ps  violating endpoints 0
+    flat shift FF hold  wns     -8.7 ps  tns      -46.7 ps  violating endpoints 9
+
+    place        clock         sinks      min      max     mean   spread
+    top          core_clk       3566    542.0    591.9    570.2     49.9
+    u_channel0   core_clk       4325    563.5    619.6    592.2     56.2
+    u_rxbuf      core_clk      15985    491.9    590.7    552.7     98.8
+    insertion core_clk 619.6 ps at u_channel0/u_tx_framer.fifo_data[1364]$_DFF_P_/CLK, limit 595 ps
+    skew core_clk 127.7 ps, limit 100 ps
+
+At FF insertion is 419.7 ps and skew 57.8 ps, both within their limits, and
+``axi_clk`` insertion is 556.9 ps at SS against 714 ps. Against top-13 on
+channel-16 and rxbuf-12, flat setup went from -213.0 ps to -13.8 ps, hold
+at FF from -215.5 ps to -9.7 ps, insertion from 1,065.4 ps to 619.6 ps and
+skew from 337.4 ps to 127.7 ps. The scan shift simulation passes on the
+final databases of all three levels (24 chains, 216,506 checks), and the
+four-state check passes on their netlists.
