@@ -102,3 +102,51 @@ at FF from -215.5 ps to -9.7 ps, insertion from 1,065.4 ps to 619.6 ps and
 skew from 337.4 ps to 127.7 ps. The scan shift simulation passes on the
 final databases of all three levels (24 chains, 216,506 checks), and the
 four-state check passes on their netlists.
+
+Hand-off
+--------
+
+``make handoff`` (with the stage rules of the three levels held as made)
+wrote the views of all three levels from this set, ran the tap arrival and
+boundary reports on them, and read every view back clean::
+
+    readback: every view of llr_channel llr_rxbuf llr_top read back clean
+
+Worst flat slack across each partition's port groups against its own
+budgets (ps), from ``checks/boundary_slack.tcl``; every other group has
+positive slack at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS
+     - Hold, FF
+   * - ``llr_rxbuf`` ``host_rx<c>_*`` inputs
+     - -13.8
+     - +9.3
+   * - ``llr_rxbuf`` ``cfg_*`` inputs
+     - +283.6
+     - -9.7
+   * - ``llr_channel`` ``cfg_*`` inputs
+     - +162.1
+     - -6.7
+   * - ``llr_channel`` ``pcs_rx_*`` inputs
+     - +130.2
+     - +6.3
+
+Sign-off
+--------
+
+``signoff run --record`` at commit 62f7b58::
+
+    SIGNOFF FAIL llr_top (not signed off): 25 passed; failed: crossings; open: slack, electrical, levels
+
+Clocks, IR (VDD 0.92%, VSS 0.75%), routing, DRC (5,172 s) and LVS pass,
+setup is met, and the top's own cells take 18.4 mW. Hold misses by 8.7 ps
+at FF on ``s_axi_awaddr`` into the AXI write register in both modes, 2 pins
+are over the slew limit at SS (364.7 ps), and the levels check found no
+run of either partition that judged the GDS the top holds. Crossings
+failed on the scan inputs, which the setup-only false path in ``func``
+makes asynchronous; commit 07d5ac0 lists them, and ``--only crossings``
+then passes (4 of 4).

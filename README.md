@@ -11,17 +11,22 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level after the ECO's routing, on the views of runs channel-16 and rxbuf-12, run top-13](runs/top-13.png)
+![top level of run top-15, routed, with the partitions drawn as their abstracts](runs/top-15.png)
 
 The design is **not signed off**. The channel partition is: run channel-23
 (RTL of commit f89ccfb) gives SIGNOFF PASS, with hold buffers at 8.73% of
-its cell area. The buffer partition of run rxbuf-17 is routed with its new
-host output and the closing stage, but misses setup by 159.7 ps on the
-flow's extraction and has not been signed off. The top has not been rebuilt
-on the new partitions, so the top's sign-off, flat timing and the flat
-insertion and skew check rest on top-13, channel-16 and rxbuf-12. The
-figures below say which run gave them, and every target without a figure is
-open.
+its cell area. The buffer partition of run rxbuf-18 meets setup (+2.8 ps)
+and hold (+5.8 ps at FF) at sign-off and passes every check but one: 36
+pins over the slew limit, so its verdict is SIGNOFF OPEN. The top of run
+top-15 is built on those two partitions. Its sign-off (commit 62f7b58)
+passes 25 checks, clocks, IR, DRC and LVS among them. Slack (hold -8.7 ps
+at FF), electrical and levels are open, and crossings failed on the scan
+inputs, which commit 07d5ac0 lists. Across the three
+levels, flat timing misses setup by 13.8 ps and hold by 9.7 ps, and the
+clock reaches 619.6 ps of insertion and 127.7 ps of skew at SS. `make
+handoff` wrote the views of all three levels from this set and read each
+back clean (run top-15). The figures below say
+which run gave them, and every target without a figure is open.
 
 ## Targets and results
 
@@ -36,23 +41,23 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +3.7 ps (output `rxq_data`), +7.2 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-23 (3aff6b4, RTL f89ccfb), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +28.4 ps (SS), +8.0 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-23 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | not met: setup -159.7 ps at SS (30 endpoints, configuration inputs through hold chains on long wires, then about -30 ps from `slots_valid` and `rows_issued`); hold +5.9 ps (FF), on the flow's extraction, not signed off. Last sign-off: rxbuf-12, setup -151.2 ps and hold -185.1 ps | run rxbuf-17 (RTL 125c03d, closing stage 461ac3b); sign-off of rxbuf-12 (69ecb88), recorded |
-| setup and hold, `llr_top` | slack 0 or more | not met: setup -127.7 ps (SS, 24 endpoints, scan inputs into channel 3) and outputs -127.6 ps (channel 3's scan outputs); hold -6.0 ps (SS, 1 endpoint) and -30.5 ps (FF, 6 endpoints, AXI inputs) after the hold ECO; partitions as views | sign-off of top-13 (1bed1b9), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -213.0 ps (SS); hold -204.4 ps (SS) and -215.5 ps (FF) in func, -131.8 ps (FF) in shift, nearly all into the buffer partition's late-clocked host receive registers; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | +2.8 ps setup (SS), hold +9.4 ps (SS) and +5.8 ps (FF), both modes; slack and clocks pass at sign-off, with routing, DRC and LVS clean; 36 pins over the slew limit keep the level from SIGNOFF PASS | sign-off of rxbuf-18 (0940dbb, RTL 125c03d, closing stage 13f0b19), recorded |
+| setup and hold, `llr_top` | slack 0 or more | setup met at SS in both modes; hold not met: -8.7 ps at FF in func (11 endpoints) and shift (9), `s_axi_awaddr` into the AXI write register, which the closing stage leaves to sign-off; partitions as views | sign-off of top-15 (62f7b58) |
+| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -13.8 ps (SS, func, 13 endpoints, `host_rx*_ready` into the buffer partition's host output registers); hold -9.7 ps (FF, func, 13 endpoints, configuration registers into the partitions and AXI address inputs) and -8.7 ps (FF, shift); hold at SS +20.5 ps; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-15, channel-23 and rxbuf-18 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 8.8 ps (SS), 5.5 ps (FF), pin to tap 284 to 293 ps (SS); top registers' mean -0.3 ps (SS) and -11.8 ps (FF) from the partitions', placement parasitics | `checks/tap_arrival.tcl` on the tree stage of top-13 |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 1,065.4 ps (SS) at a host receive register of the buffer partition, whose routed sinks spread over 337 ps; 748.4 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-13, channel-16 and rxbuf-12 |
-| skew | 100 ps or less | not met: 337.4 ps (SS), 297.2 ps (FF); the channels' sinks spread over 127.5 ps (SS), the buffer partition's over 337.4 ps, the top's own over 53.8 ps. With the upper trees by region the channel's routed sinks spread over 49.6 ps (282.3 to 331.9 ps from its pin at SS) and the buffer partition's over 77.2 ps on global-route parasitics (275.4 to 352.7 ps) | same run; runs channel-20 and rxbuf-16 (`flow/lib/clock_regions.tcl`) |
-| hold buffers | 10% of cell area or less | 8.73% in the channel (channel-23, 4,059 cells), 5.73% in the buffer partition (rxbuf-17, 8,590 cells); not met in the top: 19.66% (top-13, 9,875 buffers from its ECO) | `checks/layout_shares.tcl` on channel-23, rxbuf-17 and top-13 |
-| SLVT | 28% of cells or less | 2.10% in the channel (channel-23), 2.16% in the buffer partition (rxbuf-17), 2.48% in the top (top-13) | `checks/layout_shares.tcl` on channel-23, rxbuf-17 and top-13 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 14.7 ps (SS), 12.5 ps (FF) on the routed top with extraction; pin to tap 272 to 287 ps (SS) against a budget of 260 ps; top registers' mean -3.1 ps (SS) and -8.3 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-15, with the partition views the flow wrote for it |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 619.6 ps (SS) at a channel register (1,065.4 ps in top-13); 419.7 ps at FF; 556.9 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-15, channel-23 and rxbuf-18 |
+| skew | 100 ps or less | not met at SS: 127.7 ps (337.4 ps in top-13); 57.8 ps at FF. Sinks from the chip pin at SS: channels 548.6 to 619.6 ps, buffer partition 491.9 to 590.7 ps, the top's own 542.0 to 591.9 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.73% in the channel (channel-23, 4,059 cells), 6.42% in the buffer partition (rxbuf-18, 9,712 cells); not met in the top: 16.77% (top-15, 8,424 cells; 19.66% in top-13) | `checks/layout_shares.tcl` on channel-23, rxbuf-18 and top-15 |
+| SLVT | 28% of cells or less | 2.10% in the channel (channel-23), 2.08% in the buffer partition (rxbuf-18), 2.07% in the top (top-15) | `checks/layout_shares.tcl` on channel-23, rxbuf-18 and top-15 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within the partition's share in the channel (channel-16) and the buffer partition (rxbuf-12); the top's VDD 0.95% and VSS 0.82% (6.7 and 5.8 mV), after the grid fix that joins the north port strip's bottom rail to its M5 straps (top-11 had read 885% on VSS there) | sign-offs of channel-16, rxbuf-12 and top-13 |
-| power (sustained workload, TT) | none | 61.1 mW a channel (channel-23); 19.2 mW in the top's own cells, with the partitions only as far as their views state | sign-offs of channel-23 and top-13 |
-| DRC and LVS | clean | clean at every level: the channel (channel-23, and channel-12 to channel-21), the buffer partition (rxbuf-12) and the top (top-11 and top-13, whose grid via stacks failed DRC in top-7). Channel-22's second routing round broke routing and LVS (5 wires missing from the GDS). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-23, rxbuf-12, top-11 and top-13 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-23), the buffer partition 0.67% (rxbuf-18), the top's VDD 0.92% and VSS 0.75% (6.4 and 5.3 mV, top-15) | sign-offs of channel-23, rxbuf-18 and top-15 |
+| power (sustained workload, TT) | none | 61.1 mW a channel (channel-23), 153.4 mW in the buffer partition (rxbuf-18, 116.5 mW of it in the SRAM views); 18.4 mW in the top's own cells (top-15), with the partitions only as far as their views state | sign-offs of channel-23, rxbuf-18 and top-15 |
+| DRC and LVS | clean | clean in the channel (channel-23) and the buffer partition (rxbuf-18); and the top (top-15, and top-11 and top-13 before it). Channel-22's second routing round broke routing and LVS (5 wires missing from the GDS). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-23, rxbuf-18, top-13 and top-15 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | channel-23 sign-off (3aff6b4); function checks at f89ccfb (top) and f93e255 (buffer) |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-23 (4 chains, 73,478 checks) and the buffer partition of rxbuf-17 (4 chains, 271,547 checks); the top last on top-13 (24 chains, 180,632 checks); chains in clock arrival order | `tests/scan/run.sh` on channel-23, rxbuf-17 and top-13 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-23 (4 chains, 73,478 checks), the buffer partition of rxbuf-18 (4 chains, 271,547 checks) and the top of top-15 with both partitions (24 chains, 216,506 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-23, rxbuf-18 and top-15 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
@@ -65,12 +70,12 @@ figure.
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-23 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-12 | SIGNOFF FAIL on three stale pending rows, since removed | 24, DRC and LVS among them | slack (setup and hold, no hold ECO), clocks, electrical |
-| `llr_top` | top-13 | SIGNOFF FAIL on two stale pending rows (clocks, IR), since removed | 24, DRC and LVS among them, and now clocks and IR | slack (setup on channel 3's scan ports, hold misses on up to 6 endpoints a corner, at most -30.5 ps), electrical, levels |
+| `llr_rxbuf` | rxbuf-18 | SIGNOFF OPEN | 27, slack, clocks, routing, DRC and LVS among them | electrical (36 pins over the slew limit at SS) |
+| `llr_top` | top-15 | SIGNOFF FAIL on crossings (the scan inputs, listed since and passing alone) | 25, clocks, IR, DRC, LVS and routing among them | slack (hold -8.7 ps at FF on `s_axi_awaddr`), electrical (2 pins over the slew limit), levels (no partition run matched to the GDS it holds) |
 
-Run rxbuf-17 is routed with 0 violations and has views, but misses setup by
-159.7 ps on the flow's extraction and has not been signed off. The top has
-not yet been built on the new partitions' views.
+The top's crossings check passes alone (`signoff run --only crossings`) with
+the scan inputs listed. Its levels check found no partition run that judged
+the GDS the top holds, and the buffer partition is open on slew in any case.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -118,11 +123,13 @@ routing, filler and GDS; `make STAGE-LEVEL` stops at a stage (`synth`,
 `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `close`,
 `finish`, `gds`). The `eco` stage corrects clock leaves and repairs hold on
 the routed database, and `close` reads the extraction of the routed
-database: it steps up clock gates and buffers whose leaves are over the
-clock slew limit, meets setup by threshold voltage swaps that keep the
-wires, takes out hold buffers that their slack no longer needs, repairs the
-last hold misses and routes only the nets that changed. The buffer partition
-skips `eco`. Each stage is saved under `build/` and is redone only when the
+database, with the nets it makes or changes estimated from placement: it
+steps up clock gates and buffers whose leaves are over the clock slew limit,
+meets setup by threshold voltage swaps that keep the wires, takes out hold
+buffers that their slack no longer needs, repairs the last hold misses and
+routes only the nets that changed. The buffer partition skips `eco`, and its
+`close` sizes and buffers for setup, keeps its hold buffers and routes every
+wire again. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
@@ -148,47 +155,53 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Clock budget. With the upper trees by region the partitions' sinks lie
-  282 to 332 ps (channel-20, routed) and 238 to 335 ps (rxbuf-17, routed)
-  after their pins at SS, against 240 to 330 ps, and the H-tree takes about
-  285 ps from the chip pin to a tap against 260 ps, so flat insertion would
-  still be about 620 to 640 ps against 595. The channel's root carries
-  three pad buffers (about 68 ps) to meet the buffer partition's mean, so a
-  faster buffer partition tree would shorten both; the H-tree's nine
-  BUFx12f stages run about 36 ps each on M6 and M7 at minimum width.
-- The top has not been rebuilt on the new partitions, so flat timing, the
-  flat clock check, the top's levels and `make handoff` still rest on
-  top-13, channel-16 and rxbuf-12. The next top is to be built on the views
-  of channel-23 and of a signed-off buffer partition.
-- Buffer partition (rxbuf-17, not signed off): setup -159.7 ps at SS on
-  configuration inputs into slice 0 through chains of hold buffers that the
-  closing stage's recovery and repair left on long wires, and about -30 ps
-  from `slots_valid` and `rows_issued` on wires the full reroute lengthened;
-  247 pins over the slew limit once routed. The closing stage meets setup
-  only by threshold voltage swaps before routing, so a setup repair after
-  routing, and recovery that leaves input chains alone, are the next steps.
-- Hold cells: 8.73% in the channel (channel-23) and 5.73% in the buffer
-  partition (rxbuf-17) since the closing stage takes out hold buffers that
-  extraction shows as unneeded; 19.66% in the top (top-13), which has not
-  run that stage.
+- Clock budget. On the final set (top-15 with channel-23 and rxbuf-18)
+  insertion is 619.6 ps at SS against 595 and skew 127.7 ps against 100.
+  The H-tree takes 272 to 287 ps from the chip pin to a tap against 260 ps,
+  and the buffer partition's sinks spread over 98.8 ps (491.9 to 590.7 ps
+  from the chip pin) against the channels' 56.2 ps. The channel's root
+  carries three pad buffers (about 68 ps), which now put the channels'
+  latest sinks at the top of the window; taking them out needs the channel
+  rebuilt from its tree stage. The H-tree's nine BUFx12f stages run about
+  36 ps each on M6 and M7 at minimum width.
+- Flat timing on the final set misses setup by 13.8 ps at SS
+  (`host_rx*_ready` into the buffer partition, whose early sinks there
+  shorten the path) and hold by up to 9.7 ps at FF (configuration registers
+  into the partitions, and AXI address inputs). The partition budget table
+  in the integration notes still gives top-13's figures; run top-15 lists
+  the new worst groups.
+- Buffer partition (rxbuf-18): 36 pins over the 320 ps slew limit at SS
+  (45 at FF), the worst a configuration input into slice 0 at 526 ps and
+  the inputs of the clock gates' scan enable buffers up to 494 ps. They are
+  long nets that the closing stage timed from placement and then routed
+  again in full. A second closing pass on that database (rxbuf-19) repaired
+  47 other nets and left these, for a reason not yet found. Every other
+  check of the level passes.
+- Hold cells: 8.73% in the channel (channel-23) and 6.42% in the buffer
+  partition (rxbuf-18); 16.77% in the top (top-15), where the closing stage
+  took 1,796 of them out. The top's AXI domain keeps its hold to sign-off,
+  which misses by 8.7 ps at FF on `s_axi_awaddr`, because the ECO and the
+  closing stage read constraints without the clock script's AXI exceptions.
 - Input hold at the top: OpenSTA gives an input delay with a reference pin
   no clock reconvergence credit, so 5% OCV on both clock paths falls on every
-  input, which the top's ECO answered with 9,875 buffers (top-13).
+  input, which the top's ECO answered with 9,875 buffers in top-13 and
+  4,624 in top-15.
 - `scan_en` is constant in both modes, so its paths to the scan flops and
   clock gates are timed in neither (design review D9).
-- The four-state check fails on the final netlists: the last register of
-  each chain, which drives `scan_out`, has no reset.
 - The buffer partition's design file still runs plain `nack`, without
   `+release_to_head`, because it is among the inputs of that partition's
   synthesis, which was rebuilding when the skip fix landed; its bench runs
   the same RTL, and the channel and top design files run the option.
 - The closing stage's own runs differ from what channel-23 got: its
   database had the nets of 74 leftover routing violations routed again by a
-  separate script, which the stage does itself only since commit f265731.
+  separate script, which the stage does itself only since commit f265731,
+  and its changed nets were timed without wire, which commit 75c43b6
+  corrected.
 - The scan shift simulation has no delays and two signal states. It checks
   connectivity, order, inversion and the clock gates in shift, not hold or
   lockup timing.
-- `make handoff` has not been run on a signed-off set.
+- `make handoff` has run on the set of top-15, which is not signed off,
+  and release 1.0 has not been made.
 - Delivery across a core reset of one side is at least once: frames delivered
   but not yet acknowledged come again, with their original sequence numbers.
 - Host data that happens to form a well-formed INIT beat (192 fixed pattern
