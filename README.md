@@ -54,7 +54,7 @@ are estimates. Runs are described in `runs/`.
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-23), the buffer partition 0.67% (rxbuf-18), the top's VDD 0.92% and VSS 0.75% (6.4 and 5.3 mV, top-15) | sign-offs of channel-23, rxbuf-18 and top-15 |
 | power (sustained workload, TT) | none | 61.1 mW a channel (channel-23), 153.4 mW in the buffer partition (rxbuf-18, 116.5 mW of it in the SRAM views); 18.4 mW in the top's own cells (top-15), with the partitions only as far as their views state | sign-offs of channel-23, rxbuf-18 and top-15 |
-| DRC and LVS | clean | clean in the channel (channel-23) and the buffer partition (rxbuf-18); and the top (top-15, and top-11 and top-13 before it). Channel-22's second routing round broke routing and LVS (5 wires missing from the GDS). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-23, rxbuf-18, top-13 and top-15 |
+| DRC and LVS | clean | clean in the channel (channel-23), the buffer partition (rxbuf-18) and the top (top-15, and top-11 and top-13 before it). Channel-22's second routing round broke routing and LVS (5 wires missing from the GDS). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-23, rxbuf-18, top-13 and top-15 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | channel-23 sign-off (3aff6b4); function checks at f89ccfb (top) and f93e255 (buffer) |
 | scan, shift through every chain | every chain passes | pass on the channel of channel-23 (4 chains, 73,478 checks), the buffer partition of rxbuf-18 (4 chains, 271,547 checks) and the top of top-15 with both partitions (24 chains, 216,506 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-23, rxbuf-18 and top-15 |
