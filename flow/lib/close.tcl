@@ -93,8 +93,8 @@ foreach corner [sta::scenes] {
 # that the router lengthens can end over it once extracted (an enable net of
 # three widened gate copies at 359 ps in channel-21, estimated under 320 ps).
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
-repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
-read_constraints
+repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION)
+set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
 
 # setup
 # Threshold voltage swaps keep each cell's layout, so its wires stay. A level
@@ -248,6 +248,14 @@ foreach mode {func shift} {
 unset ::env(SIGNOFF_MODE)
 read_constraints
 report_misses "after hold"
+
+# A hold buffer goes in at its driver and drives the whole wire to the load.
+# In rxbuf-18 one at a configuration input on the west edge drove 47.9 fF to
+# a register of slice 0, at 526 ps of slew once routed. The nets that hold
+# repair made are repaired for slew and capacitance again.
+set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
+repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION)
+report_misses "after electrical repair"
 
 # Hold buffers can take a few ps from a tight setup path, which a second
 # round of swaps gives back.

@@ -38,6 +38,22 @@ proc read_constraints {} {
   }
 }
 
+# electrical repair with the test inputs let go
+# scan_en and test_mode are held by case analysis, and repair_design leaves a
+# constant net alone. Held, the scan enable trunk of the buffer partition's
+# clock gate enable buffers was never repaired after the tree stage and ended
+# at 494 ps of slew once routed (rxbuf-18), so every repair_design runs with
+# both let go, and the constraints are read again after it.
+proc repair_electrical {args} {
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  repair_design {*}$args
+  read_constraints
+}
+
 # extracted parasitics
 # extract_parasitics keeps its result in the database only, so timing read
 # after it alone sees pin loads and no wire. Each corner reads the SPEF.

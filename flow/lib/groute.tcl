@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_groute_unrepaired
 
 # repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement {*}$::env(GROUTE_LEGALIZE_ARGS)
 global_route -end_incremental -allow_congestion
