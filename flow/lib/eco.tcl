@@ -1,5 +1,11 @@
 source flow/lib/common.tcl
-load_stage 5_2_route
+# Where some clocks are left untimed here, their hold was repaired at the
+# fast corner alone first (untimed_hold.tcl).
+if {$::env(ECO_HOLD_UNTIMED_CLOCKS) ne ""} {
+  load_stage 5_3_untimed
+} else {
+  load_stage 5_2_route
+}
 # Hold delay cells that the placement stages keep out, taken for their delay
 # per area. The HB cells are on the platform's don't-use list for pin access,
 # which the detailed router then has to show.

@@ -59,6 +59,7 @@ CTS_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/ske
 GROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/groute.tcl $(SDC_FILE)
 ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
 ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/clock_eco.tcl flow/lib/skew.tcl flow/lib/eco.tcl $(SDC_FILE)
+ECO_INPUTS += $(if $(ECO_HOLD_UNTIMED_CLOCKS),flow/lib/untimed_hold.tcl)
 CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
@@ -134,6 +135,7 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp $(OUT)/5_1_groute.odb
 
 $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp $(OUT)/5_2_route.odb
 	$(call run_openroad,flow/lib/clock_eco.tcl,5_3_clock_eco)
+	$(if $(ECO_HOLD_UNTIMED_CLOCKS),$(call run_openroad,flow/lib/untimed_hold.tcl,5_3_untimed_hold))
 	$(call run_openroad,flow/lib/eco.tcl,5_3_eco)
 
 # The closing stage reads its source's extraction: the ECO writes its own,
