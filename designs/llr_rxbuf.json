@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nack",
+      "+test=nack +release_to_head",
       "+test=xoff",
       "+test=mixed",
       "+test=hold_host_rx",
