@@ -48,3 +48,12 @@ export GROUTE_MAX_UTILIZATION := $(PLACE_MAX_UTILIZATION)
 
 # clock tree, routing and finish
 include flow/lib/stages.mk
+# The channel's sinks are padded to a lower mean than the buffer partition's.
+# Routed and extracted, the channel's tree ran later than its tree-stage
+# estimate and the buffer partition's earlier: on the routed set of top-15,
+# channel-23 and rxbuf-18 at SS, the channels' sinks had a mean of 592.2 ps
+# after the top's clock pin, the buffer partition's 552.7 ps, and the latest
+# channel sink set the block's insertion at 619.6 ps against 595. The target
+# comes down by that difference of about 30 ps, which leaves the channel's
+# unpadded tree (about 253 ps) below it.
+export CTS_TARGET_LATENCY := 270
