@@ -29,6 +29,9 @@ proc read_views {} {
 }
 
 load_stage 5_2_route
+if {[llength $::env(ECO_HOLD_CELLS)]} {
+  unset_dont_use $::env(ECO_HOLD_CELLS)
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

@@ -107,3 +107,11 @@ export ECO_CLOCK_TOLERANCE :=
 # top-10 and top-11 it ran into its bound of 12,077 buffers (RSZ-0060).
 export CTS_REPAIR_HOLD := 0
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
+# The top's hold is repaired from its ECO on, and most of it is on input
+# ports, where an input delay against a reference pin gets no clock
+# reconvergence credit: about 30 ps at FF an input, which BUFx2 cells give
+# in chains of two or three (13 ps for 0.073 um2 each). HB4xp67 gives about
+# 34 ps for 0.102 um2, and the kit's HB cells routed without a violation in
+# the channel's ECO (channel-18), where one cell an endpoint sufficed and they
+# did not pay. Hold cells were 16.77% of the top's cell area in top-15.
+export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
