@@ -581,7 +581,8 @@ if {$open} {
 # where a session with the slow corner alone finds the worst of them met by
 # 61 ps, and the registers that the core domain feeds read up to 227 ps (run
 # top-6), whose repair put 7,825 buffers into the west strip and the station
-# channel. The flow leaves hold in and out of the AXI domain to sign-off,
-# which times one corner at a time.
+# channel. The tree stage leaves hold in and out of the AXI domain to a
+# session that reads the fast corner alone, before the ECO
+# (flow/lib/untimed_hold.tcl).
 set_false_path -hold -from [get_clocks {axi_clk axi_clk_out}]
 set_false_path -hold -to [get_clocks {axi_clk axi_clk_out}]

@@ -95,8 +95,9 @@ export CTS_LEGALIZE_ARGS := -max_displacement {500 320}
 # A repair buffer on such a net found no site within 27 um at global
 # routing (run top-9).
 export GROUTE_LEGALIZE_ARGS := -max_displacement {500 320}
-# The tree stage leaves the AXI domain's hold to sign-off (see clock.tcl),
-# and so does the ECO.
+# The tree stage, the ECO and the closing stage leave the AXI domain's hold
+# to a session of the fast corner alone before the ECO (see clock.tcl and
+# flow/lib/untimed_hold.tcl).
 export ECO_HOLD_UNTIMED_CLOCKS := axi_clk axi_clk_out
 # The top's own registers hang on branches tuned to the partitions' mean,
 # so its routed clock is left as it is.
