@@ -165,7 +165,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_MAKE = $(LEVEL_MAKE) HANDOFF=$(abspath $(HANDOFF)) LEVEL=$* script SCRIPT=flow/lib/handoff.tcl
 VIEW_INPUTS = $(addprefix $(BUILD)/$*/,6_final.odb 6_final.spef 6_final.gds scan_chains_tree.txt) \
-  flow/lib/handoff.tcl flow/lib/common.tcl constraints/$*.sdc \
+  flow/lib/handoff.tcl flow/lib/view_derate.tcl flow/lib/common.tcl constraints/$*.sdc \
   $(if $(filter llr_top,$*),$(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/.stamp))
 .PHONY: $(foreach level,$(LEVELS),views-$(level) write-views-$(level))
 $(foreach level,$(LEVELS),views-$(level)): views-%: gds-%

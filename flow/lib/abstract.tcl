@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/view_derate.tcl
 
 # One corner a session, because with both loaded the fast view would get the
 # slow corner's clock-to-output and hide hold misses at the top.
@@ -32,6 +33,8 @@ if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
 
 set view $::env(OUT)/$::env(DESIGN)_$corner.lib
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
+# with the derates that write_timing_model leaves out (view_derate.tcl)
+derate_view $view $corner core_clk
 
 # clock tree path
 # Views written before the clock tree still give the clock pin a clock tree

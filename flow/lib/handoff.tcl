@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/view_derate.tcl
 
 # A corner session writes the Liberty view of that corner, and the slow one
 # also the abstract and the netlist. A mode session writes the constraints of
@@ -57,6 +58,12 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
 # timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# A partition's view gets the derates that write_timing_model leaves out
+# (view_derate.tcl). The top's view is left as written: its AXI ports are
+# timed on the AXI clocks, and the view's arcs of them lack the derates.
+if {$design ne "llr_top"} {
+  derate_view $views/${design}_$corner.lib $corner core_clk
+}
 file copy -force $::env(OUT)/6_final.spef $views/${design}_$corner.spef
 if {$corner ne "slow"} {
   exit

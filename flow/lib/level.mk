@@ -63,7 +63,7 @@ ECO_INPUTS += $(if $(ECO_HOLD_UNTIMED_CLOCKS),flow/lib/untimed_hold.tcl)
 CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
-ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl $(SDC_FILE)
+ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl flow/lib/view_derate.tcl $(SDC_FILE)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # $(1) script, $(2) log name
