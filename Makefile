@@ -122,14 +122,15 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/model sh model/run.sh
 
 # Full sign-off of every level, the partitions first, because the top's
-# check of its levels reads their runs. Every run is made, and the target
-# fails at the end if any verdict was not a pass.
+# check of its levels reads their runs. Every run is made and recorded in
+# runs/signoff.csv, and the target fails at the end if any verdict was not a
+# pass.
 SIGNOFF_THREADS ?= 8
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/$*.failed
-	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$*.log 2>&1 \
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff/$*.log 2>&1 \
 	  || touch $(BUILD)/signoff/$*.failed
 	tail -1 $(BUILD)/signoff/$*.log
 signoff-llr_top: signoff-llr_channel signoff-llr_rxbuf

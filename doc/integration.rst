@@ -234,6 +234,18 @@ database at SS, because that is how the constraints count a budget from the
 mean arrival. The files are read on the level's netlist with propagated
 clocks.
 
+``write_timing_model`` also leaves the 5% OCV derates out of the model. A
+partition's views therefore have each data port's arcs moved by what the
+derates cost that port: its setup and hold constraints by the change in its
+setup and hold slack at zero delay against ``core_clk``, and its
+clock-to-output delays by the change in its late arrival in the SS and TT
+views or in its early arrival in the FF view
+(``flow/lib/view_derate.tcl``). On the channel of run channel-24 the moves
+reach 27.6 ps of setup and 23.6 ps of hold at SS. The top's own views are
+left as written, because its AXI ports are timed on the AXI clocks, so a
+chip that times the top on its views must add the derate on the top's
+internal paths itself.
+
 Read-back
 ~~~~~~~~~
 

@@ -509,22 +509,22 @@ and never straight from a tap or the trunk.
      - Budget
      - Limit
    * - pin to tap (about 575 um of wire)
-     - 270 ps or less
+     - 260 ps or less
      -
    * - tap arrival spread
      - 15 ps or less
      - 15 ps
-   * - tap to sink, mean, every partition and the top's own sinks
-     - 270 ps or less, all means within 15 ps
+   * - tap to sink, every partition and the top's own sinks
+     - 240 to 330 ps, all means within 15 ps
      -
-   * - sink spread about the mean within a partition
-     - 60 ps or less
+   * - every sink, pin to clock pin
+     - one window T ± 45 ps, T at most 545 ps
      -
    * - insertion, pin to any flop or SRAM clock pin
-     - about 570 ps (270 + 270 + 30)
+     - 590 ps or less (545 + 45)
      - 595 ps
    * - skew across the domain
-     - 90 ps (15 + 15 + 60)
+     - 90 ps or less (the window)
      - 100 ps
 
 Insertion through the divider is limited to 714 ps. The AXI registers
