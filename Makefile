@@ -41,6 +41,12 @@ early-synth-%: synth-%
 $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	$(LEVEL_MAKE) LEVEL=$* picture
 
+# the merged GDS of a level, with the partitions' contents, for the README
+.PHONY: $(foreach level,$(LEVELS),gds-picture-$(level))
+$(foreach level,$(LEVELS),gds-picture-$(level)): gds-picture-%:
+	klayout -zz -r flow/gds_picture.py -rd gds=$(BUILD)/$*/6_final.gds -rd out=$(BUILD)/$*/$*_gds.png \
+	  -rd width=600 -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
 # The floorplan check must reject a database with a rotated macro.
 .PHONY: test-check-floorplan
 test-check-floorplan: place-llr_channel
