@@ -104,6 +104,9 @@ $(OUT)/eco.stamp: FORCE
 $(OUT)/close.stamp: FORCE
 	$(call write_stamp,close,$(CLOSE_INPUTS),$(call stage_settings,CLOSE) ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS \
 	  CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
+$(OUT)/again.stamp: FORCE
+	$(call write_stamp,again,$(CLOSE_INPUTS),$(call stage_settings,CLOSE) $(call stage_settings,AGAIN) \
+	  ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -146,6 +149,13 @@ $(OUT)/5_3_eco.spef: $(OUT)/5_3_eco.odb ;
 
 $(OUT)/5_4_close.odb: $(OUT)/close.stamp $(OUT)/$(CLOSE_SOURCE).odb $(OUT)/$(CLOSE_SOURCE).spef
 	$(call run_openroad,flow/lib/close.tcl,5_4_close)
+
+# A second closing pass, in a folder of its own, on the first pass's routed
+# database and extraction, routing only what it changes (AGAIN_REROUTE).
+$(OUT)/again/5_4_close.odb: $(OUT)/again.stamp $(OUT)/5_4_close.odb
+	mkdir -p $(OUT)/again/reports
+	cp $(OUT)/5_4_close.odb $(OUT)/5_4_close.spef $(OUT)/again/
+	OUT=$(OUT)/again CLOSE_SOURCE=5_4_close CLOSE_REROUTE=$(AGAIN_REROUTE) $(call run_openroad,flow/lib/close.tcl,5_5_close_again)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

@@ -83,3 +83,9 @@ export CLOSE_SETUP_MARGIN := 20
 # a configuration input's chain driving 22 to 25 fF of wire that the stage
 # had timed without it, 160 ps under setup once routed.
 export CLOSE_HOLD_RECOVERY_MARGIN :=
+# A second closing pass starts from the first one's routed database and
+# routes only the nets it changes. After the first pass's full reroute the
+# partition stood at -15.1 ps of setup with 92 nets over the stage's slew
+# limit (run rxbuf-20), which its placement estimates had not shown.
+export AGAIN_REROUTE := changed
+export FINISH_SOURCE := again/5_4_close
