@@ -29,8 +29,11 @@ module rxbuf_slice
 );
 
   // reset tree stage
+  // Each slice keeps its own stage, so that no slice's reset crosses the
+  // partition. Synthesis otherwise merges the four into one register.
   logic reset_n;
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
   end
