@@ -92,8 +92,14 @@ foreach corner [sta::scenes] {
 # Repair works to a limit under the specification's 320 ps, because a net
 # that the router lengthens can end over it once extracted (an enable net of
 # three widened gate copies at 359 ps in channel-21, estimated under 320 ps).
+# Where the limit on wire length is set, every longer net is buffered,
+# whatever its estimated slew.
+set wire_limit {}
+if {$::env(CLOSE_MAX_WIRE) ne ""} {
+  set wire_limit [list -max_wire_length $::env(CLOSE_MAX_WIRE)]
+}
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
-repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION)
+repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION) {*}$wire_limit
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
 
 # setup
@@ -254,7 +260,7 @@ report_misses "after hold"
 # a register of slice 0, at 526 ps of slew once routed. The nets that hold
 # repair made are repaired for slew and capacitance again.
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
-repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION)
+repair_electrical -max_utilization $::env(ECO_MAX_UTILIZATION) {*}$wire_limit
 report_misses "after electrical repair"
 
 # Hold buffers can take a few ps from a tight setup path, which a second

@@ -115,6 +115,8 @@ export CLOSE_HOLD_MARGIN := 5
 export CLOSE_HOLD_RECOVERY_MARGIN := 8
 # Data slew is repaired to this limit in ps, under the specification's 320.
 export CLOSE_SLEW_LIMIT := 270
+# longest data net of the closing stage's electrical repair, in um (none)
+export CLOSE_MAX_WIRE :=
 
 # finish
 export FINISH_SOURCE := 5_4_close

@@ -89,3 +89,9 @@ export CLOSE_HOLD_RECOVERY_MARGIN :=
 # limit (run rxbuf-20), which its placement estimates had not shown.
 export AGAIN_REROUTE := changed
 export FINISH_SOURCE := again/5_4_close
+# The closing stage buffers every data net longer than 100 um. Its repair
+# left a hold buffer's 103 um net to a configuration register as it was,
+# although the net's extraction gave 502.5 ps at SS (run rxbuf-20, 48.1 fF
+# of wire from the west edge into slice 0). On that database the limit
+# buffers 407 nets with 409 cells; at 60 um it took 3,573.
+export CLOSE_MAX_WIRE := 100
