@@ -597,6 +597,26 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after routing the changed nets
      - 50 pins still over the slew limit
      - 6, about 55 min for the pass
+   * - channel-24
+     - ``llr_channel``
+     - from synthesis in an empty build folder of a fresh clone, tree target 270 ps, electrical repair with the test inputs let go; GDS and full sign-off (``make signoff-llr_channel``)
+     - +10.0 (sign-off)
+     - 0.0
+     - +8.5 (sign-off, worst of SS, TT and FF in both modes)
+     - 0
+     - 0 after the closing stage's routing; DRC and LVS pass
+     - 3,390 um2 of cells; 8.61% hold cells
+     - 6, 53 min from synthesis to GDS
+   * - rxbuf-20
+     - ``llr_rxbuf``
+     - from synthesis in the same folder, electrical repair with the test inputs let go; first closing pass with a full reroute, second pass routing 62 changed nets; GDS and full sign-off, recorded
+     - -6.4 (sign-off; -15.1 after the first pass)
+     - -6.8
+     - +5.6 (FF) on the flow's extraction
+     - 0
+     - 0 after each closing pass's routing
+     - 7 pins over the slew limit at SS
+     - 6, 1 h 46 min to the first closing pass, 30 min for the second
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

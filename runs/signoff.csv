@@ -17,18 +17,18 @@ llr_channel,wire_length_um,275962
 llr_rxbuf,bench_channel_gbps,200.06
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
-llr_rxbuf,cell_area_um2,11029.3
+llr_rxbuf,cell_area_um2,11037.8
 llr_rxbuf,core_area_um2,58870.1
 llr_rxbuf,die_area_um2,60160.3
 llr_rxbuf,excepted_endpoints,0
 llr_rxbuf,exceptions,2
-llr_rxbuf,hold_slack_ns,0.005789
+llr_rxbuf,hold_slack_ns,0.005777
 llr_rxbuf,period_ns,0.914
-llr_rxbuf,power_mw,153.387
-llr_rxbuf,setup_slack_ns,0.00282
+llr_rxbuf,power_mw,153.405
+llr_rxbuf,setup_slack_ns,-0.006406
 llr_rxbuf,synth_cells,50733
 llr_rxbuf,timed_endpoints,72126
-llr_rxbuf,wire_length_um,809033
+llr_rxbuf,wire_length_um,809065
 llr_top,bench_channel_gbps,200.06
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11
