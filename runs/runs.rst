@@ -617,12 +617,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after each closing pass's routing
      - 7 pins over the slew limit at SS
      - 6, 1 h 46 min to the first closing pass, 30 min for the second
+   * - top-16
+     - ``llr_top``
+     - from synthesis on the derated views of channel-24 and rxbuf-20 (first pass); AXI hold at the fast corner alone, HB cells in the hold ECO; GDS, sign-off, flat checks
+     - -11.6 (sign-off, ``host_rx0_ready`` through HB cells); -18.8 flat
+     - -18.4 (sign-off)
+     - met at sign-off and flat, both modes
+     - 0
+     - 0 after the closing stage's routing
+     - 12.33% hold cells
+     - 6, 2 h from synthesis to GDS beside two partition runs
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, and ``top-15.png`` the final top of run 15; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``); ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -127,9 +127,13 @@ database, with the nets it makes or changes estimated from placement: it
 steps up clock gates and buffers whose leaves are over the clock slew limit,
 meets setup by threshold voltage swaps that keep the wires, takes out hold
 buffers that their slack no longer needs, repairs the last hold misses and
-routes only the nets that changed. The buffer partition skips `eco`, and its
-`close` sizes and buffers for setup, keeps its hold buffers and routes every
-wire again. Each stage is saved under `build/` and is redone only when the
+routes only the nets that changed. The top's hold to and from the AXI
+clocks is repaired before `eco`, in a session that reads the fast corner
+alone, because a two-corner session mixes the corners in a generated clock's
+latency. The buffer partition skips `eco`, and its `close` sizes and buffers
+for setup, buffers every data net over 100 um, keeps its hold buffers and
+routes every wire again; a second pass of the stage then works on that
+routed database and routes only what it changes. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
@@ -137,15 +141,17 @@ project's own checks: flat timing across the levels, insertion delay and skew
 over the flat design, hold-buffer and SLVT shares, the tap arrival report at
 SS and FF, the scan shift simulation through every chain and the four-state
 reset check. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and
-SDC of every level. `make model` runs the Murphi models, outside CI.
+SDC of every level; the partitions' Liberty views carry the OCV derates
+that `write_timing_model` leaves out. `make gds-picture-LEVEL` draws a
+level's merged GDS. `make model` runs the Murphi models, outside CI.
 
 The test command is `make -j 4 -O ci`, which `.ci/run` calls. It runs the reference
 model's tests, the four-state reset check with its bad input, each level's
 lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
-every level. In a clean clone with an empty HOME it passed in 19 min 24 s
-(1,164 s) on 15 cores at commit 6ebdf7b, niced beside two flow runs.
+every level. In a clean clone with an empty HOME it passed in 7 min 55 s
+on 15 cores at commit 91676c3, beside two flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
