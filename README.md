@@ -11,22 +11,21 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![top level of run top-15, routed, with the partitions drawn as their abstracts](runs/top-15.png)
+![merged GDS of run top-16: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-16.png)
 
-The design is **not signed off**. The channel partition is: run channel-23
-(RTL of commit f89ccfb) gives SIGNOFF PASS, with hold buffers at 8.73% of
-its cell area. The buffer partition of run rxbuf-18 meets setup (+2.8 ps)
-and hold (+5.8 ps at FF) at sign-off and passes every check but one: 36
-pins over the slew limit, so its verdict is SIGNOFF OPEN. The top of run
-top-15 is built on those two partitions. Its sign-off (commit 62f7b58)
-passes 25 checks, clocks, IR, DRC and LVS among them. Slack (hold -8.7 ps
-at FF), electrical and levels are open, and crossings failed on the scan
-inputs, which commit 07d5ac0 lists. Across the three
-levels, flat timing misses setup by 13.8 ps and hold by 9.7 ps, and the
-clock reaches 619.6 ps of insertion and 127.7 ps of skew at SS. `make
-handoff` wrote the views of all three levels from this set and read each
-back clean (run top-15). The figures below say
-which run gave them, and every target without a figure is open.
+The design is **not signed off**, and release 1.0 has not been made. The
+channel partition is: run channel-24, built from synthesis in a fresh clone,
+gives SIGNOFF PASS with hold buffers at 8.61% of its cell area. The buffer
+partition of run rxbuf-20 misses setup by 6.4 ps, on a reset path from one
+register into which synthesis had merged the four slices' reset stages, and
+has 7 pins over the slew limit; its sign-off verdict is SIGNOFF FAIL.
+Commits abd7cf1 and 83a9ba6 answer both, and their run (rxbuf-21) was not
+finished. The top of run top-16 is built on those two partitions' views,
+which now carry the OCV derates that the timing model writer leaves out.
+Across the three levels (top-16, channel-24, rxbuf-20) flat hold passes at
+SS and FF in both modes, and insertion (585.2 ps) and skew (99.4 ps) pass;
+flat setup misses by 18.8 ps on the host receive ready inputs. The figures
+below say which run gave them, and every target without a figure is open.
 
 ## Targets and results
 
@@ -39,17 +38,17 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +3.7 ps (output `rxq_data`), +7.2 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-23 (3aff6b4, RTL f89ccfb), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +28.4 ps (SS), +8.0 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-23 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | +2.8 ps setup (SS), hold +9.4 ps (SS) and +5.8 ps (FF), both modes; slack and clocks pass at sign-off, with routing, DRC and LVS clean; 36 pins over the slew limit keep the level from SIGNOFF PASS | sign-off of rxbuf-18 (0940dbb, RTL 125c03d, closing stage 13f0b19), recorded |
-| setup and hold, `llr_top` | slack 0 or more | setup met at SS in both modes; hold not met: -8.7 ps at FF in func (11 endpoints) and shift (9), `s_axi_awaddr` into the AXI write register, which the closing stage leaves to sign-off; partitions as views | sign-off of top-15 (62f7b58) |
-| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -13.8 ps (SS, func, 13 endpoints, `host_rx*_ready` into the buffer partition's host output registers); hold -9.7 ps (FF, func, 13 endpoints, configuration registers into the partitions and AXI address inputs) and -8.7 ps (FF, shift); hold at SS +20.5 ps; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-15, channel-23 and rxbuf-18 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 29 checks | sign-off of channel-24 (fresh clone, flow 91676c3) |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-24 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -6.4 ps at SS (2 endpoints, a merged reset register, answered by abd7cf1); hold +10.6 ps (SS) and +5.8 ps (FF), both modes; clocks, routing, DRC and LVS pass | sign-off of rxbuf-20 (6ee68b5), recorded |
+| setup and hold, `llr_top` | slack 0 or more | setup not met: -11.6 ps at SS (4 endpoints, `host_rx0_ready` through two HB hold cells); hold met at SS, TT and FF in both modes, the AXI domain's included; partitions as their derated views | sign-off of top-16 (6ee68b5) |
+| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -18.8 ps (SS, func, 34 endpoints, `host_rx*_ready` into the buffer partition); hold met: +7.5 ps (FF) and +22.2 ps (SS) in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 14.7 ps (SS), 12.5 ps (FF) on the routed top with extraction; pin to tap 272 to 287 ps (SS) against a budget of 260 ps; top registers' mean -3.1 ps (SS) and -8.3 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-15, with the partition views the flow wrote for it |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 619.6 ps (SS) at a channel register (1,065.4 ps in top-13); 419.7 ps at FF; 556.9 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-15, channel-23 and rxbuf-18 |
-| skew | 100 ps or less | not met at SS: 127.7 ps (337.4 ps in top-13); 57.8 ps at FF. Sinks from the chip pin at SS: channels 548.6 to 619.6 ps, buffer partition 491.9 to 590.7 ps, the top's own 542.0 to 591.9 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.73% in the channel (channel-23, 4,059 cells), 6.42% in the buffer partition (rxbuf-18, 9,712 cells); not met in the top: 16.77% (top-15, 8,424 cells; 19.66% in top-13) | `checks/layout_shares.tcl` on channel-23, rxbuf-18 and top-15 |
-| SLVT | 28% of cells or less | 2.10% in the channel (channel-23), 2.08% in the buffer partition (rxbuf-18), 2.07% in the top (top-15) | `checks/layout_shares.tcl` on channel-23, rxbuf-18 and top-15 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
+| insertion delay | 595 ps or less (714 ps through the divider) | 585.2 ps (SS) at a buffer partition register (619.6 ps in top-15); 411.0 ps at FF; 581.3 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
+| skew | 100 ps or less | 99.4 ps at SS (127.7 ps in top-15), 54.0 ps at FF. Sinks from the chip pin at SS: channels 525.2 to 583.5 ps, buffer partition 485.8 to 585.2 ps, the top's own 530.0 to 564.6 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.61% in the channel (channel-24, 4,002 cells), 6.42% in the buffer partition (rxbuf-18, 9,712 cells); not met in the top: 12.33% (top-16, 4,440 cells, mostly HB4xp67; 16.77% in top-15) | `checks/layout_shares.tcl` on channel-24, rxbuf-18 and top-16 |
+| SLVT | 28% of cells or less | 2.02% in the channel (channel-24), 2.08% in the buffer partition (rxbuf-18), 2.47% in the top (top-16) | `checks/layout_shares.tcl` on channel-24, rxbuf-18 and top-16 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-23), the buffer partition 0.67% (rxbuf-18), the top's VDD 0.92% and VSS 0.75% (6.4 and 5.3 mV, top-15) | sign-offs of channel-23, rxbuf-18 and top-15 |
@@ -161,53 +160,45 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Clock budget. On the final set (top-15 with channel-23 and rxbuf-18)
-  insertion is 619.6 ps at SS against 595 and skew 127.7 ps against 100.
-  The H-tree takes 272 to 287 ps from the chip pin to a tap against 260 ps,
-  and the buffer partition's sinks spread over 98.8 ps (491.9 to 590.7 ps
-  from the chip pin) against the channels' 56.2 ps. The channel's root
-  carries three pad buffers (about 68 ps), which now put the channels'
-  latest sinks at the top of the window; taking them out needs the channel
-  rebuilt from its tree stage. The H-tree's nine BUFx12f stages run about
-  36 ps each on M6 and M7 at minimum width.
-- Flat timing on the final set misses setup by 13.8 ps at SS
-  (`host_rx*_ready` into the buffer partition, whose early sinks there
-  shorten the path) and hold by up to 9.7 ps at FF (configuration registers
-  into the partitions, and AXI address inputs). The partition budget table
-  in the integration notes still gives top-13's figures; run top-15 lists
-  the new worst groups.
-- Buffer partition (rxbuf-18): 36 pins over the 320 ps slew limit at SS
-  (45 at FF), the worst a configuration input into slice 0 at 526 ps and
-  the inputs of the clock gates' scan enable buffers up to 494 ps. They are
-  long nets that the closing stage timed from placement and then routed
-  again in full. A second closing pass on that database (rxbuf-19) repaired
-  47 other nets and left these, for a reason not yet found. Every other
-  check of the level passes.
-- Hold cells: 8.73% in the channel (channel-23) and 6.42% in the buffer
-  partition (rxbuf-18); 16.77% in the top (top-15), where the closing stage
-  took 1,796 of them out. The top's AXI domain keeps its hold to sign-off,
-  which misses by 8.7 ps at FF on `s_axi_awaddr`, because the ECO and the
-  closing stage read constraints without the clock script's AXI exceptions.
-- Input hold at the top: OpenSTA gives an input delay with a reference pin
-  no clock reconvergence credit, so 5% OCV on both clock paths falls on every
-  input, which the top's ECO answered with 9,875 buffers in top-13 and
-  4,624 in top-15.
+- Buffer partition (rxbuf-20): setup -6.4 ps at SS from `u_slice0.reset_n`
+  into slice 3, because synthesis had merged the four slices' reset stages
+  into one register (commit abd7cf1 keeps one a slice), and 7 pins over the
+  320 ps slew limit, the worst a hold buffer's 103 um net to a
+  configuration register at 502.5 ps, which the closing stage's repair left
+  (commit 83a9ba6 buffers data nets over 100 um). Run rxbuf-21, which has
+  both, was not finished at this landing; at global routing its repair
+  stopped at -104.3 ps where rxbuf-20's reached 0.0 ps.
+- Setup on `host_rx*_ready` into the buffer partition: -11.6 ps at the
+  top's sign-off and -18.8 ps flat. The derated views now show the input's
+  narrow window, and the top's hold ECO fills it with HB4xp67 cells, which
+  take about 105 ps each at SS against about 34 ps at FF. The top's budget
+  of 455 ps outside and the partition's 503 ps leave the hop between them
+  about 48 ps.
+- Hold cells: 12.33% of the top's cell area (top-16, with HB cells), 8.61%
+  in the channel (channel-24) and 6.42% in the buffer partition (rxbuf-18).
+  Most of the top's are on input ports, where an input delay against a
+  reference pin gets no clock reconvergence credit, so 5% OCV on both clock
+  paths falls on every input.
+- Clock budget. Insertion (585.2 ps) and skew (99.4 ps) pass on the set of
+  top-16 with 10 ps and 0.6 ps to spare. The skew is the buffer
+  partition's own spread (485.8 to 585.2 ps from the chip pin), and the
+  H-tree takes 269.5 to 279.4 ps from the chip pin to a tap against 260 ps.
+- The top: 2 pins over the slew limit (346.8 ps on a 137 um net from a
+  north port register into channel 3), and its levels check, since top-16
+  was built in a folder of its own on the first closing pass of rxbuf-20.
+- Release 1.0 and a clean-checkout `make signoff` of all three levels have
+  not been made. Channel-24 and rxbuf-20 were built from synthesis in a
+  fresh clone; the top was not built there. The integration notes' budget
+  table still gives top-13's figures, and `make handoff` last ran on the
+  set of top-15.
+- The flow's views of the top's own Liberty leave out the OCV derates (its
+  AXI ports are timed on the AXI clocks), so a chip that times the top on
+  its views must add them.
 - `scan_en` is constant in both modes, so its paths to the scan flops and
   clock gates are timed in neither (design review D9).
-- The buffer partition's design file still runs plain `nack`, without
-  `+release_to_head`, because it is among the inputs of that partition's
-  synthesis, which was rebuilding when the skip fix landed; its bench runs
-  the same RTL, and the channel and top design files run the option.
-- The closing stage's own runs differ from what channel-23 got: its
-  database had the nets of 74 leftover routing violations routed again by a
-  separate script, which the stage does itself only since commit f265731,
-  and its changed nets were timed without wire, which commit 75c43b6
-  corrected.
 - The scan shift simulation has no delays and two signal states. It checks
   connectivity, order, inversion and the clock gates in shift, not hold or
   lockup timing.
-- `make handoff` has run on the set of top-15, which is not signed off,
-  and release 1.0 has not been made.
 - Delivery across a core reset of one side is at least once: frames delivered
   but not yet acknowledged come again, with their original sequence numbers.
 - Host data that happens to form a well-formed INIT beat (192 fixed pattern
