@@ -378,7 +378,7 @@ without the ``pfc_*`` delays. The scan ports and ``scan_en`` and
 ``test_mode`` carry no function in ``func`` and are left to flat timing in
 ``shift``.
 
-Worst flat slack in ``func`` on runs top-13, channel-16 and rxbuf-12 (ps),
+Worst flat slack in ``func`` on runs top-16, channel-24 and rxbuf-20 (ps),
 where ``<c>`` stands for the channel:
 
 .. list-table::
@@ -398,182 +398,181 @@ where ``<c>`` stands for the channel:
      - input
      - 503, 0
      - 45% inside
-     - 50.0
-     - 40.7
-     - 196.0
-     - 15.5
+     - -6.6
+     - 85.2
+     - 233.4
+     - 35.5
    * - ``llr_channel``
      - ``pcs_tx_*``
      - output
      - 594, 0
      - 35% inside
-     - 210.2
-     - 136.3
-     - 375.2
-     - 43.4
+     - 217.4
+     - 139.4
+     - 381.4
+     - 60.7
    * - ``llr_channel``
      - ``host_tx_*`` (data, valid, last, prio)
      - input
      - 503, 0
      - 45% inside
-     - 219.4
-     - 161.4
-     - 520.1
-     - 74.7
+     - 323.1
+     - 158.3
+     - 539.2
+     - 73.8
    * - ``llr_channel``
      - ``host_tx_*`` (ready, pause)
      - output
      - 594, 0
      - 35% inside
-     - 348.1
-     - 125.1
-     - 573.1
-     - 55.0
+     - 373.9
+     - 169.4
+     - 577.2
+     - 81.3
    * - ``llr_channel``
      - ``rxq_*``
      - output
      - 594, 0
      - 35% inside
-     - 454.2
-     - 58.1
-     - 637.1
-     - 14.8
+     - 524.4
+     - 82.3
+     - 673.8
+     - 25.4
    * - ``llr_channel``
      - ``pfc_*``
      - input
      - 503, 0
      - 45% inside
-     - 413.4
-     - 158.7
-     - 656.1
-     - 71.4
+     - 516.6
+     - 133.8
+     - 705.0
+     - 60.7
    * - ``llr_channel``
      - ``credit_*``
      - input
      - 503, 0
      - 45% inside
-     - 417.6
-     - 177.0
-     - 657.8
-     - 69.2
+     - 527.4
+     - 140.2
+     - 711.7
+     - 56.2
    * - ``llr_channel``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 42.4
-     - 144.9
-     - 396.7
-     - -15.2
+     - 47.8
+     - 171.4
+     - 462.5
+     - 25.2
    * - ``llr_channel``
      - ``stat_*``
      - output
      - 594, 0
      - 35% inside
-     - 283.2
-     - 83.1
-     - 554.0
-     - 19.2
+     - 242.0
+     - 92.0
+     - 516.7
+     - 33.8
    * - ``llr_channel``
      - ``init_tag*``
      - input
      - 503, 0
      - 45% inside
-     - 47.0
-     - 202.5
-     - 336.7
-     - 102.4
+     - 105.3
+     - 227.4
+     - 421.6
+     - 102.7
    * - ``llr_channel``
      - ``link_up``
      - output
      - 594, 0
      - 35% inside
-     - 354.3
-     - 136.9
-     - 613.0
-     - 50.2
+     - 444.1
+     - 120.6
+     - 650.6
+     - 46.6
    * - ``llr_channel``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 156.9
-     - 289.9
-     - 474.4
-     - 136.1
+     - 296.4
+     - 326.8
+     - 551.8
+     - 170.2
    * - ``llr_rxbuf``
      - ``rxq<c>_*``
      - input
      - 503, 0
      - 45% inside
-     - 280.3
-     - 102.0
-     - 625.0
-     - 0.7
+     - 419.5
+     - 136.8
+     - 673.9
+     - 35.3
    * - ``llr_rxbuf``
      - ``host_rx<c>_ready``
      - input
      - 503, 0
      - 45% inside
-     - -144.7
-     - -204.4
-     - 30.5
-     - -215.5
+     - -18.8
+     - 76.7
+     - 142.7
+     - 18.7
    * - ``llr_rxbuf``
      - ``host_rx<c>_*`` (data, valid, last, prio)
      - output
      - 594, 0
      - 35% inside
-     - -7.8
-     - 149.9
-     - 73.0
-     - 75.4
+     - 128.1
+     - 131.0
+     - 239.0
+     - 71.9
    * - ``llr_rxbuf``
      - ``pfc<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 496.1
-     - 86.1
-     - 634.2
-     - 50.4
+     - 543.7
+     - 47.8
+     - 661.7
+     - 24.5
    * - ``llr_rxbuf``
      - ``credit<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 500.9
-     - 101.0
-     - 637.3
-     - 52.3
+     - 601.5
+     - 48.2
+     - 712.5
+     - 23.1
    * - ``llr_rxbuf``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 331.3
-     - 17.9
-     - 671.9
-     - -182.9
+     - 254.5
+     - 215.1
+     - 616.3
+     - 22.6
    * - ``llr_rxbuf``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 190.9
-     - 387.5
-     - 579.4
-     - 125.5
+     - 379.6
+     - 304.3
+     - 633.6
+     - 125.6
 
-Setup is judged at SS and hold at both corners. The misses are among the
-worst paths of flat timing on the same runs. ``host_rx<c>_ready`` comes
-straight from the top's pin and enables the output registers of its slice
-(-144.7 ps setup from ``host_rx0_ready``, -204.4 ps hold at SS and -215.5 ps
-at FF from ``host_rx3_ready``). Both ``cfg_*`` misses at FF are launched by
-the AXI registers, whose mean arrival is 432.8 ps against the partitions'
-566.5 ps (-182.9 ps into ``u_slice0.u_pfc_ctrl.xoff_threshold[49]`` of the
-buffer partition, -15.2 ps into ``init_interval[14]`` of a channel). The
-reports list the start and end of every worst path.
+Setup is judged at SS and hold at both corners. Every group meets hold.
+Two groups miss setup at SS, and their worst paths are among the worst of
+flat timing on the same runs. ``host_rx<c>_ready`` comes from the top's pin
+through the hold cells that the top's ECO put on it, two HB4xp67 of about
+105 ps each at SS, into the stage registers of its slice (-18.8 ps from
+``host_rx0_ready``). ``pcs_rx_*`` misses by 6.6 ps from the chip's pin into
+the channel's receive registers. The reports list the start and end of
+every worst path.
 
 Power
 -----
