@@ -24,7 +24,8 @@ finished. The top of run top-16 is built on those two partitions' views,
 which now carry the OCV derates that the timing model writer leaves out.
 Across the three levels (top-16, channel-24, rxbuf-20) flat hold passes at
 SS and FF in both modes, and insertion (585.2 ps) and skew (99.4 ps) pass;
-flat setup misses by 18.8 ps on the host receive ready inputs. The figures
+flat setup misses by 18.8 ps on the host receive ready inputs and by 6.6 ps
+on PCS receive data inputs. The figures
 below say which run gave them, and every target without a figure is open.
 
 ## Targets and results
@@ -42,7 +43,7 @@ are estimates. Runs are described in `runs/`.
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-24 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -6.4 ps at SS (2 endpoints, a merged reset register, answered by abd7cf1); hold +10.6 ps (SS) and +5.8 ps (FF), both modes; clocks, routing, DRC and LVS pass | sign-off of rxbuf-20 (6ee68b5), recorded |
 | setup and hold, `llr_top` | slack 0 or more | setup not met: -11.6 ps at SS (4 endpoints, `host_rx0_ready` through two HB hold cells); hold met at SS, TT and FF in both modes, the AXI domain's included; partitions as their derated views | sign-off of top-16 (6ee68b5) |
-| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -18.8 ps (SS, func, 34 endpoints, `host_rx*_ready` into the buffer partition); hold met: +7.5 ps (FF) and +22.2 ps (SS) in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
+| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -18.8 ps (SS, func, 34 endpoints, `host_rx*_ready` into the buffer partition, and `pcs_rx*_data` into the channels at -6.6 ps); hold met: +7.5 ps (FF) and +22.2 ps (SS) in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
 | insertion delay | 595 ps or less (714 ps through the divider) | 585.2 ps (SS) at a buffer partition register (619.6 ps in top-15); 411.0 ps at FF; 581.3 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
