@@ -627,6 +627,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the closing stage's routing
      - 12.33% hold cells
      - 6, 2 h from synthesis to GDS beside two partition runs
+   * - rxbuf-21
+     - ``llr_rxbuf``
+     - from synthesis, one reset stage a slice, closing stage with a 100 um wire limit; second closing pass not finished at this record
+     - -224.0 after the first closing pass (-190.2 at global routing, repaired)
+     - -14,579.9
+     - -1.3 (FF) after the first closing pass
+     - 0
+     - 0 after the first closing pass's routing
+     - 110 nets over the stage's slew limit
+     - 6, 2 h 28 min to the first closing pass beside other runs
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -97,8 +97,15 @@ same ports)::
     clock_tree SS: clean
 
 Hold now passes flat in both modes at SS and FF (top-15's set: -9.7 ps),
-and insertion and skew pass at SS (619.6 and 127.7 ps) and FF (411.0 and
-54.0 ps); ``axi_clk`` insertion is 581.3 ps against 714. Setup misses by
-18.8 ps on the host receive ready inputs, the paths that the HB cells
-lengthened, against -11.6 ps on the views at the top's own sign-off. The
-skew of 99.4 ps is the buffer partition's own spread.
+and insertion and skew pass at SS (top-15's set: 619.6 and 127.7 ps) and
+FF (411.0 and 54.0 ps); ``axi_clk`` insertion is 581.3 ps against 714.
+Setup misses by 18.8 ps on the host receive ready inputs, the paths that
+the HB cells lengthened, against -11.6 ps on the views at the top's own
+sign-off, and by up to 6.6 ps on ``pcs_rx*_data`` into the channels, which
+the top's sign-off on the views meets. The skew of 99.4 ps is the buffer
+partition's own spread.
+
+The scan shift simulation passes on the final databases of top-16,
+channel-24 and rxbuf-20's first pass (24 chains, 216,506 checks), and the
+four-state check passes on the final netlists of the three levels, alone
+and together.
