@@ -69,10 +69,13 @@ export CTS_MAX_WIRE := 150
 # (GRT-0304). Hold was met at global routing (+10.4 ps SS, +9.2 ps FF), so
 # the closing stage repairs what extraction shows.
 export CLOSE_SOURCE := 5_2_route
-# Its closing stage routes every wire again, because routing only the changed
-# nets stopped on a pin without access (DRT-1231) after 20 minutes in run
-# rxbuf-17.
-export CLOSE_REROUTE := all
+# Its closing stage routes only the nets it changes. Routing every wire
+# again lost 35 ps of setup in rxbuf-20 and 244 ps in rxbuf-21 against the
+# stage's estimates; the stop on a pin without access (DRT-1231) that made
+# it route everything in rxbuf-17 ended with pin access found again before
+# routing (commit c4423d4), and rxbuf-20's second pass routed its changed
+# nets without a violation.
+export CLOSE_REROUTE := changed
 # Since every wire is routed again, setup repair may size and buffer. Routed,
 # the partition's worst paths lost 60 ps against global routing (rxbuf-17),
 # through weak buffers on select nets of 30 to 45 fF that only sizing
