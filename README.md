@@ -167,8 +167,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   320 ps slew limit, the worst a hold buffer's 103 um net to a
   configuration register at 502.5 ps, which the closing stage's repair left
   (commit 83a9ba6 buffers data nets over 100 um). Run rxbuf-21, which has
-  both, was not finished at this landing; at global routing its repair
-  stopped at -104.3 ps where rxbuf-20's reached 0.0 ps.
+  both, stopped its repair at global routing at -104.3 ps where rxbuf-20's
+  reached 0.0 ps, and its first closing pass met setup on its estimates and
+  ended at -224.0 ps once every wire was routed again. Commit 3d18b42 has
+  the stage route only the nets it changes; its run on rxbuf-21's routed
+  database was not finished at this landing.
 - Setup on `host_rx*_ready` into the buffer partition: -11.6 ps at the
   top's sign-off and -18.8 ps flat. The derated views now show the input's
   narrow window, and the top's hold ECO fills it with HB4xp67 cells, which
