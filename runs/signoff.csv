@@ -32,16 +32,16 @@ llr_rxbuf,wire_length_um,809065
 llr_top,bench_channel_gbps,200.06
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11
-llr_top,cell_area_um2,3660.98
+llr_top,cell_area_um2,3503.56
 llr_top,core_area_um2,177486
 llr_top,die_area_um2,179343
 llr_top,excepted_endpoints,72
 llr_top,exceptions,6
-llr_top,hold_slack_ns,-0.008738
+llr_top,hold_slack_ns,0.004599
 llr_top,max_delays_ns,0.914
 llr_top,period_ns,0.914
-llr_top,power_mw,18.4427
-llr_top,setup_slack_ns,0.013823
+llr_top,power_mw,17.5477
+llr_top,setup_slack_ns,-0.011564
 llr_top,synth_cells,16079
 llr_top,timed_endpoints,27292
-llr_top,wire_length_um,384835
+llr_top,wire_length_um,399093

@@ -109,3 +109,27 @@ The scan shift simulation passes on the final databases of top-16,
 channel-24 and rxbuf-20's first pass (24 chains, 216,506 checks), and the
 four-state check passes on the final netlists of the three levels, alone
 and together.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_top.toml --record`` on the GDS (commit 6ee68b5,
+6 threads, 1 h 21 min, of which DRC took 4,873 s)::
+
+    FAIL  clocks       11 of 13 items passed
+            fail slew/func/TT: 60.113 ps (at most 60), g_station[0].u_rxq_station.q[255]$_DFF_P_/CLK; 2 of 3854 pins over
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst _14979_/A 0.3468 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.011564 ns (at least 0), host_rx0_ready to u_rxbuf/host_rx0_ready; 4 of 11465 endpoints miss
+    OPEN  levels       0 of 2 items passed
+    SIGNOFF FAIL llr_top (not signed off): 25 passed; failed: clocks; open: slack, electrical, levels
+
+Hold passes at SS, TT and FF in both modes (+6.2 ps at FF in func), the
+AXI domain's included, where top-15 missed by 8.7 ps. DRC, LVS, routing,
+IR (1.01%, 7.1 mV) and crossings pass; the top's own cells take 17.5 mW.
+Two station register clock pins exceed the clocks check's 60 ps at TT by
+0.1 ps, below the closing stage's own limit of 72 ps at SS, and so fail
+the check. The slew pins are the end of a 137 um net from a north port
+register into channel 3. Levels is open, because the partitions' runs were
+made on other copies of their GDS and rxbuf-20 is not signed off.

@@ -52,30 +52,32 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 2.02% in the channel (channel-24), 2.08% in the buffer partition (rxbuf-18), 2.47% in the top (top-16) | `checks/layout_shares.tcl` on channel-24, rxbuf-18 and top-16 |
 | starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-23), the buffer partition 0.67% (rxbuf-18), the top's VDD 0.92% and VSS 0.75% (6.4 and 5.3 mV, top-15) | sign-offs of channel-23, rxbuf-18 and top-15 |
-| power (sustained workload, TT) | none | 61.1 mW a channel (channel-23), 153.4 mW in the buffer partition (rxbuf-18, 116.5 mW of it in the SRAM views); 18.4 mW in the top's own cells (top-15), with the partitions only as far as their views state | sign-offs of channel-23, rxbuf-18 and top-15 |
-| DRC and LVS | clean | clean in the channel (channel-23), the buffer partition (rxbuf-18) and the top (top-15, and top-11 and top-13 before it). Channel-22's second routing round broke routing and LVS (5 wires missing from the GDS). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-23, rxbuf-18, top-13 and top-15 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-24), the buffer partition 0.67% (rxbuf-20), the top 1.01% (7.1 mV, top-16) | sign-offs of channel-24, rxbuf-20 and top-16 |
+| power (sustained workload, TT) | none | 61.1 mW a channel (channel-24), 153.4 mW in the buffer partition (rxbuf-20, 116.5 mW of it in the SRAM views); 17.5 mW in the top's own cells (top-16), with the partitions only as far as their views state | sign-offs of channel-24, rxbuf-20 and top-16 |
+| DRC and LVS | clean | clean in the channel (channel-24), the buffer partition (rxbuf-20) and the top (top-16, DRC on 375 of 1,872 windows). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-24, rxbuf-20 and top-16 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | channel-23 sign-off (3aff6b4); function checks at f89ccfb (top) and f93e255 (buffer) |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-23 (4 chains, 73,478 checks), the buffer partition of rxbuf-18 (4 chains, 271,547 checks) and the top of top-15 with both partitions (24 chains, 216,506 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-23, rxbuf-18 and top-15 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-24 (4 chains, 73,478 checks), the buffer partition of rxbuf-20 (4 chains, 271,547 checks) and the top of top-16 with both partitions (24 chains, 216,506 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-24, rxbuf-20 and top-16 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
-Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`, and every miss stands in `signoff/pending` with its
-figure.
+The buffer partition's and the top's last full `signoff run` with
+`--record` are in `runs/signoff.csv`; the channel's rows there are
+channel-23's, because channel-24 was signed off before `make signoff`
+recorded its runs, and its figures lie within the record check's 2% of
+them. Every miss stands in `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-23 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-18 | SIGNOFF OPEN | 27, slack, clocks, routing, DRC and LVS among them | electrical (36 pins over the slew limit at SS) |
-| `llr_top` | top-15 | SIGNOFF FAIL on crossings (the scan inputs, listed since and passing alone) | 25, clocks, IR, DRC, LVS and routing among them | slack (hold -8.7 ps at FF on `s_axi_awaddr`), electrical (2 pins over the slew limit), levels (no partition run matched to the GDS it holds) |
+| `llr_channel` | channel-24 | SIGNOFF PASS | 29, every check that applies | none |
+| `llr_rxbuf` | rxbuf-20 | SIGNOFF FAIL on slack (setup -6.4 ps) | 26, clocks, routing, DRC and LVS among them | electrical (7 pins over the slew limit at SS) |
+| `llr_top` | top-16 | SIGNOFF FAIL on clocks (2 clock pins 0.1 ps over 60 ps at TT) | 25, hold, IR, DRC, LVS and routing among them | slack (setup -11.6 ps on `host_rx0_ready`), electrical (2 pins over the slew limit), levels |
 
-The top's crossings check passes alone (`signoff run --only crossings`) with
-the scan inputs listed. Its levels check found no partition run that judged
-the GDS the top holds, and the buffer partition is open on slew in any case.
+The top's levels check finds no run of either partition that judged the
+GDS the top holds, because top-16 was built in a folder of its own and
+rxbuf-20 is not signed off.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
