@@ -153,7 +153,8 @@ lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
-on 15 cores at commit 91676c3, beside two flow runs.
+on 15 cores at commit 91676c3, and in 9 min 44 s at commit 7fbc1d4, each
+time beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
