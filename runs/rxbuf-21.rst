@@ -60,3 +60,15 @@ and a full reroute of the dense partition gave them longer wires, as in
 rxbuf-17 (-154.0 ps) and rxbuf-20 (-15.1 ps). The logic of that path
 spreads across the slice, and how far depends on the placement, which the
 three added reset registers changed.
+
+Commit 3d18b42 then ran the closing stage again on the routed database,
+routing only the nets it changed. It reached the same estimates (+20.3 ps,
+588 cells added, 1,308 nets to route), and after pin access was found again
+the router still stopped on a pin of a net the stage had not touched::
+
+    [ERROR DRT-1231] Pin u_slice1.g_slot\[0\].row_data\[3\]$_DFF_P_/D does not have access point
+    close: detailed routing stopped (DRT-1231), every wire is routed again
+
+So ``pin_access`` before routing does not end that stop in this partition,
+and the stage fell back to routing every wire again. That routing was
+running when this record was written.

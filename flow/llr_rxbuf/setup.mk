@@ -71,10 +71,10 @@ export CTS_MAX_WIRE := 150
 export CLOSE_SOURCE := 5_2_route
 # Its closing stage routes only the nets it changes. Routing every wire
 # again lost 35 ps of setup in rxbuf-20 and 244 ps in rxbuf-21 against the
-# stage's estimates; the stop on a pin without access (DRT-1231) that made
-# it route everything in rxbuf-17 ended with pin access found again before
-# routing (commit c4423d4), and rxbuf-20's second pass routed its changed
-# nets without a violation.
+# stage's estimates. rxbuf-20's second pass routed its changed nets without
+# a violation, but on rxbuf-21 the router still stopped on a pin without
+# access (DRT-1231) after pin access was found again, and the stage then
+# routes every wire again.
 export CLOSE_REROUTE := changed
 # Since every wire is routed again, setup repair may size and buffer. Routed,
 # the partition's worst paths lost 60 ps against global routing (rxbuf-17),

@@ -173,8 +173,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   both, stopped its repair at global routing at -104.3 ps where rxbuf-20's
   reached 0.0 ps, and its first closing pass met setup on its estimates and
   ended at -224.0 ps once every wire was routed again. Commit 3d18b42 has
-  the stage route only the nets it changes; its run on rxbuf-21's routed
-  database was not finished at this landing.
+  the stage route only the nets it changes, but on rxbuf-21's database the
+  router stopped on a pin without access (DRT-1231) although pin access was
+  found again first, and the stage fell back to routing every wire; that
+  run was not finished.
 - Setup on `host_rx*_ready` into the buffer partition: -11.6 ps at the
   top's sign-off and -18.8 ps flat. The derated views now show the input's
   narrow window, and the top's hold ECO fills it with HB4xp67 cells, which
