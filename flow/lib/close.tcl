@@ -334,21 +334,58 @@ proc route_changes {before reroute} {
   puts "close: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched]] cells placed again, [dict size $nets] nets to route again"
   # A pin moved to another net keeps no access point, and the router then
   # stopped on it (DRT-1231) in channel-23 and rxbuf-18, so access is found
-  # again for every pin. Should the router still stop, every wire is routed
+  # again for every pin. In rxbuf-21 it still stopped, on a pin of a net that
+  # the stage had not touched, so the nets of the instance named in the stop
+  # lose their wires too and the router runs again, up to
+  # CLOSE_ACCESS_RETRIES times. Should it still stop, every wire is routed
   # again on the guides.
   if {$::env(CLOSE_REROUTE) ne "all"} {
     pin_access
   }
-  if {[catch {detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
-    puts "close: detailed routing stopped ($message), every wire is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set retries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    set insts {}
+    foreach {line pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst ne "NULL"} {
+        lappend insts $inst
       }
     }
-    detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
-      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    set nets {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if {$::env(CLOSE_REROUTE) eq "all" || ![dict size $nets] || $retries >= $::env(CLOSE_ACCESS_RETRIES)} {
+      puts "close: detailed routing stopped ($message) after $retries retries, every wire is routed again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc [report_file 5_4_close_drc.rpt] -drc_report_iter_step 10 \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+      break
+    }
+    incr retries
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "close: detailed routing stopped ($message) on [llength $insts] pins without access, [dict size $nets] nets of their instances routed again"
   }
 
   # Violations the router leaves at its last iteration are routed again on

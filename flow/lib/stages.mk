@@ -95,6 +95,10 @@ export ECO_CLOCK_PERCENTILE := 90
 export CLOSE_SOURCE := 5_3_eco
 # nets whose wires are routed again: changed, or all
 export CLOSE_REROUTE := changed
+# Where the router stops on a pin without an access point (DRT-1231), the
+# nets of that pin's instance are routed again too, up to this many times,
+# before every wire is.
+export CLOSE_ACCESS_RETRIES := 3
 # Clock leaf drivers step up within a family while any of their registers
 # sees more than this slew at the slow corner, in ps.
 export CLOSE_CLOCK_SLEW := 72
