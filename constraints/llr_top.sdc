@@ -7,6 +7,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 set period [dict get {func 914 shift 10000} $mode]
+# The flow repairs hold in shift at the functional period, because a delay
+# cell that a shift pass adds also sits on the functional path. At 10 ns,
+# top-16's ECO put two HB4xp67 cells on host_rx0_ready, 210 ps at SS, and
+# left -184.9 ps of setup in func.
+if {$mode eq "shift" && [info exists ::env(ECO_SHIFT_PERIOD)]} {
+  set period $::env(ECO_SHIFT_PERIOD)
+}
 
 # core clock
 create_clock -name core_clk -period $period [get_ports core_clk]

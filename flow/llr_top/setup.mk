@@ -116,3 +116,17 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
 # the channel's ECO (channel-18), where one cell an endpoint sufficed and they
 # did not pay. Hold cells were 16.77% of the top's cell area in top-15.
 export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Hold in shift is repaired against the functional period (see the SDC).
+# The closing stage's hold passes read the same constraints.
+export ECO_SHIFT_PERIOD := 914
+export CLOSE_SHIFT_PERIOD := $(ECO_SHIFT_PERIOD)
+# Its swaps to 10 ps of setup ended at -11.6 ps at sign-off in top-16, once
+# routed, so the closing stage swaps to a wider margin.
+export CLOSE_SETUP_MARGIN := 25
+# Two station registers' clock pins read 60.1 ps at TT against 60 in top-16,
+# which the stage's 72 ps at SS had left, so leaf drivers step up from 68.
+export CLOSE_CLOCK_SLEW := 68
+# A 137 um net from a north port register into channel 3 ended at 346.8 ps
+# of slew in top-16, where the repair had left it. Every longer net is
+# buffered.
+export CLOSE_MAX_WIRE := 130
