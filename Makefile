@@ -140,7 +140,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
 	  || touch $(BUILD)/signoff/$*.failed
 	tail -1 $(BUILD)/signoff/$*.log
 signoff-llr_top: signoff-llr_channel signoff-llr_rxbuf
-signoff: signoff-llr_top own-checks
+signoff: signoff-llr_top final-checks
 	@failed=$$(ls $(BUILD)/signoff/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi
 
@@ -162,7 +162,13 @@ bumps: pdn-llr_top
 # with the shift simulation on the final databases
 include flow/lib/checks.mk
 own-checks: four-state four-state-netlists scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
-signoff own-checks: SCAN_DATABASE = 6_final
+own-checks: SCAN_DATABASE = 6_final
+# In make signoff they start once every level is built, since their
+# prerequisites name earlier stages of the same levels, and two makes must
+# not run one level's stages at once.
+.PHONY: final-checks
+final-checks: gds-llr_top
+	$(MAKE) own-checks
 
 # Views of one level from its final database and parasitics, a session for
 # each corner and mode. The top's views are timed on the partitions'. As in

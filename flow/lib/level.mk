@@ -42,11 +42,15 @@ COMMON_SETTINGS := LEVEL THREADS FLOW_HOME
 stage_settings = $(COMMON_SETTINGS) $(filter $(1)_%,$(.VARIABLES))
 
 # $(1) stage, $(2) input files, $(3) setting names
+# Each make writes the new stamp under its own name, because make -j signoff
+# runs a level's stages from two targets at once, and with one shared name a
+# half-written stamp read as changed inputs and synthesis ran again.
 define write_stamp
 @mkdir -p $(OUT) $(LOGS)
-@{ sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; $(foreach v,$(3),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) } > $(OUT)/$(1).stamp.new
-@if cmp -s $(OUT)/$(1).stamp.new $(OUT)/$(1).stamp; then rm $(OUT)/$(1).stamp.new; \
- else mv $(OUT)/$(1).stamp.new $(OUT)/$(1).stamp; echo "$(LEVEL) $(1): inputs changed"; fi
+@new=$(OUT)/$(1).stamp.$$$$; \
+ { sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; $(foreach v,$(3),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) } > $$new; \
+ if cmp -s $$new $(OUT)/$(1).stamp; then rm $$new; \
+ else mv $$new $(OUT)/$(1).stamp; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
 
 SYNTH_INPUTS := $(COMMON_INPUTS) flow/lib/synth.tcl designs/$(LEVEL).json $(SYNTH_FILES) $(SYNTH_LIBS)
