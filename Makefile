@@ -24,7 +24,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # databases, and its GDS holds theirs.
 abstracts: abstract-llr_channel abstract-llr_rxbuf
 floorplan-llr_top pdn-llr_top place-llr_top cts-llr_top groute-llr_top route-llr_top eco-llr_top close-llr_top finish-llr_top: abstracts
-gds-llr_top: gds-llr_channel gds-llr_rxbuf
+gds-llr_top: abstracts gds-llr_channel gds-llr_rxbuf
 
 # early sign-off, each run in its own folder
 early-llr_channel early-llr_rxbuf: early-%: place-%
