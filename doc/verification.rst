@@ -200,17 +200,18 @@ of the first group below hold in every core reset of every run.
      - ``+test=axi_reset``
      - priority 5 holds 32 blocks under an XOFF threshold of 100 on an idle
        link. The reset lowers it to the default 24, and the XOFF beat must
-       reach ``pcs_tx<c>`` exactly 7 cycles after ``axi_rst_n`` falls, or 8
-       when the seventh is an invalid phase
+       reach ``pcs_tx<c>`` exactly 8 cycles after ``axi_rst_n`` falls, or 9
+       when the eighth is an invalid phase
    * - Traffic across an AXI reset
      - ``+test=axi_reset``
      - every frame is delivered once and in order, and the statistics agree
 
-The reset falls just before a rising edge of ``axi_clk``. The 7 cycles are
+The reset falls just before a rising edge of ``axi_clk``. The 8 cycles are
 the default taking effect at that edge, the buffer partition's threshold
-register at the next, its XOFF flag at the third, and four registers from
-there to ``pcs_tx`` (buffer output, station, channel input, transmit output).
-A default that reached the core domain a cycle later fails the case.
+register at the next, the slice's own copy of it at the third, its XOFF flag
+at the fourth, and four registers from there to ``pcs_tx`` (buffer output,
+station, channel input, transmit output). A default that reached the core
+domain a cycle later, or earlier, fails the case.
 
 The figures are defined as follows.
 

@@ -38,6 +38,28 @@ module rxbuf_slice
     reset_n <= rst_n;
   end
 
+  // configuration copies
+  // Each slice registers its own copy of the thresholds and the refresh
+  // period, so that its PFC controller's compares and refresh counters sit
+  // beside its queue manager. With one register shared by the four slices,
+  // the placer pulled the compares of slices 2 and 3 toward the partition's
+  // west half, where the shared register stood, and the path from slice 3's
+  // beat register to its XON request ran about 240 um out and back through
+  // eight buffers (-193.4 ps at SS in run rxbuf-22, every one of the worst
+  // endpoints in a PFC controller). The copies add one cycle between a
+  // configuration write and its effect. The keep attribute stops synthesis
+  // from merging the copies.
+  logic [55:0] slice_xoff_threshold;
+  logic [55:0] slice_xon_threshold;
+  logic [15:0] slice_pause_refresh;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    slice_xoff_threshold <= xoff_threshold;
+    slice_xon_threshold <= xon_threshold;
+    slice_pause_refresh <= pause_refresh;
+  end
+
   // input register
   logic [255:0] beat_data;
   logic         beat_valid;
@@ -150,9 +172,9 @@ module rxbuf_slice
     .rst_n               (reset_n),
     .occupancy_increment (occupancy_increment),
     .occupancy_decrement (occupancy_decrement),
-    .xoff_threshold      (xoff_threshold),
-    .xon_threshold       (xon_threshold),
-    .pause_refresh       (pause_refresh),
+    .xoff_threshold      (slice_xoff_threshold),
+    .xon_threshold       (slice_xon_threshold),
+    .pause_refresh       (slice_pause_refresh),
     .xoff_request        (xoff_request),
     .xon_request         (xon_request)
   );

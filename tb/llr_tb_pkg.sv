@@ -54,9 +54,10 @@ package llr_tb_pkg;
 
   // axi_rst_n falling just before a rising edge of axi_clk, to the first XOFF beat at pcs_tx that
   // the default threshold causes. The register takes its default at that edge, the buffer
-  // partition registers it at the next and sets the XOFF flag at the third, and four registers
-  // follow (buffer output, station, channel input, transmit output). An invalid phase adds one.
-  localparam int DEFAULT_XOFF_CYCLES = 7;
+  // partition registers it at the next, each slice copies it at the third and sets the XOFF flag
+  // at the fourth, and four registers follow (buffer output, station, channel input, transmit
+  // output). An invalid phase adds one.
+  localparam int DEFAULT_XOFF_CYCLES = 8;
 
   // edges of axi_clk after axi_rst_n rises at which the AXI domain is still in reset
   localparam int AXI_RELEASE_EDGES = 2;
