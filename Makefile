@@ -158,16 +158,48 @@ handoff: $(foreach level,$(LEVELS),views-$(level)) tap-arrival-final boundary-sl
 bumps: pdn-llr_top
 	BUMPS_FILE=$(abspath signoff/llr_top.bumps.toml) $(LEVEL_MAKE) LEVEL=llr_top script SCRIPT=flow/llr_top/bumps.tcl
 
+# Static IR drop of the top with each partition's current entering at the
+# joins of the top's grid to its pins (checks/top_ir.tcl), which stands in
+# for the sign-off's ir check (signoff/pending, llr_top:ir). It reads the
+# top's sign-off power and each partition's own sign-off power and drop, so
+# it runs after sign-off. Its bad input feeds each rail at one point.
+IR_CHECK = $(BUILD)/checks/top_ir
+IR_PARTITIONS = $(shell python3 flow/llr_top/ir_partitions.py $(BUILD)/signoff)
+IR_RUN = IR_DATABASE=$(abspath $(BUILD))/llr_top/6_final.odb \
+  IR_POWER=$(abspath $(BUILD))/signoff/llr_top/power/instances.tsv IR_PARTITIONS="$(IR_PARTITIONS)" \
+  IR_SUPPLY_V=0.7 IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/llr_top.limits.toml) \
+  openroad -no_init -exit -threads $(THREADS) checks/top_ir.tcl
+.PHONY: top-ir test-top-ir
+top-ir:
+	@mkdir -p $(IR_CHECK)
+	IR_SOURCES=signoff/llr_top.bumps.toml IR_REPORT=$(IR_CHECK)/top_ir.txt IR_STEP=prepare $(IR_RUN) > $(IR_CHECK)/prepare.log 2>&1 \
+	  || { tail -5 $(IR_CHECK)/prepare.log; exit 1; }
+	IR_SOURCES=signoff/llr_top.bumps.toml IR_REPORT=$(IR_CHECK)/top_ir.txt IR_STEP=solve $(IR_RUN) > $(IR_CHECK)/solve.log 2>&1 \
+	  || { grep "^FAIL" $(IR_CHECK)/solve.log; exit 1; }
+	grep "^PASS\|^FAIL" $(IR_CHECK)/solve.log
+test-top-ir:
+	@mkdir -p $(IR_CHECK)
+	awk '/^sources/ { print; getline; print; print "]"; next } /^  \[/ || /^\]/ { next } { print }' \
+	  signoff/llr_top.bumps.toml > $(IR_CHECK)/one_bump.toml
+	IR_SOURCES=$(IR_CHECK)/one_bump.toml IR_REPORT=$(IR_CHECK)/one_bump.txt IR_STEP=prepare $(IR_RUN) \
+	  > $(IR_CHECK)/one_bump_prepare.log 2>&1
+	! IR_SOURCES=$(IR_CHECK)/one_bump.toml IR_REPORT=$(IR_CHECK)/one_bump.txt IR_STEP=solve $(IR_RUN) \
+	  > $(IR_CHECK)/one_bump.log 2>&1
+	grep -q "^FAIL top ir: VDD top cells" $(IR_CHECK)/one_bump.log
+
 # the project's own checks of the targets that sign-off does not measure,
 # with the shift simulation on the final databases
 include flow/lib/checks.mk
 own-checks: four-state four-state-netlists scan-sim-llr_channel scan-sim-llr_rxbuf scan-sim-llr_top tap-arrival
+own-checks: top-ir test-top-ir
 own-checks: SCAN_DATABASE = 6_final
 # In make signoff they start once every level is built, since their
 # prerequisites name earlier stages of the same levels, and two makes must
-# not run one level's stages at once.
+# not run one level's stages at once, and once the top is signed off, since
+# flat timing, the flat clock check and the top's IR check read its
+# sign-off outputs (started beside it, flat timing found none of them).
 .PHONY: final-checks
-final-checks: gds-llr_top
+final-checks: gds-llr_top signoff-llr_top
 	$(MAKE) own-checks
 
 # Views of one level from its final database and parasitics, a session for

@@ -637,12 +637,42 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the first closing pass's routing
      - 110 nets over the stage's slew limit
      - 6, 2 h 28 min to the first closing pass beside other runs
+   * - channel-25
+     - ``llr_channel``
+     - from synthesis in a fresh clone (release-style ``make signoff``); GDS and full sign-off, recorded
+     - +10.0 (sign-off, SIGNOFF PASS)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0 after the closing stage's routing
+     - 3,390 um2 of cells; 8.61% hold cells
+     - 6, about 50 min from synthesis to GDS
+   * - rxbuf-22
+     - ``llr_rxbuf``
+     - from synthesis in the same clone; both closing passes route only their changed nets, with the DRT-1231 retry; GDS and full sign-off, recorded
+     - -193.4 (sign-off; +20.0 on the closing stage's estimates)
+     - -5,952.9
+     - +7.9 (sign-off)
+     - 0
+     - 0 after the second pass's routing
+     - 11,245 um2 of cells; 6.55% hold cells
+     - 6, 3 h 15 min from synthesis to GDS
+   * - top-17
+     - ``llr_top``
+     - from synthesis in the same clone on channel-25 and rxbuf-22; GDS and full sign-off, recorded
+     - +9.0 (sign-off)
+     - 0
+     - -12.8 (FF, sign-off, ``host_rx0_ready``)
+     - 0
+     - 0 after the closing stage's routing
+     - 3,646 um2 of cells; 11.83% hold cells
+     - 6, 1 h 42 min from synthesis to GDS
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``); ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

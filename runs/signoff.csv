@@ -2,46 +2,46 @@ name,figure,value
 llr_channel,bench_channel_gbps,200.06
 llr_channel,bench_nack_replay_cycles,8
 llr_channel,bench_xoff_pfc_cycles,11
-llr_channel,cell_area_um2,3391.35
+llr_channel,cell_area_um2,3390.29
 llr_channel,core_area_um2,21037.4
 llr_channel,die_area_um2,21697.8
 llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
-llr_channel,hold_slack_ns,0.007971
+llr_channel,hold_slack_ns,0.00851
 llr_channel,period_ns,0.914
-llr_channel,power_mw,61.0748
-llr_channel,setup_slack_ns,0.003669
+llr_channel,power_mw,61.0631
+llr_channel,setup_slack_ns,0.010038
 llr_channel,synth_cells,16087
 llr_channel,timed_endpoints,20434
-llr_channel,wire_length_um,275962
+llr_channel,wire_length_um,276170
 llr_rxbuf,bench_channel_gbps,200.06
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
-llr_rxbuf,cell_area_um2,11037.8
+llr_rxbuf,cell_area_um2,11244.9
 llr_rxbuf,core_area_um2,58870.1
 llr_rxbuf,die_area_um2,60160.3
 llr_rxbuf,excepted_endpoints,0
 llr_rxbuf,exceptions,2
-llr_rxbuf,hold_slack_ns,0.005777
+llr_rxbuf,hold_slack_ns,0.007883
 llr_rxbuf,period_ns,0.914
-llr_rxbuf,power_mw,153.405
-llr_rxbuf,setup_slack_ns,-0.006406
-llr_rxbuf,synth_cells,50733
-llr_rxbuf,timed_endpoints,72126
-llr_rxbuf,wire_length_um,809065
+llr_rxbuf,power_mw,154.147
+llr_rxbuf,setup_slack_ns,-0.193431
+llr_rxbuf,synth_cells,51457
+llr_rxbuf,timed_endpoints,72158
+llr_rxbuf,wire_length_um,809412
 llr_top,bench_channel_gbps,200.06
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11
-llr_top,cell_area_um2,3503.56
+llr_top,cell_area_um2,3646.43
 llr_top,core_area_um2,177486
 llr_top,die_area_um2,179343
 llr_top,excepted_endpoints,72
 llr_top,exceptions,6
-llr_top,hold_slack_ns,0.004599
+llr_top,hold_slack_ns,-0.012797
 llr_top,max_delays_ns,0.914
 llr_top,period_ns,0.914
-llr_top,power_mw,17.5477
-llr_top,setup_slack_ns,-0.011564
+llr_top,power_mw,416.58
+llr_top,setup_slack_ns,0.009019
 llr_top,synth_cells,16079
 llr_top,timed_endpoints,27292
-llr_top,wire_length_um,399093
+llr_top,wire_length_um,388039

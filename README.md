@@ -13,20 +13,20 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 ![merged GDS of run top-16: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-16.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-channel partition is: run channel-24, built from synthesis in a fresh clone,
-gives SIGNOFF PASS with hold buffers at 8.61% of its cell area. The buffer
-partition of run rxbuf-20 misses setup by 6.4 ps, on a reset path from one
-register into which synthesis had merged the four slices' reset stages, and
-has 7 pins over the slew limit; its sign-off verdict is SIGNOFF FAIL.
-Commits abd7cf1 and 83a9ba6 answer both, and their run (rxbuf-21) was not
-finished. The top of run top-16 is built on those two partitions' views,
-which now carry the OCV derates that the timing model writer leaves out.
-Across the three levels (top-16, channel-24, rxbuf-20) flat hold passes at
-SS and FF in both modes, and insertion (585.2 ps) and skew (99.4 ps) pass;
-flat setup misses by 18.8 ps on the host receive ready inputs and by 6.6 ps
-on PCS receive data inputs. The figures
-below say which run gave them, and every target without a figure is open.
+The design is **not signed off**, and release 1.0 has not been made. A
+clean-checkout `make signoff` (commits a548b47 to 09e585e, 190 min) built
+all three levels. The channel partition, run channel-25, gives SIGNOFF PASS.
+The buffer partition, run rxbuf-22, misses setup by 193.4 ps in slice 3's
+PFC controller, whose compares the placer had drawn toward the shared
+threshold registers; commit 7de02ad gives each slice its own copy, and its
+run was not finished at this landing. The top, run top-17 on those two
+partitions' views, meets setup and misses hold by 12.8 ps at FF on
+`host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
+IR check, whose model of a partition's current is listed as a tool
+limitation (the project's own check reads 1.01%). Across the three levels
+flat hold misses by 0.2 ps at FF, and insertion (592.0 ps) and skew
+(94.1 ps) pass. The figures below say which run gave them, and every target
+without a figure is open.
 
 ## Targets and results
 
@@ -39,45 +39,51 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 29 checks | sign-off of channel-24 (fresh clone, flow 91676c3) |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-24 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -6.4 ps at SS (2 endpoints, a merged reset register, answered by abd7cf1); hold +10.6 ps (SS) and +5.8 ps (FF), both modes; clocks, routing, DRC and LVS pass | sign-off of rxbuf-20 (6ee68b5), recorded |
-| setup and hold, `llr_top` | slack 0 or more | setup not met: -11.6 ps at SS (4 endpoints, `host_rx0_ready` through two HB hold cells); hold met at SS, TT and FF in both modes, the AXI domain's included; partitions as their derated views | sign-off of top-16 (6ee68b5) |
-| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -18.8 ps (SS, func, 34 endpoints, `host_rx*_ready` into the buffer partition, and `pcs_rx*_data` into the channels at -6.6 ps); hold met: +7.5 ps (FF) and +22.2 ps (SS) in both modes; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 28 checks | sign-off of channel-25 (clean-checkout `make signoff`, 6091d42), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-25 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -193.4 ps at SS (189 endpoints in the PFC controllers of slices 2 and 3, answered by 7de02ad); hold +20.7 ps (SS) and +7.9 ps (FF), both modes; electrical, clocks, routing, DRC and LVS pass | sign-off of rxbuf-22 (6091d42), recorded |
+| setup and hold, `llr_top` | slack 0 or more | setup met: +9.0 ps at SS; hold not met: -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition (2 endpoints), met at SS and TT; partitions as their derated views | sign-off of top-17 (09e585e), recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
-| insertion delay | 595 ps or less (714 ps through the divider) | 585.2 ps (SS) at a buffer partition register (619.6 ps in top-15); 411.0 ps at FF; 581.3 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-16, channel-24 and rxbuf-20 |
-| skew | 100 ps or less | 99.4 ps at SS (127.7 ps in top-15), 54.0 ps at FF. Sinks from the chip pin at SS: channels 525.2 to 583.5 ps, buffer partition 485.8 to 585.2 ps, the top's own 530.0 to 564.6 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.61% in the channel (channel-24, 4,002 cells), 6.42% in the buffer partition (rxbuf-18, 9,712 cells); not met in the top: 12.33% (top-16, 4,440 cells, mostly HB4xp67; 16.77% in top-15) | `checks/layout_shares.tcl` on channel-24, rxbuf-18 and top-16 |
-| SLVT | 28% of cells or less | 2.02% in the channel (channel-24), 2.08% in the buffer partition (rxbuf-18), 2.47% in the top (top-16) | `checks/layout_shares.tcl` on channel-24, rxbuf-18 and top-16 |
-| starting utilization | 53% channel, 50% buffer | 53%, 50% (floorplan settings, held by the floorplan check) | `flow/` |
+| insertion delay | 595 ps or less (714 ps through the divider) | 592.0 ps (SS) at a channel register (585.2 ps in top-16); 414.5 ps at FF; 573.0 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
+| skew | 100 ps or less | 94.1 ps at SS (99.4 ps in top-16), 53.7 ps at FF. Sinks from the chip pin at SS: channels 533.9 to 592.0 ps, buffer partition 498.0 to 579.7 ps, the top's own 529.6 to 571.0 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.61% in the channel (channel-25, 4,002 cells), 6.55% in the buffer partition (rxbuf-22, 10,110 cells); not met in the top: 11.83% (top-17, 4,388 cells; 12.33% in top-16) | `checks/layout_shares.tcl` on channel-25, rxbuf-22 and top-17 |
+| SLVT | 28% of cells or less | 2.02% in the channel (channel-25), 3.73% in the buffer partition (rxbuf-22), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-25, rxbuf-22 and top-17 |
+| starting utilization | 53% channel, 50% buffer | 53.22% in the channel; not met in the buffer partition: 51.73% on its fixed outline (the floorplan check allows 1%) | floorplan check on channel-25 and rxbuf-22 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | within each level's share: the channel 0.55% (channel-24), the buffer partition 0.67% (rxbuf-20), the top 1.01% (7.1 mV, top-16) | sign-offs of channel-24, rxbuf-20 and top-16 |
-| power (sustained workload, TT) | none | 61.1 mW a channel (channel-24), 153.4 mW in the buffer partition (rxbuf-20, 116.5 mW of it in the SRAM views); 17.5 mW in the top's own cells (top-16), with the partitions only as far as their views state | sign-offs of channel-24, rxbuf-20 and top-16 |
-| DRC and LVS | clean | clean in the channel (channel-24), the buffer partition (rxbuf-20) and the top (top-16, DRC on 375 of 1,872 windows). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-24, rxbuf-20 and top-16 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.55% (channel-25), the buffer partition 0.68% (rxbuf-22); the top 1.01% at the buffer partition, own drop included, by the project's own check, which stands in for the sign-off's ir check (8.88% there, a tool limitation, see Sign-off status) | sign-offs of channel-25 and rxbuf-22; `checks/top_ir.tcl` on top-17 |
+| power (sustained workload, TT) | none | 61.1 mW a channel (channel-25), 154.1 mW in the buffer partition (rxbuf-22, 116.5 mW of it in the SRAM views); 416.6 mW for the block, 18.2 mW of it in the top's own cells (top-17) | sign-offs of channel-25, rxbuf-22 and top-17 |
+| DRC and LVS | clean | clean in the channel (channel-25), the buffer partition (rxbuf-22) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-25, rxbuf-22 and top-17 |
 | coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | channel-23 sign-off (3aff6b4); function checks at f89ccfb (top) and f93e255 (buffer) |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-24 (4 chains, 73,478 checks), the buffer partition of rxbuf-20 (4 chains, 271,547 checks) and the top of top-16 with both partitions (24 chains, 216,506 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-24, rxbuf-20 and top-16 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-25 (4 chains, 73,478 checks), the buffer partition of rxbuf-22 (4 chains, 271,592 checks) and the top of top-17 with both partitions (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-25, rxbuf-22 and top-17 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
-The buffer partition's and the top's last full `signoff run` with
-`--record` are in `runs/signoff.csv`; the channel's rows there are
-channel-23's, because channel-24 was signed off before `make signoff`
-recorded its runs, and its figures lie within the record check's 2% of
-them. Every miss stands in `signoff/pending` with its figure.
+Each level's last full `signoff run` with `--record` is in
+`runs/signoff.csv`: those of the clean-checkout `make signoff` at 09e585e.
+Every miss stands in `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-24 | SIGNOFF PASS | 29, every check that applies | none |
-| `llr_rxbuf` | rxbuf-20 | SIGNOFF FAIL on slack (setup -6.4 ps) | 26, clocks, routing, DRC and LVS among them | electrical (7 pins over the slew limit at SS) |
-| `llr_top` | top-16 | SIGNOFF FAIL on clocks (2 clock pins 0.1 ps over 60 ps at TT) | 25, hold, IR, DRC, LVS and routing among them | slack (setup -11.6 ps on `host_rx0_ready`), electrical (2 pins over the slew limit), levels |
+| `llr_channel` | channel-25 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-22 | SIGNOFF FAIL on a stale pending row (electrical now passes; the row is removed) | 26, electrical, clocks, routing, DRC and LVS among them | slack (setup -193.4 ps) |
+| `llr_top` | top-17 | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off) |
 
-The top's levels check finds no run of either partition that judged the
-GDS the top holds, because top-16 was built in a folder of its own and
-rxbuf-20 is not signed off.
+The top's ir item stays open under a `tool:` row in `signoff/pending`. The
+sign-off's solver gives each partition one node, joined to each of its
+supply pin shapes at the shape's centre, so a channel's whole current
+enters its M5 pin stripes midway between two of the top's M6 straps,
+through about 21 ohm of stripe either side: about 45 of the 62.2 mV it
+reads at channel 0 (8.88% on VSS, 4.19% on VDD). `make top-ir`
+(`checks/top_ir.tcl`) stands in for it: it gives each partition's current
+to the vias from the top's M6 straps to the partition's pins and adds the
+partition's own drop from its sign-off, and reads 1.01% at most on top-17
+(0.92% at the top's own cells). Its bad input, one feed point a rail, fails
+it. The record `runs/top-17.rst` shows the reading.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -109,7 +115,7 @@ Coverage runs in CI from the freeze on.
 | `tb/` | self-checking testbench `llr_tb` with far-end, host and PCS models |
 | `model/` | Murphi models of the retry protocol and the replay pipeline, Python reference model |
 | `tests/` | tests of the reference model, the four-state reset check, the scan shift simulation, bad inputs for the project's own checks |
-| `checks/` | the project's own checks: flat timing, insertion and skew, hold-buffer and SLVT shares, tap arrival |
+| `checks/` | the project's own checks: flat timing, insertion and skew, hold-buffer and SLVT shares, tap arrival, the top's IR drop with the partitions' current at their pins |
 | `constraints/` | SDC of each level, functional and shift modes |
 | `flow/` | the Tcl flow: `lib/` for shared stages (scan, clock tree, routing, ECO, finish), a folder a level with its setup, floorplan and power grid, and the top's H-tree |
 | `designs/` | design descriptions for the sign-off command |
@@ -141,8 +147,9 @@ partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
 project's own checks: flat timing across the levels, insertion delay and skew
 over the flat design, hold-buffer and SLVT shares, the tap arrival report at
-SS and FF, the scan shift simulation through every chain and the four-state
-reset check. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and
+SS and FF, the scan shift simulation through every chain, the four-state
+reset check and the top's IR drop (`make top-ir`), all of them once the
+top's sign-off has run, since flat timing and the IR check read its outputs. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and
 SDC of every level; the partitions' Liberty views carry the OCV derates
 that `write_timing_model` leaves out. `make gds-picture-LEVEL` draws a
 level's merged GDS. `make model` runs the Murphi models, outside CI.
@@ -153,8 +160,8 @@ lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
-on 15 cores at commit 91676c3, and in 9 min 44 s at commit 7fbc1d4, each
-time beside flow runs.
+on 15 cores at commit 91676c3, in 9 min 44 s at commit 7fbc1d4 and in
+7 min 39 s at commit a548b47, each time beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
@@ -164,42 +171,35 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Buffer partition (rxbuf-20): setup -6.4 ps at SS from `u_slice0.reset_n`
-  into slice 3, because synthesis had merged the four slices' reset stages
-  into one register (commit abd7cf1 keeps one a slice), and 7 pins over the
-  320 ps slew limit, the worst a hold buffer's 103 um net to a
-  configuration register at 502.5 ps, which the closing stage's repair left
-  (commit 83a9ba6 buffers data nets over 100 um). Run rxbuf-21, which has
-  both, stopped its repair at global routing at -104.3 ps where rxbuf-20's
-  reached 0.0 ps, and its first closing pass met setup on its estimates and
-  ended at -224.0 ps once every wire was routed again. Commit 3d18b42 has
-  the stage route only the nets it changes, but on rxbuf-21's database the
-  router stopped on a pin without access (DRT-1231) although pin access was
-  found again first, and the stage fell back to routing every wire; that
-  run was not finished.
-- Setup on `host_rx*_ready` into the buffer partition: -11.6 ps at the
-  top's sign-off and -18.8 ps flat. The derated views now show the input's
-  narrow window, and the top's hold ECO fills it with HB4xp67 cells, which
-  take about 105 ps each at SS against about 34 ps at FF. The top's budget
-  of 455 ps outside and the partition's 503 ps leave the hop between them
-  about 48 ps.
-- Hold cells: 12.33% of the top's cell area (top-16, with HB cells), 8.61%
-  in the channel (channel-24) and 6.42% in the buffer partition (rxbuf-18).
-  Most of the top's are on input ports, where an input delay against a
-  reference pin gets no clock reconvergence credit, so 5% OCV on both clock
-  paths falls on every input.
-- Clock budget. Insertion (585.2 ps) and skew (99.4 ps) pass on the set of
-  top-16 with 10 ps and 0.6 ps to spare. The skew is the buffer
-  partition's own spread (485.8 to 585.2 ps from the chip pin), and the
-  H-tree takes 269.5 to 279.4 ps from the chip pin to a tap against 260 ps.
-- The top: 2 pins over the slew limit (346.8 ps on a 137 um net from a
-  north port register into channel 3), and its levels check, since top-16
-  was built in a folder of its own on the first closing pass of rxbuf-20.
-- Release 1.0 and a clean-checkout `make signoff` of all three levels have
-  not been made. Channel-24 and rxbuf-20 were built from synthesis in a
-  fresh clone; the top was not built there. The integration notes' budget
-  table still gives top-13's figures, and `make handoff` last ran on the
-  set of top-15.
+- Buffer partition (rxbuf-22): setup -193.4 ps at SS, every one of the
+  worst endpoints in the PFC controllers of slices 2 and 3. The four slices
+  shared one register of each threshold, placed in the partition's west
+  half, and slice 3's compares were drawn toward it, so the path from its
+  beat register ran about 240 um out and back. Commit 7de02ad gives each
+  slice its own copy. The closing stage also timed both passes as met on
+  placement estimates (+20.3 and +20.0 ps) that ended at -245.4 and
+  -193.4 ps once routed; the next flow change gives every net whose pins a
+  repair left alone its extraction back between repair rounds.
+- The buffer partition's netlist starts at 51.73% on its fixed outline
+  (specification 50%, check tolerance 1%).
+- The top (top-17): hold -10.8 ps at FF on `host_rx0_ready`, where the
+  buffer partition's fast view asks 142.6 ps of hold and the path has no
+  setup to spare; 13 pins over the slew limit at the end of 130 um nets
+  from `BUFx3` drivers by the north ports, which the closing stage's wire
+  limit split at exactly 130 um; and its levels check, until the buffer
+  partition passes.
+- The sign-off's ir check on the top (tool limitation above); the project's
+  own check stands in.
+- Hold cells: 11.83% of the top's cell area (top-17), 8.61% in the channel
+  and 6.55% in the buffer partition. Most of the top's are on input ports,
+  where an input delay against a reference pin gets no clock reconvergence
+  credit, so 5% OCV on both clock paths falls on every input.
+- Clock budget. Insertion (592.0 ps) and skew (94.1 ps) pass on the set of
+  top-17 with 3.0 and 5.9 ps to spare.
+- Release 1.0 has not been made: the clean-checkout `make signoff` at
+  09e585e signed off the channel alone. The integration notes' budget table
+  still gives top-13's figures, and `make handoff` last ran on the set of
+  top-15.
 - The flow's views of the top's own Liberty leave out the OCV derates (its
   AXI ports are timed on the AXI clocks), so a chip that times the top on
   its views must add them.
