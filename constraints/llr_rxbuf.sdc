@@ -57,7 +57,14 @@ set_output_delay {*}$outside -min 0 [get_ports {pfc* credit*}]
 set_output_delay {*}$outside -max $output_budget [get_ports {host_rx*_data* host_rx*_valid host_rx*_last host_rx*_prio*}]
 set_output_delay {*}$outside -min 0 [get_ports {host_rx*_data* host_rx*_valid host_rx*_last host_rx*_prio*}]
 set_input_delay {*}$outside -max $input_budget [get_ports host_rx*_ready]
-set_input_delay {*}$outside -min 0 [get_ports host_rx*_ready]
+# host_rx_ready comes from the top's port without a register between, timed
+# there against a top register whose clock at FF comes about 10 ps before
+# the partitions' mean, and with no reconvergence credit. Its paths inside
+# spread by about 140 ps at FF (the view of rxbuf-22 asks 142.6 ps of hold
+# and -1.8 ps of setup at host_rx0_ready), so the short ones take hold delay
+# here, where the long one keeps its setup: the top missed hold by 10.8 ps
+# at FF on that pin in top-17, and had 24.2 ps of setup at SS there.
+set_input_delay {*}$outside -min -30 [get_ports host_rx*_ready]
 
 # registers and reset
 set_input_delay {*}$outside -max $input_budget [get_ports {cfg_* rst_n}]
