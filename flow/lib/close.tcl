@@ -20,6 +20,87 @@ proc report_misses {label} {
 }
 report_misses before
 
+# Pins of each net, so that a net which a repair left on the same pins can be
+# given its extraction back (CLOSE_KEEP_EXTRACTION). A net that a change
+# touches is estimated from its placement, and those estimates give a long
+# routed wire about half its extracted resistance: in rxbuf-22 the stage
+# timed its worst path at +65.9 ps on them, -193.4 ps once extracted, after
+# threshold voltage swaps of that path's drivers had put its nets on
+# estimates.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set ::extracted_pins {}
+if {$::env(CLOSE_KEEP_EXTRACTION) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::extracted_pins [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# A copy of an extraction without the named nets
+proc drop_extraction {source target names} {
+  set drop {}
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set ids {}
+  set skip 0
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {$line eq "*END"} {
+        set skip 0
+      }
+      continue
+    }
+    if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $drop [string map {\\ {}} $name]]} {
+      dict set ids $id 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id] && [dict exists $ids $id]} {
+      set skip 1
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return [dict size $ids]
+}
+# Every net whose pins are those it had when extracted takes its extraction
+# again, and only new nets and nets with other pins stay on estimates.
+proc restore_extraction {label} {
+  set changed {}
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::extracted_pins $name] && [dict get $::extracted_pins $name] eq [net_pins $net]} {
+      incr kept
+    } else {
+      lappend changed $name
+    }
+  }
+  set spef [file join $::env(OUT) 5_4_kept.spef]
+  set dropped [drop_extraction $::env(OUT)/$::env(CLOSE_SOURCE).spef $spef $changed]
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  puts "close: $kept nets on their own pins take their extraction again, [llength $changed] nets on estimates ($dropped of them extracted before)"
+  report_misses $label
+}
+
+
 # cell locations and masters before a round of changes
 proc placement {} {
   set before {}
@@ -112,6 +193,18 @@ if {$::env(CLOSE_SETUP_MOVES) ne ""} {
 repair_timing -setup {*}$setup_moves -setup_margin $::env(CLOSE_SETUP_MARGIN) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after swaps"
+# With the extraction given back, the repair runs again while it gains.
+if {$::env(CLOSE_KEEP_EXTRACTION) ne ""} {
+  restore_extraction "on kept extraction"
+  for {set round 0} {$round < $::env(CLOSE_KEEP_EXTRACTION)} {incr round} {
+    set worst [sta::worst_slack_cmd max]
+    if {$worst >= 0} break
+    repair_timing -setup {*}$setup_moves -setup_margin $::env(CLOSE_SETUP_MARGIN) \
+      -max_utilization $::env(ECO_MAX_UTILIZATION)
+    restore_extraction "setup round [expr {$round + 1}] on kept extraction"
+    if {[sta::worst_slack_cmd max] <= $worst} break
+  }
+}
 
 # hold buffer recovery
 # Hold buffers from the tree stage and the ECO were sized on estimated and
@@ -199,34 +292,6 @@ puts "close: $recovered hold buffers taken out"
 
 # The nets that took a removed buffer's loads lose their extraction, which
 # no longer reaches the moved pins, and are estimated from their placement.
-proc drop_extraction {source target names} {
-  set drop {}
-  foreach name $names {
-    dict set drop [string map {\\ {}} $name] 1
-  }
-  set ids {}
-  set skip 0
-  set in [open $source]
-  set out [open $target w]
-  while {[gets $in line] >= 0} {
-    if {$skip} {
-      if {$line eq "*END"} {
-        set skip 0
-      }
-      continue
-    }
-    if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $drop [string map {\\ {}} $name]]} {
-      dict set ids $id 1
-    } elseif {[regexp {^\*D_NET (\S+) } $line -> id] && [dict exists $ids $id]} {
-      set skip 1
-      continue
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  return [dict size $ids]
-}
 if {$recovered} {
   set spef [file join $::env(OUT) 5_4_recovered.spef]
   set dropped [drop_extraction $::env(OUT)/$::env(CLOSE_SOURCE).spef $spef [dict keys $reroute]]
@@ -268,6 +333,29 @@ report_misses "after electrical repair"
 repair_timing -setup {*}$setup_moves -setup_margin $::env(CLOSE_SETUP_MARGIN) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_misses "after second swaps"
+# The last swaps and the electrical repair were timed on estimates for the
+# nets they touched. Hold is repaired once more on the extraction given back
+# (in a trial on rxbuf-22's routed database it read -18.4 ps there, against
+# +7.8 ps on the estimates), and the nets it makes are estimated.
+if {$::env(CLOSE_KEEP_EXTRACTION) ne ""} {
+  restore_extraction "after second swaps, on kept extraction"
+  if {[sta::worst_slack_cmd min] < 0} {
+    foreach mode {func shift} {
+      set ::env(SIGNOFF_MODE) $mode
+      read_constraints
+      set untimed [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)]
+      if {[llength $untimed]} {
+        set_false_path -hold -from $untimed
+        set_false_path -hold -to $untimed
+      }
+      repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+        -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+    }
+    unset ::env(SIGNOFF_MODE)
+    read_constraints
+    report_misses "after hold on kept extraction"
+  }
+}
 
 # The new and resized cells are legalized alone, and only nets on cells that
 # were added, moved or widened, and nets that took the loads of a removed

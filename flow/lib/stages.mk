@@ -121,6 +121,10 @@ export CLOSE_HOLD_RECOVERY_MARGIN := 8
 export CLOSE_SLEW_LIMIT := 270
 # longest data net of the closing stage's electrical repair, in um (none)
 export CLOSE_MAX_WIRE :=
+# Rounds of setup repair after the first, each timed with the extraction
+# given back to every net whose pins the repair left as they were. Empty
+# leaves changed nets on their placement estimates, with no further round.
+export CLOSE_KEEP_EXTRACTION :=
 
 # finish
 export FINISH_SOURCE := 5_4_close

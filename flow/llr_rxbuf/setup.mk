@@ -82,6 +82,12 @@ export CLOSE_REROUTE := changed
 # mends, so it repairs to a wider margin.
 export CLOSE_SETUP_MOVES :=
 export CLOSE_SETUP_MARGIN := 20
+# Nets whose pins the repair leaves as they were are timed on their
+# extraction again, and setup repair runs up to four more rounds on it. In
+# rxbuf-22 both passes ended 200 ps or more under the figure the stage had
+# timed on placement estimates (+20.3 and +20.0 ps against -245.4 and
+# -193.4 ps once routed).
+export CLOSE_KEEP_EXTRACTION := 4
 # No hold buffer is taken out. Taking 1,142 out in rxbuf-17 left buffers of
 # a configuration input's chain driving 22 to 25 fF of wire that the stage
 # had timed without it, 160 ps under setup once routed.

@@ -127,6 +127,10 @@ export CLOSE_SETUP_MARGIN := 25
 # which the stage's 72 ps at SS had left, so leaf drivers step up from 68.
 export CLOSE_CLOCK_SLEW := 68
 # A 137 um net from a north port register into channel 3 ended at 346.8 ps
-# of slew in top-16, where the repair had left it. Every longer net is
-# buffered.
-export CLOSE_MAX_WIRE := 130
+# of slew in top-16, where the repair had left it, so every longer net is
+# buffered. With a limit of 130 um, 13 nets from BUFx3 drivers by the north
+# ports were cut exactly 130 um down the east side, and their wire buffers'
+# inputs read up to 374.4 ps at SS once routed (top-17), which the stage's
+# placement estimates had put under its 270 ps. A segment's wire delay goes
+# with the square of its length, so at 90 um it is about half that at 130.
+export CLOSE_MAX_WIRE := 90
