@@ -38,6 +38,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set ::extracted_pins {}
+set ::kept_reports 0
 if {$::env(CLOSE_KEEP_EXTRACTION) ne ""} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
@@ -98,6 +99,12 @@ proc restore_extraction {label} {
   file delete $spef
   puts "close: $kept nets on their own pins take their extraction again, [llength $changed] nets on estimates ($dropped of them extracted before)"
   report_misses $label
+  # the worst path as timed here, to set beside the routed one
+  incr ::kept_reports
+  sta::redirect_file_begin [report_file 5_4_kept_$::kept_reports.rpt]
+  puts $label
+  report_checks -path_delay max -fields {cap slew fanout} -digits 1
+  sta::redirect_file_end
 }
 
 
@@ -157,6 +164,23 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} break
 }
 puts "close: $upsized clock leaf drivers stepped up, [llength [slow_leaves $limit]] leaves still over $limit ps"
+
+# The estimates' wire resistance, scaled by CLOSE_ESTIMATE_RESISTANCE. On
+# rxbuf-22's routed database the placement estimates of every net put the
+# worst path at -22.0 ps against -193.4 ps extracted, and at -168.6 ps with
+# twice the platform's resistance a micron. In a trial of the stage there,
+# wire buffers that its electrical repair put on 100 um nets were timed at
+# +3.0 ps on those estimates, and routed at -241.3 ps.
+if {$::env(CLOSE_ESTIMATE_RESISTANCE) ne ""} {
+  set stream [open $::env(SET_RC_TCL)]
+  set rc [read $stream]
+  close $stream
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $rc -> ohms farads]} {
+    error "close: no signal wire RC in $::env(SET_RC_TCL)"
+  }
+  set_wire_rc -signal -resistance [expr {$ohms * $::env(CLOSE_ESTIMATE_RESISTANCE)}] -capacitance $farads
+  puts "close: signal wires estimated at [expr {$ohms * $::env(CLOSE_ESTIMATE_RESISTANCE)}] resistance, $farads capacitance a micron"
+}
 
 # Nets that a change below makes or touches are estimated from their
 # placement. Without an estimate they carry no wire at all: a repair buffer

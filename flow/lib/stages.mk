@@ -125,6 +125,9 @@ export CLOSE_MAX_WIRE :=
 # given back to every net whose pins the repair left as they were. Empty
 # leaves changed nets on their placement estimates, with no further round.
 export CLOSE_KEEP_EXTRACTION :=
+# factor on the platform's signal wire resistance in the closing stage's
+# estimates (empty: the platform's)
+export CLOSE_ESTIMATE_RESISTANCE :=
 
 # finish
 export FINISH_SOURCE := 5_4_close

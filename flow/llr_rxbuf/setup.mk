@@ -88,6 +88,9 @@ export CLOSE_SETUP_MARGIN := 20
 # timed on placement estimates (+20.3 and +20.0 ps against -245.4 and
 # -193.4 ps once routed).
 export CLOSE_KEEP_EXTRACTION := 4
+# New nets, such as those of the wire buffers on nets over 100 um, are
+# estimated with twice the platform's wire resistance (see close.tcl).
+export CLOSE_ESTIMATE_RESISTANCE := 2
 # No hold buffer is taken out. Taking 1,142 out in rxbuf-17 left buffers of
 # a configuration input's chain driving 22 to 25 fF of wire that the stage
 # had timed without it, 160 ps under setup once routed.
