@@ -667,6 +667,26 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after the closing stage's routing
      - 3,646 um2 of cells; 11.83% hold cells
      - 6, 1 h 42 min from synthesis to GDS
+   * - channel-26
+     - ``llr_channel``
+     - channel-25's folder in a fresh clone at 9b56221: closing stage, finish and GDS again; full sign-off, recorded
+     - +10.0 (sign-off, SIGNOFF PASS)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0 after the closing stage's routing
+     - equal to channel-25
+     - 6, about 25 min from the closing stage
+   * - rxbuf-23
+     - ``llr_rxbuf``
+     - from synthesis: a threshold copy a slice (7de02ad), host_rx_ready hold budget (038cd05), closing stage with extraction given back (9b56221); first closing pass routed, second pass not finished at this record
+     - -82.2 after the first closing pass (-40.5 at global routing, repaired)
+     - -4,595.6
+     - +5.5 (FF) after the first closing pass
+     - 0
+     - 0 after detailed routing
+     - 74 nets over the stage's slew limit after the first pass
+     - 6, 1 h 10 min to detailed routing, 2 h 10 min for the first closing pass (three DRT-1231 retries)
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

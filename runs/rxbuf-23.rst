@@ -1,0 +1,95 @@
+Buffer partition run 23: a threshold copy a slice, host_rx_ready hold budget, kept extraction
+==========================================================================================
+
+Run 23 built ``llr_rxbuf`` in a fresh clone, on 6 threads: synthesis at
+commit 7de02ad (each slice registers its own copy of the PFC thresholds and
+refresh period), floorplan to routing at 038cd05 (host_rx_ready's hold
+budget 30 ps before the mean arrival), and the closing stage at 9b56221,
+with the extraction given back to unchanged nets between setup rounds
+(CLOSE_KEEP_EXTRACTION 4), but without the doubled estimate resistance of
+49f6b95. Synthesis kept the four copies (56 bits of each threshold a slice)
+and gave 51,912 cells (rxbuf-22: 51,457).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - rxbuf-22
+   * - placement
+     - -9.1
+     - -6.7
+     - -23.9 / -6.7
+   * - tree stage
+     - -24.6
+     - +13.5
+     - +0.1 / +14.1
+   * - global routing, before repair
+     - -251.5
+     - +4.7
+     - 
+   * - global routing, repaired
+     - -40.5 (slice 3's queue manager into its refresh timers)
+     - +8.3
+     - -190.2 / +1.6
+   * - detailed routing
+     - 0 violations
+     - 
+     - 0 violations
+   * - first closing pass, before (routed, extracted)
+     - -55.1
+     - -6.0
+     - -97.7 / -0.0
+   * - first closing pass, routed
+     - -82.2 (slice 1's host output stage)
+     - +5.5
+     - -245.4 / +3.1
+
+The worst path at global routing is still from slice 3's queue manager into
+its PFC controller, but at -40.5 ps against -190.2 ps, and the long path out
+to the west half and back is gone.
+
+The first closing pass::
+
+    close: before setup -55.1 ps, tns -3257.5 ps, hold -6.0 ps
+    close: after swaps setup -2.9 ps, tns -3.6 ps, hold -6.0 ps
+    close: 73937 nets on their own pins take their extraction again, 1201 nets on estimates
+    close: on kept extraction setup 6.0 ps, tns 0.0 ps, hold -34.5 ps
+    close: after hold setup 6.0 ps, tns 0.0 ps, hold 6.0 ps
+    close: after electrical repair setup 1.6 ps, tns 0.0 ps, hold 6.0 ps
+    close: after second swaps setup 20.0 ps, tns 0.0 ps, hold 6.0 ps
+    close: after second swaps, on kept extraction setup 8.0 ps, tns 0.0 ps, hold -15.9 ps
+    close: after hold on kept extraction setup 8.0 ps, tns 0.0 ps, hold 6.0 ps
+    close: 618 cells added, 674 cells placed again, 1370 nets to route again
+    close: after setup -82.2 ps, tns -4595.6 ps, hold 5.5 ps
+    close: 74 slew and 0 capacitance misses once routed
+
+With the extraction given back the stage read +6.0 ps where its estimates
+read -2.9 ps, so it needed no further setup round; its hold reading of
+-34.5 ps and -15.9 ps (against +6.0 ps on estimates) was repaired there.
+Routed, the pass ended at -82.2 ps, on a path from slice 1's slot flags into
+its host output stage through a wire buffer that the pass's electrical
+repair put in (``wire25148``, 130.6 ps) and ``R`` cells whose nets routed
+to 8 to 10 fF (slews of 133 and 154 ps). The router stopped three times on
+a pin without an access point (DRT-1231: ``u_slice0.beat_data[186]/D``,
+``[188]/D``, ``u_slice2.occupancy_decrement[35]/SI``), and each retry cost a
+routing run of 10 to 15 minutes: the pass took 2 h 10 min.
+
+Trials of the closing stage on rxbuf-22's routed database
+---------------------------------------------------------
+
+Two trials (4 threads, in folders of their own) of the first closing pass,
+from rxbuf-22's routed database, which still has the long path::
+
+    extraction given back (9b56221):   read +3.0 ps before routing, -241.3 ps routed, 86 slew misses
+    and twice the estimate resistance: read +2.3 ps before routing, -213.7 ps routed, 65 slew misses
+
+rxbuf-22's own first pass read +20.3 ps on estimates and routed at
+-245.4 ps. In both trials the routed worst path is the long path through
+the wire buffers that the pass had added on 100 um nets; with doubled
+resistance the repair saw them cost 27 ps before routing and made their
+drivers stronger, which gained 27.6 ps routed, but the reading before
+routing still missed the routed figure by over 200 ps on that path. Commit
+49f6b95 takes the doubled resistance into the flow and writes the worst
+path at each reading on kept extraction, to find what the routing changes.

@@ -18,8 +18,10 @@ clean-checkout `make signoff` (commits a548b47 to 09e585e, 190 min) built
 all three levels. The channel partition, run channel-25, gives SIGNOFF PASS.
 The buffer partition, run rxbuf-22, misses setup by 193.4 ps in slice 3's
 PFC controller, whose compares the placer had drawn toward the shared
-threshold registers; commit 7de02ad gives each slice its own copy, and its
-run was not finished at this landing. The top, run top-17 on those two
+threshold registers. Commit 7de02ad gives each slice its own copy: in run
+rxbuf-23 the long path is gone (-40.5 ps at global routing against
+-190.2 ps), its first closing pass ended at -82.2 ps on slice 1's host
+output stage, and its second pass had not finished at this landing. The top, run top-17 on those two
 partitions' views, meets setup and misses hold by 12.8 ps at FF on
 `host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
 IR check, whose model of a partition's current is listed as a tool
@@ -178,8 +180,15 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   beat register ran about 240 um out and back. Commit 7de02ad gives each
   slice its own copy. The closing stage also timed both passes as met on
   placement estimates (+20.3 and +20.0 ps) that ended at -245.4 and
-  -193.4 ps once routed; the next flow change gives every net whose pins a
-  repair left alone its extraction back between repair rounds.
+  -193.4 ps once routed. Since 9b56221 the stage gives every net whose
+  pins a repair left alone its extraction back between repair rounds, and
+  since 49f6b95 it estimates new nets with twice the platform's wire
+  resistance. In rxbuf-23's first pass the stage read +8.0 ps that way and
+  routed at -82.2 ps, through a wire buffer of its own electrical repair
+  and `R` cells on nets that routed to 8 to 10 fF; in trials on rxbuf-22's
+  database the routed figure stayed over 200 ps below the reading. The
+  router also stopped three times on a pin without an access point
+  (DRT-1231), each retry costing 10 to 15 minutes.
 - The buffer partition's netlist starts at 51.73% on its fixed outline
   (specification 50%, check tolerance 1%).
 - The top (top-17): hold -10.8 ps at FF on `host_rx0_ready`, where the
