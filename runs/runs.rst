@@ -679,14 +679,14 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, about 25 min from the closing stage
    * - rxbuf-23
      - ``llr_rxbuf``
-     - from synthesis: a threshold copy a slice (7de02ad), host_rx_ready hold budget (038cd05), closing stage with extraction given back (9b56221); first closing pass routed, second pass not finished at this record
-     - -82.2 after the first closing pass (-40.5 at global routing, repaired)
-     - -4,595.6
-     - +5.5 (FF) after the first closing pass
+     - from synthesis: a threshold copy a slice (7de02ad), host_rx_ready hold budget (038cd05), closing stage with extraction given back (9b56221); both closing passes routed
+     - -30.9 after the second closing pass (-82.2 after the first, -40.5 at global routing, repaired)
+     - -144.4
+     - +5.5 (FF) after the second pass
      - 0
      - 0 after detailed routing
-     - 74 nets over the stage's slew limit after the first pass
-     - 6, 1 h 10 min to detailed routing, 2 h 10 min for the first closing pass (three DRT-1231 retries)
+     - 48 nets over the stage's slew limit after the second pass
+     - 6, 1 h 10 min to detailed routing, 2 h 10 min for the first closing pass (three DRT-1231 retries), 35 min for the second
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -45,6 +45,10 @@ and gave 51,912 cells (rxbuf-22: 51,457).
      - -82.2 (slice 1's host output stage)
      - +5.5
      - -245.4 / +3.1
+   * - second closing pass, routed
+     - -30.9 (``rst_n`` into slice 2's reset stage)
+     - +5.5
+     - -193.4 / +7.9
 
 The worst path at global routing is still from slice 3's queue manager into
 its PFC controller, but at -40.5 ps against -190.2 ps, and the long path out
@@ -71,10 +75,34 @@ read -2.9 ps, so it needed no further setup round; its hold reading of
 Routed, the pass ended at -82.2 ps, on a path from slice 1's slot flags into
 its host output stage through a wire buffer that the pass's electrical
 repair put in (``wire25148``, 130.6 ps) and ``R`` cells whose nets routed
-to 8 to 10 fF (slews of 133 and 154 ps). The router stopped three times on
+to 8 to 10 fF (slews of 133 and 154 ps). On the routed database before the
+pass, the same path read -18.3 ps: there ``place7498`` drove its 47.9 fF
+net to ``place7494`` (195.1 ps), and with the pass's wire buffer on that
+net the two stages take 247.0 ps. The wire buffer cost 52 ps that the pass,
+which timed its new nets on estimates, did not see, and the ``R`` cells
+further on were not swapped because the path read as met. The router stopped three times on
 a pin without an access point (DRT-1231: ``u_slice0.beat_data[186]/D``,
 ``[188]/D``, ``u_slice2.occupancy_decrement[35]/SI``), and each retry cost a
 routing run of 10 to 15 minutes: the pass took 2 h 10 min.
+
+The second closing pass, on the first pass's routed database and
+extraction, routed 95 changed nets without a stop::
+
+    close: before setup -82.2 ps, tns -5074.3 ps, hold -5.5 ps
+    close: after swaps setup -17.9 ps, tns -25.4 ps, hold 5.5 ps
+    close: on kept extraction setup -32.4 ps, tns -91.0 ps, hold 5.5 ps
+    close: setup round 1 on kept extraction setup -32.4 ps, tns -56.1 ps, hold 5.5 ps
+    close: after second swaps, on kept extraction setup -32.4 ps, tns -51.5 ps, hold 5.5 ps
+    close: 28 cells added, 42 cells placed again, 95 nets to route again
+    close: after setup -30.9 ps, tns -144.4 ps, hold 5.5 ps
+    close: 48 slew and 0 capacitance misses once routed
+
+Here the reading on kept extraction (-32.4 ps) and the routed figure
+(-30.9 ps) agree. The worst path is ``rst_n`` into slice 2's reset stage:
+the input budget of 503 ps outside leaves 340 ps for the eight buffers of
+the 250 um from the west edge, where the closing stage could not gain.
+Next come slice 3's queue manager into its refresh timers (-17.6 ps) and
+its beat register into an XOFF request (-6.0 ps), paths inside the slice.
 
 Trials of the closing stage on rxbuf-22's routed database
 ---------------------------------------------------------

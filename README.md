@@ -20,8 +20,9 @@ The buffer partition, run rxbuf-22, misses setup by 193.4 ps in slice 3's
 PFC controller, whose compares the placer had drawn toward the shared
 threshold registers. Commit 7de02ad gives each slice its own copy: in run
 rxbuf-23 the long path is gone (-40.5 ps at global routing against
--190.2 ps), its first closing pass ended at -82.2 ps on slice 1's host
-output stage, and its second pass had not finished at this landing. The top, run top-17 on those two
+-190.2 ps), and its second closing pass ended at -30.9 ps on the flow's
+extraction, on `rst_n` into slice 2's reset stage; its sign-off had not
+finished at this landing. The top, run top-17 on those two
 partitions' views, meets setup and misses hold by 12.8 ps at FF on
 `host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
 IR check, whose model of a partition's current is listed as a tool
