@@ -23,6 +23,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # The top is built on the partitions' views, written from their routed
 # databases, and its GDS holds theirs.
 abstracts: abstract-llr_channel abstract-llr_rxbuf
+# A level's views are written once its GDS make has ended, so that two makes
+# never run one level's stages at once: under make -j 2 gds-llr_top the
+# views' make and the GDS make of the buffer partition both ran its closing
+# stage, sharing its log and its temporary extraction, until one of them
+# ran out of memory (run rxbuf-23).
+abstract-llr_channel: gds-llr_channel
+abstract-llr_rxbuf: gds-llr_rxbuf
 floorplan-llr_top pdn-llr_top place-llr_top cts-llr_top groute-llr_top route-llr_top eco-llr_top close-llr_top finish-llr_top: abstracts
 gds-llr_top: abstracts gds-llr_channel gds-llr_rxbuf
 

@@ -104,6 +104,21 @@ the 250 um from the west edge, where the closing stage could not gain.
 Next come slice 3's queue manager into its refresh timers (-17.6 ps) and
 its beat register into an XOFF request (-6.0 ps), paths inside the slice.
 
+A race in the first closing pass
+--------------------------------
+
+The run was made by ``make -j 2 gds-llr_top``, whose views target and GDS
+target of the buffer partition were two makes of one level. Both ran the
+first closing pass: one from 16:45, the other from 16:57, each with 6
+threads, writing one log and one temporary extraction file
+(``5_4_kept.spef``), until the kernel killed the second for memory at
+about 17:50, before it wrote a database. The pass's lines above may
+therefore come from either copy, and whether a copy read the other's
+temporary extraction was not checked. The first pass's database and
+extraction, from the copy that finished, are what the second pass and
+sign-off read; the second pass and the stages after it ran alone. The
+Makefile now writes a level's views only after its GDS make has ended.
+
 Trials of the closing stage on rxbuf-22's routed database
 ---------------------------------------------------------
 
