@@ -136,3 +136,18 @@ drivers stronger, which gained 27.6 ps routed, but the reading before
 routing still missed the routed figure by over 200 ps on that path. Commit
 49f6b95 takes the doubled resistance into the flow and writes the worst
 path at each reading on kept extraction, to find what the routing changes.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_rxbuf.toml --record`` on the GDS (3 threads,
+beside the top's run), as far as it had come at this record::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.031573 ns (at least 0), rst_n to u_slice2.reset_n$_DFF_P_/D; 19 of 36026 endpoints miss, by 0.1457 ns in all
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs, macros, parasitics, corners, equiv, power, routing, coverage, bench, rtl, ir
+
+Setup at SS misses by 31.6 ps, against -193.4 ps in rxbuf-22; hold passes;
+electrical passes. The netlist starts at 51.96% on the partition's fixed
+outline (51.73% in rxbuf-22).

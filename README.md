@@ -20,9 +20,10 @@ The buffer partition, run rxbuf-22, misses setup by 193.4 ps in slice 3's
 PFC controller, whose compares the placer had drawn toward the shared
 threshold registers. Commit 7de02ad gives each slice its own copy: in run
 rxbuf-23 the long path is gone (-40.5 ps at global routing against
--190.2 ps), and its second closing pass ended at -30.9 ps on the flow's
-extraction, on `rst_n` into slice 2's reset stage; its sign-off had not
-finished at this landing. The top, run top-17 on those two
+-190.2 ps), and its sign-off reads setup -31.6 ps at SS (19 endpoints,
+`rst_n` into slice 2's reset stage and slice 3's PFC refresh timers), with
+hold and electrical passing; the rest of that sign-off had not finished at
+this landing. The top, run top-17 on those two
 partitions' views, meets setup and misses hold by 12.8 ps at FF on
 `host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
 IR check, whose model of a partition's current is listed as a tool
@@ -44,7 +45,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 28 checks | sign-off of channel-25 (clean-checkout `make signoff`, 6091d42), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-25 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -193.4 ps at SS (189 endpoints in the PFC controllers of slices 2 and 3, answered by 7de02ad); hold +20.7 ps (SS) and +7.9 ps (FF), both modes; electrical, clocks, routing, DRC and LVS pass | sign-off of rxbuf-22 (6091d42), recorded |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -31.6 ps at SS (19 endpoints, `rst_n` into slice 2's reset stage and slice 3's PFC refresh timers; -193.4 ps in rxbuf-22); hold met in both modes; electrical, routing and LVS pass | sign-off of rxbuf-23 (flow 9b56221), partial at this landing; rxbuf-22 (6091d42) recorded in full |
 | setup and hold, `llr_top` | slack 0 or more | setup met: +9.0 ps at SS; hold not met: -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition (2 endpoints), met at SS and TT; partitions as their derated views | sign-off of top-17 (09e585e), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
