@@ -680,7 +680,7 @@ the channel gave the same figures on 1 and 6 threads.
    * - rxbuf-23
      - ``llr_rxbuf``
      - from synthesis: a threshold copy a slice (7de02ad), host_rx_ready hold budget (038cd05), closing stage with extraction given back (9b56221); both closing passes routed
-     - -30.9 after the second closing pass (-82.2 after the first, -40.5 at global routing, repaired)
+     - -31.6 (sign-off; -30.9 after the second closing pass, -82.2 after the first, -40.5 at global routing, repaired)
      - -144.4
      - +5.5 (FF) after the second pass
      - 0

@@ -141,13 +141,20 @@ Sign-off
 --------
 
 ``signoff run signoff/llr_rxbuf.toml --record`` on the GDS (3 threads,
-beside the top's run), as far as it had come at this record::
+beside the top's run, 3,737 s to DRC)::
 
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 61.153 ps (at most 60), u_slice0.xon_threshold[42]$_DFF_P_/CLK; 3 of 16484 pins over
+            fail slew/shift/TT: the same
     OPEN  slack        35 of 36 items passed
             fail setup/func/SS: -0.031573 ns (at least 0), rst_n to u_slice2.reset_n$_DFF_P_/D; 19 of 36026 endpoints miss, by 0.1457 ns in all
-    PASS  electrical   13 of 13 items passed
-    PASS  lvs, macros, parasitics, corners, equiv, power, routing, coverage, bench, rtl, ir
+    figures: ... cell_area_um2=11537 wire_length_um=8.2138e+05 power_mw=156.1
+      setup_slack_ns=-0.031573 hold_slack_ns=0.004883 timed_endpoints=74332
+    SIGNOFF FAIL llr_rxbuf (not signed off): 26 passed; failed: clocks; open: slack
 
-Setup at SS misses by 31.6 ps, against -193.4 ps in rxbuf-22; hold passes;
-electrical passes. The netlist starts at 51.96% on the partition's fixed
-outline (51.73% in rxbuf-22).
+Setup at SS misses by 31.6 ps, against -193.4 ps in rxbuf-22; hold passes
+(+4.9 ps); electrical, DRC, LVS, IR, routing, the bench and the mutants
+pass. Three clock pins exceed the clocks check's 60 ps at TT by 1.2 ps,
+which the closing stage's limit of 72 ps at SS had left: the partition now
+steps up leaf drivers from 68 ps, as the top does. The netlist starts at
+51.96% on the partition's fixed outline (51.73% in rxbuf-22).

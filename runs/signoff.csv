@@ -9,7 +9,7 @@ llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
 llr_channel,hold_slack_ns,0.00851
 llr_channel,period_ns,0.914
-llr_channel,power_mw,61.0631
+llr_channel,power_mw,61.0632
 llr_channel,setup_slack_ns,0.010038
 llr_channel,synth_cells,16087
 llr_channel,timed_endpoints,20434
@@ -17,18 +17,18 @@ llr_channel,wire_length_um,276170
 llr_rxbuf,bench_channel_gbps,200.06
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
-llr_rxbuf,cell_area_um2,11244.9
+llr_rxbuf,cell_area_um2,11537.2
 llr_rxbuf,core_area_um2,58870.1
 llr_rxbuf,die_area_um2,60160.3
 llr_rxbuf,excepted_endpoints,0
 llr_rxbuf,exceptions,2
-llr_rxbuf,hold_slack_ns,0.007883
+llr_rxbuf,hold_slack_ns,0.004883
 llr_rxbuf,period_ns,0.914
-llr_rxbuf,power_mw,154.147
-llr_rxbuf,setup_slack_ns,-0.193431
-llr_rxbuf,synth_cells,51457
-llr_rxbuf,timed_endpoints,72158
-llr_rxbuf,wire_length_um,809412
+llr_rxbuf,power_mw,156.101
+llr_rxbuf,setup_slack_ns,-0.031573
+llr_rxbuf,synth_cells,51896
+llr_rxbuf,timed_endpoints,74332
+llr_rxbuf,wire_length_um,821382
 llr_top,bench_channel_gbps,200.06
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11

@@ -91,6 +91,10 @@ export CLOSE_KEEP_EXTRACTION := 4
 # New nets, such as those of the wire buffers on nets over 100 um, are
 # estimated with twice the platform's wire resistance (see close.tcl).
 export CLOSE_ESTIMATE_RESISTANCE := 2
+# Three clock pins read 61.2 ps at TT against the clocks check's 60 ps in
+# rxbuf-23 (u_slice0.xon_threshold[42] and two more), which the stage's
+# 72 ps at SS had left, so leaf drivers step up from 68 ps, as in the top.
+export CLOSE_CLOCK_SLEW := 68
 # No hold buffer is taken out. Taking 1,142 out in rxbuf-17 left buffers of
 # a configuration input's chain driving 22 to 25 fF of wire that the stage
 # had timed without it, 160 ps under setup once routed.

@@ -22,8 +22,8 @@ threshold registers. Commit 7de02ad gives each slice its own copy: in run
 rxbuf-23 the long path is gone (-40.5 ps at global routing against
 -190.2 ps), and its sign-off reads setup -31.6 ps at SS (19 endpoints,
 `rst_n` into slice 2's reset stage and slice 3's PFC refresh timers), with
-hold and electrical passing; the rest of that sign-off had not finished at
-this landing. The top, run top-17 on those two
+hold, electrical, DRC and LVS passing and 3 clock pins 1.2 ps over the
+clocks check's 60 ps at TT: SIGNOFF FAIL, 26 passed. The top, run top-17 on those two
 partitions' views, meets setup and misses hold by 12.8 ps at FF on
 `host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
 IR check, whose model of a partition's current is listed as a tool
@@ -45,7 +45,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 28 checks | sign-off of channel-25 (clean-checkout `make signoff`, 6091d42), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-25 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -31.6 ps at SS (19 endpoints, `rst_n` into slice 2's reset stage and slice 3's PFC refresh timers; -193.4 ps in rxbuf-22); hold met in both modes; electrical, routing and LVS pass | sign-off of rxbuf-23 (flow 9b56221), partial at this landing; rxbuf-22 (6091d42) recorded in full |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -31.6 ps at SS (19 endpoints, `rst_n` into slice 2's reset stage and slice 3's PFC refresh timers; -193.4 ps in rxbuf-22); hold met in both modes; electrical, routing and LVS pass | sign-off of rxbuf-23 (flow 9b56221), recorded |
 | setup and hold, `llr_top` | slack 0 or more | setup met: +9.0 ps at SS; hold not met: -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition (2 endpoints), met at SS and TT; partitions as their derated views | sign-off of top-17 (09e585e), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -68,13 +68,15 @@ are estimates. Runs are described in `runs/`.
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: those of the clean-checkout `make signoff` at 09e585e.
+`runs/signoff.csv`: channel-26 and rxbuf-23 (flow 9b56221), and top-17 of
+the clean-checkout `make signoff` at 09e585e, built on channel-25 and
+rxbuf-22.
 Every miss stands in `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-25 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-22 | SIGNOFF FAIL on a stale pending row (electrical now passes; the row is removed) | 26, electrical, clocks, routing, DRC and LVS among them | slack (setup -193.4 ps) |
+| `llr_channel` | channel-26 (figures equal to channel-25's) | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-23 | SIGNOFF FAIL on clocks (3 clock pins 61.2 ps at TT against 60) | 26, electrical, routing, DRC, LVS and IR among them | slack (setup -31.6 ps) |
 | `llr_top` | top-17 | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off) |
 
 The top's ir item stays open under a `tool:` row in `signoff/pending`. The
@@ -175,6 +177,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
+- Buffer partition (rxbuf-23): setup -31.6 ps at SS, worst on `rst_n`
+  into slice 2's reset stage, whose input budget of 503 ps outside leaves
+  340 ps for 250 um from the west edge, then slice 3's queue manager into
+  its PFC refresh timers (-17.6 ps); 3 clock pins at 61.2 ps at TT (the
+  closing stage now steps up leaf drivers from 68 ps). The top has not
+  been built on rxbuf-23's views.
 - Buffer partition (rxbuf-22): setup -193.4 ps at SS, every one of the
   worst endpoints in the PFC controllers of slices 2 and 3. The four slices
   shared one register of each threshold, placed in the partition's west
