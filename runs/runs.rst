@@ -687,6 +687,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - 48 nets over the stage's slew limit after the second pass
      - 6, 1 h 10 min to detailed routing, 2 h 10 min for the first closing pass (three DRT-1231 retries), 35 min for the second
+   * - top-18
+     - ``llr_top``
+     - from synthesis on channel-26 and rxbuf-23, wire limit 90 um; closing stage routing at this record, not finished
+     - -41.9 after the ECO; +14.3 on the closing stage's estimates before routing
+     - -925.9 after the ECO
+     - +2.5 (FF) after the ECO
+     - 0
+     - not read
+     - not read
+     - 6, 1 h 42 min to the closing stage's routing
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
