@@ -689,14 +689,14 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 1 h 10 min to detailed routing, 2 h 10 min for the first closing pass (three DRT-1231 retries), 35 min for the second
    * - top-18
      - ``llr_top``
-     - from synthesis on channel-26 and rxbuf-23, wire limit 90 um; closing stage routing at this record, not finished
-     - -41.9 after the ECO; +14.3 on the closing stage's estimates before routing
-     - -925.9 after the ECO
-     - +2.5 (FF) after the ECO
+     - from synthesis on channel-26 and rxbuf-23, wire limit 90 um; closing stage routed and extracted, no sign-off
+     - +5.9 after the closing stage (-41.9 after the ECO)
+     - 0
+     - +4.5 after the closing stage (+2.5 at FF after the ECO)
      - 0
      - not read
-     - not read
-     - 6, 1 h 42 min to the closing stage's routing
+     - 25 nets over the stage's slew limit
+     - 6, 2 h from synthesis to the closing stage's end
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

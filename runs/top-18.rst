@@ -7,8 +7,8 @@ stages stayed as built), 6 threads, on the views of channel-26 and rxbuf-23.
 Against top-17 it has the buffer partition's new views, whose
 ``host_rx_ready`` pins now carry hold delay inside (038cd05), and a wire
 limit of 90 um in the closing stage. It started at 19:59; this record was
-written while its closing stage routed, and the run did not reach its GDS or
-sign-off before the session's stop.
+written once its closing stage had routed and extracted, and the run did
+not reach sign-off before the session's stop.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +50,14 @@ where top-17's was -23.9 ps. The closing stage, before its routing::
     close: after electrical repair setup -44.9 ps, tns -1353.8 ps, hold 10.0 ps
     close: after second swaps setup 14.3 ps, tns 0.0 ps, hold 9.4 ps
     close: 1649 cells added, 1687 cells placed again, 3145 nets to route again
+    close: after setup 5.9 ps, tns 0.0 ps, hold 4.5 ps
+    close: 25 slew and 0 capacitance misses once routed
 
 Hold repair ended at +7.1 ps on the stage's parasitics, where top-17's left
 ``host_rx0_ready`` at -10.4 ps. The electrical repair with the 90 um limit
 took setup to -44.9 ps on estimates, which the second swaps brought back.
 One clock leaf of the AXI domain stayed over 68 ps at SS with no larger
-driver in its family. None of this is yet confirmed by routing, extraction
-or sign-off.
+driver in its family. Routed and extracted, the stage reads setup +5.9 ps and
+hold +4.5 ps on its two-corner session, with 25 nets over its own slew limit
+of 270 ps; sign-off, which times one corner a session and the 320 ps limit,
+has not run.

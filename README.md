@@ -182,9 +182,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   340 ps for 250 um from the west edge, then slice 3's queue manager into
   its PFC refresh timers (-17.6 ps); 3 clock pins at 61.2 ps at TT (the
   closing stage now steps up leaf drivers from 68 ps). The top on
-  rxbuf-23's views (top-18) reached its closing stage's routing before
-  this landing, with hold at FF met after its ECO (+2.5 ps, where top-17
-  had -23.9 ps); it has no GDS or sign-off yet.
+  rxbuf-23's views (top-18) ended its closing stage at +5.9 ps of setup and +4.5 ps of hold on
+  the flow's extraction (top-17's stage: +11.4 and -11.5 ps), with 25 nets
+  over the stage's slew limit; it has no sign-off yet.
 - Buffer partition (rxbuf-22): setup -193.4 ps at SS, every one of the
   worst endpoints in the PFC controllers of slices 2 and 3. The four slices
   shared one register of each threshold, placed in the partition's west
