@@ -58,12 +58,17 @@ foreach slice {0 1 2 3} {
   place_ports_around $host north $from $to $centre
 }
 
-# control pins and clock
+# control pins, reset and clock
 # The registers come from the west strip of the top, and the clock pin is
-# the partition's tap at the middle of the south edge.
-set control [concat [bus rst_n] [bus cfg_*] [bus scan_en] [bus test_mode] [bus scan_in*] [bus scan_out*]]
+# the partition's tap at the middle of the south edge. The reset pin stands
+# beside it, in the gap between slices 1 and 2, so that no slice's reset
+# register is more than half the partition from it: from the west edge,
+# slice 2's register missed setup by 31.6 ps in rxbuf-23, 250 um from the
+# pin within the input budget.
+set control [concat [bus cfg_*] [bus scan_en] [bus test_mode] [bus scan_in*] [bus scan_out*]]
 place_ports_along $control west 0 $die_height
 place_ports_along [bus core_clk] south [expr {$die_width / 2 - 0.5}] [expr {$die_width / 2 + 0.5}]
+place_ports_along [bus rst_n] south [expr {$die_width / 2 + 2.0}] [expr {$die_width / 2 + 3.0}]
 
 # taps
 tapcell -distance $::env(FLOOR_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
