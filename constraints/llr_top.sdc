@@ -87,8 +87,11 @@ set_output_delay {*}$axi_outside -max 730 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # resets
-# core_rst_n and axi_rst_n are asserted asynchronously and reach only the
-# reset synchronizers, so they are bounded to one core period without a hold check.
+# core_rst_n and axi_rst_n reach only the asynchronous clear of each reset
+# synchronizer's first stage, and through the AXI synchronizer's first stage
+# the AXI handshake outputs, which they hold idle. Every register behind a
+# synchronizer takes the reset from its second stage, an ordinary register,
+# at a clock edge. The pins are bounded to one core period without a hold check.
 set_max_delay -ignore_clock_latency 914 -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 

@@ -85,12 +85,15 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and may be asserted
-asynchronously, at any time and in either order. Each is released inside the
-block through a two-stage synchronizer on its own clock, and the core reset
-then passes a register pipeline to the partitions. The logic below the
-synchronizers resets synchronously, so ``core_clk`` must run while a reset is
-asserted, and the reset must stay asserted long enough to pass the
-synchronizer and that pipeline.
+asynchronously, at any time and in either order. Inside the block each passes
+a two-stage synchronizer on its own clock. The core reset is then held for
+three more cycles and passes a register pipeline to the partitions. The logic
+below the synchronizers resets synchronously at a clock edge, so ``core_clk``
+must run while a reset is asserted. ``core_rst_n`` must stay asserted for at
+least four cycles of ``core_clk``, so that every port is idle before the
+release, and ``axi_rst_n`` for at least one cycle of ``axi_clk`` (two core
+cycles). A shorter core reset still holds the partitions in reset for four
+cycles, but its outputs may still move after ``core_rst_n`` rises.
 
 Either reset alone may be asserted in mid-traffic. A core reset alone leaves
 the register port answering, discards the frames held in the block and
@@ -121,8 +124,8 @@ to scan output).
 
 The scan flops are SDFH cells, which have only an inverted output, so a chain
 with an odd number of flops gives its pattern back inverted. The six reset
-synchronizer flops of the top have asynchronous set and reset, for which the
-library has no scan flop, and are on no chain.
+synchronizer flops of the top use a cell with asynchronous set and reset, for
+which the library has no scan flop, and are on no chain.
 
 .. list-table::
    :header-rows: 1

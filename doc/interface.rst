@@ -68,14 +68,18 @@ fall on alternate rising edges of ``core_clk``, and ``axi_clk_out`` is the same
 clock at the port. AXI inputs are sampled, and AXI outputs change, on rising
 edges of ``axi_clk_out``.
 
-Each reset is released through a two-stage synchronizer. The AXI domain
-leaves reset two or three ``axi_clk`` edges after ``axi_rst_n`` rises. The core
-reset then passes one pipeline register in the top and the partitions' input
-registers, so channels and buffer leave reset four core clock edges after
-``core_rst_n`` rises. On assertion, ``host_tx<c>_ready`` falls at the first
-core clock edge after ``core_rst_n`` falls, and ``pcs_tx<c>_valid`` and
-``host_rx<c>_valid`` by the third. The AXI outputs are held idle as soon as
-``axi_rst_n`` falls.
+Each reset passes a two-stage synchronizer on its own clock, whose output
+changes only at a rising edge of that clock. The AXI domain leaves reset two
+or three ``axi_clk`` edges after ``axi_rst_n`` rises. The core reset is held
+for three more cycles, so that after a reset of both domains the register
+defaults reach the partitions before they run, and then passes one pipeline
+register in the top and the partitions' input registers. Channels and buffer
+leave reset seven core clock edges after ``core_rst_n`` rises, and a core
+reset of any length holds them for at least four cycles. On assertion,
+``host_tx<c>_ready`` falls at the second core clock edge after ``core_rst_n``
+falls, and ``pcs_tx<c>_valid`` and ``host_rx<c>_valid`` by the fourth. The
+AXI outputs are held idle as soon as ``axi_rst_n`` falls, and the registers
+take their defaults at the second ``axi_clk`` edge after it.
 
 * A core reset alone returns the channels, the receive buffer and the
   statistics to their reset state. The AXI domain keeps answering, and
@@ -87,8 +91,9 @@ core clock edge after ``core_rst_n`` falls, and ``pcs_tx<c>_valid`` and
   initialization.
 * An AXI reset alone returns every register to its default and holds the AXI
   ports idle (``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
-  are 0). The core domain sees the defaults from the next core cycle and keeps
-  passing traffic.
+  are 0). Every register takes its default at the same ``axi_clk`` edge, so
+  the core domain sees each value either as written or as its default, from
+  the next core cycle, and keeps passing traffic.
 * The clock divider runs through either reset alone. It is reset only while
   both resets are asserted, so ``axi_clk_out`` never has a short pulse.
 

@@ -106,11 +106,21 @@ one clock at 100 MHz. Clock uncertainty is 25 ps for setup and 8 ps for hold
 in both modes.
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and asserted asynchronously.
-Each is released through a two-stage ``reset_sync`` in the top, on
-``core_clk`` and ``axi_clk`` respectively. No ASAP7 scan flop has an
-asynchronous reset, so the logic below the synchronizers resets synchronously.
-The core reset reaches each partition's ``rst_n`` through a pipelined reset
-tree on ``core_clk``.
+Each passes a two-stage ``reset_sync`` in the top, on ``core_clk`` and
+``axi_clk`` respectively. No ASAP7 scan flop has an asynchronous reset, so the
+logic below the synchronizers resets synchronously. The reset pin clears the
+first stage at once, so that a reset is caught while ``axi_clk`` is stopped,
+and the second stage is an ordinary register. The synchronizer's output, and
+so every synchronous reset behind it, therefore changes only at a clock edge,
+and no register sees a reset that falls in its setup window. Only the AXI
+handshake outputs are held idle from the first stage directly. The core
+reset is released to the partitions three cycles after its synchronizer and
+reaches each partition's ``rst_n`` through a pipelined reset tree on
+``core_clk``. After a reset of both domains the AXI registers take their
+defaults at the second ``axi_clk`` edge after the divider starts again, the
+fifth core edge after the release, and the buffer partition passes its
+thresholds through two registers before its PFC controllers compare with
+them, at the eighth edge, when the partitions run.
 
 * A core reset alone clears the channels, the buffer partition, the stations
   and ``retry_stats``. The AXI domain keeps answering, and the statistics read
@@ -405,8 +415,8 @@ Top
    The AXI4-Lite slave in ``axi_clk``. It holds the configuration registers
    and reads the statistics from ``retry_stats`` synchronously. Its ready
    outputs are formed from its own registers (response waiting, address or
-   data held, and the synchronized reset), so no path runs from an AXI input
-   to an AXI output. An address or data beat that comes alone is held in a
+   data held, and the synchronizer's stages), so no path runs from an AXI
+   input to an AXI output. An address or data beat that comes alone is held in a
    register until the other half arrives.
 
 ``retry_stats``
@@ -424,8 +434,9 @@ Top
    and the shift-mode clock selection for the AXI domain.
 
 Reset tree
-   The core and AXI synchronizers, the divider's own synchronizer, and the
-   register pipeline that carries the core reset to each partition. The top
+   The core and AXI synchronizers, the divider's own synchronizer, the
+   three-cycle release delay of the core reset, and the register pipeline
+   that carries it to each partition. The top
    also supplies each channel's ``init_tag``, a count of core resets whose
    register is cleared only when both resets are asserted together.
 

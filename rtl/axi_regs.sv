@@ -3,6 +3,7 @@ module axi_regs #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_n_early,
 
   input  logic [11:2]     s_axi_awaddr,
   input  logic            s_axi_awvalid,
@@ -83,27 +84,35 @@ module axi_regs #(
   logic [31:0] read_value;
   logic        read_mapped;
 
-  // The clock stops while both resets are asserted, so the synchronous reset
-  // cannot clear the response registers then. The synchronized reset, which
-  // asserts at once, holds the valid outputs low instead.
   logic write_pending;
   logic read_pending;
-
-  assign s_axi_bvalid = write_pending && rst_n;
-  assign s_axi_rvalid = read_pending && rst_n;
+  logic address_ready;
+  logic data_ready;
+  logic read_ready;
 
   // handshakes
   // The ready outputs depend on registers alone, so no ready follows its
   // valid input within the cycle. An address or data beat that comes alone
   // is held until the other one is taken, and the write is made then.
-  assign s_axi_awready = !write_pending && !address_held && rst_n;
-  assign s_axi_wready = !write_pending && !data_held && rst_n;
-  assign s_axi_arready = !read_pending && rst_n;
+  assign address_ready = !write_pending && !address_held && rst_n;
+  assign data_ready = !write_pending && !data_held && rst_n;
+  assign read_ready = !read_pending && rst_n;
 
-  assign address_take = s_axi_awvalid && s_axi_awready;
-  assign data_take = s_axi_wvalid && s_axi_wready;
+  // The clock stops while both resets are asserted, so the synchronous reset
+  // cannot clear the response registers then. The early reset, which falls
+  // with the reset pin, holds the handshake outputs low instead. It reaches
+  // only these ports, because a register fed from it would take the reset at
+  // any moment in the cycle.
+  assign s_axi_awready = address_ready && rst_n_early;
+  assign s_axi_wready = data_ready && rst_n_early;
+  assign s_axi_arready = read_ready && rst_n_early;
+  assign s_axi_bvalid = write_pending && rst_n_early;
+  assign s_axi_rvalid = read_pending && rst_n_early;
+
+  assign address_take = s_axi_awvalid && address_ready;
+  assign data_take = s_axi_wvalid && data_ready;
   assign write_take = (address_take || address_held) && (data_take || data_held);
-  assign read_take = s_axi_arvalid && s_axi_arready;
+  assign read_take = s_axi_arvalid && read_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

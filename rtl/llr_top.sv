@@ -109,6 +109,9 @@ module llr_top (
   logic divider_rst_n;
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
+  logic axi_rst_n_early;
+  logic [2:0] core_release_delay;
+  logic core_release;
   logic core_rst_n_pipe;
 
   logic [15:0] init_tag;
@@ -164,13 +167,15 @@ module llr_top (
   reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
-    .rst_n       (core_rst_n_sync)
+    .rst_n       (core_rst_n_sync),
+    .rst_n_early ()
   );
 
   reset_sync u_axi_reset_sync (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
-    .rst_n       (axi_rst_n_sync)
+    .rst_n       (axi_rst_n_sync),
+    .rst_n_early (axi_rst_n_early)
   );
 
   // The divider and the INIT tag run through either reset alone, so their
@@ -180,15 +185,28 @@ module llr_top (
   reset_sync u_divider_reset_sync (
     .clk         (core_clk),
     .rst_n_async (divider_rst_n_async),
-    .rst_n       (divider_rst_n)
+    .rst_n       (divider_rst_n),
+    .rst_n_early ()
   );
 
-  // one stage after the synchronizer, equal for every partition
+  // The partitions are released three cycles after the synchronizer. After a
+  // reset of both domains the AXI registers take their defaults at the second
+  // axi_clk edge after the divider starts again, and the buffer partition
+  // passes its thresholds through two registers before its PFC compares, so
+  // the defaults must be there before the partitions run. A reset of any
+  // length holds the partitions for at least four cycles.
+  always_ff @(posedge core_clk) begin
+    core_release_delay <= {core_release_delay[1:0], core_rst_n_sync};
+  end
+
+  assign core_release = core_rst_n_sync && (&core_release_delay);
+
+  // one stage after the release, equal for every partition
   station #(
     .WIDTH (1)
   ) u_core_reset_pipe (
     .clk (core_clk),
-    .d   (core_rst_n_sync),
+    .d   (core_release),
     .q   (core_rst_n_pipe)
   );
 
@@ -220,6 +238,7 @@ module llr_top (
   axi_regs u_axi_regs (
     .clk                (axi_clk),
     .rst_n              (axi_rst_n_sync),
+    .rst_n_early        (axi_rst_n_early),
     .s_axi_awaddr       (s_axi_awaddr[11:2]),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -271,8 +290,8 @@ module llr_top (
 
   // Host transmit stations. Only beats taken at the port are passed on,
   // because the channel takes every beat that it is presented. The returned
-  // ready also takes the synchronized reset, so that it falls in the same
-  // cycle as the reset pipe, before the channel's own ready has come back.
+  // ready also takes the reset release, so that it falls in the same cycle
+  // as the reset pipe, before the channel's own ready has come back.
   station #(
     .WIDTH (261)
   ) u_host_tx_station0 (
@@ -285,7 +304,7 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station0 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[0] && core_rst_n_sync, channel_tx_pause[0]}),
+    .d   ({channel_tx_ready[0] && core_release, channel_tx_pause[0]}),
     .q   ({host_tx0_ready, host_tx0_pause})
   );
 
@@ -302,7 +321,7 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station1 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[1] && core_rst_n_sync, channel_tx_pause[1]}),
+    .d   ({channel_tx_ready[1] && core_release, channel_tx_pause[1]}),
     .q   ({host_tx1_ready, host_tx1_pause})
   );
 
@@ -319,7 +338,7 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station2 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[2] && core_rst_n_sync, channel_tx_pause[2]}),
+    .d   ({channel_tx_ready[2] && core_release, channel_tx_pause[2]}),
     .q   ({host_tx2_ready, host_tx2_pause})
   );
 
@@ -336,7 +355,7 @@ module llr_top (
     .WIDTH (9)
   ) u_host_tx_return_station3 (
     .clk (core_clk),
-    .d   ({channel_tx_ready[3] && core_rst_n_sync, channel_tx_pause[3]}),
+    .d   ({channel_tx_ready[3] && core_release, channel_tx_pause[3]}),
     .q   ({host_tx3_ready, host_tx3_pause})
   );
 

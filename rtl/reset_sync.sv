@@ -1,13 +1,17 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_early
 );
 
   logic first_stage_qn;
 
-  // The cell has only QN. The first stage is cleared (QN high) and the second
-  // is set (QN low) by the reset, so the chain needs no inverter.
+  // The cell has only QN. The first stage is cleared by the reset at once,
+  // so that a reset is caught while the clock is stopped. The second stage
+  // is an ordinary register, so that the output changes only after a clock
+  // edge, in either direction, and the synchronously reset registers behind
+  // it take the reset all at the same edge.
   DFFASRHQNx1_ASAP7_75t_R u_first_stage (
     .CLK    (clk),
     .D      (1'b1),
@@ -20,8 +24,27 @@ module reset_sync (
     .CLK    (clk),
     .D      (first_stage_qn),
     .RESETN (1'b1),
-    .SETN   (rst_n_async),
+    .SETN   (1'b1),
     .QN     (rst_n)
   );
+
+  // low from the moment the reset is asserted, for outputs held idle
+  assign rst_n_early = rst_n && !first_stage_qn;
+
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // the output changes only at a rising clock edge
+  always @(rst_n) begin
+    if ($realtime > 0) begin
+      assert ($realtime == edge_time)
+        else $error("%m: output changed at %0t, away from a clock edge", $realtime);
+    end
+  end
+`endif
 
 endmodule

@@ -39,7 +39,7 @@ module llr_host_sink #(
     if (!core_rst_n) begin
       if (!in_reset) reset_start = now;
       in_reset = 1;
-      if (host_rx_valid && now >= reset_start + 2) fail($sformatf("host_rx%0d_valid is 1 in core reset", CHANNEL));
+      if (host_rx_valid && now >= reset_start + 3) fail($sformatf("host_rx%0d_valid is 1 in core reset", CHANNEL));
       // a frame cut by the reset is not a delivery
       active = 0;
     end else begin

@@ -15,6 +15,8 @@ module llr_host_source #(
   localparam int STREAM = 1 + CHANNEL;
 
   bit active = 0;
+  bit in_reset = 0;
+  longint reset_start = 0;
   int beat = 0;
   int beats = 0;
   int host_length = 0;
@@ -70,11 +72,15 @@ module llr_host_source #(
     pause_history[pause_index] = host_tx_pause;
     pause_index = (pause_index + 1) % 32;
 
-    // ready falls at the first clock edge of a core reset
+    // ready falls at the second clock edge of a core reset
     if (!core_rst_n) begin
-      if (host_tx_ready) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
+      if (!in_reset) reset_start = now;
+      in_reset = 1;
+      if (host_tx_ready && now >= reset_start + 1) fail($sformatf("host_tx%0d_ready is 1 in core reset", CHANNEL));
       // a frame cut by the reset is offered again whole
       beat = 0;
+    end else begin
+      in_reset = 0;
     end
 
     if (!active && source_enable[CHANNEL] && source_frame_limit[CHANNEL] != 0) begin

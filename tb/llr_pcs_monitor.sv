@@ -124,7 +124,7 @@ module llr_pcs_monitor #(
       tail_settled = '0;
       maybe_tags.delete();
       maybe_times.delete();
-      if (pcs_tx_valid && now >= reset_start + 2) fail({who(), "_valid is 1 in core reset"});
+      if (pcs_tx_valid && now >= reset_start + 3) fail({who(), "_valid is 1 in core reset"});
     end else begin
       if (in_reset) begin
         in_reset = 0;
@@ -145,12 +145,12 @@ module llr_pcs_monitor #(
       if (!block_phase_known[CHANNEL]) begin
         if (pcs_tx_cw_start) begin
           if (!pcs_tx_valid) fail({who(), ": cw_start without valid"});
-          if (now > release_time + 4) fail($sformatf("%s: first codeword %0d cycles after the reset pin rose", who(), now - release_time));
+          if (now > release_time + 7) fail($sformatf("%s: first codeword %0d cycles after the reset pin rose", who(), now - release_time));
           block_phase_known[CHANNEL] = 1;
           block_phase_zero[CHANNEL] = now;
         end else if (pcs_tx_valid) begin
           fail({who(), ": valid beat before the first codeword start"});
-        end else if (now > release_time + 8) begin
+        end else if (now > release_time + 11) begin
           fail({who(), ": no codeword start after the core reset"});
           block_phase_known[CHANNEL] = 1;
           block_phase_zero[CHANNEL] = now;

@@ -270,6 +270,15 @@ module llr_tb;
     return 12'(12'h13C + 12'h040 * channel);
   endfunction
 
+  // every phase of axi_clk_out lasts a core period
+  realtime axi_clk_edge_time = 0;
+
+  always @(axi_clk_out) begin
+    if ($realtime > 0 && axi_clk_edge_time > 0 && $realtime - axi_clk_edge_time < 0.99 * period_ns)
+      fail($sformatf("axi_clk_out phase of %0.3f ns", $realtime - axi_clk_edge_time));
+    axi_clk_edge_time = $realtime;
+  end
+
   // AXI master, driven and sampled in the core cycle before each rising edge of axi_clk_out
 
   task automatic axi_tick();
@@ -416,8 +425,11 @@ module llr_tb;
   // INIT tag: core resets since both resets were asserted together
   logic core_rst_last = 0;
   always @(negedge core_clk) begin
-    if (!core_rst_n && !axi_rst_n) core_resets = 0;
-    else if (!core_rst_n && core_rst_last) core_resets++;
+    if (!core_rst_n && !axi_rst_n) begin
+      // the tag starts again from 0 and may repeat the last one
+      core_resets = 0;
+      for (int c = 0; c < 4; c++) monitor_tag_seen[c] = 0;
+    end else if (!core_rst_n && core_rst_last) core_resets++;
     core_rst_last = core_rst_n;
   end
 
@@ -1915,15 +1927,16 @@ module llr_tb;
     wait_links_up(4000);
     wait_cycles(2000);
 
-    // three more with short frames being linked, read and freed at the reset
+    // four more with short frames being linked, read and freed at the reset, the last
+    // four cycles long, the shortest core reset allowed
     for (int c = 0; c < 4; c++) begin
       far_length_min[c] = 72;
       far_length_max[c] = 160;
       sink_ready_mode[c] = 0;
     end
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       wait_cycles(500 + 13 * i);
-      core_reset(8);
+      core_reset(i < 3 ? 8 : 3);
       wait_links_up(4000);
     end
     wait_cycles(1000);
@@ -2494,6 +2507,34 @@ module llr_tb;
     for (int c = 1; c < 4; c++)
       for (int k = 0; k < 10; k++) expect_register(stat_address(c, k), 0);
     ack_coalesce_check(20);
+    both_resets_round();
+  endtask
+
+  // Thresholds of 0 written in a core reset, then a reset of both domains released in one
+  // cycle. The partitions must start on the defaults, so no PFC beat leaves an empty buffer.
+  task automatic both_resets_round();
+    wait_quiet(3000);
+    @(negedge core_clk);
+    #0.002;
+    core_rst_n = 0;
+    for (int c = 0; c < 4; c++) clear_counts(c);
+    for (int p = 0; p < 8; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), 0);
+      write_register(ADDRESS_XON + 12'(4 * p), 0);
+    end
+    axi_tick();
+    #0.002;
+    axi_rst_n = 0;
+    wait_cycles(10);
+    @(negedge core_clk);
+    #0.002;
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    wait_links_up(3000);
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++)
+      if (monitor_pfc[c] != 0) fail($sformatf("channel %0d: %0d PFC beats after a reset of both domains, with the buffer empty", c, monitor_pfc[c]));
+    for (int i = 0; i < RW_COUNT; i++) expect_register(rw_address[i], rw_default[i]);
   endtask
 
   // no ACK until the coalesce count of accepted frames, then one for the last of them

@@ -49,15 +49,16 @@ package llr_tb_pkg;
   localparam int RACE_OFFSETS = 8;
 
   // core_rst_n rising just after a falling clock edge, to the first cycle whose pcs_rx beat the
-  // channels act on. They leave reset at the fourth rising edge and take the beat presented after it.
-  localparam int CHANNEL_RELEASE_CYCLES = 4;
+  // channels act on. They leave reset at the seventh rising edge and take the beat presented after it.
+  localparam int CHANNEL_RELEASE_CYCLES = 7;
 
   // axi_rst_n falling just before a rising edge of axi_clk, to the first XOFF beat at pcs_tx that
-  // the default threshold causes. The register takes its default at that edge, the buffer
-  // partition registers it at the next, each slice copies it at the third and sets the XOFF flag
-  // at the fourth, and four registers follow (buffer output, station, channel input, transmit
-  // output). An invalid phase adds one.
-  localparam int DEFAULT_XOFF_CYCLES = 8;
+  // the default threshold causes. The synchronizer takes the reset at that edge and the register
+  // its default at the next axi_clk edge, two core cycles later. The buffer partition registers
+  // it at the next core edge, each slice copies it at the one after and sets the XOFF flag at the
+  // next, and four registers follow (buffer output, station, channel input, transmit output). An
+  // invalid phase adds one.
+  localparam int DEFAULT_XOFF_CYCLES = 10;
 
   // edges of axi_clk after axi_rst_n rises at which the AXI domain is still in reset
   localparam int AXI_RELEASE_EDGES = 2;
