@@ -41,27 +41,35 @@ module ack_gen (
   assign error_now = error_event || (out_of_sequence && !error_state);
   assign repeat_done = repeat_count >= cfg_nack_repeat;
 
+  // The acceptance has one more register stage than the error event, so an
+  // event in the beat after an accepted frame arrives with it. The acceptance
+  // ends the error state and that event starts a new one, with its NACK.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_state <= 1'b0;
       nack_pending <= 1'b0;
-    end else if (frame_accepted || init_request_applied) begin
+    end else if (init_request_applied) begin
       error_state <= 1'b0;
       nack_pending <= 1'b0;
-    end else if (error_now && (!error_state || repeat_done)) begin
+    end else if (error_now && (frame_accepted || !error_state || repeat_done)) begin
       error_state <= 1'b1;
       nack_pending <= 1'b1;
+    end else if (frame_accepted) begin
+      error_state <= 1'b0;
+      nack_pending <= 1'b0;
     end else if (nack_sent) begin
       nack_pending <= 1'b0;
     end
   end
 
+  // the count runs on to its own maximum, so that a NACK_REPEAT raised in the
+  // error state is met from the cycles already counted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       repeat_count <= '0;
     end else if (nack_sent) begin
       repeat_count <= '0;
-    end else if (!repeat_done) begin
+    end else if (!(&repeat_count)) begin
       repeat_count <= repeat_count + 16'd1;
     end
   end

@@ -66,6 +66,9 @@ module llr_far_end #(
   longint block_release_time = 0;
   bit pop_frame_clean = 0;
 
+  // the valid beat after a frame's last beat is next
+  bit after_frame_next = 0;
+
   // receiver
   bit rx_in_frame = 0;
   int rx_beat = 0;
@@ -405,6 +408,13 @@ module llr_far_end #(
            int'(count) < WINDOW_FRAMES - 1 && outstanding_beats + 128 <= WINDOW_BEATS;
   endfunction
 
+  function automatic logic [255:0] bad_check_ack();
+    logic [255:0] data;
+    data = set_beat(SET_ACK, tail - 12'd1, '0, '0, '0);
+    data[63:56] = ~data[63:56];
+    return data;
+  endfunction
+
   function automatic logic [255:0] frame_beat(logic [11:0] seq, int beat);
     logic [255:0] data;
     data = payload(1, CHANNEL, frame_id[seq], beat);
@@ -529,6 +539,7 @@ module llr_far_end #(
       if (tx_phase == 0) begin
         tx_mask = SLOT_VALID;
         if (far_pattern[CHANNEL] == 2) tx_mask = 28'h00F_FFFF;
+        if (far_pattern[CHANNEL] == 3) tx_mask = 28'hFFF_FE01;
         if (far_pattern[CHANNEL] == 1) begin
           tx_mask = '1;
           for (int removed = 0; removed < 8; ) begin
@@ -587,8 +598,14 @@ module llr_far_end #(
           tx_in_frame = 0;
           frame_codeword = 0;
         end
-      end else if (far_hold_to_codeword[CHANNEL] && !cw_start) begin
+      end else if (after_frame_next && far_after_frame[CHANNEL] == 2) begin
+        beat_data = bad_check_ack();
+      end else if (far_hold_to_codeword[CHANNEL] && !cw_start && !after_frame_next) begin
         beat_data = idle_beat();
+      end else if (far_bad_check_once[CHANNEL] && !link_init) begin
+        far_bad_check_once[CHANNEL] = 0;
+        far_bad_check_time[CHANNEL] = now + far_wire_delay[CHANNEL];
+        beat_data = bad_check_ack();
       end else if (far_bad_ack[CHANNEL] && cw_start && !link_init) begin
         // a corrupted ACK that still reads well formed, in a flagged codeword
         far_bad_ack[CHANNEL] = 0;
@@ -702,6 +719,18 @@ module llr_far_end #(
     end
     if (codeword_flagged && valid && far_scramble[CHANNEL] && random_word(STREAM) % 2 == 0)
       beat_data = beat_data ^ {8{random_word(STREAM)}};
+
+    // the beat that follows a frame, and a flag on the next codeword when asked
+    if (valid && after_frame_next) begin
+      after_frame_next = 0;
+      far_after_frame[CHANNEL] = 0;
+      far_after_frame_time[CHANNEL] = now + far_wire_delay[CHANNEL];
+    end
+    if (valid && frame_beat_sent && !tx_in_frame && far_after_frame[CHANNEL] != 0) begin
+      after_frame_next = 1;
+      far_after_frame_seq[CHANNEL] = tx_seq;
+      if (far_after_frame[CHANNEL] == 3) far_flag_out_count[CHANNEL] = 1;
+    end
 
     out_data[write_index] = beat_data;
     out_valid[write_index] = valid && !codeword_dropped;

@@ -1112,6 +1112,180 @@ module llr_tb;
     far_pattern[c] = 0;
   endtask
 
+  // The NACK for an error event in the beat after an accepted frame's last beat, counted like
+  // the latency table from the event's beat at pcs_rx: cycle 5, or 6 when cycle 5 is an invalid phase.
+  task automatic check_event_nack(int c, string what, int nacks, longint arrival, logic [11:0] named);
+    int expected_cycles;
+    int cycles;
+    expected_cycles = SLOT_VALID[(arrival + 4 - block_phase_zero[c]) % 28] ? 5 : 6;
+    cycles = monitor_nack_times[c].size() > nacks ? int'(monitor_nack_times[c][nacks] - arrival + 1) : -1;
+    if (cycles < 0)
+      fail($sformatf("channel %0d: no NACK for %s right after frame %0d was accepted, expected NACK(%0d) in cycle %0d",
+                     c, what, named - 12'd1, named, expected_cycles));
+    else if (monitor_nack_seqs[c][nacks] != named || cycles != expected_cycles)
+      fail($sformatf("channel %0d: NACK(%0d) in cycle %0d for %s right after frame %0d was accepted, expected NACK(%0d) in cycle %0d",
+                     c, monitor_nack_seqs[c][nacks], cycles, what, named - 12'd1, named, expected_cycles));
+    if (verbose)
+      $display("channel %0d: %s at cycle %0d after frame %0d: NACK %0s", c, what, arrival, named - 12'd1,
+               cycles < 0 ? "missing" : $sformatf("(%0d) in cycle %0d", monitor_nack_seqs[c][nacks], cycles));
+  endtask
+
+  // frame E at a codeword start of the given phase, and the given beat right after its last beat
+  task automatic after_frame_case(int c, int kind, int phase, int length, int frames, string what);
+    int nacks;
+    longint start;
+    far_align_phase[c] = phase;
+    far_hold_to_codeword[c] = 1;
+    far_length_mode[c] = 0;
+    far_length_min[c] = length;
+    wait_cycles(60);
+    nacks = monitor_nack_times[c].size();
+    far_after_frame_time[c] = -1;
+    far_after_frame[c] = kind;
+    far_frame_limit[c] = frames;
+    far_source_enable[c] = 1;
+    start = now;
+    while (far_after_frame_time[c] < 0 && now - start < 300) wait_cycles(1);
+    wait_cycles(30);
+    far_source_enable[c] = 0;
+    if (far_after_frame_time[c] < 0) begin
+      fail($sformatf("channel %0d: the far end sent no %s after a frame", c, what));
+      far_after_frame[c] = 0;
+    end else begin
+      check_event_nack(c, what, nacks, far_after_frame_time[c], far_after_frame_seq[c] + 12'd1);
+    end
+    far_align_phase[c] = -1;
+  endtask
+
+  // Interface specification, Error state and NACK: an acceptance ends the error state, and an
+  // error event in the next beat starts a new one with its NACK, in and outside the error state.
+  task automatic accept_then_error_round(int c);
+    longint start;
+    longint arrival;
+    bit filled;
+    far_pattern[c] = 2;
+    far_frame_limit[c] = 0;
+
+    // refused: 63 one-block frames held, then E of 72 bytes and E + 1 at once
+    sink_ready_mode[c] = 1;
+    far_hold_to_codeword[c] = 0;
+    far_length_mode[c] = 0;
+    far_length_min[c] = 256;
+    far_frame_limit[c] = 63;
+    far_source_enable[c] = 1;
+    start = now;
+    do begin
+      wait_cycles(16);
+      filled = far_frame_limit[c] == 0 && far_outstanding[c] == 0 && far_pending_ack[c] == 0;
+    end while (!filled && now - start < 4000);
+    if (!filled) fail($sformatf("channel %0d: 63 one-block frames are not all admitted into an empty buffer", c));
+    far_source_enable[c] = 0;
+    after_frame_case(c, 1, 0, 72, 2, "a refused frame");
+    sink_ready_mode[c] = 0;
+    start = now;
+    while ((far_outstanding[c] != 0 || frames_expected(1, c) != 0) && now - start < 4000) wait_cycles(16);
+
+    // malformed control word, at two phases
+    after_frame_case(c, 2, 0, 72, 1, "an ACK with a wrong check byte");
+    after_frame_case(c, 2, 3, 72, 1, "an ACK with a wrong check byte");
+
+    // flagged codeword after a frame that ends its codeword
+    far_pattern[c] = 3;
+    after_frame_case(c, 3, 0, 640, 1, "a flagged codeword");
+    after_frame_case(c, 3, 2, 640, 1, "a flagged codeword");
+    far_pattern[c] = 2;
+
+    // in the error state, long before NACK_REPEAT has passed
+    far_align_phase[c] = 7;
+    far_hold_to_codeword[c] = 1;
+    wait_cycles(60);
+    flag_codeword(c, arrival);
+    wait_cycles(60);
+    after_frame_case(c, 2, 7, 96, 1, "an ACK with a wrong check byte in the error state");
+
+    // an accepted frame ends the error state
+    far_frame_limit[c] = 1;
+    far_source_enable[c] = 1;
+    wait_cycles(300);
+    far_source_enable[c] = 0;
+    far_hold_to_codeword[c] = 0;
+    far_pattern[c] = 0;
+  endtask
+
+  // NACK_REPEAT raised and lowered in the error state, each checked against the cycles counted
+  // since the last NACK, from the NACK at pcs_tx to the event at pcs_rx
+  task automatic repeat_change_event(int c, string when, int interval, longint first, longint send_time);
+    int nacks;
+    longint start;
+    longint arrival;
+    while (now < send_time) wait_cycles(1);
+    nacks = monitor_nack_times[c].size();
+    far_bad_check_time[c] = -1;
+    far_bad_check_once[c] = 1;
+    start = now;
+    while (far_bad_check_time[c] < 0 && now - start < 100) wait_cycles(1);
+    wait_cycles(20);
+    arrival = far_bad_check_time[c];
+    if (arrival < 0) begin
+      fail($sformatf("channel %0d: the far end sent no ACK with a wrong check byte", c));
+      far_bad_check_once[c] = 0;
+    end else if (arrival - first < interval - 12 && monitor_nack_times[c].size() != nacks) begin
+      fail($sformatf("channel %0d: NACK repeated for an error event %0d cycles after the last NACK, NACK_REPEAT %0d %0s",
+                     c, arrival - first, interval, when));
+    end else if (arrival - first >= interval && monitor_nack_times[c].size() != nacks + 1) begin
+      fail($sformatf("channel %0d: %0d NACKs for an error event %0d cycles after the last NACK, NACK_REPEAT %0d %0s",
+                     c, monitor_nack_times[c].size() - nacks, arrival - first, interval, when));
+    end
+    if (verbose)
+      $display("channel %0d: error event %0d cycles after the NACK, NACK_REPEAT %0d %0s: %0d NACKs", c, arrival - first,
+               interval, when, monitor_nack_times[c].size() - nacks);
+  endtask
+
+  task automatic repeat_change_round(int c);
+    longint first;
+    longint arrival;
+    longint written;
+    write_register(ADDRESS_NACK_REPEAT, 499);
+    far_pattern[c] = 0;
+    far_hold_to_codeword[c] = 1;
+    far_align_phase[c] = 5;
+    monitor_nack_times[c].delete();
+    monitor_nack_seqs[c].delete();
+    wait_cycles(60);
+    flag_codeword(c, arrival);
+    wait_cycles(40);
+    if (arrival < 0 || monitor_nack_times[c].size() != 1) begin
+      fail($sformatf("channel %0d: %0d NACKs for one loss of frame boundaries outside the error state", c,
+                     monitor_nack_times[c].size()));
+    end else begin
+      // raised after the old value has passed
+      first = monitor_nack_times[c][0];
+      while (now < first + 740) wait_cycles(1);
+      write_register(ADDRESS_NACK_REPEAT, 1373);
+      written = now - first;
+      repeat_change_event(c, $sformatf("(raised from 499 at cycle %0d)", written), 1373, first, first + 1000);
+      repeat_change_event(c, $sformatf("(raised from 499 at cycle %0d)", written), 1373, first, first + 1490);
+
+      // lowered below the count
+      first = monitor_nack_times[c][$];
+      while (now < first + 600) wait_cycles(1);
+      write_register(ADDRESS_NACK_REPEAT, 300);
+      written = now - first;
+      repeat_change_event(c, $sformatf("(lowered from 1373 at cycle %0d)", written), 300, first, now);
+    end
+    write_register(ADDRESS_NACK_REPEAT, 717);
+    far_align_phase[c] = -1;
+
+    // an accepted frame ends the error state
+    far_length_mode[c] = 0;
+    far_length_min[c] = 96;
+    far_frame_limit[c] = 1;
+    far_source_enable[c] = 1;
+    wait_cycles(300);
+    far_source_enable[c] = 0;
+    far_hold_to_codeword[c] = 0;
+  endtask
+
   task automatic test_nack();
     int worst;
     int expected_cycles;
@@ -1214,6 +1388,16 @@ module llr_tb;
       arrival_round(2);
       arrival_round(3);
     join
+    wait_quiet(6000);
+
+    // error events right after an acceptance, with no PFC ahead of their NACKs
+    for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 127);
+    accept_then_error_round(0);
+    wait_quiet(6000);
+    for (int p = 0; p < 8; p++) write_register(ADDRESS_XOFF + 12'(4 * p), 24);
+
+    // NACK_REPEAT written in the error state
+    repeat_change_round(0);
     wait_quiet(6000);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);

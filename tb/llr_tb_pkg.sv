@@ -203,6 +203,15 @@ package llr_tb_pkg;
   bit far_lose_frame [4];
   logic [11:0] far_lost_seq [4];
 
+  // The valid beat after the next frame's last beat: 1 the frame behind it, 2 an ACK with a
+  // wrong check byte, 3 the start of a flagged codeword. The frame's sequence and the time the
+  // beat reached pcs_rx are kept. An ACK with a wrong check byte may also be sent once alone.
+  int far_after_frame [4];
+  logic [11:0] far_after_frame_seq [4];
+  longint far_after_frame_time [4];
+  bit far_bad_check_once [4];
+  longint far_bad_check_time [4];
+
   // INIT tag and interval the requests must carry
   int core_resets;
   int init_interval;
