@@ -237,18 +237,39 @@ module replay_ctrl
     end
   end
 
-  // replay in progress
+  // replay in progress, ended when next_seq reaches the old head after the
+  // replay's own redirect. A frame on the line at the redirect does not step
+  // next_seq, and a replay read granted before the acceptance names an older
+  // tail, so neither ends the replay.
+  logic replay_redirected;
+  logic nack_replays_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nack_replays_late <= 1'b0;
+    end else begin
+      nack_replays_late <= nack_replays;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
+      replay_redirected <= 1'b0;
       replay_nack_seq <= '0;
       replay_end <= '0;
     end else if (nack_replays_now) begin
       replay_active <= 1'b1;
+      replay_redirected <= 1'b0;
       replay_nack_seq <= set_seq_q;
       replay_end <= head_seq;
-    end else if ((frame_read_done && (frame_read_seq + 12'd1 == replay_end)) || timer_done || init_request_applied || !outstanding) begin
-      replay_active <= 1'b0;
+    end else begin
+      if (replay_start && (result_nack || !(nack_replays || nack_replays_late))) begin
+        replay_redirected <= 1'b1;
+      end
+      if ((replay_redirected && (next_seq == replay_end)) || timer_done || init_request_applied || !outstanding) begin
+        replay_active <= 1'b0;
+      end
     end
   end
 
@@ -297,7 +318,19 @@ module replay_ctrl
     end
   end
 
-  assign start_hold = skip_wait;
+  // no frame starts while the next one lies below the tail, so a skip that
+  // waits on the ring never lets a released frame out late
+  logic hold_below_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_below_tail <= 1'b0;
+    end else begin
+      hold_below_tail <= seq_below(next_seq, tail_seq);
+    end
+  end
+
+  assign start_hold = skip_wait || hold_below_tail;
 
   // new place of the transmitter
   always_comb begin

@@ -1286,6 +1286,219 @@ module llr_tb;
     far_hold_to_codeword[c] = 0;
   endtask
 
+  // ACK and NACK beats at pcs_rx, and first beats of frames at pcs_tx, while watched
+  bit set_watch [4];
+  longint set_watch_times [4][$];
+  bit start_in_frame [4];
+  int start_beats_left [4];
+  logic [11:0] start_watch_seqs [4][$];
+  longint start_watch_times [4][$];
+  always @(negedge core_clk) begin
+    #0.003;
+    for (int c = 0; c < 4; c++) begin
+      if (set_watch[c] && pcs_rx_valid[c] && classify(pcs_rx_data[c]) == KIND_SET &&
+          (int'(pcs_rx_data[c][11:8]) == SET_ACK || int'(pcs_rx_data[c][11:8]) == SET_NACK))
+        set_watch_times[c].push_back(now);
+      if (!core_rst_n) begin
+        start_in_frame[c] = 0;
+      end else if (pcs_tx_valid[c] && start_in_frame[c]) begin
+        start_beats_left[c]--;
+        if (start_beats_left[c] == 0) start_in_frame[c] = 0;
+      end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_FRAME) begin
+        start_in_frame[c] = 1;
+        start_beats_left[c] = beats_of(int'(pcs_tx_data[c][36:24])) - 1;
+        if (set_watch[c]) begin
+          start_watch_seqs[c].push_back(pcs_tx_data[c][19:8]);
+          start_watch_times[c].push_back(now);
+        end
+      end
+    end
+  end
+
+  task automatic send_set(int c, int kind, logic [11:0] seq);
+    longint start;
+    far_set_once_kind[c] = kind;
+    far_set_once_seq[c] = seq;
+    far_set_once_time[c] = -2;
+    far_set_once[c] = 1;
+    start = now;
+    while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+    if (far_set_once_time[c] < 0) fail($sformatf("channel %0d: %0s(%0d) never reached pcs_rx", c, kind == SET_ACK ? "ACK" : "NACK", seq));
+  endtask
+
+  task automatic wait_replays(int c, int base, int count, int limit);
+    longint start;
+    start = now;
+    while (monitor_frames_replayed[c] - base < count && now - start < limit) wait_cycles(1);
+  endtask
+
+  // NACK(s) again while the replay of an accepted NACK(s) is in progress. In the first form that
+  // NACK came while the last frame of an earlier replay was on the line, in the second while the
+  // newest frame was on the line for the first time; both frames end inside the replay.
+  task automatic repeat_nack_round(int c, bit newest_on_line);
+    logic [11:0] first;
+    logic [11:0] named;
+    int frames;
+    int expected;
+    int replays;
+    longint start;
+    frames = newest_on_line ? 5 : 3;
+    expected = newest_on_line ? frames : frames + 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 4096;
+    first = monitor_next_seq[c];
+    named = newest_on_line ? first : first + 12'd1;
+    source_frame_limit[c] = frames;
+    source_enable[c] = 1;
+    start = now;
+    if (newest_on_line) begin
+      while (monitor_next_seq[c] != first + 12'(frames) && now - start < 2000) wait_cycles(1);
+      replays = monitor_frames_replayed[c];
+      send_set(c, SET_NACK, first);
+      wait_replays(c, replays, 1, 400);
+      send_set(c, SET_NACK, first);
+    end else begin
+      while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 2000) wait_cycles(2);
+      replays = monitor_frames_replayed[c];
+      send_set(c, SET_NACK, first);
+      wait_replays(c, replays, 3, 800);
+      send_set(c, SET_NACK, first + 12'd1);
+      wait_replays(c, replays, 4, 400);
+      send_set(c, SET_NACK, first + 12'd1);
+    end
+    source_enable[c] = 0;
+    wait_line_idle(c, 100, 3000);
+    if (monitor_frames_replayed[c] - replays != expected)
+      fail($sformatf("channel %0d: %0d frames replayed, %0d expected with NACK(%0d) repeated during its own replay", c,
+                     monitor_frames_replayed[c] - replays, expected, named));
+    if (verbose)
+      $display("channel %0d: %0d frames replayed with NACK(%0d) repeated during its own replay, %0s", c,
+               monitor_frames_replayed[c] - replays, named,
+               newest_on_line ? "the newest frame on the line at the first" : "after NACK(s - 1)");
+
+    // once every frame has been sent again the replay is over, and the same NACK is taken
+    replays = monitor_frames_replayed[c];
+    send_set(c, SET_NACK, named);
+    wait_replays(c, replays, 1, 400);
+    wait_line_idle(c, 100, 3000);
+    if (monitor_frames_replayed[c] - replays != int'(first + 12'(frames) - named))
+      fail($sformatf("channel %0d: %0d frames replayed for NACK(%0d) after its replay ended, %0d expected", c,
+                     monitor_frames_replayed[c] - replays, named, first + 12'(frames) - named));
+    far_ack_mute[c] = 0;
+  endtask
+
+  task automatic repeat_nack_rounds();
+    logic [31:0] received [2][4];
+    logic [31:0] ignored [2][4];
+    for (int form = 0; form < 2; form++) begin
+      for (int c = 0; c < 4; c++) begin
+        read_register(stat_address(c, 1), received[0][c]);
+        read_register(stat_address(c, 6), ignored[0][c]);
+      end
+      fork
+        repeat_nack_round(0, form);
+        repeat_nack_round(1, form);
+        repeat_nack_round(2, form);
+        repeat_nack_round(3, form);
+      join
+      wait_quiet(4000);
+      for (int c = 0; c < 4; c++) begin
+        read_register(stat_address(c, 1), received[1][c]);
+        read_register(stat_address(c, 6), ignored[1][c]);
+        if (received[1][c] - received[0][c] != 32'(3 - form) || ignored[1][c] - ignored[0][c] != 1)
+          fail($sformatf("channel %0d: NACK_RECEIVED moves by %0d and ACKNACK_IGNORED by %0d, expected %0d and 1", c,
+                         received[1][c] - received[0][c], ignored[1][c] - ignored[0][c], 3 - form));
+      end
+    end
+  endtask
+
+  // a replay from NACK(s), then an ACK that releases frames it has not sent, and behind that ACK
+  // a further ACK or an ignored NACK after gap cycles. Lead idle beats between the NACK and the
+  // ACK move the release over the frame boundaries of the replay.
+  task automatic further_release_round(int c, int kind, int gap, int lead, int phase);
+    logic [11:0] first;
+    logic [11:0] released;
+    longint start;
+    longint latest;
+    logic [11:0] latest_seq;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_align_phase[c] = phase;
+    source_length_mode[c] = 1;
+    source_length_min[c] = 72;
+    source_length_max[c] = 128;
+    source_frame_limit[c] = 24;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd24;
+    released = first + 12'd20;
+    far_burst_kind[c] = '{SET_NACK};
+    far_burst_seq[c] = '{first};
+    for (int i = 0; i < lead; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(released);
+    for (int i = 1; i < gap; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(kind);
+    far_burst_seq[c].push_back(kind == SET_ACK ? released + 12'd1 : first + 12'd2048);
+    set_watch_times[c].delete();
+    start_watch_seqs[c].delete();
+    start_watch_times[c].delete();
+    set_watch[c] = 1;
+    far_set_once_seq[c] = released;
+    far_set_once_time[c] = -2;
+    start = now;
+    while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+    wait_cycles(150);
+    set_watch[c] = 0;
+    if (far_set_once_time[c] < 0) begin
+      fail($sformatf("channel %0d: ACK(%0d) never reached pcs_rx", c, released));
+    end else begin
+      if (set_watch_times[c].size() != 3 || set_watch_times[c][2] - set_watch_times[c][1] != gap)
+        fail($sformatf("channel %0d: %0d ACKs and NACKs at pcs_rx, expected NACK(%0d), ACK(%0d) and another %0d cycles later", c,
+                       set_watch_times[c].size(), first, released, gap));
+      latest = -1;
+      foreach (start_watch_seqs[c][i])
+        if (start_watch_times[c][i] >= far_set_once_time[c] && seq_below(start_watch_seqs[c][i], released + 12'd1)) begin
+          latest = start_watch_times[c][i] - far_set_once_time[c] + 1;
+          latest_seq = start_watch_seqs[c][i];
+        end
+      if (verbose)
+        $display("channel %0d: NACK(%0d), ACK(%0d) %0d cycles later, %0s %0d cycles behind it: %0s", c, first, released,
+                 lead + 1, kind == SET_ACK ? $sformatf("ACK(%0d)", released + 12'd1) : "an ignored NACK", gap,
+                 latest < 0 ? "no released frame starts after the ACK" :
+                 $sformatf("released frame %0d starts in cycle %0d", latest_seq, latest));
+    end
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  task automatic further_release_rounds();
+    int kinds [4] = '{SET_ACK, SET_ACK, SET_ACK, SET_NACK};
+    int gaps [4] = '{1, 2, 3, 3};
+    foreach (kinds[k])
+      for (int trial = 0; trial < 3; trial++) begin
+        fork
+          further_release_round(0, kinds[k], gaps[k], 4 * trial, (9 * trial) % 28);
+          further_release_round(1, kinds[k], gaps[k], 4 * trial + 1, (9 * trial + 7) % 28);
+          further_release_round(2, kinds[k], gaps[k], 4 * trial + 2, (9 * trial + 14) % 28);
+          further_release_round(3, kinds[k], gaps[k], 4 * trial + 3, (9 * trial + 21) % 28);
+        join
+        wait_quiet(4000);
+      end
+  endtask
+
   task automatic test_nack();
     int worst;
     int expected_cycles;
@@ -1399,6 +1612,12 @@ module llr_tb;
     // NACK_REPEAT written in the error state
     repeat_change_round(0);
     wait_quiet(6000);
+
+    // NACKs repeated during their replay, and ACKs and NACKs behind a release
+    write_register(ADDRESS_REPLAY_TIMEOUT, 8000);
+    repeat_nack_rounds();
+    if (release_to_head) further_release_rounds();
+    write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);
   endtask
