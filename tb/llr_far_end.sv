@@ -95,6 +95,8 @@ module llr_far_end #(
   longint ack_first_ready = 0;
   bit in_flagged = 0;
   longint first_time_of [4096];
+  longint last_time_of [4096];
+  logic [11:0] acked_next = '0;
   logic [11:0] unacked_seq [$];
   logic [31:0] unacked_id [$];
   int in_flag_seen = 0;
@@ -302,6 +304,7 @@ module llr_far_end #(
               applied_any = 1;
               applied_tag = tag;
               expected_seq = seq;
+              acked_next = seq;
               error_state = 0;
               nack_pending = 0;
               ack_queue_seq.delete();
@@ -315,6 +318,7 @@ module llr_far_end #(
             if (link_init && tag == own_tag) begin
               link_init = 0;
               expected_seq = seq;
+              acked_next = seq;
               error_state = 0;
             end
           end
@@ -340,8 +344,14 @@ module llr_far_end #(
     expected_seq++;
     error_state = 0;
     first_time_of[rx_seq] = rx_first_time;
+    last_time_of[rx_seq] = now;
     ack_queue_seq.push_back(rx_seq);
-    ack_queue_time.push_back(rx_first_time + far_ack_cycles[CHANNEL]);
+
+    // a fixed turnaround counts from the last beat at pcs_tx to the ACK at pcs_rx, across both wires
+    if (far_ack_turnaround[CHANNEL] >= 0)
+      ack_queue_time.push_back(now + far_ack_turnaround[CHANNEL] - 2 * far_wire_delay[CHANNEL]);
+    else
+      ack_queue_time.push_back(rx_first_time + far_ack_cycles[CHANNEL]);
   endfunction
 
   function automatic void receive_beat(logic [255:0] data, bit flagged);
@@ -655,13 +665,24 @@ module llr_far_end #(
           beat_data = set_beat(SET_ACK, expected_seq - 1, '0, '0, '0);
           ack_queue_seq.delete();
           ack_queue_time.delete();
+          acked_next = expected_seq;
         end else begin
           beat_data = set_beat(SET_ACK, ack_ready_seq, '0, '0, '0);
-          if (throughput_window) begin
-            loop = now - first_time_of[ack_ready_seq] + BLOCK_TX_CYCLES + BLOCK_RX_CYCLES;
-            if (loop > loop_longest[CHANNEL]) loop_longest[CHANNEL] = loop;
-            loop_total[CHANNEL] += loop;
-            loop_count[CHANNEL]++;
+
+          // loops at the pins of every frame the ACK covers
+          if (12'(ack_ready_seq - acked_next) >= 12'(WINDOW_FRAMES)) acked_next = ack_ready_seq;
+          while (acked_next != ack_ready_seq + 12'd1) begin
+            if (throughput_window) begin
+              loop = now - last_time_of[acked_next] + 2 * far_wire_delay[CHANNEL];
+              if (loop > loop_longest[CHANNEL]) loop_longest[CHANNEL] = loop;
+              if (loop < loop_shortest[CHANNEL]) loop_shortest[CHANNEL] = loop;
+              loop_total[CHANNEL] += loop;
+              loop_count[CHANNEL]++;
+              loop = now - first_time_of[acked_next] + 2 * far_wire_delay[CHANNEL];
+              if (loop > first_loop_longest[CHANNEL]) first_loop_longest[CHANNEL] = loop;
+              first_loop_total[CHANNEL] += loop;
+            end
+            acked_next++;
           end
         end
         ack_duplicate = 0;

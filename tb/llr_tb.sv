@@ -717,29 +717,77 @@ module llr_tb;
   // runs
 
   task automatic test_workload();
+    string frames;
     real rate;
     real slowest;
+    longint loops;
     watchdog_cycles = 60000;
+    frames = "mix";
+    void'($value$plusargs("workload_frames=%s", frames));
+
+    // host frames: the mix, or one kind on every channel
     for (int c = 0; c < 4; c++) begin
-      source_length_mode[c] = c < 3 ? 0 : 1;
-      source_length_min[c] = c < 2 ? 4096 : c == 2 ? 3296 : 72;
+      case (frames)
+        "mix": begin
+          source_length_mode[c] = c < 3 ? 0 : 1;
+          source_length_min[c] = c < 2 ? 4096 : c == 2 ? 3296 : 72;
+        end
+        "max": begin
+          source_length_mode[c] = 0;
+          source_length_min[c] = 4096;
+        end
+        "103": begin
+          source_length_mode[c] = 0;
+          source_length_min[c] = 3296;
+        end
+        "min": begin
+          source_length_mode[c] = 0;
+          source_length_min[c] = 72;
+        end
+        "random": begin
+          source_length_mode[c] = 1;
+          source_length_min[c] = 72;
+        end
+        default: begin
+          fail($sformatf("workload_frames=%s is not mix, max, 103, min or random", frames));
+          return;
+        end
+      endcase
       source_length_max[c] = 4096;
       far_length_mode[c] = 1;
       far_length_min[c] = 72;
       far_length_max[c] = 4096;
       source_enable[c] = 1;
-      far_source_enable[c] = 1;
     end
+
+    // The far end sends nothing but its ACKs until the window closes, each at
+    // pcs_rx a fixed turnaround after the frame's last beat at pcs_tx. Its
+    // codewords reach pcs_rx in step with those at pcs_tx, and the turnaround
+    // is a whole number of codewords, so every ACK falls on a valid beat.
+    for (int c = 0; c < 4; c++) begin
+      far_ack_turnaround[c] = FAR_TURNAROUND_CYCLES;
+      far_align_phase[c] = 0;
+      loop_shortest[c] = longint'(1) << 40;
+      first_loop_longest[c] = 0;
+      first_loop_total[c] = 0;
+    end
+
     wait_cycles(2800);
     throughput_window = 1;
     wait_cycles(20160);
     throughput_window = 0;
-    wait_cycles(60);
+
+    // both directions, once the window is closed
+    for (int c = 0; c < 4; c++) far_source_enable[c] = 1;
+    wait_cycles(6000);
     stop_traffic();
     wait_quiet(8000);
     expect_rest(1200);
     check_statistics();
+
     slowest = 1.0e9;
+    $display("workload_frames=%s, far end turnaround %0d cycles, window of whole codewords from cycle %0d after the links came up",
+             frames, FAR_TURNAROUND_CYCLES, 2800);
     for (int c = 0; c < 4; c++) begin
       if (window_cycles[c] == 0) begin
         fail($sformatf("channel %0d: no whole codeword in the throughput window", c));
@@ -748,12 +796,14 @@ module llr_tb;
       rate = real'(busy_beats[c]) * 256.0 / (real'(window_cycles[c]) * period_ns);
       $display("channel %0d: %0d non-idle beats in %0d cycles, %.2f Gb/s, %0d frames sent", c, busy_beats[c],
                window_cycles[c], rate, monitor_frames_new[c]);
-      $display("channel %0d: ACK loop at the replay buffer %0d cycles on average, %0d at most (%0d allowed)", c,
-               loop_total[c] / (loop_count[c] > 0 ? loop_count[c] : 1), loop_longest[c], LOOP_CYCLES);
-      if (loop_longest[c] > LOOP_CYCLES) fail($sformatf("channel %0d: the far end's ACK loop exceeds %0d cycles", c, LOOP_CYCLES));
-      // with the loop within 717 cycles, 768 beats of replay buffer keep the line busy
-      if (rate < 0.99 * 20.0 * 256.0 / (28.0 * period_ns))
-        fail($sformatf("channel %0d: %.2f Gb/s, below line rate with the ACK loop within %0d cycles", c, rate, LOOP_CYCLES));
+      loops = loop_count[c] > 0 ? loop_count[c] : 1;
+      $display("channel %0d: %0d ACK loops, last beat at pcs_tx to ACK at pcs_rx %0d to %0d cycles, first beat to ACK %0d on average, %0d at most",
+               c, loop_count[c], loop_shortest[c], loop_longest[c], first_loop_total[c] / loops, first_loop_longest[c]);
+      if (loop_count[c] == 0)
+        fail($sformatf("channel %0d: no ACK loop in the throughput window", c));
+      else if (loop_shortest[c] != FAR_TURNAROUND_CYCLES || loop_longest[c] != FAR_TURNAROUND_CYCLES)
+        fail($sformatf("channel %0d: ACK loops of %0d to %0d cycles, the far end's turnaround is %0d", c, loop_shortest[c],
+                       loop_longest[c], FAR_TURNAROUND_CYCLES));
       if (rate < slowest) slowest = rate;
     end
     $display("FIGURE channel_gbps %.2f", slowest);

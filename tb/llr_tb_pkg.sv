@@ -28,6 +28,11 @@ package llr_tb_pkg;
   localparam int MAX_FRAME_CYCLES = 180;
   localparam int FAR_ACK_CYCLES = LOOP_CYCLES - BLOCK_TX_CYCLES - BLOCK_RX_CYCLES - MAX_FRAME_CYCLES;
 
+  // far end's share of the loop, from the last beat of a frame at pcs_tx to
+  // its ACK at pcs_rx, with 179 cycles behind a maximum frame of its own
+  localparam int LINE_FRAME_CYCLES = 179;
+  localparam int FAR_TURNAROUND_CYCLES = LOOP_CYCLES - BLOCK_TX_CYCLES - LINE_FRAME_CYCLES - BLOCK_RX_CYCLES;
+
   // ACK at pcs_rx that moves the tail past frames a replay has not yet sent,
   // to the last first beat at pcs_tx that may still carry one of them; taken
   // from the NACK figure (cycle 7 or 8) plus the two-cycle ring read, until stated
@@ -145,6 +150,7 @@ package llr_tb_pkg;
   int far_ack_cycles [4];
   int far_ack_coalesce [4];
   int far_ack_delay [4];
+  int far_ack_turnaround [4] = '{-1, -1, -1, -1};
   int far_nack_repeat [4];
   int far_replay_timeout [4];
   int far_init_interval [4];
@@ -257,6 +263,9 @@ package llr_tb_pkg;
   longint loop_longest [4];
   longint loop_total [4];
   longint loop_count [4];
+  longint loop_shortest [4];
+  longint first_loop_longest [4];
+  longint first_loop_total [4];
   longint window_cycles [4];
   int prio_frames_sent [4][8];
   longint monitor_nack_times [4][$];
