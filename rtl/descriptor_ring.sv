@@ -114,6 +114,22 @@ module descriptor_ring (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for a first reset, because a random start can hold any
+  // state until the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_hit: assert property (@(posedge clk) reset_seen && rst_n |-> $countones({hit, arrival_hit}) <= 1);
+  pending_room: assert property (@(posedge clk)
+    reset_seen && rst_n |-> !(write_valid && (pending_count == 3'(PENDING)) && !write_now));
+`endif
+
   logic read_nack;
   logic read_replay;
   logic read_tail;

@@ -164,6 +164,21 @@ module tx_framer
 
   assign fifo_count = push_pointer - pop_pointer;
 
+`ifndef SYNTHESIS
+  // checks wait for a first reset, because a random start can hold any
+  // state until the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fifo_room: assert property (@(posedge clk)
+    reset_seen && rst_n |-> !(beat_valid && !write_done && (fifo_count == 4'(FIFO_DEPTH))));
+`endif
+
   // writes into the replay buffer
   // The FIFO's read mux is selected by one-hot copies of the pop pointer, one
   // for each 64-bit group of the data. Decoded from the 3-bit pointer, the
@@ -234,26 +249,44 @@ module tx_framer
   // than the beats the current frame lacks, ready stays up whatever the
   // space, because those beats are already reserved. Without this a frame
   // larger than the free margin could never be completed.
+  //
+  // Only a frame whose room was checked is owed its beats. A first beat that
+  // follows a ready granted with room by one to three cycles is covered by
+  // that check; a first beat presented in the grace after ready fell is not,
+  // and its frame waits for the same room as a new frame.
   logic [10:0] used;
   logic [11:0] outstanding;
   logic [2:0] ready_history;
   logic [2:0] permits;
   logic frame_owed;
   logic new_frame_fits;
+  logic ready_next;
+  logic ready_checked;
+  logic [2:0] checked_history;
+  logic frame_checked;
+  logic first_beat_checked;
 
   assign used = alloc_stamp - release_stamp;
   assign outstanding = head_seq - tail_seq;
   assign permits = {2'd0, host_tx_ready} + {2'd0, ready_history[0]} + {2'd0, ready_history[1]} + {2'd0, ready_history[2]};
-  assign frame_owed = host_in_frame && ({4'd0, permits} < beats_left);
+  assign frame_owed = host_in_frame && frame_checked && ({4'd0, permits} < beats_left);
   assign new_frame_fits = (used <= USED_LIMIT) && (outstanding <= OUTSTANDING_LIMIT);
+  assign ready_next = !link_init && (fifo_count <= FIFO_LIMIT) && (frame_owed || new_frame_fits);
+  assign first_beat_checked = |checked_history;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_tx_ready <= 1'b0;
       ready_history <= '0;
+      ready_checked <= 1'b0;
+      checked_history <= '0;
+      frame_checked <= 1'b0;
     end else begin
-      host_tx_ready <= !link_init && (fifo_count <= FIFO_LIMIT) && (frame_owed || new_frame_fits);
+      host_tx_ready <= ready_next;
       ready_history <= {ready_history[1:0], host_tx_ready};
+      ready_checked <= ready_next && new_frame_fits;
+      checked_history <= {checked_history[1:0], ready_checked};
+      frame_checked <= (first_beat ? first_beat_checked : frame_checked) || new_frame_fits;
     end
   end
 

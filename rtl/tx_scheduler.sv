@@ -201,6 +201,20 @@ module tx_scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for a first reset, because a random start can hold any
+  // state until the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_bank_busy: assert property (@(posedge clk) reset_seen && rst_n |-> (!read_enable || read_busy[read_address[9:8]]));
+`endif
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;

@@ -208,6 +208,202 @@ module llr_tb;
     );
   end
 
+  // standalone channel for the grace runs, stopped in every other run. It
+  // keeps the default replay depth, since the bench may not override the
+  // design's parameters.
+  localparam int GRACE_DEPTH = 768;
+  localparam logic [15:0] GRACE_TAG = 16'h6A5C;
+
+  logic grace_clock_on = 0;
+  logic grace_clk;
+  logic grace_rst_n = 0;
+  logic [255:0] grace_host_data = '0;
+  logic grace_host_valid = 0;
+  logic grace_host_last = 0;
+  logic grace_host_ready;
+  logic [255:0] grace_rx_data = '0;
+  logic grace_rx_valid = 0;
+  logic grace_rx_cw_start = 0;
+  logic [255:0] grace_tx_data;
+  logic grace_tx_valid;
+  logic grace_tx_cw_start;
+  logic grace_link_up;
+
+  assign grace_clk = core_clk & grace_clock_on;
+
+  llr_channel u_grace_channel (
+    .core_clk(grace_clk),
+    .rst_n(grace_rst_n),
+    .init_tag(GRACE_TAG),
+    .pcs_rx_data(grace_rx_data),
+    .pcs_rx_valid(grace_rx_valid),
+    .pcs_rx_cw_start(grace_rx_cw_start),
+    .pcs_rx_uncorr(1'b0),
+    .pcs_tx_data(grace_tx_data),
+    .pcs_tx_valid(grace_tx_valid),
+    .pcs_tx_cw_start(grace_tx_cw_start),
+    .host_tx_data(grace_host_data),
+    .host_tx_valid(grace_host_valid),
+    .host_tx_last(grace_host_last),
+    .host_tx_prio(3'd0),
+    .host_tx_ready(grace_host_ready),
+    .host_tx_pause(),
+    .rxq_data(),
+    .rxq_valid(),
+    .rxq_last(),
+    .rxq_drop(),
+    .rxq_prio(),
+    .pfc_valid(1'b0),
+    .pfc_xoff(8'd0),
+    .pfc_xon(8'd0),
+    .credit_valid(1'b0),
+    .credit_blocks(5'd0),
+    .cfg_ack_coalesce(8'd4),
+    .cfg_ack_delay(16'd64),
+    .cfg_replay_timeout(16'd30000),
+    .cfg_nack_repeat(16'd717),
+    .cfg_pause_quanta(16'd4096),
+    .cfg_init_interval(16'd256),
+    .stat_event(),
+    .link_up(grace_link_up),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(4'd0),
+    .scan_out()
+  );
+
+  // grace station: a beat in every cycle in which ready is 1, and in the
+  // grace_cycles cycles after it falls, in some of them when sparse
+  int grace_cycles = 1;
+  bit grace_mixed = 0;
+  bit grace_sparse = 0;
+  int grace_salt = 0;
+  bit grace_offer = 0;
+  logic [4:0] grace_ready_seen = '0;
+  int grace_frame = 0;
+  int grace_beat = 0;
+  int grace_beats = 0;
+  int grace_lengths [int];
+  longint grace_taken = 0;
+  longint grace_taken_peak = 0;
+
+  function automatic logic [255:0] grace_payload(int frame, int beat);
+    return {8{16'(frame), 16'(beat)}};
+  endfunction
+
+  function automatic int grace_length(int frame);
+    if (!grace_mixed) return 4096;
+    return 72 + int'(mix(32'(frame) * 32'd40503 + 32'(grace_salt)) % 32'd4025);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!grace_rst_n) begin
+      grace_ready_seen = '0;
+      grace_host_valid <= 0;
+      grace_frame = 0;
+      grace_beat = 0;
+      grace_beats = 0;
+      grace_taken = 0;
+      grace_taken_peak = 0;
+    end else begin
+      grace_ready_seen = {grace_ready_seen[3:0], grace_host_ready};
+      grace_host_valid <= 0;
+      if ((grace_ready_seen[0] || ((grace_ready_seen & ((5'd2 << grace_cycles) - 5'd1)) != '0 &&
+                                   (!grace_sparse || mix(32'(now) ^ 32'(grace_salt))[0]))) &&
+          (grace_offer || grace_beat != 0)) begin
+        if (grace_beat == 0) begin
+          grace_lengths[grace_frame] = grace_length(grace_frame);
+          grace_beats = beats_of(grace_lengths[grace_frame]);
+        end
+        grace_host_data <= grace_beat == 0 ? {grace_payload(grace_frame, 0)[255:64], 64'(grace_lengths[grace_frame]) << 24}
+                                           : grace_payload(grace_frame, grace_beat);
+        grace_host_valid <= 1;
+        grace_host_last <= grace_beat == grace_beats - 1;
+        grace_taken++;
+        if (grace_taken > grace_taken_peak) grace_taken_peak = grace_taken;
+        if (grace_taken == GRACE_DEPTH + 1)
+          fail($sformatf("grace channel holds %0d beats, %0d fit its replay buffer (frame %0d beat %0d)",
+                         grace_taken, GRACE_DEPTH, grace_frame, grace_beat));
+        grace_beat++;
+        if (grace_beat == grace_beats) begin
+          grace_beat = 0;
+          grace_frame++;
+        end
+      end
+    end
+  end
+
+  // grace far end: INIT answers until the link is up, idles, one NACK on request
+  bit grace_send_nack = 0;
+  longint grace_nack_time = -1;
+  int grace_phase = 0;
+
+  always @(negedge core_clk) begin
+    grace_rx_valid <= grace_rst_n;
+    grace_rx_cw_start <= grace_phase == 0;
+    grace_phase = (grace_phase + 1) % 28;
+    if (!grace_link_up) grace_rx_data <= set_beat(SET_INIT_ANSWER, '0, GRACE_TAG, '0, '0);
+    else if (grace_send_nack) begin
+      grace_rx_data <= set_beat(SET_NACK, '0, '0, '0, '0);
+      grace_send_nack = 0;
+      grace_nack_time = now;
+    end else grace_rx_data <= idle_beat();
+  end
+
+  // grace line monitor: control words between frames, the frame's own data
+  // within, and the first frame sent again after the NACK
+  bit grace_tx_in_frame = 0;
+  int grace_tx_seq = 0;
+  int grace_tx_beat = 0;
+  int grace_tx_beats = 0;
+  int grace_tx_high = -1;
+  int grace_replay_seq = -1;
+  bit grace_tx_beat_right = 1;
+  bit grace_tx_control_right = 1;
+
+  always @(negedge core_clk) begin
+    if (!grace_rst_n) begin
+      grace_tx_in_frame = 0;
+      grace_tx_high = -1;
+      grace_replay_seq = -1;
+      grace_tx_control_right = 1;
+    end else if (grace_tx_valid) begin
+      if (!grace_tx_in_frame) begin
+        case (classify(grace_tx_data))
+          KIND_FRAME: begin
+            grace_tx_seq = int'(grace_tx_data[19:8]);
+            grace_tx_beats = beats_of(int'(grace_tx_data[36:24]));
+            grace_tx_beat = 1;
+            grace_tx_beat_right = 1;
+            grace_tx_in_frame = 1;
+            if (!grace_lengths.exists(grace_tx_seq) || grace_tx_data[36:24] != 13'(grace_lengths[grace_tx_seq]) ||
+                grace_tx_data[255:64] != grace_payload(grace_tx_seq, 0)[255:64])
+              fail($sformatf("grace channel sends frame %0d with another frame's first beat", grace_tx_seq));
+            if (grace_tx_seq <= grace_tx_high && grace_nack_time >= 0 && grace_replay_seq < 0) begin
+              grace_replay_seq = grace_tx_seq;
+              if (grace_tx_seq != 0)
+                fail($sformatf("grace channel answers NACK(0) with frame %0d", grace_tx_seq));
+            end
+            if (grace_tx_seq > grace_tx_high) grace_tx_high = grace_tx_seq;
+          end
+          KIND_BAD: begin
+            if (grace_tx_control_right)
+              fail($sformatf("grace channel sends %h between frames", grace_tx_data[63:0]));
+            grace_tx_control_right = 0;
+          end
+          default: ;
+        endcase
+      end else begin
+        if (grace_tx_data != grace_payload(grace_tx_seq, grace_tx_beat) && grace_tx_beat_right)
+          fail($sformatf("grace channel sends beat %0d of frame %0d with %h", grace_tx_beat, grace_tx_seq,
+                         grace_tx_data[31:0]));
+        grace_tx_beat_right = grace_tx_data == grace_payload(grace_tx_seq, grace_tx_beat);
+        grace_tx_beat++;
+      end
+      if (grace_tx_in_frame && grace_tx_beat == grace_tx_beats) grace_tx_in_frame = 0;
+    end
+  end
+
   // register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_REPLAY_DEPTH = 12'h004;
@@ -3122,6 +3318,48 @@ module llr_tb;
     if (redelivered == 0) fail("no frame accepted by the far end before its reset is delivered again after it");
   endtask
 
+  // standalone channel fed by a station that presents beats in the grace
+  // after ready falls; no ACK, then NACK(0)
+  task automatic grace_round(int cycles, bit mixed, bit sparse, int salt);
+    string station;
+    string lengths;
+    grace_cycles = cycles;
+    grace_mixed = mixed;
+    grace_sparse = sparse;
+    grace_salt = salt;
+    grace_lengths.delete();
+    grace_nack_time = -1;
+    grace_clock_on = 1;
+    grace_rst_n = 0;
+    wait_cycles(6);
+    grace_rst_n = 1;
+    for (int i = 0; i < 2000 && !grace_link_up; i++) wait_cycles(1);
+    if (!grace_link_up) fail("grace channel: no link");
+    grace_offer = 1;
+    wait_cycles(4000);
+    grace_send_nack = 1;
+    wait_cycles(2500);
+    grace_offer = 0;
+    if (grace_replay_seq < 0) fail($sformatf("grace channel, %0d grace cycles: NACK(0) not answered", cycles));
+    station = sparse ? "sparse " : "";
+    lengths = mixed ? "mixed" : "128-beat";
+    $display("grace channel, %0d %sgrace cycles, %s frames: %0d beats taken, %0d frames begun, NACK(0) answered with frame %0d",
+             cycles, station, lengths, grace_taken_peak, grace_frame + (grace_beat != 0), grace_replay_seq);
+    grace_rst_n = 0;
+    wait_cycles(2);
+    grace_clock_on = 0;
+  endtask
+
+  task automatic test_grace();
+    watchdog_cycles = now + 50000;
+    grace_round(1, 0, 0, 0);
+    grace_round(2, 0, 0, 0);
+    grace_round(2, 0, 1, 1);
+    grace_round(1, 1, 0, 2);
+    grace_round(2, 1, 1, 5);
+    grace_round(2, 1, 1, 11);
+  endtask
+
   function automatic void clear_state();
     errors = 0;
     throughput_window = 0;
@@ -3196,7 +3434,10 @@ module llr_tb;
       "workload": test_workload();
       "nack": test_nack();
       "xoff": test_xoff();
-      "mixed": test_mixed();
+      "mixed": begin
+        test_mixed();
+        test_grace();
+      end
       "hold_host_rx": test_hold_host_rx();
       "lost_acknack": test_lost_acknack();
       "core_reset": test_core_reset();
