@@ -292,9 +292,10 @@ control word taken from bit 0 upwards::
 
 A control word is well formed when its code is one of the three above, its
 zero fields are 0, its type is 1 to 5 for an ordered set, its length is 72 to
-4096 for a preamble and its check byte is right. An idle beat is well formed
-when all its bits but the code are 0. An INIT beat is well formed only with
-its three pattern words as well.
+4096 for a preamble and, for a preamble or an ordered set, its check byte is
+right. An idle beat has no check byte and is well formed when all its bits but
+the code are 0. An INIT beat is well formed only with its three pattern words
+as well.
 
 Sequence numbers count modulo 4096. ``a`` is below ``b`` when
 ``(b - a) mod 4096`` is 1 to 2047.
@@ -321,10 +322,10 @@ the length in a first beat that has not arrived yet. The block therefore keeps
 ``host_tx<c>_ready`` at 1 between frames only while the replay buffer has room
 for 133 beats (a maximum frame and the five beats that can be in flight)
 beyond every beat already taken, and the descriptor ring has a free entry.
-Within a frame it stays 1 for the frame's remaining beats, apart from short
-drops while its input queue is full. Frames are numbered with consecutive
-sequence numbers, starting at 0 after a core reset, and a frame's priority is
-``host_tx<c>_prio`` at its first beat.
+Within a frame it stays 1 for the frame's remaining beats, apart from drops
+of at most 17 cycles while its input queue is full. Frames are numbered with
+consecutive sequence numbers, starting at 0 after a core reset, and a frame's
+priority is ``host_tx<c>_prio`` at its first beat.
 
 ``host_tx<c>_ready`` is 0 during link initialization.
 
@@ -352,7 +353,9 @@ pending:
    have been written into the replay buffer;
 6. an idle beat.
 
-A frame, once started, is sent to its end. Only frames are replayed.
+A frame, once started, is sent to its end. Only frames are replayed. A NACK
+that an accepted frame cancels after the transmitter has held back the next
+frame for it can leave an idle beat in its place.
 
 Latency figures, counted in cycles from the cycle in which the event's beat
 is at ``pcs_rx<c>_data`` (cycle 1) to the cycle in which the resulting beat is
@@ -372,6 +375,9 @@ at ``pcs_tx<c>_data``:
      - idle link
      - 10, or 11 when cycle 10 is an invalid phase
    * - Last beat of the ``ACK_COALESCE``-th accepted frame to its ACK
+     - transmitter sending idle beats
+     - at most 8
+   * - Preamble of a duplicate frame to its ACK
      - transmitter sending idle beats
      - at most 8
    * - Flagged beat that starts an error event to its NACK
@@ -397,7 +403,10 @@ The transmitter keeps a tail (oldest unacknowledged sequence) and a head
 * NACK(s) is accepted when s is in [tail, head]. Frames tail to s - 1 are
   released and tail becomes s. If s is below head, the transmitter replays
   from s: after the frame now on the line, it sends frames s, s + 1 and so on
-  up to head - 1, then goes on with new frames.
+  up to head - 1, then goes on with new frames. For a NACK, a frame is
+  outstanding from the cycle in which its first beat is taken at
+  ``host_tx<c>``. A NACK at ``pcs_rx<c>_data`` in an earlier cycle does not
+  replay it, and one in that cycle or later does.
 * A NACK(s) that arrives while the replay started by an earlier NACK(s) is in
   progress is ignored. The replay is in progress from the accepted NACK until
   the transmitter has sent every frame that was outstanding when it arrived,
@@ -406,12 +415,13 @@ The transmitter keeps a tail (oldest unacknowledged sequence) and a head
 * An ACK or NACK outside these ranges is ignored. Ignored ACKs and NACKs are
   counted.
 * Replay timer: while tail differs from head, a counter runs and restarts
-  whenever tail moves, a NACK is accepted or a replay is decided. When it
-  reaches ``REPLAY_TIMEOUT``, the transmitter replays from tail, counts a
-  replay time-out and restarts the counter. On an idle transmitter the first
-  replayed beat leaves ``REPLAY_TIMEOUT + 11`` cycles after the ACK or NACK
-  beat at ``pcs_rx<c>_data`` that last restarted the counter (12 when that
-  cycle is an invalid phase).
+  whenever tail moves, a NACK is accepted or a replay is decided. When the
+  count is ``REPLAY_TIMEOUT`` or more, the transmitter replays from tail,
+  counts a replay time-out and restarts the counter. On an idle transmitter
+  the first replayed beat leaves ``REPLAY_TIMEOUT + 10`` cycles after the ACK
+  or NACK beat at ``pcs_rx<c>_data`` that last restarted the counter, or
+  ``REPLAY_TIMEOUT + 11`` cycles after it when the beat would fall in an
+  invalid phase.
 
 Receiving
 ---------
@@ -464,16 +474,19 @@ again only if ``NACK_REPEAT`` cycles have passed since the last NACK, counted
 from the last NACK beat at ``pcs_tx<c>_data`` to the event's beat at
 ``pcs_rx<c>_data`` with two cycles of pipeline allowed (a count of
 ``NACK_REPEAT - 2`` or more repeats). The error state ends when a frame is
-accepted.
+accepted. A NACK that still waits for the line when a frame is accepted is
+dropped, unless it is at ``pcs_tx<c>_data`` no later than four cycles after
+the frame's last beat is at ``pcs_rx<c>_data``. Whether an error event that
+comes while a NACK waits gets a NACK of its own is free.
 
 ACK
 ~~~
 
 ACK carries E - 1, the last accepted sequence. The receiver sends an ACK when
-``ACK_COALESCE`` frames have been accepted since the last ACK, when
-``ACK_DELAY`` cycles have passed since the first frame accepted after the last
-ACK, or when a duplicate frame arrives. A pending ACK is sent once, with the
-newest E - 1.
+a frame is accepted and ``ACK_COALESCE`` or more frames have been accepted
+since the last ACK, when ``ACK_DELAY`` cycles have passed since the first
+frame accepted after the last ACK, or when a duplicate frame arrives. A
+pending ACK is sent once, with the newest E - 1.
 
 PFC received
 ~~~~~~~~~~~~
@@ -562,7 +575,9 @@ while the state is set, the slice clears it and requests a PFC beat with a
 pause time of 0 for p. While the state is set, the XOFF request is repeated
 every ``PAUSE_REFRESH`` cycles, which is the spacing of the XOFF beats at
 ``pcs_tx<c>_data`` on an idle link.
-Requests of one cycle for several priorities go in one PFC beat.
+Requests of one cycle for several priorities go in one PFC beat. Requests
+made while a PFC beat waits for the line join it, and it carries the newest
+request of each priority.
 
 Reading
 ~~~~~~~
@@ -573,7 +588,9 @@ beats to ``host_rx<c>``, first beat (the preamble as received) included. The
 choice is made when the frame's first row is read from storage, at which
 time at most two rows (four beats) are held ahead of it for the host. A
 frame, once started, is sent to its end. Beats are presented with valid and
-ready. ``host_rx<c>_ready`` may fall at any beat.
+ready. A beat stays on ``host_rx<c>_data``, ``host_rx<c>_last`` and
+``host_rx<c>_prio``, with ``host_rx<c>_valid`` at 1, until it is taken.
+``host_rx<c>_ready`` may fall at any beat.
 
 While it holds linked frames and writes no received frame, a slice presents
 a beat in every cycle in which ``host_rx<c>_ready`` is 1, with no idle cycle
@@ -621,7 +638,11 @@ registers.
    * - ``core_clk``, ``rst_n``
      - in
      - 1
-     - Clock; synchronous reset, active low.
+     - Clock and synchronous reset, active low. ``rst_n`` is registered once
+       inside the channel. Every output except ``pcs_tx_data`` and
+       ``rxq_data`` is 0 from the second clock edge after ``rst_n`` falls. The
+       channel leaves reset at the first edge after ``rst_n`` rises and runs
+       from the second.
    * - ``init_tag``
      - in
      - 16
@@ -638,8 +659,12 @@ registers.
    * - ``host_tx_ready``
      - out
      - 1
-     - Permission to present beats. The channel keeps room for every beat
-       presented up to 4 cycles after it falls.
+     - Permission to present beats. Every beat presented while it is 1, or
+       in the first cycle after it falls, is taken. Later beats are taken as
+       the top's station presents them, at most one for each cycle at 1 and
+       no later than two cycles after it. A frame whose first beat was
+       presented without room for a new frame in the buffer waits, with
+       ``host_tx_ready`` at 0, until that room is free.
    * - ``host_tx_pause``
      - out
      - 8
