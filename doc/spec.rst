@@ -449,55 +449,41 @@ The line carries 20 beats of 256 bits in every 28 cycles of 914 ps, which is
 5,120 bits in 25.592 ns, or 200.06 Gb/s. The margin over 200 Gb/s is 0.03%,
 so the sustained run can lose at most about one beat in 3,200 to idle beats.
 
-The ACK round trip is counted where the replay buffer sees it, from the write
-of a frame's first beat into the replay buffer to the release of its space by
-the ACK that covers it. This is the time that the buffer's space must cover.
-It is set to 512 beats at line rate, 655.36 ns, which is 717 cycles. The
-bench's far end is given what the block's own cycles leave of the 717, and the
-bench measures every loop at the replay buffer's ports. The far end's
-share includes a wait behind one maximum frame of its own (128 beats, 179
-cycles on the line). The table counts the loop for a maximum frame, which
-sets the far end's delay, and a shorter frame sees a shorter loop. A frame is
-sent only once all its beats are in the replay buffer, so the transmit side
-includes the frame's own write time.
+The ACK round trip is set to 512 beats at line rate, 655.36 ns, which is 717
+cycles. It includes the frame's own time on the line (128 beats, 179 cycles
+for a maximum frame) and the block's own cycles on each side, taken from the
+latency table of the Interface specification (3 from the last beat written
+into the replay buffer to the first beat at ``pcs_tx_data``, 3 from the ACK
+beat at ``pcs_rx_data`` to the release of the frame's space). The far end is
+given what remains, 717 - 3 - 179 - 3 = 532 cycles from a frame's last beat
+at ``pcs_tx_data`` to its ACK at ``pcs_rx_data``, which includes a wait
+behind one maximum frame of its own. The bench's sustained run acknowledges
+every frame exactly 532 cycles after its last beat and measures the loop at
+the pins.
 
-.. list-table::
-   :header-rows: 1
+A frame is taken from the host only when all of it fits, and is sent only
+once all its beats are in the replay buffer. At line rate the buffer holds
+the frames of one round trip, 512 beats, and the frame whose first beat ends
+that round trip adds up to 127 beats more, so the line can stay busy only
+when ``REPLAY_DEPTH`` is at least 639 beats. The smallest legal depth above
+that is 768. With 512 beats, frames of 103 beats show the loss: four of them
+take 412 beats, the fifth needs 515 and waits until the first is released,
+and the channel sends 412 beats in every round trip, 161 Gb/s.
 
-   * - Part of the loop
-     - Cycles
-   * - block, transmit side: last beat written into the replay buffer to
-       first beat at ``pcs_tx_data``, idle transmitter
-     - 3
-   * - frame on the line, first beat to last beat at ``pcs_tx_data``
-     - 179
-   * - far end, last beat of the frame at our ``pcs_tx_data`` to the ACK beat
-       at our ``pcs_rx_data``, including 179 cycles behind its own maximum
-       frame
-     - 717 less the other rows
-   * - block, receive side: ACK beat at ``pcs_rx_data`` to release of the
-       frame's space
-     - 3
-   * - total
-     - 717
-
-The block's own cycles in the table are taken from the latency table of the
-Interface specification and have not been measured on their own. The bench
-fails a run if any loop exceeds 717 cycles. In its workload run (commit
-becc19b) the loops averaged 585 to 595 cycles and reached at most 708.
-
-A frame is taken from the host only when all of it fits. At line rate the
-buffer holds the frames of one round trip, 512 beats. Because a frame's whole
-length is reserved when its first beat is taken, the frame whose first beat
-ends that round trip adds up to 127 beats more. The line therefore stays busy
-only when ``REPLAY_DEPTH`` is at least 639 beats, and the smallest legal depth
-above that is 768.
-
-With 512 beats, frames of 103 beats show the loss. Four of them take 412
-beats, and the fifth needs 515, so it waits until the first is released. The
-channel then sends 412 beats of 256 bits in every round trip of 655.36 ns,
-which is 161 Gb/s. With 768 beats seven such frames fit (721 beats), which
-covers a round trip and the frame after it.
+That count leaves out two delays that the sustained run shows with maximum
+frames. A frame is written into the replay buffer no faster than the line
+reads the one before it, because the write yields to every bank that the
+transmitter may read, so a 128-beat frame takes about 180 cycles to write.
+And ``host_tx_ready`` rises about 12 cycles after the ACK at ``pcs_rx_data``
+(the release passes the descriptor ring's read of the new tail), where the
+table allows 3. A new maximum frame needs room for 133 beats, which at 768
+beats comes only when the oldest of five frames is released, and its write
+then ends after the line has run dry. At 532 cycles the channel carries
+197.73 Gb/s with maximum frames back to back (one or two idle beats before
+every frame). With the ACK 519 cycles after the last beat or sooner it
+carries 200.06 Gb/s, and 103-beat, 72-byte and random frames reach 200.06,
+200.06 and 199.91 Gb/s at 532 cycles. The sustained-throughput target is
+therefore not met for maximum frames.
 
 Clock tree
 ----------
