@@ -23,11 +23,11 @@ Results
      - Verdict
    * - ``retry.m``
      - 5,594,591
-     - 147 s
+     - 125 s
      - no error, liveness holds
    * - ``replay_pipeline.m``
-     - 1,453,212
-     - 157 s
+     - 1,448,809
+     - 153 s
      - no error, liveness holds
 
 Both models hold the rules listed below. Each rule can be switched back to
@@ -127,6 +127,21 @@ tail frame. A transmit or NACK read whose result no longer matches the
 replay pointer is discarded. Every descriptor and every buffer beat carries
 the sequence that wrote it, so a read of the wrong entry is caught.
 
+An accepted NACK(s) below the head redirects the transmitter to s in the
+cycle of its acceptance and records the head as the replay's end. The replay
+is in progress until the next frame reaches that end, which happens when the
+replay's own sending of the last frame is read out. A frame that was on the
+line at the redirect does not move the next frame when it ends, so neither
+the first sending of the newest frame nor the last frame of an earlier
+replay ends the replay. An expired replay timer also ends it, and so does a
+tail that reaches the head.
+
+An ACK or NACK that moves the tail past the replay pointer leaves the
+pointer where it is. The skip comes with the ACK read of the new tail's
+descriptor, and only if that read still names the current tail. Until then
+no frame below the tail starts, whether it is loaded already or not. When
+the tail reaches the head, the pointer moves to the head at once.
+
 The far end is abstract. It accepts a frame only when that frame ends on the
 line with the expected sequence, and it sends ACK(E - 1) or NACK(E) at any
 cycle. Ownership and the far end's own rules are checked in the retry model.
@@ -140,7 +155,17 @@ Checks:
   line.
 * Pointers never cross: head - tail at most the ring size, the replay
   pointer between tail and head, the start of held space at or behind tail,
-  and the far end's E never beyond head.
+  and the far end's E never beyond head. The replay pointer may lie below
+  the tail, by at most the ring size, only while the ACK read of the tail's
+  descriptor is waiting for the ring port or in its result register.
+* A NACK(s) that arrives while the replay started by an earlier NACK(s) is
+  in progress is ignored (interface specification, Acknowledgment and
+  replay). The model keeps that replay as the rule defines it, from the
+  accepted NACK until this replay has sent frames s to the old head - 1 or
+  they have been released, ended early only by the replay timer. While it
+  lasts, the transmitter's replay in progress must carry the same s, so a
+  repeated NACK(s) cannot restart it.
+* No frame below the tail starts.
 * Space is never released past the write address or under a frame still
   being written.
 * Progress. From every reachable state the transmitter can drain, with
@@ -151,7 +176,13 @@ write a cycle are allowed), the exact stage count of the NACK path (decode,
 ring read and first beat read are four cycles here against seven in the
 plan), the 28-cycle slot, ordered sets sent by the channel itself (the line
 may be busy between frames for any number of cycles), link initialization
-and reset, and frames longer than two beats.
+and reset, and frames longer than two beats. Because the NACK redirects the
+transmitter in the cycle of its acceptance, a replay read granted just before
+the acceptance, which the channel must not count as the redirect, has no
+counterpart here. The hold below the tail compares with the tail of the same
+cycle. The channel's compare is registered, so a released frame can still
+start in the cycle after the tail register moves, within the latency that
+the interface specification allows for released frames.
 
 Rules decided by the models
 ---------------------------
@@ -351,3 +382,10 @@ Known weaknesses
   register values.
 * The pipeline model's scale hides hazards that need frames longer than the
   pipeline latency, as the space of the frame on the line shows.
+* The replay check covers one direction only: the transmitter's replay may
+  not end before the rule's. A replay that lasts longer and so ignores a
+  NACK(s) after every frame has been sent would not be caught.
+* The retry model ends a NACK replay when the preamble of its last frame goes
+  out, the channel and the pipeline model after the last beat of that frame
+  is read. A NACK(s) between the two is taken in the retry model and ignored
+  by the channel.

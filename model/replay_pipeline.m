@@ -77,9 +77,17 @@ var
   skipped: boolean;
   line: descriptor_t;
   lineIndex: index_t;
+  lineBeforeRedirect: boolean;
   nackReplay: boolean;
   replaySeq: pointer_t;
   replayEnd: pointer_t;
+
+  -- replay in progress as the interface specification defines it
+  ruleReplay: boolean;
+  ruleSeq: pointer_t;
+  ruleNext: pointer_t;
+  ruleEnd: pointer_t;
+  lineAfterNack: boolean;
 
   -- receive decode register and far end
   decoded: osets_t;
@@ -94,6 +102,17 @@ end;
 function Outstanding(x: pointer_t): boolean;
 begin
   return Distance(x, tail) < Distance(head, tail);
+end;
+
+function BelowTail(x: pointer_t): boolean;
+begin
+  return Distance(x, tail) > Distance(head, tail);
+end;
+
+function SkipPending(): boolean;
+begin
+  return (ackRequest & ackSeq = tail)
+       | (readValid & readKind = ACK_READ & readSeq = tail);
 end;
 
 procedure ClearRead();
@@ -115,6 +134,24 @@ begin
   nackReplay := false;
   undefine replaySeq;
   undefine replayEnd;
+end;
+
+procedure EndRuleReplay();
+begin
+  ruleReplay := false;
+  undefine ruleSeq;
+  undefine ruleNext;
+  undefine ruleEnd;
+end;
+
+-- new place of the transmitter; a frame on the line keeps it there
+procedure Redirect(x: pointer_t);
+begin
+  sendPointer := x;
+  Unload();
+  if sending then
+    lineBeforeRedirect := true;
+  endif;
 end;
 
 -- space release, never backwards
@@ -158,16 +195,23 @@ end;
 
 procedure MoveTail(x: pointer_t);
 begin
-  if Distance(x, tail) > Distance(sendPointer, tail) then
-    sendPointer := x;
-    Unload();
-  endif;
-  if nackReplay then
-    if Distance(x, tail) >= Distance(replayEnd, tail) then
-      EndReplay();
+  if ruleReplay then
+    if Distance(x, tail) >= Distance(ruleEnd, tail) then
+      EndRuleReplay();
+    elsif Distance(x, tail) > Distance(ruleNext, tail) then
+      ruleNext := x;
     endif;
   endif;
   tail := x;
+
+  -- a tail short of the head leaves the pointer below it until the ring
+  -- read of the tail's descriptor, and no frame starts meanwhile
+  if tail = head then
+    if sendPointer != head then
+      Redirect(head);
+    endif;
+    EndReplay();
+  endif;
 end;
 
 procedure TakeAck(s: pointer_t);
@@ -205,13 +249,17 @@ begin
           ackSeq := head;
         endif;
       else
-        sendPointer := s;
-        Unload();
+        Redirect(s);
         nackRequest := true;
         nackSeq := s;
         nackReplay := true;
         replaySeq := s;
         replayEnd := head;
+        ruleReplay := true;
+        ruleSeq := s;
+        ruleNext := s;
+        ruleEnd := head;
+        lineAfterNack := false;
       endif;
     endif;
   endif;
@@ -219,7 +267,7 @@ end;
 
 function TxWanted(): boolean;
 begin
-  return !loaded & !txRequested & !nackRequest & sendPointer != head
+  return !loaded & !txRequested & !nackRequest & Outstanding(sendPointer)
        & !(filling & fillSeq = sendPointer);
 end;
 
@@ -252,7 +300,10 @@ begin
   skipped := false;
   undefine line;
   undefine lineIndex;
+  lineBeforeRedirect := false;
   EndReplay();
+  EndRuleReplay();
+  lineAfterNack := false;
   decoded := NONE;
   undefine decodedSeq;
   farExpected := 0;
@@ -295,6 +346,18 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
         endif;
       case ACK_READ:
         assert word.seq = readSeq "ACK read returned another frame's descriptor";
+
+        -- skip released frames, only on a read of the current tail
+        if readSeq = tail & BelowTail(sendPointer) then
+          Redirect(tail);
+          loaded := true;
+          next := word;
+          if nackReplay then
+            if sendPointer = replayEnd then
+              EndReplay();
+            endif;
+          endif;
+        endif;
         ReleaseTo(readSeq, word.start);
       endswitch;
       ClearRead();
@@ -349,10 +412,12 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
     -- transmit, one beat per valid cycle, never two invalid cycles in a frame
     skipped := sending & !lineFree;
     if lineFree then
-      if !sending & loaded & !(filling & fillSeq = next.seq) then
+      if !sending & loaded & !(filling & fillSeq = next.seq) & !BelowTail(next.seq) then
         sending := true;
         line := next;
         lineIndex := 0;
+        lineAfterNack := true;
+        assert Outstanding(line.seq) "a frame below the tail starts";
         sendPointer := (next.seq + 1) % POINTERS;
         Unload();
       endif;
@@ -365,14 +430,27 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
           if accepted & farExpected = line.seq then
             farExpected := (farExpected + 1) % POINTERS;
           endif;
-          if nackReplay then
+          -- the replay ends when its own sending of frame replayEnd - 1 is read
+          if nackReplay & !lineBeforeRedirect then
             if (line.seq + 1) % POINTERS = replayEnd then
               EndReplay();
             endif;
           endif;
+
+          if ruleReplay & lineAfterNack then
+            if line.seq = ruleNext then
+              ruleNext := (ruleNext + 1) % POINTERS;
+              if ruleNext = ruleEnd then
+                EndRuleReplay();
+              endif;
+            endif;
+          endif;
+
           sending := false;
           undefine line;
           undefine lineIndex;
+          lineBeforeRedirect := false;
+          lineAfterNack := false;
         else
           lineIndex := lineIndex + 1;
         endif;
@@ -399,9 +477,9 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
 
     -- replay timer
     if timeout & tail != head then
-      sendPointer := tail;
-      Unload();
+      Redirect(tail);
       EndReplay();
+      EndRuleReplay();
     endif;
 
     -- framer writes one beat a cycle
@@ -447,12 +525,16 @@ endruleset;
 
 invariant "pointers in order"
   Distance(head, tail) <= RING
-  & Distance(sendPointer, tail) <= Distance(head, tail)
+  & (Distance(sendPointer, tail) <= Distance(head, tail)
+     | (SkipPending() & Distance(tail, sendPointer) <= RING))
   & Distance(tail, spaceTail) <= Distance(head, spaceTail)
   & Distance(head, spaceTail) <= RING;
 
 invariant "far end never ahead of the head"
   Distance(farExpected, tail) <= Distance(head, tail);
+
+invariant "a NACK(s) during its own replay is ignored"
+  ruleReplay -> (nackReplay & replaySeq = ruleSeq);
 
 liveness "transmitter drains"
   tail = head & !sending & held = 0;
