@@ -288,19 +288,16 @@ figure until it is fixed.
 Function results
 ----------------
 
-The function checks were last run after the reset cases and the release
-case above were added to the bench, with
+The function checks were last run after the repairs of the error event at
+an acceptance, the NACK repeat count, the replay's end, the skip of released
+frames, the channel's grace and the resets, with their cases, and with the
+sustained run at the stated round trip, with
 ``signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants``
-for each level in turn, in a build folder of their own, on commit a3f1c0c
-with uncommitted changes to the bench, this document and
-``rtl/rxbuf_slice.sv`` (the host receive output). All twelve runs pass at
-every level, in 12.2 s to 15.6 s of simulation together.
-
-The channel and the top were run again the same way after the change in
-section Frames released at the head, on commit c4893f5 with that change,
-its bench cases and the design files uncommitted. All twelve runs pass at
-both levels, in 13.3 s and 14.8 s of simulation together. Their rows below
-are from those runs, and the buffer partition's from the earlier one.
+for each level in turn, in a build folder of their own, on commit 4dd8144.
+All twelve runs pass at every level. The lock check had no lock to compare
+in that clone and gave N/A. One branch is left uncovered in the channel and
+the top, the arm of ``ack_gen`` where the NACK repeat count stops at its
+maximum, which takes 65,535 cycles in the error state without a NACK.
 
 .. list-table::
    :header-rows: 1
@@ -312,26 +309,26 @@ are from those runs, and the buffer partition's from the earlier one.
      - Mutants, control
      - Time
    * - ``llr_top``
-     - 100% of 1,121
-     - 100% of 474
+     - 100% of 1,166
+     - 488 of 489
      - 30 of 30
      - 20 of 20
-     - 739 s
+     - 1,021 s
    * - ``llr_channel``
-     - 100% of 661
-     - 100% of 260
-     - 28 of 30
-     - 20 of 20
-     - 399 s
-   * - ``llr_rxbuf``
-     - 100% of 335
-     - 100% of 141
+     - 100% of 697
+     - 273 of 274
      - 29 of 30
+     - 20 of 20 (one more proved equivalent)
+     - 741 s
+   * - ``llr_rxbuf``
+     - 100% of 339
+     - 100% of 141
+     - 30 of 30
      - 18 of 20
-     - 760 s
+     - 776 s
 
 Times are for the whole function run of the level on three threads, with
-other jobs on the machine. Coverage takes 233 s to 297 s of each. An earlier
+other jobs on the machine. Coverage takes 194 s to 205 s of each. An earlier
 whole
 ``make ci`` in a clean clone of commit a809475 with these bench changes,
 with ``FUNCTION_THREADS=6``, took 2 h 4 min. The function checks of the three
@@ -398,10 +395,6 @@ runs above.
    * - Level, mutant
      - Change
      - Verdict
-   * - ``llr_channel`` 5
-     - bit 9 of the reset value of ``replay_nack_seq`` inverted
-     - Equivalent. The register is read only while ``replay_active`` is 1,
-       and ``replay_active`` is set only in the cycle that loads it.
    * - ``llr_channel`` 21
      - ``!link_init`` stuck at 1 in ``nack_read``
      - Equivalent at the ports. A NACK received during link initialization
