@@ -1745,12 +1745,142 @@ module llr_tb;
       end
   endtask
 
+  // An ACK of every frame cuts a NACK(s) replay short while the transmitter is behind, so the skip
+  // to the head waits for the host, whose next frame then arrives around a NACK of that frame: long
+  // after the release, or right behind its ACK. The far end's codewords start at pcs_rx in the given
+  // slot phase and both are asked for from two cycles into one, so no invalid beat moves the NACK.
+  task automatic arrival_skip_round(int c, bit behind_release, int delay, int phase, output logic [11:0] named,
+                                    output longint offset);
+    logic [11:0] first;
+    longint start;
+    far_pattern[c] = 2;
+    far_align_phase[c] = phase;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 256;
+    source_frame_limit[c] = 6;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd6;
+    named = monitor_next_seq[c];
+
+    // replay cut short
+    send_set(c, SET_NACK, first);
+    if (behind_release) begin
+      wait_cycles(16);
+    end else begin
+      wait_cycles(12);
+      send_set(c, SET_ACK, named - 12'd1);
+      wait_cycles(60);
+    end
+
+    // host frame and NACK(named)
+    while (int'((now - block_phase_zero[c]) % 28) != (phase + 2) % 28) wait_cycles(1);
+    source_first_take[c] = -1;
+    set_watch_times[c].delete();
+    set_watch[c] = 1;
+    fork
+      begin
+        wait_cycles(delay < 0 ? -delay : 0);
+        source_frame_limit[c] = 1;
+        source_enable[c] = 1;
+      end
+      begin
+        wait_cycles(delay > 0 ? delay : 0);
+        if (behind_release) begin
+          far_set_once_kind[c] = SET_ACK;
+          far_set_once_seq[c] = named - 12'd1;
+          far_set_once[c] = 1;
+          do wait_cycles(1); while (far_set_once[c]);
+        end
+        far_set_once_kind[c] = SET_NACK;
+        far_set_once_seq[c] = named;
+        far_set_once_time[c] = -2;
+        far_set_once[c] = 1;
+      end
+    join
+    start = now;
+    while ((far_set_once_time[c] < 0 || source_first_take[c] < 0 || source_busy[c]) && now - start < 200) wait_cycles(1);
+    wait_line_idle(c, 60, 2000);
+    set_watch[c] = 0;
+    source_enable[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+    offset = far_set_once_time[c] - source_first_take[c];
+    if (far_set_once_time[c] < 0 || source_first_take[c] < 0)
+      fail($sformatf("channel %0d: NACK(%0d) or the host frame it names never came", c, named));
+    else if (monitor_next_seq[c] != named + 12'd1)
+      fail($sformatf("channel %0d: frame %0d not sent after the skip", c, named));
+  endtask
+
+  // the NACK again once its frame has gone out
+  task automatic arrival_skip_repeat(int c, logic [11:0] named, output int replays, output int watched);
+    int base;
+    base = monitor_frames_replayed[c];
+    replay_watch_times[c].delete();
+    replay_watch_seq[c] = named;
+    replay_watch[c] = 1;
+    send_set(c, SET_NACK, named);
+    wait_replays(c, base, 1, 300);
+    wait_line_idle(c, 60, 2000);
+    replay_watch[c] = 0;
+    replays = monitor_frames_replayed[c] - base;
+    watched = replay_watch_times[c].size();
+  endtask
+
+  task automatic arrival_skip_rounds();
+    logic [31:0] received [2][4];
+    logic [31:0] ignored [2][4];
+    logic [11:0] named [4];
+    longint offset [4];
+    int replays [4];
+    int watched [4];
+    int delay;
+    for (int form = 0; form < 2; form++)
+      for (int trial = 0; trial < 5; trial++) begin
+        fork
+          arrival_skip_round(0, form, 4 * trial - 8, (11 * trial + 5 * form) % 28, named[0], offset[0]);
+          arrival_skip_round(1, form, 4 * trial - 7, (11 * trial + 5 * form + 7) % 28, named[1], offset[1]);
+          arrival_skip_round(2, form, 4 * trial - 6, (11 * trial + 5 * form + 14) % 28, named[2], offset[2]);
+          arrival_skip_round(3, form, 4 * trial - 5, (11 * trial + 5 * form + 21) % 28, named[3], offset[3]);
+        join
+        for (int c = 0; c < 4; c++) begin
+          read_register(stat_address(c, 1), received[0][c]);
+          read_register(stat_address(c, 6), ignored[0][c]);
+        end
+        fork
+          arrival_skip_repeat(0, named[0], replays[0], watched[0]);
+          arrival_skip_repeat(1, named[1], replays[1], watched[1]);
+          arrival_skip_repeat(2, named[2], replays[2], watched[2]);
+          arrival_skip_repeat(3, named[3], replays[3], watched[3]);
+        join
+        for (int c = 0; c < 4; c++) begin
+          read_register(stat_address(c, 1), received[1][c]);
+          read_register(stat_address(c, 6), ignored[1][c]);
+          delay = 4 * trial + c - 8;
+          if (received[1][c] - received[0][c] != 1 || ignored[1][c] - ignored[0][c] != 0 || replays[c] != 1 || watched[c] != 1)
+            fail($sformatf("channel %0d: NACK(%0d) %0s, %0d cycles from the host frame, then again after the frame was sent: NACK_RECEIVED moves by %0d, ACKNACK_IGNORED by %0d, %0d frames replayed (%0d of them %0d), expected 1, 0, 1",
+                           c, named[c], form ? "behind the ACK of every frame" : "while the skip waits", offset[c],
+                           received[1][c] - received[0][c], ignored[1][c] - ignored[0][c], replays[c], watched[c], named[c]));
+          if (verbose)
+            $display("channel %0d: NACK(%0d) %0s, %0d cycles from the host frame's first beat (delay %0d): repeated NACK taken %0d, ignored %0d, %0d replayed",
+                     c, named[c], form ? "behind the ACK of every frame" : "while the skip waits", offset[c], delay,
+                     received[1][c] - received[0][c], ignored[1][c] - ignored[0][c], replays[c]);
+          far_ack_mute[c] = 0;
+        end
+        wait_quiet(4000);
+      end
+  endtask
+
   task automatic test_nack();
     int worst;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 48000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -1863,6 +1993,7 @@ module llr_tb;
     write_register(ADDRESS_REPLAY_TIMEOUT, 8000);
     repeat_nack_rounds();
     if (release_to_head) further_release_rounds();
+    arrival_skip_rounds();
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);
