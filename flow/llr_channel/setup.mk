@@ -57,3 +57,11 @@ include flow/lib/stages.mk
 # comes down by that difference of about 30 ps, which leaves the channel's
 # unpadded tree (about 253 ps) below it.
 export CTS_TARGET_LATENCY := 270
+# A second closing pass starts from the first one's routed database and its
+# extraction, and routes only the nets it changes. The first pass of
+# channel-27 ended with 34 nets over the stage's slew limit once routed, and
+# 15 pins of two nets from wire buffers (BUFx16f and BUFx12f) were at 330 ps
+# against the specification's 320 at SS, which its placement estimates had
+# not shown.
+export AGAIN_REROUTE := changed
+export FINISH_SOURCE := again/5_4_close
