@@ -155,11 +155,14 @@ $(OUT)/5_4_close.odb: $(OUT)/close.stamp $(OUT)/$(CLOSE_SOURCE).odb $(OUT)/$(CLO
 	$(call run_openroad,flow/lib/close.tcl,5_4_close)
 
 # A second closing pass, in a folder of its own, on the first pass's routed
-# database and extraction, routing only what it changes (AGAIN_REROUTE).
+# database and extraction, routing only what it changes (AGAIN_REROUTE). A
+# level may give it its own hold buffer recovery (AGAIN_HOLD_RECOVERY_MARGIN).
+again_recovery = $(if $(filter undefined,$(origin AGAIN_HOLD_RECOVERY_MARGIN)),,CLOSE_HOLD_RECOVERY_MARGIN='$(AGAIN_HOLD_RECOVERY_MARGIN)')
 $(OUT)/again/5_4_close.odb: $(OUT)/again.stamp $(OUT)/5_4_close.odb
 	mkdir -p $(OUT)/again/reports
 	cp $(OUT)/5_4_close.odb $(OUT)/5_4_close.spef $(OUT)/again/
-	OUT=$(OUT)/again CLOSE_SOURCE=5_4_close CLOSE_REROUTE=$(AGAIN_REROUTE) $(call run_openroad,flow/lib/close.tcl,5_5_close_again)
+	OUT=$(OUT)/again CLOSE_SOURCE=5_4_close CLOSE_REROUTE=$(AGAIN_REROUTE) $(again_recovery) \
+	  $(call run_openroad,flow/lib/close.tcl,5_5_close_again)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

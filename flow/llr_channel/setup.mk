@@ -65,3 +65,8 @@ export CTS_TARGET_LATENCY := 270
 # not shown.
 export AGAIN_REROUTE := changed
 export FINISH_SOURCE := again/5_4_close
+# The second pass takes no hold buffer out. On channel-27 it took out 7, whose
+# loads moved onto net13071 while the extraction read back still had them on
+# the old nets, and the electrical repair then stopped on a segmentation
+# fault in that net's driver.
+export AGAIN_HOLD_RECOVERY_MARGIN :=
