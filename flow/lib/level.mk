@@ -65,6 +65,7 @@ ROUTE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/droute.tcl
 ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/clock_eco.tcl flow/lib/skew.tcl flow/lib/eco.tcl $(SDC_FILE)
 ECO_INPUTS += $(if $(ECO_HOLD_UNTIMED_CLOCKS),flow/lib/untimed_hold.tcl)
 CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
+SLEW_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/slew_eco.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl flow/lib/view_derate.tcl $(SDC_FILE)
@@ -111,6 +112,8 @@ $(OUT)/close.stamp: FORCE
 $(OUT)/again.stamp: FORCE
 	$(call write_stamp,again,$(CLOSE_INPUTS),$(call stage_settings,CLOSE) $(call stage_settings,AGAIN) \
 	  ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
+$(OUT)/slew.stamp: FORCE
+	$(call write_stamp,slew,$(SLEW_INPUTS),$(call stage_settings,SLEW) GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -163,6 +166,14 @@ $(OUT)/again/5_4_close.odb: $(OUT)/again.stamp $(OUT)/5_4_close.odb
 	cp $(OUT)/5_4_close.odb $(OUT)/5_4_close.spef $(OUT)/again/
 	OUT=$(OUT)/again CLOSE_SOURCE=5_4_close CLOSE_REROUTE=$(AGAIN_REROUTE) $(again_recovery) \
 	  $(call run_openroad,flow/lib/close.tcl,5_5_close_again)
+
+# A slew ECO, in a folder of its own, on a closing pass's routed database and
+# extraction (SLEW_SOURCE): every net with a load over SLEW_ECO_LIMIT gets a
+# buffer halfway to its loads, and only those nets are routed again.
+$(OUT)/slew/5_6_slew.odb: $(OUT)/slew.stamp $(OUT)/$(SLEW_SOURCE).odb
+	mkdir -p $(OUT)/slew/reports
+	cp $(OUT)/$(SLEW_SOURCE).odb $(OUT)/$(SLEW_SOURCE).spef $(OUT)/slew/
+	OUT=$(OUT)/slew SLEW_SOURCE=$(notdir $(SLEW_SOURCE)) $(call run_openroad,flow/lib/slew_eco.tcl,5_6_slew)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

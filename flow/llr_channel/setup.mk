@@ -59,14 +59,21 @@ include flow/lib/stages.mk
 export CTS_TARGET_LATENCY := 270
 # A second closing pass starts from the first one's routed database and its
 # extraction, and routes only the nets it changes. The first pass of
-# channel-27 ended with 34 nets over the stage's slew limit once routed, and
-# 15 pins of two nets from wire buffers (BUFx16f and BUFx12f) were at 330 ps
-# against the specification's 320 at SS, which its placement estimates had
-# not shown.
+# channel-27 ended at +4.5 ps of setup with 34 nets over the stage's slew
+# limit once routed, and the second pass gained setup (+6.2 ps) but buffered
+# only two of those nets.
 export AGAIN_REROUTE := changed
-export FINISH_SOURCE := again/5_4_close
 # The second pass takes no hold buffer out. On channel-27 it took out 7, whose
 # loads moved onto net13071 while the extraction read back still had them on
 # the old nets, and the electrical repair then stopped on a segmentation
 # fault in that net's driver.
 export AGAIN_HOLD_RECOVERY_MARGIN :=
+# The closing stage repairs slew on placement estimates, and on channel-27
+# both passes left the far loads of long wires on the lower layers over the
+# specification's 320 ps once extracted (up to 324.5 ps at SS and 341.1 ps at
+# FF after the second pass), so a slew ECO on the second pass's routed
+# database buffers every net with a load over 280 ps at either corner.
+export SLEW_SOURCE := again/5_4_close
+export SLEW_ECO_LIMIT := 280
+export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
+export FINISH_SOURCE := slew/5_6_slew
