@@ -43,7 +43,6 @@ foreach line [split $text "\n"] {
 # delay.
 global_route -start_incremental
 set count 0
-set reroute {}
 dict for {name net} $nets {
   set driver {}
   set loads {}
@@ -77,7 +76,6 @@ dict for {name net} $nets {
   insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins $pins -location $location \
     -buffer_name slew_eco_$count -net_name slew_eco_net_$count
   puts "slew: $name, [llength $loads] loads, buffered at $location"
-  lappend reroute $name slew_eco_net_$count
   incr count
 }
 if {!$count} {
@@ -98,10 +96,13 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
-foreach name $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach inst [$block getInsts] {
+  if {![string match slew_eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 pin_access
