@@ -479,10 +479,11 @@ And ``host_tx_ready`` rises about 12 cycles after the ACK at ``pcs_rx_data``
 table allows 3. A new maximum frame needs room for 133 beats, which at 768
 beats comes only when the oldest of five frames is released, and its write
 then ends after the line has run dry. At 532 cycles the channel carries
-197.73 Gb/s with maximum frames back to back (one or two idle beats before
+197.76 Gb/s with maximum frames back to back (one or two idle beats before
 every frame). With the ACK 519 cycles after the last beat or sooner it
-carries 200.06 Gb/s, and 103-beat, 72-byte and random frames reach 200.06,
-200.06 and 199.91 Gb/s at 532 cycles. The sustained-throughput target is
+carries full rate, and 103-beat, 72-byte and random frames reach 200.06,
+200.06 and 199.97 Gb/s at 532 cycles (bench ``workload`` with
+``+workload_frames``, commit d72f715). The sustained-throughput target is
 therefore not met for maximum frames.
 
 Clock tree
