@@ -13,24 +13,21 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 ![merged GDS of run top-16: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-16.png)
 
-The design is **not signed off**, and release 1.0 has not been made. A
-clean-checkout `make signoff` (commits a548b47 to 09e585e, 190 min) built
-all three levels. The channel partition, run channel-25, gives SIGNOFF PASS.
-The buffer partition, run rxbuf-22, misses setup by 193.4 ps in slice 3's
-PFC controller, whose compares the placer had drawn toward the shared
-threshold registers. Commit 7de02ad gives each slice its own copy: in run
-rxbuf-23 the long path is gone (-40.5 ps at global routing against
--190.2 ps), and its sign-off reads setup -31.6 ps at SS (19 endpoints,
-`rst_n` into slice 2's reset stage and slice 3's PFC refresh timers), with
-hold, electrical, DRC and LVS passing and 3 clock pins 1.2 ps over the
-clocks check's 60 ps at TT: SIGNOFF FAIL, 26 passed. The top, run top-17 on those two
-partitions' views, meets setup and misses hold by 12.8 ps at FF on
-`host_rx0_ready`, has 13 pins over the slew limit, and fails the sign-off's
-IR check, whose model of a partition's current is listed as a tool
-limitation (the project's own check reads 1.01%). Across the three levels
-flat hold misses by 0.2 ps at FF, and insertion (592.0 ps) and skew
-(94.1 ps) pass. The figures below say which run gave them, and every target
-without a figure is open.
+The design is **not signed off**, and release 1.0 has not been made. The
+RTL now carries the repairs of the NACK and replay rules, the channel's
+grace and the resets (section RTL freeze), and every level is being laid
+out again on it. The channel partition, run channel-27 from synthesis,
+gives SIGNOFF PASS with 28 checks. The buffer partition, run rxbuf-24 (its
+RTL unchanged, its reset pin moved beside the clock pin), meets setup
+(+9.4 ps at SS after its second closing pass, where rxbuf-23 missed by
+31.6 ps) and hold; its sign-off is recorded in `runs/rxbuf-24.rst`. The
+top, run top-19 on those two partitions' views, has no result yet, so the
+top's and the flat figures below are still those of top-17 on the RTL
+before the repairs. The sustained run now gives the far end the stated
+ACK round trip of 532 cycles, and with maximum frames back to back the
+channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
+The figures below say which run gave them, and every target without a
+figure is open.
 
 ## Targets and results
 
@@ -40,27 +37,27 @@ are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | 200.06 Gb/s (slowest channel) | bench `workload` in CI, c24976d |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in CI, c24976d |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in CI, c24976d |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.0 ps; SIGNOFF PASS, 28 checks | sign-off of channel-25 (clean-checkout `make signoff`, 6091d42), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +27.1 ps (SS), +8.5 ps (FF), both modes, with routing, DRC and LVS clean | sign-off of channel-25 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | setup not met: -31.6 ps at SS (19 endpoints, `rst_n` into slice 2's reset stage and slice 3's PFC refresh timers; -193.4 ps in rxbuf-22); hold met in both modes; electrical, routing and LVS pass | sign-off of rxbuf-23 (flow 9b56221), recorded |
-| setup and hold, `llr_top` | slack 0 or more | setup met: +9.0 ps at SS; hold not met: -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition (2 endpoints), met at SS and TT; partitions as their derated views | sign-off of top-17 (09e585e), recorded |
+| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-off of channel-27 (RTL 4dd8144); frame kinds by hand with `+workload_frames` at d72f715 |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-off of channel-27 |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-27 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.4 ps at SS, hold +6.3 ps at FF after the second closing pass (rxbuf-23: -31.6 ps), and the sign-off's slack and electrical checks pass on the final database | rxbuf-24 (806b62f) |
+| setup and hold, `llr_top` | slack 0 or more | on the RTL before the repairs: setup +9.0 ps at SS; hold not met, -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition. Top-19, on the repaired RTL, was not finished | sign-off of top-17 (09e585e), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
 | insertion delay | 595 ps or less (714 ps through the divider) | 592.0 ps (SS) at a channel register (585.2 ps in top-16); 414.5 ps at FF; 573.0 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | skew | 100 ps or less | 94.1 ps at SS (99.4 ps in top-16), 53.7 ps at FF. Sinks from the chip pin at SS: channels 533.9 to 592.0 ps, buffer partition 498.0 to 579.7 ps, the top's own 529.6 to 571.0 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.61% in the channel (channel-25, 4,002 cells), 6.55% in the buffer partition (rxbuf-22, 10,110 cells); not met in the top: 11.83% (top-17, 4,388 cells; 12.33% in top-16) | `checks/layout_shares.tcl` on channel-25, rxbuf-22 and top-17 |
-| SLVT | 28% of cells or less | 2.02% in the channel (channel-25), 3.73% in the buffer partition (rxbuf-22), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-25, rxbuf-22 and top-17 |
-| starting utilization | 53% channel, 50% buffer | 53.22% in the channel; not met in the buffer partition: 51.73% on its fixed outline (the floorplan check allows 1%) | floorplan check on channel-25 and rxbuf-22 |
+| hold buffers | 10% of cell area or less | 8.42% in the channel (channel-27, 3,909 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.83% (top-17, 4,388 cells; 12.33% in top-16) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
+| SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
+| starting utilization | 53% channel, 50% buffer | 53.00% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-27 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.55% (channel-25), the buffer partition 0.68% (rxbuf-22); the top 1.01% at the buffer partition, own drop included, by the project's own check, which stands in for the sign-off's ir check (8.88% there, a tool limitation, see Sign-off status) | sign-offs of channel-25 and rxbuf-22; `checks/top_ir.tcl` on top-17 |
 | power (sustained workload, TT) | none | 61.1 mW a channel (channel-25), 154.1 mW in the buffer partition (rxbuf-22, 116.5 mW of it in the SRAM views); 416.6 mW for the block, 18.2 mW of it in the top's own cells (top-17) | sign-offs of channel-25, rxbuf-22 and top-17 |
 | DRC and LVS | clean | clean in the channel (channel-25), the buffer partition (rxbuf-22) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-25, rxbuf-22 and top-17 |
-| coverage, lines and branches | 90% each | 100% and 100% at every level (one exclusion in the buffer partition, with its reason) | function checks, 6ebdf7b (CI) |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 28/30 and 20/20 (both survivors shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | channel-23 sign-off (3aff6b4); function checks at f89ccfb (top) and f93e255 (buffer) |
+| coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144 |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-off of channel-27 |
 | scan, shift through every chain | every chain passes | pass on the channel of channel-25 (4 chains, 73,478 checks), the buffer partition of rxbuf-22 (4 chains, 271,592 checks) and the top of top-17 with both partitions (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-25, rxbuf-22 and top-17 |
 | cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
@@ -68,16 +65,16 @@ are estimates. Runs are described in `runs/`.
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-26 and rxbuf-23 (flow 9b56221), and top-17 of
-the clean-checkout `make signoff` at 09e585e, built on channel-25 and
-rxbuf-22.
-Every miss stands in `signoff/pending` with its figure.
+`runs/signoff.csv`: channel-27 and rxbuf-24 on the repaired RTL, and top-17
+of the clean-checkout `make signoff` at 09e585e, built on channel-25 and
+rxbuf-22 before the repairs. Every miss stands in `signoff/pending` with
+its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-26 (figures equal to channel-25's) | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-23 | SIGNOFF FAIL on clocks (3 clock pins 61.2 ps at TT against 60) | 26, electrical, routing, DRC, LVS and IR among them | slack (setup -31.6 ps) |
-| `llr_top` | top-17 | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off) |
+| `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-24 | see `runs/rxbuf-24.rst` | slack and electrical pass (checked alone) | the full sign-off's result |
+| `llr_top` | top-17, RTL before the repairs | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off); the goal of 200 Gb/s (197.76 Gb/s at the stated round trip); top-19 on the repaired RTL not finished |
 
 The top's ir item stays open under a `tool:` row in `signoff/pending`. The
 sign-off's solver gives each partition one node, joined to each of its
@@ -113,6 +110,18 @@ The channel and the top now pass that option by default, and the
 `lost_acknack` run races an ACK of every frame with a replay time-out.
 Coverage runs in CI from the freeze on.
 
+Four later commits mend seven breaches of the Interface specification, each
+shown by a testbench case that failed before the change and passes since: an error event in
+the cycle of a frame's acceptance now sends its NACK, and the NACK repeat
+count runs on past a raised `NACK_REPEAT` (1b6bcaf); a replay ends only with
+its own last frame, and no frame below the tail starts (f7b0b18); a frame
+whose first beat came in the channel's grace waits for room (4dd8144); and
+the reset synchronizers change their outputs only at a clock edge, with the
+partitions released three cycles later so that the register defaults reach
+them first (0842017). Commit 4dd8144 also restores the channel's four
+assertions (write FIFO room, descriptor ring hits and pending room, replay
+reads of busy banks) as clocked, simulation-only checks.
+
 ## Repository
 
 | folder | contents |
@@ -147,7 +156,12 @@ alone, because a two-corner session mixes the corners in a generated clock's
 latency. The buffer partition skips `eco`, and its `close` sizes and buffers
 for setup, buffers every data net over 100 um, keeps its hold buffers and
 routes every wire again; a second pass of the stage then works on that
-routed database and routes only what it changes. Each stage is saved under `build/` and is redone only when the
+routed database and routes only what it changes. The channel also runs a
+second pass, without hold buffer recovery, and then a slew ECO
+(`flow/lib/slew_eco.tcl`), which reads the routed database's extraction and
+puts a buffer halfway to the loads of every net with a load over 280 ps,
+since the closing stage repairs slew on placement estimates that give long
+wires on the lower layers about half their resistance. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
@@ -177,33 +191,33 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Buffer partition (rxbuf-23): setup -31.6 ps at SS, worst on `rst_n`
-  into slice 2's reset stage, whose input budget of 503 ps outside leaves
-  340 ps for 250 um from the west edge, then slice 3's queue manager into
-  its PFC refresh timers (-17.6 ps); 3 clock pins at 61.2 ps at TT (the
-  closing stage now steps up leaf drivers from 68 ps). The top on
-  rxbuf-23's views (top-18) ended its closing stage at +5.9 ps of setup and +4.5 ps of hold on
-  the flow's extraction (top-17's stage: +11.4 and -11.5 ps), with 25 nets
-  over the stage's slew limit; it has no sign-off yet.
-- Buffer partition (rxbuf-22): setup -193.4 ps at SS, every one of the
-  worst endpoints in the PFC controllers of slices 2 and 3. The four slices
-  shared one register of each threshold, placed in the partition's west
-  half, and slice 3's compares were drawn toward it, so the path from its
-  beat register ran about 240 um out and back. Commit 7de02ad gives each
-  slice its own copy. The closing stage also timed both passes as met on
-  placement estimates (+20.3 and +20.0 ps) that ended at -245.4 and
-  -193.4 ps once routed. Since 9b56221 the stage gives every net whose
-  pins a repair left alone its extraction back between repair rounds, and
-  since 49f6b95 it estimates new nets with twice the platform's wire
-  resistance. In rxbuf-23's first pass the stage read +8.0 ps that way and
-  routed at -82.2 ps, through a wire buffer of its own electrical repair
-  and `R` cells on nets that routed to 8 to 10 fF; in trials on rxbuf-22's
-  database the routed figure stayed over 200 ps below the reading. The
-  router also stopped three times on a pin without an access point
-  (DRT-1231), each retry costing 10 to 15 minutes.
-- The buffer partition's netlist starts at 51.73% on its fixed outline
+- Sustained throughput: 197.76 Gb/s with maximum frames back to back at
+  the stated ACK round trip (532 cycles from a frame's last beat to its
+  ACK), against 200 Gb/s. A maximum frame is written into the replay buffer
+  no faster than the line reads the one before it (about 180 cycles), and
+  `host_tx_ready` rises about 12 cycles after the ACK, so at 768 beats the
+  next frame's write ends after the line has run dry. The channel carries
+  full rate with the ACK 519 cycles after the last beat or sooner. A
+  change in the framer's admission (room for 128 beats instead of 133 when
+  no new frame can be in flight) was reasoned out but not built or run.
+- The top on the repaired RTL (top-19) and the flat checks on the new set
+  have not finished; the top's and the flat figures are of the RTL before
+  the repairs.
+- The channel partition's grace after `host_tx_ready` falls covers the
+  first cycle at 0 (and the top's station, one beat for each cycle of
+  ready). Presented two cycles after ready falls, a 4 or 5-beat frame
+  followed by a maximum frame admitted on one room check could overrun the
+  replay buffer by two beats, which the port's rule does not allow.
+- A replay redirected by the skip of released frames, instead of by its
+  own read result, would not end until its time-out or the tail reaching the
+  head. The bench's sweep of a NACK around a new frame's first beat shows
+  one cycle of margin against it, and no case reaches it.
+- The buffer partition's closing stage took 1 h 56 min and 1 h 20 min for
+  its two passes in rxbuf-24, most of it in rounds on routing violations
+  and after DRT-1231 stops.
+- The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
-- The top (top-17): hold -10.8 ps at FF on `host_rx0_ready`, where the
+- The top (top-17, before the repairs): hold -10.8 ps at FF on `host_rx0_ready`, where the
   buffer partition's fast view asks 142.6 ps of hold and the path has no
   setup to spare; 13 pins over the slew limit at the end of 130 um nets
   from `BUFx3` drivers by the north ports, which the closing stage's wire
