@@ -697,12 +697,32 @@ the channel gave the same figures on 1 and 6 threads.
      - not read
      - 25 nets over the stage's slew limit
      - 6, 2 h from synthesis to the closing stage's end
+   * - channel-27
+     - ``llr_channel``
+     - from synthesis on the repaired RTL (4dd8144); two closing passes and the slew ECO (b9fa079); GDS
+     - +9.7 (sign-off, SIGNOFF PASS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0
+     - 0
+     - 3384.0 standard cells
+     - 6, 58 min to the first GDS, 50 min for the second pass and the slew ECO
+   * - rxbuf-24
+     - ``llr_rxbuf``
+     - from synthesis, reset pin beside the clock pin (806b62f); two closing passes; GDS
+     - +9.4 after the second closing pass (-24.6 after the first, 0.0 at global routing, repaired)
+     - 0
+     - +6.3 (FF) after the second pass
+     - 0
+     - 0 after detailed routing
+     - 11551.2 standard cells
+     - 6, 1 h 17 min to detailed routing, 1 h 56 min and 1 h 18 min for the closing passes
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.
