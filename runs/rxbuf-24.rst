@@ -67,3 +67,36 @@ Second closing pass::
     close: on kept extraction setup 2.0 ps, tns 0.0 ps, hold 7.4 ps
     close: after second swaps, on kept extraction setup 5.8 ps, tns 0.0 ps, hold 7.4 ps
     close: 19 cells added, 36 cells placed again, 80 nets to route again
+    close: after setup 9.4 ps, tns 0.0 ps, hold 6.3 ps
+    close: 30 slew and 0 capacitance misses once routed
+
+The second pass stepped up 13 more clock leaf drivers and found no larger
+driver for one, ``u_slice0.g_slot[2].u_slot_gate.u_icg_clone46``, already
+an ``ICGx8DC``. Its gated clock net has 31 flops within 14 um by 14 um.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_rxbuf.toml --record`` on the final GDS (8
+threads, beside the top's run; DRC took 1,328 s)::
+
+    SIGNOFF FAIL llr_rxbuf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=51896 cell_area_um2=11551 wire_length_um=8.2956e+05 power_mw=136.23
+      setup_slack_ns=0.009414 hold_slack_ns=0.006253 timed_endpoints=74306
+
+Setup +9.4 ps inside (``u_slice0.slots_valid[0]`` to a stage register)
+and +20.4 ps at an output, hold +6.3 ps at FF; every data slew under
+320 ps (worst 316.6 ps at SS); IR drop 0.68% (VDD) and 0.66% (VSS); DRC,
+LVS, routing, gate simulation and the mutants (30/30 and 18/20) pass;
+136.2 mW. The clocks check fails on 23 clock pins at TT, up to 77.1 ps
+against 60 ps, all on the gated clock of that ``ICGx8DC``
+(``u_slice0.g_slot[2].row_data[383]`` the worst); its worst pulse width is
+on the same pins. rxbuf-23 failed the same item at 61.2 ps on three pins.
+The rst_n path that failed rxbuf-23 is no longer among the worst.
+
+Scan shift through the final database (``tests/scan/run.sh``) passes: 4
+chains, 280,296 checks.
+
+Not done: the leaf needs its clock gate split in two (a clone for half of
+its flops) or its net routed again on upper layers. Either changes the
+partition's views, on which the top's run 19 was started.

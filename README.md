@@ -19,8 +19,9 @@ grace and the resets (section RTL freeze), and every level is being laid
 out again on it. The channel partition, run channel-27 from synthesis,
 gives SIGNOFF PASS with 28 checks. The buffer partition, run rxbuf-24 (its
 RTL unchanged, its reset pin moved beside the clock pin), meets setup
-(+9.4 ps at SS after its second closing pass, where rxbuf-23 missed by
-31.6 ps) and hold; its sign-off is recorded in `runs/rxbuf-24.rst`. The
+(+9.4 ps at SS, where rxbuf-23 missed by 31.6 ps), hold and every other
+check but one: 23 clock pins of one gated clock net reach 77.1 ps of slew
+at TT against 60 ps, so its sign-off reads SIGNOFF FAIL, 27 passed. The
 top, run top-19 on those two partitions' views, has no result yet, so the
 top's and the flat figures below are still those of top-17 on the RTL
 before the repairs. The sustained run now gives the far end the stated
@@ -42,7 +43,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-27 |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.4 ps at SS, hold +6.3 ps at FF after the second closing pass (rxbuf-23: -31.6 ps), and the sign-off's slack and electrical checks pass on the final database | rxbuf-24 (806b62f) |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.4 ps at SS (rxbuf-23: -31.6 ps), hold +6.3 ps at FF, both modes, with every data slew under 320 ps; clock pin slew not met (77.1 ps at TT on 23 pins of one gated clock, against 60) | sign-off of rxbuf-24 (806b62f), recorded |
 | setup and hold, `llr_top` | slack 0 or more | on the RTL before the repairs: setup +9.0 ps at SS; hold not met, -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition. Top-19, on the repaired RTL, was not finished | sign-off of top-17 (09e585e), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -53,13 +54,13 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
 | starting utilization | 53% channel, 50% buffer | 53.00% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-27 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.55% (channel-25), the buffer partition 0.68% (rxbuf-22); the top 1.01% at the buffer partition, own drop included, by the project's own check, which stands in for the sign-off's ir check (8.88% there, a tool limitation, see Sign-off status) | sign-offs of channel-25 and rxbuf-22; `checks/top_ir.tcl` on top-17 |
-| power (sustained workload, TT) | none | 61.1 mW a channel (channel-25), 154.1 mW in the buffer partition (rxbuf-22, 116.5 mW of it in the SRAM views); 416.6 mW for the block, 18.2 mW of it in the top's own cells (top-17) | sign-offs of channel-25, rxbuf-22 and top-17 |
-| DRC and LVS | clean | clean in the channel (channel-25), the buffer partition (rxbuf-22) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-25, rxbuf-22 and top-17 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-24); the top 1.01% at the buffer partition, own drop included, by the project's own check on top-17, which stands in for the sign-off's ir check (8.88% there, a tool limitation, see Sign-off status) | sign-offs of channel-27 and rxbuf-24; `checks/top_ir.tcl` on top-17 |
+| power (sustained workload, TT) | none | 58.6 mW a channel (channel-27), 136.2 mW in the buffer partition (rxbuf-24); 416.6 mW for the block on the set of top-17 before the repairs, 18.2 mW of it in the top's own cells | sign-offs of channel-27, rxbuf-24 and top-17 |
+| DRC and LVS | clean | clean in the channel (channel-27), the buffer partition (rxbuf-24) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-27, rxbuf-24 and top-17 |
 | coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144 |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-off of channel-27 |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-25 (4 chains, 73,478 checks), the buffer partition of rxbuf-22 (4 chains, 271,592 checks) and the top of top-17 with both partitions (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-25, rxbuf-22 and top-17 |
-| cells | about 116,000 | 130,386 after synthesis: 4 x 16,777, 47,555, 15,723 | synthesis, 5899625 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-27 (4 chains, 73,614 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-17 with both partitions before the repairs (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-27, rxbuf-24 and top-17 |
+| cells | about 116,000 | after synthesis: 15,938 a channel (channel-27) and 51,896 in the buffer partition (rxbuf-24); 130,386 in all with the top's 15,723 at 5899625 | sign-offs of channel-27 and rxbuf-24; synthesis at 5899625 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
@@ -73,7 +74,7 @@ its figure.
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-24 | see `runs/rxbuf-24.rst` | slack and electrical pass (checked alone) | the full sign-off's result |
+| `llr_rxbuf` | rxbuf-24 | SIGNOFF FAIL on clocks (23 clock pins up to 77.1 ps at TT against 60, one gated clock net whose gate is already the largest) | 27, slack, electrical, routing, DRC, LVS, IR and gate simulation among them | clocks |
 | `llr_top` | top-17, RTL before the repairs | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off); the goal of 200 Gb/s (197.76 Gb/s at the stated round trip); top-19 on the repaired RTL not finished |
 
 The top's ir item stays open under a `tool:` row in `signoff/pending`. The
