@@ -60,7 +60,7 @@ are estimates. Runs are described in `runs/`.
 | coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144 |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-off of channel-27 |
 | scan, shift through every chain | every chain passes | pass on the channel of channel-27 (4 chains, 73,614 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-17 with both partitions before the repairs (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-27, rxbuf-24 and top-17 |
-| cells | about 116,000 | after synthesis: 15,938 a channel (channel-27) and 51,896 in the buffer partition (rxbuf-24); 130,386 in all with the top's 15,723 at 5899625 | sign-offs of channel-27 and rxbuf-24; synthesis at 5899625 |
+| cells | about 116,000 | 131,883 after synthesis: 4 x 15,945, 51,912, 16,191 | synthesis reports of channel-27, rxbuf-24 and top-19 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
