@@ -29,7 +29,7 @@ with_output_to_variable text { report_check_types -max_slew -violators -no_line_
 set nets {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-  set iterm [$block findITerm $pin]
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
   if {$iterm eq "NULL"} {
     error "slew: no pin $pin in the database"
   }
@@ -78,14 +78,96 @@ dict for {name net} $nets {
   puts "slew: $name, [llength $loads] loads, buffered at $location"
   incr count
 }
-if {!$count} {
-  error "slew: no net to buffer"
+
+# clock leaves over the clock limit at the slow corner
+# A leaf whose gate is already the largest of its family gets a clone of the
+# gate, with the same inputs, for the half of its sinks beyond the median
+# along the longer side of their box, placed at their centroid. In rxbuf-24 an
+# ICGx8DC drove 31 flops within 14 um by 14 um over 4.2 kohm of wire, 24 ps
+# of slew at its output and 77 ps at the far flops (TT).
+set split 0
+set split_nets {}
+if {[info exists ::env(SLEW_ECO_CLOCK_LIMIT)] && $::env(SLEW_ECO_CLOCK_LIMIT) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set sinks {}
+        break
+      }
+      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] < 2 || $worst <= $::env(SLEW_ECO_CLOCK_LIMIT)} continue
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set box [$inst getBBox]
+    set own [expr {$axis ? [$box yMin] : [$box xMin]}]
+    set keyed {}
+    foreach iterm $sinks x $xs y $ys {
+      lappend keyed [list [expr {$axis ? $y : $x}] $iterm $x $y]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lrange $keyed 0 [expr {$half - 1}]]
+    set high [lrange $keyed $half end]
+    set median [lindex $keyed $half 0]
+    set moved [expr {$own <= $median ? $high : $low}]
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    foreach iterm [$inst getITerms] {
+      if {$iterm eq $output || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_split"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $moved {
+      lassign $entry key iterm x y
+      $iterm disconnect
+      $iterm connect $clone_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $clone setLocation [expr {round($sum_x / [llength $moved])}] [expr {round($sum_y / [llength $moved])}]
+    $clone setPlacementStatus PLACED
+    lappend split_nets $net
+    puts [format "slew: clock leaf %s, %d sinks up to %.1f ps, %d moved to %s" [$inst getName] [llength $sinks] \
+      $worst [llength $moved] [$clone getName]]
+    incr split
+  }
+}
+if {!$count && !$split} {
+  error "slew: no net to buffer and no clock leaf to split"
 }
 
-# The buffers are legalized alone, and only their nets lose their wires.
+# The buffers and gate clones are legalized alone, and only their nets lose
+# their wires: the clone's inputs, the leaf it splits and its own net.
 set held {}
 foreach inst [$block getInsts] {
-  if {[string match slew_eco_* [$inst getName]]} continue
+  if {[string match slew_eco_* [$inst getName]] || [string match *_split [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -97,12 +179,17 @@ foreach inst $held {
 }
 global_route -end_incremental -allow_congestion
 foreach inst [$block getInsts] {
-  if {![string match slew_eco_* [$inst getName]]} continue
+  if {![string match slew_eco_* [$inst getName]] && ![string match *_split [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+foreach net $split_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 pin_access

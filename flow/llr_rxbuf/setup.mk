@@ -104,10 +104,19 @@ export CLOSE_HOLD_RECOVERY_MARGIN :=
 # partition stood at -15.1 ps of setup with 92 nets over the stage's slew
 # limit (run rxbuf-20), which its placement estimates had not shown.
 export AGAIN_REROUTE := changed
-export FINISH_SOURCE := again/5_4_close
 # The closing stage buffers every data net longer than 100 um. Its repair
 # left a hold buffer's 103 um net to a configuration register as it was,
 # although the net's extraction gave 502.5 ps at SS (run rxbuf-20, 48.1 fF
 # of wire from the west edge into slice 0). On that database the limit
 # buffers 407 nets with 409 cells; at 60 um it took 3,573.
 export CLOSE_MAX_WIRE := 100
+# A slew ECO on the second pass's routed database splits the clock leaves
+# still over 68 ps at SS, whose gates the closing stage could not step up (in
+# rxbuf-24 an ICGx8DC with 31 flops reached 77.1 ps at TT against the clocks
+# check's 60), and buffers nets with a load over 300 ps (the worst was
+# 316.6 ps at SS in rxbuf-24).
+export SLEW_SOURCE := again/5_4_close
+export SLEW_ECO_LIMIT := 300
+export SLEW_ECO_CLOCK_LIMIT := 68
+export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
+export FINISH_SOURCE := slew/5_6_slew
