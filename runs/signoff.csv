@@ -17,18 +17,18 @@ llr_channel,wire_length_um,274891
 llr_rxbuf,bench_channel_gbps,197.76
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11
-llr_rxbuf,cell_area_um2,11551.2
+llr_rxbuf,cell_area_um2,11553.1
 llr_rxbuf,core_area_um2,58870.1
 llr_rxbuf,die_area_um2,60160.3
 llr_rxbuf,excepted_endpoints,0
 llr_rxbuf,exceptions,2
-llr_rxbuf,hold_slack_ns,0.006253
+llr_rxbuf,hold_slack_ns,0.007383
 llr_rxbuf,period_ns,0.914
-llr_rxbuf,power_mw,136.234
-llr_rxbuf,setup_slack_ns,0.009414
+llr_rxbuf,power_mw,136.248
+llr_rxbuf,setup_slack_ns,0.009188
 llr_rxbuf,synth_cells,51896
-llr_rxbuf,timed_endpoints,74306
-llr_rxbuf,wire_length_um,829564
+llr_rxbuf,timed_endpoints,74310
+llr_rxbuf,wire_length_um,829575
 llr_top,bench_channel_gbps,200.06
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11

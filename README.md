@@ -20,8 +20,10 @@ out again on it. The channel partition, run channel-27 from synthesis,
 gives SIGNOFF PASS with 28 checks. The buffer partition, run rxbuf-24 (its
 RTL unchanged, its reset pin moved beside the clock pin), meets setup
 (+9.4 ps at SS, where rxbuf-23 missed by 31.6 ps), hold and every other
-check but one: 23 clock pins of one gated clock net reach 77.1 ps of slew
-at TT against 60 ps, so its sign-off reads SIGNOFF FAIL, 27 passed. The
+check but one: 23 clock pins of one gated clock net reached 77.1 ps of slew
+at TT against 60 ps. The slew ECO now clones such a gate, and on that
+database (run rxbuf-25) the buffer partition gives SIGNOFF PASS with 28
+checks. The
 top, run top-19 on those two partitions' views, has no result yet, so the
 top's and the flat figures below are still those of top-17 on the RTL
 before the repairs. The sustained run now gives the far end the stated
@@ -43,7 +45,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-27 |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.4 ps at SS (rxbuf-23: -31.6 ps), hold +6.3 ps at FF, both modes, with every data slew under 320 ps; clock pin slew not met (77.1 ps at TT on 23 pins of one gated clock, against 60) | sign-off of rxbuf-24 (806b62f), recorded |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003), recorded |
 | setup and hold, `llr_top` | slack 0 or more | on the RTL before the repairs: setup +9.0 ps at SS; hold not met, -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition. Top-19, on the repaired RTL, was not finished | sign-off of top-17 (09e585e), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -66,7 +68,7 @@ are estimates. Runs are described in `runs/`.
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-27 and rxbuf-24 on the repaired RTL, and top-17
+`runs/signoff.csv`: channel-27 and rxbuf-25 on the repaired RTL, and top-17
 of the clean-checkout `make signoff` at 09e585e, built on channel-25 and
 rxbuf-22 before the repairs. Every miss stands in `signoff/pending` with
 its figure.
@@ -74,7 +76,7 @@ its figure.
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-24 | SIGNOFF FAIL on clocks (23 clock pins up to 77.1 ps at TT against 60, one gated clock net whose gate is already the largest) | 27, slack, electrical, routing, DRC, LVS, IR and gate simulation among them | clocks |
+| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO) | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-17, RTL before the repairs | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off); the goal of 200 Gb/s (197.76 Gb/s at the stated round trip); top-19 on the repaired RTL not finished |
 
 The top's ir item stays open under a `tool:` row in `signoff/pending`. The
@@ -203,7 +205,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   no new frame can be in flight) was reasoned out but not built or run.
 - The top on the repaired RTL (top-19) and the flat checks on the new set
   have not finished; the top's and the flat figures are of the RTL before
-  the repairs.
+  the repairs. Top-19 was started on rxbuf-24's views, so the top must be
+  built again on rxbuf-25's.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
