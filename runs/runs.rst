@@ -717,6 +717,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0 after detailed routing
      - 11551.2 standard cells
      - 6, 1 h 17 min to detailed routing, 1 h 56 min and 1 h 18 min for the closing passes
+   * - rxbuf-25
+     - ``llr_rxbuf``
+     - rxbuf-24's build with the slew ECO (eee1003): two clock leaves split, two nets buffered; finish and GDS
+     - +9.2 (sign-off, SIGNOFF PASS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 11553 standard cells
+     - 6, 49 min for the slew ECO
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -164,7 +164,10 @@ second pass, without hold buffer recovery, and then a slew ECO
 (`flow/lib/slew_eco.tcl`), which reads the routed database's extraction and
 puts a buffer halfway to the loads of every net with a load over 280 ps,
 since the closing stage repairs slew on placement estimates that give long
-wires on the lower layers about half their resistance. Each stage is saved under `build/` and is redone only when the
+wires on the lower layers about half their resistance. The buffer
+partition runs the slew ECO after its second pass as well, at 300 ps, and
+there it also gives a clock gate that cannot be stepped up a clone for the
+half of its flops beyond the median, where they see more than 68 ps at SS. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
