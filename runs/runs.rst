@@ -727,12 +727,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 11553 standard cells
      - 6, 49 min for the slew ECO
+   * - top-19
+     - ``llr_top``
+     - from synthesis on the repaired RTL (4dd8144), on channel-27 and rxbuf-24; GDS
+     - +18.4 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF, shift)
+     - 0
+     - 0
+     - see the record
+     - 6, 1 h 45 min from floorplan to GDS
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` the merged GDS of top run 19 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -11,7 +11,7 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![merged GDS of run top-16: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-16.png)
+![merged GDS of run top-19: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-19.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
 RTL now carries the repairs of the NACK and replay rules, the channel's
@@ -24,9 +24,14 @@ check but one: 23 clock pins of one gated clock net reached 77.1 ps of slew
 at TT against 60 ps. The slew ECO now clones such a gate, and on that
 database (run rxbuf-25) the buffer partition gives SIGNOFF PASS with 28
 checks. The
-top, run top-19 on those two partitions' views, has no result yet, so the
-top's and the flat figures below are still those of top-17 on the RTL
-before the repairs. The sustained run now gives the far end the stated
+top, run top-19 on the views of channel-27 and rxbuf-24 (started before
+the slew ECO), meets setup (+18.4 ps at SS) and hold (+1.1 ps at FF) on
+those views and now passes the sign-off's IR check (0.68%), but its
+sign-off fails on reset crossings (the AXI reset synchronizer's first stage
+also gates the AXI handshake outputs) and on one AXI clock pin at 241.9 ps
+of slew; see `runs/top-19.rst`. Flat timing and the flat clock tree have
+not been run on the new set, so their figures below are still top-17's, on
+the RTL before the repairs. The sustained run now gives the far end the stated
 ACK round trip of 532 cycles, and with maximum frames back to back the
 channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
 The figures below say which run gave them, and every target without a
@@ -46,7 +51,7 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003), recorded |
-| setup and hold, `llr_top` | slack 0 or more | on the RTL before the repairs: setup +9.0 ps at SS; hold not met, -10.8 ps (func) and -12.8 ps (shift) at FF on `host_rx0_ready` into the buffer partition. Top-19, on the repaired RTL, was not finished | sign-off of top-17 (09e585e), recorded |
+| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +18.4 ps at SS, hold +22.4 ps at SS and +2.1 ps (func) and +1.1 ps (shift) at FF | sign-off of top-19 (RTL 4dd8144, on channel-27 and rxbuf-24), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
@@ -56,7 +61,7 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
 | starting utilization | 53% channel, 50% buffer | 53.00% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-27 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-24); the top 1.01% at the buffer partition, own drop included, by the project's own check on top-17, which stands in for the sign-off's ir check (8.88% there, a tool limitation, see Sign-off status) | sign-offs of channel-27 and rxbuf-24; `checks/top_ir.tcl` on top-17 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-25); the top 0.68% (VSS) and 0.66% (VDD) at its worst node, with the current at the bump map's points | sign-offs of channel-27, rxbuf-25 and top-19 |
 | power (sustained workload, TT) | none | 58.6 mW a channel (channel-27), 136.2 mW in the buffer partition (rxbuf-24); 416.6 mW for the block on the set of top-17 before the repairs, 18.2 mW of it in the top's own cells | sign-offs of channel-27, rxbuf-24 and top-17 |
 | DRC and LVS | clean | clean in the channel (channel-27), the buffer partition (rxbuf-24) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-27, rxbuf-24 and top-17 |
 | coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144 |
@@ -77,19 +82,13 @@ its figure.
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO) | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-17, RTL before the repairs | SIGNOFF FAIL on ir, and on clocks for a stale pending row (every clock item passes; the row is removed) | 24, setup, DRC, LVS and routing among them | slack (hold -12.8 ps at FF on `host_rx0_ready`), electrical (13 pins over the slew limit), levels (rxbuf-22 not signed off); the goal of 200 Gb/s (197.76 Gb/s at the stated round trip); top-19 on the repaired RTL not finished |
+| `llr_top` | top-19, on channel-27 and rxbuf-24 | SIGNOFF FAIL (see `runs/top-19.rst`) | slack, IR, LVS, routing, gate simulation, mutants among them | crossings (the AXI synchronizer's first stage also gates the AXI outputs), clocks (one AXI clock pin at 241.9 ps at TT), the goal of 200 Gb/s (197.76 Gb/s), and levels on rxbuf-24 |
 
-The top's ir item stays open under a `tool:` row in `signoff/pending`. The
-sign-off's solver gives each partition one node, joined to each of its
-supply pin shapes at the shape's centre, so a channel's whole current
-enters its M5 pin stripes midway between two of the top's M6 straps,
-through about 21 ohm of stripe either side: about 45 of the 62.2 mV it
-reads at channel 0 (8.88% on VSS, 4.19% on VDD). `make top-ir`
-(`checks/top_ir.tcl`) stands in for it: it gives each partition's current
-to the vias from the top's M6 straps to the partition's pins and adds the
-partition's own drop from its sign-off, and reads 1.01% at most on top-17
-(0.92% at the top's own cells). Its bad input, one feed point a rail, fails
-it. The record `runs/top-17.rst` shows the reading.
+The sign-off's ir check passes on the top of top-19 (signoff 1.6d), where
+it had failed on top-17 under a `tool:` row, and the row is gone.
+`make top-ir` (`checks/top_ir.tcl`) remains as the project's own check,
+with the current at the joins of the top's grid to the partition pins; it
+read 1.01% on top-17 and has not been run on top-19.
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -206,10 +205,17 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   full rate with the ACK 519 cycles after the last beat or sooner. A
   change in the framer's admission (room for 128 beats instead of 133 when
   no new frame can be in flight) was reasoned out but not built or run.
-- The top on the repaired RTL (top-19) and the flat checks on the new set
-  have not finished; the top's and the flat figures are of the RTL before
-  the repairs. Top-19 was started on rxbuf-24's views, so the top must be
-  built again on rxbuf-25's.
+- The top (top-19) fails two sign-off items. The AXI reset synchronizer's
+  first stage gates the AXI handshake outputs directly, so that they are
+  idle while `axi_clk` is stopped, and the reset scheme allows a first
+  stage to feed its second stage alone. The mend is to gate the outputs
+  from the second stage and keep the AXI clock running one edge longer
+  after both resets assert, which shifts the release timing (not done).
+  One AXI clock pin (`s_axi_rdata[2]`) reaches 241.9 ps at TT behind a
+  `BUFx16f` leaf that the closing stage could not step up.
+- Top-19 was started on rxbuf-24's views, so the top must be built again
+  on rxbuf-25's, and flat timing, the flat clock tree, the tap arrival
+  report and `make top-ir` have not been run on the new set.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
@@ -230,8 +236,6 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   from `BUFx3` drivers by the north ports, which the closing stage's wire
   limit split at exactly 130 um; and its levels check, until the buffer
   partition passes.
-- The sign-off's ir check on the top (tool limitation above); the project's
-  own check stands in.
 - Hold cells: 11.83% of the top's cell area (top-17), 8.61% in the channel
   and 6.55% in the buffer partition. Most of the top's are on input ports,
   where an input delay against a reference pin gets no clock reconvergence
