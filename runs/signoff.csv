@@ -29,19 +29,19 @@ llr_rxbuf,setup_slack_ns,0.009188
 llr_rxbuf,synth_cells,51896
 llr_rxbuf,timed_endpoints,74310
 llr_rxbuf,wire_length_um,829575
-llr_top,bench_channel_gbps,200.06
+llr_top,bench_channel_gbps,197.76
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11
-llr_top,cell_area_um2,3646.43
+llr_top,cell_area_um2,3687.21
 llr_top,core_area_um2,177486
 llr_top,die_area_um2,179343
-llr_top,excepted_endpoints,72
+llr_top,excepted_endpoints,60
 llr_top,exceptions,6
-llr_top,hold_slack_ns,-0.012797
+llr_top,hold_slack_ns,0.00113
 llr_top,max_delays_ns,0.914
 llr_top,period_ns,0.914
-llr_top,power_mw,416.58
-llr_top,setup_slack_ns,0.009019
-llr_top,synth_cells,16079
-llr_top,timed_endpoints,27292
-llr_top,wire_length_um,388039
+llr_top,power_mw,16.3018
+llr_top,setup_slack_ns,0.018354
+llr_top,synth_cells,16186
+llr_top,timed_endpoints,27298
+llr_top,wire_length_um,399298

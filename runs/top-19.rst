@@ -86,3 +86,14 @@ read while it ran (the partitions as their Liberty views):
    * - bench, coverage, mutants, equivalence, gate simulation, routing,
        placement, grid, power, SDC, exceptions, constrained
      - pass
+
+The run's last lines::
+
+    SIGNOFF FAIL llr_top (not signed off): 23 passed; failed: crossings, slack, clocks; open: electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=16186 cell_area_um2=3687.2 wire_length_um=3.993e+05 power_mw=16.302
+
+DRC passes. Electrical stays open: 17 pins over 320 ps at SS (worst
+``wire13902/A`` at 365.5 ps), 9 at TT and 2 at FF, at the inputs of the
+closing stage's wire buffers (top-17: 13 pins). Levels stays open: the
+check finds no run of each partition's own that judged the GDS merged here.
+The goal of 200 Gb/s stays open at 197.76 Gb/s.
