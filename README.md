@@ -73,16 +73,15 @@ are estimates. Runs are described in `runs/`.
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-27 and rxbuf-25 on the repaired RTL, and top-17
-of the clean-checkout `make signoff` at 09e585e, built on channel-25 and
-rxbuf-22 before the repairs. Every miss stands in `signoff/pending` with
+`runs/signoff.csv`: channel-27, rxbuf-25 and top-19, all on the repaired
+RTL (top-19 on rxbuf-24's views). Every miss stands in `signoff/pending` with
 its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO) | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-19, on channel-27 and rxbuf-24 | SIGNOFF FAIL (see `runs/top-19.rst`) | slack, IR, LVS, routing, gate simulation, mutants among them | crossings (the AXI synchronizer's first stage also gates the AXI outputs), clocks (one AXI clock pin at 241.9 ps at TT), the goal of 200 Gb/s (197.76 Gb/s), and levels on rxbuf-24 |
+| `llr_top` | top-19, on channel-27 and rxbuf-24 | SIGNOFF FAIL on crossings and clocks | 23, slack, IR, DRC, LVS, routing, gate simulation and mutants among them | crossings (the AXI synchronizer's first stage also gates the AXI outputs), clocks (one AXI clock pin at 241.9 ps at TT), electrical (17 pins up to 365.5 ps at SS), levels, the goal of 200 Gb/s (197.76 Gb/s) |
 
 The sign-off's ir check passes on the top of top-19 (signoff 1.6d), where
 it had failed on top-17 under a `tool:` row, and the row is gone.
