@@ -88,13 +88,26 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # resets
 # core_rst_n and axi_rst_n reach only the asynchronous clear of each reset
-# synchronizer's first stage, and through the AXI synchronizer's first stage
-# the AXI handshake outputs, which they hold idle. Every register behind a
-# synchronizer takes the reset from its second stage, an ordinary register,
-# at a clock edge. The pins are bounded to one core period without a hold check.
+# synchronizer's first stage, an ordinary cell that feeds its second stage
+# alone; axi_rst_n and core_rst_n also reach the divider's synchronizer through
+# one OR gate. Every register behind a synchronizer, and the AXI handshake
+# outputs, take the reset from its second stage, an ordinary register, at a
+# clock edge. The pins are bounded to one core period without a hold check.
 set_max_delay -ignore_clock_latency 914 -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
+# The divider's running register holds the AXI handshake outputs idle while
+# axi_clk is stopped. It changes only at a core edge at which axi_clk rises or
+# is held low, so the next rising edge of axi_clk_out comes two core periods
+# after it or later; the testbench asserts this at the ports in every run (an
+# AXI handshake output that changes is never followed by a rising edge of
+# axi_clk_out at the next core edge). In shift the AXI domain runs on core_clk,
+# and the path keeps one period.
+if {$mode eq "func"} {
+  set running [get_pins u_clock_divider.running*/CLK]
+  set_multicycle_path -setup 2 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+  set_multicycle_path -hold 1 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+}
 # scan
 set scan_budget [expr {round(0.5 * $period)}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en test_mode}]

@@ -93,7 +93,10 @@ must run while a reset is asserted. ``core_rst_n`` must stay asserted for at
 least four cycles of ``core_clk``, so that every port is idle before the
 release, and ``axi_rst_n`` for at least one cycle of ``axi_clk`` (two core
 cycles). A shorter core reset still holds the partitions in reset for four
-cycles, but its outputs may still move after ``core_rst_n`` rises.
+cycles, but its outputs may still move after ``core_rst_n`` rises. The AXI
+handshake outputs are idle from the first rising edge of ``axi_clk_out``
+after ``axi_rst_n`` falls; a transfer at that edge is still taken, by
+registers that reset at the next one.
 
 Either reset alone may be asserted in mid-traffic. A core reset alone leaves
 the register port answering, discards the frames held in the block and

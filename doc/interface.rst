@@ -78,8 +78,12 @@ leave reset seven core clock edges after ``core_rst_n`` rises, and a core
 reset of any length holds them for at least four cycles. On assertion,
 ``host_tx<c>_ready`` falls at the second core clock edge after ``core_rst_n``
 falls, and ``pcs_tx<c>_valid`` and ``host_rx<c>_valid`` by the fourth. The
-AXI outputs are held idle as soon as ``axi_rst_n`` falls, and the registers
-take their defaults at the second ``axi_clk`` edge after it.
+AXI handshake outputs are idle from the first rising edge of ``axi_clk_out``
+after ``axi_rst_n`` falls (the second when it falls within a register's setup
+time of that edge), and the registers take their defaults at the next edge. A
+transfer at that first edge is taken before the reset. While both resets are
+asserted the outputs are idle from the fourth core clock edge, and they stay
+idle at the first rising edge of ``axi_clk_out`` after the clock starts again.
 
 * A core reset alone returns the channels, the receive buffer and the
   statistics to their reset state. The AXI domain keeps answering, and
@@ -95,7 +99,11 @@ take their defaults at the second ``axi_clk`` edge after it.
   the core domain sees each value either as written or as its default, from
   the next core cycle, and keeps passing traffic.
 * The clock divider runs through either reset alone. It is reset only while
-  both resets are asserted, so ``axi_clk_out`` never has a short pulse.
+  both resets are asserted, so ``axi_clk_out`` never has a short pulse. It
+  stops two core clock edges after its own synchronizer has taken the reset,
+  so that ``axi_clk_out`` still rises at least once a whole core period after
+  both resets are asserted, and stays low until the third core clock edge
+  after either reset is released.
 
 Top-level ports
 ---------------

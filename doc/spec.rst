@@ -112,15 +112,28 @@ logic below the synchronizers resets synchronously. The reset pin clears the
 first stage at once, so that a reset is caught while ``axi_clk`` is stopped,
 and the second stage is an ordinary register. The synchronizer's output, and
 so every synchronous reset behind it, therefore changes only at a clock edge,
-and no register sees a reset that falls in its setup window. Only the AXI
-handshake outputs are held idle from the first stage directly. The core
+and no register sees a reset that falls in its setup window. Each first
+stage feeds its second stage alone. The core
 reset is released to the partitions three cycles after its synchronizer and
 reaches each partition's ``rst_n`` through a pipelined reset tree on
-``core_clk``. After a reset of both domains the AXI registers take their
-defaults at the second ``axi_clk`` edge after the divider starts again, the
-fifth core edge after the release, and the buffer partition passes its
+``core_clk``. The divider stops two core edges after its own synchronizer
+has taken a reset of both domains, so that ``axi_clk`` still rises a whole
+core period after the assertion and the AXI synchronizer takes the reset
+before its clock stops. The AXI registers then take their defaults at the
+first ``axi_clk`` edge after the divider starts again, the third core edge
+after the release; from power-up, when the AXI synchronizer may hold any
+value, at the second, the fifth core edge. The buffer partition passes its
 thresholds through two registers before its PFC controllers compare with
-them, at the eighth edge, when the partitions run.
+them, and the partitions run from the eighth edge.
+
+The AXI handshake outputs take the reset from the AXI synchronizer's second
+stage, and from the divider's ``running`` register, which samples the
+divider's reset at each core edge at which ``axi_clk`` rises or is held low.
+It holds the outputs idle while the clock is stopped and at its first rising
+edge after it starts again, whatever the AXI registers were left with or
+powered up with. Since it changes only at such an edge, its paths to the AXI
+ports have two core periods, a multicycle path of the top's constraints that
+the testbench asserts at the ports in every run.
 
 * A core reset alone clears the channels, the buffer partition, the stations
   and ``retry_stats``. The AXI domain keeps answering, and the statistics read
@@ -128,7 +141,7 @@ them, at the eighth edge, when the partitions run.
   accepts or presents a beat. After the release every channel starts link
   initialization.
 * An AXI reset alone returns ``axi_regs`` to its defaults and holds the AXI
-  ports idle. The core domain sees the default values from the next core
+  ports idle from the first ``axi_clk`` edge after it. The core domain sees the default values from the next core
   cycle and keeps passing traffic.
 * ``clock_divider`` runs through either reset alone. It has its own
   ``reset_sync`` on ``core_clk`` and is reset only while both resets are

@@ -78,9 +78,14 @@ Every run is functional operation, and a concurrent assertion in ``llr_tb``
 ``scan_en`` and ``test_mode`` are 0. The top's constraints time the scan
 ports in ``func`` on that basis, so a run that drives either port fails.
 The bench also checks the AXI ports in every AXI cycle of every run. They are
-idle in an AXI reset, and ``awready``, ``wready`` and ``arready`` are 1
-whenever no response waits and no half of a write is held, before any valid
-is presented.
+idle in an AXI reset from the first rising edge of ``axi_clk_out`` after
+``axi_rst_n`` falls, and from the fourth core edge while both resets are
+asserted, and ``awready``, ``wready`` and ``arready`` are 1 whenever no
+response waits and no half of a write is held, before any valid is
+presented. The AXI handshake outputs change only in the half core period
+after a rising edge of ``core_clk``, and never in the core cycle before a
+rising edge of ``axi_clk_out``, the condition of the top's two-period paths
+from the divider's ``running`` register to those ports.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +193,9 @@ of the first group below hold in every core reset of every run.
        ``ACKNACK_IGNORED``, exactly, and those before are not
    * - AXI reset with a read answer waiting and a write address held alone
      - ``+test=axi_reset``
-     - ``rvalid``, ``bvalid`` and every ready are 0 as soon as
-       ``axi_rst_n`` falls, and the held address writes nothing
+     - ``rvalid``, ``bvalid`` and every ready keep their values when
+       ``axi_rst_n`` falls, between clock edges, and are 0 after the first
+       rising edge of ``axi_clk_out``; the held address writes nothing
    * - AXI write and read offered through the AXI reset
      - ``+test=axi_reset``
      - neither is taken at the first two ``axi_clk`` edges after

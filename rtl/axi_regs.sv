@@ -3,7 +3,7 @@ module axi_regs #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            rst_n_early,
+  input  logic            clock_running,
 
   input  logic [11:2]     s_axi_awaddr,
   input  logic            s_axi_awvalid,
@@ -94,20 +94,22 @@ module axi_regs #(
   // The ready outputs depend on registers alone, so no ready follows its
   // valid input within the cycle. An address or data beat that comes alone
   // is held until the other one is taken, and the write is made then.
-  assign address_ready = !write_pending && !address_held && rst_n;
-  assign data_ready = !write_pending && !data_held && rst_n;
-  assign read_ready = !read_pending && rst_n;
+  assign address_ready = !write_pending && !address_held && rst_n && clock_running;
+  assign data_ready = !write_pending && !data_held && rst_n && clock_running;
+  assign read_ready = !read_pending && rst_n && clock_running;
 
-  // The clock stops while both resets are asserted, so the synchronous reset
-  // cannot clear the response registers then. The early reset, which falls
-  // with the reset pin, holds the handshake outputs low instead. It reaches
-  // only these ports, because a register fed from it would take the reset at
-  // any moment in the cycle.
-  assign s_axi_awready = address_ready && rst_n_early;
-  assign s_axi_wready = data_ready && rst_n_early;
-  assign s_axi_arready = read_ready && rst_n_early;
-  assign s_axi_bvalid = write_pending && rst_n_early;
-  assign s_axi_rvalid = read_pending && rst_n_early;
+  // The handshake outputs are idle while the synchronized reset is low: the
+  // readies through their own terms above, the responses here, since their
+  // registers clear only at the next edge. The top keeps axi_clk running
+  // after both resets are asserted until the synchronizer has taken the
+  // reset. clock_running, low while the clock is stopped and at its first
+  // edge after it starts again, holds them idle whatever state the registers
+  // were left in or powered up with.
+  assign s_axi_awready = address_ready;
+  assign s_axi_wready = data_ready;
+  assign s_axi_arready = read_ready;
+  assign s_axi_bvalid = write_pending && rst_n && clock_running;
+  assign s_axi_rvalid = read_pending && rst_n && clock_running;
 
   assign address_take = s_axi_awvalid && address_ready;
   assign data_take = s_axi_wvalid && data_ready;

@@ -109,7 +109,7 @@ module llr_top (
   logic divider_rst_n;
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
-  logic axi_rst_n_early;
+  logic axi_clk_running;
   logic [2:0] core_release_delay;
   logic core_release;
   logic core_rst_n_pipe;
@@ -167,15 +167,13 @@ module llr_top (
   reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
-    .rst_n       (core_rst_n_sync),
-    .rst_n_early ()
+    .rst_n       (core_rst_n_sync)
   );
 
   reset_sync u_axi_reset_sync (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
-    .rst_n       (axi_rst_n_sync),
-    .rst_n_early (axi_rst_n_early)
+    .rst_n       (axi_rst_n_sync)
   );
 
   // The divider and the INIT tag run through either reset alone, so their
@@ -185,16 +183,17 @@ module llr_top (
   reset_sync u_divider_reset_sync (
     .clk         (core_clk),
     .rst_n_async (divider_rst_n_async),
-    .rst_n       (divider_rst_n),
-    .rst_n_early ()
+    .rst_n       (divider_rst_n)
   );
 
-  // The partitions are released three cycles after the synchronizer. After a
-  // reset of both domains the AXI registers take their defaults at the second
-  // axi_clk edge after the divider starts again, and the buffer partition
-  // passes its thresholds through two registers before its PFC compares, so
-  // the defaults must be there before the partitions run. A reset of any
-  // length holds the partitions for at least four cycles.
+  // The partitions are released three cycles after the synchronizer, so that
+  // a reset of any length holds them for at least four cycles. After a reset
+  // of both domains the AXI synchronizer has taken the reset before the
+  // divider stopped, so the AXI registers take their defaults at the first
+  // axi_clk edge after the divider starts again, the third core edge after
+  // the release. The buffer partition passes its thresholds through two
+  // registers before its PFC compares, by the fifth edge, and the partitions
+  // run from the eighth.
   always_ff @(posedge core_clk) begin
     core_release_delay <= {core_release_delay[1:0], core_rst_n_sync};
   end
@@ -214,7 +213,8 @@ module llr_top (
   clock_divider u_clock_divider (
     .clk         (core_clk),
     .rst_n       (divider_rst_n),
-    .divided_clk (divided_clk)
+    .divided_clk (divided_clk),
+    .running     (axi_clk_running)
   );
 
   clock_mux u_clock_mux (
@@ -238,7 +238,7 @@ module llr_top (
   axi_regs u_axi_regs (
     .clk                (axi_clk),
     .rst_n              (axi_rst_n_sync),
-    .rst_n_early        (axi_rst_n_early),
+    .clock_running      (axi_clk_running),
     .s_axi_awaddr       (s_axi_awaddr[11:2]),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

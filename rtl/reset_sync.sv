@@ -1,8 +1,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_n,
-  output logic rst_n_early
+  output logic rst_n
 );
 
   logic first_stage_qn;
@@ -27,9 +26,6 @@ module reset_sync (
     .SETN   (1'b1),
     .QN     (rst_n)
   );
-
-  // low from the moment the reset is asserted, for outputs held idle
-  assign rst_n_early = rst_n && !first_stage_qn;
 
 `ifndef SYNTHESIS
   realtime edge_time;

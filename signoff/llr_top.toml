@@ -80,7 +80,7 @@ reason = "scan chains are stitched after placement, and until then the RTL ties 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
-reason = "outside resets, asserted asynchronously into the clear of the first stage of reset_sync alone; its second stage is an ordinary register, so every register behind it takes the reset and its release at a clock edge; axi_rst_n also holds the AXI handshake outputs idle through the first stage, without a register between"
+reason = "outside resets, asserted asynchronously into the clear of the first stage of reset_sync alone (for the divider through one OR gate of both), whose output feeds only its second stage; that stage is an ordinary register, so every register behind it and the AXI handshake outputs take the reset and its release at a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -587,21 +587,32 @@ module llr_tb;
   // cycle, after the master has driven its inputs just after the falling edge. The readies depend on
   // the slave's state alone, so each is 1 whenever its channel can take a transfer. Only a write whose
   // address and data come in different cycles (axi_split) parts awready from wready.
-  int axi_reset_ticks = 0;
+  // In AXI reset the outputs are idle from the first rising edge of axi_clk_out after axi_rst_n
+  // falls, and while both resets are asserted from the fourth core edge, whether the clock runs or not.
+  int axi_reset_rises = 0;
+  int both_reset_edges = 0;
   int axi_settle = 0;
   int axi_ticks = 0;
   bit axi_split = 0;
+  always @(posedge axi_clk_out) begin
+    if (!axi_rst_n) axi_reset_rises++;
+  end
+  always @(posedge core_clk) begin
+    if (!axi_rst_n && !core_rst_n) both_reset_edges++;
+    else both_reset_edges = 0;
+  end
   always @(negedge core_clk) begin
     if (axi_clk_out === 1'b0) begin
       #(period_ns / 4.0);
       axi_ticks++;
       if (!axi_rst_n) begin
-        axi_reset_ticks++;
         axi_settle = 0;
-        if (axi_reset_ticks >= 1 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-          fail("AXI port not idle in AXI reset");
+        if ((axi_reset_rises >= 1 || both_reset_edges >= 4) &&
+            (s_axi_awready !== 0 || s_axi_wready !== 0 || s_axi_arready !== 0 || s_axi_bvalid !== 0 || s_axi_rvalid !== 0))
+          fail($sformatf("AXI port not idle in AXI reset (%0d rising edges of axi_clk_out, %0d core edges in both resets)",
+                         axi_reset_rises, both_reset_edges));
       end else begin
-        axi_reset_ticks = 0;
+        axi_reset_rises = 0;
         axi_settle++;
         if (!axi_split && s_axi_awready !== s_axi_wready) fail("awready and wready differ");
         if (axi_settle > 4) begin
@@ -616,6 +627,31 @@ module llr_tb;
         end
       end
     end
+  end
+
+  // The AXI handshake outputs change only at a core edge at which axi_clk_out rises or is held low,
+  // so an output that changes is never followed by a rising edge of axi_clk_out at the next core
+  // edge. This is the condition of the two-period path from the divider's running register in the
+  // top's constraints, and it fails if an output follows a reset pin between edges.
+  logic [4:0] axi_handshake_last = '0;
+  bit axi_handshake_changed = 0;
+  bit axi_handshake_sampled = 0;
+  logic axi_clk_out_last = 0;
+  always @(posedge core_clk) begin
+    #(period_ns / 4.0);
+    if (axi_handshake_changed && axi_clk_out === 1'b1 && axi_clk_out_last === 1'b0)
+      fail("AXI handshake output changed one core cycle before a rising edge of axi_clk_out");
+    axi_clk_out_last = axi_clk_out;
+    axi_handshake_changed = axi_handshake_sampled &&
+                            {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== axi_handshake_last;
+    axi_handshake_sampled = 1;
+    axi_handshake_last = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+  end
+  realtime core_rise_time = -1.0;
+  always @(posedge core_clk) core_rise_time = $realtime;
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+    if ($realtime > 0 && (core_rise_time < 0 || $realtime - core_rise_time >= period_ns / 2.0))
+      fail($sformatf("AXI handshake output changed %0.3f ns after a rising edge of core_clk", $realtime - core_rise_time));
   end
 
   // INIT tag: core resets since both resets were asserted together
@@ -2808,9 +2844,14 @@ module llr_tb;
                      s_axi_rvalid, s_axi_awready, s_axi_wready));
     #0.001;
     axi_rst_n = 0;
+    // the first rising edge of axi_clk_out takes the reset; the master offers nothing at it
+    #0.001;
+    if (!s_axi_rvalid || s_axi_awready || !s_axi_wready)
+      fail("AXI outputs changed when axi_rst_n fell, away from a clock edge");
+    @(posedge axi_clk_out);
     #0.001;
     if (s_axi_rvalid || s_axi_bvalid || s_axi_awready || s_axi_wready || s_axi_arready)
-      fail("AXI outputs not idle as soon as axi_rst_n falls");
+      fail("AXI outputs not idle after the first rising edge of axi_clk_out after axi_rst_n falls");
     ticks = axi_ticks;
 
     // a write and a read offered through the reset are taken in the first cycle after it
