@@ -104,7 +104,7 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # axi_clk_out at the next core edge). In shift the AXI domain runs on core_clk,
 # and the path keeps one period.
 if {$mode eq "func"} {
-  set running [get_pins u_clock_divider.running*/CLK]
+  set running [get_pins u_clock_divider.u_running/CLK]
   set_multicycle_path -setup 2 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
   set_multicycle_path -hold 1 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 }

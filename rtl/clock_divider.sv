@@ -29,11 +29,16 @@ module clock_divider (
   // state the AXI domain's registers were left in or powered up with. It
   // changes only at an edge after which the divided clock cannot rise at the
   // next one, so its paths to the AXI ports have two clk periods.
-  always_ff @(posedge clk) begin
-    if (!toggle) begin
-      running <= rst_n;
-    end
-  end
+  // An instance of its own, so that the constraints can name it.
+  logic running_n;
+
+  DFFHQNx1_ASAP7_75t_R u_running (
+    .CLK (clk),
+    .D   (toggle ? running : rst_n),
+    .QN  (running_n)
+  );
+
+  assign running = !running_n;
 
   // the generated clock is declared on this buffer, not on the register
   BUFx4_ASAP7_75t_R u_gate (
