@@ -29,7 +29,15 @@ with_output_to_variable text { report_check_types -max_slew -violators -no_line_
 set nets {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  # The report names the pin as sta does. The database keeps an instance
+  # name's brackets escaped (rxbuf-25's slices) and a macro pin's bare
+  # (channel-27's wd_in[21]), so the pin is looked up in both forms.
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set slash [string last / $pin]
+    set instance [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm "$instance/[string range $pin [expr {$slash + 1}] end]"]
+  }
   if {$iterm eq "NULL"} {
     error "slew: no pin $pin in the database"
   }
