@@ -101,12 +101,13 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # is held low, so the next rising edge of axi_clk_out comes two core periods
 # after it or later; the testbench asserts this at the ports in every run (an
 # AXI handshake output that changes is never followed by a rising edge of
-# axi_clk_out at the next core edge). In shift the AXI domain runs on core_clk,
-# and the path keeps one period.
+# axi_clk_out at the next core edge). The multiplier counts core_clk, the
+# launching clock. In shift the AXI domain runs on core_clk, and the path
+# keeps one period.
 if {$mode eq "func"} {
   set running [get_pins u_clock_divider.u_running/CLK]
-  set_multicycle_path -setup 2 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
-  set_multicycle_path -hold 1 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+  set_multicycle_path -setup -start 2 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+  set_multicycle_path -hold -start 1 -from $running -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 }
 # scan
 set scan_budget [expr {round(0.5 * $period)}]
@@ -114,11 +115,16 @@ set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en 
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-# In func scan_en is held low, so the chains carry no function and their
-# ports have no setup to meet. The testbench asserts that scan_en and
-# test_mode stay low in every functional run. Hold is still checked against
-# the zero delays above, and shift times the ports at 10 ns.
+# In func scan_en is held low, so the chains carry no function and neither
+# their ports nor the scan inputs of the top's flops have setup to meet. The
+# testbench asserts that scan_en and test_mode stay low in every functional
+# run. Hold is still checked, against the zero delays above at the ports, and
+# shift times the chains at 10 ns. The top's chains cross from the station
+# channel to the AXI registers in the west strip through a lockup latch on
+# the falling edge, half a core period that the wire across the die does not
+# fit (-189.6 ps at global routing in top-20).
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
+  set_false_path -setup -to [get_pins */SI]
 }

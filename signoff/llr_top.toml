@@ -58,12 +58,14 @@ name = "llr_channel"
 lef = "$build/llr_channel/llr_channel.lef"
 gds = "$build/llr_channel/6_final.gds"
 lib = { slow = "$build/llr_channel/llr_channel_slow.lib", typical = "$build/llr_channel/llr_channel_typical.lib", fast = "$build/llr_channel/llr_channel_fast.lib" }
+report = "$build/signoff/llr_channel/report.json"
 
 [[macro]]
 name = "llr_rxbuf"
 lef = "$build/llr_rxbuf/llr_rxbuf.lef"
 gds = "$build/llr_rxbuf/6_final.gds"
 lib = { slow = "$build/llr_rxbuf/llr_rxbuf_slow.lib", typical = "$build/llr_rxbuf/llr_rxbuf_typical.lib", fast = "$build/llr_rxbuf/llr_rxbuf_fast.lib" }
+report = "$build/signoff/llr_rxbuf/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -121,7 +121,15 @@ the reset synchronizers change their outputs only at a clock edge, with the
 partitions released three cycles later so that the register defaults reach
 them first (0842017). Commit 4dd8144 also restores the channel's four
 assertions (write FIFO room, descriptor ring hits and pending room, replay
-reads of busy banks) as clocked, simulation-only checks.
+reads of busy banks) as clocked, simulation-only checks. Commits 5098449
+and 638d066 take the AXI handshake outputs' reset from the AXI
+synchronizer's second stage, as the crossing check requires (top-19). The
+divider now stops two core edges after its synchronizer takes a reset of
+both domains, so that the AXI synchronizer always sees an edge first, and
+its `running` register holds the AXI outputs idle while the clock is stopped
+and at its first edge after it starts again, from any power-up state. The
+bench's new port check fails the old RTL in the `registers` and `axi_reset`
+runs, and the four-state check fails a version with `running` tied to 1.
 
 ## Repository
 
