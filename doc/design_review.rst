@@ -305,9 +305,10 @@ to C4 are the faults found.
        fully false scan port fails the constrained-endpoint check at the top
        in every run.
      - medium
-     - In func the scan inputs and outputs get a setup-only exception, with
-       its written reason (``scan_en`` is held low by case analysis and the
-       chains carry no function), and their hold is kept against a zero
+     - In func the scan inputs and outputs, and the scan input pins of the
+       top's flops, get a setup-only exception, with its written reason
+       (``scan_en`` is held low by case analysis and the chains carry no
+       function), and their hold is kept, at the ports against a zero
        delay. The testbench asserts that ``scan_en`` stays low in functional
        operation.
      - ``signoff run`` of the top in func, early and full, and the

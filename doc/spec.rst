@@ -97,7 +97,8 @@ Clocks, resets and modes
 The clock enters at the south-west corner because the PCS sits there.
 ``axi_clk`` is synchronous to ``core_clk``, and its rising edges fall on
 alternate rising edges of ``core_clk``. Paths between the two domains are
-therefore timed in one core period in either direction, with no exception.
+therefore timed in one core period in either direction. The one exception
+is the divider's ``running`` register, described under resets below.
 
 There are two modes at every level. In ``func``, ``test_mode`` and
 ``scan_en`` are 0. In ``shift``, both are 1 by case analysis and

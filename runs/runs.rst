@@ -750,3 +750,7 @@ views, so they are estimates.
 ``signoff.csv`` holds the main figures of each level's last full sign-off
 run. It is written by ``signoff run --record``, and sign-off's record check
 compares later runs with it.
+
+``throughput.rst`` records two changes to the channel's transmit admission
+that were tried on the bench alone, with their patches, and the cycle
+budget of the ACK loop at the stated round trip.
