@@ -126,5 +126,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
-  set_false_path -setup -to [get_pins */SI]
+  # the synthesized netlist has no scan flops yet
+  set scan_inputs [get_pins -quiet */SI]
+  if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+  }
 }
