@@ -66,6 +66,7 @@ ECO_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/clock_eco.tcl flow/l
 ECO_INPUTS += $(if $(ECO_HOLD_UNTIMED_CLOCKS),flow/lib/untimed_hold.tcl)
 CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
 SLEW_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/slew_eco.tcl $(SDC_FILE)
+HOLD_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/hold_eco.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl flow/lib/view_derate.tcl $(SDC_FILE)
@@ -114,6 +115,9 @@ $(OUT)/again.stamp: FORCE
 	  ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
 $(OUT)/slew.stamp: FORCE
 	$(call write_stamp,slew,$(SLEW_INPUTS),$(call stage_settings,SLEW) GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
+$(OUT)/hold.stamp: FORCE
+	$(call write_stamp,hold,$(HOLD_INPUTS),$(call stage_settings,HOLD) ECO_HOLD_CELLS ECO_MAX_UTILIZATION GROUTE_LAYERS \
+	  GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -174,6 +178,14 @@ $(OUT)/slew/5_6_slew.odb: $(OUT)/slew.stamp $(OUT)/$(SLEW_SOURCE).odb
 	mkdir -p $(OUT)/slew/reports
 	cp $(OUT)/$(SLEW_SOURCE).odb $(OUT)/$(SLEW_SOURCE).spef $(OUT)/slew/
 	OUT=$(OUT)/slew SLEW_SOURCE=$(notdir $(SLEW_SOURCE)) $(call run_openroad,flow/lib/slew_eco.tcl,5_6_slew)
+
+# A hold ECO, in a folder of its own, on a routed database and extraction
+# (HOLD_SOURCE), in a session that reads the fast corner alone: hold buffers
+# in both modes, and only their nets are routed again.
+$(OUT)/hold/5_7_hold.odb: $(OUT)/hold.stamp $(OUT)/$(HOLD_SOURCE).odb
+	mkdir -p $(OUT)/hold/reports
+	cp $(OUT)/$(HOLD_SOURCE).odb $(OUT)/$(HOLD_SOURCE).spef $(OUT)/hold/
+	OUT=$(OUT)/hold HOLD_SOURCE=$(notdir $(HOLD_SOURCE)) $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

@@ -144,4 +144,10 @@ export SLEW_SOURCE := 5_4_close
 export SLEW_ECO_LIMIT := 280
 export SLEW_ECO_CLOCK_LIMIT := 68
 export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
-export FINISH_SOURCE := slew/5_6_slew
+# A hold ECO on the slew ECO's routed database, at the fast corner alone.
+# The closing stage's two-corner sessions read -0.5 ps of hold in top-20,
+# where sign-off found -10.0 ps at FF in func on 21 paths from the AXI
+# registers into the partitions' pins, and -1.6 ps in shift.
+export HOLD_SOURCE := slew/5_6_slew
+export HOLD_ECO_MARGIN := 10
+export FINISH_SOURCE := hold/5_7_hold
