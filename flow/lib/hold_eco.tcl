@@ -32,14 +32,18 @@ set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYE
 if {![grt::have_routes]} {
   error "hold: the database holds no global route"
 }
-# One round: repair on the extraction read last, with the nets that the
-# repair makes or splits estimated from their placement, then legalize the
-# new buffers alone and route only their nets. A second round follows when
-# the routed result still misses, as one endpoint of top-20 did (-3.8 ps
-# into the buffer partition's threshold pins after the first).
+# One round: repair on the extraction read last, then legalize the new
+# buffers alone and route only their nets. In the first round the nets that
+# the repair makes or splits are estimated from their placement. A second
+# round follows when the routed result still misses, as one endpoint of
+# top-20 did (-3.8 ps into the buffer partition's threshold pins after the
+# first), and it keeps the extraction: with placement estimates the repair
+# read that endpoint at +10.5 ps and left it.
 proc hold_round {round spef} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  if {$round == 1} {
+    estimate_parasitics -placement
+  }
   read_spef $spef
   set before {}
   foreach inst [$block getInsts] {
