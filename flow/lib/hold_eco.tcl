@@ -32,97 +32,100 @@ set_routing_layers -signal $::env(GROUTE_LAYERS) -clock $::env(GROUTE_CLOCK_LAYE
 if {![grt::have_routes]} {
   error "hold: the database holds no global route"
 }
-# One round: repair on the extraction read last, then legalize the new
-# buffers alone and route only their nets. In the first round the nets that
-# the repair makes or splits are estimated from their placement. A second
-# round follows when the routed result still misses, as one endpoint of
-# top-20 did (-3.8 ps into the buffer partition's threshold pins after the
-# first), and it keeps the extraction: with placement estimates the repair
-# read that endpoint at +10.5 ps and left it.
-proc hold_round {round spef} {
-  set block [ord::get_db_block]
-  if {$round == 1} {
-    estimate_parasitics -placement
-  }
-  read_spef $spef
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+# One round a session (HOLD_ROUND): the first from HOLD_SOURCE, the second
+# from the first's result when that still misses on its extraction, as one
+# endpoint of top-20 did (-3.8 ps into the buffer partition's threshold
+# pins). Within the first round's session the repair re-estimated that
+# endpoint's nets at +10.5 ps and left it, so the second starts afresh.
+set round $::env(HOLD_ROUND)
 
-  global_route -start_incremental
-  set summary [open [report_file 5_7_hold.txt] a]
-  foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-    set worst [expr {1e12 * [sta::worst_slack_cmd min]}]
-    report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file 5_7_hold_${mode}_$round.rpt]
-    set count [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
-    set line [format "hold: round %d, %s fast hold %.1f ps before, %.1f ps after, %d cells added" $round $mode \
-      $worst [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {[llength [$block getInsts]] - $count}]]
-    puts $line
-    puts $summary $line
-  }
-  close $summary
-  unset ::env(SIGNOFF_MODE)
-  read_constraints
-  set_propagated_clock [all_clocks]
+# nets that the repair makes or splits are estimated from their placement
+estimate_parasitics -placement
+read_spef $::env(OUT)/$::env(HOLD_SOURCE).spef
 
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added $inst
-    }
-  }
-  if {![llength $added]} {
-    error "hold: round $round added no cell"
-  }
-
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -allow_congestion
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  pin_access
-  detailed_route -output_drc [report_file 5_7_hold_drc_$round.rpt] -drc_report_iter_step 10 \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  global_connect
-  check_placement -verbose
-  save_stage 5_7_hold
-  read_extracted_parasitics $::env(OUT)/5_7_hold.spef
-}
-
-file delete [report_file 5_7_hold.txt]
-hold_round 1 $::env(OUT)/$::env(HOLD_SOURCE).spef
+set worst {}
 foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
   read_constraints
   set_propagated_clock [all_clocks]
   lappend worst [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
+puts [format "hold: round %d, fast hold %.1f ps (func) and %.1f ps (shift) before" $round {*}$worst]
+if {$round > 1 && [tcl::mathfunc::min {*}$worst] >= 0} {
+  puts "hold: round $round not needed"
+  exit
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+global_route -start_incremental
+set summary [open [report_file 5_7_hold.txt] [expr {$round == 1 ? "w" : "a"}]]
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set start [expr {1e12 * [sta::worst_slack_cmd min]}]
+  report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file 5_7_hold_${mode}_$round.rpt]
+  set count [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+  set line [format "hold: round %d, %s fast hold %.1f ps before, %.1f ps after, %d cells added" $round $mode \
+    $start [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {[llength [$block getInsts]] - $count}]]
+  puts $line
+  puts $summary $line
+}
+close $summary
 unset ::env(SIGNOFF_MODE)
 read_constraints
 set_propagated_clock [all_clocks]
-puts [format "hold: after round 1, fast hold %.1f ps (func), %.1f ps (shift)" {*}$worst]
-if {[tcl::mathfunc::min {*}$worst] < 0} {
-  hold_round 2 $::env(OUT)/5_7_hold.spef
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
 }
-puts [format "hold: after, fast hold %.1f ps, fast setup %.1f ps" \
-  [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+if {![llength $added]} {
+  error "hold: round $round added no cell"
+}
+
+# The new buffers are legalized alone, and only their nets lose their wires.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+pin_access
+detailed_route -output_drc [report_file 5_7_hold_drc_$round.rpt] -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+global_connect
+check_placement -verbose
+save_stage 5_7_hold
+
+read_extracted_parasitics $::env(OUT)/5_7_hold.spef
+set worst {}
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+  lappend worst [expr {1e12 * [sta::worst_slack_cmd min]}]
+}
+puts [format "hold: round %d, fast hold %.1f ps (func) and %.1f ps (shift) after routing" $round {*}$worst]

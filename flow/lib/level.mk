@@ -180,12 +180,14 @@ $(OUT)/slew/5_6_slew.odb: $(OUT)/slew.stamp $(OUT)/$(SLEW_SOURCE).odb
 	OUT=$(OUT)/slew SLEW_SOURCE=$(notdir $(SLEW_SOURCE)) $(call run_openroad,flow/lib/slew_eco.tcl,5_6_slew)
 
 # A hold ECO, in a folder of its own, on a routed database and extraction
-# (HOLD_SOURCE), in a session that reads the fast corner alone: hold buffers
-# in both modes, and only their nets are routed again.
+# (HOLD_SOURCE), in sessions that read the fast corner alone: hold buffers
+# in both modes, and only their nets are routed again; a second round when
+# the first still misses once routed.
 $(OUT)/hold/5_7_hold.odb: $(OUT)/hold.stamp $(OUT)/$(HOLD_SOURCE).odb
 	mkdir -p $(OUT)/hold/reports
 	cp $(OUT)/$(HOLD_SOURCE).odb $(OUT)/$(HOLD_SOURCE).spef $(OUT)/hold/
-	OUT=$(OUT)/hold HOLD_SOURCE=$(notdir $(HOLD_SOURCE)) $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold)
+	OUT=$(OUT)/hold HOLD_SOURCE=$(notdir $(HOLD_SOURCE)) HOLD_ROUND=1 $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold)
+	OUT=$(OUT)/hold HOLD_SOURCE=5_7_hold HOLD_ROUND=2 $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold_2)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)
