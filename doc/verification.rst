@@ -83,9 +83,12 @@ idle in an AXI reset from the first rising edge of ``axi_clk_out`` after
 asserted, and ``awready``, ``wready`` and ``arready`` are 1 whenever no
 response waits and no half of a write is held, before any valid is
 presented. The AXI handshake outputs change only in the half core period
-after a rising edge of ``core_clk``, and never in the core cycle before a
-rising edge of ``axi_clk_out``, the condition of the top's two-period paths
-from the divider's ``running`` register to those ports.
+after a rising edge of ``core_clk``, and, once the divider's registers are
+known from the fourth core edge of the first reset of both domains, never
+in the core cycle before a rising edge of ``axi_clk_out``. That is the
+condition of the top's two-period paths from the divider's ``running``
+register to those ports. From its power-up state the divider can stop and
+start again within those four edges.
 
 .. list-table::
    :header-rows: 1

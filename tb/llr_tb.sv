@@ -632,14 +632,18 @@ module llr_tb;
   // The AXI handshake outputs change only at a core edge at which axi_clk_out rises or is held low,
   // so an output that changes is never followed by a rising edge of axi_clk_out at the next core
   // edge. This is the condition of the two-period path from the divider's running register in the
-  // top's constraints, and it fails if an output follows a reset pin between edges.
+  // top's constraints, and it fails if an output follows a reset pin between edges. It holds once
+  // the divider's own registers are known, from the fourth core edge of the first reset of both
+  // domains; before that the divider may stop and start again from its power-up state.
   logic [4:0] axi_handshake_last = '0;
   bit axi_handshake_changed = 0;
   bit axi_handshake_sampled = 0;
+  bit divider_known = 0;
   logic axi_clk_out_last = 0;
   always @(posedge core_clk) begin
     #(period_ns / 4.0);
-    if (axi_handshake_changed && axi_clk_out === 1'b1 && axi_clk_out_last === 1'b0)
+    if (both_reset_edges >= 4) divider_known = 1;
+    if (divider_known && axi_handshake_changed && axi_clk_out === 1'b1 && axi_clk_out_last === 1'b0)
       fail("AXI handshake output changed one core cycle before a rising edge of axi_clk_out");
     axi_clk_out_last = axi_clk_out;
     axi_handshake_changed = axi_handshake_sampled &&
