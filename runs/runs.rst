@@ -737,12 +737,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - see the record
      - 6, 1 h 45 min from floorplan to GDS
+   * - top-20
+     - ``llr_top``
+     - from synthesis on the RTL of 638d066, on channel-27 and rxbuf-25, with the slew and hold ECOs (5424408); GDS
+     - -79.5 (sign-off, SS)
+     - -312.1
+     - -3.4 (sign-off, FF, func)
+     - 0
+     - 0
+     - 27,646 standard cells before the hold ECO
+     - 6, 1 h 55 min from floorplan to GDS, then 30 min for the hold ECO
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` the merged GDS of top run 19 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` and ``top-20.png`` the merged GDS of top runs 19 and 20 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -11,31 +11,26 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![merged GDS of run top-19: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-19.png)
+![merged GDS of run top-20: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-20.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-RTL now carries the repairs of the NACK and replay rules, the channel's
-grace and the resets (section RTL freeze), and every level is being laid
-out again on it. The channel partition, run channel-27 from synthesis,
-gives SIGNOFF PASS with 28 checks. The buffer partition, run rxbuf-24 (its
-RTL unchanged, its reset pin moved beside the clock pin), meets setup
-(+9.4 ps at SS, where rxbuf-23 missed by 31.6 ps), hold and every other
-check but one: 23 clock pins of one gated clock net reached 77.1 ps of slew
-at TT against 60 ps. The slew ECO now clones such a gate, and on that
-database (run rxbuf-25) the buffer partition gives SIGNOFF PASS with 28
-checks. The
-top, run top-19 on the views of channel-27 and rxbuf-24 (started before
-the slew ECO), meets setup (+18.4 ps at SS) and hold (+1.1 ps at FF) on
-those views and now passes the sign-off's IR check (0.68%), but its
-sign-off fails on reset crossings (the AXI reset synchronizer's first stage
-also gates the AXI handshake outputs) and on one AXI clock pin at 241.9 ps
-of slew; see `runs/top-19.rst`. Flat timing and the flat clock tree have
-not been run on the new set, so their figures below are still top-17's, on
-the RTL before the repairs. The sustained run now gives the far end the stated
-ACK round trip of 532 cycles, and with maximum frames back to back the
-channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
-The figures below say which run gave them, and every target without a
-figure is open.
+RTL carries the repairs of the NACK and replay rules, the channel's grace
+and the resets (section RTL freeze). Both partitions give SIGNOFF PASS with
+28 checks on it: the channel of run channel-27 and the buffer partition of
+run rxbuf-25, each signed off again in the top's build folder on the
+current testbench. The top, run top-20 on their views, now passes the
+crossing check (the AXI handshake outputs take the reset from the
+synchronizer's second stage), the electrical check and the AXI clock pin
+that failed in top-19, but its sign-off fails on timing. A new hold ECO at
+the fast corner alone mended the AXI domain's hold into the partitions and
+put hold buffers on `host_rx<c>_ready`, whose paths into the buffer
+partition then miss setup by 79.5 ps at SS; one view path still reads
+-3.4 ps of hold at FF, which flat timing gives as +6.7 ps. The flat clock
+tree's insertion (607.5 ps) is 12.5 ps over its limit, and one port
+register's skew 2.2 ps over. See `runs/top-20.rst`. With maximum frames
+back to back at the stated ACK round trip the channel carries 197.76 Gb/s,
+short of the 200 Gb/s target: a listed miss. The figures below say which
+run gave them, and every target without a figure is open.
 
 ## Targets and results
 
@@ -51,43 +46,47 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003), recorded |
-| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +18.4 ps at SS, hold +22.4 ps at SS and +2.1 ps (func) and +1.1 ps (shift) at FF | sign-off of top-19 (RTL 4dd8144, on channel-27 and rxbuf-24), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -193.4 ps (SS, func, 183 endpoints, the buffer partition's own miss); hold not met: -0.2 ps (func) and -2.2 ps (shift) at FF on `host_rx0_ready`, +8.1 ps or more at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
+| setup and hold, `llr_top` | slack 0 or more | not met on the partitions' views: setup -79.5 ps at SS in func (4 endpoints, `host_rx<c>_ready` into the buffer partition through the hold ECO's buffers); hold -3.4 ps at FF in func on one view path (`u_rxbuf/cfg_xoff_threshold[48]`), met in shift | sign-off of top-20 (RTL 638d066, flow 5424408, on channel-27 and rxbuf-25), recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -90.2 ps (SS, func, 112 endpoints, `host_rx<c>_ready` into the buffer partition); hold met: +6.7 ps (func) and +7.4 ps (shift) at FF, +24.7 ps at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
-| insertion delay | 595 ps or less (714 ps through the divider) | 592.0 ps (SS) at a channel register (585.2 ps in top-16); 414.5 ps at FF; 573.0 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-17, channel-25 and rxbuf-22 |
-| skew | 100 ps or less | 94.1 ps at SS (99.4 ps in top-16), 53.7 ps at FF. Sinks from the chip pin at SS: channels 533.9 to 592.0 ps, buffer partition 498.0 to 579.7 ps, the top's own 529.6 to 571.0 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.42% in the channel (channel-27, 3,909 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.83% (top-17, 4,388 cells; 12.33% in top-16) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
-| SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.21% in the top (top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-17 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 607.5 ps (SS) at a buffer partition register (592.0 ps in top-17); 435.9 ps at FF; 518.1 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
+| skew | 100 ps or less | 97.4 ps at SS, 83.7 ps at FF. Sinks from the chip pin at SS: channels 534.8 to 589.3 ps, buffer partition 524.8 to 607.5 ps, the top's own 510.1 to 583.3 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.42% in the channel (channel-27, 3,909 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.27% (top-20, 4,054 cells; 10.83% before its hold ECO, 11.83% in top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-20 |
+| SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.31% in the top (top-20) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-20 |
 | starting utilization | 53% channel, 50% buffer | 53.00% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-27 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-25); the top 0.68% (VSS) and 0.66% (VDD) at its worst node, with the current at the bump map's points | sign-offs of channel-27, rxbuf-25 and top-19 |
-| power (sustained workload, TT) | none | 58.6 mW a channel (channel-27), 136.2 mW in the buffer partition (rxbuf-24); 416.6 mW for the block on the set of top-17 before the repairs, 18.2 mW of it in the top's own cells | sign-offs of channel-27, rxbuf-24 and top-17 |
-| DRC and LVS | clean | clean in the channel (channel-27), the buffer partition (rxbuf-24) and the top (top-17). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-27, rxbuf-24 and top-17 |
-| coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144 |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-off of channel-27 |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-27 (4 chains, 73,614 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-17 with both partitions before the repairs (24 chains, 216,503 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-27, rxbuf-24 and top-17 |
-| cells | about 116,000 | 131,883 after synthesis: 4 x 15,945, 51,912, 16,191 | synthesis reports of channel-27, rxbuf-24 and top-19 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.02% and 8.52% at the five partition nodes and 1.09% and 0.71% at the top's own cells (a `tool:` row) | sign-offs of channel-27 and rxbuf-25; `make top-ir` and the sign-off of top-20 |
+| power (sustained workload, TT) | none | 58.6 mW a channel (channel-27), 136.2 mW in the buffer partition (rxbuf-25); 387 mW for the block on the set of top-20, with the top's own cells | sign-offs of channel-27, rxbuf-25 and top-20 |
+| DRC and LVS | clean | clean in the channel (channel-27), the buffer partition (rxbuf-25) and the top (top-20, on the sign-off's 375 sampled windows of 1,872). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-27, rxbuf-25 and top-20 |
+| coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144; the top's again in the sign-off of top-20 (RTL 638d066) |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-offs of channel-27 and top-20 (top 30/30 and 20/20 again) |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-27 (4 chains, 73,614 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-20 with both partitions (24 chains, 222,193 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-27, rxbuf-24 and top-20 |
+| cells | about 116,000 | 131,787 after synthesis: 4 x 15,945, 51,912, 16,095 | synthesis reports of channel-27, rxbuf-24 and top-20 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-27, rxbuf-25 and top-19, all on the repaired
-RTL (top-19 on rxbuf-24's views). Every miss stands in `signoff/pending` with
-its figure.
+`runs/signoff.csv`: channel-27 and rxbuf-25, signed off again in top-20's
+build folder so that the top's levels check finds them, and top-20. Every
+miss stands in `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-27 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO) | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-19, on channel-27 and rxbuf-24 | SIGNOFF FAIL on crossings and clocks | 23, slack, IR, DRC, LVS, routing, gate simulation and mutants among them | crossings (the AXI synchronizer's first stage also gates the AXI outputs), clocks (one AXI clock pin at 241.9 ps at TT), electrical (17 pins up to 365.5 ps at SS), levels, the goal of 200 Gb/s (197.76 Gb/s) |
+| `llr_channel` | channel-27, run again on the bench of 5098449 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), run again on the bench of 5098449 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_top` | top-20, on channel-27 and rxbuf-25 | SIGNOFF FAIL | 22: crossings, electrical, DRC, LVS, levels, routing, equivalence, power, mutants among them | slack (setup -79.5 ps at SS, hold -3.4 ps at FF), clocks (one port register's skew), ir under a `tool:` row, gate simulation (the bench's check, fixed since), two stale pending rows, the goal of 200 Gb/s |
 
-The sign-off's ir check passes on the top of top-19 (signoff 1.6d), where
-it had failed on top-17 under a `tool:` row, and the row is gone.
-`make top-ir` (`checks/top_ir.tcl`) remains as the project's own check,
-with the current at the joins of the top's grid to the partition pins; it
-read 1.01% on top-17 and has not been run on top-19.
+The top's configuration now names each partition's own sign-off report, so
+its ir check counts the partitions' power (387 mW in all, where top-19's
+counted the top's own 16.3 mW). It gives each partition that power as one
+node on M1, though a partition draws it through the top grid's 360 to
+1,044 joins to its pins, and those five nodes alone exceed 2% (4.02% VDD,
+8.52% VSS); the top's own cells read 1.09% and 0.71%. The item stays open
+under a `tool:` row, and `make top-ir` (`checks/top_ir.tcl`), the project's
+own check with each partition's current at its joins and its own drop
+added, stands in: 0.98% at worst, at the buffer partition (top-20).
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -173,7 +172,12 @@ since the closing stage repairs slew on placement estimates that give long
 wires on the lower layers about half their resistance. The buffer
 partition runs the slew ECO after its second pass as well, at 300 ps, and
 there it also gives a clock gate that cannot be stepped up a clone for the
-half of its flops beyond the median, where they see more than 68 ps at SS. Each stage is saved under `build/` and is redone only when the
+half of its flops beyond the median, where they see more than 68 ps at SS.
+The top runs the slew ECO at 280 ps and 68 ps, and then a hold ECO
+(`flow/lib/hold_eco.tcl`) in sessions that read the fast corner alone,
+which repairs hold in both modes to 10 ps and routes only the new buffers'
+nets, with a second round in a new session when the first still misses
+once routed. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
@@ -192,8 +196,8 @@ lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
-on 15 cores at commit 91676c3, in 9 min 44 s at commit 7fbc1d4 and in
-7 min 39 s at commit a548b47, each time beside flow runs.
+on 15 cores at commit 91676c3, in 7 min 22 s at commit 05e5a05 and in
+8 min 55 s at commit c772860, each time beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
@@ -209,20 +213,28 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   no faster than the line reads the one before it (about 180 cycles), and
   `host_tx_ready` rises about 12 cycles after the ACK, so at 768 beats the
   next frame's write ends after the line has run dry. The channel carries
-  full rate with the ACK 519 cycles after the last beat or sooner. A
-  change in the framer's admission (room for 128 beats instead of 133 when
-  no new frame can be in flight) was reasoned out but not built or run.
-- The top (top-19) fails two sign-off items. The AXI reset synchronizer's
-  first stage gates the AXI handshake outputs directly, so that they are
-  idle while `axi_clk` is stopped, and the reset scheme allows a first
-  stage to feed its second stage alone. The mend is to gate the outputs
-  from the second stage and keep the AXI clock running one edge longer
-  after both resets assert, which shifts the release timing (not done).
-  One AXI clock pin (`s_axi_rdata[2]`) reaches 241.9 ps at TT behind a
-  `BUFx16f` leaf that the closing stage could not step up.
-- Top-19 was started on rxbuf-24's views, so the top must be built again
-  on rxbuf-25's, and flat timing, the flat clock tree, the tap arrival
-  report and `make top-ir` have not been run on the new set.
+  full rate with the ACK 519 cycles after the last beat or sooner. Two
+  changes were tried on the bench alone (`runs/throughput.rst`): room for
+  128 beats when no frame can be in flight gives 198.06 Gb/s and breaks
+  the grace rule, and releasing an acknowledged frame's space from its
+  descriptor gives 198.51 Gb/s with every run passing and is not built.
+  Full rate needs a write that the line's reads do not pace, or a
+  `REPLAY_DEPTH` of 1024.
+- The top (top-20) misses setup by 79.5 ps at SS on `host_rx<c>_ready`
+  into the buffer partition, through hold buffers that the hold ECO put
+  there for 1.6 ps of hold in shift. The ECO reads the fast corner alone,
+  which the AXI clock needs but which does not see setup at SS; the mend is
+  to repair there only paths that start or end on an AXI clock, as the
+  AXI hold pass before the ECO does, and the rest in a two-corner session.
+  One view path (`u_rxbuf/cfg_xoff_threshold[48]`) reads -3.4 ps of hold at
+  FF, which the ECO's repair reads at +10.5 ps on its own estimates in
+  both rounds and flat timing at +6.7 ps into the register; an
+  `insert_buffer` at the pin is the likely mend. One port register's skew
+  is 2.2 ps over, and the flat clock tree's insertion 12.5 ps over, at a
+  buffer partition register (592.0 ps in top-17).
+- The partitions' sign-off runs in top-20's build predate commit c772860,
+  which narrows the bench's new AXI port check to known divider state, so
+  they must run again before the top's levels check can take them.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
@@ -237,18 +249,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and after DRT-1231 stops.
 - The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
-- The top (top-17, before the repairs): hold -10.8 ps at FF on `host_rx0_ready`, where the
-  buffer partition's fast view asks 142.6 ps of hold and the path has no
-  setup to spare; 13 pins over the slew limit at the end of 130 um nets
-  from `BUFx3` drivers by the north ports, which the closing stage's wire
-  limit split at exactly 130 um; and its levels check, until the buffer
-  partition passes.
-- Hold cells: 11.83% of the top's cell area (top-17), 8.61% in the channel
-  and 6.55% in the buffer partition. Most of the top's are on input ports,
+- Hold cells: 11.27% of the top's cell area (top-20), 8.42% in the channel
+  and 6.93% in the buffer partition. Most of the top's are on input ports,
   where an input delay against a reference pin gets no clock reconvergence
   credit, so 5% OCV on both clock paths falls on every input.
-- Clock budget. Insertion (592.0 ps) and skew (94.1 ps) pass on the set of
-  top-17 with 3.0 and 5.9 ps to spare.
+- Clock budget. Skew passes on the set of top-20 with 2.6 ps to spare.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
   09e585e signed off the channel alone. The integration notes' budget table
   still gives top-13's figures, and `make handoff` last ran on the set of
