@@ -88,7 +88,11 @@ known from the fourth core edge of the first reset of both domains, never
 in the core cycle before a rising edge of ``axi_clk_out``. That is the
 condition of the top's two-period paths from the divider's ``running``
 register to those ports. From its power-up state the divider can stop and
-start again within those four edges.
+start again within those four edges. The check fails in the ``core_reset``
+and ``registers`` runs on a version whose AXI handshake outputs are also
+gated by the core reset synchronizer's output, a register of ``core_clk``,
+and the old RTL, whose outputs followed ``axi_rst_n`` between edges, fails
+the first part in the ``registers`` and ``axi_reset`` runs.
 
 .. list-table::
    :header-rows: 1
