@@ -668,11 +668,13 @@ registers.
      - out
      - 1
      - Permission to present beats. Every beat presented while it is 1, or
-       in the first cycle after it falls, is taken. Later beats are taken as
-       the top's station presents them, at most one for each cycle at 1 and
-       no later than two cycles after it. A frame whose first beat was
-       presented without room for a new frame in the buffer waits, with
-       ``host_tx_ready`` at 0, until that room is free.
+       in the first cycle after it falls, is taken. Later beats are taken
+       only while the beats presented since it last rose, those beats
+       included, are no more than its cycles at 1, each no later than two
+       cycles after a cycle at 1, as the top's station presents them. A
+       frame whose first beat was presented without room for a new frame in
+       the buffer waits, with ``host_tx_ready`` at 0, until that room is
+       free.
    * - ``host_tx_pause``
      - out
      - 8
