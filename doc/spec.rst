@@ -196,7 +196,12 @@ Channel units
 ``replay_ctrl``
    Applies accepted ACKs and NACKs to the tail, starts replays from the NACK's
    descriptor, runs the replay timer and counts ignored ACKs and NACKs. A
-   replay starts after the frame now on the line and ignores pause.
+   replay starts after the frame now on the line and ignores pause. Every ACK
+   and NACK reads, at the ring's first grant and before its window check, the
+   descriptor of the frame that it would leave at the tail. A NACK's result
+   starts its replay, and an ACK's result moves a transmitter that is behind
+   the new tail to it, so released frames are skipped within the latency
+   table's 10 cycles.
 
 ``rx_checker``
    Follows frame boundaries from preamble lengths, flags beats with

@@ -6,18 +6,18 @@ module descriptor_ring (
   input  logic [7:0]  write_index,
   input  logic [31:0] write_word,
 
-  input  logic        nack_read,
-  input  logic [11:0] nack_seq,
+  input  logic        set_read,
+  input  logic [11:0] set_seq,
   input  logic        replay_read,
   input  logic [11:0] replay_seq,
   input  logic        tail_read,
   input  logic [11:0] tail_seq,
 
-  output logic        nack_granted,
+  output logic        set_granted,
   output logic        replay_granted,
   output logic        tail_granted,
 
-  output logic        result_nack,
+  output logic        result_set,
   output logic        result_replay,
   output logic        result_tail,
   output logic [11:0] result_seq,
@@ -42,15 +42,15 @@ module descriptor_ring (
   logic [11:0] read_seq;
 
   assign write_forced = pending_count >= 3'(PENDING - 1);
-  assign nack_granted = nack_read && !write_forced;
-  assign replay_granted = replay_read && !write_forced && !nack_read;
-  assign tail_granted = tail_read && !write_forced && !nack_read && !replay_read;
-  assign read_now = nack_granted || replay_granted || tail_granted;
+  assign set_granted = set_read && !write_forced;
+  assign replay_granted = replay_read && !write_forced && !set_read;
+  assign tail_granted = tail_read && !write_forced && !set_read && !replay_read;
+  assign read_now = set_granted || replay_granted || tail_granted;
   assign write_now = (pending_count != 3'd0) && !read_now;
 
   always_comb begin
-    if (nack_read) begin
-      read_seq = nack_seq;
+    if (set_read) begin
+      read_seq = set_seq;
     end else if (replay_read) begin
       read_seq = replay_seq;
     end else begin
@@ -99,7 +99,7 @@ module descriptor_ring (
   // a read that hits a pending write takes the pending word. A write that
   // arrives in the cycle of the read is not in the queue yet, so it is
   // compared as well: a NACK of the frame whose first beat is taken in that
-  // cycle reads its own entry.
+  // cycle, or an ACK of the frame before it, reads that frame's entry.
   logic [PENDING-1:0] hit;
   logic arrival_hit;
   logic [31:0] hit_word;
@@ -130,7 +130,7 @@ module descriptor_ring (
     reset_seen && rst_n |-> !(write_valid && (pending_count == 3'(PENDING)) && !write_now));
 `endif
 
-  logic read_nack;
+  logic read_set;
   logic read_replay;
   logic read_tail;
   logic [11:0] read_seq_q;
@@ -139,17 +139,17 @@ module descriptor_ring (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_nack <= 1'b0;
+      read_set <= 1'b0;
       read_replay <= 1'b0;
       read_tail <= 1'b0;
-      result_nack <= 1'b0;
+      result_set <= 1'b0;
       result_replay <= 1'b0;
       result_tail <= 1'b0;
     end else begin
-      read_nack <= nack_granted;
+      read_set <= set_granted;
       read_replay <= replay_granted;
       read_tail <= tail_granted;
-      result_nack <= read_nack;
+      result_set <= read_set;
       result_replay <= read_replay;
       result_tail <= read_tail;
     end

@@ -156,6 +156,7 @@ module llr_channel
   logic ack_received;
   logic nack_received;
   logic [11:0] set_seq;
+  logic [11:0] set_read_seq;
   logic pfc_received;
   logic [7:0] pfc_classes;
   logic [127:0] pfc_times;
@@ -190,6 +191,7 @@ module llr_channel
     .ack_received          (ack_received),
     .nack_received         (nack_received),
     .set_seq               (set_seq),
+    .set_read_seq          (set_read_seq),
     .pfc_received          (pfc_received),
     .pfc_classes           (pfc_classes),
     .pfc_times             (pfc_times),
@@ -304,13 +306,13 @@ module llr_channel
   );
 
   // descriptor ring
-  logic nack_read;
+  logic set_read;
   logic replay_read;
   logic tail_read;
-  logic nack_granted;
+  logic set_granted;
   logic replay_granted;
   logic tail_granted;
-  logic result_nack;
+  logic result_set;
   logic result_replay;
   logic result_tail;
   logic [11:0] result_seq;
@@ -322,16 +324,16 @@ module llr_channel
     .write_valid    (desc_write),
     .write_index    (desc_index),
     .write_word     (desc_word),
-    .nack_read      (nack_read),
-    .nack_seq       (set_seq),
+    .set_read       (set_read),
+    .set_seq        (set_read_seq),
     .replay_read    (replay_read),
     .replay_seq     (tail_seq),
     .tail_read      (tail_read),
     .tail_seq       (tail_seq),
-    .nack_granted   (nack_granted),
+    .set_granted    (set_granted),
     .replay_granted (replay_granted),
     .tail_granted   (tail_granted),
-    .result_nack    (result_nack),
+    .result_set     (result_set),
     .result_replay  (result_replay),
     .result_tail    (result_tail),
     .result_seq     (result_seq),
@@ -361,6 +363,7 @@ module llr_channel
     .ack_received         (ack_received),
     .nack_received        (nack_received),
     .set_seq              (set_seq),
+    .set_read_seq         (set_read_seq),
     .init_request_applied (init_request_received),
     .head_seq             (head_seq),
     .alloc_stamp          (alloc_stamp),
@@ -371,13 +374,13 @@ module llr_channel
     .frame_read_done      (frame_read_done),
     .frame_read_seq       (frame_read_seq),
     .line_below_tail      (line_below_tail),
-    .nack_read            (nack_read),
+    .set_read             (set_read),
     .replay_read          (replay_read),
     .tail_read            (tail_read),
-    .nack_granted         (nack_granted),
+    .set_granted          (set_granted),
     .replay_granted       (replay_granted),
     .tail_granted         (tail_granted),
-    .result_nack          (result_nack),
+    .result_set           (result_set),
     .result_replay        (result_replay),
     .result_tail          (result_tail),
     .result_seq           (result_seq),

@@ -10,6 +10,7 @@ module replay_ctrl
   input  logic        ack_received,
   input  logic        nack_received,
   input  logic [11:0] set_seq,
+  input  logic [11:0] set_read_seq,
   input  logic        init_request_applied,
 
   input  logic [11:0] head_seq,
@@ -23,13 +24,13 @@ module replay_ctrl
   input  logic [11:0] frame_read_seq,
   input  logic        line_below_tail,
 
-  output logic        nack_read,
+  output logic        set_read,
   output logic        replay_read,
   output logic        tail_read,
-  input  logic        nack_granted,
+  input  logic        set_granted,
   input  logic        replay_granted,
   input  logic        tail_granted,
-  input  logic        result_nack,
+  input  logic        result_set,
   input  logic        result_replay,
   input  logic        result_tail,
   input  logic [11:0] result_seq,
@@ -107,9 +108,11 @@ module replay_ctrl
   assign nack_replays_now = accept_nack && (set_seq_q != head_seq);
   assign new_tail = candidate_tail;
 
-  // the NACK's descriptor is read at once, before the window check, to keep
-  // the replay within its latency. The result is used only if accepted.
-  assign nack_read = nack_received && !link_init;
+  // every ACK and NACK reads the descriptor of the frame it would leave at
+  // the tail at once, before the window check. A NACK's result starts its
+  // replay and an ACK's the skip of released frames, both within their
+  // latency, and only if the set is accepted and still names the tail.
+  assign set_read = (ack_received || nack_received) && !link_init;
 
   // outstanding frames, from the next tail and head
   logic [11:0] head_next;
@@ -146,7 +149,9 @@ module replay_ctrl
   logic timer_done;
   logic replay_begins;
 
-  assign timer_done = outstanding && (timer >= cfg_replay_timeout);
+  // the count restarts a cycle after an acceptance, so it cannot expire in
+  // that cycle. An expiry there would end the replay that a NACK just began.
+  assign timer_done = outstanding && (timer >= cfg_replay_timeout) && !tail_moved;
   assign replay_begins = nack_replays || timer_done || init_request_applied;
 
   always_ff @(posedge clk) begin
@@ -165,6 +170,8 @@ module replay_ctrl
   logic replay_read_pending;
   logic nack_read_granted;
   logic nack_result_used;
+  logic ack_read_granted;
+  logic ack_result_known;
   logic read_ready;
   logic result_used;
   logic [9:0] result_address;
@@ -172,7 +179,7 @@ module replay_ctrl
 
   assign result_address = result_word[9:0];
   assign result_stamp = result_word[DESC_STAMP_LSB +: STAMP_BITS];
-  assign result_used = (result_nack && nack_result_used) || result_replay || result_tail;
+  assign result_used = (result_set && nack_result_used) || result_replay || result_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,7 +220,7 @@ module replay_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_read_pending <= 1'b0;
-    end else if ((nack_replays && !nack_result_used) || timer_done || init_request_applied) begin
+    end else if ((nack_replays && !nack_result_used) || (timer_done && !nack_replays_now) || init_request_applied) begin
       replay_read_pending <= 1'b1;
     end else if (replay_granted || !outstanding) begin
       replay_read_pending <= 1'b0;
@@ -227,12 +234,16 @@ module replay_ctrl
     if (!rst_n) begin
       nack_read_granted <= 1'b0;
       nack_result_used <= 1'b0;
+      ack_read_granted <= 1'b0;
+      ack_result_known <= 1'b0;
       read_ready <= 1'b0;
       replay_ready <= 1'b0;
     end else begin
-      nack_read_granted <= nack_granted;
+      nack_read_granted <= set_granted && nack_received;
       nack_result_used <= nack_replays_now && nack_read_granted;
-      read_ready <= nack_granted ? seq_below(set_seq, written_seq) : seq_below(tail_seq, written_seq);
+      ack_read_granted <= set_granted && ack_received && seq_below(set_read_seq, head_next);
+      ack_result_known <= ack_read_granted;
+      read_ready <= (set_granted && nack_received) ? seq_below(set_seq, written_seq) : seq_below(tail_seq, written_seq);
       replay_ready <= read_ready;
     end
   end
@@ -264,7 +275,7 @@ module replay_ctrl
       replay_nack_seq <= set_seq_q;
       replay_end <= head_seq;
     end else begin
-      if (replay_start && (result_nack || !(nack_replays || nack_replays_late))) begin
+      if (replay_start && (result_set || !(nack_replays || nack_replays_late))) begin
         replay_redirected <= 1'b1;
       end
       if ((replay_redirected && (next_seq == replay_end)) || timer_done || init_request_applied || !outstanding) begin
@@ -296,7 +307,7 @@ module replay_ctrl
   end
 
   assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
-  assign skip_behind_tail = result_tail && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
+  assign skip_behind_tail = (result_tail || (result_set && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,7 +345,7 @@ module replay_ctrl
 
   // new place of the transmitter
   always_comb begin
-    replay_start = ((result_nack && nack_result_used) || result_replay) && !skip_wait;
+    replay_start = ((result_set && nack_result_used) || result_replay) && !skip_wait;
     redirect = replay_start || skip_behind_tail || skip_known;
     if (skip_known) begin
       redirect_seq = skip_seq;

@@ -34,6 +34,7 @@ module rx_checker
   output logic         ack_received,
   output logic         nack_received,
   output logic [11:0]  set_seq,
+  output logic [11:0]  set_read_seq,
   output logic         pfc_received,
   output logic [7:0]   pfc_classes,
   output logic [127:0] pfc_times,
@@ -312,6 +313,7 @@ module rx_checker
       ack_received <= 1'b0;
       nack_received <= 1'b0;
       set_seq <= '0;
+      set_read_seq <= '0;
       pfc_received <= 1'b0;
       pfc_classes <= '0;
       init_request_received <= 1'b0;
@@ -325,6 +327,7 @@ module rx_checker
       ack_received <= good_set && is_ack;
       nack_received <= good_set && is_nack;
       set_seq <= word_set_seq;
+      set_read_seq <= word_set_seq + {11'd0, is_ack};
       pfc_received <= good_set && is_pfc;
       pfc_classes <= word_classes;
       init_request_received <= apply_request;

@@ -104,7 +104,9 @@ module tx_framer
       alloc_stamp <= '0;
     end else begin
       reserve <= first_beat;
-      reserve_beats <= {1'b0, last_index} + 8'd1;
+      if (first_beat) begin
+        reserve_beats <= {1'b0, last_index} + 8'd1;
+      end
       if (reserve) begin
         alloc_stamp <= alloc_stamp + {3'd0, reserve_beats};
       end
@@ -253,13 +255,16 @@ module tx_framer
   // Only a frame whose room was checked is owed its beats. A first beat that
   // follows a ready granted with room by one to three cycles is covered by
   // that check; a first beat presented in the grace after ready fell is not,
-  // and its frame waits for the same room as a new frame.
+  // and its frame waits for the same room as a new frame. That room is
+  // judged without the waiting frame's own reservation and sequence, which
+  // are already in used and outstanding once its reservation has landed.
   logic [10:0] used;
   logic [11:0] outstanding;
   logic [2:0] ready_history;
   logic [2:0] permits;
   logic frame_owed;
   logic new_frame_fits;
+  logic waiting_frame_fits;
   logic ready_next;
   logic ready_checked;
   logic [2:0] checked_history;
@@ -271,7 +276,10 @@ module tx_framer
   assign permits = {2'd0, host_tx_ready} + {2'd0, ready_history[0]} + {2'd0, ready_history[1]} + {2'd0, ready_history[2]};
   assign frame_owed = host_in_frame && frame_checked && ({4'd0, permits} < beats_left);
   assign new_frame_fits = (used <= USED_LIMIT) && (outstanding <= OUTSTANDING_LIMIT);
-  assign ready_next = !link_init && (fifo_count <= FIFO_LIMIT) && (frame_owed || new_frame_fits);
+  assign waiting_frame_fits = host_in_frame && !frame_checked && !reserve &&
+                              ({1'b0, used} <= {1'b0, USED_LIMIT} + {4'd0, reserve_beats}) &&
+                              (outstanding <= OUTSTANDING_LIMIT + 12'd1);
+  assign ready_next = !link_init && (fifo_count <= FIFO_LIMIT) && (frame_owed || new_frame_fits || waiting_frame_fits);
   assign first_beat_checked = |checked_history;
 
   always_ff @(posedge clk) begin
@@ -286,7 +294,7 @@ module tx_framer
       ready_history <= {ready_history[1:0], host_tx_ready};
       ready_checked <= ready_next && new_frame_fits;
       checked_history <= {checked_history[1:0], ready_checked};
-      frame_checked <= (first_beat ? first_beat_checked : frame_checked) || new_frame_fits;
+      frame_checked <= (first_beat ? first_beat_checked : frame_checked) || new_frame_fits || waiting_frame_fits;
     end
   end
 
