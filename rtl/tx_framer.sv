@@ -255,9 +255,10 @@ module tx_framer
   // Only a frame whose room was checked is owed its beats. A first beat that
   // follows a ready granted with room by one to three cycles is covered by
   // that check; a first beat presented in the grace after ready fell is not,
-  // and its frame waits for the same room as a new frame. That room is
-  // judged without the waiting frame's own reservation and sequence, which
-  // are already in used and outstanding once its reservation has landed.
+  // and its frame waits for the same room as a new frame, beyond its own
+  // first beat. That room is judged without the rest of the waiting frame's
+  // reservation and its sequence, which are already in used and outstanding
+  // once its reservation has landed.
   logic [10:0] used;
   logic [11:0] outstanding;
   logic [2:0] ready_history;
@@ -277,7 +278,7 @@ module tx_framer
   assign frame_owed = host_in_frame && frame_checked && ({4'd0, permits} < beats_left);
   assign new_frame_fits = (used <= USED_LIMIT) && (outstanding <= OUTSTANDING_LIMIT);
   assign waiting_frame_fits = host_in_frame && !frame_checked && !reserve &&
-                              ({1'b0, used} <= {1'b0, USED_LIMIT} + {4'd0, reserve_beats}) &&
+                              ({1'b0, used} < {1'b0, USED_LIMIT} + {4'd0, reserve_beats}) &&
                               (outstanding <= OUTSTANDING_LIMIT + 12'd1);
   assign ready_next = !link_init && (fifo_count <= FIFO_LIMIT) && (frame_owed || new_frame_fits || waiting_frame_fits);
   assign first_beat_checked = |checked_history;
