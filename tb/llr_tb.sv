@@ -214,6 +214,14 @@ module llr_tb;
   localparam int GRACE_DEPTH = 768;
   localparam logic [15:0] GRACE_TAG = 16'h6A5C;
 
+  // room for a new frame: a maximum frame and the five beats in flight
+  localparam int GRACE_ROOM_BEATS = 133;
+
+  // ACK at pcs_rx that frees the room to the rise of host_tx_ready. The Block
+  // specification gives about 12 cycles at the top's pins, one station
+  // register further out than this port.
+  localparam int GRACE_RELEASE_CYCLES = 12;
+
   logic grace_clock_on = 0;
   logic grace_clk;
   logic grace_rst_n = 0;
@@ -273,12 +281,14 @@ module llr_tb;
   );
 
   // grace station: a beat in every cycle in which ready is 1, and in the
-  // grace_cycles cycles after it falls, in some of them when sparse
+  // grace_cycles cycles after it falls, in some of them when sparse; frame
+  // grace_held is not begun
   int grace_cycles = 1;
   bit grace_mixed = 0;
   bit grace_sparse = 0;
   int grace_salt = 0;
   bit grace_offer = 0;
+  int grace_held = -1;
   logic [4:0] grace_ready_seen = '0;
   int grace_frame = 0;
   int grace_beat = 0;
@@ -286,6 +296,8 @@ module llr_tb;
   int grace_lengths [int];
   longint grace_taken = 0;
   longint grace_taken_peak = 0;
+  int grace_late_frame = -1;
+  longint grace_late_time = -1;
 
   function automatic logic [255:0] grace_payload(int frame, int beat);
     return {8{16'(frame), 16'(beat)}};
@@ -305,15 +317,21 @@ module llr_tb;
       grace_beats = 0;
       grace_taken = 0;
       grace_taken_peak = 0;
+      grace_late_frame = -1;
+      grace_late_time = -1;
     end else begin
       grace_ready_seen = {grace_ready_seen[3:0], grace_host_ready};
       grace_host_valid <= 0;
       if ((grace_ready_seen[0] || ((grace_ready_seen & ((5'd2 << grace_cycles) - 5'd1)) != '0 &&
                                    (!grace_sparse || mix(32'(now) ^ 32'(grace_salt))[0]))) &&
-          (grace_offer || grace_beat != 0)) begin
+          ((grace_offer && grace_frame != grace_held) || grace_beat != 0)) begin
         if (grace_beat == 0) begin
           grace_lengths[grace_frame] = grace_length(grace_frame);
           grace_beats = beats_of(grace_lengths[grace_frame]);
+          if (!grace_ready_seen[0] && grace_late_frame < 0) begin
+            grace_late_frame = grace_frame;
+            grace_late_time = now;
+          end
         end
         grace_host_data <= grace_beat == 0 ? {grace_payload(grace_frame, 0)[255:64], 64'(grace_lengths[grace_frame]) << 24}
                                            : grace_payload(grace_frame, grace_beat);
@@ -333,9 +351,12 @@ module llr_tb;
     end
   end
 
-  // grace far end: INIT answers until the link is up, idles, one NACK on request
+  // grace far end: INIT answers until the link is up, idles, one NACK or ACK on request
   bit grace_send_nack = 0;
   longint grace_nack_time = -1;
+  bit grace_send_ack = 0;
+  logic [11:0] grace_ack_seq = '0;
+  longint grace_ack_time = -1;
   int grace_phase = 0;
 
   always @(negedge core_clk) begin
@@ -347,6 +368,10 @@ module llr_tb;
       grace_rx_data <= set_beat(SET_NACK, '0, '0, '0, '0);
       grace_send_nack = 0;
       grace_nack_time = now;
+    end else if (grace_send_ack) begin
+      grace_rx_data <= set_beat(SET_ACK, grace_ack_seq, '0, '0, '0);
+      grace_send_ack = 0;
+      grace_ack_time = now;
     end else grace_rx_data <= idle_beat();
   end
 
@@ -358,6 +383,7 @@ module llr_tb;
   int grace_tx_beats = 0;
   int grace_tx_high = -1;
   int grace_replay_seq = -1;
+  int grace_tx_whole = -1;
   bit grace_tx_beat_right = 1;
   bit grace_tx_control_right = 1;
 
@@ -366,6 +392,7 @@ module llr_tb;
       grace_tx_in_frame = 0;
       grace_tx_high = -1;
       grace_replay_seq = -1;
+      grace_tx_whole = -1;
       grace_tx_control_right = 1;
     end else if (grace_tx_valid) begin
       if (!grace_tx_in_frame) begin
@@ -400,7 +427,10 @@ module llr_tb;
         grace_tx_beat_right = grace_tx_data == grace_payload(grace_tx_seq, grace_tx_beat);
         grace_tx_beat++;
       end
-      if (grace_tx_in_frame && grace_tx_beat == grace_tx_beats) grace_tx_in_frame = 0;
+      if (grace_tx_in_frame && grace_tx_beat == grace_tx_beats) begin
+        grace_tx_in_frame = 0;
+        if (grace_tx_seq > grace_tx_whole) grace_tx_whole = grace_tx_seq;
+      end
     end
   end
 
@@ -3526,6 +3556,124 @@ module llr_tb;
     grace_clock_on = 0;
   endtask
 
+  // A frame whose first beat came in the grace waits for room beyond every
+  // beat taken. The far end then ACKs the oldest frames just far enough to free
+  // that room, while the frames left would still fill it if the waiting
+  // frame's whole length were counted, and sends nothing more.
+  task automatic grace_release_round();
+    int crossing;
+    int waiting;
+    int acked;
+    int released;
+    int held;
+    int reserved;
+    int rise;
+    int sent;
+    longint start;
+    bit ready_seen;
+    watchdog_cycles = now + 20000;
+    grace_cycles = 1;
+    grace_mixed = 0;
+    grace_sparse = 0;
+    grace_salt = 0;
+    grace_lengths.delete();
+    grace_nack_time = -1;
+    grace_ack_time = -1;
+    grace_clock_on = 1;
+    grace_rst_n = 0;
+    wait_cycles(6);
+    grace_rst_n = 1;
+    for (int i = 0; i < 2000 && !grace_link_up; i++) wait_cycles(1);
+    if (!grace_link_up) fail("grace channel: no link");
+
+    // The frame whose beats take the buffer past the room is held until the
+    // frames before it are sent. With the line idle its beats are written one
+    // a cycle, so ready falls only at its end and the next first beat lands in
+    // the grace.
+    crossing = (GRACE_DEPTH - GRACE_ROOM_BEATS) / beats_of(grace_length(0));
+    grace_held = crossing;
+    grace_offer = 1;
+    start = now;
+    while (grace_tx_whole < crossing - 1 && now - start < 4000) wait_cycles(1);
+    wait_cycles(20);
+    grace_held = -1;
+    start = now;
+    while (grace_late_frame < 0 && now - start < 1000) wait_cycles(1);
+    grace_offer = 0;
+    waiting = grace_late_frame;
+    if (waiting < 0) begin
+      fail($sformatf("grace channel: no frame begins in the cycle after host_tx_ready falls, %0d frames begun",
+                     grace_frame + (grace_beat != 0)));
+      grace_rst_n = 0;
+      wait_cycles(2);
+      grace_clock_on = 0;
+      return;
+    end
+    if (verbose)
+      $display("grace channel: frame %0d begins in the grace at cycle %0d with %0d beats taken",
+               waiting, grace_late_time, grace_taken);
+
+    // no room while the frames before it go out
+    ready_seen = 0;
+    start = now;
+    while (grace_tx_whole < waiting - 1 && now - start < 4000) begin
+      wait_cycles(1);
+      if (grace_host_ready) ready_seen = 1;
+    end
+    wait_cycles(100);
+    if (grace_host_ready) ready_seen = 1;
+    if (grace_tx_whole < waiting - 1)
+      fail($sformatf("grace channel: frames up to %0d not sent before the ACK, %0d sent whole", waiting - 1,
+                     grace_tx_whole));
+    if (grace_taken + GRACE_ROOM_BEATS <= GRACE_DEPTH)
+      fail($sformatf("grace channel: %0d beats taken leave room for frame %0d before any ACK", grace_taken, waiting));
+    if (ready_seen)
+      fail($sformatf("grace channel: host_tx_ready rises for frame %0d with %0d of %0d beats taken and no ACK",
+                     waiting, grace_taken, GRACE_DEPTH));
+
+    // oldest frames released until the room is free
+    acked = -1;
+    released = 0;
+    while (acked < waiting - 1 && grace_taken - released + GRACE_ROOM_BEATS > GRACE_DEPTH) begin
+      acked++;
+      released += beats_of(grace_lengths[acked]);
+    end
+    held = int'(grace_taken) - released;
+    reserved = 0;
+    for (int f = acked + 1; f <= waiting; f++) reserved += beats_of(grace_lengths[f]);
+    if (held + GRACE_ROOM_BEATS > GRACE_DEPTH || reserved + GRACE_ROOM_BEATS <= GRACE_DEPTH)
+      fail($sformatf("grace channel: no ACK frees the room for frame %0d while its whole length fills it (ACK(%0d), %0d beats held, %0d reserved)",
+                     waiting, acked, held, reserved));
+
+    // the ACK, then idles
+    grace_ack_seq = 12'(acked);
+    grace_send_ack = 1;
+    while (grace_ack_time < 0) wait_cycles(1);
+    grace_taken -= released;
+    rise = -1;
+    start = now;
+    while ((rise < 0 || grace_tx_whole < waiting) && now - start < 4000) begin
+      if (rise < 0 && grace_host_ready) rise = int'(now - grace_ack_time + 1);
+      wait_cycles(1);
+    end
+    sent = grace_tx_whole >= waiting ? int'(now - grace_ack_time) : -1;
+    if (rise < 0 || rise > GRACE_RELEASE_CYCLES)
+      fail($sformatf("grace channel: host_tx_ready %0s after ACK(%0d) leaves %0d of %0d beats taken, frame %0d waiting since cycle %0d",
+                     rise < 0 ? $sformatf("stays 0 for %0d cycles", now - grace_ack_time) : $sformatf("rises in cycle %0d", rise),
+                     acked, held, GRACE_DEPTH, waiting, grace_late_time));
+    if (grace_frame <= waiting)
+      fail($sformatf("grace channel: frame %0d has %0d of its %0d beats taken %0d cycles after the ACK", waiting,
+                     grace_frame == waiting ? grace_beat : 0, beats_of(grace_lengths[waiting]), now - grace_ack_time));
+    if (sent < 0)
+      fail($sformatf("grace channel: frame %0d not sent %0d cycles after the ACK", waiting, now - grace_ack_time));
+    $display("grace channel, ACK(%0d) leaves %0d beats taken and %0d reserved: host_tx_ready %0s, frame %0d %0s",
+             acked, held, reserved, rise < 0 ? "stays 0" : $sformatf("rises in cycle %0d", rise), waiting,
+             sent < 0 ? "not sent" : $sformatf("sent by cycle %0d", sent));
+    grace_rst_n = 0;
+    wait_cycles(2);
+    grace_clock_on = 0;
+  endtask
+
   task automatic test_grace();
     watchdog_cycles = now + 50000;
     grace_round(1, 0, 0, 0);
@@ -3534,6 +3682,7 @@ module llr_tb;
     grace_round(1, 1, 0, 2);
     grace_round(2, 1, 1, 5);
     grace_round(2, 1, 1, 11);
+    grace_release_round();
   endtask
 
   function automatic void clear_state();
