@@ -1,8 +1,11 @@
-# Hold at the fast corner, in a session that reads that corner alone, on a
-# routed database and its extraction (HOLD_SOURCE). A two-corner session
-# gives a generated clock part of the slow corner's latency, so the closing
-# stage read -0.5 ps of hold where sign-off found -10.0 ps at FF from the
-# AXI registers into the partitions' pins (top-20).
+# Hold to and from the AXI domain's clocks at the fast corner, in a session
+# that reads that corner alone, on a routed database and its extraction
+# (HOLD_SOURCE). A two-corner session gives a generated clock part of the
+# slow corner's latency, so the closing stage read -0.5 ps of hold where
+# sign-off found -10.0 ps at FF from the AXI registers into the partitions'
+# pins (top-20). The core clock's hold stays with the closing stage, whose
+# sessions also see setup at the slow corner: repaired here in shift mode,
+# where setup has 10 ns, its buffers cost func setup at SS.
 source flow/lib/common.tcl
 
 # the fast corner alone
@@ -19,6 +22,33 @@ proc read_views {} {
   foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_FAST_LIBS)] {
     read_liberty -corner fast $lib
   }
+}
+
+# hold between clocks outside the AXI domain is set false here
+proc time_axi_only {} {
+  set axi {}
+  foreach clock [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)] {
+    lappend axi [get_name $clock]
+  }
+  if {![llength $axi]} {
+    error "hold: no clock matches $::env(ECO_HOLD_UNTIMED_CLOCKS) in mode $::env(SIGNOFF_MODE)"
+  }
+  set others {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $axi} {
+      lappend others $clock
+    }
+  }
+  if {[llength $others]} {
+    set_false_path -hold -from $others -to $others
+  }
+}
+
+proc read_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+  time_axi_only
 }
 
 load_stage $::env(HOLD_SOURCE)
@@ -45,12 +75,10 @@ read_spef $::env(OUT)/$::env(HOLD_SOURCE).spef
 
 set worst {}
 foreach mode {func shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_constraints
-  set_propagated_clock [all_clocks]
+  read_mode $mode
   lappend worst [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
-puts [format "hold: round %d, fast hold %.1f ps (func) and %.1f ps (shift) before" $round {*}$worst]
+puts [format "hold: round %d, fast hold of the AXI domain %.1f ps (func) and %.1f ps (shift) before" $round {*}$worst]
 if {$round > 1 && [tcl::mathfunc::min {*}$worst] >= 0} {
   puts "hold: round $round not needed"
   exit
@@ -65,17 +93,34 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set summary [open [report_file 5_7_hold.txt] [expr {$round == 1 ? "w" : "a"}]]
 foreach mode {func shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_constraints
-  set_propagated_clock [all_clocks]
+  read_mode $mode
   set start [expr {1e12 * [sta::worst_slack_cmd min]}]
   report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file 5_7_hold_${mode}_$round.rpt]
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend misses [get_full_name [$path_end pin]]
+  }
   set count [llength [$block getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+  set added [expr {[llength [$block getInsts]] - $count}]
   set line [format "hold: round %d, %s fast hold %.1f ps before, %.1f ps after, %d cells added" $round $mode \
-    $start [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {[llength [$block getInsts]] - $count}]]
+    $start [expr {1e12 * [sta::worst_slack_cmd min]}] $added]
   puts $line
   puts $summary $line
+
+  # repair_timing judges on its own estimates and can leave an endpoint
+  # that misses on the extraction. Each such endpoint gets a delay cell.
+  if {!$added} {
+    set index 0
+    foreach pin $misses {
+      insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_CELLS) 0] -load_pins [get_pins $pin] \
+        -buffer_name hold_eco_${round}_${mode}_$index -net_name hold_eco_net_${round}_${mode}_$index
+      set line "hold: round $round, $mode, delay cell before $pin"
+      puts $line
+      puts $summary $line
+      incr index
+    }
+  }
 }
 close $summary
 unset ::env(SIGNOFF_MODE)
@@ -89,7 +134,12 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $added]} {
-  error "hold: round $round added no cell"
+  puts "hold: round $round added no cell"
+  if {$::env(HOLD_SOURCE) ne "5_7_hold"} {
+    file copy -force $::env(OUT)/$::env(HOLD_SOURCE).odb $::env(OUT)/5_7_hold.odb
+    file copy -force $::env(OUT)/$::env(HOLD_SOURCE).spef $::env(OUT)/5_7_hold.spef
+  }
+  exit
 }
 
 # The new buffers are legalized alone, and only their nets lose their wires.
@@ -123,9 +173,7 @@ save_stage 5_7_hold
 read_extracted_parasitics $::env(OUT)/5_7_hold.spef
 set worst {}
 foreach mode {func shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_constraints
-  set_propagated_clock [all_clocks]
+  read_mode $mode
   lappend worst [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
-puts [format "hold: round %d, fast hold %.1f ps (func) and %.1f ps (shift) after routing" $round {*}$worst]
+puts [format "hold: round %d, fast hold of the AXI domain %.1f ps (func) and %.1f ps (shift) after routing" $round {*}$worst]

@@ -116,8 +116,8 @@ $(OUT)/again.stamp: FORCE
 $(OUT)/slew.stamp: FORCE
 	$(call write_stamp,slew,$(SLEW_INPUTS),$(call stage_settings,SLEW) GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
 $(OUT)/hold.stamp: FORCE
-	$(call write_stamp,hold,$(HOLD_INPUTS),$(call stage_settings,HOLD) ECO_HOLD_CELLS ECO_MAX_UTILIZATION GROUTE_LAYERS \
-	  GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
+	$(call write_stamp,hold,$(HOLD_INPUTS),$(call stage_settings,HOLD) ECO_HOLD_CELLS ECO_HOLD_UNTIMED_CLOCKS \
+	  ECO_MAX_UTILIZATION GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -181,8 +181,8 @@ $(OUT)/slew/5_6_slew.odb: $(OUT)/slew.stamp $(OUT)/$(SLEW_SOURCE).odb
 
 # A hold ECO, in a folder of its own, on a routed database and extraction
 # (HOLD_SOURCE), in sessions that read the fast corner alone: hold buffers
-# in both modes, and only their nets are routed again; a second round when
-# the first still misses once routed.
+# on the AXI domain's paths in both modes, and only their nets are routed
+# again; a second round when the first still misses once routed.
 $(OUT)/hold/5_7_hold.odb: $(OUT)/hold.stamp $(OUT)/$(HOLD_SOURCE).odb
 	mkdir -p $(OUT)/hold/reports
 	cp $(OUT)/$(HOLD_SOURCE).odb $(OUT)/$(HOLD_SOURCE).spef $(OUT)/hold/

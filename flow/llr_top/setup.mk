@@ -144,10 +144,12 @@ export SLEW_SOURCE := 5_4_close
 export SLEW_ECO_LIMIT := 280
 export SLEW_ECO_CLOCK_LIMIT := 68
 export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
-# A hold ECO on the slew ECO's routed database, at the fast corner alone.
-# The closing stage's two-corner sessions read -0.5 ps of hold in top-20,
-# where sign-off found -10.0 ps at FF in func on 21 paths from the AXI
-# registers into the partitions' pins, and -1.6 ps in shift.
+# A hold ECO on the slew ECO's routed database, at the fast corner alone,
+# on paths to and from the AXI domain's clocks. The closing stage's
+# two-corner sessions read -0.5 ps of hold in top-20, where sign-off found
+# -10.0 ps at FF in func on 21 paths from the AXI registers into the
+# partitions' pins. Repaired here as well, the core clock's shift-mode
+# paths took buffers on host_rx<c>_ready that cost 79.5 ps of func setup.
 export HOLD_SOURCE := slew/5_6_slew
 export HOLD_ECO_MARGIN := 10
 export FINISH_SOURCE := hold/5_7_hold
