@@ -222,7 +222,7 @@ module replay_ctrl
       replay_read_pending <= 1'b0;
     end else if ((nack_replays && !nack_result_used) || (timer_done && !nack_replays_now) || init_request_applied) begin
       replay_read_pending <= 1'b1;
-    end else if (replay_granted || !outstanding) begin
+    end else if (replay_granted || !outstanding || nack_replays_now) begin
       replay_read_pending <= 1'b0;
     end
   end
@@ -306,6 +306,21 @@ module replay_ctrl
     end
   end
 
+  // a replay read granted up to the cycle in which a NACK's replay is
+  // decided is superseded by it, so its result is dropped. A time-out just
+  // ahead of the NACK would otherwise send the NACK's frame twice in a row.
+  logic [1:0] replay_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_dropped <= '0;
+    end else if (nack_replays_now) begin
+      replay_dropped <= {replay_granted, replay_in_ring[0]};
+    end else begin
+      replay_dropped <= {1'b0, replay_dropped[1]};
+    end
+  end
+
   assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
   assign skip_behind_tail = (result_tail || (result_set && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
@@ -345,7 +360,7 @@ module replay_ctrl
 
   // new place of the transmitter
   always_comb begin
-    replay_start = ((result_set && nack_result_used) || result_replay) && !skip_wait;
+    replay_start = ((result_set && nack_result_used) || (result_replay && !replay_dropped[0])) && !skip_wait;
     redirect = replay_start || skip_behind_tail || skip_known;
     if (skip_known) begin
       redirect_seq = skip_seq;
