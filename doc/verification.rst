@@ -94,6 +94,15 @@ gated by the core reset synchronizer's output, a register of ``core_clk``,
 and the old RTL, whose outputs followed ``axi_rst_n`` between edges, fails
 the first part in the ``registers`` and ``axi_reset`` runs.
 
+The line monitor of each channel flags an idle beat between frames from
+cycle 11 of an ACK or NACK that moved the tail, while the frame after the
+last replayed one (or the tail, once the tail has passed it) has been sent
+before and is not released. It allows the one idle beat that a NACK
+cancelled by an accepted frame leaves, five cycles after that frame's last
+beat. It sees only frames that a replay has sent once, so the skip of new
+frames rests on the directed cases of the ``nack`` run, and only that run
+brings the condition about.
+
 .. list-table::
    :header-rows: 1
 
@@ -110,16 +119,26 @@ the first part in the ``registers`` and ``axi_reset`` runs.
        the NACK repeat interval, an ACK during a replay, a frame lost whole
        on the line, ACKs and NACKs sent back to back so that the descriptor
        ring is kept reading, and a NACK of each new frame in the cycles
-       around its arrival from the host. With ``+release_to_head``, which
-       the channel and top levels pass, also a NACK followed by an ACK of
-       every frame.
+       around its arrival from the host. An ACK four cycles behind a NACK
+       releases five of eight frames, on an idle ring and behind a 128-beat
+       frame with ignored NACKs on the ring, and the next frame must follow
+       the replayed one with no idle beat. A NACK comes in the cycle in which
+       the replay timer expires after an ACK, and one and two cycles later,
+       at ``REPLAY_TIMEOUT`` 400, 180 and 250, and again while its replayed
+       frame is on the line, where it must be ignored. With
+       ``+release_to_head``, which the channel and top levels pass, also a
+       NACK followed by an ACK of every frame.
      - ``FIGURE nack_replay_cycles``
    * - ``+test=xoff``
      - an XOFF crossing at every phase of the slot, on an idle link
      - ``FIGURE xoff_pfc_cycles``
    * - ``+test=mixed``
      - lengths from 72 to 4096 bytes with ordered sets and PFC beats between
-       frames, and random uncorrectable codewords in both directions
+       frames, and random uncorrectable codewords in both directions. A
+       standalone channel then takes beats presented in the grace after
+       ``host_tx_ready`` falls, and a frame whose first beat came in the
+       grace must be taken and sent once an ACK frees room for 133 beats
+       beyond the beats taken, with ready rising within 12 cycles
      -
    * - ``+test=hold_host_rx``
      - ``host_rx<c>_ready`` held low under line-rate traffic, two 3-beat

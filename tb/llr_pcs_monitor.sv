@@ -29,6 +29,13 @@ module llr_pcs_monitor #(
   longint maybe_times [$];
   logic [11:0] tail_settled = '0;
 
+  // the frame after the last one started, while that was a replay, and whether an ACK or NACK
+  // has moved the tail at least 10 cycles ago with no frame started since
+  bit replay_seen = 0;
+  logic [11:0] replay_next = '0;
+  bit release_watch = 0;
+  longint settled_time = 0;
+
   function automatic string who();
     return $sformatf("pcs_tx%0d", CHANNEL);
   endfunction
@@ -91,14 +98,19 @@ module llr_pcs_monitor #(
     end
   endfunction
 
-  // a frame that an accepted ACK or NACK released does not start after cycle SKIP_CYCLES,
-  // counted like the latency table
-  function automatic void check_released(logic [11:0] frame_seq);
-    longint gap;
+  // tail moves from cycle SKIP_CYCLES + 1 of their ACK or NACK, counted like the latency table
+  function automatic void settle_tail();
     while (tail_move_times[CHANNEL].size() > 0 && tail_move_times[CHANNEL][0] + SKIP_CYCLES <= now) begin
       tail_settled = tail_moves[CHANNEL].pop_front();
-      void'(tail_move_times[CHANNEL].pop_front());
+      settled_time = tail_move_times[CHANNEL].pop_front();
+      release_watch = 1;
     end
+  endfunction
+
+  // a frame that an accepted ACK or NACK released does not start after cycle SKIP_CYCLES
+  function automatic void check_released(logic [11:0] frame_seq);
+    longint gap;
+    settle_tail();
     if (seq_below(frame_seq, tail_settled)) begin
       fail($sformatf("%s: frame seq %0d starts after cycle %0d from an ACK or NACK at pcs_rx that moved the tail to %0d",
                      who(), frame_seq, SKIP_CYCLES, tail_settled));
@@ -108,6 +120,24 @@ module llr_pcs_monitor #(
     foreach (tail_moves[CHANNEL][i])
       if (gap < 0 && seq_below(frame_seq, tail_moves[CHANNEL][i])) gap = now - tail_move_times[CHANNEL][i] + 1;
     if (gap > skip_late_worst) skip_late_worst = int'(gap);
+  endfunction
+
+  // Interface specification, Order on the line: between frames the next frame to send ranks above
+  // an idle beat once all its beats are written, and a frame sent before has them all. In a replay
+  // seen on the line that frame follows the last one started, or is the tail when the tail has
+  // passed it, and is pending while it lies below the newest frame sent. From cycle SKIP_CYCLES + 1
+  // of an ACK or NACK that moved the tail to the next start of a frame, no idle beat may stand in
+  // its place. The only idle beat allowed there is one left by a NACK that an accepted frame
+  // cancels, which falls NACK_CANCEL_CYCLES after the frame's last beat at pcs_rx.
+  function automatic void check_idle();
+    logic [11:0] pending;
+    settle_tail();
+    if (!release_watch || !replay_seen || tail_moves[CHANNEL].size() > 0) return;
+    pending = seq_below(replay_next, tail_settled) ? tail_settled : replay_next;
+    if (!seq_below(pending, monitor_next_seq[CHANNEL])) return;
+    if (now - far_frame_end_time[CHANNEL] == NACK_CANCEL_CYCLES) return;
+    fail($sformatf("%s: idle beat between frames while frame seq %0d is pending, written and not released, %0d cycles after the last ACK or NACK that moved the tail",
+                   who(), pending, now - settled_time + 1));
   endfunction
 
   always @(negedge core_clk) begin
@@ -122,6 +152,8 @@ module llr_pcs_monitor #(
       block_phase_known[CHANNEL] = 0;
       in_frame = 0;
       tail_settled = '0;
+      replay_seen = 0;
+      release_watch = 0;
       maybe_tags.delete();
       maybe_times.delete();
       if (pcs_tx_valid && now >= reset_start + 3) fail({who(), "_valid is 1 in core reset"});
@@ -205,6 +237,9 @@ module llr_pcs_monitor #(
                 sent_id[seq] = id;
                 monitor_frames_new[CHANNEL]++;
               end
+              replay_seen = replay;
+              replay_next = seq + 1;
+              if (tail_moves[CHANNEL].size() == 0) release_watch = 0;
               if (replay && replay_watch[CHANNEL] && seq == replay_watch_seq[CHANNEL]) replay_watch_times[CHANNEL].push_back(now);
               if (nack_probe_time[CHANNEL] >= 0 && seq == nack_probe_seq[CHANNEL]) begin
                 nack_latency[int'((nack_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - nack_probe_time[CHANNEL] + 1);
@@ -285,7 +320,7 @@ module llr_pcs_monitor #(
               if ((kind == SET_ACK || kind == SET_NACK) && data[255:64] != '0)
                 fail({who(), ": ACK or NACK beat with bits 255:64 set"});
             end
-            KIND_IDLE: ;
+            KIND_IDLE: check_idle();
             default: fail($sformatf("%s: malformed control word %h between frames", who(), data[63:0]));
           endcase
         end

@@ -1602,13 +1602,16 @@ module llr_tb;
     far_hold_to_codeword[c] = 0;
   endtask
 
-  // ACK and NACK beats at pcs_rx, and first beats of frames at pcs_tx, while watched
+  // ACK and NACK beats at pcs_rx, and first beats, last beats and idle beats between frames at
+  // pcs_tx, while watched
   bit set_watch [4];
   longint set_watch_times [4][$];
   bit start_in_frame [4];
   int start_beats_left [4];
   logic [11:0] start_watch_seqs [4][$];
   longint start_watch_times [4][$];
+  longint end_watch_times [4][$];
+  longint idle_watch_times [4][$];
   always @(negedge core_clk) begin
     #0.003;
     for (int c = 0; c < 4; c++) begin
@@ -1619,7 +1622,12 @@ module llr_tb;
         start_in_frame[c] = 0;
       end else if (pcs_tx_valid[c] && start_in_frame[c]) begin
         start_beats_left[c]--;
-        if (start_beats_left[c] == 0) start_in_frame[c] = 0;
+        if (start_beats_left[c] == 0) begin
+          start_in_frame[c] = 0;
+          if (set_watch[c]) end_watch_times[c].push_back(now);
+        end
+      end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_IDLE) begin
+        if (set_watch[c]) idle_watch_times[c].push_back(now);
       end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_FRAME) begin
         start_in_frame[c] = 1;
         start_beats_left[c] = beats_of(int'(pcs_tx_data[c][36:24])) - 1;
@@ -1815,6 +1823,318 @@ module llr_tb;
       end
   endtask
 
+  // cycle of a frame's last beat at pcs_tx, from the cycle of its first
+  function automatic longint last_beat_time(int c, longint first, int beats);
+    longint t;
+    int seen;
+    t = first;
+    seen = 1;
+    while (seen < beats) begin
+      t++;
+      if (SLOT_VALID[int'((t - block_phase_zero[c]) % 28)]) seen++;
+    end
+    return t;
+  endfunction
+
+  // Interface specification, Order on the line and Acknowledgment and replay: after an ACK at
+  // pcs_rx that releases frames first to next - 1 during a replay, a released frame starts only up
+  // to cycle SKIP_CYCLES, frames next to head - 1 follow once each, and from cycle SKIP_CYCLES + 1
+  // no idle beat stands between frames until next starts.
+  function automatic void check_release_idle(int c, string what, longint ack, logic [11:0] first, logic [11:0] next,
+                                             logic [11:0] head);
+    longint next_start;
+    logic [11:0] expected_seq;
+    string starts;
+    string idles;
+    next_start = -1;
+    expected_seq = next;
+    starts = "";
+    idles = "";
+    foreach (start_watch_seqs[c][i]) begin
+      if (start_watch_times[c][i] < ack) continue;
+      starts = {starts, $sformatf(" %0d@%0d", start_watch_seqs[c][i], start_watch_times[c][i] - ack + 1)};
+      if (seq_within(start_watch_seqs[c][i], first, next - 12'd1)) begin
+        if (start_watch_times[c][i] - ack + 1 > SKIP_CYCLES)
+          fail($sformatf("channel %0d: %s: released frame %0d starts in cycle %0d", c, what, start_watch_seqs[c][i],
+                         start_watch_times[c][i] - ack + 1));
+        continue;
+      end
+      if (start_watch_seqs[c][i] != expected_seq)
+        fail($sformatf("channel %0d: %s: frame %0d starts in cycle %0d, expected frame %0d", c, what, start_watch_seqs[c][i],
+                       start_watch_times[c][i] - ack + 1, expected_seq));
+      else if (expected_seq == next) next_start = start_watch_times[c][i];
+      expected_seq++;
+    end
+    if (next_start < 0) fail($sformatf("channel %0d: %s: frame %0d is not sent", c, what, next));
+    else if (expected_seq != head)
+      fail($sformatf("channel %0d: %s: frames %0d to %0d expected after the ACK, the last sent is %0d", c, what, next,
+                     head - 12'd1, expected_seq - 12'd1));
+    foreach (idle_watch_times[c][i]) begin
+      if (idle_watch_times[c][i] < ack || (next_start >= 0 && idle_watch_times[c][i] > next_start)) continue;
+      idles = {idles, $sformatf(" %0d", idle_watch_times[c][i] - ack + 1)};
+      if (idle_watch_times[c][i] - ack + 1 > SKIP_CYCLES)
+        fail($sformatf("channel %0d: %s: idle beat in cycle %0d while frame %0d waits", c, what,
+                       idle_watch_times[c][i] - ack + 1, next));
+    end
+    if (verbose)
+      $display("channel %0d: %s: frames at cycles of the ACK%0s; idle beats before frame %0d in cycles%0s", c, what,
+               starts, next, idles == "" ? " none" : idles);
+  endfunction
+
+  function automatic void clear_watch(int c);
+    set_watch_times[c].delete();
+    start_watch_seqs[c].delete();
+    start_watch_times[c].delete();
+    end_watch_times[c].delete();
+    idle_watch_times[c].delete();
+  endfunction
+
+  // NACK(s) with eight 5-beat frames outstanding and nothing else on the line, and ACK(s + 5) four
+  // cycles later. The replayed frame s may start before the ACK takes effect, and s + 6 then takes
+  // the place after it.
+  task automatic release_idle_round(int c, int phase);
+    logic [11:0] first;
+    longint start;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_align_phase[c] = phase;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 160;
+    source_frame_limit[c] = 8;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd8;
+    clear_watch(c);
+    set_watch[c] = 1;
+    far_burst_kind[c] = '{SET_NACK, 0, 0, 0, SET_ACK};
+    far_burst_seq[c] = '{first, '0, '0, '0, first + 12'd5};
+    far_set_once_seq[c] = first + 12'd5;
+    far_set_once_time[c] = -2;
+    start = now;
+    while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+    wait_cycles(120);
+    set_watch[c] = 0;
+    if (far_set_once_time[c] < 0 || set_watch_times[c].size() != 2 || set_watch_times[c][1] - set_watch_times[c][0] != 4)
+      fail($sformatf("channel %0d: NACK(%0d) and ACK(%0d) do not reach pcs_rx four cycles apart", c, first, first + 12'd5));
+    else
+      check_release_idle(c, $sformatf("NACK(%0d), ACK(%0d) 4 cycles later", first, first + 12'd5), far_set_once_time[c],
+                         first, first + 12'd6, first + 12'd8);
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  // The same with the ring port busy: NACK(s) while the 128-beat frame s + 22 is on the line for
+  // the first time, and ACK(s + 20) with ignored NACKs behind it, timed so that the long frame's
+  // last beat is at cycle SKIP_CYCLES of the ACK. Frame s + 21 takes the place after it.
+  task automatic busy_release_idle_round(int c);
+    logic [11:0] first;
+    longint start;
+    longint long_start;
+    longint long_end;
+    longint ack_due;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 160;
+    source_frame_limit[c] = 22;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    first = monitor_next_seq[c] - 12'd22;
+    clear_watch(c);
+    set_watch[c] = 1;
+    source_length_min[c] = 4096;
+    source_frame_limit[c] = 1;
+    start = now;
+    while (start_watch_seqs[c].size() == 0 && now - start < 1000) wait_cycles(1);
+    source_enable[c] = 0;
+    if (start_watch_seqs[c].size() == 0 || start_watch_seqs[c][0] != first + 12'd22) begin
+      fail($sformatf("channel %0d: the 128-beat frame %0d is not sent", c, first + 12'd22));
+    end else begin
+      long_start = start_watch_times[c][0];
+      long_end = last_beat_time(c, long_start, 128);
+      ack_due = long_end - SKIP_CYCLES + 1;
+      far_align_phase[c] = int'((ack_due - block_phase_zero[c]) % 28);
+      send_set(c, SET_NACK, first);
+      while (now < ack_due - 20) wait_cycles(1);
+      far_burst_kind[c] = '{SET_ACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK, SET_NACK};
+      far_burst_seq[c] = '{first + 12'd20, first + 12'd2048, first + 12'd2048, first + 12'd2048, first + 12'd2048,
+                           first + 12'd2048, first + 12'd2048, first + 12'd2048, first + 12'd2048};
+      far_set_once_seq[c] = first + 12'd20;
+      far_set_once_time[c] = -2;
+      start = now;
+      while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+      wait_cycles(300);
+      if (far_set_once_time[c] != ack_due || set_watch_times[c].size() != 10 || set_watch_times[c][0] <= long_start ||
+          end_watch_times[c].size() == 0 || end_watch_times[c][0] != long_end)
+        fail($sformatf("channel %0d: NACK(%0d) behind the 128-beat frame %0d, and ACK(%0d) with that frame's last beat in its cycle %0d, not formed",
+                       c, first, first + 12'd22, first + 12'd20, SKIP_CYCLES));
+      else
+        check_release_idle(c, $sformatf("NACK(%0d) behind the 128-beat frame %0d, ACK(%0d) with 8 ignored NACKs behind it",
+                                        first, first + 12'd22, first + 12'd20),
+                           ack_due, first, first + 12'd21, first + 12'd23);
+    end
+    set_watch[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  task automatic release_idle_rounds();
+    int phases [4] = '{23, 2, 9, 16};
+    for (int trial = 0; trial < 2; trial++) begin
+      fork
+        release_idle_round(0, (phases[0] + 2 * trial) % 28);
+        release_idle_round(1, (phases[1] + 2 * trial) % 28);
+        release_idle_round(2, (phases[2] + 2 * trial) % 28);
+        release_idle_round(3, (phases[3] + 2 * trial) % 28);
+      join
+      wait_quiet(4000);
+    end
+    fork
+      busy_release_idle_round(0);
+      busy_release_idle_round(1);
+      busy_release_idle_round(2);
+      busy_release_idle_round(3);
+    join
+    wait_quiet(6000);
+  endtask
+
+  // Interface specification, Acknowledgment and replay: ACK(s) moves the tail and restarts the
+  // replay timer, and NACK(s + 1) arrives REPLAY_TIMEOUT + 1 cycles later, when the count may just
+  // expire. Its replay is in progress either way, so the same NACK again while the replayed frame
+  // s + 1 is on the line is ignored, and the replay goes on with s + 2 and s + 3.
+  task automatic timer_nack_round(int c, int timeout, int lead, int late);
+    logic [11:0] first;
+    longint start;
+    longint ack;
+    longint nack;
+    longint again;
+    longint replay_start;
+    longint replay_end;
+    int offset;
+    string starts;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_align_phase[c] = 7 * c;
+    wait_cycles(60);
+    first = monitor_next_seq[c];
+    source_length_mode[c] = 0;
+    source_length_min[c] = 640;
+    source_frame_limit[c] = 4;
+    source_enable[c] = 1;
+    start = now;
+    while (monitor_next_seq[c] != first + 12'd2 && now - start < 1000) wait_cycles(1);
+
+    // ACK(s) at a codeword offset from which NACK(s + 1) also falls on a valid beat
+    offset = lead;
+    while ((offset + timeout + 1 + late) % 28 >= 20) offset++;
+    far_burst_kind[c].delete();
+    far_burst_seq[c].delete();
+    for (int i = 0; i < offset; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first);
+    for (int k = 1; k <= timeout + late; k++)
+      if ((offset + k) % 28 < 20) begin
+        far_burst_kind[c].push_back(0);
+        far_burst_seq[c].push_back('0);
+      end
+    far_burst_kind[c].push_back(SET_NACK);
+    far_burst_seq[c].push_back(first + 12'd1);
+    clear_watch(c);
+    set_watch[c] = 1;
+    far_set_once_seq[c] = first + 12'd1;
+    far_set_once_time[c] = -2;
+    start = now;
+    while (far_set_once_time[c] < 0 && now - start < timeout + 200) wait_cycles(1);
+    source_enable[c] = 0;
+    nack = far_set_once_time[c];
+
+    // the NACK again while its replayed frame is on the line
+    replay_start = -1;
+    start = now;
+    while (replay_start < 0 && nack >= 0 && now - start < 60) begin
+      foreach (start_watch_seqs[c][i])
+        if (replay_start < 0 && start_watch_times[c][i] >= nack && start_watch_seqs[c][i] == first + 12'd1)
+          replay_start = start_watch_times[c][i];
+      wait_cycles(1);
+    end
+    while (now < nack + 21) wait_cycles(1);
+    send_set(c, SET_NACK, first + 12'd1);
+    again = far_set_once_time[c];
+    while (now < nack + 150) wait_cycles(1);
+    set_watch[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+
+    ack = set_watch_times[c].size() > 0 ? set_watch_times[c][0] : -1;
+    replay_end = replay_start < 0 ? -1 : last_beat_time(c, replay_start, 20);
+    if (nack < 0 || ack < 0 || nack - ack != timeout + 1 + late || replay_start < 0 || again <= replay_start || again > replay_end) begin
+      fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d: ACK(%0d), NACK(%0d) %0d cycles later and the same NACK while its replayed frame is on the line not formed",
+                     c, timeout, first, first + 12'd1, timeout + 1 + late));
+      return;
+    end
+    starts = "";
+    foreach (start_watch_seqs[c][i])
+      if (start_watch_times[c][i] >= nack) starts = {starts, $sformatf(" %0d@%0d", start_watch_seqs[c][i], start_watch_times[c][i] - nack + 1)};
+    if (verbose)
+      $display("channel %0d: REPLAY_TIMEOUT %0d: ACK(%0d), NACK(%0d) %0d cycles later, again in cycle %0d: frames at cycles of the NACK%0s",
+               c, timeout, first, first + 12'd1, timeout + 1 + late, again - nack + 1, starts);
+    for (int k = 1; k <= 3; k++) begin
+      logic [11:0] seen;
+      int index;
+      index = -1;
+      foreach (start_watch_seqs[c][i])
+        if (start_watch_times[c][i] >= nack && index < 0) index = i;
+      seen = index >= 0 && index + k - 1 < start_watch_seqs[c].size() ? start_watch_seqs[c][index + k - 1] : first;
+      if (seen != first + 12'(k))
+        fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d: frame %0d of the replay from NACK(%0d), %0d cycles behind ACK(%0d), with the same NACK again in cycle %0d, is %0d, expected %0d",
+                       c, timeout, k, first + 12'd1, timeout + 1 + late, first, again - nack + 1, seen, first + 12'(k)));
+    end
+  endtask
+
+  task automatic timer_nack_rounds();
+    int timeouts [3] = '{400, 180, 250};
+    logic [31:0] counts [2][4][3];
+    int indices [3] = '{1, 6, 7};
+    foreach (timeouts[t]) begin
+      write_register(ADDRESS_REPLAY_TIMEOUT, timeouts[t]);
+      // the NACK in the cycle in which the count expires, and one and two cycles after it
+      for (int late = 0; late <= 2; late++) begin
+        for (int c = 0; c < 4; c++)
+          for (int k = 0; k < 3; k++) read_register(stat_address(c, indices[k]), counts[0][c][k]);
+        fork
+          timer_nack_round(0, timeouts[t], 0, late);
+          timer_nack_round(1, timeouts[t], 5, late);
+          timer_nack_round(2, timeouts[t], 10, late);
+          timer_nack_round(3, timeouts[t], 15, late);
+        join
+        wait_quiet(6000);
+        for (int c = 0; c < 4; c++) begin
+          for (int k = 0; k < 3; k++) read_register(stat_address(c, indices[k]), counts[1][c][k]);
+          if (counts[1][c][0] - counts[0][c][0] != 1 || counts[1][c][1] - counts[0][c][1] != 1 || counts[1][c][2] - counts[0][c][2] > 1)
+            fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d, NACK %0d cycles after the ACK: NACK_RECEIVED moves by %0d, ACKNACK_IGNORED by %0d and REPLAY_TIMEOUTS by %0d, expected 1, 1 and at most 1",
+                           c, timeouts[t], timeouts[t] + 1 + late, counts[1][c][0] - counts[0][c][0], counts[1][c][1] - counts[0][c][1],
+                           counts[1][c][2] - counts[0][c][2]));
+          if (verbose)
+            $display("channel %0d: REPLAY_TIMEOUT %0d, NACK %0d cycles after the ACK: NACK_RECEIVED +%0d, ACKNACK_IGNORED +%0d, REPLAY_TIMEOUTS +%0d",
+                     c, timeouts[t], timeouts[t] + 1 + late, counts[1][c][0] - counts[0][c][0], counts[1][c][1] - counts[0][c][1],
+                     counts[1][c][2] - counts[0][c][2]);
+        end
+      end
+    end
+  endtask
+
   // An ACK of every frame cuts a NACK(s) replay short while the transmitter is behind, so the skip
   // to the head waits for the host, whose next frame then arrives around a NACK of that frame: long
   // after the release, or right behind its ACK. The far end's codewords start at pcs_rx in the given
@@ -1950,7 +2270,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 48000;
+    watchdog_cycles = 56000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -2063,7 +2383,11 @@ module llr_tb;
     write_register(ADDRESS_REPLAY_TIMEOUT, 8000);
     repeat_nack_rounds();
     if (release_to_head) further_release_rounds();
+    release_idle_rounds();
     arrival_skip_rounds();
+
+    // NACKs as the replay timer expires
+    timer_nack_rounds();
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);

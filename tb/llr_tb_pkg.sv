@@ -34,9 +34,14 @@ package llr_tb_pkg;
   localparam int FAR_TURNAROUND_CYCLES = LOOP_CYCLES - BLOCK_TX_CYCLES - LINE_FRAME_CYCLES - BLOCK_RX_CYCLES;
 
   // ACK at pcs_rx that moves the tail past frames a replay has not yet sent,
-  // to the last first beat at pcs_tx that may still carry one of them; taken
-  // from the NACK figure (cycle 7 or 8) plus the two-cycle ring read, until stated
+  // to the last first beat at pcs_tx that may still carry one of them, as the
+  // latency table states
   localparam int SKIP_CYCLES = 10;
+
+  // An accepted frame drops a waiting NACK that is not at pcs_tx by four cycles after the frame's
+  // last beat at pcs_rx. A frame held back for that NACK leaves an idle beat one cycle later, the
+  // only cycle in which the drop can leave one.
+  localparam int NACK_CANCEL_CYCLES = 5;
 
   // ACK at pcs_rx that frees replay space to the rise of host_tx_ready, and NACK at the end of a
   // burst to its first replayed beat behind one minimum frame, both measured until stated
