@@ -26,8 +26,8 @@ Results
      - 125 s
      - no error, liveness holds
    * - ``replay_pipeline.m``
-     - 1,448,809
-     - 153 s
+     - 1,870,472
+     - 200 s
      - no error, liveness holds
 
 Both models hold the rules listed below. Each rule can be switched back to
@@ -119,13 +119,19 @@ Tables and registers: the descriptor ring of four entries with three-bit
 head, tail and replay pointers (the nine-bit pointers of a 256-entry ring,
 scaled), the replay buffer of four beats with its write address, the start
 of held space and the held count, and the one-entry descriptor write buffer.
-The single-ported ring takes one access a cycle in this order: NACK read,
-transmit read, buffered write, ACK read. A read's word is registered and
-used in the next cycle. The NACK read gives both the replay start and the
-point to which space is released, and the ACK read gives the start of the new
-tail frame. A transmit or NACK read whose result no longer matches the
-replay pointer is discarded. Every descriptor and every buffer beat carries
-the sequence that wrote it, so a read of the wrong entry is caught.
+The single-ported ring takes one access a cycle in this order: ACK read,
+NACK read, transmit read, buffered write, tail read. A first beat taken while
+the write buffer is full forces the buffered write ahead of every read in
+that cycle, as the channel forces a queued write when its queue is nearly
+full. A read's word is registered and used in the next cycle. An accepted
+ACK that leaves frames outstanding asks in the same cycle for the ACK read
+and the tail read, both of the new tail's descriptor. The ACK read only
+skips released frames, and it is dropped if it loses the port to a forced
+write. The tail read skips them as well and gives the point to which space
+is released. The NACK read gives both the replay start and that point. A
+transmit or NACK read whose result no longer matches the replay pointer is
+discarded. Every descriptor and every buffer beat carries the sequence that
+wrote it, so a read of the wrong entry is caught.
 
 An accepted NACK(s) below the head redirects the transmitter to s in the
 cycle of its acceptance and records the head as the replay's end. The replay
@@ -137,10 +143,10 @@ replay ends the replay. An expired replay timer also ends it, and so does a
 tail that reaches the head.
 
 An ACK or NACK that moves the tail past the replay pointer leaves the
-pointer where it is. The skip comes with the ACK read of the new tail's
-descriptor, and only if that read still names the current tail. Until then
-no frame below the tail starts, whether it is loaded already or not. When
-the tail reaches the head, the pointer moves to the head at once.
+pointer where it is. The skip comes with the first result of the ACK read or
+the tail read that still names the current tail. Until then no frame below
+the tail starts, whether it is loaded already or not. When the tail reaches
+the head, the pointer moves to the head at once.
 
 The far end is abstract. It accepts a frame only when that frame ends on the
 line with the expected sequence, and it sends ACK(E - 1) or NACK(E) at any
@@ -148,15 +154,15 @@ cycle. Ownership and the far end's own rules are checked in the retry model.
 
 Checks:
 
-* A NACK, transmit or ACK read returns the descriptor of the frame asked
-  for, and never an entry that was never written.
+* An ACK, NACK, transmit or tail read returns the descriptor of the frame
+  asked for, and never an entry that was never written.
 * Every beat sent belongs to the frame on the line and is at its index.
 * No write lands on a beat of a frame that is still outstanding or on the
   line.
 * Pointers never cross: head - tail at most the ring size, the replay
   pointer between tail and head, the start of held space at or behind tail,
   and the far end's E never beyond head. The replay pointer may lie below
-  the tail, by at most the ring size, only while the ACK read of the tail's
+  the tail, by at most the ring size, only while the tail read of the tail's
   descriptor is waiting for the ring port or in its result register.
 * A NACK(s) that arrives while the replay started by an earlier NACK(s) is
   in progress is ignored (interface specification, Acknowledgment and
@@ -176,8 +182,12 @@ write a cycle are allowed), the exact stage count of the NACK path (decode,
 ring read and first beat read are four cycles here against seven in the
 plan), the 28-cycle slot, ordered sets sent by the channel itself (the line
 may be busy between frames for any number of cycles), link initialization
-and reset, and frames longer than two beats. Because the NACK redirects the
-transmitter in the cycle of its acceptance, a replay read granted just before
+and reset, and frames longer than two beats. It reads the ring only for the
+ACKs and NACKs that it accepts, where the channel reads for every one before
+its window check, so the port time of an ignored ACK or NACK is not
+modelled. With the reads of ignored ACKs the model took 2,357,860 states and
+267 s, too close to the limit. Because the NACK redirects the transmitter in
+the cycle of its acceptance, a replay read granted just before
 the acceptance, which the channel must not count as the redirect, has no
 counterpart here. The hold below the tail compares with the tail of the same
 cycle. The channel's compare is registered, so a released frame can still
@@ -228,10 +238,11 @@ of the ring entry whose descriptor is still in the write buffer returns what
 the entry held before. Rule: a ring read of the entry held in the
 write buffer takes the buffered descriptor.
 
-First beat while a descriptor write waits (Block specification, channel partition). The
-model takes a host frame's first beat only when the descriptor write buffer
-is empty. With one buffer entry this is needed, and because frames are at
-least three beats long it costs nothing at line rate.
+First beat while a descriptor write waits (Block specification, channel partition). A
+host frame's first beat is never held for a descriptor write. When the write
+buffer would overflow, the waiting write takes the ring port ahead of every
+read, and a read that loses the port this way is made later or, for an ACK
+read, replaced by the tail read.
 
 Space of the frame on the line (interface specification, Acknowledgment and
 replay). An ACK can release a frame that is being replayed. If its space is

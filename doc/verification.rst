@@ -48,9 +48,11 @@ and the Block specification then says what it leaves out.
        before the far end accepts it, no unexpected message in any state, and
        no deadlock
    * - ``model/replay_pipeline.m``
-     - the replay pipeline cycle by cycle with its ring pointers and
-       descriptor reads, with only the stalls and bypasses that the Block
-       specification states
+     - the replay pipeline cycle by cycle with its ring pointers and the
+       ring's single port, which grants the ACK and NACK reads first, then
+       the transmit read, the buffered write and the tail read, and forces
+       the buffered write ahead of every read when a first beat would
+       overflow the write buffer
      - the replayed frames and pointers agree with the protocol state, and no
        ACK or NACK is lost or applied twice
 

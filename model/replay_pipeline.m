@@ -20,7 +20,7 @@ type
   length_t: 1..LONGEST;
   index_t: 0..LONGEST-1;
   beats_t: 0..DEPTH;
-  read_t: enum { NACK_READ, TX_READ, ACK_READ };
+  read_t: enum { ACK_READ, NACK_READ, TX_READ, TAIL_READ };
   osets_t: enum { NONE, ACK, NACK };
 
   descriptor_t: record
@@ -64,6 +64,8 @@ var
   nackSeq: pointer_t;
   ackRequest: boolean;
   ackSeq: pointer_t;
+  tailRequest: boolean;
+  tailReadSeq: pointer_t;
   txRequested: boolean;
   readValid: boolean;
   readKind: read_t;
@@ -111,8 +113,8 @@ end;
 
 function SkipPending(): boolean;
 begin
-  return (ackRequest & ackSeq = tail)
-       | (readValid & readKind = ACK_READ & readSeq = tail);
+  return (tailRequest & tailReadSeq = tail)
+       | (readValid & readKind = TAIL_READ & readSeq = tail);
 end;
 
 procedure ClearRead();
@@ -144,6 +146,20 @@ begin
   undefine ruleEnd;
 end;
 
+procedure EndTailRead();
+begin
+  tailRequest := false;
+  undefine tailReadSeq;
+end;
+
+procedure WriteRing();
+begin
+  ring[bufferedSeq % RING] := buffered;
+  writeBuffer := false;
+  undefine bufferedSeq;
+  undefine buffered;
+end;
+
 -- new place of the transmitter; a frame on the line keeps it there
 procedure Redirect(x: pointer_t);
 begin
@@ -172,9 +188,9 @@ begin
     -- space of the frame on the line stays until its last beat is read
     if HOLD_LINE_SPACE & sending then
       if Distance(line.seq, spaceTail) < Distance(x, spaceTail) then
-        if !ackRequest then
-          ackRequest := true;
-          ackSeq := x;
+        if !tailRequest then
+          tailRequest := true;
+          tailReadSeq := x;
         endif;
         return;
       endif;
@@ -187,6 +203,21 @@ begin
       held := held - amount;
       freeAddress := address;
       spaceTail := x;
+    endif;
+  endif;
+end;
+
+-- skip released frames, only on a read of the current tail
+procedure SkipTo(word: descriptor_t);
+begin
+  if word.seq = tail & BelowTail(sendPointer) then
+    Redirect(tail);
+    loaded := true;
+    next := word;
+    if nackReplay then
+      if sendPointer = replayEnd then
+        EndReplay();
+      endif;
     endif;
   endif;
 end;
@@ -219,17 +250,18 @@ begin
   if Outstanding(s) then
     MoveTail((s + 1) % POINTERS);
     if tail = head then
-      ackRequest := false;
-      undefine ackSeq;
+      EndTailRead();
       if !(HOLD_LINE_SPACE & sending) then
         ReleaseAll();
       else
-        ackRequest := true;
-        ackSeq := head;
+        tailRequest := true;
+        tailReadSeq := head;
       endif;
     else
       ackRequest := true;
       ackSeq := tail;
+      tailRequest := true;
+      tailReadSeq := tail;
     endif;
   endif;
 end;
@@ -239,14 +271,13 @@ begin
   if Outstanding(s) | s = head then
     if !(nackReplay & replaySeq = s) then
       MoveTail(s);
-      ackRequest := false;
-      undefine ackSeq;
+      EndTailRead();
       if s = head then
         if !(HOLD_LINE_SPACE & sending) then
           ReleaseAll();
         else
-          ackRequest := true;
-          ackSeq := head;
+          tailRequest := true;
+          tailReadSeq := head;
         endif;
       else
         Redirect(s);
@@ -293,6 +324,7 @@ begin
   undefine nackSeq;
   ackRequest := false;
   undefine ackSeq;
+  EndTailRead();
   txRequested := false;
   ClearRead();
   Unload();
@@ -311,7 +343,7 @@ end;
 
 ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean; timeout: boolean do
   rule "core cycle"
-    (offer = 0 | (!filling & !writeBuffer & held + offer <= DEPTH & Distance(head, tail) < RING))
+    (offer = 0 | (!filling & held + offer <= DEPTH & Distance(head, tail) < RING))
     & (!accepted | sending | loaded | readValid)
     & (lineFree | sending | loaded | readValid)
     & (lineFree | !sending | !skipped)
@@ -330,6 +362,9 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
       assert !isundefined(readWord.seq) "ring read of an entry that was never written";
       word := readWord;
       switch readKind
+      case ACK_READ:
+        assert word.seq = readSeq "ACK read returned another frame's descriptor";
+        SkipTo(word);
       case NACK_READ:
         assert word.seq = readSeq "NACK read returned another frame's descriptor";
         ReleaseTo(readSeq, word.start);
@@ -344,29 +379,26 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
           loaded := true;
           next := word;
         endif;
-      case ACK_READ:
-        assert word.seq = readSeq "ACK read returned another frame's descriptor";
-
-        -- skip released frames, only on a read of the current tail
-        if readSeq = tail & BelowTail(sendPointer) then
-          Redirect(tail);
-          loaded := true;
-          next := word;
-          if nackReplay then
-            if sendPointer = replayEnd then
-              EndReplay();
-            endif;
-          endif;
-        endif;
+      case TAIL_READ:
+        assert word.seq = readSeq "tail read returned another frame's descriptor";
+        SkipTo(word);
         ReleaseTo(readSeq, word.start);
       endswitch;
       ClearRead();
     endif;
 
-    -- ring port: NACK read, transmit read, buffered write, ACK read
+    -- ring port: ACK read, NACK read, transmit read, buffered write, tail read
     granted := false;
     undefine grant;
-    if nackRequest then
+    if writeBuffer & offer > 0 then
+      -- the write buffer holds one descriptor, so a first beat in this cycle
+      -- forces the buffered write ahead of every read
+      WriteRing();
+    elsif ackRequest then
+      grant := ACK_READ;
+      granted := true;
+      readSeq := ackSeq;
+    elsif nackRequest then
       grant := NACK_READ;
       granted := true;
       readSeq := nackSeq;
@@ -378,24 +410,19 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
       readSeq := sendPointer;
       txRequested := true;
     elsif writeBuffer then
-      ring[bufferedSeq % RING] := buffered;
-      writeBuffer := false;
-      undefine bufferedSeq;
-      undefine buffered;
-    elsif ackRequest then
-      if ackSeq = head then
+      WriteRing();
+    elsif tailRequest then
+      if tailReadSeq = head then
         -- the frame on the line has ended since the ACK
         if !sending then
           ReleaseAll();
-          ackRequest := false;
-          undefine ackSeq;
+          EndTailRead();
         endif;
       else
-        grant := ACK_READ;
+        grant := TAIL_READ;
         granted := true;
-        readSeq := ackSeq;
-        ackRequest := false;
-        undefine ackSeq;
+        readSeq := tailReadSeq;
+        EndTailRead();
       endif;
     endif;
     if granted then
@@ -408,6 +435,10 @@ ruleset offer: 0..LONGEST; reply: osets_t; lineFree: boolean; accepted: boolean;
         endif;
       endif;
     endif;
+
+    -- an ACK read that lost the port is dropped, and the tail read stands in
+    ackRequest := false;
+    undefine ackSeq;
 
     -- transmit, one beat per valid cycle, never two invalid cycles in a frame
     skipped := sending & !lineFree;
