@@ -747,6 +747,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 27,646 standard cells before the hold ECO
      - 6, 1 h 55 min from floorplan to GDS, then 30 min for the hold ECO
+   * - channel-28
+     - ``llr_channel``
+     - from synthesis on the second round of channel repairs (538fbb9); two closing passes and the slew ECO; GDS
+     - +10.1 (sign-off, SIGNOFF PASS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 3423.0 standard cells
+     - 6, 67 min from synthesis to the views
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
