@@ -122,16 +122,17 @@ of held space and the held count, and the one-entry descriptor write buffer.
 The single-ported ring takes one access a cycle in this order: ACK read,
 NACK read, transmit read, buffered write, tail read. A first beat taken while
 the write buffer is full forces the buffered write ahead of every read in
-that cycle, as the channel forces a queued write when its queue is nearly
-full. A read's word is registered and used in the next cycle. An accepted
-ACK that leaves frames outstanding asks in the same cycle for the ACK read
-and the tail read, both of the new tail's descriptor. The ACK read only
-skips released frames, and it is dropped if it loses the port to a forced
-write. The tail read skips them as well and gives the point to which space
-is released. The NACK read gives both the replay start and that point. A
-transmit or NACK read whose result no longer matches the replay pointer is
-discarded. Every descriptor and every buffer beat carries the sequence that
-wrote it, so a read of the wrong entry is caught.
+that cycle, as the channel forces a queued write when its queue is full. A
+read's word is registered and used in the next cycle. An accepted ACK that
+leaves frames outstanding asks in the same cycle for the ACK read and the
+tail read, both of the new tail's descriptor. The ACK read only skips
+released frames, and it is dropped if it loses the port to a forced write,
+where the channel makes it again in the next cycle. The tail read skips
+them as well and gives the point to which space is released. The NACK read
+gives both the replay start and that point. A transmit or NACK read whose
+result no longer matches the replay pointer is discarded. Every descriptor
+and every buffer beat carries the sequence that wrote it, so a read of the
+wrong entry is caught.
 
 An accepted NACK(s) below the head redirects the transmitter to s in the
 cycle of its acceptance and records the head as the replay's end. The replay

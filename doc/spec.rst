@@ -198,13 +198,16 @@ Channel units
    descriptor, runs the replay timer and counts ignored ACKs and NACKs. A
    replay starts after the frame now on the line and ignores pause. Every ACK
    and NACK reads, at the ring's first grant and before its window check, the
-   descriptor of the frame that it would leave at the tail. Only a queued
-   descriptor write goes ahead of that read, when the ring's write queue is
-   nearly full. A NACK's result starts its replay, and an ACK's result moves
-   a transmitter that is behind the new tail to it, so released frames are
-   skipped within the latency table's 10 cycles. The tail read that follows
-   every accepted ACK, at the ring's last grant, releases the ACK's space and
-   skips the released frames when the ACK's own read lost the port.
+   descriptor of the frame that it would leave at the tail. An ACK's read
+   comes first, and a queued descriptor write goes ahead of it only when the
+   ring's four-entry write queue is full, which first beats three cycles
+   apart leave for one cycle at most. An ACK read that loses is made again in
+   the next cycle, ahead of a newer ACK's. A NACK's read comes next, and a
+   write goes ahead of it once the queue is nearly full. A NACK's result
+   starts its replay, and an ACK's result moves a transmitter that is behind
+   the new tail to it, so released frames are skipped within the latency
+   table's 10 cycles. The tail read that follows every accepted ACK, at the
+   ring's last grant, releases the ACK's space.
 
 ``rx_checker``
    Follows frame boundaries from preamble lengths, flags beats with

@@ -123,8 +123,10 @@ brings the condition about.
        ring is kept reading, and a NACK of each new frame in the cycles
        around its arrival from the host. An ACK four cycles behind a NACK
        releases five of eight frames, on an idle ring and behind a 128-beat
-       frame with ignored NACKs on the ring, and the next frame must follow
-       the replayed one with no idle beat. A NACK comes in the cycle in which
+       frame with ignored NACKs on the ring, and the same with minimum host
+       frames queueing descriptor writes while 3 to 8 ignored NACKs come
+       ahead of the ACK. The next frame must follow the replayed one with no
+       idle beat. A NACK comes in the cycle in which
        the replay timer expires after an ACK, and one and two cycles later,
        at ``REPLAY_TIMEOUT`` 400, 180 and 250, and again while its replayed
        frame is on the line, where it must be ignored. With
@@ -417,7 +419,8 @@ case depends on timing that the bench does not control. With the present RTL
 the NACK that ends a burst finds its ring read refused for waiting writes in
 3 of the 16 bursts on channel 0, and only such a burst tells a lost replay
 (mutant 91 of the top). A change in the pipeline can leave none, so the case
-must be checked again after one. The far end sends the bursts in codewords
+must be checked again after one. It has not been counted again since the
+ACK reads took the ring's first grant. The far end sends the bursts in codewords
 whose 20 valid beats come first, which the specification allows.
 
 The mutants that survive were traced as follows. Numbers are those of the

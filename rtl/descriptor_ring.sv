@@ -6,18 +6,22 @@ module descriptor_ring (
   input  logic [7:0]  write_index,
   input  logic [31:0] write_word,
 
-  input  logic        set_read,
-  input  logic [11:0] set_seq,
+  input  logic        ack_read,
+  input  logic [11:0] ack_seq,
+  input  logic        nack_read,
+  input  logic [11:0] nack_seq,
   input  logic        replay_read,
   input  logic [11:0] replay_seq,
   input  logic        tail_read,
   input  logic [11:0] tail_seq,
 
-  output logic        set_granted,
+  output logic        ack_granted,
+  output logic        nack_granted,
   output logic        replay_granted,
   output logic        tail_granted,
 
-  output logic        result_set,
+  output logic        result_ack,
+  output logic        result_nack,
   output logic        result_replay,
   output logic        result_tail,
   output logic [11:0] result_seq,
@@ -34,23 +38,30 @@ module descriptor_ring (
   logic [1:0] pop_pointer;
   logic [2:0] pending_count;
 
-  // the queue is drained ahead of every read once it is nearly full, so a
-  // stream of reads can never make it overflow.
+  // the queue is drained ahead of every other read once it is nearly full,
+  // and ahead of an ACK read only once it is full. First beats are at least
+  // three cycles apart, so an ACK read then waits at most one cycle and no
+  // stream of reads can make the queue overflow.
+  logic write_full;
   logic write_forced;
   logic write_now;
   logic read_now;
   logic [11:0] read_seq;
 
-  assign write_forced = pending_count >= 3'(PENDING - 1);
-  assign set_granted = set_read && !write_forced;
-  assign replay_granted = replay_read && !write_forced && !set_read;
-  assign tail_granted = tail_read && !write_forced && !set_read && !replay_read;
-  assign read_now = set_granted || replay_granted || tail_granted;
+  assign write_full = pending_count == 3'(PENDING);
+  assign write_forced = write_full || ((pending_count >= 3'(PENDING - 1)) && !ack_read);
+  assign ack_granted = ack_read && !write_full;
+  assign nack_granted = nack_read && !ack_read && !write_forced;
+  assign replay_granted = replay_read && !write_forced && !ack_read && !nack_read;
+  assign tail_granted = tail_read && !write_forced && !ack_read && !nack_read && !replay_read;
+  assign read_now = ack_granted || nack_granted || replay_granted || tail_granted;
   assign write_now = (pending_count != 3'd0) && !read_now;
 
   always_comb begin
-    if (set_read) begin
-      read_seq = set_seq;
+    if (ack_read) begin
+      read_seq = ack_seq;
+    end else if (nack_read) begin
+      read_seq = nack_seq;
     end else if (replay_read) begin
       read_seq = replay_seq;
     end else begin
@@ -130,7 +141,8 @@ module descriptor_ring (
     reset_seen && rst_n |-> !(write_valid && (pending_count == 3'(PENDING)) && !write_now));
 `endif
 
-  logic read_set;
+  logic read_ack;
+  logic read_nack;
   logic read_replay;
   logic read_tail;
   logic [11:0] read_seq_q;
@@ -139,17 +151,21 @@ module descriptor_ring (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_set <= 1'b0;
+      read_ack <= 1'b0;
+      read_nack <= 1'b0;
       read_replay <= 1'b0;
       read_tail <= 1'b0;
-      result_set <= 1'b0;
+      result_ack <= 1'b0;
+      result_nack <= 1'b0;
       result_replay <= 1'b0;
       result_tail <= 1'b0;
     end else begin
-      read_set <= set_granted;
+      read_ack <= ack_granted;
+      read_nack <= nack_granted;
       read_replay <= replay_granted;
       read_tail <= tail_granted;
-      result_set <= read_set;
+      result_ack <= read_ack;
+      result_nack <= read_nack;
       result_replay <= read_replay;
       result_tail <= read_tail;
     end

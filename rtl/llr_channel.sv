@@ -306,13 +306,17 @@ module llr_channel
   );
 
   // descriptor ring
-  logic set_read;
+  logic ack_read;
+  logic [11:0] ack_read_seq;
+  logic nack_read;
   logic replay_read;
   logic tail_read;
-  logic set_granted;
+  logic ack_granted;
+  logic nack_granted;
   logic replay_granted;
   logic tail_granted;
-  logic result_set;
+  logic result_ack;
+  logic result_nack;
   logic result_replay;
   logic result_tail;
   logic [11:0] result_seq;
@@ -324,16 +328,20 @@ module llr_channel
     .write_valid    (desc_write),
     .write_index    (desc_index),
     .write_word     (desc_word),
-    .set_read       (set_read),
-    .set_seq        (set_read_seq),
+    .ack_read       (ack_read),
+    .ack_seq        (ack_read_seq),
+    .nack_read      (nack_read),
+    .nack_seq       (set_seq),
     .replay_read    (replay_read),
     .replay_seq     (tail_seq),
     .tail_read      (tail_read),
     .tail_seq       (tail_seq),
-    .set_granted    (set_granted),
+    .ack_granted    (ack_granted),
+    .nack_granted   (nack_granted),
     .replay_granted (replay_granted),
     .tail_granted   (tail_granted),
-    .result_set     (result_set),
+    .result_ack     (result_ack),
+    .result_nack    (result_nack),
     .result_replay  (result_replay),
     .result_tail    (result_tail),
     .result_seq     (result_seq),
@@ -374,13 +382,17 @@ module llr_channel
     .frame_read_done      (frame_read_done),
     .frame_read_seq       (frame_read_seq),
     .line_below_tail      (line_below_tail),
-    .set_read             (set_read),
+    .ack_read             (ack_read),
+    .ack_read_seq         (ack_read_seq),
+    .nack_read            (nack_read),
     .replay_read          (replay_read),
     .tail_read            (tail_read),
-    .set_granted          (set_granted),
+    .ack_granted          (ack_granted),
+    .nack_granted         (nack_granted),
     .replay_granted       (replay_granted),
     .tail_granted         (tail_granted),
-    .result_set           (result_set),
+    .result_ack           (result_ack),
+    .result_nack          (result_nack),
     .result_replay        (result_replay),
     .result_tail          (result_tail),
     .result_seq           (result_seq),

@@ -24,13 +24,17 @@ module replay_ctrl
   input  logic [11:0] frame_read_seq,
   input  logic        line_below_tail,
 
-  output logic        set_read,
+  output logic        ack_read,
+  output logic [11:0] ack_read_seq,
+  output logic        nack_read,
   output logic        replay_read,
   output logic        tail_read,
-  input  logic        set_granted,
+  input  logic        ack_granted,
+  input  logic        nack_granted,
   input  logic        replay_granted,
   input  logic        tail_granted,
-  input  logic        result_set,
+  input  logic        result_ack,
+  input  logic        result_nack,
   input  logic        result_replay,
   input  logic        result_tail,
   input  logic [11:0] result_seq,
@@ -112,7 +116,27 @@ module replay_ctrl
   // the tail at once, before the window check. A NACK's result starts its
   // replay and an ACK's the skip of released frames, both within their
   // latency, and only if the set is accepted and still names the tail.
-  assign set_read = (ack_received || nack_received) && !link_init;
+  // An ACK read that finds the write queue full is made again in the next
+  // cycle, ahead of a newer ACK, which then waits in its place.
+  logic ack_retry;
+  logic [11:0] ack_retry_seq;
+  logic ack_new;
+
+  assign ack_new = ack_received && !link_init;
+  assign ack_read = ack_retry || ack_new;
+  assign ack_read_seq = ack_retry ? ack_retry_seq : set_read_seq;
+  assign nack_read = nack_received && !link_init;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_init) begin
+      ack_retry <= 1'b0;
+    end else if (ack_new && (ack_retry || !ack_granted)) begin
+      ack_retry <= 1'b1;
+      ack_retry_seq <= set_read_seq;
+    end else if (ack_granted) begin
+      ack_retry <= 1'b0;
+    end
+  end
 
   // outstanding frames, from the next tail and head
   logic [11:0] head_next;
@@ -179,7 +203,7 @@ module replay_ctrl
 
   assign result_address = result_word[9:0];
   assign result_stamp = result_word[DESC_STAMP_LSB +: STAMP_BITS];
-  assign result_used = (result_set && nack_result_used) || result_replay || result_tail;
+  assign result_used = (result_nack && nack_result_used) || result_replay || result_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,11 +263,11 @@ module replay_ctrl
       read_ready <= 1'b0;
       replay_ready <= 1'b0;
     end else begin
-      nack_read_granted <= set_granted && nack_received;
+      nack_read_granted <= nack_granted;
       nack_result_used <= nack_replays_now && nack_read_granted;
-      ack_read_granted <= set_granted && ack_received && seq_below(set_read_seq, head_next);
+      ack_read_granted <= ack_granted && seq_below(ack_read_seq, head_next);
       ack_result_known <= ack_read_granted;
-      read_ready <= (set_granted && nack_received) ? seq_below(set_seq, written_seq) : seq_below(tail_seq, written_seq);
+      read_ready <= nack_granted ? seq_below(set_seq, written_seq) : seq_below(tail_seq, written_seq);
       replay_ready <= read_ready;
     end
   end
@@ -275,7 +299,7 @@ module replay_ctrl
       replay_nack_seq <= set_seq_q;
       replay_end <= head_seq;
     end else begin
-      if (replay_start && (result_set || !(nack_replays || nack_replays_late))) begin
+      if (replay_start && (result_nack || !(nack_replays || nack_replays_late))) begin
         replay_redirected <= 1'b1;
       end
       if ((replay_redirected && (next_seq == replay_end)) || timer_done || init_request_applied || !outstanding) begin
@@ -322,7 +346,7 @@ module replay_ctrl
   end
 
   assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
-  assign skip_behind_tail = (result_tail || (result_set && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
+  assign skip_behind_tail = (result_tail || (result_ack && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +384,7 @@ module replay_ctrl
 
   // new place of the transmitter
   always_comb begin
-    replay_start = ((result_set && nack_result_used) || (result_replay && !replay_dropped[0])) && !skip_wait;
+    replay_start = ((result_nack && nack_result_used) || (result_replay && !replay_dropped[0])) && !skip_wait;
     redirect = replay_start || skip_behind_tail || skip_known;
     if (skip_known) begin
       redirect_seq = skip_seq;

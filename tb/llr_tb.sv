@@ -1985,6 +1985,87 @@ module llr_tb;
     far_pattern[c] = 0;
   endtask
 
+  // The same with descriptor writes queued as well: the host streams minimum frames from host_lead
+  // cycles before ACK(s + 20), whose first beats write descriptors while lead ignored NACKs ahead of
+  // the ACK and eight behind it keep the ring reading. Frames s + 21 to s + 30 follow the ACK.
+  task automatic queued_write_release_round(int c, int lead, int host_lead);
+    logic [11:0] first;
+    longint start;
+    longint long_start;
+    longint long_end;
+    longint ack_due;
+    string what;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 160;
+    source_frame_limit[c] = 22;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    first = monitor_next_seq[c] - 12'd22;
+    what = $sformatf("NACK(%0d) behind the 128-beat frame %0d, ACK(%0d) after %0d ignored NACKs and before 8, host frames from %0d cycles before it",
+                     first, first + 12'd22, first + 12'd20, lead, host_lead);
+    clear_watch(c);
+    set_watch[c] = 1;
+    source_length_min[c] = 4096;
+    source_frame_limit[c] = 1;
+    start = now;
+    while (start_watch_seqs[c].size() == 0 && now - start < 1000) wait_cycles(1);
+    source_enable[c] = 0;
+    if (start_watch_seqs[c].size() == 0 || start_watch_seqs[c][0] != first + 12'd22) begin
+      fail($sformatf("channel %0d: the 128-beat frame %0d is not sent", c, first + 12'd22));
+    end else begin
+      long_start = start_watch_times[c][0];
+      long_end = last_beat_time(c, long_start, 128);
+      ack_due = long_end - SKIP_CYCLES + 1;
+      far_align_phase[c] = int'((ack_due - lead - block_phase_zero[c]) % 28);
+      send_set(c, SET_NACK, first);
+      while (now < ack_due - lead - 20) wait_cycles(1);
+      far_burst_kind[c].delete();
+      far_burst_seq[c].delete();
+      for (int i = 0; i < lead + 9; i++) begin
+        far_burst_kind[c].push_back(i == lead ? SET_ACK : SET_NACK);
+        far_burst_seq[c].push_back(i == lead ? first + 12'd20 : first + 12'd2048);
+      end
+      far_set_once_seq[c] = first + 12'd20;
+      far_set_once_time[c] = -2;
+      while (now < ack_due - host_lead) wait_cycles(1);
+      source_length_min[c] = 72;
+      source_frame_limit[c] = 8;
+      source_enable[c] = 1;
+      start = now;
+      while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+      wait_cycles(300);
+      source_enable[c] = 0;
+      if (far_set_once_time[c] != ack_due || set_watch_times[c].size() != lead + 10 || source_frame_limit[c] != 0 ||
+          end_watch_times[c].size() == 0 || end_watch_times[c][0] != long_end)
+        fail($sformatf("channel %0d: %s, with the long frame's last beat in cycle %0d of the ACK, not formed", c, what, SKIP_CYCLES));
+      else
+        check_release_idle(c, what, ack_due, first, first + 12'd21, first + 12'd31);
+    end
+    set_watch[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  // the host's first beats at every phase of their three-cycle spacing against each lead. With five
+  // reads or fewer ahead of the ACK's, no more than two writes queue before it; with six to eight the
+  // ring's write queue is nearly full or full when the ACK's read comes.
+  task automatic queued_write_release_rounds();
+    for (int lead = 3; lead <= 8; lead++) begin
+      fork
+        queued_write_release_round(0, lead, lead + 8);
+        queued_write_release_round(1, lead, lead + 9);
+        queued_write_release_round(2, lead, lead + 10);
+        queued_write_release_round(3, lead, lead + 11);
+      join
+      wait_quiet(6000);
+    end
+  endtask
+
   task automatic release_idle_rounds();
     int phases [4] = '{23, 2, 9, 16};
     for (int trial = 0; trial < 2; trial++) begin
@@ -2270,7 +2351,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 56000;
+    watchdog_cycles = 64000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -2384,6 +2465,7 @@ module llr_tb;
     repeat_nack_rounds();
     if (release_to_head) further_release_rounds();
     release_idle_rounds();
+    queued_write_release_rounds();
     arrival_skip_rounds();
 
     // NACKs as the replay timer expires
