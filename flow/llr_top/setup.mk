@@ -134,13 +134,21 @@ export CLOSE_CLOCK_SLEW := 68
 # placement estimates had put under its 270 ps. A segment's wire delay goes
 # with the square of its length, so at 90 um it is about half that at 130.
 export CLOSE_MAX_WIRE := 90
-# A slew ECO on the closing stage's routed database. In top-19, at 90 um, 17
+# A second closing pass starts from the first one's routed database and its
+# extraction, and routes only the nets it changes, as in the channel. The
+# first pass of top-21 ended at -9.9 ps of setup at SS once routed
+# (u_retry_stats.event_q[36] into a count register, 83 ps of clock skew
+# against it) and -1.9 ps of hold at FF, where its estimates had read
+# +24.4 ps. The second pass takes no hold buffer out, as in the channel.
+export AGAIN_REROUTE := changed
+export AGAIN_HOLD_RECOVERY_MARGIN :=
+# A slew ECO on the second closing pass's routed database. In top-19, at 90 um, 17
 # inputs of the stage's wire buffers still read up to 365.5 ps at SS once
 # routed, and one AXI clock leaf, a BUFx16f that the stage could not step up,
 # drove s_axi_rdata[2]'s register at 241.9 ps at TT against the clocks check's
 # 60. The ECO buffers every net with a load over 280 ps at either corner and
 # splits each clock leaf still over 68 ps at SS.
-export SLEW_SOURCE := 5_4_close
+export SLEW_SOURCE := again/5_4_close
 export SLEW_ECO_LIMIT := 280
 export SLEW_ECO_CLOCK_LIMIT := 68
 export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
