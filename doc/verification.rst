@@ -453,6 +453,18 @@ runs above.
        row is read once and then freed. This rests on the macro reading
        before it writes, which the fakeram model does.
 
+In the sign-off of channel-28 (RTL 538fbb9, bench of e3856ef) the
+channel's one survivor was mutant 31, which forces queued descriptor writes
+ahead of the ring's reads from two pending writes instead of three. An ACK
+read then lost the port while host frames queued writes, and the skip of
+released frames waited for the tail read. The ``nack`` run's queued-write
+rounds were added for it: on that RTL the mutant starts frame s + 21 in
+cycle 18 or 19 of the ACK with idle beats before it, and the unmutated RTL
+in cycle 11 or 12. Since e2702c5 a write goes ahead of an ACK read only when
+the queue is full, so the same mutant there delays only NACK, replay and
+tail reads. Whether the bench catches it there is not known until the next
+sign-off's draw.
+
 The buffer partition's mutant 27 had also been counted among them. It
 holds ``from_macro`` at 0, so that a row's first beat is never loaded from
 the macro output in the cycle of its capture. Frames of 3 to 7 beats,

@@ -40,29 +40,29 @@ are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-off of channel-27 (RTL 4dd8144); frame kinds by hand with `+workload_frames` at d72f715 |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-off of channel-27 |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-27 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +9.7 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-27 (flow b9fa079, RTL 4dd8144), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +27.4 ps (SS), +7.0 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-27 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003), recorded |
+| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-off of channel-28 (RTL 538fbb9), again on e2702c5 by hand; frame kinds by hand with `+workload_frames` at d72f715 |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-off of channel-28, again on e2702c5 by hand |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-28 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.1 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-28 (RTL 538fbb9, flow c0b75c0), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +25.2 ps (SS), +5.8 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (272 ps at worst) | sign-off of channel-28 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of e3856ef |
 | setup and hold, `llr_top` | slack 0 or more | not met on the partitions' views: setup -79.5 ps at SS in func (4 endpoints, `host_rx<c>_ready` into the buffer partition through the hold ECO's buffers); hold -3.4 ps at FF in func on one view path (`u_rxbuf/cfg_xoff_threshold[48]`), met in shift | sign-off of top-20 (RTL 638d066, flow 5424408, on channel-27 and rxbuf-25), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -90.2 ps (SS, func, 112 endpoints, `host_rx<c>_ready` into the buffer partition); hold met: +6.7 ps (func) and +7.4 ps (shift) at FF, +24.7 ps at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
 | insertion delay | 595 ps or less (714 ps through the divider) | not met: 607.5 ps (SS) at a buffer partition register (592.0 ps in top-17); 435.9 ps at FF; 518.1 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
 | skew | 100 ps or less | 97.4 ps at SS, 83.7 ps at FF. Sinks from the chip pin at SS: channels 534.8 to 589.3 ps, buffer partition 524.8 to 607.5 ps, the top's own 510.1 to 583.3 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.42% in the channel (channel-27, 3,909 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.27% (top-20, 4,054 cells; 10.83% before its hold ECO, 11.83% in top-17) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-20 |
-| SLVT | 28% of cells or less | 2.47% in the channel (channel-27), 2.52% in the buffer partition (rxbuf-24), 2.31% in the top (top-20) | `checks/layout_shares.tcl` on channel-27, rxbuf-24 and top-20 |
-| starting utilization | 53% channel, 50% buffer | 53.00% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-27 and rxbuf-24 |
+| hold buffers | 10% of cell area or less | 8.72% in the channel (channel-28, 4,095 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.27% (top-20, 4,054 cells; 10.83% before its hold ECO, 11.83% in top-17) | `checks/layout_shares.tcl` on channel-28, rxbuf-24 and top-20 |
+| SLVT | 28% of cells or less | 2.89% in the channel (channel-28), 2.52% in the buffer partition (rxbuf-24), 2.31% in the top (top-20) | `checks/layout_shares.tcl` on channel-28, rxbuf-24 and top-20 |
+| starting utilization | 53% channel, 50% buffer | 53.08% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-28 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-27), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.02% and 8.52% at the five partition nodes and 1.09% and 0.71% at the top's own cells (a `tool:` row) | sign-offs of channel-27 and rxbuf-25; `make top-ir` and the sign-off of top-20 |
-| power (sustained workload, TT) | none | 58.6 mW a channel (channel-27), 136.2 mW in the buffer partition (rxbuf-25); 387 mW for the block on the set of top-20, with the top's own cells | sign-offs of channel-27, rxbuf-25 and top-20 |
-| DRC and LVS | clean | clean in the channel (channel-27), the buffer partition (rxbuf-25) and the top (top-20, on the sign-off's 375 sampled windows of 1,872). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-27, rxbuf-25 and top-20 |
-| coverage, lines and branches | 90% each | lines 100% at every level; branches 488 of 489 in the top and 273 of 274 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | function checks at 4dd8144; the top's again in the sign-off of top-20 (RTL 638d066) |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20, channel 29/30 and 20/20 (survivor 21 shown equivalent), buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | function checks at 4dd8144; sign-offs of channel-27 and top-20 (top 30/30 and 20/20 again) |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-27 (4 chains, 73,614 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-20 with both partitions (24 chains, 222,193 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-27, rxbuf-24 and top-20 |
-| cells | about 116,000 | 131,787 after synthesis: 4 x 15,945, 51,912, 16,095 | synthesis reports of channel-27, rxbuf-24 and top-20 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.59% (channel-28), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.02% and 8.52% at the five partition nodes and 1.09% and 0.71% at the top's own cells (a `tool:` row) | sign-offs of channel-28 and rxbuf-25; `make top-ir` and the sign-off of top-20 |
+| power (sustained workload, TT) | none | 58.6 mW a channel (channel-28), 136.2 mW in the buffer partition (rxbuf-25); 387 mW for the block on the set of top-20, with the top's own cells | sign-offs of channel-28, rxbuf-25 and top-20 |
+| DRC and LVS | clean | clean in the channel (channel-28), the buffer partition (rxbuf-25) and the top (top-20, on the sign-off's 375 sampled windows of 1,872). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-28, rxbuf-25 and top-20 |
+| coverage, lines and branches | 90% each | lines 100% at every level; branches 278 of 279 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason), 488 of 489 in the top (top-20) | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef; the top's in the sign-off of top-20 (RTL 638d066) |
+| mutants caught, general and control | survivors get better tests | channel 29/30 and 20/20 (survivor 31, writes forced from two pending, now caught by the `nack` run's queued-write rounds on the RTL it was drawn from), buffer 30/30 and 18/20 (94 and 110 shown unobservable), top 30/30 and 20/20 (top-20); survivors traced in the verification plan | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef, and of top-20 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-28 (4 chains, 73,901 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-20 with both partitions (24 chains, 222,193 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-28, rxbuf-24 and top-20 |
+| cells | about 116,000 | 132,491 after synthesis: 4 x 16,121, 51,912, 16,095 | synthesis reports of channel-28, rxbuf-24 and top-21 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
