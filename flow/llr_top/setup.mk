@@ -160,4 +160,6 @@ export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
 # paths took buffers on host_rx<c>_ready that cost 79.5 ps of func setup.
 export HOLD_SOURCE := slew/5_6_slew
 export HOLD_ECO_MARGIN := 10
+export HOLD_ECO_CORE_CELL := BUFx2_ASAP7_75t_R
+export HOLD_ECO_CORE_LIMIT := 8
 export FINISH_SOURCE := hold/5_7_hold
