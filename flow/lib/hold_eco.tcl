@@ -73,13 +73,44 @@ set round $::env(HOLD_ROUND)
 estimate_parasitics -placement
 read_spef $::env(OUT)/$::env(HOLD_SOURCE).spef
 
+# The core clock's hold stays with the closing stage, whose repair keeps
+# CLOSE_SETUP_MARGIN of setup. Where that leaves an endpoint that misses
+# hold on the extraction, the endpoint gets one buffer (HOLD_ECO_CORE_CELL),
+# as u_rxbuf/host_rx3_ready needed in top-21 (-1.8 ps in func and -3.8 ps in
+# shift at FF, with 33.8 ps of setup at SS). They are found before the AXI
+# domain's repair, whose estimates replace the extraction. More than
+# HOLD_ECO_CORE_LIMIT such endpoints stop the stage, because this session
+# does not see setup.
+set core_misses {}
+set core_lines {}
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set axi [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)]
+  set_false_path -hold -from $axi
+  set_false_path -hold -to $axi
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_full_name [$path_end pin]]
+    if {$pin ni $core_misses} {
+      lappend core_misses $pin
+      lappend core_lines [format "hold: round %d, %s, core clock endpoint %s at %.1f ps" $round $mode $pin \
+        [expr {1e12 * [$path_end slack]}]]
+      puts [lindex $core_lines end]
+    }
+  }
+}
+if {[llength $core_misses] > $::env(HOLD_ECO_CORE_LIMIT)} {
+  error "hold: [llength $core_misses] core clock endpoints miss hold, over $::env(HOLD_ECO_CORE_LIMIT)"
+}
+
 set worst {}
 foreach mode {func shift} {
   read_mode $mode
   lappend worst [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
 puts [format "hold: round %d, fast hold of the AXI domain %.1f ps (func) and %.1f ps (shift) before" $round {*}$worst]
-if {$round > 1 && [tcl::mathfunc::min {*}$worst] >= 0} {
+if {$round > 1 && [tcl::mathfunc::min {*}$worst] >= 0 && ![llength $core_misses]} {
   puts "hold: round $round not needed"
   exit
 }
@@ -123,39 +154,14 @@ foreach mode {func shift} {
   }
 }
 
-# The core clock's hold stays with the closing stage, whose repair keeps
-# CLOSE_SETUP_MARGIN of setup. Where that leaves an endpoint that misses
-# hold on the extraction, the endpoint gets one buffer (HOLD_ECO_CORE_CELL),
-# as u_rxbuf/host_rx3_ready needed in top-21 (-1.8 ps in func and -3.8 ps in
-# shift at FF, with 33.8 ps of setup at SS). More than HOLD_ECO_CORE_LIMIT
-# such endpoints stop the stage, because this session does not see setup.
-set core_misses {}
-foreach mode {func shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_constraints
-  set_propagated_clock [all_clocks]
-  set axi [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)]
-  set_false_path -hold -from $axi
-  set_false_path -hold -to $axi
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_full_name [$path_end pin]]
-    if {$pin ni $core_misses} {
-      lappend core_misses $pin
-      set line [format "hold: round %d, %s, core clock endpoint %s at %.1f ps" $round $mode $pin \
-        [expr {1e12 * [$path_end slack]}]]
-      puts $line
-      puts $summary $line
-    }
-  }
-}
-if {[llength $core_misses] > $::env(HOLD_ECO_CORE_LIMIT)} {
-  error "hold: [llength $core_misses] core clock endpoints miss hold, over $::env(HOLD_ECO_CORE_LIMIT)"
-}
 set index 0
 foreach pin $core_misses {
   insert_buffer -buffer_cell $::env(HOLD_ECO_CORE_CELL) -load_pins [get_pins $pin] \
     -buffer_name hold_eco_core_${round}_$index -net_name hold_eco_core_net_${round}_$index
   incr index
+}
+foreach line $core_lines {
+  puts $summary $line
 }
 close $summary
 unset ::env(SIGNOFF_MODE)
