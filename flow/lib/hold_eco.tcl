@@ -87,10 +87,15 @@ foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
   read_constraints
   set_propagated_clock [all_clocks]
-  set axi [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)]
-  set_false_path -hold -from $axi
-  set_false_path -hold -to $axi
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set axi [lmap clock [get_clocks -quiet $::env(ECO_HOLD_UNTIMED_CLOCKS)] {get_name $clock}]
+  set core {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $axi} {
+      lappend core $clock
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay min -from $core -to $core -slack_max 0 -group_path_count 100 \
+    -endpoint_path_count 1] {
     set pin [get_full_name [$path_end pin]]
     if {$pin ni $core_misses} {
       lappend core_misses $pin
