@@ -2052,8 +2052,8 @@ module llr_tb;
   endtask
 
   // the host's first beats at every phase of their three-cycle spacing against each lead. With five
-  // reads or fewer ahead of the ACK's, no more than two writes queue before it; with six to eight the
-  // ring's write queue is nearly full or full when the ACK's read comes.
+  // reads or fewer ahead of the ACK's, no more than two writes queue before it; six to eight leave up
+  // to three queued, the nearly full queue that a write takes the port from a NACK's read at.
   task automatic queued_write_release_rounds();
     for (int lead = 3; lead <= 8; lead++) begin
       fork
@@ -2064,6 +2064,131 @@ module llr_tb;
       join
       wait_quiet(6000);
     end
+  endtask
+
+  // The same with the write queue full when an ACK's read comes: six ACKs in consecutive cycles,
+  // ACK(s + 15) to ACK(s + 20), behind lead ignored NACKs. Only ACK reads hold the queue at three, so
+  // with two writes queued, a host first beat just ahead of the first ACK's read and another at the
+  // third fill the queue; the fourth ACK's read loses and is made again, the newer ACKs wait in
+  // turn, and a third first beat finds the queue full once more. Frames are added ahead of the
+  // round until bit 5 of s + 21 is set, so that the repeated reads' sequence numbers carry it. NACKs
+  // of s + 21 to s + 30 at the end each start a replay from that frame's descriptor, so a write
+  // lost from the queue shows as a frame replayed with the wrong data.
+  task automatic queued_write_retry_round(int c, int lead, int host_lead);
+    logic [11:0] first;
+    logic [11:0] released;
+    longint start;
+    longint long_start;
+    longint long_end;
+    longint ack_due;
+    longint ack_time;
+    int pad;
+    int replays;
+    string what;
+
+    // sequence number alignment
+    pad = ((monitor_next_seq[c] + 12'd21) & 12'd32) != 0 ? 0 : 32 - int'((monitor_next_seq[c] + 12'd21) % 12'd32);
+    if (pad > 0) begin
+      source_length_mode[c] = 0;
+      source_length_min[c] = 72;
+      source_frame_limit[c] = pad;
+      source_enable[c] = 1;
+      start = now;
+      while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 2000) wait_cycles(2);
+      source_enable[c] = 0;
+      wait_cycles(400);
+    end
+
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 160;
+    source_frame_limit[c] = 22;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    first = monitor_next_seq[c] - 12'd22;
+    released = first + 12'd20;
+    what = $sformatf("NACK(%0d) behind the 128-beat frame %0d, ACK(%0d) to ACK(%0d) after %0d ignored NACKs and before 8, host frames from %0d cycles before the last",
+                     first, first + 12'd22, first + 12'd15, released, lead, host_lead);
+    clear_watch(c);
+    set_watch[c] = 1;
+    source_length_min[c] = 4096;
+    source_frame_limit[c] = 1;
+    start = now;
+    while (start_watch_seqs[c].size() == 0 && now - start < 1000) wait_cycles(1);
+    source_enable[c] = 0;
+    if (start_watch_seqs[c].size() == 0 || start_watch_seqs[c][0] != first + 12'd22) begin
+      fail($sformatf("channel %0d: the 128-beat frame %0d is not sent", c, first + 12'd22));
+    end else begin
+      long_start = start_watch_times[c][0];
+      long_end = last_beat_time(c, long_start, 128);
+      ack_due = long_end - SKIP_CYCLES + 1;
+      far_align_phase[c] = int'((ack_due - 5 - lead - block_phase_zero[c]) % 28);
+      send_set(c, SET_NACK, first);
+      while (now < ack_due - lead - 25) wait_cycles(1);
+      far_burst_kind[c].delete();
+      far_burst_seq[c].delete();
+      for (int i = 0; i < lead + 14; i++) begin
+        far_burst_kind[c].push_back(i >= lead && i < lead + 6 ? SET_ACK : SET_NACK);
+        far_burst_seq[c].push_back(i >= lead && i < lead + 6 ? first + 12'(i - lead + 15) : first + 12'd2048);
+      end
+      far_set_once_seq[c] = released;
+      far_set_once_time[c] = -2;
+      while (now < ack_due - host_lead) wait_cycles(1);
+      source_length_min[c] = 72;
+      source_frame_limit[c] = 8;
+      source_enable[c] = 1;
+      start = now;
+      while (far_set_once_time[c] < 0 && now - start < 200) wait_cycles(1);
+      wait_cycles(300);
+      source_enable[c] = 0;
+      if (far_set_once_time[c] != ack_due || set_watch_times[c].size() != lead + 15 || source_frame_limit[c] != 0 ||
+          end_watch_times[c].size() == 0 || end_watch_times[c][0] != long_end) begin
+        fail($sformatf("channel %0d: %s, with the long frame's last beat in cycle %0d of the last ACK, not formed", c, what,
+                       SKIP_CYCLES));
+      end else begin
+        // each earlier ACK's frames by cycle SKIP_CYCLES of that ACK
+        for (int k = 0; k < 5; k++) begin
+          ack_time = ack_due - 5 + k;
+          foreach (start_watch_seqs[c][i])
+            if (start_watch_times[c][i] - ack_time + 1 > SKIP_CYCLES && seq_within(start_watch_seqs[c][i], first, first + 12'(15 + k)))
+              fail($sformatf("channel %0d: %s: frame %0d released by ACK(%0d) starts in cycle %0d of that ACK", c, what,
+                             start_watch_seqs[c][i], first + 12'(15 + k), start_watch_times[c][i] - ack_time + 1));
+        end
+        check_release_idle(c, what, ack_due, first, first + 12'd21, first + 12'd31);
+
+        // replays from each host frame
+        for (int k = 21; k <= 30; k++) begin
+          replays = monitor_frames_replayed[c];
+          send_set(c, SET_NACK, first + 12'(k));
+          wait_replays(c, replays, 31 - k, 1000);
+          if (monitor_frames_replayed[c] - replays != 31 - k)
+            fail($sformatf("channel %0d: %s: NACK(%0d) replays %0d frames, expected %0d", c, what, first + 12'(k),
+                           monitor_frames_replayed[c] - replays, 31 - k));
+        end
+      end
+    end
+    set_watch[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  // the host's first beats at each phase of their spacing, with seven or eight reads ahead of the
+  // ACKs to hold two writes in the queue when the first ACK's read comes
+  task automatic queued_write_retry_rounds();
+    for (int lead = 7; lead <= 8; lead++)
+      for (int shift = 0; shift < 4; shift++) begin
+        fork
+          queued_write_retry_round(0, lead, 11 + (2 * shift) % 8);
+          queued_write_retry_round(1, lead, 11 + (2 * shift + 1) % 8);
+          queued_write_retry_round(2, lead, 11 + (2 * shift + 2) % 8);
+          queued_write_retry_round(3, lead, 11 + (2 * shift + 3) % 8);
+        join
+        wait_quiet(6000);
+      end
   endtask
 
   task automatic release_idle_rounds();
@@ -2351,7 +2476,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 64000;
+    watchdog_cycles = 96000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -2466,6 +2591,7 @@ module llr_tb;
     if (release_to_head) further_release_rounds();
     release_idle_rounds();
     queued_write_release_rounds();
+    queued_write_retry_rounds();
     arrival_skip_rounds();
 
     // NACKs as the replay timer expires
