@@ -125,8 +125,10 @@ brings the condition about.
        releases five of eight frames, on an idle ring and behind a 128-beat
        frame with ignored NACKs on the ring, and the same with minimum host
        frames queueing descriptor writes while 3 to 8 ignored NACKs come
-       ahead of the ACK. The next frame must follow the replayed one with no
-       idle beat. A NACK comes in the cycle in which
+       ahead of the ACK, and with six ACKs in consecutive cycles that fill
+       the ring's write queue, so that an ACK read is made again. The next
+       frame must follow the replayed one with no idle beat, and NACKs of
+       the frames after the ACKs then replay each from its own descriptor. A NACK comes in the cycle in which
        the replay timer expires after an ACK, and one and two cycles later,
        at ``REPLAY_TIMEOUT`` 400, 180 and 250, and again while its replayed
        frame is on the line, where it must be ignored. With
@@ -462,8 +464,19 @@ rounds were added for it: on that RTL the mutant starts frame s + 21 in
 cycle 18 or 19 of the ACK with idle beats before it, and the unmutated RTL
 in cycle 11 or 12. Since e2702c5 a write goes ahead of an ACK read only when
 the queue is full, so the same mutant there delays only NACK, replay and
-tail reads. Whether the bench catches it there is not known until the next
-sign-off's draw.
+tail reads. Whether the bench catches it there is not known until a
+sign-off draws it.
+
+In the sign-off of channel-29 (RTL e2702c5) three mutants survived. Two
+sat on the branch that makes an ACK read again after a full write queue,
+which no case reached: ``ack_retry_seq`` bit 5 stuck at 0, and
+``write_full`` stuck at 0, which lets the queue overflow. Six ACKs in
+consecutive cycles now fill the queue in the ``nack`` run (35 ACK reads
+met a full queue in a probe). The first mutant then starts a frame at cycle
+17 of an ACK with idle beats from cycle 11, the second trips the ring's
+``pending_room`` assertion, and a function sign-off of the channel on that
+bench catches both. The third, ``!link_init`` stuck at 1 in ``nack_read``,
+is the channel's earlier survivor 21 below, equivalent at the ports.
 
 The buffer partition's mutant 27 had also been counted among them. It
 holds ``from_macro`` at 0, so that a row's first beat is never loaded from

@@ -757,12 +757,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3423.0 standard cells
      - 6, 67 min from synthesis to the views
+   * - channel-29
+     - ``llr_channel``
+     - from synthesis on the ACK read ahead of queued writes (e2702c5); two closing passes and the slew ECO; GDS
+     - +1.0 (sign-off, SIGNOFF PASS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0
+     - 3435.0 standard cells
+     - 6, 1 h 23 min from synthesis to the views, beside top-21
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` and ``top-20.png`` the merged GDS of top runs 19 and 20 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png``, ``top-20.png`` and ``top-21.png`` the merged GDS of top runs 19 to 21 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.
