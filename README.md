@@ -11,26 +11,28 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![merged GDS of run top-20: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-20.png)
+![merged GDS of run top-21: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-21.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-RTL carries the repairs of the NACK and replay rules, the channel's grace
-and the resets (section RTL freeze). Both partitions give SIGNOFF PASS with
-28 checks on it: the channel of run channel-27 and the buffer partition of
-run rxbuf-25, each signed off again in the top's build folder on the
-current testbench. The top, run top-20 on their views, now passes the
-crossing check (the AXI handshake outputs take the reset from the
-synchronizer's second stage), the electrical check and the AXI clock pin
-that failed in top-19, but its sign-off fails on timing. A new hold ECO at
-the fast corner alone mended the AXI domain's hold into the partitions and
-put hold buffers on `host_rx<c>_ready`, whose paths into the buffer
-partition then miss setup by 79.5 ps at SS; one view path still reads
--3.4 ps of hold at FF, which flat timing gives as +6.7 ps. The flat clock
-tree's insertion (607.5 ps) is 12.5 ps over its limit, and one port
-register's skew 2.2 ps over. See `runs/top-20.rst`. With maximum frames
-back to back at the stated ACK round trip the channel carries 197.76 Gb/s,
-short of the 200 Gb/s target: a listed miss. The figures below say which
-run gave them, and every target without a figure is open.
+top, run top-21 on the channel of channel-28 and the buffer partition of
+rxbuf-25, now meets setup and hold in every mode and corner on the
+partitions' views, and passes the clocks, electrical and crossing checks;
+its sign-off stays open at least on the IR check's `tool:` row and on the
+throughput goal (section Sign-off status). Flat timing across the
+levels misses setup by 5.7 ps on `host_rx3_ready` into the buffer
+partition, through the buffer that the hold ECO put there, and the flat
+clock tree's insertion and the top's hold-cell share stay over their
+limits. See `runs/top-21.rst`.
+
+The RTL carries the repairs of the NACK and replay rules, the channel's
+grace and the resets, and a second round of channel repairs (section RTL
+freeze). Top-21 and channel-28 are built on the channel RTL of 538fbb9. The
+RTL at the head adds e2702c5, an ACK's descriptor read that yields only to
+a full write queue; it is laid out in channel-29, which signs off with 28
+checks, but it is under no top yet. With maximum frames back to back at
+the stated ACK round trip the channel carries 197.76 Gb/s, short of the
+200 Gb/s target: a listed miss. The figures below say which run gave them,
+and every target without a figure is open.
 
 ## Targets and results
 
@@ -47,13 +49,13 @@ are estimates. Runs are described in `runs/`.
 | hold at SS and FF, `llr_channel` | slack 0 or more | +25.2 ps (SS), +5.8 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (272 ps at worst) | sign-off of channel-28 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of e3856ef |
 | setup and hold, `llr_top` | slack 0 or more | not met on the partitions' views: setup -79.5 ps at SS in func (4 endpoints, `host_rx<c>_ready` into the buffer partition through the hold ECO's buffers); hold -3.4 ps at FF in func on one view path (`u_rxbuf/cfg_xoff_threshold[48]`), met in shift | sign-off of top-20 (RTL 638d066, flow 5424408, on channel-27 and rxbuf-25), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | setup not met: -90.2 ps (SS, func, 112 endpoints, `host_rx<c>_ready` into the buffer partition); hold met: +6.7 ps (func) and +7.4 ps (shift) at FF, +24.7 ps at SS; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
+| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -5.7 ps (SS, func, 5 endpoints, `host_rx3_ready` into the buffer partition through the hold ECO's buffer); hold -0.6 ps (FF, func, one path to `scan_out[20]`), +24.7 ps at SS, +7.4 ps in shift at FF; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-21, channel-28 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 607.5 ps (SS) at a buffer partition register (592.0 ps in top-17); 435.9 ps at FF; 518.1 ps through the divider | `checks/clock_tree.tcl` on the sign-off outputs of top-20, channel-27 and rxbuf-25 |
-| skew | 100 ps or less | 97.4 ps at SS, 83.7 ps at FF. Sinks from the chip pin at SS: channels 534.8 to 589.3 ps, buffer partition 524.8 to 607.5 ps, the top's own 510.1 to 583.3 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.72% in the channel (channel-28, 4,095 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.27% (top-20, 4,054 cells; 10.83% before its hold ECO, 11.83% in top-17) | `checks/layout_shares.tcl` on channel-28, rxbuf-24 and top-20 |
-| SLVT | 28% of cells or less | 2.89% in the channel (channel-28), 2.52% in the buffer partition (rxbuf-24), 2.31% in the top (top-20) | `checks/layout_shares.tcl` on channel-28, rxbuf-24 and top-20 |
+| insertion delay | 595 ps or less (714 ps through the divider) | not met: 604.1 ps (SS) at a buffer partition register (607.5 ps in top-20, 592.0 ps in top-17); 432.7 ps at FF; 533.6 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-21, channel-28 and rxbuf-25 |
+| skew | 100 ps or less | 98.2 ps at SS, 86.7 ps at FF. Sinks from the chip pin at SS: channels 531.2 to 588.8 ps, buffer partition 521.5 to 604.1 ps, the top's own 505.9 to 570.1 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.72% in the channel (channel-28, 4,095 cells; 8.45% in channel-29), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.28% (top-21, 4,264 cells; 11.27% in top-20) | `checks/layout_shares.tcl` on channel-28, channel-29, rxbuf-24 and top-21 |
+| SLVT | 28% of cells or less | 2.89% in the channel (channel-28; 2.77% in channel-29), 2.52% in the buffer partition (rxbuf-24), 2.09% in the top (top-21) | `checks/layout_shares.tcl` on channel-28, channel-29, rxbuf-24 and top-21 |
 | starting utilization | 53% channel, 50% buffer | 53.08% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-28 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
 | static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.59% (channel-28), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.02% and 8.52% at the five partition nodes and 1.09% and 0.71% at the top's own cells (a `tool:` row) | sign-offs of channel-28 and rxbuf-25; `make top-ir` and the sign-off of top-20 |
@@ -61,7 +63,7 @@ are estimates. Runs are described in `runs/`.
 | DRC and LVS | clean | clean in the channel (channel-28), the buffer partition (rxbuf-25) and the top (top-20, on the sign-off's 375 sampled windows of 1,872). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-28, rxbuf-25 and top-20 |
 | coverage, lines and branches | 90% each | lines 100% at every level; branches 278 of 279 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason), 488 of 489 in the top (top-20) | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef; the top's in the sign-off of top-20 (RTL 638d066) |
 | mutants caught, general and control | survivors get better tests | channel 29/30 and 20/20 (survivor 31, writes forced from two pending, now caught by the `nack` run's queued-write rounds on the RTL it was drawn from), buffer 30/30 and 18/20 (94 and 110 shown unobservable), top 30/30 and 20/20 (top-20); survivors traced in the verification plan | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef, and of top-20 |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-28 (4 chains, 73,901 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-20 with both partitions (24 chains, 222,193 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-28, rxbuf-24 and top-20 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-28 (4 chains, 73,901 checks) and channel-29 (74,143), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-21 with its partitions (24 chains, 222,125 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-28, channel-29, rxbuf-24 and top-21 |
 | cells | about 116,000 | 132,491 after synthesis: 4 x 16,121, 51,912, 16,095 | synthesis reports of channel-28, rxbuf-24 and top-21 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
@@ -233,21 +235,21 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   descriptor gives 198.51 Gb/s with every run passing and is not built.
   Full rate needs a write that the line's reads do not pace, or a
   `REPLAY_DEPTH` of 1024.
-- The top (top-20) misses setup by 79.5 ps at SS on `host_rx<c>_ready`
-  into the buffer partition, through hold buffers that the hold ECO put
-  there for 1.6 ps of hold in shift. The ECO reads the fast corner alone,
-  which the AXI clock needs but which does not see setup at SS; the mend is
-  to repair there only paths that start or end on an AXI clock, as the
-  AXI hold pass before the ECO does, and the rest in a two-corner session.
-  One view path (`u_rxbuf/cfg_xoff_threshold[48]`) reads -3.4 ps of hold at
-  FF, which the ECO's repair reads at +10.5 ps on its own estimates in
-  both rounds and flat timing at +6.7 ps into the register; an
-  `insert_buffer` at the pin is the likely mend. One port register's skew
-  is 2.2 ps over, and the flat clock tree's insertion 12.5 ps over, at a
-  buffer partition register (592.0 ps in top-17).
-- The partitions' sign-off runs in top-20's build predate commit c772860,
-  which narrows the bench's new AXI port check to known divider state, so
-  they must run again before the top's levels check can take them.
+- Top-21 and channel-28 carry the channel RTL of 538fbb9. The ACK read of
+  e2702c5 is laid out in channel-29 (SIGNOFF PASS, setup +1.0 ps at an
+  output), and a top on it is the next run. The comment on the ring's
+  write queue says that an ACK read waits at most one cycle; with ACKs in
+  consecutive cycles a newer ACK's read can wait two (behind a read made
+  again, then a full queue), which the bench's six-ACK rounds meet with
+  every rule held. The comment is corrected with the next change of the
+  channel RTL, since a change now would lay channel-29 out again.
+- Flat timing of top-21 misses setup at SS by 5.7 ps on 5 endpoints,
+  `host_rx3_ready` into the buffer partition's `host_rx3_last` and
+  `host_rx3_prio` registers, through the `BUFx2` that the hold ECO put
+  before `u_rxbuf/host_rx3_ready` for 3.8 ps of hold at FF. The top's
+  sign-off, on the partitions' views, passes both. A smaller delay there
+  (the input buffer swapped to RVT gave +0.2 ps in func but -1.8 ps in
+  shift) is the next try.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
@@ -262,11 +264,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and after DRT-1231 stops.
 - The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
-- Hold cells: 11.27% of the top's cell area (top-20), 8.42% in the channel
+- Hold cells: 11.28% of the top's cell area (top-21), 8.72% in the channel
   and 6.93% in the buffer partition. Most of the top's are on input ports,
   where an input delay against a reference pin gets no clock reconvergence
   credit, so 5% OCV on both clock paths falls on every input.
-- Clock budget. Skew passes on the set of top-20 with 2.6 ps to spare.
+- Clock budget. Skew passes on the set of top-21 with 1.8 ps to spare, and
+  the insertion misses by 9.1 ps at a buffer partition register, whose own
+  sinks spread 82.6 ps from its clock pin.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
   09e585e signed off the channel alone. The integration notes' budget table
   still gives top-13's figures, and `make handoff` last ran on the set of
