@@ -188,11 +188,12 @@ wires on the lower layers about half their resistance. The buffer
 partition runs the slew ECO after its second pass as well, at 300 ps, and
 there it also gives a clock gate that cannot be stepped up a clone for the
 half of its flops beyond the median, where they see more than 68 ps at SS.
-The top runs the slew ECO at 280 ps and 68 ps, and then a hold ECO
-(`flow/lib/hold_eco.tcl`) in sessions that read the fast corner alone,
-which repairs hold in both modes to 10 ps and routes only the new buffers'
-nets, with a second round in a new session when the first still misses
-once routed. Each stage is saved under `build/` and is redone only when the
+The top runs a second closing pass as well, the slew ECO at 280 ps and
+68 ps, and then a hold ECO (`flow/lib/hold_eco.tcl`) in sessions that read
+the fast corner alone. It repairs the AXI domain's hold in both modes to
+10 ps, puts one buffer before each core clock endpoint that still misses
+hold on the extraction, and routes only the new buffers' nets, with a
+second round in a new session when the first still misses once routed. Each stage is saved under `build/` and is redone only when the
 content of its inputs or its settings changes. The top is built on the
 partitions' timing views (`make abstracts`). `make signoff` rebuilds every
 level to GDS, runs `signoff` on the partitions and then the top, and runs the
@@ -211,8 +212,9 @@ lock, design, bench, coverage and mutant checks, the channel partition
 through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
-on 15 cores at commit 91676c3, in 7 min 22 s at commit 05e5a05 and in
-8 min 55 s at commit c772860, each time beside flow runs.
+on 15 cores at commit 91676c3, in 8 min 55 s at commit c772860, in
+6 min 22 s at d568ee3 and in 9 min 36 s at d71d638, each time beside flow
+runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
