@@ -767,6 +767,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3435.0 standard cells
      - 6, 1 h 23 min from synthesis to the views, beside top-21
+   * - top-21
+     - ``llr_top``
+     - from synthesis on the RTL of 538fbb9, on channel-28 and rxbuf-25, with a second closing pass, the slew ECO and the split hold ECO (afd4fe6); GDS
+     - +6.0 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 3849.0 standard cells
+     - 6, 2 h 50 min from synthesis to the final GDS, with two restarts of late stages
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

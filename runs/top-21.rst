@@ -14,8 +14,9 @@ the stage it changed:
 - the hold ECO gives one buffer to each core clock endpoint that still
   misses hold on the extraction (afd4fe6).
 
-It is built in the clone of the repository at those flow commits on top
-of fb13ac3, so that its RTL, bench and constraints are those of channel-28;
+It is built in a clone of the repository at fb13ac3 with those flow
+commits picked onto it, so that its RTL, bench and constraints are those
+of channel-28;
 the channel RTL of e2702c5 is laid out in channel-29 and not yet in a top.
 
 .. list-table::
@@ -75,7 +76,49 @@ it::
 
     hold: round 1, func, core clock endpoint u_rxbuf/host_rx3_ready at -1.8 ps
 
-Hold cells take 11.28% of the top's cell area before that last buffer
-(4,264 cells), and SLVT 2.09% of its cells. The scan shift simulation
-passes 24 chains with 222,125 checks on the final databases of top-21,
-channel-28 and rxbuf-25.
+The hold ECO's second round found no miss and left the database.
+
+The sign-off of the final database (``--record``, 11 threads, in the
+clone at afd4fe6) gave SIGNOFF OPEN with 27 checks passed and two open:
+
+- slack passes every item: setup +6.0 ps at SS in func
+  (``host_rx3_ready`` into ``u_rxbuf``, through the new buffer), hold
+  +3.7 ps at FF in shift and +5.6 ps in func (``host_tx0_data[32]`` into
+  its station register);
+- clocks, electrical, crossings, DRC (258 rules), LVS, levels (channel-28
+  and rxbuf-25), routing, equivalence, gate simulation, power (387.4 mW),
+  coverage (lines 1,181 of 1,181, branches 493 of 494) and mutants (30 of
+  30, 20 of 20) pass;
+- ir stays under its ``tool:`` row (4.03% VDD and 8.53% VSS at the five
+  partition nodes), and the goal of 200 Gb/s under its row (197.76 Gb/s).
+
+The project's checks on the sign-off outputs of top-21, channel-28 and
+rxbuf-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func
+     - setup -5.7 ps at SS on 5 endpoints, ``host_rx3_ready`` into
+       ``u_rxbuf/host_rx3_last`` and ``host_rx3_prio`` through the ECO's
+       buffer; hold -0.6 ps at FF on ``u_axi_regs.data_held`` to
+       ``scan_out[20]``, +24.7 ps at SS
+   * - flat timing, shift
+     - setup met, hold +7.4 ps at FF and +24.7 ps at SS
+   * - clock tree
+     - insertion 604.1 ps at SS against 595 (a buffer partition register),
+       432.7 ps at FF; skew 98.2 ps at SS, 86.7 ps at FF
+   * - shares
+     - hold cells 11.28% of the cell area (4,264 cells), SLVT 2.09%
+   * - scan shift simulation
+     - 24 chains, 222,125 checks pass
+   * - ``make top-ir``
+     - 0.98% (VDD) and 0.97% (VSS) at the buffer partition, 0.79% at the
+       top's own cells
+
+The view-based sign-off times ``host_rx3_ready`` to the buffer partition's
+pin, where flat timing follows it to the registers inside, 5.7 ps short.
+The delay that the hold check at the pin needs (3.8 ps at FF in shift) and
+the setup inside the partition leave less room than one ``BUFx2``.

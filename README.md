@@ -15,9 +15,10 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 top, run top-21 on the channel of channel-28 and the buffer partition of
-rxbuf-25, now meets setup and hold in every mode and corner on the
-partitions' views, and passes the clocks, electrical and crossing checks;
-its sign-off stays open at least on the IR check's `tool:` row and on the
+rxbuf-25, now meets setup (+6.0 ps) and hold (+3.7 ps) in every mode and
+corner on the partitions' views. Its sign-off gives SIGNOFF OPEN with 27
+checks passed, clocks, electrical, crossings, DRC, LVS and levels among
+them, and stays open only on the IR check's `tool:` row and on the
 throughput goal (section Sign-off status). Flat timing across the
 levels misses setup by 5.7 ps on `host_rx3_ready` into the buffer
 partition, through the buffer that the hold ECO put there, and the flat
@@ -48,7 +49,7 @@ are estimates. Runs are described in `runs/`.
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.1 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-28 (RTL 538fbb9, flow c0b75c0), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +25.2 ps (SS), +5.8 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (272 ps at worst) | sign-off of channel-28 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of e3856ef |
-| setup and hold, `llr_top` | slack 0 or more | not met on the partitions' views: setup -79.5 ps at SS in func (4 endpoints, `host_rx<c>_ready` into the buffer partition through the hold ECO's buffers); hold -3.4 ps at FF in func on one view path (`u_rxbuf/cfg_xoff_threshold[48]`), met in shift | sign-off of top-20 (RTL 638d066, flow 5424408, on channel-27 and rxbuf-25), recorded |
+| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +6.0 ps at SS (`host_rx3_ready` into `u_rxbuf`), hold +3.7 ps at FF (shift) and +5.6 ps (func), both modes, every corner | sign-off of top-21 (RTL 538fbb9, flow afd4fe6, on channel-28 and rxbuf-25), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -5.7 ps (SS, func, 5 endpoints, `host_rx3_ready` into the buffer partition through the hold ECO's buffer); hold -0.6 ps (FF, func, one path to `scan_out[20]`), +24.7 ps at SS, +7.4 ps in shift at FF; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-21, channel-28 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
@@ -58,11 +59,11 @@ are estimates. Runs are described in `runs/`.
 | SLVT | 28% of cells or less | 2.89% in the channel (channel-28; 2.77% in channel-29), 2.52% in the buffer partition (rxbuf-24), 2.09% in the top (top-21) | `checks/layout_shares.tcl` on channel-28, channel-29, rxbuf-24 and top-21 |
 | starting utilization | 53% channel, 50% buffer | 53.08% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-28 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.59% (channel-28), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.02% and 8.52% at the five partition nodes and 1.09% and 0.71% at the top's own cells (a `tool:` row) | sign-offs of channel-28 and rxbuf-25; `make top-ir` and the sign-off of top-20 |
-| power (sustained workload, TT) | none | 58.6 mW a channel (channel-28), 136.2 mW in the buffer partition (rxbuf-25); 387 mW for the block on the set of top-20, with the top's own cells | sign-offs of channel-28, rxbuf-25 and top-20 |
-| DRC and LVS | clean | clean in the channel (channel-28), the buffer partition (rxbuf-25) and the top (top-20, on the sign-off's 375 sampled windows of 1,872). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-28, rxbuf-25 and top-20 |
-| coverage, lines and branches | 90% each | lines 100% at every level; branches 278 of 279 in the channel (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason), 488 of 489 in the top (top-20) | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef; the top's in the sign-off of top-20 (RTL 638d066) |
-| mutants caught, general and control | survivors get better tests | channel 29/30 and 20/20 (survivor 31, writes forced from two pending, now caught by the `nack` run's queued-write rounds on the RTL it was drawn from), buffer 30/30 and 18/20 (94 and 110 shown unobservable), top 30/30 and 20/20 (top-20); survivors traced in the verification plan | sign-offs of channel-28 and rxbuf-25 on the bench of e3856ef, and of top-20 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.59% (channel-28), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.03% and 8.53% at the five partition nodes (a `tool:` row) | sign-offs of channel-28 and rxbuf-25; `make top-ir` and the sign-off of top-21 |
+| power (sustained workload, TT) | none | 58.6 mW a channel (channel-28; 58.8 mW in channel-29), 136.2 mW in the buffer partition (rxbuf-25); 387.4 mW for the block on the set of top-21, with the top's own cells | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
+| DRC and LVS | clean | clean in the channel (channel-28 and channel-29), the buffer partition (rxbuf-25) and the top (top-21). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
+| coverage, lines and branches | 90% each | lines 100% in channel-28 (711), the buffer partition and the top (1,181 of 1,181 in top-21); 723 of 726 in channel-29, whose ACK retry branch the six-ACK rounds added since reach; branches 278 of 279 in channel-28, 493 of 494 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20 (top-21); channel 29/30 and 20/20 (channel-28, survivor 31 caught by the queued-write rounds since) and 27/30 and 20/20 (channel-29, two survivors caught by the six-ACK rounds since, one equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
 | scan, shift through every chain | every chain passes | pass on the channel of channel-28 (4 chains, 73,901 checks) and channel-29 (74,143), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-21 with its partitions (24 chains, 222,125 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-28, channel-29, rxbuf-24 and top-21 |
 | cells | about 116,000 | 132,491 after synthesis: 4 x 16,121, 51,912, 16,095 | synthesis reports of channel-28, rxbuf-24 and top-21 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
@@ -70,25 +71,28 @@ are estimates. Runs are described in `runs/`.
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-27 and rxbuf-25, signed off again in top-20's
-build folder so that the top's levels check finds them, and top-20. Every
-miss stands in `signoff/pending` with its figure.
+`runs/signoff.csv`: channel-29, rxbuf-25 and top-21. The partitions under
+top-21 were signed off in its build folder so that the top's levels check
+finds them: channel-28 (on the bench of e3856ef) and rxbuf-25 (again, on
+the same bench). Every miss stands in `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-27, run again on the bench of 5098449 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), run again on the bench of 5098449 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-20, on channel-27 and rxbuf-25 | SIGNOFF FAIL | 22: crossings, electrical, DRC, LVS, levels, routing, equivalence, power, mutants among them | slack (setup -79.5 ps at SS, hold -3.4 ps at FF), clocks (one port register's skew), ir under a `tool:` row, gate simulation (the bench's check, fixed since), two stale pending rows, the goal of 200 Gb/s |
+| `llr_channel` | channel-29 (RTL e2702c5), in a build folder of its own | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_channel` | channel-28 (RTL 538fbb9), under top-21 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), run again on the bench of e3856ef | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_top` | top-21, on channel-28 and rxbuf-25 (RTL 538fbb9, flow afd4fe6) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
 The top's configuration now names each partition's own sign-off report, so
 its ir check counts the partitions' power (387 mW in all, where top-19's
 counted the top's own 16.3 mW). It gives each partition that power as one
 node on M1, though a partition draws it through the top grid's 360 to
-1,044 joins to its pins, and those five nodes alone exceed 2% (4.02% VDD,
-8.52% VSS); the top's own cells read 1.09% and 0.71%. The item stays open
-under a `tool:` row, and `make top-ir` (`checks/top_ir.tcl`), the project's
-own check with each partition's current at its joins and its own drop
-added, stands in: 0.98% at worst, at the buffer partition (top-20).
+1,044 joins to its pins, and those five nodes alone exceed 2% (4.03% VDD,
+8.53% VSS in top-21). The item stays open under a `tool:` row, and
+`make top-ir` (`checks/top_ir.tcl`), the project's own check with each
+partition's current at its joins and its own drop added, stands in: 0.98%
+at worst, at the buffer partition, and 0.79% at the top's own cells
+(top-21).
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
