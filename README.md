@@ -136,14 +136,15 @@ and at its first edge after it starts again, from any power-up state. The
 bench's new port check fails the old RTL in the `registers` and `axi_reset`
 runs, and the four-state check fails a version with `running` tied to 1.
 
-Four commits mend three more breaches in the channel, each with a bench case
+Five commits mend three more breaches in the channel, each with a bench case
 that fails before and passes after. A frame whose first beat came in the
 grace waits only for room beyond its own first beat, where it had counted
 its own reservation and could wait for good at a depth of 256 (f59d1f9 and
 4ab7d8d, `mixed` run). Every ACK reads the descriptor of the frame after it
-at the ring's first grant, so a transmitter behind the new tail skips the
-released frames within the latency table's 10 cycles, with no idle beat in
-place of the next frame (f59d1f9, `nack` run and the line monitor). The
+at the ring's first grant, and yields only to a full write queue, so a
+transmitter behind the new tail skips the released frames within the
+latency table's 10 cycles, with no idle beat in place of the next frame
+(f59d1f9 and e2702c5, `nack` run and the line monitor). The
 replay timer no longer expires while its restart by an acceptance is
 pending, and a NACK's replay drops a time-out's replay read still in the
 ring, so a repeat NACK is ignored and no frame goes out twice in a row
