@@ -1,8 +1,8 @@
 Top run 21: channel-28 and rxbuf-25, a second closing pass and the split hold ECO
 ===================================================================================
 
-Run 21 builds the top from synthesis on the RTL of commit 538fbb9 (the
-top's synthesis netlist is that of top-20, 16,095 cells), on the views of
+Run 21 builds the top from synthesis on the RTL of commit 538fbb9 (16,095
+cells after synthesis), on the views of
 channel-28 and rxbuf-25, at 6 threads. Its flow is that of top-20 with
 three changes, each made while the run went on and each restarting it from
 the stage it changed:
