@@ -256,7 +256,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   before `u_rxbuf/host_rx3_ready` for 3.8 ps of hold at FF. The top's
   sign-off, on the partitions' views, passes both. A smaller delay there
   (the input buffer swapped to RVT gave +0.2 ps in func but -1.8 ps in
-  shift) is the next try.
+  shift) is the next try. Flat hold misses by 0.6 ps at FF in func on one
+  path, `u_axi_regs.data_held` to `scan_out[20]`, which the sign-off reads
+  at +14.5 ps.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
