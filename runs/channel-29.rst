@@ -64,4 +64,10 @@ was stopped at the floorplan, the stamps were written again at 6 threads
 and set back behind their outputs, and the final database, views and GDS
 are those of the run.
 
-This channel is not yet under a top: top-21 stands on channel-28.
+A second sign-off (``--record``, 5 threads) ran in the build folder of
+top-22 on the bench of 73b58b1, which adds the six-ACK retry rounds. It gave
+SIGNOFF PASS with 28 checks in 13 min and the same figures (setup +1.0 ps,
+hold +8.3 ps, 58.8 mW). The retry branch is now reached: lines 726 of 726,
+branches 285 of 286 (the NACK repeat count's saturated arm), and mutants 29 of
+30 and 20 of 20, with the equivalent ``!link_init`` mutant the only
+survivor.

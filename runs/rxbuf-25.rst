@@ -40,3 +40,8 @@ data slew 305.9 ps at SS, clock pin slew 58.7 ps at TT
 worst), port skew 25.4 ps, IR drop 0.68% (VDD) and 0.66% (VSS), 136.2 mW.
 Hold buffers are 6.93% of cell area and SLVT cells 2.52%. The mutant check
 leaves survivors 94 and 110, traced in the verification plan.
+
+The same database was signed off again on the bench of 73b58b1, in the
+build folder of top-22 (``--record``, 4 threads, 41 min): SIGNOFF PASS with
+28 checks and the same figures, lines 339 of 339, branches 141 of 141,
+mutants 30 of 30 and 18 of 20 with the same two survivors.
