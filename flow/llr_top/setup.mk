@@ -140,7 +140,11 @@ export CLOSE_MAX_WIRE := 90
 # (u_retry_stats.event_q[36] into a count register, 83 ps of clock skew
 # against it) and -1.9 ps of hold at FF, where its estimates had read
 # +24.4 ps. The second pass takes no hold buffer out, as in the channel.
-export AGAIN_REROUTE := changed
+# It routes every wire again. Routing only its changed nets left 1,850
+# violations through every iteration and a second round in top-22, in the
+# corridors that its 1,120 wire buffers went into: the west strip beside
+# the buffer partition's edge and the station channel above channel 0.
+export AGAIN_REROUTE := all
 export AGAIN_HOLD_RECOVERY_MARGIN :=
 # A slew ECO on the second closing pass's routed database. In top-19, at 90 um, 17
 # inputs of the stage's wire buffers still read up to 365.5 ps at SS once
