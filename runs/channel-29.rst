@@ -71,3 +71,8 @@ hold +8.3 ps, 58.8 mW). The retry branch is now reached: lines 726 of 726,
 branches 285 of 286 (the NACK repeat count's saturated arm), and mutants 29 of
 30 and 20 of 20, with the equivalent ``!link_init`` mutant the only
 survivor.
+
+A clean clone at 73b58b1 with an empty build folder, built with
+``make gds-llr_channel THREADS=6`` in 77 min beside the top's run, gave the
+same synthesized netlist, final netlist and DEF, the same SPEF but for its
+date line, and a GDS that KLayout's layout comparison finds identical.

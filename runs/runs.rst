@@ -777,12 +777,22 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3849.0 standard cells
      - 6, 2 h 50 min from synthesis to the final GDS, with two restarts of late stages
+   * - top-22
+     - ``llr_top``
+     - from synthesis on the RTL of 73b58b1, on channel-29 and rxbuf-25, with the second closing pass routing every wire again (802aa46); GDS
+     - +25.6 (sign-off, SS)
+     - 0
+     - +0.75 (sign-off, FF, both modes)
+     - 0
+     - 0
+     - 3910.6 standard cells
+     - 6, 3 h 07 min from synthesis to the final GDS, 40 min of it in a stopped second closing pass
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png``, ``top-20.png`` and ``top-21.png`` the merged GDS of top runs 19 to 21 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` to ``top-22.png`` the merged GDS of top runs 19 to 22 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

@@ -11,29 +11,25 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![merged GDS of run top-21: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-21.png)
+![merged GDS of run top-22: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-22.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-top, run top-21 on the channel of channel-28 and the buffer partition of
-rxbuf-25, now meets setup (+6.0 ps) and hold (+3.7 ps) in every mode and
+top, run top-22 on the channel of channel-29 and the buffer partition of
+rxbuf-25, meets setup (+25.6 ps) and hold (+0.75 ps) in every mode and
 corner on the partitions' views. Its sign-off gives SIGNOFF OPEN with 27
 checks passed, clocks, electrical, crossings, DRC, LVS and levels among
 them, and stays open only on the IR check's `tool:` row and on the
-throughput goal (section Sign-off status). Flat timing across the
-levels misses setup by 5.7 ps on `host_rx3_ready` into the buffer
-partition, through the buffer that the hold ECO put there, and the flat
-clock tree's insertion and the top's hold-cell share stay over their
-limits. See `runs/top-21.rst`.
+throughput goal (section Sign-off status). Both partitions under it give
+SIGNOFF PASS. Flat timing across the levels, insertion delay and skew now
+pass. The top's hold-cell share stays over its limit. See
+`runs/top-22.rst`.
 
 The RTL carries the repairs of the NACK and replay rules, the channel's
 grace and the resets, and a second round of channel repairs (section RTL
-freeze). Top-21 and channel-28 are built on the channel RTL of 538fbb9. The
-RTL at the head adds e2702c5, an ACK's descriptor read that yields only to
-a full write queue; it is laid out in channel-29, which signs off with 28
-checks, but it is under no top yet. With maximum frames back to back at
-the stated ACK round trip the channel carries 197.76 Gb/s, short of the
-200 Gb/s target: a listed miss. The figures below say which run gave them,
-and every target without a figure is open.
+freeze), all of it laid out in top-22 and its partitions. With maximum
+frames back to back at the stated ACK round trip the channel carries
+197.76 Gb/s, short of the 200 Gb/s target: a listed miss. The figures below
+say which run gave them, and every target without a figure is open.
 
 ## Targets and results
 
@@ -43,56 +39,55 @@ are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-off of channel-28 (RTL 538fbb9), again on e2702c5 by hand; frame kinds by hand with `+workload_frames` at d72f715 |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-off of channel-28, again on e2702c5 by hand |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-off of channel-28 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +10.1 ps at an output, +11.3 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-28 (RTL 538fbb9, flow c0b75c0), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +25.2 ps (SS), +5.8 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (272 ps at worst) | sign-off of channel-28 |
+| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-29 and top-22 (RTL e2702c5, bench 73b58b1); frame kinds by hand with `+workload_frames` at d72f715 |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-29 and top-22 |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-29 and top-22 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +1.0 ps at an output (`rxq_data[6]`), +15.0 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-29 (RTL e2702c5), recorded again on the bench of 73b58b1 |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +21.3 ps (SS), +8.3 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (269 ps at worst) | sign-off of channel-29 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of e3856ef |
-| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +6.0 ps at SS (`host_rx3_ready` into `u_rxbuf`), hold +3.7 ps at FF (shift) and +5.6 ps (func), both modes, every corner | sign-off of top-21 (RTL 538fbb9, flow afd4fe6, on channel-28 and rxbuf-25), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | not met: setup -5.7 ps (SS, func, 5 endpoints, `host_rx3_ready` into the buffer partition through the hold ECO's buffer); hold -0.6 ps (FF, func, one path to `scan_out[20]`), +24.7 ps at SS, +7.4 ps in shift at FF; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-21, channel-28 and rxbuf-25 |
+| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +25.6 ps at SS (`host_rx0_ready` into `u_rxbuf`), hold +0.75 ps at FF in both modes (a station register into a scan input in `u_retry_stats`), every corner | sign-off of top-22 (RTL 73b58b1, flow 802aa46, on channel-29 and rxbuf-25), recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +9.2 ps (SS, func, inside the buffer partition); hold +21.3 ps at SS and +0.7 ps at FF in func, +24.7 ps at SS and +0.7 ps at FF in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
-| insertion delay | 595 ps or less (714 ps through the divider) | not met: 604.1 ps (SS) at a buffer partition register (607.5 ps in top-20, 592.0 ps in top-17); 432.7 ps at FF; 533.6 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-21, channel-28 and rxbuf-25 |
-| skew | 100 ps or less | 98.2 ps at SS, 86.7 ps at FF. Sinks from the chip pin at SS: channels 531.2 to 588.8 ps, buffer partition 521.5 to 604.1 ps, the top's own 505.9 to 570.1 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.72% in the channel (channel-28, 4,095 cells; 8.45% in channel-29), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 11.28% (top-21, 4,264 cells; 11.27% in top-20) | `checks/layout_shares.tcl` on channel-28, channel-29, rxbuf-24 and top-21 |
-| SLVT | 28% of cells or less | 2.89% in the channel (channel-28; 2.77% in channel-29), 2.52% in the buffer partition (rxbuf-24), 2.09% in the top (top-21) | `checks/layout_shares.tcl` on channel-28, channel-29, rxbuf-24 and top-21 |
-| starting utilization | 53% channel, 50% buffer | 53.08% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-28 and rxbuf-24 |
+| insertion delay | 595 ps or less (714 ps through the divider) | met: 585.2 ps (SS) at a buffer partition register (604.1 ps in top-21, 607.5 ps in top-20); 416.5 ps at FF; 505.1 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
+| skew | 100 ps or less | 82.6 ps at SS, 66.9 ps at FF. Sinks from the chip pin at SS: channels 515.3 to 569.3 ps, buffer partition 502.6 to 585.2 ps, the top's own 513.5 to 555.3 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.45% in the channel (channel-29, 3,983 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.08% (top-22, 4,953 cells; 11.28% in top-21) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
+| SLVT | 28% of cells or less | 2.77% in the channel (channel-29), 2.52% in the buffer partition (rxbuf-24), 2.98% in the top (top-22) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
+| starting utilization | 53% channel, 50% buffer | 53.12% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-29 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.59% (channel-28), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD, buffer partition) and 0.97% (VSS); the sign-off's check reads 4.03% and 8.53% at the five partition nodes (a `tool:` row) | sign-offs of channel-28 and rxbuf-25; `make top-ir` and the sign-off of top-21 |
-| power (sustained workload, TT) | none | 58.6 mW a channel (channel-28; 58.8 mW in channel-29), 136.2 mW in the buffer partition (rxbuf-25); 387.4 mW for the block on the set of top-21, with the top's own cells | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
-| DRC and LVS | clean | clean in the channel (channel-28 and channel-29), the buffer partition (rxbuf-25) and the top (top-21). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
-| coverage, lines and branches | 90% each | lines 100% in channel-28 (711), the buffer partition and the top (1,181 of 1,181 in top-21); 723 of 726 in channel-29, whose ACK retry branch the six-ACK rounds added since reach; branches 278 of 279 in channel-28, 493 of 494 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20 (top-21); channel 29/30 and 20/20 (channel-28, survivor 31 caught by the queued-write rounds since) and 27/30 and 20/20 (channel-29, two survivors caught by the six-ACK rounds since, one equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | sign-offs of channel-28, channel-29, rxbuf-25 and top-21 |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-28 (4 chains, 73,901 checks) and channel-29 (74,143), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-21 with its partitions (24 chains, 222,125 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-28, channel-29, rxbuf-24 and top-21 |
-| cells | about 116,000 | 132,491 after synthesis: 4 x 16,121, 51,912, 16,095 | synthesis reports of channel-28, rxbuf-24 and top-21 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.61% (channel-29), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.55% at the five partition nodes (a `tool:` row) | sign-offs of channel-29 and rxbuf-25; `make top-ir` and the sign-off of top-22 |
+| power (sustained workload, TT) | none | 58.8 mW a channel (channel-29), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-22, with the top's own cells | sign-offs of channel-29, rxbuf-25 and top-22 |
+| DRC and LVS | clean | clean in the channel (channel-29), the buffer partition (rxbuf-25) and the top (top-22). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-29, rxbuf-25 and top-22 |
+| coverage, lines and branches | 90% each | lines 100% in the channel (726 of 726), the buffer partition and the top (1,196 of 1,196); branches 285 of 286 in the channel and 500 of 501 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-29 and rxbuf-25 on the bench of 73b58b1, and of top-22 |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same sign-offs |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-29 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-22 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-29, rxbuf-24 and top-22 |
+| cells | about 116,000 | 132,875 after synthesis: 4 x 16,217, 51,912, 16,095 | synthesis reports of channel-29, rxbuf-24 and top-22 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-29, rxbuf-25 and top-21. The partitions under
-top-21 were signed off in its build folder so that the top's levels check
-finds them: channel-28 (on the bench of e3856ef) and rxbuf-25 (again, on
-the same bench). Every miss stands in `signoff/pending` with its figure.
+`runs/signoff.csv`: channel-29, rxbuf-25 and top-22, all at commit 73b58b1
+or later with the same RTL and bench, in one build folder, so that the
+top's levels check finds the partitions' reports. Every miss stands in
+`signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-29 (RTL e2702c5), in a build folder of its own | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_channel` | channel-28 (RTL 538fbb9), under top-21 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), run again on the bench of e3856ef | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-21, on channel-28 and rxbuf-25 (RTL 538fbb9, flow afd4fe6) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
+| `llr_channel` | channel-29 (RTL e2702c5), on the bench of 73b58b1 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of 73b58b1 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_top` | top-22, on channel-29 and rxbuf-25 (RTL 73b58b1, flow 802aa46) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
-The top's configuration now names each partition's own sign-off report, so
-its ir check counts the partitions' power (387 mW in all, where top-19's
-counted the top's own 16.3 mW). It gives each partition that power as one
-node on M1, though a partition draws it through the top grid's 360 to
-1,044 joins to its pins, and those five nodes alone exceed 2% (4.03% VDD,
-8.53% VSS in top-21). The item stays open under a `tool:` row, and
+The top's configuration names each partition's own sign-off report, so its
+ir check counts the partitions' power (388.6 mW in all). It gives each
+partition that power as one node on M1, though a partition draws it
+through the top grid's 360 to 1,044 joins to its pins, and those five
+nodes alone exceed 2% (4.04% VDD, 8.55% VSS in top-22). Signoff 1.6d gave
+the same figures on top-21. The item stays open under a `tool:` row, and
 `make top-ir` (`checks/top_ir.tcl`), the project's own check with each
 partition's current at its joins and its own drop added, stands in: 0.98%
-at worst, at the buffer partition, and 0.79% at the top's own cells
-(top-21).
+at worst, at channel 3 and the buffer partition, and 0.87% at the top's
+own cells (top-22).
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -193,8 +188,8 @@ wires on the lower layers about half their resistance. The buffer
 partition runs the slew ECO after its second pass as well, at 300 ps, and
 there it also gives a clock gate that cannot be stepped up a clone for the
 half of its flops beyond the median, where they see more than 68 ps at SS.
-The top runs a second closing pass as well, the slew ECO at 280 ps and
-68 ps, and then a hold ECO (`flow/lib/hold_eco.tcl`) in sessions that read
+The top runs a second closing pass as well, which routes every wire
+again, the slew ECO at 280 ps and 68 ps, and then a hold ECO (`flow/lib/hold_eco.tcl`) in sessions that read
 the fast corner alone. It repairs the AXI domain's hold in both modes to
 10 ps, puts one buffer before each core clock endpoint that still misses
 hold on the extraction, and routes only the new buffers' nets, with a
@@ -242,23 +237,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   descriptor gives 198.51 Gb/s with every run passing and is not built.
   Full rate needs a write that the line's reads do not pace, or a
   `REPLAY_DEPTH` of 1024.
-- Top-21 and channel-28 carry the channel RTL of 538fbb9. The ACK read of
-  e2702c5 is laid out in channel-29 (SIGNOFF PASS, setup +1.0 ps at an
-  output), and a top on it is the next run. The comment on the ring's
-  write queue says that an ACK read waits at most one cycle; with ACKs in
-  consecutive cycles a newer ACK's read can wait two (behind a read made
-  again, then a full queue), which the bench's six-ACK rounds meet with
-  every rule held. The comment is corrected with the next change of the
-  channel RTL, since a change now would lay channel-29 out again.
-- Flat timing of top-21 misses setup at SS by 5.7 ps on 5 endpoints,
-  `host_rx3_ready` into the buffer partition's `host_rx3_last` and
-  `host_rx3_prio` registers, through the `BUFx2` that the hold ECO put
-  before `u_rxbuf/host_rx3_ready` for 3.8 ps of hold at FF. The top's
-  sign-off, on the partitions' views, passes both. A smaller delay there
-  (the input buffer swapped to RVT gave +0.2 ps in func but -1.8 ps in
-  shift) is the next try. Flat hold misses by 0.6 ps at FF in func on one
-  path, `u_axi_regs.data_held` to `scan_out[20]`, which the sign-off reads
-  at +14.5 ps.
+- The comment on the descriptor ring's write queue says that an ACK read
+  waits at most one cycle. With ACKs in consecutive cycles a newer ACK's
+  read can wait two (behind a read made again, then a full queue), which
+  the bench's six-ACK rounds meet with every rule held. The comment is
+  corrected with the next change of the channel RTL, since the flow keys
+  its stages on their inputs' content and would lay the channel and the top
+  out again for it.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
@@ -273,13 +258,17 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and after DRT-1231 stops.
 - The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
-- Hold cells: 11.28% of the top's cell area (top-21), 8.72% in the channel
-  and 6.93% in the buffer partition. Most of the top's are on input ports,
-  where an input delay against a reference pin gets no clock reconvergence
-  credit, so 5% OCV on both clock paths falls on every input.
-- Clock budget. Skew passes on the set of top-21 with 1.8 ps to spare, and
-  the insertion misses by 9.1 ps at a buffer partition register, whose own
-  sinks spread 82.6 ps from its clock pin.
+- Hold cells: 12.08% of the top's cell area (top-22; 11.28% in top-21),
+  8.45% in the channel and 6.93% in the buffer partition. Most of the
+  top's are on input ports, where an input delay against a reference pin
+  gets no clock reconvergence credit, so 5% OCV on both clock paths falls
+  on every input.
+- Clock budget. Insertion and skew pass on the set of top-22 (585.2 ps and
+  82.6 ps), but the buffer partition's own sinks still spread 82.6 ps from
+  its clock pin, against the plan's window of 90 ps for the whole domain,
+  and insertion read 604.1 ps on the set of top-21.
+- Hold at FF on the top's views and in flat timing is +0.7 ps on one path,
+  a station register into a scan input in `u_retry_stats`.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
   09e585e signed off the channel alone. The integration notes' budget table
   still gives top-13's figures, and `make handoff` last ran on the set of
