@@ -317,9 +317,8 @@ partitions' hand-off views, and writes the reports into the top's hand-off
 folder. ``make test-tap-arrival-final`` checks that it stops when the
 parasitics are missing.
 
-On the routed top of run top-15, with the partitions' views of runs
-channel-23 and rxbuf-18 as the flow wrote them for the top (the hand-off
-views of this set have not been written) (ps):
+On the routed top of run top-22, with the hand-off views of channel-29 and
+rxbuf-25 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -328,34 +327,32 @@ views of this set have not been written) (ps):
      - SS
      - FF
    * - tap arrival, ``u_channel0`` to ``u_channel3``
-     - 286.9, 283.4, 272.2, 273.0
-     - 211.4, 208.4, 198.8, 199.5
+     - 264.2, 266.6, 266.1, 264.0
+     - 192.1, 193.8, 193.6, 191.9
    * - tap arrival, ``u_rxbuf``
-     - 279.3
-     - 204.6
+     - 265.8
+     - 193.5
    * - tap arrival spread (limit 15)
-     - 14.7
-     - 12.5
+     - 2.6
+     - 1.9
    * - mean sink arrival, channels
-     - 574.7 to 589.4
-     - 391.8 to 404.4
+     - 538.4 to 541.0
+     - 371.3 to 373.2
    * - mean sink arrival, ``u_rxbuf``
-     - 540.5
-     - 388.3
+     - 545.0
+     - 391.1
    * - partitions' mean
-     - 573.2
-     - 395.7
-   * - top's ``core_clk`` registers (3,568), mean
-     - 570.2 (-3.1 from the partitions')
-     - 387.4 (-8.3)
+     - 540.7
+     - 376.0
+   * - top's ``core_clk`` registers (3,574), mean
+     - 536.1 (-4.6 from the partitions')
+     - 362.0 (-14.0)
    * - AXI registers (284), mean
-     - 549.1
-     - 326.8
+     - 496.2
+     - 290.6
 
-The partitions' trees by region bring their sinks within 49 ps of each
-other at SS, against 95 ps in run top-13, and the top's registers follow
-the partitions' mean within 9 ps at both corners. Pin to tap is 272 to
-287 ps at SS, over the budget's 260 ps.
+The top's registers follow the partitions' mean within 15 ps at both
+corners. Pin to tap is 264 to 267 ps at SS, over the budget's 260 ps.
 
 Partition budgets
 -----------------
@@ -384,7 +381,7 @@ without the ``pfc_*`` delays. The scan ports and ``scan_en`` and
 ``test_mode`` carry no function in ``func`` and are left to flat timing in
 ``shift``.
 
-Worst flat slack in ``func`` on runs top-16, channel-24 and rxbuf-20 (ps),
+Worst flat slack in ``func`` on runs top-22, channel-29 and rxbuf-25 (ps),
 where ``<c>`` stands for the channel:
 
 .. list-table::
@@ -404,181 +401,180 @@ where ``<c>`` stands for the channel:
      - input
      - 503, 0
      - 45% inside
-     - -6.6
-     - 85.2
-     - 233.4
-     - 35.5
+     - 18.0
+     - 62.0
+     - 219.8
+     - 31.0
    * - ``llr_channel``
      - ``pcs_tx_*``
      - output
      - 594, 0
      - 35% inside
-     - 217.4
-     - 139.4
-     - 381.4
-     - 60.7
+     - 230.2
+     - 138.1
+     - 390.0
+     - 62.8
    * - ``llr_channel``
-     - ``host_tx_*`` (data, valid, last, prio)
+     - ``host_tx_*``
      - input
      - 503, 0
      - 45% inside
-     - 323.1
-     - 158.3
-     - 539.2
-     - 73.8
+     - 292.5
+     - 152.5
+     - 555.0
+     - 74.3
    * - ``llr_channel``
-     - ``host_tx_*`` (ready, pause)
+     - ``host_tx_*``
      - output
      - 594, 0
      - 35% inside
-     - 373.9
-     - 169.4
-     - 577.2
-     - 81.3
+     - 455.8
+     - 112.7
+     - 626.3
+     - 48.9
    * - ``llr_channel``
      - ``rxq_*``
      - output
      - 594, 0
      - 35% inside
-     - 524.4
-     - 82.3
-     - 673.8
-     - 25.4
+     - 527.8
+     - 74.9
+     - 668.5
+     - 21.1
    * - ``llr_channel``
      - ``pfc_*``
      - input
      - 503, 0
      - 45% inside
-     - 516.6
-     - 133.8
-     - 705.0
-     - 60.7
+     - 501.1
+     - 125.6
+     - 700.6
+     - 51.0
    * - ``llr_channel``
      - ``credit_*``
      - input
      - 503, 0
      - 45% inside
-     - 527.4
-     - 140.2
-     - 711.7
-     - 56.2
+     - 479.2
+     - 132.7
+     - 695.8
+     - 56.9
    * - ``llr_channel``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 47.8
-     - 171.4
-     - 462.5
-     - 25.2
+     - 84.3
+     - 156.2
+     - 491.5
+     - 16.1
    * - ``llr_channel``
      - ``stat_*``
      - output
      - 594, 0
      - 35% inside
-     - 242.0
-     - 92.0
-     - 516.7
-     - 33.8
+     - 227.3
+     - 127.1
+     - 511.1
+     - 54.0
    * - ``llr_channel``
      - ``init_tag*``
      - input
      - 503, 0
      - 45% inside
-     - 105.3
-     - 227.4
-     - 421.6
-     - 102.7
+     - 144.4
+     - 165.3
+     - 472.7
+     - 71.2
    * - ``llr_channel``
      - ``link_up``
      - output
      - 594, 0
      - 35% inside
-     - 444.1
-     - 120.6
-     - 650.6
-     - 46.6
+     - 393.1
+     - 144.6
+     - 631.6
+     - 57.4
    * - ``llr_channel``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 296.4
-     - 326.8
-     - 551.8
-     - 170.2
+     - 51.5
+     - 302.4
+     - 427.5
+     - 134.0
    * - ``llr_rxbuf``
      - ``rxq<c>_*``
      - input
      - 503, 0
      - 45% inside
-     - 419.5
-     - 136.8
-     - 673.9
-     - 35.3
+     - 389.0
+     - 157.0
+     - 679.5
+     - 32.1
    * - ``llr_rxbuf``
-     - ``host_rx<c>_ready``
+     - ``host_rx<c>_*``
      - input
-     - 503, 0
+     - 503, -30
      - 45% inside
-     - -18.8
-     - 76.7
-     - 142.7
-     - 18.7
+     - 13.4
+     - 75.5
+     - 189.8
+     - 15.5
    * - ``llr_rxbuf``
-     - ``host_rx<c>_*`` (data, valid, last, prio)
+     - ``host_rx<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 128.1
-     - 131.0
-     - 239.0
-     - 71.9
+     - 132.5
+     - 139.6
+     - 240.0
+     - 77.0
    * - ``llr_rxbuf``
      - ``pfc<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 543.7
-     - 47.8
-     - 661.7
-     - 24.5
+     - 556.9
+     - 57.8
+     - 698.3
+     - 27.7
    * - ``llr_rxbuf``
      - ``credit<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 601.5
-     - 48.2
-     - 712.5
-     - 23.1
+     - 569.3
+     - 56.6
+     - 713.1
+     - 28.2
    * - ``llr_rxbuf``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 254.5
-     - 215.1
-     - 616.3
-     - 22.6
+     - 259.2
+     - 239.2
+     - 670.2
+     - 17.5
    * - ``llr_rxbuf``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 379.6
-     - 304.3
-     - 633.6
-     - 125.6
+     - 81.4
+     - 458.8
+     - 421.2
+     - 211.4
 
-Setup is judged at SS and hold at both corners. Every group meets hold.
-Two groups miss setup at SS, and their worst paths are among the worst of
-flat timing on the same runs. ``host_rx<c>_ready`` comes from the top's pin
-through the hold cells that the top's ECO put on it, two HB4xp67 of about
-105 ps each at SS, into the stage registers of its slice (-18.8 ps from
-``host_rx0_ready``). ``pcs_rx_*`` misses by 6.6 ps from the chip's pin into
-the channel's receive registers. The reports list the start and end of
-every worst path.
+Setup is judged at SS and hold at both corners, and every group meets both.
+The tightest are ``host_rx<c>_*`` inputs of the buffer partition at SS
+(13.4 ps, ``host_rx0_ready`` into its slice's stage register) and the
+channel's ``pcs_rx_*`` inputs (18.0 ps from the chip's pin into the
+receive registers). The ``host_rx<c>_*`` inputs carry a minimum delay of
+-30 ps, the hold budget of the buffer partition's constraints. The reports
+list the start and end of every worst path.
 
 Power
 -----

@@ -48,7 +48,7 @@ are estimates. Runs are described in `runs/`.
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +25.6 ps at SS (`host_rx0_ready` into `u_rxbuf`), hold +0.75 ps at FF in both modes (a station register into a scan input in `u_retry_stats`), every corner | sign-off of top-22 (RTL 73b58b1, flow 802aa46, on channel-29 and rxbuf-25), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +9.2 ps (SS, func, inside the buffer partition); hold +21.3 ps at SS and +0.7 ps at FF in func, +24.7 ps at SS and +0.7 ps at FF in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 9.9 ps (SS), 8.4 ps (FF) on the routed top with extraction; pin to tap 269.5 to 279.4 ps (SS) against a budget of 260 ps; top registers' mean -0.3 ps (SS) and -7.7 ps (FF) from the partitions' | `checks/tap_arrival.tcl` on the final top of top-16, with the partition views the flow wrote for it |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.6 ps (SS), 1.9 ps (FF) on the routed top with extraction; pin to tap 264.0 to 266.6 ps (SS) against a budget of 260 ps; top registers' mean -4.6 ps (SS) and -14.0 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-22, with the hand-off views of channel-29 and rxbuf-25 |
 | insertion delay | 595 ps or less (714 ps through the divider) | met: 585.2 ps (SS) at a buffer partition register (604.1 ps in top-21, 607.5 ps in top-20); 416.5 ps at FF; 505.1 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
 | skew | 100 ps or less | 82.6 ps at SS, 66.9 ps at FF. Sinks from the chip pin at SS: channels 515.3 to 569.3 ps, buffer partition 502.6 to 585.2 ps, the top's own 513.5 to 555.3 ps | same runs |
 | hold buffers | 10% of cell area or less | 8.45% in the channel (channel-29, 3,983 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.08% (top-22, 4,953 cells; 11.28% in top-21) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
