@@ -289,13 +289,13 @@ views can be consumed, and it judges no slack.
 ``make test-readback`` takes one net out of a copy of the channel's slow SPEF
 and checks that the read-back names that net.
 
-On the views of runs top-13, channel-16 and rxbuf-12 the read-back reported
-no finding. The netlists linked with 28,110 (``llr_channel``), 84,845
-(``llr_rxbuf``) and 31,696 (``llr_top``) instances, and every loaded driver
-was annotated. In the top's GDS the channel cell is placed four times and the
-buffer partition's cell once. The test removed net ``_00000_`` and the
-read-back reported ``FAIL llr_channel slow func: net _00000_ has no
-parasitics``.
+On the hand-off views of runs top-22, channel-29 and rxbuf-25 the read-back
+reported no finding. The netlists linked with 23,794 (``llr_channel``),
+72,220 (``llr_rxbuf``) and 29,959 (``llr_top``) instances, and every loaded
+driver was annotated. In the top's GDS the channel cell is placed four
+times and the buffer partition's cell once. The test removed net
+``_00000_`` and the read-back reported ``FAIL llr_channel slow func: net
+_00000_ has no parasitics``.
 
 Tap arrival report
 ------------------

@@ -270,9 +270,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 - Hold at FF on the top's views and in flat timing is +0.7 ps on one path,
   a station register into a scan input in `u_retry_stats`.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
-  09e585e signed off the channel alone. The integration notes' budget table
-  still gives top-13's figures, and `make handoff` last ran on the set of
-  top-15.
+  09e585e signed off the channel alone. `make handoff` ran on the set of
+  top-22, whose read-back, tap arrival and boundary slack figures the
+  integration notes give. A clean clone at 73b58b1 rebuilt channel-29 with
+  an identical netlist, DEF and GDS (`runs/channel-29.rst`).
 - The flow's views of the top's own Liberty leave out the OCV derates (its
   AXI ports are timed on the AXI clocks), so a chip that times the top on
   its views must add them.
