@@ -1,5 +1,5 @@
 Channel run 29: the ACK's ring read ahead of queued writes, from synthesis
-=========================================================================
+==========================================================================
 
 Run 29 builds the channel partition from synthesis on the RTL of commit
 e2702c5, where an ACK's descriptor read yields only to a full write queue

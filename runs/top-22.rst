@@ -1,5 +1,5 @@
 Top run 22: channel-29 and rxbuf-25, every wire routed again in the second closing pass
-======================================================================================
+=======================================================================================
 
 Run 22 builds the top from synthesis on the RTL of 73b58b1 (16,095 cells
 after synthesis), on the views of channel-29 (the channel RTL of e2702c5)
