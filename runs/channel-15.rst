@@ -1,5 +1,5 @@
 Channel run 15: rebuilt from synthesis with split leaves and the hold ECO
-========================================================================
+=========================================================================
 
 Run 15 took ``llr_channel`` from synthesis to GDS on 6 threads with the
 flow of commit 3be9898, in a fresh build folder, and was signed off with

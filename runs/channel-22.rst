@@ -1,5 +1,5 @@
 Channel run 22: hold buffer recovery, and a second routing round that broke the layout
-=====================================================================================
+======================================================================================
 
 Run 22 ran the closing stage of commit 04592ca on the ECO database of run
 channel-20, on 6 threads in the main build folder, through finish, GDS and

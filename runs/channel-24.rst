@@ -1,5 +1,5 @@
 Channel run 24: release build from a clean checkout, tree target 270 ps
-=====================================================================
+=======================================================================
 
 Run 24 built ``llr_channel`` from synthesis in an empty build folder of a
 fresh clone, with the flow of commit 91676c3 up to GDS (the channel's stage

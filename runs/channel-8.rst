@@ -1,5 +1,5 @@
 Channel run 8: buffered scan enable, 20 ps hold margin, SLVT tree
-================================================================
+=================================================================
 
 Run 8 took the fixes that the sign-off of run 7 called for: port buffers
 and a buffered ``scan_en`` at placement, scan flops free to be upsized, an

@@ -1,5 +1,5 @@
 Buffer partition run 11: ECO stopped on congestion
-=================================================
+==================================================
 
 Run 11 took ``llr_rxbuf`` from synthesis through detailed routing on 6
 threads with the flow of commit 3be9898, in a fresh build folder. The

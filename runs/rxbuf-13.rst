@@ -1,5 +1,5 @@
 Buffer partition run 13: clock gate clones kept to one side of a macro
-=====================================================================
+======================================================================
 
 Run 13 built ``llr_rxbuf`` from its placed database (that of run rxbuf-12)
 on 6 threads with the flow of commit deb4bb5, in a build folder of its own,

@@ -1,5 +1,5 @@
 Buffer partition run 17: pin stage registers and the closing stage, from synthesis
-=================================================================================
+==================================================================================
 
 Run 17 built ``llr_rxbuf`` from synthesis with the RTL of commit 125c03d
 (two stage registers at the host pins), on 6 threads, in the main build

@@ -1,5 +1,5 @@
 Buffer partition run 18: closing stage that estimates its changes and repairs setup in full
-==========================================================================================
+===========================================================================================
 
 Run 18 took the routed database of run rxbuf-17 (``5_2_route``, RTL of
 commit 125c03d) through the closing stage again, with the flow of commit

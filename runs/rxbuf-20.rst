@@ -1,5 +1,5 @@
 Buffer partition run 20: release build from a clean checkout, and a second closing pass
-=====================================================================================
+=======================================================================================
 
 Run 20 built ``llr_rxbuf`` from synthesis in the empty build folder of a
 fresh clone, with the flow of commit 6555b73 up to the closing stage, on 6

@@ -1,5 +1,5 @@
 Buffer partition run 21: one reset stage a slice, a wire limit in the closing stage
-==================================================================================
+===================================================================================
 
 Run 21 built ``llr_rxbuf`` from synthesis in the clone of run 20 with the
 RTL of commit abd7cf1 (one reset tree stage a slice, kept from merging) and

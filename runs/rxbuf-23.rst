@@ -1,5 +1,5 @@
 Buffer partition run 23: a threshold copy a slice, host_rx_ready hold budget, kept extraction
-==========================================================================================
+=============================================================================================
 
 Run 23 built ``llr_rxbuf`` in a fresh clone, on 6 threads: synthesis at
 commit 7de02ad (each slice registers its own copy of the PFC thresholds and

@@ -1,5 +1,5 @@
 Top run 13: north branches, lockups on their predecessor's clock, ECO
-====================================================================
+=====================================================================
 
 Run 13 built ``llr_top`` from the placed database of run top-12 on 6
 threads with the flow of commit 1bed1b9, on the views and GDS of runs

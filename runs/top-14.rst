@@ -1,5 +1,5 @@
 Top run 14: branches tuned after the restitch, test mode fan-out, spaced H-tree
-==============================================================================
+===============================================================================
 
 Run 14 rebuilt the clock stage of ``llr_top`` on the placed database of run
 top-13 (views of runs channel-16 and rxbuf-12), on 4 threads, in a separate

@@ -1,5 +1,5 @@
 Top run 16: derated partition views, AXI hold at the fast corner, HB hold cells
-==============================================================================
+===============================================================================
 
 Run 16 built ``llr_top`` from synthesis with the flow of commit 6ee68b5, on
 6 threads, in a build folder of its own, on the views of channel-24 and of

@@ -1,5 +1,5 @@
 Top run 18: on rxbuf-23 and channel-26, wire limit 90 um (not finished)
-======================================================================
+=======================================================================
 
 Run 18 builds ``llr_top`` from synthesis in rxbuf-23's clone at commit
 2acc865 with the closing stage's files of 9b56221 (so that the partitions'

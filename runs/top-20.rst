@@ -1,5 +1,5 @@
 Top run 20: the AXI reset from the synchronizer's second stage, on channel-27 and rxbuf-25
-=========================================================================================
+==========================================================================================
 
 Run 20 builds the top from synthesis on the RTL of commit 638d066, in which
 the AXI handshake outputs take the reset from the AXI synchronizer's second
