@@ -213,8 +213,8 @@ through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
 on 15 cores at commit 91676c3, in 8 min 55 s at commit c772860, in
-6 min 22 s at d568ee3 and in 9 min 36 s at d71d638, each time beside flow
-runs.
+6 min 22 s at d568ee3, in 9 min 36 s at d71d638 and in 9 min 50 s at
+dec8f10, each time beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
