@@ -44,7 +44,7 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-29 and top-22 |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +1.0 ps at an output (`rxq_data[6]`), +15.0 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-29 (RTL e2702c5), recorded again on the bench of 73b58b1 |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +21.3 ps (SS), +8.3 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (269 ps at worst) | sign-off of channel-29 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of e3856ef |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of 73b58b1 |
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +25.6 ps at SS (`host_rx0_ready` into `u_rxbuf`), hold +0.75 ps at FF in both modes (a station register into a scan input in `u_retry_stats`), every corner | sign-off of top-22 (RTL 73b58b1, flow 802aa46, on channel-29 and rxbuf-25), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +9.2 ps (SS, func, inside the buffer partition); hold +21.3 ps at SS and +0.7 ps at FF in func, +24.7 ps at SS and +0.7 ps at FF in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
