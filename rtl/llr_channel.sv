@@ -350,7 +350,7 @@ module llr_channel
 
   // acknowledgment and replay
   logic [11:0] next_seq;
-  logic frame_read_done;
+  logic next_step;
   logic [11:0] frame_read_seq;
   logic line_below_tail;
   logic redirect;
@@ -379,7 +379,7 @@ module llr_channel
     .first_arrival        (first_arrival),
     .arrival_address      (arrival_address),
     .next_seq             (next_seq),
-    .frame_read_done      (frame_read_done),
+    .next_step            (next_step),
     .frame_read_seq       (frame_read_seq),
     .line_below_tail      (line_below_tail),
     .ack_read             (ack_read),
@@ -458,7 +458,7 @@ module llr_channel
     .replay_ready         (replay_ready),
     .start_hold           (start_hold),
     .next_seq             (next_seq),
-    .frame_read_done      (frame_read_done),
+    .next_step            (next_step),
     .frame_read_seq       (frame_read_seq),
     .line_below_tail      (line_below_tail),
     .read_enable          (read_enable),

@@ -20,7 +20,7 @@ module replay_ctrl
   input  logic [9:0]  arrival_address,
 
   input  logic [11:0] next_seq,
-  input  logic        frame_read_done,
+  input  logic        next_step,
   input  logic [11:0] frame_read_seq,
   input  logic        line_below_tail,
 
@@ -369,12 +369,18 @@ module replay_ctrl
   end
 
   // no frame starts while the next one lies below the tail, so a skip that
-  // waits on the ring never lets a released frame out late
+  // waits on the ring never lets a released frame out late. The compare
+  // takes the next frame as it stands after the edge, since one made before
+  // a redirect or a step would hold the frame that follows it. A redirect's
+  // target may start at once: one below the tail is a replay read that an
+  // ACK overtook a few cycles before, still within the skip latency.
   logic hold_below_tail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || redirect) begin
       hold_below_tail <= 1'b0;
+    end else if (next_step) begin
+      hold_below_tail <= seq_below(frame_read_seq + 12'd1, tail_seq);
     end else begin
       hold_below_tail <= seq_below(next_seq, tail_seq);
     end

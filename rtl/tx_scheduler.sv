@@ -41,7 +41,7 @@ module tx_scheduler
   input  logic         replay_ready,
   input  logic         start_hold,
   output logic [11:0]  next_seq,
-  output logic         frame_read_done,
+  output logic         next_step,
   output logic [11:0]  frame_read_seq,
   output logic         line_below_tail,
 
@@ -241,7 +241,6 @@ module tx_scheduler
     end
   end
 
-  assign frame_read_done = read_last;
   assign frame_read_seq = read_seq;
 
   // an ACK can release frames that are being replayed. Their space is held
@@ -260,9 +259,7 @@ module tx_scheduler
   assign line_below_tail = read_below_tail || redirect_below_tail || next_below_tail;
 
   // where the next frame starts
-  logic step_next;
-
-  assign step_next = read_last && !next_hold;
+  assign next_step = read_last && !next_hold;
 
   // a replay that starts in the cycle of its redirect is the frame being
   // read, so it is not held. The skip decisions compare next_seq with the
@@ -295,7 +292,7 @@ module tx_scheduler
       next_ready <= 1'b0;
     end else if (redirect) begin
       next_ready <= seq_below(redirect_seq, written_seq);
-    end else if (step_next) begin
+    end else if (next_step) begin
       next_ready <= seq_below(read_seq + 12'd1, written_seq);
     end else begin
       next_ready <= seq_below(next_seq, written_seq);

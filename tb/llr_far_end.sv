@@ -468,6 +468,7 @@ module llr_far_end #(
       tail_seen[CHANNEL] = '0;
       tail_moves[CHANNEL].delete();
       tail_move_times[CHANNEL].delete();
+      nack_in_time[CHANNEL] = -1;
     end
     if (core_rst_n && block_in_reset) begin
       block_in_reset = 0;
@@ -807,6 +808,8 @@ module llr_far_end #(
             if (far_set_once_time[CHANNEL] == -2 && beat[23:12] == far_set_once_seq[CHANNEL]) far_set_once_time[CHANNEL] = now;
             far_nacks_in[CHANNEL]++;
             if (!block_deaf) begin
+              if (seq_within(beat[23:12], tail_seen[CHANNEL], monitor_next_seq[CHANNEL]) && beat[23:12] != monitor_next_seq[CHANNEL])
+                nack_in_time[CHANNEL] = now;
               block_released_to(beat[23:12]);
               tail_seen_moves(beat[23:12]);
             end

@@ -29,11 +29,12 @@ module llr_pcs_monitor #(
   longint maybe_times [$];
   logic [11:0] tail_settled = '0;
 
-  // the frame after the last one started, while that was a replay, and whether an ACK or NACK
-  // has moved the tail at least 10 cycles ago with no frame started since
+  // the frame after the last one started, while that was a replay, when the last frame and the
+  // last replayed frame started, and when the settled tail moved
   bit replay_seen = 0;
   logic [11:0] replay_next = '0;
-  bit release_watch = 0;
+  longint start_time = -1;
+  longint replay_start_time = -1;
   longint settled_time = 0;
 
   function automatic string who();
@@ -103,7 +104,6 @@ module llr_pcs_monitor #(
     while (tail_move_times[CHANNEL].size() > 0 && tail_move_times[CHANNEL][0] + SKIP_CYCLES <= now) begin
       tail_settled = tail_moves[CHANNEL].pop_front();
       settled_time = tail_move_times[CHANNEL].pop_front();
-      release_watch = 1;
     end
   endfunction
 
@@ -124,20 +124,28 @@ module llr_pcs_monitor #(
 
   // Interface specification, Order on the line: between frames the next frame to send ranks above
   // an idle beat once all its beats are written, and a frame sent before has them all. In a replay
-  // seen on the line that frame follows the last one started, or is the tail when the tail has
-  // passed it, and is pending while it lies below the newest frame sent. From cycle SKIP_CYCLES + 1
-  // of an ACK or NACK that moved the tail to the next start of a frame, no idle beat may stand in
-  // its place. The only idle beat allowed there is one left by a NACK that an accepted frame
-  // cancels, which falls NACK_CANCEL_CYCLES after the frame's last beat at pcs_rx.
+  // seen on the line that frame follows the last one started, or is the newest tail when the tail
+  // has passed it, and is pending while it lies below the newest frame sent. A NACK of a frame
+  // below the newest makes its replay pending from cycle NACK_PENDING_CYCLES on, until a replayed
+  // frame starts, while no other frame has started since then. A released frame may still start
+  // up to cycle SKIP_CYCLES of the ACK or NACK that released it, so either one stands in for the
+  // other until then, but no idle beat does. The only idle beat allowed there is one left by a
+  // NACK that an accepted frame cancels, which falls NACK_CANCEL_CYCLES after the frame's last
+  // beat at pcs_rx.
   function automatic void check_idle();
+    logic [11:0] tail_newest;
     logic [11:0] pending;
+    bit nack_pending;
     settle_tail();
-    if (!release_watch || !replay_seen || tail_moves[CHANNEL].size() > 0) return;
-    pending = seq_below(replay_next, tail_settled) ? tail_settled : replay_next;
+    nack_pending = nack_in_time[CHANNEL] >= 0 && now - nack_in_time[CHANNEL] + 1 >= NACK_PENDING_CYCLES &&
+                   replay_start_time < nack_in_time[CHANNEL] && start_time - nack_in_time[CHANNEL] + 1 < NACK_PENDING_CYCLES;
+    if (!replay_seen && !nack_pending) return;
+    tail_newest = tail_moves[CHANNEL].size() > 0 ? tail_moves[CHANNEL][$] : tail_settled;
+    pending = nack_pending || seq_below(replay_next, tail_newest) ? tail_newest : replay_next;
     if (!seq_below(pending, monitor_next_seq[CHANNEL])) return;
     if (now - far_frame_end_time[CHANNEL] == NACK_CANCEL_CYCLES) return;
     fail($sformatf("%s: idle beat between frames while frame seq %0d is pending, written and not released, %0d cycles after the last ACK or NACK that moved the tail",
-                   who(), pending, now - settled_time + 1));
+                   who(), pending, now - (tail_moves[CHANNEL].size() > 0 ? tail_move_times[CHANNEL][$] : settled_time) + 1));
   endfunction
 
   always @(negedge core_clk) begin
@@ -153,7 +161,6 @@ module llr_pcs_monitor #(
       in_frame = 0;
       tail_settled = '0;
       replay_seen = 0;
-      release_watch = 0;
       maybe_tags.delete();
       maybe_times.delete();
       if (pcs_tx_valid && now >= reset_start + 3) fail({who(), "_valid is 1 in core reset"});
@@ -239,7 +246,8 @@ module llr_pcs_monitor #(
               end
               replay_seen = replay;
               replay_next = seq + 1;
-              if (tail_moves[CHANNEL].size() == 0) release_watch = 0;
+              start_time = now;
+              if (replay) replay_start_time = now;
               if (replay && replay_watch[CHANNEL] && seq == replay_watch_seq[CHANNEL]) replay_watch_times[CHANNEL].push_back(now);
               if (nack_probe_time[CHANNEL] >= 0 && seq == nack_probe_seq[CHANNEL]) begin
                 nack_latency[int'((nack_probe_time[CHANNEL] - block_phase_zero[CHANNEL]) % 28)] = int'(now - nack_probe_time[CHANNEL] + 1);

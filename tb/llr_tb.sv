@@ -2211,6 +2211,213 @@ module llr_tb;
     wait_quiet(6000);
   endtask
 
+  // Interface specification, Order on the line: a replay that an ACK cuts short goes on with the
+  // frame after the released ones, and no idle beat takes its place at any cycle of the ACK. NACK(s)
+  // comes with eight 3-beat frames outstanding and nothing else on the line, and ACK(s + 1) lead
+  // cycles later. The line monitor checks every idle beat; this checks the frames that follow.
+  task automatic release_behind_nack_round(int c, int lead, int phase);
+    logic [11:0] first;
+    longint start;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_align_phase[c] = phase;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = 8;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd8;
+    far_burst_kind[c] = '{SET_NACK};
+    far_burst_seq[c] = '{first};
+    for (int i = 0; i < lead; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first + 12'd1);
+    clear_watch(c);
+    set_watch[c] = 1;
+    start = now;
+    while (set_watch_times[c].size() < 2 && now - start < 200) wait_cycles(1);
+    wait_line_idle(c, 60, 2000);
+    set_watch[c] = 0;
+    if (set_watch_times[c].size() != 2 || set_watch_times[c][1] - set_watch_times[c][0] != lead + 1)
+      fail($sformatf("channel %0d: NACK(%0d) and ACK(%0d) do not reach pcs_rx %0d cycles apart", c, first, first + 12'd1, lead + 1));
+    else
+      check_release_idle(c, $sformatf("NACK(%0d), ACK(%0d) %0d cycles later", first, first + 12'd1, lead + 1),
+                         set_watch_times[c][1], first, first + 12'd2, first + 12'd8);
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  // The same as the newest frame ends: a 3-beat frame s and an 82-beat frame s + 1, NACK(s) ahead
+  // cycles before the last beat of s + 1 on its first sending, and ACK(s) lead cycles after the
+  // NACK. The replay from s is redirected to s + 1 about when s + 1 is read for the last time, and
+  // s + 1 follows itself.
+  task automatic release_at_frame_end_round(int c, int ahead, int lead);
+    logic [11:0] first;
+    longint start;
+    longint long_start;
+    longint long_end;
+    longint nack_due;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = 1;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    first = monitor_next_seq[c] - 12'd1;
+    clear_watch(c);
+    set_watch[c] = 1;
+    source_length_min[c] = 2624;
+    source_frame_limit[c] = 1;
+    start = now;
+    while (start_watch_seqs[c].size() == 0 && now - start < 1000) wait_cycles(1);
+    source_enable[c] = 0;
+    if (start_watch_seqs[c].size() == 0 || start_watch_seqs[c][0] != first + 12'd1) begin
+      fail($sformatf("channel %0d: the 82-beat frame %0d is not sent", c, first + 12'd1));
+    end else begin
+      long_start = start_watch_times[c][0];
+      long_end = last_beat_time(c, long_start, 82);
+      nack_due = long_end - ahead;
+      far_align_phase[c] = int'((nack_due - block_phase_zero[c]) % 28);
+      while (now < nack_due - 20) wait_cycles(1);
+      far_burst_kind[c] = '{SET_NACK};
+      far_burst_seq[c] = '{first};
+      for (int i = 0; i < lead; i++) begin
+        far_burst_kind[c].push_back(0);
+        far_burst_seq[c].push_back('0);
+      end
+      far_burst_kind[c].push_back(SET_ACK);
+      far_burst_seq[c].push_back(first);
+      start = now;
+      while (set_watch_times[c].size() < 2 && now - start < 200) wait_cycles(1);
+      wait_line_idle(c, 60, 2000);
+      if (set_watch_times[c].size() != 2 || set_watch_times[c][0] != nack_due || set_watch_times[c][1] - nack_due != lead + 1 ||
+          end_watch_times[c].size() == 0 || end_watch_times[c][0] != long_end)
+        fail($sformatf("channel %0d: NACK(%0d) %0d cycles before the last beat of the 82-beat frame %0d and ACK(%0d) %0d cycles after it, not formed",
+                       c, first, ahead, first + 12'd1, first, lead + 1));
+      else
+        check_release_idle(c, $sformatf("NACK(%0d) %0d cycles before the last beat of frame %0d, ACK(%0d) %0d cycles later", first,
+                                        ahead, first + 12'd1, first, lead + 1),
+                           set_watch_times[c][1], first, first + 12'd1, first + 12'd2);
+    end
+    set_watch[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  task automatic release_behind_nack_rounds();
+    for (int trial = 0; trial < 3; trial++) begin
+      fork
+        release_behind_nack_round(0, 4 * trial, (11 * trial + 3) % 28);
+        release_behind_nack_round(1, 4 * trial + 1, (11 * trial + 10) % 28);
+        release_behind_nack_round(2, 4 * trial + 2, (11 * trial + 17) % 28);
+        release_behind_nack_round(3, 4 * trial + 3, (11 * trial + 24) % 28);
+      join
+      wait_quiet(4000);
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      fork
+        release_at_frame_end_round(0, 2 * trial + 2, 0);
+        release_at_frame_end_round(1, 2 * trial + 2, 1);
+        release_at_frame_end_round(2, 2 * trial + 3, 0);
+        release_at_frame_end_round(3, 2 * trial + 3, 1);
+      join
+      wait_quiet(4000);
+    end
+  endtask
+
+  // A replay time-out whose read of the tail an ACK overtakes: ACK(s) restarts the timer with four
+  // 5-beat frames outstanding and nothing else on the line, and ACK(s + 1) comes REPLAY_TIMEOUT +
+  // 1 + late cycles later, just after the count expires. The replay's first beat is due by
+  // REPLAY_TIMEOUT + 11 cycles after ACK(s), and from the cycle after that no idle beat may stand
+  // in place of the replay, which goes on with s + 2 and s + 3.
+  task automatic timer_release_round(int c, int timeout, int late, int phase);
+    logic [11:0] first;
+    longint start;
+    longint due;
+    longint next_start;
+    int offset;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_align_phase[c] = phase;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 160;
+    source_frame_limit[c] = 4;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd4;
+
+    // ACK(s) at a codeword offset from which ACK(s + 1) also falls on a valid beat
+    offset = 0;
+    while ((offset + timeout + 1 + late) % 28 >= 20) offset++;
+    far_burst_kind[c].delete();
+    far_burst_seq[c].delete();
+    for (int i = 0; i < offset; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first);
+    for (int k = 1; k <= timeout + late; k++)
+      if ((offset + k) % 28 < 20) begin
+        far_burst_kind[c].push_back(0);
+        far_burst_seq[c].push_back('0);
+      end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first + 12'd1);
+    clear_watch(c);
+    set_watch[c] = 1;
+    start = now;
+    while (set_watch_times[c].size() < 2 && now - start < timeout + 300) wait_cycles(1);
+    wait_line_idle(c, 60, 2000);
+    set_watch[c] = 0;
+    if (set_watch_times[c].size() != 2 || set_watch_times[c][1] - set_watch_times[c][0] != timeout + 1 + late)
+      fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d: ACK(%0d) and ACK(%0d) do not reach pcs_rx %0d cycles apart", c, timeout,
+                     first, first + 12'd1, timeout + 1 + late));
+    else begin
+      check_release_idle(c, $sformatf("REPLAY_TIMEOUT %0d: ACK(%0d), ACK(%0d) %0d cycles later", timeout, first, first + 12'd1,
+                                      timeout + 1 + late),
+                         set_watch_times[c][1], first + 12'd1, first + 12'd2, first + 12'd4);
+      due = set_watch_times[c][0] + timeout + 11;
+      next_start = -1;
+      foreach (start_watch_times[c][i])
+        if (next_start < 0 && start_watch_times[c][i] > due) next_start = start_watch_times[c][i];
+      foreach (idle_watch_times[c][i])
+        if (idle_watch_times[c][i] > due && (next_start < 0 || idle_watch_times[c][i] < next_start))
+          fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d: ACK(%0d), ACK(%0d) %0d cycles later: idle beat %0d cycles after ACK(%0d) while the time-out's replay is pending",
+                         c, timeout, first, first + 12'd1, timeout + 1 + late, idle_watch_times[c][i] - set_watch_times[c][0], first));
+    end
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+  endtask
+
+  task automatic timer_release_rounds();
+    write_register(ADDRESS_REPLAY_TIMEOUT, 250);
+    for (int trial = 0; trial < 14; trial++) begin
+      fork
+        timer_release_round(0, 250, 2 + trial % 2, trial);
+        timer_release_round(1, 250, 2 + trial % 2, trial + 7);
+        timer_release_round(2, 250, 2 + trial % 2, (trial + 14) % 28);
+        timer_release_round(3, 250, 2 + trial % 2, (trial + 21) % 28);
+      join
+      wait_quiet(4000);
+    end
+  endtask
+
   // Interface specification, Acknowledgment and replay: ACK(s) moves the tail and restarts the
   // replay timer, and NACK(s + 1) arrives REPLAY_TIMEOUT + 1 cycles later, when the count may just
   // expire. Its replay is in progress either way, so the same NACK again while the replayed frame
@@ -2590,12 +2797,14 @@ module llr_tb;
     repeat_nack_rounds();
     if (release_to_head) further_release_rounds();
     release_idle_rounds();
+    release_behind_nack_rounds();
     queued_write_release_rounds();
     queued_write_retry_rounds();
     arrival_skip_rounds();
 
     // NACKs as the replay timer expires
     timer_nack_rounds();
+    timer_release_rounds();
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);

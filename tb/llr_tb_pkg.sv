@@ -43,6 +43,10 @@ package llr_tb_pkg;
   // only cycle in which the drop can leave one.
   localparam int NACK_CANCEL_CYCLES = 5;
 
+  // NACK at pcs_rx to the first cycle in which its replay is pending on the line. With nothing
+  // else to send the replay's first beat is at pcs_tx in cycle 7 or 8, by the slot phase.
+  localparam int NACK_PENDING_CYCLES = 9;
+
   // ACK at pcs_rx that frees replay space to the rise of host_tx_ready, and NACK at the end of a
   // burst to its first replayed beat behind one minimum frame, both measured until stated
   localparam int RELEASE_CYCLES = 20;
@@ -286,6 +290,8 @@ package llr_tb_pkg;
   logic [11:0] tail_seen [4];
   logic [11:0] tail_moves [4][$];
   longint tail_move_times [4][$];
+  // latest NACK at pcs_rx of a frame between that tail and the newest frame sent
+  longint nack_in_time [4] = '{-1, -1, -1, -1};
   int skip_late_worst;
 
   function automatic void fail(string message);
