@@ -27,6 +27,7 @@ set_max_transition $::env(SLEW_ECO_LIMIT) [current_design]
 report_misses before
 with_output_to_variable text { report_check_types -max_slew -violators -no_line_splits }
 set nets {}
+set over {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
   # The report names the pin as sta does. The database keeps an instance
@@ -44,11 +45,39 @@ foreach line [split $text "\n"] {
   set net [$iterm getNet]
   if {[$net getSigType] ne "SIGNAL"} continue
   dict set nets [$net getName] $net
+  dict lappend over [$net getName] $iterm
 }
 
 # A buffer goes halfway between the driver and the centroid of the loads and
 # takes every load, so that each half of the wire carries a quarter of its
-# delay.
+# delay. Where a level sets SLEW_ECO_SPLIT, only the loads over the limit
+# move to the buffer, and where at least that many do and the two halves of
+# them, split at the median along the longer side of their box, lie apart,
+# each half gets a buffer halfway to its own centroid. In channel-30 the net
+# from a BUFx16f to two groups of 8 of the tx_framer's select registers
+# 50 um east read 320.2 ps at its far loads and lay on the worst path. One
+# buffer halfway to the centroid of every load, a buffer beside the driver
+# among them, cost 61 ps of setup.
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc sta_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+set split_loads [expr {[info exists ::env(SLEW_ECO_SPLIT)] && $::env(SLEW_ECO_SPLIT) ne "" ? $::env(SLEW_ECO_SPLIT) : 0}]
 global_route -start_incremental
 set count 0
 dict for {name net} $nets {
@@ -65,23 +94,68 @@ dict for {name net} $nets {
     puts "slew: $name left alone, it has no driving cell or drives a port"
     continue
   }
+  if {$split_loads} {
+    set far {}
+    foreach iterm [lsort -unique [dict get $over $name]] {
+      if {![$iterm isOutputSignal]} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      set loads $far
+    }
+  }
+  set groups {}
+  if {$split_loads && [llength $loads] >= $split_loads} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+      lappend keyed [list [expr {$axis ? $y : $x}] $iterm]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+      set iterms {}
+      foreach entry $part {
+        lappend iterms [lindex $entry 1]
+      }
+      lappend groups $iterms
+    }
+    lassign [centroid [lindex $groups 0]] first_x first_y
+    lassign [centroid [lindex $groups 1]] second_x second_y
+    if {hypot($first_x - $second_x, $first_y - $second_y) < [ord::microns_to_dbu 2.0]} {
+      set groups {}
+    }
+  }
   set box [[$driver getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set load_x 0.0
-  set load_y 0.0
-  set pins {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $groups]} {
+    set placed {}
+    foreach iterms $groups {
+      lassign [centroid $iterms] load_x load_y
+      set location [list [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]] \
+        [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]]
+      insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins [sta_pins $iterms] -location $location \
+        -buffer_name slew_eco_$count -net_name slew_eco_net_$count
+      lappend placed "[llength $iterms] at $location"
+      incr count
+    }
+    puts "slew: $name, [llength $loads] loads over the limit, split: [join $placed {, }]"
+    continue
   }
-  set load_x [expr {$load_x / [llength $loads]}]
-  set load_y [expr {$load_y / [llength $loads]}]
+  lassign [centroid $loads] load_x load_y
   set location [list [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]] \
     [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]]
-  insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins $pins -location $location \
+  insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins [sta_pins $loads] -location $location \
     -buffer_name slew_eco_$count -net_name slew_eco_net_$count
   puts "slew: $name, [llength $loads] loads, buffered at $location"
   incr count

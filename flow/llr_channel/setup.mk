@@ -76,4 +76,9 @@ export AGAIN_HOLD_RECOVERY_MARGIN :=
 export SLEW_SOURCE := again/5_4_close
 export SLEW_ECO_LIMIT := 280
 export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
+# Nets of eight loads or more get a buffer for each half of their loads. In
+# channel-30 the net from a BUFx16f to 16 of the tx_framer's select
+# registers read 320.2 ps at its far loads and lay on the worst path, where
+# one buffer halfway to their centroid cost 61 ps of setup.
+export SLEW_ECO_SPLIT := 8
 export FINISH_SOURCE := slew/5_6_slew
