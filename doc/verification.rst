@@ -96,14 +96,16 @@ gated by the core reset synchronizer's output, a register of ``core_clk``,
 and the old RTL, whose outputs followed ``axi_rst_n`` between edges, fails
 the first part in the ``registers`` and ``axi_reset`` runs.
 
-The line monitor of each channel flags an idle beat between frames from
-cycle 11 of an ACK or NACK that moved the tail, while the frame after the
-last replayed one (or the tail, once the tail has passed it) has been sent
-before and is not released. It allows the one idle beat that a NACK
-cancelled by an accepted frame leaves, five cycles after that frame's last
-beat. It sees only frames that a replay has sent once, so the skip of new
-frames rests on the directed cases of the ``nack`` run, and only that run
-brings the condition about.
+The line monitor of each channel flags an idle beat between frames in a
+replay while the frame after the last one started (or the newest tail, once
+the tail has passed it) has been sent before and is not released, at any
+cycle of the ACK or NACK that moved the tail. A NACK of a frame below the
+newest makes its replay pending from cycle 9 of the NACK, one past the
+latency table's 8, until a replayed frame starts. The monitor allows the
+one idle beat that a NACK cancelled by an accepted frame leaves, five
+cycles after that frame's last beat. It sees only frames that a replay has
+sent once, so the skip of new frames rests on the directed cases of the
+``nack`` run, and only that run brings the condition about.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +130,18 @@ brings the condition about.
        ahead of the ACK, and with six ACKs in consecutive cycles that fill
        the ring's write queue, so that an ACK read is made again. The next
        frame must follow the replayed one with no idle beat, and NACKs of
-       the frames after the ACKs then replay each from its own descriptor. A NACK comes in the cycle in which
-       the replay timer expires after an ACK, and one and two cycles later,
-       at ``REPLAY_TIMEOUT`` 400, 180 and 250, and again while its replayed
-       frame is on the line, where it must be ignored. With
+       the frames after the ACKs then replay each from its own descriptor.
+       ACK(s + 1) comes 1 to 12 cycles behind NACK(s) with eight 3-beat
+       frames outstanding, and ACK(s) 1 or 2 cycles behind NACK(s) that
+       comes 2 to 13 cycles before the last beat of frame s + 1 (82 beats)
+       on its first sending. A NACK comes in the cycle in which the replay
+       timer expires after an ACK, and one and two cycles later, at
+       ``REPLAY_TIMEOUT`` 400, 180 and 250, and again while its replayed
+       frame is on the line, where it must be ignored. An ACK of the tail
+       comes two or three cycles after a time-out at 14 far-end phases a
+       channel, so that it overtakes the replay's read of the tail, and no
+       idle beat may follow cycle ``REPLAY_TIMEOUT`` + 11 of the ACK that
+       restarted the timer. With
        ``+release_to_head``, which the channel and top levels pass, also a
        NACK followed by an ACK of every frame.
      - ``FIGURE nack_replay_cycles``

@@ -45,3 +45,12 @@ The same database was signed off again on the bench of 73b58b1, in the
 build folder of top-22 (``--record``, 4 threads, 41 min): SIGNOFF PASS with
 28 checks and the same figures, lines 339 of 339, branches 141 of 141,
 mutants 30 of 30 and 18 of 20 with the same two survivors.
+
+It was signed off a third time on the bench of be33af1, which adds the
+idle-beat sweeps of the ``nack`` run, in the build folder of top-23
+(``--record``, 4 threads, 49 min): SIGNOFF PASS with 28 checks and the same
+figures, lines 339 of 339, branches 141 of 141, mutants 30 of 30 and 18 of
+20 with the same two survivors. The slew ECO's script changed at f067ab2
+for the channel, so the stage ran again here on the unchanged second
+closing pass. Its netlist, DEF, SPEF, views and abstract are byte for byte
+those of rxbuf-25, and KLayout's layout comparison finds the GDS identical.

@@ -42,8 +42,8 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-29 and top-22 (RTL e2702c5, bench 73b58b1); frame kinds by hand with `+workload_frames` at d72f715 |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-29 and top-22 |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-29 and top-22 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +1.0 ps at an output (`rxq_data[6]`), +15.0 ps inside; SIGNOFF PASS, 28 checks | sign-off of channel-29 (RTL e2702c5), recorded again on the bench of 73b58b1 |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +21.3 ps (SS), +8.3 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps (269 ps at worst) | sign-off of channel-29 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +8.5 ps; SIGNOFF PASS, 28 checks | sign-off of channel-30 (RTL be33af1, flow f067ab2), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +25.4 ps (SS), +6.7 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-30 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of 73b58b1 |
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +25.6 ps at SS (`host_rx0_ready` into `u_rxbuf`), hold +0.75 ps at FF in both modes (a station register into a scan input in `u_retry_stats`), every corner | sign-off of top-22 (RTL 73b58b1, flow 802aa46, on channel-29 and rxbuf-25), recorded |
 | flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +9.2 ps (SS, func, inside the buffer partition); hold +21.3 ps at SS and +0.7 ps at FF in func, +24.7 ps at SS and +0.7 ps at FF in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
@@ -51,31 +51,33 @@ are estimates. Runs are described in `runs/`.
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.6 ps (SS), 1.9 ps (FF) on the routed top with extraction; pin to tap 264.0 to 266.6 ps (SS) against a budget of 260 ps; top registers' mean -4.6 ps (SS) and -14.0 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-22, with the hand-off views of channel-29 and rxbuf-25 |
 | insertion delay | 595 ps or less (714 ps through the divider) | met: 585.2 ps (SS) at a buffer partition register (604.1 ps in top-21, 607.5 ps in top-20); 416.5 ps at FF; 505.1 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
 | skew | 100 ps or less | 82.6 ps at SS, 66.9 ps at FF. Sinks from the chip pin at SS: channels 515.3 to 569.3 ps, buffer partition 502.6 to 585.2 ps, the top's own 513.5 to 555.3 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.45% in the channel (channel-29, 3,983 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.08% (top-22, 4,953 cells; 11.28% in top-21) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
-| SLVT | 28% of cells or less | 2.77% in the channel (channel-29), 2.52% in the buffer partition (rxbuf-24), 2.98% in the top (top-22) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
-| starting utilization | 53% channel, 50% buffer | 53.12% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-29 and rxbuf-24 |
+| hold buffers | 10% of cell area or less | 8.66% in the channel (channel-30, 4,117 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.08% (top-22, 4,953 cells; 11.28% in top-21) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
+| SLVT | 28% of cells or less | 2.21% in the channel (channel-30), 2.52% in the buffer partition (rxbuf-24), 2.98% in the top (top-22) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
+| starting utilization | 53% channel, 50% buffer | 53.20% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-30 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.61% (channel-29), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.55% at the five partition nodes (a `tool:` row) | sign-offs of channel-29 and rxbuf-25; `make top-ir` and the sign-off of top-22 |
-| power (sustained workload, TT) | none | 58.8 mW a channel (channel-29), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-22, with the top's own cells | sign-offs of channel-29, rxbuf-25 and top-22 |
-| DRC and LVS | clean | clean in the channel (channel-29), the buffer partition (rxbuf-25) and the top (top-22). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-29, rxbuf-25 and top-22 |
-| coverage, lines and branches | 90% each | lines 100% in the channel (726 of 726), the buffer partition and the top (1,196 of 1,196); branches 285 of 286 in the channel and 500 of 501 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-29 and rxbuf-25 on the bench of 73b58b1, and of top-22 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.53% (channel-30), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.55% at the five partition nodes (a `tool:` row) | sign-offs of channel-29 and rxbuf-25; `make top-ir` and the sign-off of top-22 |
+| power (sustained workload, TT) | none | 58.9 mW a channel (channel-30), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-22, with the top's own cells | sign-offs of channel-29, rxbuf-25 and top-22 |
+| DRC and LVS | clean | clean in the channel (channel-30), the buffer partition (rxbuf-25) and the top (top-22). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-29, rxbuf-25 and top-22 |
+| coverage, lines and branches | 90% each | lines 100% in the channel (728 of 728), the buffer partition and the top (1,196 of 1,196); branches 100% in the channel (287 of 287), 500 of 501 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-29 and rxbuf-25 on the bench of 73b58b1, and of top-22 |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same sign-offs |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-29 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-22 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-29, rxbuf-24 and top-22 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-30 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-22 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-29, rxbuf-24 and top-22 |
 | cells | about 116,000 | 132,875 after synthesis: 4 x 16,217, 51,912, 16,095 | synthesis reports of channel-29, rxbuf-24 and top-22 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-29, rxbuf-25 and top-22, all at commit 73b58b1
-or later with the same RTL and bench, in one build folder, so that the
-top's levels check finds the partitions' reports. Every miss stands in
+`runs/signoff.csv`: channel-30 and rxbuf-25 at commit be33af1 or later,
+on the RTL and bench of be33af1, and top-22 at 73b58b1 on the RTL and bench
+before it. Top-23, on channel-30 and rxbuf-25, is being laid out in the
+same build folder, so that the top's levels check finds the partitions'
+reports. Every miss stands in
 `signoff/pending` with its figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-29 (RTL e2702c5), on the bench of 73b58b1 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of 73b58b1 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_channel` | channel-30 (RTL be33af1, flow f067ab2) | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of be33af1 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-22, on channel-29 and rxbuf-25 (RTL 73b58b1, flow 802aa46) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
 The top's configuration names each partition's own sign-off report, so its
@@ -144,6 +146,16 @@ replay timer no longer expires while its restart by an acceptance is
 pending, and a NACK's replay drops a time-out's replay read still in the
 ring, so a repeat NACK is ignored and no frame goes out twice in a row
 (f59d1f9 and 538fbb9, `nack` run).
+
+Commit be33af1 mends one more breach in the channel. The hold that keeps a
+frame below the tail from starting was a register of the compare made on
+the previous next frame, so after a redirect to the new tail, or a step
+from the last released frame, it held the start in the next read slot and
+an idle beat went out in place of the next frame. The hold now compares
+the next frame as it stands after the edge. The line monitor checks idle
+beats at every cycle of a replay, and the `nack` run's new sweeps (an ACK
+1 to 12 cycles behind a NACK, a NACK and an ACK as a long frame ends, and
+a replay time-out overtaken by an ACK) fail the old RTL with 27 errors.
 
 ## Repository
 
@@ -237,13 +249,6 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   descriptor gives 198.51 Gb/s with every run passing and is not built.
   Full rate needs a write that the line's reads do not pace, or a
   `REPLAY_DEPTH` of 1024.
-- The comment on the descriptor ring's write queue says that an ACK read
-  waits at most one cycle. With ACKs in consecutive cycles a newer ACK's
-  read can wait two (behind a read made again, then a full queue), which
-  the bench's six-ACK rounds meet with every rule held. The comment is
-  corrected with the next change of the channel RTL, since the flow keys
-  its stages on their inputs' content and would lay the channel and the top
-  out again for it.
 - The channel partition's grace after `host_tx_ready` falls covers the
   first cycle at 0 (and the top's station, one beat for each cycle of
   ready). Presented two cycles after ready falls, a 4 or 5-beat frame
