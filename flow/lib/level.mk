@@ -114,7 +114,8 @@ $(OUT)/again.stamp: FORCE
 	$(call write_stamp,again,$(CLOSE_INPUTS),$(call stage_settings,CLOSE) $(call stage_settings,AGAIN) \
 	  ECO_MAX_UTILIZATION ECO_HOLD_UNTIMED_CLOCKS CTS_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS)
 $(OUT)/slew.stamp: FORCE
-	$(call write_stamp,slew,$(SLEW_INPUTS),$(call stage_settings,SLEW) GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
+	$(call write_stamp,slew,$(SLEW_INPUTS),$(call stage_settings,SLEW) GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS \
+	  CLOSE_ACCESS_RETRIES)
 $(OUT)/hold.stamp: FORCE
 	$(call write_stamp,hold,$(HOLD_INPUTS),$(call stage_settings,HOLD) ECO_HOLD_CELLS ECO_HOLD_UNTIMED_CLOCKS \
 	  ECO_MAX_UTILIZATION GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)

@@ -274,9 +274,52 @@ foreach net $split_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# A pin beside a new buffer can lose its access point, and the router then
+# stops on it (DRT-1231, top-23 on a station register's SE pin). As in the
+# closing stage, the nets of the instances named in the stop lose their
+# wires and the router runs again, up to CLOSE_ACCESS_RETRIES times, and
+# should it still stop, every wire is routed again on the guides.
 pin_access
-detailed_route -output_drc [report_file 5_6_slew_drc.rpt] -drc_report_iter_step 10 \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [report_file 5_6_slew_drc.rpt] -drc_report_iter_step 10 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set nets {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $nets] || $retries >= $::env(CLOSE_ACCESS_RETRIES)} {
+    puts "slew: detailed routing stopped ($message) after $retries retries, every wire is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc [report_file 5_6_slew_drc.rpt] -drc_report_iter_step 10 \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    break
+  }
+  incr retries
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "slew: detailed routing stopped ($message), [dict size $nets] nets of the instances without access routed again"
+}
 global_connect
 check_placement -verbose
 save_stage 5_6_slew
