@@ -787,6 +787,26 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3910.6 standard cells
      - 6, 3 h 07 min from synthesis to the final GDS, 40 min of it in a stopped second closing pass
+   * - channel-30
+     - ``llr_channel``
+     - from synthesis on the hold below the tail after a redirect (be33af1); two closing passes and the slew ECO, split on wide nets (f067ab2); GDS
+     - +8.5 (sign-off, SIGNOFF PASS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 3465.9 standard cells
+     - 6, 1 h 24 min from synthesis to the views, and two more slew ECO passes
+   * - top-23
+     - ``llr_top``
+     - from synthesis on the RTL of be33af1, on channel-30 and rxbuf-25, with the slew ECO's access retries (33eab7e)
+     - in sign-off
+     -
+     -
+     -
+     -
+     -
+     - 6
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -14,22 +14,24 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 ![merged GDS of run top-22: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-22.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-top, run top-22 on the channel of channel-29 and the buffer partition of
-rxbuf-25, meets setup (+25.6 ps) and hold (+0.75 ps) in every mode and
-corner on the partitions' views. Its sign-off gives SIGNOFF OPEN with 27
-checks passed, clocks, electrical, crossings, DRC, LVS and levels among
-them, and stays open only on the IR check's `tool:` row and on the
-throughput goal (section Sign-off status). Both partitions under it give
-SIGNOFF PASS. Flat timing across the levels, insertion delay and skew now
-pass. The top's hold-cell share stays over its limit. See
-`runs/top-22.rst`.
+channel partition, run channel-30 on the RTL of be33af1, and the buffer
+partition, rxbuf-25, both give SIGNOFF PASS on the present RTL and bench.
+The top on them, run top-23, is routed and in sign-off. The last signed
+top, run top-22, stands on channel-29, whose RTL is one repair older (it
+can leave an idle beat in place of a frame after the skip of released
+frames). Top-22 meets setup (+25.6 ps) and hold (+0.75 ps) in every mode
+and corner on the partitions' views, and its sign-off gives SIGNOFF OPEN
+with 27 checks passed, open only on the IR check's `tool:` row and on the
+throughput goal (section Sign-off status). The top's figures below are
+those of top-22 until top-23's sign-off ends. See `runs/top-22.rst` and
+`runs/top-23.rst`.
 
 The RTL carries the repairs of the NACK and replay rules, the channel's
-grace and the resets, and a second round of channel repairs (section RTL
-freeze), all of it laid out in top-22 and its partitions. With maximum
-frames back to back at the stated ACK round trip the channel carries
-197.76 Gb/s, short of the 200 Gb/s target: a listed miss. The figures below
-say which run gave them, and every target without a figure is open.
+grace and the resets, and three rounds of channel repairs (section RTL
+freeze). With maximum frames back to back at the stated ACK round trip the
+channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
+The figures below say which run gave them, and every target without a
+figure is open.
 
 ## Targets and results
 
