@@ -623,8 +623,8 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - a pattern shifted through every chain in ``shift`` mode comes out
        after the chain's length in cycles, inverted when the length is odd,
        and every flop holds its expected bit during the last 16 shifts
-     - pass on the final databases of runs channel-29 (74,143 checks),
-       rxbuf-24 (280,296 checks) and top-22 with both partitions (24
+     - pass on the final databases of runs channel-30 (74,143 checks),
+       rxbuf-24 (280,296 checks) and top-23 with both partitions (24
        chains, 222,069 checks)
    * - four-state simulation (Icarus)
      - ``tests/four_state/run.sh``, ``make four-state`` (bad input:
@@ -637,16 +637,16 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - ``checks/flat_timing.tcl``, ``make flat-timing``
      - setup and hold across the hierarchy at SS and hold at FF, on each
        level's final netlist and parasitics from its sign-off run
-     - pass on runs top-22, channel-29 and rxbuf-25: setup +9.2 ps at SS,
-       hold +0.7 ps at FF in both modes (top-21 on channel-28 failed by
+     - pass on runs top-23, channel-30 and rxbuf-25: setup +5.8 ps at SS,
+       hold +6.8 ps at FF in both modes (top-21 on channel-28 failed by
        5.7 ps of setup and 0.6 ps of hold)
    * - insertion delay and skew
      - ``checks/clock_tree.tcl``, ``make check-clock-tree``
      - 595 ps or less from the pin to any flop or SRAM clock pin, 714 ps
        through the divider, and 100 ps or less of skew over the
        ``core_clk`` domain
-     - pass on runs top-22, channel-29 and rxbuf-25: insertion 585.2 ps
-       and skew 82.6 ps at SS, 416.5 ps and 66.9 ps at FF (top-21 on
+     - pass on runs top-23, channel-30 and rxbuf-25: insertion 590.5 ps
+       and skew 82.6 ps at SS, 420.3 ps and 65.3 ps at FF (top-21 on
        channel-28 read 604.1 ps of insertion)
    * - tap arrival spread
      - ``checks/tap_arrival.tcl``, ``make tap-arrival``
@@ -657,9 +657,9 @@ a bad input in tests/cases/ that a make target runs and that must fail.
    * - hold-buffer and SLVT shares
      - ``checks/layout_shares.tcl``, ``make check-shares``
      - hold buffers 10% of cell area or less, SLVT 28% of cells or less
-     - channel 8.45% and 2.77% (run channel-29), buffer partition 6.93%
-       and 2.52% (rxbuf-24); the top fails at 12.08% of hold buffers, with
-       2.98% SLVT (top-22, ``signoff/pending``)
+     - channel 8.66% and 2.21% (run channel-30), buffer partition 6.93%
+       and 2.52% (rxbuf-24); the top fails at 12.19% of hold buffers, with
+       2.19% SLVT (top-23, ``signoff/pending``)
    * - starting utilization, channel widths, pins, macros, chains
      - ``flow/check_floorplan.tcl``, ``make check-LEVEL``
      - 53% channel and 50% buffer partition, 12 um or less between
@@ -699,15 +699,15 @@ on ``scan_out`` alone for that reason, before the check was changed.
    * - Netlists
      - Result
      - Time
-   * - ``llr_channel`` (channel-29), four copies
+   * - ``llr_channel`` (channel-30), four copies
      - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
-     - 40 s
+     - 46 s
    * - ``llr_rxbuf`` (rxbuf-25)
      - FOUR-STATE PASS, ``scan_out`` known in all 900 checked cycles
-     - 29 s
-   * - ``llr_top`` (top-22) with both partitions
+     - 34 s
+   * - ``llr_top`` (top-23) with both partitions
      - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
-     - 93 s
+     - 83 s
 
 Every control output is known after each of the three resets, and each is
 0 where the check requires it. ``--unreset`` still fails as it must, on
