@@ -289,9 +289,9 @@ views can be consumed, and it judges no slack.
 ``make test-readback`` takes one net out of a copy of the channel's slow SPEF
 and checks that the read-back names that net.
 
-On the hand-off views of runs top-22, channel-29 and rxbuf-25 the read-back
-reported no finding. The netlists linked with 23,794 (``llr_channel``),
-72,220 (``llr_rxbuf``) and 29,959 (``llr_top``) instances, and every loaded
+On the hand-off views of runs top-23, channel-30 and rxbuf-25 the read-back
+reported no finding. The netlists linked with 24,134 (``llr_channel``),
+72,220 (``llr_rxbuf``) and 29,993 (``llr_top``) instances, and every loaded
 driver was annotated. In the top's GDS the channel cell is placed four
 times and the buffer partition's cell once. The test removed net
 ``_00000_`` and the read-back reported ``FAIL llr_channel slow func: net
@@ -317,7 +317,7 @@ partitions' hand-off views, and writes the reports into the top's hand-off
 folder. ``make test-tap-arrival-final`` checks that it stops when the
 parasitics are missing.
 
-On the routed top of run top-22, with the hand-off views of channel-29 and
+On the routed top of run top-23, with the hand-off views of channel-30 and
 rxbuf-25 (ps):
 
 .. list-table::
@@ -327,32 +327,32 @@ rxbuf-25 (ps):
      - SS
      - FF
    * - tap arrival, ``u_channel0`` to ``u_channel3``
-     - 264.2, 266.6, 266.1, 264.0
-     - 192.1, 193.8, 193.6, 191.9
+     - 276.8, 273.4, 277.2, 270.2
+     - 202.8, 199.7, 202.5, 196.9
    * - tap arrival, ``u_rxbuf``
-     - 265.8
-     - 193.5
+     - 271.0
+     - 197.3
    * - tap arrival spread (limit 15)
-     - 2.6
-     - 1.9
+     - 7.0
+     - 5.8
    * - mean sink arrival, channels
-     - 538.4 to 541.0
-     - 371.3 to 373.2
+     - 547.8 to 554.8
+     - 374.9 to 380.8
    * - mean sink arrival, ``u_rxbuf``
-     - 545.0
-     - 391.1
+     - 550.2
+     - 394.9
    * - partitions' mean
-     - 540.7
-     - 376.0
+     - 551.6
+     - 381.8
    * - top's ``core_clk`` registers (3,574), mean
-     - 536.1 (-4.6 from the partitions')
-     - 362.0 (-14.0)
+     - 545.9 (-5.7 from the partitions')
+     - 369.3 (-12.4)
    * - AXI registers (284), mean
-     - 496.2
-     - 290.6
+     - 525.8
+     - 307.0
 
 The top's registers follow the partitions' mean within 15 ps at both
-corners. Pin to tap is 264 to 267 ps at SS, over the budget's 260 ps.
+corners. Pin to tap is 270 to 277 ps at SS, over the budget's 260 ps.
 
 Partition budgets
 -----------------
@@ -381,7 +381,7 @@ without the ``pfc_*`` delays. The scan ports and ``scan_en`` and
 ``test_mode`` carry no function in ``func`` and are left to flat timing in
 ``shift``.
 
-Worst flat slack in ``func`` on runs top-22, channel-29 and rxbuf-25 (ps),
+Worst flat slack in ``func`` on runs top-23, channel-30 and rxbuf-25 (ps),
 where ``<c>`` stands for the channel:
 
 .. list-table::
@@ -401,178 +401,178 @@ where ``<c>`` stands for the channel:
      - input
      - 503, 0
      - 45% inside
-     - 18.0
-     - 62.0
-     - 219.8
-     - 31.0
+     - 9.0
+     - 71.1
+     - 197.4
+     - 28.2
    * - ``llr_channel``
      - ``pcs_tx_*``
      - output
      - 594, 0
      - 35% inside
-     - 230.2
-     - 138.1
-     - 390.0
-     - 62.8
+     - 220.7
+     - 147.3
+     - 379.9
+     - 66.6
    * - ``llr_channel``
      - ``host_tx_*``
      - input
      - 503, 0
      - 45% inside
-     - 292.5
-     - 152.5
-     - 555.0
-     - 74.3
+     - 325.2
+     - 184.1
+     - 573.1
+     - 77.0
    * - ``llr_channel``
      - ``host_tx_*``
      - output
      - 594, 0
      - 35% inside
-     - 455.8
-     - 112.7
-     - 626.3
-     - 48.9
+     - 439.4
+     - 137.6
+     - 633.4
+     - 58.7
    * - ``llr_channel``
      - ``rxq_*``
      - output
      - 594, 0
      - 35% inside
-     - 527.8
-     - 74.9
-     - 668.5
-     - 21.1
+     - 517.4
+     - 72.1
+     - 666.2
+     - 18.8
    * - ``llr_channel``
      - ``pfc_*``
      - input
      - 503, 0
      - 45% inside
-     - 501.1
-     - 125.6
-     - 700.6
+     - 486.2
+     - 139.7
+     - 694.5
      - 51.0
    * - ``llr_channel``
      - ``credit_*``
      - input
      - 503, 0
      - 45% inside
-     - 479.2
-     - 132.7
-     - 695.8
-     - 56.9
+     - 545.4
+     - 118.3
+     - 719.9
+     - 46.3
    * - ``llr_channel``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 84.3
-     - 156.2
-     - 491.5
-     - 16.1
+     - 33.5
+     - 170.8
+     - 481.1
+     - 16.0
    * - ``llr_channel``
      - ``stat_*``
      - output
      - 594, 0
      - 35% inside
-     - 227.3
-     - 127.1
-     - 511.1
-     - 54.0
+     - 197.7
+     - 109.2
+     - 499.6
+     - 47.2
    * - ``llr_channel``
      - ``init_tag*``
      - input
      - 503, 0
      - 45% inside
-     - 144.4
-     - 165.3
-     - 472.7
-     - 71.2
+     - 80.9
+     - 202.3
+     - 449.4
+     - 86.9
    * - ``llr_channel``
      - ``link_up``
      - output
      - 594, 0
      - 35% inside
-     - 393.1
-     - 144.6
-     - 631.6
-     - 57.4
+     - 415.5
+     - 136.4
+     - 638.5
+     - 60.5
    * - ``llr_channel``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 51.5
-     - 302.4
-     - 427.5
-     - 134.0
+     - 170.0
+     - 237.5
+     - 482.5
+     - 104.8
    * - ``llr_rxbuf``
      - ``rxq<c>_*``
      - input
      - 503, 0
      - 45% inside
-     - 389.0
-     - 157.0
-     - 679.5
-     - 32.1
+     - 401.7
+     - 155.1
+     - 679.0
+     - 33.2
    * - ``llr_rxbuf``
      - ``host_rx<c>_*``
      - input
      - 503, -30
      - 45% inside
-     - 13.4
-     - 75.5
-     - 189.8
+     - 19.0
+     - 71.7
+     - 188.8
      - 15.5
    * - ``llr_rxbuf``
      - ``host_rx<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 132.5
-     - 139.6
-     - 240.0
-     - 77.0
+     - 135.8
+     - 139.0
+     - 242.3
+     - 75.5
    * - ``llr_rxbuf``
      - ``pfc<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 556.9
-     - 57.8
-     - 698.3
-     - 27.7
+     - 557.8
+     - 48.5
+     - 699.9
+     - 26.9
    * - ``llr_rxbuf``
      - ``credit<c>_*``
      - output
      - 594, 0
      - 35% inside
-     - 569.3
-     - 56.6
-     - 713.1
-     - 28.2
+     - 574.8
+     - 55.4
+     - 710.3
+     - 27.8
    * - ``llr_rxbuf``
      - ``cfg_*``
      - input
      - 503, 0
      - 45% inside
-     - 259.2
-     - 239.2
-     - 670.2
-     - 17.5
+     - 257.3
+     - 238.1
+     - 668.6
+     - 20.6
    * - ``llr_rxbuf``
      - ``rst_n``
      - input
      - 503, 0
      - 45% inside
-     - 81.4
-     - 458.8
-     - 421.2
-     - 211.4
+     - 157.1
+     - 398.4
+     - 447.8
+     - 191.6
 
 Setup is judged at SS and hold at both corners, and every group meets both.
-The tightest are ``host_rx<c>_*`` inputs of the buffer partition at SS
-(13.4 ps, ``host_rx0_ready`` into its slice's stage register) and the
-channel's ``pcs_rx_*`` inputs (18.0 ps from the chip's pin into the
-receive registers). The ``host_rx<c>_*`` inputs carry a minimum delay of
+The tightest are the channel's ``pcs_rx_*`` inputs at SS (9.0 ps from the
+chip's pin into the receive registers) and the ``host_rx<c>_*`` inputs of
+the buffer partition (19.0 ps, ``host_rx2_ready`` into its slice's pick
+register). The ``host_rx<c>_*`` inputs carry a minimum delay of
 -30 ps, the hold budget of the buffer partition's constraints. The reports
 list the start and end of every worst path.
 

@@ -799,20 +799,20 @@ the channel gave the same figures on 1 and 6 threads.
      - 6, 1 h 24 min from synthesis to the views, and two more slew ECO passes
    * - top-23
      - ``llr_top``
-     - from synthesis on the RTL of be33af1, on channel-30 and rxbuf-25, with the slew ECO's access retries (33eab7e)
-     - in sign-off
-     -
-     -
-     -
-     -
-     -
-     - 6
+     - from synthesis on the RTL of be33af1, on channel-30 and rxbuf-25, with the slew ECO's access retries (33eab7e); GDS
+     - +14.2 (sign-off, SS)
+     - 0
+     - +2.65 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 3887.1 standard cells
+     - 6, 2 h 42 min from floorplan to the final GDS, with a failed slew ECO pass
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows
 the placed channel of run 4, ``top-2.png`` the floorplan
 (``2_1_floorplan.odb``) of top run 2 and ``top-3.png`` the placed top of
-run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` to ``top-22.png`` the merged GDS of top runs 19 to 22 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
+run 3, ``top-7.png`` the top of run 7 after global routing, ``top-11.png`` the top of run 11 after detailed routing, ``top-13.png`` the top of run 13 after the ECO's routing, ``top-15.png`` the final top of run 15, and ``top-16.png`` the merged GDS of run 16 with the partitions' contents (``make gds-picture-llr_top``), ``top-17.png`` the final top of run 17, ``channel-27.png`` the merged GDS of channel run 27, ``top-19.png`` to ``top-23.png`` the merged GDS of top runs 19 to 23 with the partitions' contents; ``channel-20-clock.png`` and ``channel-23-clock.png`` draw the routed clock nets over the final channel. Each record
 names the commit that its run used. The
 top's figures rest on the partitions' abstracts and on typical-only SRAM
 views, so they are estimates.

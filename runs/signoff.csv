@@ -32,17 +32,17 @@ llr_rxbuf,wire_length_um,829575
 llr_top,bench_channel_gbps,197.76
 llr_top,bench_nack_replay_cycles,8
 llr_top,bench_xoff_pfc_cycles,11
-llr_top,cell_area_um2,3910.62
+llr_top,cell_area_um2,3887.12
 llr_top,core_area_um2,177486
 llr_top,die_area_um2,179343
 llr_top,excepted_endpoints,3921
 llr_top,exceptions,9
-llr_top,hold_slack_ns,0.00075
+llr_top,hold_slack_ns,0.002653
 llr_top,max_delays_ns,0.914
 llr_top,multicycles,3
 llr_top,period_ns,0.914
-llr_top,power_mw,388.645
-llr_top,setup_slack_ns,0.025632
+llr_top,power_mw,388.627
+llr_top,setup_slack_ns,0.014195
 llr_top,synth_cells,16090
 llr_top,timed_endpoints,23463
-llr_top,wire_length_um,396275
+llr_top,wire_length_um,385982

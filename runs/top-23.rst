@@ -71,6 +71,90 @@ the AXI domain, which the hold ECO takes at the fast corner alone::
 Floorplan to GDS took 2 h 42 min, the failed slew ECO pass and its repair
 included.
 
-The project's checks on the final database so far: hold cells 12.19% of
-the cell area (5,065 cells), over the 10% limit, and SLVT 2.19%. Its
-sign-off was started on the final database.
+Before its sign-off, the partitions' slew stages ran again on the script of
+33eab7e in a copy of their build folders, and gave byte-identical netlists,
+DEF and views, the SPEF but for its date line, and GDS that KLayout finds
+identical. Those outputs were copied into the build folder. The GDS bytes
+differ in their date fields, so the partitions' sign-off reports no longer
+matched their GDS, and the first sign-off of the top gave the partitions no
+power (its ir check read 0.65%). It was stopped. The signed GDS files were
+restored byte for byte: the buffer partition's from rxbuf-25, the
+channel's by writing the date of 14:49:23 back into its 288 date fields,
+checked against the SHA-256 in its report. The top's GDS was streamed
+again.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_top.toml --record`` on the final database (10
+threads, in the same build folder, 42 min, DRC 2,329 s of it) gave SIGNOFF
+OPEN with 27 checks passed and two open::
+
+    SIGNOFF OPEN llr_top (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=16090 cell_area_um2=3887.1 wire_length_um=3.8598e+05 power_mw=388.63
+      setup_slack_ns=0.014195 hold_slack_ns=0.002653 timed_endpoints=23463
+
+- slack passes every item: setup +14.2 ps at SS in func
+  (``host_tx0_data[11]`` into its station register, behind two hold
+  cells), hold +2.65 ps at FF in shift and +4.6 ps in func
+  (``host_rx3_ready`` into ``u_rxbuf``);
+- levels finds the sign-offs of channel-30 and rxbuf-25 in the same build
+  folder, both SIGNOFF PASS on the bench of be33af1;
+- clocks (port register skew 20.8 ps against 45.7, clock pin slew 58.2 ps
+  at TT), electrical, crossings, DRC (258 rules), LVS, routing,
+  equivalence, gate simulation, power (388.6 mW), coverage (lines 1,198 of
+  1,198, branches 502 of 502) and mutants (30 of 30, 20 of 20) pass;
+- ir stays under its ``tool:`` row (4.04% VDD and 8.56% VSS at the
+  partition nodes), and the goal of 200 Gb/s under its row (197.76 Gb/s).
+
+Checks of the project
+---------------------
+
+On the sign-off outputs of top-23, channel-30 and rxbuf-25 (all at 6
+threads, in the same build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Top-22
+   * - flat timing, func
+     - met: setup +5.8 ps at SS (``host_tx0_data[11]`` into its station
+       register), hold +24.7 ps at SS and +6.8 ps at FF
+     - setup +9.2 ps, hold +0.7 ps at FF
+   * - flat timing, shift
+     - met: hold +24.7 ps at SS and +6.8 ps at FF
+     - hold +0.7 ps at FF
+   * - clock tree
+     - met: insertion 590.5 ps at SS (a buffer partition register,
+       ``u_slice0.g_bank[1].u_sram.wdata[126]``), 420.3 ps at FF; skew
+       82.6 ps at SS, 65.3 ps at FF
+     - insertion 585.2 ps, skew 82.6 ps
+   * - tap arrival (``make handoff``)
+     - spread 7.0 ps at SS and 5.8 ps at FF, pin to tap 270.2 to 277.2 ps
+     - 2.6 ps and 1.9 ps
+   * - boundary slack (``make handoff``)
+     - every port group meets setup and hold, ``pcs_rx_*`` tightest at
+       9.0 ps of setup
+     - every group met
+   * - read-back (``make handoff``)
+     - clean
+     - clean
+   * - shares
+     - hold cells 12.19% of the cell area (5,065 cells), over the 10%
+       limit; SLVT 2.19%
+     - 12.08%, 2.98%
+   * - scan shift simulation
+     - 24 chains, 222,069 checks pass
+     - 222,069 checks
+   * - four-state on the three netlists
+     - pass (46, 34 and 83 s)
+     - pass
+   * - ``make top-ir``
+     - 0.98% (VDD) and 0.97% (VSS), both at the buffer partition, 0.87%
+       at the top's own cells
+     - 0.98%, 0.97%
+
+Open: the hold-cell share, the IR check's ``tool:`` row and the throughput
+goal.

@@ -11,24 +11,22 @@ pauses the far end's priorities as their share fills. The block is built in
 ASAP7 at 1.09375 GHz (914 ps) as four channel partitions (`llr_channel`), one
 buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
-![merged GDS of run top-22: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-22.png)
+![merged GDS of run top-23: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-23.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-channel partition, run channel-30 on the RTL of be33af1, and the buffer
-partition, rxbuf-25, both give SIGNOFF PASS on the present RTL and bench.
-The top on them, run top-23, is routed and in sign-off. The last signed
-top, run top-22, stands on channel-29, whose RTL is one repair older (it
-can leave an idle beat in place of a frame after the skip of released
-frames). Top-22 meets setup (+25.6 ps) and hold (+0.75 ps) in every mode
-and corner on the partitions' views, and its sign-off gives SIGNOFF OPEN
-with 27 checks passed, open only on the IR check's `tool:` row and on the
-throughput goal (section Sign-off status). The top's figures below are
-those of top-22 until top-23's sign-off ends. See `runs/top-22.rst` and
+top, run top-23 on the channel of channel-30 and the buffer partition of
+rxbuf-25, meets setup (+14.2 ps) and hold (+2.65 ps) in every mode and
+corner on the partitions' views. Its sign-off gives SIGNOFF OPEN with 27
+checks passed, clocks, electrical, crossings, DRC, LVS and levels among
+them, and stays open only on the IR check's `tool:` row and on the
+throughput goal (section Sign-off status). Both partitions under it give
+SIGNOFF PASS. Flat timing across the levels, insertion delay and skew
+pass. The top's hold-cell share stays over its limit. See
 `runs/top-23.rst`.
 
 The RTL carries the repairs of the NACK and replay rules, the channel's
 grace and the resets, and three rounds of channel repairs (section RTL
-freeze). With maximum frames back to back at the stated ACK round trip the
+freeze), all of it laid out in top-23 and its partitions. With maximum frames back to back at the stated ACK round trip the
 channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
 The figures below say which run gave them, and every target without a
 figure is open.
@@ -41,57 +39,55 @@ are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-29 and top-22 (RTL e2702c5, bench 73b58b1); frame kinds by hand with `+workload_frames` at d72f715 |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-29 and top-22 |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-29 and top-22 |
+| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-30 and top-23 (RTL and bench be33af1); frame kinds by hand with `+workload_frames` at d72f715 |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-30 and top-23 |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-30 and top-23 |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +8.5 ps; SIGNOFF PASS, 28 checks | sign-off of channel-30 (RTL be33af1, flow f067ab2), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +25.4 ps (SS), +6.7 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-30 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0), recorded again on the bench of 73b58b1 |
-| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +25.6 ps at SS (`host_rx0_ready` into `u_rxbuf`), hold +0.75 ps at FF in both modes (a station register into a scan input in `u_retry_stats`), every corner | sign-off of top-22 (RTL 73b58b1, flow 802aa46, on channel-29 and rxbuf-25), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +9.2 ps (SS, func, inside the buffer partition); hold +21.3 ps at SS and +0.7 ps at FF in func, +24.7 ps at SS and +0.7 ps at FF in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0 and at 33eab7e), recorded again on the bench of be33af1 |
+| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded |
+| flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +5.8 ps (SS, func, `host_tx0_data[11]` into its station register); hold +24.7 ps at SS and +6.8 ps at FF in func and in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 2.6 ps (SS), 1.9 ps (FF) on the routed top with extraction; pin to tap 264.0 to 266.6 ps (SS) against a budget of 260 ps; top registers' mean -4.6 ps (SS) and -14.0 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-22, with the hand-off views of channel-29 and rxbuf-25 |
-| insertion delay | 595 ps or less (714 ps through the divider) | met: 585.2 ps (SS) at a buffer partition register (604.1 ps in top-21, 607.5 ps in top-20); 416.5 ps at FF; 505.1 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-22, channel-29 and rxbuf-25 |
-| skew | 100 ps or less | 82.6 ps at SS, 66.9 ps at FF. Sinks from the chip pin at SS: channels 515.3 to 569.3 ps, buffer partition 502.6 to 585.2 ps, the top's own 513.5 to 555.3 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.66% in the channel (channel-30, 4,117 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.08% (top-22, 4,953 cells; 11.28% in top-21) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
-| SLVT | 28% of cells or less | 2.21% in the channel (channel-30), 2.52% in the buffer partition (rxbuf-24), 2.98% in the top (top-22) | `checks/layout_shares.tcl` on channel-29, rxbuf-24 and top-22 |
+| H-tree on M6 and M7, tap arrival spread | 15 ps or less | 7.0 ps (SS), 5.8 ps (FF) on the routed top with extraction; pin to tap 270.2 to 277.2 ps (SS) against a budget of 260 ps; top registers' mean -5.7 ps (SS) and -12.4 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-23, with the hand-off views of channel-30 and rxbuf-25 |
+| insertion delay | 595 ps or less (714 ps through the divider) | met: 590.5 ps (SS) at a buffer partition register (585.2 ps in top-22, 604.1 ps in top-21); 420.3 ps at FF; 536.2 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25 |
+| skew | 100 ps or less | 82.6 ps at SS, 65.3 ps at FF. Sinks from the chip pin at SS: channels 526.3 to 581.7 ps, buffer partition 507.8 to 590.5 ps, the top's own 519.7 to 565.5 ps | same runs |
+| hold buffers | 10% of cell area or less | 8.66% in the channel (channel-30, 4,117 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.19% (top-23, 5,065 cells; 12.08% in top-22) | `checks/layout_shares.tcl` on channel-30, rxbuf-24 and top-23 |
+| SLVT | 28% of cells or less | 2.21% in the channel (channel-30), 2.52% in the buffer partition (rxbuf-24), 2.19% in the top (top-23) | `checks/layout_shares.tcl` on channel-30, rxbuf-24 and top-23 |
 | starting utilization | 53% channel, 50% buffer | 53.20% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-30 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.53% (channel-30), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.55% at the five partition nodes (a `tool:` row) | sign-offs of channel-29 and rxbuf-25; `make top-ir` and the sign-off of top-22 |
-| power (sustained workload, TT) | none | 58.9 mW a channel (channel-30), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-22, with the top's own cells | sign-offs of channel-29, rxbuf-25 and top-22 |
-| DRC and LVS | clean | clean in the channel (channel-30), the buffer partition (rxbuf-25) and the top (top-22). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-29, rxbuf-25 and top-22 |
-| coverage, lines and branches | 90% each | lines 100% in the channel (728 of 728), the buffer partition and the top (1,196 of 1,196); branches 100% in the channel (287 of 287), 500 of 501 in the top (the NACK repeat count's saturated arm), 100% in the buffer partition (one exclusion, with its reason) | sign-offs of channel-29 and rxbuf-25 on the bench of 73b58b1, and of top-22 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.53% (channel-30), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.56% at the five partition nodes (a `tool:` row) | sign-offs of channel-30 and rxbuf-25; `make top-ir` and the sign-off of top-23 |
+| power (sustained workload, TT) | none | 58.9 mW a channel (channel-30), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-23, with the top's own cells | sign-offs of channel-30, rxbuf-25 and top-23 |
+| DRC and LVS | clean | clean in the channel (channel-30), the buffer partition (rxbuf-25) and the top (top-23). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-30, rxbuf-25 and top-23 |
+| coverage, lines and branches | 90% each | lines 100% in the channel (728 of 728), the buffer partition (339 of 339) and the top (1,198 of 1,198); branches 100% in the channel (287 of 287), the top (502 of 502) and the buffer partition (141 of 141, one exclusion, with its reason) | sign-offs of channel-30, rxbuf-25 and top-23 on the bench of be33af1 |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same sign-offs |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-30 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-22 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-29, rxbuf-24 and top-22 |
-| cells | about 116,000 | 132,875 after synthesis: 4 x 16,217, 51,912, 16,095 | synthesis reports of channel-29, rxbuf-24 and top-22 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-30 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-23 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-30, rxbuf-24 and top-23 |
+| cells | about 116,000 | 133,539 after synthesis: 4 x 16,383, 51,912, 16,095 | synthesis reports of channel-30, rxbuf-24 and top-23 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-30 and rxbuf-25 at commit be33af1 or later,
-on the RTL and bench of be33af1, and top-22 at 73b58b1 on the RTL and bench
-before it. Top-23, on channel-30 and rxbuf-25, is being laid out in the
-same build folder, so that the top's levels check finds the partitions'
-reports. Every miss stands in
-`signoff/pending` with its figure.
+`runs/signoff.csv`: channel-30, rxbuf-25 and top-23, all on the RTL and
+bench of be33af1, in one build folder, so that the top's levels check finds
+the partitions' reports. Every miss stands in `signoff/pending` with its
+figure.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-30 (RTL be33af1, flow f067ab2) | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of be33af1 | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_top` | top-22, on channel-29 and rxbuf-25 (RTL 73b58b1, flow 802aa46) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
+| `llr_top` | top-23, on channel-30 and rxbuf-25 (RTL be33af1, flow 33eab7e) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
 The top's configuration names each partition's own sign-off report, so its
 ir check counts the partitions' power (388.6 mW in all). It gives each
 partition that power as one node on M1, though a partition draws it
 through the top grid's 360 to 1,044 joins to its pins, and those five
-nodes alone exceed 2% (4.04% VDD, 8.55% VSS in top-22). Signoff 1.6d gave
-the same figures on top-21. The item stays open under a `tool:` row, and
+nodes alone exceed 2% (4.04% VDD, 8.56% VSS in top-23). Signoff 1.6d gave
+the same figures on top-21 and top-22. The item stays open under a `tool:` row, and
 `make top-ir` (`checks/top_ir.tcl`), the project's own check with each
 partition's current at its joins and its own drop added, stands in: 0.98%
-at worst, at channel 3 and the buffer partition, and 0.87% at the top's
-own cells (top-22).
+at worst, at the buffer partition, and 0.87% at the top's own cells
+(top-23).
 
 `REPLAY_DEPTH` is 768 beats, inside the specification's range of 256 to
 1,024. With whole-frame admission the replay buffer must hold one round trip
@@ -227,8 +223,8 @@ through placement with the floorplan and scan chain checks, the scan shift
 simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
 on 15 cores at commit 91676c3, in 8 min 55 s at commit c772860, in
-6 min 22 s at d568ee3, in 9 min 36 s at d71d638 and in 9 min 50 s at
-dec8f10, each time beside flow runs.
+6 min 22 s at d568ee3, in 9 min 36 s at d71d638, in 9 min 50 s at
+dec8f10 and in 7 min 36 s at 9f8d1bc, each time beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
@@ -265,22 +261,25 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and after DRT-1231 stops.
 - The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
-- Hold cells: 12.08% of the top's cell area (top-22; 11.28% in top-21),
-  8.45% in the channel and 6.93% in the buffer partition. Most of the
+- Hold cells: 12.19% of the top's cell area (top-23; 12.08% in top-22),
+  8.66% in the channel and 6.93% in the buffer partition. Most of the
   top's are on input ports, where an input delay against a reference pin
   gets no clock reconvergence credit, so 5% OCV on both clock paths falls
   on every input.
-- Clock budget. Insertion and skew pass on the set of top-22 (585.2 ps and
-  82.6 ps), but the buffer partition's own sinks still spread 82.6 ps from
-  its clock pin, against the plan's window of 90 ps for the whole domain,
-  and insertion read 604.1 ps on the set of top-21.
-- Hold at FF on the top's views and in flat timing is +0.7 ps on one path,
-  a station register into a scan input in `u_retry_stats`.
+- Clock budget. Insertion and skew pass on the set of top-23 (590.5 ps,
+  4.5 ps inside the limit, and 82.6 ps), but the buffer partition's own
+  sinks still spread 82.6 ps from its clock pin, against the plan's window
+  of 90 ps for the whole domain, and pin to tap reads 270 to 277 ps at SS
+  against the budget's 260 ps.
+- Hold at FF on the top's views is +2.65 ps in shift, `host_rx3_ready`
+  into `u_rxbuf`.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
   09e585e signed off the channel alone. `make handoff` ran on the set of
-  top-22, whose read-back, tap arrival and boundary slack figures the
+  top-23, whose read-back, tap arrival and boundary slack figures the
   integration notes give. A clean clone at 73b58b1 rebuilt channel-29 with
-  an identical netlist, DEF and GDS (`runs/channel-29.rst`).
+  an identical netlist, DEF and GDS (`runs/channel-29.rst`), and the
+  partitions' slew stages of channel-30 and rxbuf-25 ran again on the
+  script of 33eab7e with byte-identical netlists, DEF and views.
 - The flow's views of the top's own Liberty leave out the OCV derates (its
   AXI ports are timed on the AXI clocks), so a chip that times the top on
   its views must add them.
