@@ -172,7 +172,8 @@ sent once, so the skip of new frames rests on the directed cases of the
      -
    * - ``+test=core_reset``
      - core resets alone in mid-traffic, an AXI read in flight across one,
-       and accesses in the first cycle after each release (section Resets)
+       accesses in the first cycle after each release, and a reset while a
+       PFC beat waits behind a maximum frame (section Resets)
      -
    * - ``+test=axi_reset``
      - AXI resets alone in mid-traffic, and accesses in the first cycle
@@ -191,7 +192,10 @@ sent once, so the skip of new frames rests on the directed cases of the
        every statistics counter
      -
    * - ``+test=init_race``
-     - repeated INIT requests with one tag, then a new tag
+     - repeated INIT requests with one tag, then a new tag, and far end
+       resets whose first frame follows the far end's last INIT request in
+       the next cycle at ``pcs_rx``, with ``FRAMES_DROPPED`` unchanged
+       across each
      -
 
 Resets
@@ -233,6 +237,17 @@ of the first group below hold in every core reset of every run.
      - ACKs reach ``pcs_rx<c>`` in every cycle around the release. The
        beats from the fourth cycle after ``core_rst_n`` rises are counted in
        ``ACKNACK_IGNORED``, exactly, and those before are not
+   * - Core reset while each channel's PFC beat waits behind a maximum
+       frame on ``pcs_tx<c>``, 20 cycles after the far end's one-block frame
+       of priority c reached ``pcs_rx<c>`` under an XOFF threshold of 1; the
+       far end then sends the first 20 phases of each slot
+     - ``+test=core_reset``
+     - no PFC beat passes the frame before the reset. After it, every PFC
+       beat names priority c + 4 alone, the one priority that requests a
+       beat then (the thresholds of priority c return to their defaults
+       during the reset). The far end's replay reaches ``pcs_rx<c>`` in the
+       cycle after the INIT answer that ends link initialization, on all
+       four channels, and ``FRAMES_DROPPED`` reads 0 once the line is quiet
    * - AXI reset with a read answer waiting and a write address held alone
      - ``+test=axi_reset``
      - ``rvalid``, ``bvalid`` and every ready keep their values when
@@ -511,6 +526,33 @@ A NACK of the frame just taken from the host shows it at ``pcs_tx``, and the
 fourth case above now catches it. With 96-byte frames the old word was that
 of the frame 256 sequences earlier, which had the same address, so the
 128-byte frames are needed.
+
+Two one-line faults outside the sign-off draws are caught by cases added
+for them:
+
+* the reset of ``pfc_classes`` in ``tx_scheduler`` removed. A request that
+  waits at a core reset then joins the first PFC beat after it. The
+  ``core_reset`` run's reset behind a maximum frame (section Resets) sees
+  that beat name priorities c and c + 4 on channel c;
+* ``frame_seq != set_expected_seq`` in place of ``==`` in ``rx_checker``,
+  where a preamble is compared in the cycle after an INIT request or a
+  matching INIT answer. A frame that comes in that cycle with the expected
+  sequence is then taken for a duplicate or an out-of-sequence frame and
+  dropped. Two cases reach that cycle on all four channels: in the
+  ``core_reset`` run, the far end's replay right after the INIT answer that
+  ends the block's link initialization, where with the fault
+  ``FRAMES_DROPPED`` reads 1 on every channel; in the ``init_race`` run, far end resets after which each far
+  end sends one more INIT request in the cycle before the answer that ends
+  its own link initialization arrives, and its first frame in the next
+  cycle. The resets go on, with the far end's slot moved against the
+  block's each time, until every channel has taken such a frame, 12 at
+  most; one to three were needed at seeds 1 to 8. With the fault
+  ``FRAMES_DROPPED`` moves by 2 or 3 on every channel there.
+
+Each fault was applied alone to the RTL and failed the runs named for it on
+all four channels, and passed the other runs. The unchanged RTL passes all
+twelve runs at seeds 1, 2 and 3, the ``core_reset`` run at seeds 4 and 5 and
+the ``init_race`` run at seeds 4 to 8.
 
 Frames released at the head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,6 +69,11 @@ module llr_far_end #(
   // the valid beat after a frame's last beat is next
   bit after_frame_next = 0;
 
+  // the answer that ends link initialization arrives in the next cycle
+  bit answer_next = 0;
+  // arrival at pcs_rx of the last INIT request sent
+  longint request_arrival = -10;
+
   // receiver
   bit rx_in_frame = 0;
   int rx_beat = 0;
@@ -456,6 +461,7 @@ module llr_far_end #(
       block_deaf = 1;
       block_tag_known = 0;
       far_answer_time[CHANNEL] = -1;
+      far_first_frame_time[CHANNEL] = -1;
       request_tags[CHANNEL].delete();
       request_times[CHANNEL].delete();
       for (int i = 0; i < 4096; i++) frame_clean[i] = 0;
@@ -510,6 +516,15 @@ module llr_far_end #(
     in_valid[write_index] = line_in_valid && !block_in_reset;
     in_flag[write_index] = in_flagged;
     if (in_valid[read_index]) receive_beat(in_data[read_index], in_flag[read_index]);
+
+    // the beat that arrives in the next cycle, read one cycle ahead from the wire
+    begin
+      int peek_index;
+      peek_index = int'((now - far_wire_delay[CHANNEL] + 1 + 64) % 64);
+      answer_next = far_request_before_answer[CHANNEL] && far_wire_delay[CHANNEL] > 0 && link_init &&
+                    in_valid[peek_index] && !in_flag[peek_index] && classify(in_data[peek_index]) == KIND_SET &&
+                    int'(in_data[peek_index][11:8]) == SET_INIT_ANSWER && in_data[peek_index][39:24] == own_tag;
+    end
 
     // acknowledgment timing
     while (ack_queue_time.size() > 0 && ack_queue_time[0] <= now) begin
@@ -623,7 +638,7 @@ module llr_far_end #(
         bad_seq = rx_highest_seq;
         beat_data = set_beat(SET_ACK, bad_seq, '0, '0, '0);
         codeword_flagged = 1;
-      end else if (link_init && now >= next_request_time) begin
+      end else if (link_init && (now >= next_request_time || answer_next)) begin
         beat_data = set_beat(SET_INIT_REQUEST, head, own_tag, '0, '0);
         next_request_time = now + far_init_interval[CHANNEL];
       end else if (answer_pending) begin
@@ -782,6 +797,10 @@ module llr_far_end #(
       end
       if (out_frame[read_index]) begin
         if (out_beat[read_index] == 0) pop_frame_clean = listening && !block_deaf;
+        if (out_beat[read_index] == 0 && listening && !block_deaf && far_first_frame_time[CHANNEL] < 0)
+          far_first_frame_time[CHANNEL] = now;
+        if (out_beat[read_index] == 0 && listening && now == request_arrival + 1)
+          far_frames_after_request[CHANNEL]++;
         if (flagged || !listening) pop_frame_clean = 0;
         if (out_beat[read_index] == out_beats[read_index] - 1 && pop_frame_clean) begin
           frame_clean[out_seq[read_index]] = 1;
@@ -821,6 +840,7 @@ module llr_far_end #(
           end
           SET_INIT_REQUEST: begin
             far_requests_in[CHANNEL]++;
+            request_arrival = now;
             if (verbose) $display("cycle %0d: pcs_rx%0d INIT request tag %h", now, CHANNEL, beat[39:24]);
             request_tags[CHANNEL].push_back(beat[39:24]);
             request_times[CHANNEL].push_back(now);

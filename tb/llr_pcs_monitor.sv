@@ -173,6 +173,7 @@ module llr_pcs_monitor #(
         monitor_nacks[CHANNEL] = 0;
         monitor_acks[CHANNEL] = 0;
         monitor_pfc[CHANNEL] = 0;
+        monitor_pfc_classes[CHANNEL] = '0;
         monitor_frames_new[CHANNEL] = 0;
         monitor_frames_replayed[CHANNEL] = 0;
         monitor_beats_replayed[CHANNEL] = 0;
@@ -299,6 +300,7 @@ module llr_pcs_monitor #(
                 end
                 SET_PFC: begin
                   monitor_pfc[CHANNEL]++;
+                  monitor_pfc_classes[CHANNEL] |= data[47:40];
                   if (data[255:192] != '0) fail({who(), ": PFC beat with bits 255:192 set"});
                   for (int p = 0; p < 8; p++)
                     if (data[40 + p]) begin

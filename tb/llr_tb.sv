@@ -903,6 +903,9 @@ module llr_tb;
       far_mark_frames[c] = 0;
       far_xoff_probe_beat[c] = -1;
       far_answer_time[c] = -1;
+      far_first_frame_time[c] = -1;
+      far_request_before_answer[c] = 0;
+      far_frames_after_request[c] = 0;
       far_pfc_random_interval[c] = 0;
       far_ack_mute[c] = 0;
       far_set_once[c] = 0;
@@ -3574,6 +3577,144 @@ module llr_tb;
       expect_register(status_address(c), 1);
     end
     write_register(ADDRESS_INIT_INTERVAL, 256);
+    reset_behind_frame_round();
+  endtask
+
+  // A core reset while each channel's PFC beat waits behind a maximum frame on
+  // pcs_tx. Priority c of channel c has thresholds XOFF 1 and XON 0, so a
+  // one-block frame from the far end requests a PFC beat, which may not start
+  // before the frame ends. The reset comes 20 cycles after that frame's first
+  // beat at pcs_rx, with the frame on pcs_tx still running. The thresholds of
+  // priority c go back to their defaults during the reset, so its replay after
+  // the reset requests nothing, and then one frame of priority c + 4
+  // (thresholds 1 and 0) requests an XOFF and an XON. Every PFC beat after the
+  // reset must name priority c + 4 alone, since the reset clears a request that
+  // has not been sent. The far end sends the first 20 phases of each slot, so its
+  // replay after the INIT answer that ends link initialization reaches pcs_rx in
+  // the next cycle. That frame carries the expected sequence and is admitted:
+  // FRAMES_DROPPED stays 0.
+  task automatic reset_behind_frame_round();
+    int frames_before [4];
+    int pfc_before [4];
+    longint started [4];
+    longint start;
+    bit waiting;
+    int next_cycle;
+    logic [31:0] dropped;
+    for (int p = 0; p < 8; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), 1);
+      write_register(ADDRESS_XON + 12'(4 * p), 0);
+    end
+    for (int c = 0; c < 4; c++) begin
+      frames_before[c] = monitor_frames_new[c];
+      started[c] = -1;
+      source_length_mode[c] = 0;
+      source_length_min[c] = 4096;
+      source_prio_mask[c] = 8'hFF;
+      source_frame_limit[c] = 1;
+      source_enable[c] = 1;
+      far_length_mode[c] = 0;
+      far_length_min[c] = 256;
+      far_prio_mask[c] = 8'b1 << c;
+      far_frame_limit[c] = 0;
+      far_source_enable[c] = 1;
+      far_pattern[c] = 2;
+      xoff_probe_time[c] = -1;
+    end
+
+    // the host's maximum frame starts on pcs_tx, then the far end's frame follows
+    start = now;
+    forever begin
+      waiting = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (started[c] < 0 && monitor_frames_new[c] != frames_before[c]) begin
+          started[c] = now;
+          pfc_before[c] = monitor_pfc[c];
+          far_xoff_probe_beat[c] = 0;
+          far_frame_limit[c] = 1;
+        end
+        if (started[c] < 0 || xoff_probe_time[c] < 0) waiting = 1;
+      end
+      if (!waiting || now - start > 2000) break;
+      wait_cycles(1);
+    end
+    for (int c = 0; c < 4; c++)
+      if (started[c] < 0 || xoff_probe_time[c] < 0)
+        fail($sformatf("channel %0d: no maximum frame on pcs_tx, or no frame from the far end, before the reset", c));
+    wait_cycles(20);
+    for (int c = 0; c < 4; c++) begin
+      if (monitor_last_frame_time[c] >= started[c])
+        fail($sformatf("channel %0d: the frame on pcs_tx ends before the reset, %0d cycles after it started", c,
+                       monitor_last_frame_time[c] - started[c]));
+      if (monitor_pfc[c] != pfc_before[c])
+        fail($sformatf("channel %0d: a PFC beat passes the frame on pcs_tx", c));
+    end
+
+    @(negedge core_clk);
+    #0.002;
+    core_rst_n = 0;
+    for (int c = 0; c < 4; c++) clear_counts(c);
+    for (int p = 0; p < 4; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), 24);
+      write_register(ADDRESS_XON + 12'(4 * p), 12);
+    end
+    wait_cycles(4);
+    @(negedge core_clk);
+    #0.002;
+    core_rst_n = 1;
+    wait_links_up(4000);
+    next_cycle = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (verbose)
+        $display("channel %0d: first frame at pcs_rx %0d cycles after the INIT answer", c,
+                 far_first_frame_time[c] - far_answer_time[c]);
+      if (far_first_frame_time[c] == far_answer_time[c] + 1) next_cycle++;
+    end
+    if (next_cycle != 4)
+      fail($sformatf("%0d channels of 4 take a frame in the cycle after the INIT answer that ends link initialization",
+                     next_cycle));
+
+    // one frame of priority c + 4 after the replays
+    for (int c = 0; c < 4; c++) far_prio_mask[c] = 8'b1 << (c + 4);
+    wait_quiet(6000);
+    for (int c = 0; c < 4; c++) begin
+      pfc_xoff_times[c][c + 4].delete();
+      pfc_xon_count[c][c + 4] = 0;
+      far_frame_limit[c] = 1;
+    end
+    start = now;
+    forever begin
+      waiting = 0;
+      for (int c = 0; c < 4; c++)
+        if (pfc_xoff_times[c][c + 4].size() == 0 || pfc_xon_count[c][c + 4] == 0) waiting = 1;
+      if (!waiting || now - start > 3000) break;
+      wait_cycles(4);
+    end
+    stop_traffic();
+    wait_quiet(6000);
+    for (int c = 0; c < 4; c++) begin
+      if (pfc_xoff_times[c][c + 4].size() == 0 || pfc_xon_count[c][c + 4] == 0)
+        fail($sformatf("channel %0d: no XOFF and XON for priority %0d after the core reset", c, c + 4));
+      if (monitor_pfc_classes[c] != 8'b1 << (c + 4))
+        fail($sformatf("channel %0d: PFC beats after the core reset name priorities %b, only priority %0d requested one",
+                       c, monitor_pfc_classes[c], c + 4));
+      read_register(stat_address(c, 5), dropped);
+      if (dropped != 0)
+        fail($sformatf("channel %0d: FRAMES_DROPPED reads %0d after a core reset on a clean line", c, dropped));
+    end
+    for (int p = 4; p < 8; p++) begin
+      write_register(ADDRESS_XOFF + 12'(4 * p), 24);
+      write_register(ADDRESS_XON + 12'(4 * p), 12);
+    end
+    for (int c = 0; c < 4; c++) begin
+      source_length_mode[c] = 1;
+      source_length_min[c] = 72;
+      source_frame_limit[c] = -1;
+      far_length_mode[c] = 1;
+      far_prio_mask[c] = 8'hFF;
+      far_frame_limit[c] = -1;
+      far_pattern[c] = 0;
+    end
   endtask
 
   task automatic test_axi_reset();
@@ -4263,6 +4404,62 @@ module llr_tb;
     redelivered = 0;
     for (int c = 0; c < 4; c++) redelivered += frames_redelivered[0][c];
     if (redelivered == 0) fail("no frame accepted by the far end before its reset is delivered again after it");
+    frame_after_request_round();
+  endtask
+
+  // Far end resets on a quiet line. Each far end sends one more INIT request in
+  // the cycle before the answer that ends its link initialization arrives, and
+  // its first frame in the next cycle where the slot allows, in the first 20
+  // phases of each slot (wire delays of 1 to 4 cycles). The block has applied
+  // the request when that frame's preamble is compared, so the frame carries
+  // the expected sequence and is admitted: FRAMES_DROPPED does not move. The
+  // resets go on, each with the far end's slot moved against the block's,
+  // until every channel has taken such a frame, 12 at most.
+  task automatic frame_after_request_round();
+    logic [31:0] dropped [4];
+    logic [31:0] value;
+    bit reached [4];
+    bit all_reached;
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      far_wire_delay[c] = c + 1;
+      far_pattern[c] = 2;
+      far_request_before_answer[c] = 1;
+      reached[c] = 0;
+    end
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      for (int c = 0; c < 4; c++) far_align_phase[c] = (5 * attempt + 7 * c) % 28;
+      wait_cycles(100);
+      for (int c = 0; c < 4; c++) begin
+        read_register(stat_address(c, 5), dropped[c]);
+        far_frames_after_request[c] = 0;
+        // the far end takes its reset before it sends again, so no frame leaves before it
+        far_reset[c] = 1;
+        far_frame_limit[c] = 4;
+        far_source_enable[c] = 1;
+      end
+      wait_cycles(5);
+      wait_links_up(4000);
+      wait_quiet(6000);
+      all_reached = 1;
+      for (int c = 0; c < 4; c++) begin
+        if (verbose)
+          $display("reset %0d, channel %0d: %0d frames at pcs_rx in the cycle after an INIT request", attempt, c,
+                   far_frames_after_request[c]);
+        if (far_frames_after_request[c] > 0) reached[c] = 1;
+        if (!reached[c]) all_reached = 0;
+        read_register(stat_address(c, 5), value);
+        if (value != dropped[c])
+          fail($sformatf("channel %0d: FRAMES_DROPPED moves by %0d over a far end reset on a clean line", c, value - dropped[c]));
+        far_source_enable[c] = 0;
+      end
+      if (all_reached) break;
+    end
+    for (int c = 0; c < 4; c++) begin
+      far_request_before_answer[c] = 0;
+      far_align_phase[c] = -1;
+      if (!reached[c]) fail($sformatf("channel %0d takes no frame in the cycle after an INIT request in 12 far end resets", c));
+    end
   endtask
 
   // standalone channel fed by a station that presents beats in the grace

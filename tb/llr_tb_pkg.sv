@@ -197,6 +197,12 @@ package llr_tb_pkg;
   int far_requests_in [4];
   int far_frames_dropped_expected [4];
   longint far_answer_time [4];
+  // first preamble at pcs_rx after the INIT answer that ended link initialization
+  longint far_first_frame_time [4];
+  // an INIT request in the cycle before the answer that ends the far end's link
+  // initialization arrives, and frames at pcs_rx in the cycle after a request
+  bit far_request_before_answer [4];
+  int far_frames_after_request [4];
   logic [15:0] request_tags [4][$];
   longint request_times [4][$];
   logic [7:0] far_paused [4];
@@ -255,6 +261,8 @@ package llr_tb_pkg;
   int monitor_nacks [4];
   int monitor_acks [4];
   int monitor_pfc [4];
+  // class enables of every PFC beat at pcs_tx since the last core reset
+  logic [7:0] monitor_pfc_classes [4];
   int monitor_frames_new [4];
   int monitor_frames_replayed [4];
   int monitor_beats_replayed [4];
