@@ -70,7 +70,13 @@ Each level's last full `signoff run` with `--record` is in
 `runs/signoff.csv`: channel-30, rxbuf-25 and top-23, all on the RTL and
 bench of be33af1, in one build folder, so that the top's levels check finds
 the partitions' reports. Every miss stands in `signoff/pending` with its
-figure.
+figure. The bench of d7f8c92 adds two cases (a core reset behind a waiting
+PFC beat, and frames in the cycle after an INIT request or answer) and
+changes no RTL. On it the design, bench, coverage and mutant checks of CI
+pass on every level with the figures of the table above, and the lock
+check passes in a checkout beside the lock (CI's clean clone finds it not
+applicable). The full sign-offs, and with them the gate simulation of the
+new cases on the netlists, have not been run on it.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
@@ -224,7 +230,8 @@ simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
 on 15 cores at commit 91676c3, in 8 min 55 s at commit c772860, in
 6 min 22 s at d568ee3, in 9 min 36 s at d71d638, in 9 min 50 s at
-dec8f10 and in 7 min 36 s at 9f8d1bc, each time beside flow runs.
+dec8f10, in 7 min 36 s at 9f8d1bc, each time beside flow runs, and in
+10 min 0 s at d7f8c92 with nothing else running.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
