@@ -206,8 +206,13 @@ Channel units
    write goes ahead of it once the queue is nearly full. A NACK's result
    starts its replay, and an ACK's result moves a transmitter that is behind
    the new tail to it, so released frames are skipped within the latency
-   table's 10 cycles. The tail read that follows every accepted ACK, at the
-   ring's last grant, releases the ACK's space.
+   table's 10 cycles. A replay read from the tail, for a replay time-out or
+   for a NACK whose own read lost the ring, that is granted in the cycle in
+   which an ACK is accepted names a frame that the ACK releases. Its
+   redirect therefore takes the result of the ACK's own read, the new
+   tail's descriptor, which came one cycle earlier. The tail read that
+   follows every accepted ACK, at the ring's last grant, releases the ACK's
+   space.
 
 ``rx_checker``
    Follows frame boundaries from preamble lengths, flags beats with

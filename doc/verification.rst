@@ -141,7 +141,20 @@ sent once, so the skip of new frames rests on the directed cases of the
        comes two or three cycles after a time-out at 14 far-end phases a
        channel, so that it overtakes the replay's read of the tail, and no
        idle beat may follow cycle ``REPLAY_TIMEOUT`` + 11 of the ACK that
-       restarted the timer. With
+       restarted the timer. At ``REPLAY_TIMEOUT`` 120 the count also expires
+       while a 128-beat frame is on the line for the first time, after a first
+       time-out has replayed the two 3-beat frames ahead of it. The ACK of the
+       tail comes ``REPLAY_TIMEOUT`` + 3 to ``REPLAY_TIMEOUT`` + 8 cycles
+       after the ACK that restarted the count, and the long frame's last beat
+       2 to 20 cycles after the expiry (cycle ``REPLAY_TIMEOUT`` + 3 of that
+       ACK) on each channel. The time-out must replay the long frame from the
+       new tail with no idle beat after cycle ``REPLAY_TIMEOUT`` + 11 of the
+       restarting ACK, the released frame may start only up to cycle 10 of the
+       ACK that released it, and ``REPLAY_TIMEOUTS`` must count both
+       time-outs. A time-out's read of the tail made in the cycle in which
+       the ACK is accepted names the released frame. Redirected by that
+       read, the transmitter leaves an idle beat in cycle 10 of the ACK
+       wherever that is the first valid beat after the long frame. With
        ``+release_to_head``, which the channel and top levels pass, also a
        NACK followed by an ACK of every frame.
      - ``FIGURE nack_replay_cycles``

@@ -267,7 +267,7 @@ module replay_ctrl
       nack_result_used <= nack_replays_now && nack_read_granted;
       ack_read_granted <= ack_granted && seq_below(ack_read_seq, head_next);
       ack_result_known <= ack_read_granted;
-      read_ready <= nack_granted ? seq_below(set_seq, written_seq) : seq_below(tail_seq, written_seq);
+      read_ready <= nack_granted ? seq_below(set_seq, written_seq) : seq_below(accept_ack ? new_tail : tail_seq, written_seq);
       replay_ready <= read_ready;
     end
   end
@@ -345,6 +345,27 @@ module replay_ctrl
     end
   end
 
+  // a replay read granted while an ACK moves the tail reads the old tail, a
+  // frame that the ACK releases. The ACK's own read of the new tail came a
+  // cycle earlier, since it took the ring in the cycle before, so the
+  // redirect takes that result instead.
+  logic [1:0] replay_behind_ack;
+  logic [11:0] previous_seq;
+  logic [9:0] previous_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_behind_ack <= '0;
+    end else begin
+      replay_behind_ack <= {replay_behind_ack[0], replay_granted && accept_ack};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_seq <= result_seq;
+    previous_address <= result_address;
+  end
+
   assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
   assign skip_behind_tail = (result_tail || (result_ack && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
@@ -372,8 +393,10 @@ module replay_ctrl
   // waits on the ring never lets a released frame out late. The compare
   // takes the next frame as it stands after the edge, since one made before
   // a redirect or a step would hold the frame that follows it. A redirect's
-  // target may start at once: one below the tail is a replay read that an
-  // ACK overtook a few cycles before, still within the skip latency.
+  // target may start at once, because it is never below the tail in the
+  // redirect's cycle. An ACK accepted later skips the transmitter with its
+  // own read, whose result comes in the first cycle of the new tail unless
+  // a full write queue held that read back a cycle.
   logic hold_below_tail;
 
   always_ff @(posedge clk) begin
@@ -395,6 +418,9 @@ module replay_ctrl
     if (skip_known) begin
       redirect_seq = skip_seq;
       redirect_address = skip_address;
+    end else if (replay_behind_ack[1]) begin
+      redirect_seq = previous_seq;
+      redirect_address = previous_address;
     end else begin
       redirect_seq = result_seq;
       redirect_address = result_address;

@@ -2421,6 +2421,178 @@ module llr_tb;
     end
   endtask
 
+  // Interface specification, Order on the line and Acknowledgment and replay: a replay time-out
+  // decided as an ACK moves the tail onto the frame on the line. A first time-out replays the
+  // 3-beat frames s and s + 1 while the 128-beat frame s + 2 is written, ACK(s) restarts the count
+  // while s + 2 is on the line for the first time, and ACK(s + 1) comes late cycles after the count
+  // expires, with the last beat of s + 2 after cycles after the expiry. An ACK REPLAY_TIMEOUT + 2
+  // cycles behind the one that restarted the count is accepted in the cycle in which the count
+  // expires, so with late 1, and with late 2 once the ACK's own read has taken the ring port, the
+  // time-out's read of the tail falls in the ACK's acceptance step. The time-out replays s + 2 from
+  // the new tail, s + 1 may start only up to cycle SKIP_CYCLES of its ACK, and from cycle
+  // REPLAY_TIMEOUT + 11 of ACK(s) no idle beat may stand in place of the replay.
+  task automatic timer_line_round(int c, int timeout, int late, int after);
+    logic [11:0] first;
+    logic [11:0] seq;
+    longint start;
+    longint long_start;
+    longint long_end;
+    longint ack;
+    longint expiry;
+    longint due;
+    longint replay_start;
+    longint released_by;
+    int gap;
+    int offset;
+    int index;
+    string what;
+    string starts;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = 2;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    first = monitor_next_seq[c] - 12'd2;
+    gap = timeout + 2 + late;
+    what = $sformatf("REPLAY_TIMEOUT %0d: ACK(%0d), ACK(%0d) %0d cycles later (%0d after the count expires), the last beat of the 128-beat frame %0d %0d cycles after the expiry",
+                     timeout, first, first + 12'd1, gap, late, first + 12'd2, after);
+
+    // long frame
+    clear_watch(c);
+    set_watch[c] = 1;
+    // a phase of 28 never matches, so the far end sends nothing until the ACKs' phase is set and
+    // then starts a codeword within one slot
+    far_align_phase[c] = 28;
+    source_length_min[c] = 4096;
+    source_frame_limit[c] = 1;
+    start = now;
+    index = -1;
+    while (index < 0 && now - start < 1000) begin
+      wait_cycles(1);
+      foreach (start_watch_seqs[c][i])
+        if (index < 0 && start_watch_seqs[c][i] == first + 12'd2) index = i;
+    end
+    source_enable[c] = 0;
+    if (index < 0) begin
+      fail($sformatf("channel %0d: %s: the 128-beat frame is not sent", c, what));
+      set_watch[c] = 0;
+      far_ack_mute[c] = 0;
+      far_align_phase[c] = -1;
+      far_pattern[c] = 0;
+      return;
+    end
+    long_start = start_watch_times[c][index];
+    long_end = last_beat_time(c, long_start, 128);
+    expiry = long_end - after;
+    ack = expiry - timeout - 2;
+
+    // ACK(s) at a codeword offset from which ACK(s + 1) also falls on a valid beat
+    offset = 0;
+    while ((offset + gap) % 28 >= 20) offset++;
+    far_align_phase[c] = int'((ack - offset - block_phase_zero[c]) % 28);
+    while (now < ack - offset - 20) wait_cycles(1);
+    far_burst_kind[c].delete();
+    far_burst_seq[c].delete();
+    for (int i = 0; i < offset; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first);
+    for (int k = 1; k < gap; k++)
+      if ((offset + k) % 28 < 20) begin
+        far_burst_kind[c].push_back(0);
+        far_burst_seq[c].push_back('0);
+      end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first + 12'd1);
+
+    // the far end's own ACKs wait until the replay has begun, because its ACK of s + 2 would
+    // release the frame that the time-out replays
+    while (now < long_end + 30) wait_cycles(1);
+    far_ack_mute[c] = 0;
+    wait_line_idle(c, 60, 2000);
+    set_watch[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+
+    // first time-out, long frame through the expiry, and both ACKs
+    if (index != 2 || start_watch_seqs[c][0] != first || start_watch_seqs[c][1] != first + 12'd1 || long_start >= ack ||
+        end_watch_times[c].size() <= index || end_watch_times[c][index] != long_end ||
+        set_watch_times[c].size() < 2 || set_watch_times[c][0] != ack || set_watch_times[c][1] != ack + gap) begin
+      fail($sformatf("channel %0d: %s, after a time-out that replays frames %0d and %0d, not formed", c, what, first, first + 12'd1));
+      return;
+    end
+    starts = "";
+    foreach (start_watch_seqs[c][i])
+      starts = {starts, $sformatf(" %0d@%0d", start_watch_seqs[c][i], start_watch_times[c][i] - ack + 1)};
+
+    // released frames, then the time-out's replay
+    replay_start = -1;
+    for (int i = index + 1; i < start_watch_seqs[c].size(); i++) begin
+      seq = start_watch_seqs[c][i];
+      if (seq == first || seq == first + 12'd1) begin
+        released_by = seq == first ? ack : ack + gap;
+        if (start_watch_times[c][i] - released_by + 1 > SKIP_CYCLES)
+          fail($sformatf("channel %0d: %s: released frame %0d starts in cycle %0d of ACK(%0d)", c, what, seq,
+                         start_watch_times[c][i] - released_by + 1, seq));
+        continue;
+      end
+      if (seq != first + 12'd2)
+        fail($sformatf("channel %0d: %s: frame %0d starts in cycle %0d of ACK(%0d), expected the replay from the tail, frame %0d",
+                       c, what, seq, start_watch_times[c][i] - (ack + gap) + 1, first + 12'd1, first + 12'd2));
+      replay_start = start_watch_times[c][i];
+      break;
+    end
+    if (replay_start < 0) fail($sformatf("channel %0d: %s: frame %0d is not replayed", c, what, first + 12'd2));
+
+    // idle beats once the time-out's replay is due, the first of them reported
+    due = ack + timeout + 11;
+    foreach (idle_watch_times[c][i])
+      if (idle_watch_times[c][i] > long_end && idle_watch_times[c][i] > due && (replay_start < 0 || idle_watch_times[c][i] < replay_start)) begin
+        fail($sformatf("channel %0d: %s: idle beat in cycle %0d of ACK(%0d) and %0d of ACK(%0d) while the time-out's replay is pending",
+                       c, what, idle_watch_times[c][i] - ack + 1, first, idle_watch_times[c][i] - (ack + gap) + 1, first + 12'd1));
+        break;
+      end
+    if (verbose)
+      $display("channel %0d: %s: frames at cycles of ACK(%0d)%0s", c, what, first, starts);
+  endtask
+
+  // The long frame ends at every cycle from 2 to 20 after the expiry, first with the ACK 1 or 2
+  // cycles after the expiry on each channel, then 3 to 6 cycles after it in turn. A read made in
+  // the acceptance step leaves its idle beat only where the first valid beat after the long frame
+  // is cycle SKIP_CYCLES of the ACK, so every channel takes every end.
+  task automatic timer_line_rounds();
+    logic [31:0] counts [2][4];
+    int late [4];
+    int after;
+    write_register(ADDRESS_REPLAY_TIMEOUT, 120);
+    for (int trial = 0; trial < 38; trial++) begin
+      after = 2 + trial % 19;
+      for (int c = 0; c < 4; c++) begin
+        late[c] = trial < 19 ? 1 + c % 2 : 3 + (c + trial) % 4;
+        read_register(stat_address(c, 7), counts[0][c]);
+      end
+      fork
+        timer_line_round(0, 120, late[0], after);
+        timer_line_round(1, 120, late[1], after);
+        timer_line_round(2, 120, late[2], after);
+        timer_line_round(3, 120, late[3], after);
+      join
+      wait_quiet(4000);
+      for (int c = 0; c < 4; c++) begin
+        read_register(stat_address(c, 7), counts[1][c]);
+        if (counts[1][c] - counts[0][c] != 2)
+          fail($sformatf("channel %0d: REPLAY_TIMEOUT 120, ACK of the tail %0d cycles after the count expires, the long frame's last beat %0d cycles after the expiry: REPLAY_TIMEOUTS moves by %0d, expected 2 for the time-outs before and at the ACK",
+                         c, late[c], after, counts[1][c] - counts[0][c]));
+      end
+    end
+  endtask
+
   // Interface specification, Acknowledgment and replay: ACK(s) moves the tail and restarts the
   // replay timer, and NACK(s + 1) arrives REPLAY_TIMEOUT + 1 cycles later, when the count may just
   // expire. Its replay is in progress either way, so the same NACK again while the replayed frame
@@ -2686,7 +2858,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 96000;
+    watchdog_cycles = 120000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -2808,6 +2980,7 @@ module llr_tb;
     // NACKs as the replay timer expires
     timer_nack_rounds();
     timer_release_rounds();
+    timer_line_rounds();
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);

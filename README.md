@@ -25,8 +25,11 @@ pass. The top's hold-cell share stays over its limit. See
 `runs/top-23.rst`.
 
 The RTL carries the repairs of the NACK and replay rules, the channel's
-grace and the resets, and three rounds of channel repairs (section RTL
-freeze), all of it laid out in top-23 and its partitions. With maximum frames back to back at the stated ACK round trip the
+grace and the resets, and four rounds of channel repairs (section RTL
+freeze). The first three are laid out in top-23 and its partitions. The
+fourth, a replay time-out overtaken by an ACK, changes the channel alone and
+is not laid out yet, so the layout figures below are of the RTL before it.
+With maximum frames back to back at the stated ACK round trip the
 channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
 The figures below say which run gave them, and every target without a
 figure is open.
@@ -161,6 +164,17 @@ beats at every cycle of a replay, and the `nack` run's new sweeps (an ACK
 1 to 12 cycles behind a NACK, a NACK and an ACK as a long frame ends, and
 a replay time-out overtaken by an ACK) fail the old RTL with 27 errors.
 
+A fourth round mends a breach in the channel that the hold of be33af1
+left in one race. A replay time-out's read of the tail that was granted in
+the cycle in which an ACK of the tail frame is accepted named the frame
+that the ACK released. Its redirect came after the ACK's own skip, so the
+transmitter fell back below the tail, the hold stopped the next start and
+an idle beat went out in place of the time-out's replay. Such a read's
+redirect now takes the result of the ACK's own read, the new tail's
+descriptor, one cycle earlier. The `nack` run's new sweep (a time-out at
+`REPLAY_TIMEOUT` 120 decided as the ACK of the tail is accepted, with a
+128-beat frame on the line) fails the old RTL on all four channels.
+
 ## Repository
 
 | folder | contents |
@@ -263,6 +277,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   own read result, would not end until its time-out or the tail reaching the
   head. The bench's sweep of a NACK around a new frame's first beat shows
   one cycle of margin against it, and no case reaches it.
+- An ACK whose read finds the descriptor ring's write queue full reads
+  again a cycle later, so its skip of released frames comes in the second
+  cycle of the new tail. Where the transmitter's next frame is then one
+  that the ACK releases and a read slot falls in that second cycle, the
+  hold below the tail leaves an idle beat there. This follows from the RTL's
+  timing and no bench case reaches it: the `nack` run's six ACKs in
+  consecutive cycles, which fill the queue, show no idle beat.
 - The buffer partition's closing stage took 1 h 56 min and 1 h 20 min for
   its two passes in rxbuf-24, most of it in rounds on routing violations
   and after DRT-1231 stops.
