@@ -807,6 +807,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3887.1 standard cells
      - 6, 2 h 42 min from floorplan to the final GDS, with a failed slew ECO pass
+   * - channel-31
+     - ``llr_channel``
+     - from synthesis on a time-out's replay read overtaken by an ACK (7cbfda4); two closing passes, the slew ECO and the setup ECO; GDS
+     - +11.4 (sign-off, SIGNOFF PASS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 3490.3 standard cells
+     - 6, 1 h 12 min from synthesis to GDS, 13 min for the setup ECO
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

@@ -67,6 +67,7 @@ ECO_INPUTS += $(if $(ECO_HOLD_UNTIMED_CLOCKS),flow/lib/untimed_hold.tcl)
 CLOSE_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/close.tcl $(SDC_FILE)
 SLEW_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/slew_eco.tcl $(SDC_FILE)
 HOLD_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/hold_eco.tcl $(SDC_FILE)
+SETUP_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/setup_eco.tcl $(SDC_FILE)
 FINISH_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/finish.tcl $(SDC_FILE)
 GDS_INPUTS := $(COMMON_INPUTS) $(CELL_GDS) $(BLOCK_GDS)
 ABSTRACT_INPUTS := $(COMMON_INPUTS) flow/lib/common.tcl flow/lib/abstract.tcl flow/lib/view_derate.tcl $(SDC_FILE)
@@ -119,6 +120,9 @@ $(OUT)/slew.stamp: FORCE
 $(OUT)/hold.stamp: FORCE
 	$(call write_stamp,hold,$(HOLD_INPUTS),$(call stage_settings,HOLD) ECO_HOLD_CELLS ECO_HOLD_UNTIMED_CLOCKS \
 	  ECO_MAX_UTILIZATION GROUTE_LAYERS GROUTE_CLOCK_LAYERS ROUTE_ITERATIONS)
+$(OUT)/setup.stamp: FORCE
+	$(call write_stamp,setup,$(SETUP_INPUTS),$(call stage_settings,SETUP) ECO_MAX_UTILIZATION GROUTE_LAYERS GROUTE_CLOCK_LAYERS \
+	  ROUTE_ITERATIONS CLOSE_ACCESS_RETRIES)
 $(OUT)/finish.stamp: FORCE
 	$(call write_stamp,finish,$(FINISH_INPUTS),$(call stage_settings,FINISH))
 $(OUT)/gds.stamp: FORCE
@@ -189,6 +193,14 @@ $(OUT)/hold/5_7_hold.odb: $(OUT)/hold.stamp $(OUT)/$(HOLD_SOURCE).odb
 	cp $(OUT)/$(HOLD_SOURCE).odb $(OUT)/$(HOLD_SOURCE).spef $(OUT)/hold/
 	OUT=$(OUT)/hold HOLD_SOURCE=$(notdir $(HOLD_SOURCE)) HOLD_ROUND=1 $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold)
 	OUT=$(OUT)/hold HOLD_SOURCE=5_7_hold HOLD_ROUND=2 $(call run_openroad,flow/lib/hold_eco.tcl,5_7_hold_2)
+
+# A setup ECO, in a folder of its own, on a routed database and its
+# extraction (SETUP_SOURCE): threshold voltage swaps alone, to
+# SETUP_ECO_MARGIN, and only the swapped cells' nets are routed again.
+$(OUT)/setup/5_8_setup.odb: $(OUT)/setup.stamp $(OUT)/$(SETUP_SOURCE).odb
+	mkdir -p $(OUT)/setup/reports
+	cp $(OUT)/$(SETUP_SOURCE).odb $(OUT)/$(SETUP_SOURCE).spef $(OUT)/setup/
+	OUT=$(OUT)/setup SETUP_SOURCE=$(notdir $(SETUP_SOURCE)) $(call run_openroad,flow/lib/setup_eco.tcl,5_8_setup)
 
 $(OUT)/6_final.odb: $(OUT)/finish.stamp $(OUT)/$(FINISH_SOURCE).odb
 	$(call run_openroad,flow/lib/finish.tcl,6_final)

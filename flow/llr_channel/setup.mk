@@ -81,4 +81,9 @@ export SLEW_ECO_BUFFER := BUFx12f_ASAP7_75t_R
 # registers read 320.2 ps at its far loads and lay on the worst path, where
 # one buffer halfway to their centroid cost 61 ps of setup.
 export SLEW_ECO_SPLIT := 8
-export FINISH_SOURCE := slew/5_6_slew
+# The slew ECO's database met setup by 0.2 ps at sign-off, from
+# u_replay_ctrl.skip_known into a replay macro's address (channel-31), so
+# threshold voltage swaps on its extraction take every path to 10 ps.
+export SETUP_SOURCE := slew/5_6_slew
+export SETUP_ECO_MARGIN := 10
+export FINISH_SOURCE := setup/5_8_setup

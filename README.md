@@ -14,21 +14,24 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 ![merged GDS of run top-23: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-23.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-top, run top-23 on the channel of channel-30 and the buffer partition of
-rxbuf-25, meets setup (+14.2 ps) and hold (+2.65 ps) in every mode and
-corner on the partitions' views. Its sign-off gives SIGNOFF OPEN with 27
-checks passed, clocks, electrical, crossings, DRC, LVS and levels among
-them, and stays open only on the IR check's `tool:` row and on the
-throughput goal (section Sign-off status). Both partitions under it give
-SIGNOFF PASS. Flat timing across the levels, insertion delay and skew
-pass. The top's hold-cell share stays over its limit. See
+channel partition of run channel-31, on the current RTL, gives SIGNOFF
+PASS (`runs/channel-31.rst`). The top has not yet been built on it. The
+last top, run top-23 on the channel of channel-30 and the buffer partition
+of rxbuf-25, has the RTL before the fourth round of channel repairs. It
+meets setup (+14.2 ps) and hold (+2.65 ps) in every mode and corner on the
+partitions' views, and its sign-off gives SIGNOFF OPEN with 27 checks
+passed, clocks, electrical, crossings, DRC, LVS and levels among them,
+open only on the IR check's `tool:` row and on the throughput goal
+(section Sign-off status). Flat timing across its levels, insertion delay
+and skew pass. The top's hold-cell share stays over its limit. See
 `runs/top-23.rst`.
 
 The RTL carries the repairs of the NACK and replay rules, the channel's
 grace and the resets, and four rounds of channel repairs (section RTL
 freeze). The first three are laid out in top-23 and its partitions. The
 fourth, a replay time-out overtaken by an ACK, changes the channel alone and
-is not laid out yet, so the layout figures below are of the RTL before it.
+is laid out in channel-31, so the top's layout figures below are of the RTL
+before it.
 With maximum frames back to back at the stated ACK round trip the
 channel carries 197.76 Gb/s, short of the 200 Gb/s target: a listed miss.
 The figures below say which run gave them, and every target without a
@@ -42,48 +45,47 @@ are estimates. Runs are described in `runs/`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-30 and top-23 (RTL and bench be33af1); frame kinds by hand with `+workload_frames` at d72f715 |
-| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-30 and top-23 |
-| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-30 and top-23 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +8.5 ps; SIGNOFF PASS, 28 checks | sign-off of channel-30 (RTL be33af1, flow f067ab2), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +25.4 ps (SS), +6.7 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-30 |
+| throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-31 (RTL and bench 7cbfda4) and top-23 (RTL and bench be33af1); frame kinds by hand with `+workload_frames` at d72f715 |
+| NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-31 and top-23 |
+| XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-31 and top-23 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.4 ps; SIGNOFF PASS, 28 checks | sign-off of channel-31 (RTL 7cbfda4, flow with the setup ECO), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +16.6 ps (SS), +5.2 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-31 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0 and at 33eab7e), recorded again on the bench of be33af1 |
-| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded |
-| flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +5.8 ps (SS, func, `host_tx0_data[11]` into its station register); hold +24.7 ps at SS and +6.8 ps at FF in func and in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25 |
+| setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded; not yet run on channel-31 |
+| flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +5.8 ps (SS, func, `host_tx0_data[11]` into its station register); hold +24.7 ps at SS and +6.8 ps at FF in func and in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25; not yet run on channel-31 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 7.0 ps (SS), 5.8 ps (FF) on the routed top with extraction; pin to tap 270.2 to 277.2 ps (SS) against a budget of 260 ps; top registers' mean -5.7 ps (SS) and -12.4 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-23, with the hand-off views of channel-30 and rxbuf-25 |
 | insertion delay | 595 ps or less (714 ps through the divider) | met: 590.5 ps (SS) at a buffer partition register (585.2 ps in top-22, 604.1 ps in top-21); 420.3 ps at FF; 536.2 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25 |
 | skew | 100 ps or less | 82.6 ps at SS, 65.3 ps at FF. Sinks from the chip pin at SS: channels 526.3 to 581.7 ps, buffer partition 507.8 to 590.5 ps, the top's own 519.7 to 565.5 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.66% in the channel (channel-30, 4,117 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.19% (top-23, 5,065 cells; 12.08% in top-22) | `checks/layout_shares.tcl` on channel-30, rxbuf-24 and top-23 |
-| SLVT | 28% of cells or less | 2.21% in the channel (channel-30), 2.52% in the buffer partition (rxbuf-24), 2.19% in the top (top-23) | `checks/layout_shares.tcl` on channel-30, rxbuf-24 and top-23 |
-| starting utilization | 53% channel, 50% buffer | 53.20% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-30 and rxbuf-24 |
+| hold buffers | 10% of cell area or less | 8.83% in the channel (channel-31, 4,228 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.19% (top-23, 5,065 cells; 12.08% in top-22) | `checks/layout_shares.tcl` on channel-31, rxbuf-24 and top-23 |
+| SLVT | 28% of cells or less | 3.20% in the channel (channel-31), 2.52% in the buffer partition (rxbuf-24), 2.19% in the top (top-23) | `checks/layout_shares.tcl` on channel-31, rxbuf-24 and top-23 |
+| starting utilization | 53% channel, 50% buffer | 53.23% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-31 and rxbuf-24 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.53% (channel-30), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.56% at the five partition nodes (a `tool:` row) | sign-offs of channel-30 and rxbuf-25; `make top-ir` and the sign-off of top-23 |
-| power (sustained workload, TT) | none | 58.9 mW a channel (channel-30), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-23, with the top's own cells | sign-offs of channel-30, rxbuf-25 and top-23 |
-| DRC and LVS | clean | clean in the channel (channel-30), the buffer partition (rxbuf-25) and the top (top-23). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-30, rxbuf-25 and top-23 |
-| coverage, lines and branches | 90% each | lines 100% in the channel (728 of 728), the buffer partition (339 of 339) and the top (1,198 of 1,198); branches 100% in the channel (287 of 287), the top (502 of 502) and the buffer partition (141 of 141, one exclusion, with its reason) | sign-offs of channel-30, rxbuf-25 and top-23 on the bench of be33af1 |
-| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same sign-offs |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-30 (4 chains, 74,143 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-23 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-30, rxbuf-24 and top-23 |
-| cells | about 116,000 | 133,539 after synthesis: 4 x 16,383, 51,912, 16,095 | synthesis reports of channel-30, rxbuf-24 and top-23 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-31), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.56% at the five partition nodes (a `tool:` row) | sign-offs of channel-31 and rxbuf-25; `make top-ir` and the sign-off of top-23 |
+| power (sustained workload, TT) | none | 59.05 mW a channel (channel-31), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-23 (58.9 mW a channel there), with the top's own cells | sign-offs of channel-31, rxbuf-25 and top-23 |
+| DRC and LVS | clean | clean in the channel (channel-31), the buffer partition (rxbuf-25) and the top (top-23). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-31, rxbuf-25 and top-23 |
+| coverage, lines and branches | 90% each | lines 100% in the channel (739 of 739), the buffer partition (339 of 339) and the top (1,209 of 1,209); branches 100% in the channel (290 of 290), the top (505 of 505) and the buffer partition (141 of 141, one exclusion, with its reason) | sign-off of channel-31; the coverage checks of CI on the top and the buffer partition at 7cbfda4 |
+| mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same runs |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-31 (4 chains, 74,551 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-23 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-31, rxbuf-24 and top-23 |
+| cells | about 116,000 | 133,539 after synthesis: 4 x 16,383, 51,912, 16,095 | synthesis reports of channel-31, rxbuf-24 and top-23 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`: channel-30, rxbuf-25 and top-23, all on the RTL and
-bench of be33af1, in one build folder, so that the top's levels check finds
-the partitions' reports. Every miss stands in `signoff/pending` with its
-figure. The bench of d7f8c92 adds two cases (a core reset behind a waiting
-PFC beat, and frames in the cycle after an INIT request or answer) and
-changes no RTL. On it the design, bench, coverage and mutant checks of CI
-pass on every level with the figures of the table above, and the lock
-check passes in a checkout beside the lock (CI's clean clone finds it not
-applicable). The full sign-offs, and with them the gate simulation of the
-new cases on the netlists, have not been run on it.
+`runs/signoff.csv`. The channel's is channel-31, on the RTL and bench of
+7cbfda4. The buffer partition's and the top's are rxbuf-25 and top-23, on
+the RTL and bench of be33af1, with channel-30 in the same build folder so
+that the top's levels check found the partitions' reports. Every miss
+stands in `signoff/pending` with its figure. On the bench of 7cbfda4, the
+design, bench, coverage and mutant checks of CI pass on the top and the
+buffer partition with the figures of the table above, and the lock check
+passes in a checkout beside the lock (CI's clean clone finds it not
+applicable). Their full sign-offs have not been run on it.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-30 (RTL be33af1, flow f067ab2) | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_channel` | channel-31 (RTL 7cbfda4, flow with the setup ECO) | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of be33af1 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-23, on channel-30 and rxbuf-25 (RTL be33af1, flow 33eab7e) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
@@ -164,7 +166,7 @@ beats at every cycle of a replay, and the `nack` run's new sweeps (an ACK
 1 to 12 cycles behind a NACK, a NACK and an ACK as a long frame ends, and
 a replay time-out overtaken by an ACK) fail the old RTL with 27 errors.
 
-A fourth round mends a breach in the channel that the hold of be33af1
+Commit 7cbfda4 mends a breach in the channel that the hold of be33af1
 left in one race. A replay time-out's read of the tail that was granted in
 the cycle in which an ACK of the tail frame is accepted named the frame
 that the ACK released. Its redirect came after the ACK's own skip, so the
@@ -214,7 +216,10 @@ second pass, without hold buffer recovery, and then a slew ECO
 (`flow/lib/slew_eco.tcl`), which reads the routed database's extraction and
 puts a buffer halfway to the loads of every net with a load over 280 ps,
 since the closing stage repairs slew on placement estimates that give long
-wires on the lower layers about half their resistance. The buffer
+wires on the lower layers about half their resistance. A setup ECO
+(`flow/lib/setup_eco.tcl`) on the slew ECO's extraction then swaps
+threshold voltages to a margin of 10 ps and routes the swapped cells'
+nets again. The buffer
 partition runs the slew ECO after its second pass as well, at 300 ps, and
 there it also gives a clock gate that cannot be stepped up a clone for the
 half of its flops beyond the median, where they see more than 68 ps at SS.
@@ -299,6 +304,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   sinks still spread 82.6 ps from its clock pin, against the plan's window
   of 90 ps for the whole domain, and pin to tap reads 270 to 277 ps at SS
   against the budget's 260 ps.
+- The top has not been built on channel-31, so the top's figures above,
+  flat timing, insertion delay, skew, tap arrival and the top's IR check
+  among them, are of top-23 on channel-30, whose RTL has the idle beat
+  after a replay time-out overtaken by an ACK.
 - Hold at FF on the top's views is +2.65 ps in shift, `host_rx3_ready`
   into `u_rxbuf`.
 - Release 1.0 has not been made: the clean-checkout `make signoff` at
