@@ -817,6 +817,16 @@ the channel gave the same figures on 1 and 6 threads.
      - 0
      - 3490.3 standard cells
      - 6, 1 h 12 min from synthesis to GDS, 13 min for the setup ECO
+   * - rxbuf-26
+     - ``llr_rxbuf``
+     - from synthesis at 0a38240, rxbuf-25's RTL and flow; GDS
+     - +9.2 (sign-off, SIGNOFF PASS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 11553 standard cells
+     - 6, 4 h 18 min from synthesis to GDS
 
 The pictures are drawn by ``make picture-LEVEL``, which draws the placed
 database unless ``PICTURE_DATABASE`` names another: ``channel-4.png`` shows

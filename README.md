@@ -15,7 +15,9 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 channel partition of run channel-31, on the current RTL, gives SIGNOFF
-PASS (`runs/channel-31.rst`). The top has not yet been built on it. The
+PASS (`runs/channel-31.rst`), and so does the buffer partition, rebuilt
+from synthesis as rxbuf-26 with every figure of rxbuf-25
+(`runs/rxbuf-26.rst`). The top has not yet been built on them. The
 last top, run top-23 on the channel of channel-30 and the buffer partition
 of rxbuf-25, has the RTL before the fourth round of channel repairs. It
 meets setup (+14.2 ps) and hold (+2.65 ps) in every mode and corner on the
@@ -50,43 +52,43 @@ are estimates. Runs are described in `runs/`.
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-31 and top-23 |
 | setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.4 ps; SIGNOFF PASS, 28 checks | sign-off of channel-31 (RTL 7cbfda4, flow with the setup ECO), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +16.6 ps (SS), +5.2 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-31 |
-| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-25 (rxbuf-24 with the slew ECO, eee1003; its slew stage rebuilt identically at c0b75c0 and at 33eab7e), recorded again on the bench of be33af1 |
+| setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-26 (rebuilt from synthesis at 0a38240 with the figures of rxbuf-25), recorded on the bench of 7cbfda4 |
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded; not yet run on channel-31 |
 | flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +5.8 ps (SS, func, `host_tx0_data[11]` into its station register); hold +24.7 ps at SS and +6.8 ps at FF in func and in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25; not yet run on channel-31 |
 | clock uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | H-tree on M6 and M7, tap arrival spread | 15 ps or less | 7.0 ps (SS), 5.8 ps (FF) on the routed top with extraction; pin to tap 270.2 to 277.2 ps (SS) against a budget of 260 ps; top registers' mean -5.7 ps (SS) and -12.4 ps (FF) from the partitions' | `checks/tap_arrival.tcl` (`make tap-arrival-final`) on the final top of top-23, with the hand-off views of channel-30 and rxbuf-25 |
 | insertion delay | 595 ps or less (714 ps through the divider) | met: 590.5 ps (SS) at a buffer partition register (585.2 ps in top-22, 604.1 ps in top-21); 420.3 ps at FF; 536.2 ps on the AXI clock | `checks/clock_tree.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25 |
 | skew | 100 ps or less | 82.6 ps at SS, 65.3 ps at FF. Sinks from the chip pin at SS: channels 526.3 to 581.7 ps, buffer partition 507.8 to 590.5 ps, the top's own 519.7 to 565.5 ps | same runs |
-| hold buffers | 10% of cell area or less | 8.83% in the channel (channel-31, 4,228 cells), 6.93% in the buffer partition (rxbuf-24, 10,987 cells); not met in the top: 12.19% (top-23, 5,065 cells; 12.08% in top-22) | `checks/layout_shares.tcl` on channel-31, rxbuf-24 and top-23 |
-| SLVT | 28% of cells or less | 3.20% in the channel (channel-31), 2.52% in the buffer partition (rxbuf-24), 2.19% in the top (top-23) | `checks/layout_shares.tcl` on channel-31, rxbuf-24 and top-23 |
-| starting utilization | 53% channel, 50% buffer | 53.23% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-31 and rxbuf-24 |
+| hold buffers | 10% of cell area or less | 8.83% in the channel (channel-31, 4,228 cells), 6.93% in the buffer partition (rxbuf-26, 10,987 cells); not met in the top: 12.19% (top-23, 5,065 cells; 12.08% in top-22) | `checks/layout_shares.tcl` on channel-31, rxbuf-26 and top-23 |
+| SLVT | 28% of cells or less | 3.20% in the channel (channel-31), 2.52% in the buffer partition (rxbuf-26), 2.19% in the top (top-23) | `checks/layout_shares.tcl` on channel-31, rxbuf-26 and top-23 |
+| starting utilization | 53% channel, 50% buffer | 53.23% in the channel; not met in the buffer partition: 51.96% on its fixed outline (the floorplan check allows 1%) | floorplan of channel-31 and rxbuf-26 |
 | channels between partitions | 12 um or less | 11.772 um between channels, 11.88 um station channel | floorplans of top-10 to top-13 |
-| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-31), the buffer partition 0.68% (rxbuf-25); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.56% at the five partition nodes (a `tool:` row) | sign-offs of channel-31 and rxbuf-25; `make top-ir` and the sign-off of top-23 |
-| power (sustained workload, TT) | none | 59.05 mW a channel (channel-31), 136.2 mW in the buffer partition (rxbuf-25); 388.6 mW for the block on the set of top-23 (58.9 mW a channel there), with the top's own cells | sign-offs of channel-31, rxbuf-25 and top-23 |
-| DRC and LVS | clean | clean in the channel (channel-31), the buffer partition (rxbuf-25) and the top (top-23). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-31, rxbuf-25 and top-23 |
-| coverage, lines and branches | 90% each | lines 100% in the channel (739 of 739), the buffer partition (339 of 339) and the top (1,209 of 1,209); branches 100% in the channel (290 of 290), the top (505 of 505) and the buffer partition (141 of 141, one exclusion, with its reason) | sign-off of channel-31; the coverage checks of CI on the top and the buffer partition at 7cbfda4 |
+| static IR drop | 3% per rail or less (1.0% a partition, 2.0% the top) | the channel 0.52% (channel-31), the buffer partition 0.68% (rxbuf-26); the top with every partition's current at its joins and each partition's own drop added 0.98% (VDD) and 0.97% (VSS); the sign-off's check reads 4.04% and 8.56% at the five partition nodes (a `tool:` row) | sign-offs of channel-31 and rxbuf-26; `make top-ir` and the sign-off of top-23 |
+| power (sustained workload, TT) | none | 59.05 mW a channel (channel-31), 136.2 mW in the buffer partition (rxbuf-26); 388.6 mW for the block on the set of top-23 (58.9 mW a channel there), with the top's own cells | sign-offs of channel-31, rxbuf-26 and top-23 |
+| DRC and LVS | clean | clean in the channel (channel-31), the buffer partition (rxbuf-26) and the top (top-23). LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-offs of channel-31, rxbuf-26 and top-23 |
+| coverage, lines and branches | 90% each | lines 100% in the channel (739 of 739), the buffer partition (339 of 339) and the top (1,209 of 1,209); branches 100% in the channel (290 of 290), the top (505 of 505) and the buffer partition (141 of 141, one exclusion, with its reason) | sign-offs of channel-31 and rxbuf-26; the coverage check of CI on the top at 7cbfda4 |
 | mutants caught, general and control | survivors get better tests | top 30/30 and 20/20; channel 29/30 and 20/20 (the one survivor equivalent); buffer 30/30 and 18/20 (94 and 110 shown unobservable); survivors traced in the verification plan | same runs |
-| scan, shift through every chain | every chain passes | pass on the channel of channel-31 (4 chains, 74,551 checks), the buffer partition of rxbuf-24 (4 chains, 280,296 checks) and the top of top-23 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-31, rxbuf-24 and top-23 |
-| cells | about 116,000 | 133,539 after synthesis: 4 x 16,383, 51,912, 16,095 | synthesis reports of channel-31, rxbuf-24 and top-23 |
+| scan, shift through every chain | every chain passes | pass on the channel of channel-31 (4 chains, 74,551 checks), the buffer partition of rxbuf-26 (4 chains, 280,296 checks) and the top of top-23 with its partitions (24 chains, 222,069 checks); chains in clock arrival order | `tests/scan/run.sh` on the final databases of channel-31, rxbuf-26 and top-23 |
+| cells | about 116,000 | 133,539 after synthesis: 4 x 16,383, 51,912, 16,095 | synthesis reports of channel-31, rxbuf-26 and top-23 |
 | SRAM macros | 36 | 44 | `REPLAY_DEPTH` 768 |
 
 ## Sign-off status
 
 Each level's last full `signoff run` with `--record` is in
-`runs/signoff.csv`. The channel's is channel-31, on the RTL and bench of
-7cbfda4. The buffer partition's and the top's are rxbuf-25 and top-23, on
-the RTL and bench of be33af1, with channel-30 in the same build folder so
-that the top's levels check found the partitions' reports. Every miss
-stands in `signoff/pending` with its figure. On the bench of 7cbfda4, the
-design, bench, coverage and mutant checks of CI pass on the top and the
-buffer partition with the figures of the table above, and the lock check
-passes in a checkout beside the lock (CI's clean clone finds it not
-applicable). Their full sign-offs have not been run on it.
+`runs/signoff.csv`. The partitions' are channel-31 and rxbuf-26, on the
+RTL and bench of 7cbfda4, in one build folder. The top's is top-23, on the
+RTL and bench of be33af1, with channel-30 and rxbuf-25 in its build folder
+so that its levels check found the partitions' reports. Every miss stands
+in `signoff/pending` with its figure. On the bench of 7cbfda4, the design,
+bench, coverage and mutant checks of CI pass on the top with the figures
+of the table above, and the lock check passes in a checkout beside the
+lock (CI's clean clone finds it not applicable). The top's full sign-off
+has not been run on it.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
 | `llr_channel` | channel-31 (RTL 7cbfda4, flow with the setup ECO) | SIGNOFF PASS | 28, every check that applies | none |
-| `llr_rxbuf` | rxbuf-25 (rxbuf-24 with the slew ECO), on the bench of be33af1 | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_rxbuf` | rxbuf-26 (rxbuf-25 rebuilt from synthesis), on the bench of 7cbfda4 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-23, on channel-30 and rxbuf-25 (RTL be33af1, flow 33eab7e) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
 The top's configuration names each partition's own sign-off report, so its
@@ -289,9 +291,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   hold below the tail leaves an idle beat there. This follows from the RTL's
   timing and no bench case reaches it: the `nack` run's six ACKs in
   consecutive cycles, which fill the queue, show no idle beat.
-- The buffer partition's closing stage took 1 h 56 min and 1 h 20 min for
-  its two passes in rxbuf-24, most of it in rounds on routing violations
-  and after DRT-1231 stops.
+- The buffer partition's closing stage took 1 h 38 min and 1 h 15 min for
+  its two passes in rxbuf-26 (1 h 56 min and 1 h 20 min in rxbuf-24), most
+  of it in rounds on routing violations and after DRT-1231 stops.
 - The buffer partition's netlist starts at 51.96% on its fixed outline
   (specification 50%, check tolerance 1%).
 - Hold cells: 12.19% of the top's cell area (top-23; 12.08% in top-22),
@@ -304,7 +306,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   sinks still spread 82.6 ps from its clock pin, against the plan's window
   of 90 ps for the whole domain, and pin to tap reads 270 to 277 ps at SS
   against the budget's 260 ps.
-- The top has not been built on channel-31, so the top's figures above,
+- The top has not been built on channel-31 and rxbuf-26, so the top's figures above,
   flat timing, insertion delay, skew, tap arrival and the top's IR check
   among them, are of top-23 on channel-30, whose RTL has the idle beat
   after a replay time-out overtaken by an ACK.
@@ -317,6 +319,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   an identical netlist, DEF and GDS (`runs/channel-29.rst`), and the
   partitions' slew stages of channel-30 and rxbuf-25 ran again on the
   script of 33eab7e with byte-identical netlists, DEF and views.
+  rxbuf-26 rebuilt the buffer partition from synthesis with every stage
+  figure and sign-off figure of rxbuf-25.
 - The flow's views of the top's own Liberty leave out the OCV derates (its
   AXI ports are timed on the AXI clocks), so a chip that times the top on
   its views must add them.
