@@ -678,9 +678,9 @@ a bad input in tests/cases/ that a make target runs and that must fail.
      - a pattern shifted through every chain in ``shift`` mode comes out
        after the chain's length in cycles, inverted when the length is odd,
        and every flop holds its expected bit during the last 16 shifts
-     - pass on the final databases of runs channel-30 (74,143 checks),
-       rxbuf-24 (280,296 checks) and top-23 with both partitions (24
-       chains, 222,069 checks)
+     - pass on the final databases of runs channel-31 (74,551 checks),
+       rxbuf-26 (280,296 checks) and top-23 with both partitions of its
+       own build (24 chains, 222,069 checks)
    * - four-state simulation (Icarus)
      - ``tests/four_state/run.sh``, ``make four-state`` (bad input:
        ``--unreset``)
@@ -694,7 +694,7 @@ a bad input in tests/cases/ that a make target runs and that must fail.
        level's final netlist and parasitics from its sign-off run
      - pass on runs top-23, channel-30 and rxbuf-25: setup +5.8 ps at SS,
        hold +6.8 ps at FF in both modes (top-21 on channel-28 failed by
-       5.7 ps of setup and 0.6 ps of hold)
+       5.7 ps of setup and 0.6 ps of hold); not yet run on channel-31
    * - insertion delay and skew
      - ``checks/clock_tree.tcl``, ``make check-clock-tree``
      - 595 ps or less from the pin to any flop or SRAM clock pin, 714 ps
@@ -702,7 +702,7 @@ a bad input in tests/cases/ that a make target runs and that must fail.
        ``core_clk`` domain
      - pass on runs top-23, channel-30 and rxbuf-25: insertion 590.5 ps
        and skew 82.6 ps at SS, 420.3 ps and 65.3 ps at FF (top-21 on
-       channel-28 read 604.1 ps of insertion)
+       channel-28 read 604.1 ps of insertion); not yet run on channel-31
    * - tap arrival spread
      - ``checks/tap_arrival.tcl``, ``make tap-arrival``
      - 15 ps or less over the five taps, at SS and at FF, each in a session
@@ -712,8 +712,8 @@ a bad input in tests/cases/ that a make target runs and that must fail.
    * - hold-buffer and SLVT shares
      - ``checks/layout_shares.tcl``, ``make check-shares``
      - hold buffers 10% of cell area or less, SLVT 28% of cells or less
-     - channel 8.66% and 2.21% (run channel-30), buffer partition 6.93%
-       and 2.52% (rxbuf-24); the top fails at 12.19% of hold buffers, with
+     - channel 8.83% and 3.20% (run channel-31), buffer partition 6.93%
+       and 2.52% (rxbuf-26); the top fails at 12.19% of hold buffers, with
        2.19% SLVT (top-23, ``signoff/pending``)
    * - starting utilization, channel widths, pins, macros, chains
      - ``flow/check_floorplan.tcl``, ``make check-LEVEL``
@@ -754,12 +754,12 @@ on ``scan_out`` alone for that reason, before the check was changed.
    * - Netlists
      - Result
      - Time
-   * - ``llr_channel`` (channel-30), four copies
+   * - ``llr_channel`` (channel-31), four copies
      - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
-     - 46 s
-   * - ``llr_rxbuf`` (rxbuf-25)
+     - 59 s
+   * - ``llr_rxbuf`` (rxbuf-26)
      - FOUR-STATE PASS, ``scan_out`` known in all 900 checked cycles
-     - 34 s
+     - 47 s
    * - ``llr_top`` (top-23) with both partitions
      - FOUR-STATE PASS, ``scan_out`` unknown in 900 of 900 checked cycles
      - 83 s
