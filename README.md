@@ -251,8 +251,9 @@ simulation of the placed channel and its bad inputs, and early sign-off of
 every level. In a clean clone with an empty HOME it passed in 7 min 55 s
 on 15 cores at commit 91676c3, in 8 min 55 s at commit c772860, in
 6 min 22 s at d568ee3, in 9 min 36 s at d71d638, in 9 min 50 s at
-dec8f10, in 7 min 36 s at 9f8d1bc, each time beside flow runs, and in
-10 min 0 s at d7f8c92 with nothing else running.
+dec8f10, in 7 min 36 s at 9f8d1bc, each time beside flow runs, in
+10 min 0 s at d7f8c92 with nothing else running, and in 10 min 19 s at
+7cbfda4 and 11 min 6 s at 006a17c, beside flow runs.
 
 Tools needed: `signoff`, the project's sign-off command, whose SIGNOFF PASS
 alone counts as signed off; Yosys with `read_slang`, OpenROAD, Verilator and
