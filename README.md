@@ -50,7 +50,7 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-31 (RTL and bench 7cbfda4) and top-23 (RTL and bench be33af1); frame kinds by hand with `+workload_frames` at d72f715 |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-31 and top-23 |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-31 and top-23 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.4 ps; SIGNOFF PASS, 28 checks | sign-off of channel-31 (RTL 7cbfda4, flow with the setup ECO), recorded |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.4 ps; SIGNOFF PASS, 28 checks | sign-off of channel-31 (RTL 7cbfda4, flow c6aae12 with the setup ECO), recorded |
 | hold at SS and FF, `llr_channel` | slack 0 or more | +16.6 ps (SS), +5.2 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-31 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-26 (rebuilt from synthesis at 0a38240 with the figures of rxbuf-25), recorded on the bench of 7cbfda4 |
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded; not yet run on channel-31 |
@@ -87,7 +87,7 @@ has not been run on it.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-31 (RTL 7cbfda4, flow with the setup ECO) | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_channel` | channel-31 (RTL 7cbfda4, flow c6aae12) | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-26 (rxbuf-25 rebuilt from synthesis), on the bench of 7cbfda4 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-23, on channel-30 and rxbuf-25 (RTL be33af1, flow 33eab7e) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
