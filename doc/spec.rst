@@ -202,17 +202,23 @@ Channel units
    comes first, and a queued descriptor write goes ahead of it only when the
    ring's four-entry write queue is full, which first beats three cycles
    apart leave for one cycle at most. An ACK read that loses is made again in
-   the next cycle, ahead of a newer ACK's. A NACK's read comes next, and a
-   write goes ahead of it once the queue is nearly full. A NACK's result
-   starts its replay, and an ACK's result moves a transmitter that is behind
-   the new tail to it, so released frames are skipped within the latency
-   table's 10 cycles. A replay read from the tail, for a replay time-out or
-   for a NACK whose own read lost the ring, that is granted in the cycle in
-   which an ACK is accepted names a frame that the ACK releases. Its
-   redirect therefore takes the result of the ACK's own read, the new
-   tail's descriptor, which came one cycle earlier. The tail read that
-   follows every accepted ACK, at the ring's last grant, releases the ACK's
-   space.
+   the next cycle, unless a newer ACK arrives then, and the newer ACK's read
+   takes its place. A NACK's read comes next, and a write goes ahead of it
+   once the queue is nearly full. A NACK's result starts its replay, and an
+   ACK's result moves a transmitter that is behind the new tail to it, so
+   released frames are skipped within the latency table's 10 cycles. A read
+   made again gives its result in the second cycle of the new tail, and a
+   tail whose read a newer ACK took over gets none. A frame below the tail
+   is therefore held back only from the third cycle of the tail that passed
+   it, and until then a released frame may still start. A replay read from
+   the tail, for a replay time-out or for a NACK whose own read lost the
+   ring, that is granted in the cycle in which an ACK is accepted names a
+   frame that the ACK releases. Its redirect therefore takes the new tail's
+   descriptor from the ACK's own read, which came one cycle earlier. Where
+   the new tail's first beat is taken in the acceptance cycle itself, that
+   read found the entry not yet written, and the descriptor comes from the
+   host side with the first beat. The tail read that follows every accepted
+   ACK, at the ring's last grant, releases the ACK's space.
 
 ``rx_checker``
    Follows frame boundaries from preamble lengths, flags beats with

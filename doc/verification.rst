@@ -154,7 +154,22 @@ sent once, so the skip of new frames rests on the directed cases of the
        time-outs. A time-out's read of the tail made in the cycle in which
        the ACK is accepted names the released frame. Redirected by that
        read, the transmitter leaves an idle beat in cycle 10 of the ACK
-       wherever that is the first valid beat after the long frame. With
+       wherever that is the first valid beat after the long frame. The
+       count also expires as the ACK of the only outstanding frame s + 1 is
+       read, with the host's next first beat taken as that ACK is accepted.
+       At ``REPLAY_TIMEOUT`` 120 the ACK of s + 1 comes ``REPLAY_TIMEOUT``
+       + 1 to ``REPLAY_TIMEOUT`` + 5 cycles after ACK(s), and the first beat
+       of s + 2 is taken from 1 cycle before to 3 cycles after it, 25 pairs
+       with the exact race on all four channels, and two trials follow at
+       ``REPLAY_TIMEOUT`` 896. Frame s + 2 must then be sent once with the
+       host's data and with no malformed beat on the line. With fifty
+       3-beat frames outstanding and the host streaming more, 8 to 20 ACKs
+       reach ``pcs_rx`` in consecutive cycles during a NACK's replay, 40
+       bursts in all, so that their reads fill the ring's write queue. From
+       the first ACK until the frame at the final tail starts, no idle beat
+       may stand between frames, a released frame may start only up to
+       cycle 10 of the first ACK that released it, and the final tail and
+       the frames after it follow once each in order. With
        ``+release_to_head``, which the channel and top levels pass, also a
        NACK followed by an ACK of every frame.
      - ``FIGURE nack_replay_cycles``

@@ -41,8 +41,7 @@ module descriptor_ring (
   // the queue is drained ahead of every other read once it is nearly full,
   // and ahead of an ACK read only once it is full. First beats are at least
   // three cycles apart, so a full queue holds an ACK read for one cycle and
-  // no stream of reads can make the queue overflow. An ACK that comes while
-  // an older one's read is made again waits one cycle more, two in all.
+  // no stream of reads can make the queue overflow.
   logic write_full;
   logic write_forced;
   logic write_now;

@@ -117,25 +117,28 @@ module replay_ctrl
   // replay and an ACK's the skip of released frames, both within their
   // latency, and only if the set is accepted and still names the tail.
   // An ACK read that finds the write queue full is made again in the next
-  // cycle, ahead of a newer ACK, which then waits in its place.
+  // cycle, unless a newer ACK comes then. The newer ACK's read takes its
+  // place, because a read made behind its own ACK would name a tail that the
+  // newer ACK has already moved, and so would every read after it.
   logic ack_retry;
   logic [11:0] ack_retry_seq;
   logic ack_new;
 
   assign ack_new = ack_received && !link_init;
   assign ack_read = ack_retry || ack_new;
-  assign ack_read_seq = ack_retry ? ack_retry_seq : set_read_seq;
+  assign ack_read_seq = ack_new ? set_read_seq : ack_retry_seq;
   assign nack_read = nack_received && !link_init;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_init) begin
       ack_retry <= 1'b0;
-    end else if (ack_new && (ack_retry || !ack_granted)) begin
-      ack_retry <= 1'b1;
-      ack_retry_seq <= set_read_seq;
-    end else if (ack_granted) begin
-      ack_retry <= 1'b0;
+    end else begin
+      ack_retry <= ack_read && !ack_granted;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_retry_seq <= ack_read_seq;
   end
 
   // outstanding frames, from the next tail and head
@@ -346,12 +349,18 @@ module replay_ctrl
   end
 
   // a replay read granted while an ACK moves the tail reads the old tail, a
-  // frame that the ACK releases. The ACK's own read of the new tail came a
-  // cycle earlier, since it took the ring in the cycle before, so the
-  // redirect takes that result instead.
+  // frame that the ACK releases, so its redirect takes the new tail's
+  // descriptor instead. The ACK's own read gives it a cycle earlier, unless
+  // the new tail's first beat was taken only in the acceptance cycle. The
+  // ring's entry is then stale and the host side gives the descriptor. Where
+  // the first beat comes later still, the tail reaches the head and the skip
+  // wait drops the replay result.
   logic [1:0] replay_behind_ack;
-  logic [11:0] previous_seq;
-  logic [9:0] previous_address;
+  logic ack_known;
+  logic [11:0] known_tail_seq;
+  logic [9:0] known_tail_address;
+
+  assign ack_known = result_ack && ack_result_known;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,12 +371,24 @@ module replay_ctrl
   end
 
   always_ff @(posedge clk) begin
-    previous_seq <= result_seq;
-    previous_address <= result_address;
+    if (ack_known) begin
+      known_tail_seq <= result_seq;
+      known_tail_address <= result_address;
+    end else if (first_arrival) begin
+      known_tail_seq <= head_seq;
+      known_tail_address <= arrival_address;
+    end
+  end
+
+  // tail of the cycle before
+  logic [11:0] tail_before;
+
+  always_ff @(posedge clk) begin
+    tail_before <= tail_seq;
   end
 
   assign skip_event = tail_reaches_head && ((next_seq != head_seq) || (replay_in_ring != 2'b00));
-  assign skip_behind_tail = (result_tail || (result_ack && ack_result_known)) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
+  assign skip_behind_tail = (result_tail || ack_known) && (result_seq == tail_seq) && seq_below(next_seq, result_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,23 +410,23 @@ module replay_ctrl
     end
   end
 
-  // no frame starts while the next one lies below the tail, so a skip that
-  // waits on the ring never lets a released frame out late. The compare
-  // takes the next frame as it stands after the edge, since one made before
-  // a redirect or a step would hold the frame that follows it. A redirect's
-  // target may start at once, because it is never below the tail in the
-  // redirect's cycle. An ACK accepted later skips the transmitter with its
-  // own read, whose result comes in the first cycle of the new tail unless
-  // a full write queue held that read back a cycle.
+  // no frame starts while the next one lies below the tail of the cycle
+  // before, so a skip that waits on the ring never lets a released frame out
+  // late. A frame is held only from the third cycle of the tail that passed
+  // it, because an ACK read made again redirects in the second, and a
+  // read that a newer ACK took over leaves its tail with no redirect at
+  // all. The compare takes the next frame as it stands after the edge, since
+  // one made before a redirect or a step would hold the frame that follows
+  // it.
   logic hold_below_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n || redirect) begin
       hold_below_tail <= 1'b0;
     end else if (next_step) begin
-      hold_below_tail <= seq_below(frame_read_seq + 12'd1, tail_seq);
+      hold_below_tail <= seq_below(frame_read_seq + 12'd1, tail_before);
     end else begin
-      hold_below_tail <= seq_below(next_seq, tail_seq);
+      hold_below_tail <= seq_below(next_seq, tail_before);
     end
   end
 
@@ -419,8 +440,8 @@ module replay_ctrl
       redirect_seq = skip_seq;
       redirect_address = skip_address;
     end else if (replay_behind_ack[1]) begin
-      redirect_seq = previous_seq;
-      redirect_address = previous_address;
+      redirect_seq = known_tail_seq;
+      redirect_address = known_tail_address;
     end else begin
       redirect_seq = result_seq;
       redirect_address = result_address;

@@ -1605,8 +1605,8 @@ module llr_tb;
     far_hold_to_codeword[c] = 0;
   endtask
 
-  // ACK and NACK beats at pcs_rx, and first beats, last beats and idle beats between frames at
-  // pcs_tx, while watched
+  // ACK and NACK beats at pcs_rx, and first beats, last beats, and idle and malformed beats
+  // between frames at pcs_tx, while watched
   bit set_watch [4];
   longint set_watch_times [4][$];
   bit start_in_frame [4];
@@ -1615,6 +1615,7 @@ module llr_tb;
   longint start_watch_times [4][$];
   longint end_watch_times [4][$];
   longint idle_watch_times [4][$];
+  longint bad_watch_times [4][$];
   always @(negedge core_clk) begin
     #0.003;
     for (int c = 0; c < 4; c++) begin
@@ -1631,6 +1632,8 @@ module llr_tb;
         end
       end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_IDLE) begin
         if (set_watch[c]) idle_watch_times[c].push_back(now);
+      end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_BAD) begin
+        if (set_watch[c]) bad_watch_times[c].push_back(now);
       end else if (pcs_tx_valid[c] && classify(pcs_tx_data[c]) == KIND_FRAME) begin
         start_in_frame[c] = 1;
         start_beats_left[c] = beats_of(int'(pcs_tx_data[c][36:24])) - 1;
@@ -1890,6 +1893,7 @@ module llr_tb;
     start_watch_times[c].delete();
     end_watch_times[c].delete();
     idle_watch_times[c].delete();
+    bad_watch_times[c].delete();
   endfunction
 
   // NACK(s) with eight 5-beat frames outstanding and nothing else on the line, and ACK(s + 5) four
@@ -2192,6 +2196,209 @@ module llr_tb;
         join
         wait_quiet(6000);
       end
+  endtask
+
+  // Interface specification, Order on the line and Acknowledgment and replay: ACKs one a cycle
+  // during a NACK replay while the host's first beats keep writing descriptors, so that the ACKs'
+  // reads fill the descriptor ring's write queue. NACK(s) comes with the 3-beat frames s to s + 49
+  // outstanding and nothing else on the line, the host streams 3-beat frames from host_lead cycles
+  // before it, and count ACKs reach pcs_rx in consecutive cycles from lead cycles after it. The
+  // first ACK names the frame ahead frames past the latest replayed frame started eight cycles
+  // before it, and each later one the frame after. Every frame is written long before its place, so
+  // from the first ACK until the frame at the final tail starts no idle beat may stand between
+  // frames, even within SKIP_CYCLES of an ACK. A released frame starts only up to cycle
+  // SKIP_CYCLES of the first ACK that released it, and the final tail and every later frame follow
+  // once each in order.
+  task automatic ack_burst_round(int c, int count, int lead, int ahead, int host_lead, output bit failed);
+    logic [11:0] first;
+    logic [11:0] released;
+    logic [11:0] last;
+    logic [11:0] latest;
+    logic [11:0] seq;
+    logic [11:0] expected_seq;
+    longint start;
+    longint nack;
+    longint burst;
+    longint released_by;
+    longint replay_start;
+    longint tail_start;
+    longint taken;
+    int takes;
+    bit offered;
+    int wait_beats;
+    int index;
+    string what;
+    string starts;
+    string idles;
+    failed = 0;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_ack_cycles[c] = 60;
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_frame_limit[c] = 50;
+    source_enable[c] = 1;
+    start = now;
+    while ((source_frame_limit[c] != 0 || source_busy[c] || frames_expected(0, c) != 0) && now - start < 1000) wait_cycles(2);
+    source_enable[c] = 0;
+    first = monitor_next_seq[c] - 12'd50;
+
+    // The NACK goes some valid beats into a codeword of the far end, so that the ACKs fill the
+    // first beats of the codeword that starts lead cycles after it.
+    wait_beats = (28 - lead % 28) % 28;
+    nack = now + 60 + wait_beats;
+    burst = nack + lead;
+    far_align_phase[c] = int'((nack - wait_beats - block_phase_zero[c]) % 28);
+    clear_watch(c);
+    set_watch[c] = 1;
+    while (now < nack - wait_beats - 20) wait_cycles(1);
+    far_burst_kind[c].delete();
+    far_burst_seq[c].delete();
+    for (int i = 0; i < wait_beats; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_NACK);
+    far_burst_seq[c].push_back(first);
+
+    // host stream
+    while (now < nack - host_lead) wait_cycles(1);
+    source_frame_limit[c] = 48;
+    source_enable[c] = 1;
+
+    // ACKs, named from the replay's progress
+    while (now < burst - 8) wait_cycles(1);
+    latest = first - 12'd1;
+    foreach (start_watch_seqs[c][i])
+      if (start_watch_times[c][i] > nack && seq_within(start_watch_seqs[c][i], first, first + 12'd49)) latest = start_watch_seqs[c][i];
+    released = latest + 12'(ahead);
+    last = released + 12'(count - 1);
+    what = $sformatf("NACK(%0d) with frames %0d to %0d outstanding, ACK(%0d) to ACK(%0d) one a cycle from %0d cycles later, host frames from %0d cycles before the NACK",
+                     first, first, first + 12'd49, released, last, lead, host_lead);
+    for (int i = 0; i < count; i++) begin
+      far_burst_kind[c].push_back(SET_ACK);
+      far_burst_seq[c].push_back(released + 12'(i));
+    end
+
+    // host first beats around the ACKs
+    takes = 0;
+    taken = source_first_take[c];
+    while (now < burst + count + 3) begin
+      wait_cycles(1);
+      if (source_first_take[c] != taken && source_first_take[c] >= burst - 3) takes++;
+      taken = source_first_take[c];
+    end
+    offered = source_frame_limit[c] != 0;
+    while (source_frame_limit[c] != 0 && now - start < 3000) wait_cycles(4);
+    wait_line_idle(c, 60, 3000);
+    set_watch[c] = 0;
+    source_enable[c] = 0;
+    far_ack_mute[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+
+    // Burst formed. The source offers a first beat in every third cycle, but host_tx_ready falls
+    // at times during the replay, so only two are asked for.
+    replay_start = -1;
+    tail_start = -1;
+    foreach (start_watch_seqs[c][i])
+      if (start_watch_times[c][i] > nack && start_watch_times[c][i] < burst) begin
+        if (start_watch_seqs[c][i] == first && replay_start < 0) replay_start = start_watch_times[c][i];
+        if (start_watch_seqs[c][i] == last + 12'd1) tail_start = start_watch_times[c][i];
+      end
+    index = set_watch_times[c].size() == count + 1 && set_watch_times[c][0] == nack ? 1 : 0;
+    while (index > 0 && index <= count && set_watch_times[c][index] == burst + index - 1) index++;
+    if (index != count + 1 || replay_start < 0 || tail_start >= 0 || !seq_below(last, first + 12'd50) ||
+        takes < 2 || !offered) begin
+      fail($sformatf("channel %0d: %s, not formed (%0d host first beats taken in the %0d cycles around the ACKs)", c, what,
+                     takes, count + 6));
+      failed = 1;
+      return;
+    end
+
+    // released frames, then the rest in order
+    expected_seq = last + 12'd1;
+    starts = "";
+    foreach (start_watch_seqs[c][i]) begin
+      if (start_watch_times[c][i] < burst) continue;
+      seq = start_watch_seqs[c][i];
+      starts = {starts, $sformatf(" %0d@%0d", seq, start_watch_times[c][i] - burst + 1)};
+      if (seq_within(seq, first, last)) begin
+        released_by = seq_below(released, seq) ? burst + longint'(seq - released) : burst;
+        if (start_watch_times[c][i] >= released_by && start_watch_times[c][i] - released_by + 1 > SKIP_CYCLES) begin
+          fail($sformatf("channel %0d: %s: released frame %0d starts in cycle %0d of ACK(%0d)", c, what, seq,
+                         start_watch_times[c][i] - released_by + 1, seq_below(released, seq) ? seq : released));
+          failed = 1;
+        end
+        continue;
+      end
+      if (seq != expected_seq) begin
+        fail($sformatf("channel %0d: %s: frame %0d starts in cycle %0d of the first ACK, expected frame %0d", c, what, seq,
+                       start_watch_times[c][i] - burst + 1, expected_seq));
+        failed = 1;
+        break;
+      end
+      if (seq == last + 12'd1) tail_start = start_watch_times[c][i];
+      expected_seq++;
+    end
+    if (tail_start < 0) begin
+      fail($sformatf("channel %0d: %s: frame %0d is not sent", c, what, last + 12'd1));
+      failed = 1;
+    end else if (!failed && expected_seq != monitor_next_seq[c]) begin
+      fail($sformatf("channel %0d: %s: frames %0d to %0d expected after the ACKs, the last sent is %0d", c, what, last + 12'd1,
+                     monitor_next_seq[c] - 12'd1, expected_seq - 12'd1));
+      failed = 1;
+    end
+
+    // idle beats, by the latest ACK
+    idles = "";
+    foreach (idle_watch_times[c][i])
+      if (idle_watch_times[c][i] >= burst && idle_watch_times[c][i] < tail_start) begin
+        index = idle_watch_times[c][i] - burst < count ? int'(idle_watch_times[c][i] - burst) : count - 1;
+        idles = {idles, $sformatf(" %0d of ACK(%0d)", idle_watch_times[c][i] - (burst + index) + 1, released + 12'(index))};
+      end
+    if (idles != "") begin
+      fail($sformatf("channel %0d: %s: idle beats between frames before frame %0d starts, in cycle%0s", c, what, last + 12'd1,
+                     idles));
+      failed = 1;
+    end
+    if (verbose)
+      $display("channel %0d: %s: frames at cycles of the first ACK%0s; %0d host first beats in the %0d cycles around the ACKs",
+               c, what, starts, takes, count + 6);
+  endtask
+
+  // Ten rounds on every channel: bursts of 8 to 20 ACKs, 9 to 27 or 37 to 56 cycles behind the
+  // NACK, naming from one to four frames past the replay, with the host's first beats at each
+  // phase of their spacing against the ACKs.
+  task automatic ack_burst_rounds();
+    int count [4];
+    int lead [4];
+    int ahead [4];
+    int host_lead [4];
+    bit failed [4];
+    int failures;
+    failures = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      for (int c = 0; c < 4; c++) begin
+        count[c] = 8 + (3 * trial + 5 * c) % 13;
+        lead[c] = trial % 2 == 0 ? 9 + (7 * trial + 11 * c) % 19 : 37 + (7 * trial + 11 * c) % 20;
+        ahead[c] = 1 + (trial + c) % 4;
+        host_lead[c] = (2 * trial + c) % 6;
+      end
+      fork
+        ack_burst_round(0, count[0], lead[0], ahead[0], host_lead[0], failed[0]);
+        ack_burst_round(1, count[1], lead[1], ahead[1], host_lead[1], failed[1]);
+        ack_burst_round(2, count[2], lead[2], ahead[2], host_lead[2], failed[2]);
+        ack_burst_round(3, count[3], lead[3], ahead[3], host_lead[3], failed[3]);
+      join
+      wait_quiet(6000);
+      for (int c = 0; c < 4; c++) begin
+        far_ack_cycles[c] = FAR_ACK_CYCLES;
+        if (failed[c]) failures++;
+      end
+    end
+    if (verbose) $display("ACK bursts during a NACK replay: %0d of 40 failed", failures);
   endtask
 
   task automatic release_idle_rounds();
@@ -2593,6 +2800,189 @@ module llr_tb;
     end
   endtask
 
+  // Interface specification, Acknowledgment and replay and Order on the line: a replay time-out
+  // raced by the ACK of the only outstanding frame, with the host's next frame arriving as that ACK
+  // is accepted. ACK(s) restarts the count with the 3-beat frames s and s + 1 sent and nothing else
+  // on the line, and ACK(s + 1) comes REPLAY_TIMEOUT + 2 + late cycles later, so that with late 1
+  // the count expires in the cycle of its descriptor read. The first beat of s + 2 is taken
+  // 1 + shift cycles after ACK(s + 1), in its acceptance cycle with shift 0. Frame s + 2 follows the
+  // released frames once, as the host gave it and with no malformed beat before it.
+  task automatic timer_arrival_round(int c, int timeout, int late, int shift);
+    logic [11:0] first;
+    logic [11:0] seq;
+    longint start;
+    longint ack;
+    longint take;
+    longint base_take;
+    longint base_latency;
+    longint released_by;
+    longint next_start;
+    int gap;
+    int offset;
+    string what;
+    string starts;
+    far_pattern[c] = 2;
+    far_hold_to_codeword[c] = 0;
+    far_ack_mute[c] = 1;
+    far_ack_cycles[c] = 60;
+    first = monitor_next_seq[c];
+    gap = timeout + 2 + late;
+    what = $sformatf("REPLAY_TIMEOUT %0d: ACK(%0d), ACK(%0d) %0d cycles later (%0d %0s the count expires), the first beat of frame %0d taken %0s",
+                     timeout, first, first + 12'd1, gap, late < 0 ? -late : late, late < 0 ? "before" : "after", first + 12'd2,
+                     shift < -1 ? "a cycle before the second ACK" : shift == -1 ? "in the cycle of the second ACK" :
+                     shift == 0 ? "a cycle after the second ACK, as it is accepted" : $sformatf("%0d cycles after the second ACK", 1 + shift));
+
+    // ACK(s) at a codeword offset from which ACK(s + 1) also falls on a valid beat
+    offset = 0;
+    while ((offset + gap) % 28 >= 20) offset++;
+    ack = now + 80;
+    far_align_phase[c] = int'((ack - offset - block_phase_zero[c]) % 28);
+    clear_watch(c);
+    set_watch[c] = 1;
+
+    // frames s and s + 1
+    source_length_mode[c] = 0;
+    source_length_min[c] = 72;
+    source_first_take[c] = -1;
+    source_frame_limit[c] = 2;
+    source_enable[c] = 1;
+    start = now;
+    while (source_first_take[c] < 0 && now - start < 40) wait_cycles(1);
+    base_take = source_first_take[c];
+
+    // both ACKs
+    while (now < ack - offset - 20) wait_cycles(1);
+    far_burst_kind[c].delete();
+    far_burst_seq[c].delete();
+    for (int i = 0; i < offset; i++) begin
+      far_burst_kind[c].push_back(0);
+      far_burst_seq[c].push_back('0);
+    end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first);
+    for (int k = 1; k < gap; k++)
+      if ((offset + k) % 28 < 20) begin
+        far_burst_kind[c].push_back(0);
+        far_burst_seq[c].push_back('0);
+      end
+    far_burst_kind[c].push_back(SET_ACK);
+    far_burst_seq[c].push_back(first + 12'd1);
+
+    // Frame s + 2 is offered just after the edge before the one that takes its first beat, since
+    // the source picks up a new frame at the falling edge and its order against this task there
+    // is not fixed.
+    take = ack + gap + 1 + shift;
+    while (now < take - 1) wait_cycles(1);
+    #0.002;
+    source_frame_limit[c] = 1;
+
+    // far end's own ACKs, in time to forestall another time-out
+    while (now < take + 20) wait_cycles(1);
+    far_ack_mute[c] = 0;
+    wait_line_idle(c, 60, 2000);
+    set_watch[c] = 0;
+    source_enable[c] = 0;
+    far_align_phase[c] = -1;
+    far_pattern[c] = 0;
+
+    // race formed
+    if (base_take < 0 || start_watch_seqs[c].size() < 2 || start_watch_seqs[c][0] != first ||
+        start_watch_seqs[c][1] != first + 12'd1 || start_watch_times[c][1] >= ack || set_watch_times[c].size() < 2 ||
+        set_watch_times[c][0] != ack || set_watch_times[c][1] != ack + gap || source_first_take[c] != take) begin
+      fail($sformatf("channel %0d: %s, not formed", c, what));
+      return;
+    end
+    base_latency = start_watch_times[c][0] - base_take;
+
+    // released frames, then s + 2 once
+    next_start = -1;
+    starts = "";
+    for (int i = 2; i < start_watch_seqs[c].size(); i++) begin
+      seq = start_watch_seqs[c][i];
+      starts = {starts, $sformatf(" %0d@%0d", seq, start_watch_times[c][i] - (ack + gap) + 1)};
+      if (seq == first || seq == first + 12'd1) begin
+        released_by = seq == first ? ack : ack + gap;
+        if (start_watch_times[c][i] >= released_by && start_watch_times[c][i] - released_by + 1 > SKIP_CYCLES)
+          fail($sformatf("channel %0d: %s: released frame %0d starts in cycle %0d of ACK(%0d)", c, what, seq,
+                         start_watch_times[c][i] - released_by + 1, seq));
+        continue;
+      end
+      if (seq != first + 12'd2 || next_start >= 0)
+        fail($sformatf("channel %0d: %s: frame %0d starts in cycle %0d of ACK(%0d), expected frame %0d once", c, what, seq,
+                       start_watch_times[c][i] - (ack + gap) + 1, first + 12'd1, first + 12'd2));
+      else
+        next_start = start_watch_times[c][i];
+    end
+    if (next_start < 0) fail($sformatf("channel %0d: %s: frame %0d is not sent", c, what, first + 12'd2));
+
+    // malformed beats
+    foreach (bad_watch_times[c][i])
+      if (bad_watch_times[c][i] >= ack) begin
+        fail($sformatf("channel %0d: %s: malformed beat in cycle %0d of ACK(%0d), %0d cycles after the first beat of frame %0d was taken",
+                       c, what, bad_watch_times[c][i] - (ack + gap) + 1, first + 12'd1, bad_watch_times[c][i] - take,
+                       first + 12'd2));
+        break;
+      end
+
+    // A released frame may still start up to cycle SKIP_CYCLES of ACK(s + 1) and hold the line for
+    // its three beats, so s + 2 gets SKIP_CYCLES cycles beyond the latency of a frame taken on an
+    // idle line.
+    if (next_start >= 0 && next_start - take > base_latency + SKIP_CYCLES)
+      fail($sformatf("channel %0d: %s: frame %0d starts %0d cycles after its first beat was taken, %0d on an idle line",
+                     c, what, first + 12'd2, next_start - take, base_latency));
+    if (verbose)
+      $display("channel %0d: %s: frames at cycles of ACK(%0d)%0s; frame %0d %0d cycles after its first beat, frame %0d %0d",
+               c, what, first + 12'd1, starts, first, base_latency, first + 12'd2, next_start < 0 ? -1 : next_start - take);
+  endtask
+
+  // One trial on every channel, with REPLAY_TIMEOUTS read around it. From late 2 on the count
+  // expires before the ACK of the tail is read, and up to late -1 that ACK restarts it first, so
+  // these move the statistic by 1 and by 0. With late 0 and 1 the expiry falls in the ACK's
+  // acceptance step, where either is right.
+  task automatic timer_arrival_trial(int timeout, int late [4], int shift [4]);
+    logic [31:0] counts [2][4];
+    logic [31:0] moved;
+    for (int c = 0; c < 4; c++) read_register(stat_address(c, 7), counts[0][c]);
+    fork
+      timer_arrival_round(0, timeout, late[0], shift[0]);
+      timer_arrival_round(1, timeout, late[1], shift[1]);
+      timer_arrival_round(2, timeout, late[2], shift[2]);
+      timer_arrival_round(3, timeout, late[3], shift[3]);
+    join
+    wait_quiet(4000);
+    for (int c = 0; c < 4; c++) begin
+      far_ack_cycles[c] = FAR_ACK_CYCLES;
+      read_register(stat_address(c, 7), counts[1][c]);
+      moved = counts[1][c] - counts[0][c];
+      if (moved > 1 || (late[c] >= 2 && moved != 1) || (late[c] <= -1 && moved != 0))
+        fail($sformatf("channel %0d: REPLAY_TIMEOUT %0d, ACK of the tail %0d cycles behind the one that restarted the count, host frame %0d cycles after it: REPLAY_TIMEOUTS moves by %0d, expected %0s",
+                       c, timeout, timeout + 2 + late[c], 1 + shift[c], moved, late[c] >= 2 ? "1" : late[c] <= -1 ? "0" : "0 or 1"));
+    end
+  endtask
+
+  // ACK(s + 1) from two cycles before the race to two after it, and the host's first beat from two
+  // cycles before that ACK's acceptance to two after, each of the 25 pairs on one channel; the race
+  // itself on every channel, at REPLAY_TIMEOUT 120 and at its default of 896.
+  task automatic timer_arrival_rounds();
+    int late [4];
+    int shift [4];
+    int pair;
+    write_register(ADDRESS_REPLAY_TIMEOUT, 120);
+    for (int trial = 0; trial < 7; trial++) begin
+      for (int c = 0; c < 4; c++) begin
+        pair = 4 * (trial - 1) + c;
+        if (pair >= 12) pair++;
+        if (trial == 0) pair = 12;
+        late[c] = pair / 5 - 1;
+        shift[c] = pair % 5 - 2;
+      end
+      timer_arrival_trial(120, late, shift);
+    end
+    write_register(ADDRESS_REPLAY_TIMEOUT, 896);
+    timer_arrival_trial(896, '{1, 1, 1, 1}, '{0, 0, 0, 0});
+    timer_arrival_trial(896, '{0, 2, 1, 1}, '{0, 0, -1, 1});
+  endtask
+
   // Interface specification, Acknowledgment and replay: ACK(s) moves the tail and restarts the
   // replay timer, and NACK(s + 1) arrives REPLAY_TIMEOUT + 1 cycles later, when the count may just
   // expire. Its replay is in progress either way, so the same NACK again while the replayed frame
@@ -2858,7 +3248,7 @@ module llr_tb;
     int expected_cycles;
     logic [31:0] dropped [4];
     logic [31:0] value;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 135000;
     for (int c = 0; c < 4; c++) begin
       far_hold_to_codeword[c] = 1;
       far_ack_cycles[c] = 60;
@@ -2975,12 +3365,14 @@ module llr_tb;
     release_behind_nack_rounds();
     queued_write_release_rounds();
     queued_write_retry_rounds();
+    ack_burst_rounds();
     arrival_skip_rounds();
 
     // NACKs as the replay timer expires
     timer_nack_rounds();
     timer_release_rounds();
     timer_line_rounds();
+    timer_arrival_rounds();
     write_register(ADDRESS_REPLAY_TIMEOUT, 896);
     check_statistics();
     $display("FIGURE nack_replay_cycles %0d", worst);
