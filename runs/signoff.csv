@@ -2,18 +2,18 @@ name,figure,value
 llr_channel,bench_channel_gbps,197.76
 llr_channel,bench_nack_replay_cycles,8
 llr_channel,bench_xoff_pfc_cycles,11
-llr_channel,cell_area_um2,3490.35
+llr_channel,cell_area_um2,3476.09
 llr_channel,core_area_um2,21037.4
 llr_channel,die_area_um2,21697.8
 llr_channel,excepted_endpoints,0
 llr_channel,exceptions,2
-llr_channel,hold_slack_ns,0.005188
+llr_channel,hold_slack_ns,0.006158
 llr_channel,period_ns,0.914
-llr_channel,power_mw,59.0512
-llr_channel,setup_slack_ns,0.011403
-llr_channel,synth_cells,16376
-llr_channel,timed_endpoints,20694
-llr_channel,wire_length_um,282946
+llr_channel,power_mw,58.7873
+llr_channel,setup_slack_ns,0.010969
+llr_channel,synth_cells,16411
+llr_channel,timed_endpoints,20758
+llr_channel,wire_length_um,286690
 llr_rxbuf,bench_channel_gbps,197.76
 llr_rxbuf,bench_nack_replay_cycles,8
 llr_rxbuf,bench_xoff_pfc_cycles,11

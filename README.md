@@ -14,10 +14,11 @@ buffer partition (`llr_rxbuf`) and a top (`llr_top`).
 ![merged GDS of run top-23: the top with four channel partitions (below) and the buffer partition (above), SRAM macros in gold, M4 in green, M5 in blue, power straps in red](runs/top-23.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-channel partition of run channel-31, on the current RTL, gives SIGNOFF
-PASS (`runs/channel-31.rst`), and so does the buffer partition, rebuilt
-from synthesis as rxbuf-26 with every figure of rxbuf-25
-(`runs/rxbuf-26.rst`). The top has not yet been built on them. The
+channel partition of run channel-32, on the current RTL (4c10271), gives
+SIGNOFF PASS (`runs/channel-32.rst`). The buffer partition's last sign-off
+is rxbuf-26 (SIGNOFF PASS on the bench of 7cbfda4, `runs/rxbuf-26.rst`);
+its rebuild beside channel-32 had not finished, and it has not been signed
+off on the bench of 4c10271. The top has not yet been built on them. The
 last top, run top-23 on the channel of channel-30 and the buffer partition
 of rxbuf-25, has the RTL before the fourth round of channel repairs. It
 meets setup (+14.2 ps) and hold (+2.65 ps) in every mode and corner on the
@@ -50,8 +51,8 @@ are estimates. Runs are described in `runs/`.
 | throughput per channel, sustained run | 200 Gb/s | not met: 197.76 Gb/s on the channels with maximum frames back to back, each ACK 532 cycles after its frame's last beat (the stated round trip); 200.06 Gb/s with 103-beat and 72-byte frames, 199.97 with random lengths | bench `workload` in the sign-offs of channel-31 (RTL and bench 7cbfda4) and top-23 (RTL and bench be33af1); frame kinds by hand with `+workload_frames` at d72f715 |
 | NACK at PCS receive to first replayed beat, idle transmitter | 10 cycles or fewer | 8 (worst of 28 phases) | bench `nack` in the sign-offs of channel-31 and top-23 |
 | XOFF crossing to first PFC beat, idle link | 12 cycles or fewer | 11 (worst of 28 phases) | bench `xoff` in the sign-offs of channel-31 and top-23 |
-| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.4 ps; SIGNOFF PASS, 28 checks | sign-off of channel-31 (RTL 7cbfda4, flow c6aae12 with the setup ECO), recorded |
-| hold at SS and FF, `llr_channel` | slack 0 or more | +16.6 ps (SS), +5.2 ps (FF), both modes, with routing, DRC and LVS clean and every data slew under 320 ps | sign-off of channel-31 |
+| setup at SS, `llr_channel`, routed and extracted | slack 0 or more | +11.0 ps; SIGNOFF PASS, 28 checks | sign-off of channel-32 (RTL 4c10271, flow c6aae12 with the setup ECO), recorded |
+| hold at SS and FF, `llr_channel` | slack 0 or more | +6.2 ps, both modes, with routing, DRC and LVS clean | sign-off of channel-32 |
 | setup and hold, `llr_rxbuf`, routed and extracted | slack 0 or more | met: setup +9.2 ps at SS (rxbuf-23: -31.6 ps), hold +7.4 ps at FF, both modes, with every data slew under 320 ps and clock pin slew 58.7 ps at TT; SIGNOFF PASS, 28 checks | sign-off of rxbuf-26 (rebuilt from synthesis at 0a38240 with the figures of rxbuf-25), recorded on the bench of 7cbfda4 |
 | setup and hold, `llr_top` | slack 0 or more | met on the partitions' views: setup +14.2 ps at SS (`host_tx0_data[11]` into its station register), hold +2.65 ps at FF in shift and +4.6 ps in func (`host_rx3_ready` into `u_rxbuf`), every corner | sign-off of top-23 (RTL be33af1, flow 33eab7e, on channel-30 and rxbuf-25), recorded; not yet run on channel-31 |
 | flat timing, every level's netlist and parasitics | slack 0 or more | met: setup +5.8 ps (SS, func, `host_tx0_data[11]` into its station register); hold +24.7 ps at SS and +6.8 ps at FF in func and in shift; every driver annotated | `checks/flat_timing.tcl` on the sign-off outputs of top-23, channel-30 and rxbuf-25; not yet run on channel-31 |
@@ -87,7 +88,7 @@ has not been run on it.
 
 | level | run | verdict | passed | open |
 | --- | --- | --- | --- | --- |
-| `llr_channel` | channel-31 (RTL 7cbfda4, flow c6aae12) | SIGNOFF PASS | 28, every check that applies | none |
+| `llr_channel` | channel-32 (RTL 4c10271, flow c6aae12) | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_rxbuf` | rxbuf-26 (rxbuf-25 rebuilt from synthesis), on the bench of 7cbfda4 | SIGNOFF PASS | 28, every check that applies | none |
 | `llr_top` | top-23, on channel-30 and rxbuf-25 (RTL be33af1, flow 33eab7e) | SIGNOFF OPEN | 27: slack, clocks, electrical, crossings, DRC, LVS, levels, routing, equivalence, power, gate simulation, coverage, mutants among them | ir under a `tool:` row, the goal of 200 Gb/s |
 
@@ -178,6 +179,20 @@ redirect now takes the result of the ACK's own read, the new tail's
 descriptor, one cycle earlier. The `nack` run's new sweep (a time-out at
 `REPLAY_TIMEOUT` 120 decided as the ACK of the tail is accepted, with a
 128-beat frame on the line) fails the old RTL on all four channels.
+
+Commit 4c10271 mends two more. Where the new tail's first beat is taken in
+the cycle in which its ACK is accepted, the ACK's own read found the ring
+entry not yet written, and a time-out's replay read redirected with that
+stale word, so the host's next frame went out from an old address. Such a
+redirect now takes the descriptor that the host side gives with the first
+beat. An ACK read held back by a full write queue was made a cycle late
+with every newer ACK of a burst waiting behind it, and the hold below the
+tail left idle beats until the burst ended. A newer ACK's read now takes
+the held read's place, and a frame is held only from the third cycle of
+the tail that passed it. The `nack` run's new sweeps (a time-out raced by
+the ACK of the only outstanding frame, and 40 bursts of 8 to 20 ACKs one a
+cycle during a replay) fail the old RTL, 16 of the 40 bursts and the race
+on all four channels.
 
 ## Repository
 
@@ -285,13 +300,6 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   own read result, would not end until its time-out or the tail reaching the
   head. The bench's sweep of a NACK around a new frame's first beat shows
   one cycle of margin against it, and no case reaches it.
-- An ACK whose read finds the descriptor ring's write queue full reads
-  again a cycle later, so its skip of released frames comes in the second
-  cycle of the new tail. Where the transmitter's next frame is then one
-  that the ACK releases and a read slot falls in that second cycle, the
-  hold below the tail leaves an idle beat there. This follows from the RTL's
-  timing and no bench case reaches it: the `nack` run's six ACKs in
-  consecutive cycles, which fill the queue, show no idle beat.
 - The buffer partition's closing stage took 1 h 38 min and 1 h 15 min for
   its two passes in rxbuf-26 (1 h 56 min and 1 h 20 min in rxbuf-24), most
   of it in rounds on routing violations and after DRT-1231 stops.
@@ -307,7 +315,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   sinks still spread 82.6 ps from its clock pin, against the plan's window
   of 90 ps for the whole domain, and pin to tap reads 270 to 277 ps at SS
   against the budget's 260 ps.
-- The top has not been built on channel-31 and rxbuf-26, so the top's figures above,
+- The top has not been built on channel-32, and the buffer partition has
+  not been signed off on the bench of 4c10271, so the top's figures above,
   flat timing, insertion delay, skew, tap arrival and the top's IR check
   among them, are of top-23 on channel-30, whose RTL has the idle beat
   after a replay time-out overtaken by an ACK.
